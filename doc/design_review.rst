@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and who worked concrete cases through it. Findings R1 to R12 come from that
+review. Findings S1 to S6 come from a second reading of the plan against the
+requirements, in which nothing was run. Findings M1 onwards come from the
+protocol models (see the chapter on the protocol models in the specification).
+Every finding is listed with its failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Cluster C holds line V modified. V is back-invalidated and its way is
+       reused while the message waits for credit. Cluster D reads V, misses,
+       is told there are no other holders and takes stale data from memory.
+     - Each target acknowledges a back-invalidate on the query-response
+       channel, and the pending entry holds its set until every
+       acknowledgement is in. Messages carry PA[51:11].
+     - bench ``queries`` (victim request inside the window), ownership check
+       in every run, message model
+   * - R2
+     - high
+     - The only holder evicts a line. The way stays valid with an empty vector,
+       and its later query has no target and never completes, so the set and
+       then the slice stop.
+     - An evict that empties the vector clears the valid bit and leaves the
+       ages. An evict that misses only answers. No query or back-invalidate is
+       sent with an empty target vector.
+     - bench ``evicts``, target check in every run
+   * - R3
+     - medium
+     - With the write slot fixed three cycles after the read, a bank revisited
+       three cycles later loses its read slot. Random banks give about 0.8
+       requests per cycle, and a rotating stream hides it.
+     - Reads win the port, and the merged row waits in a write-row register,
+       held by the set check. The workload run uses random banks and reports
+       its own throughput.
+     - bench ``workload`` (FIGURE workload_requests_per_cycle)
+   * - R4
+     - medium
+     - Cluster 4 asks for a line held by clusters 1 to 3 in order to write it.
+       The vector becomes {1,2,3,4}, and later queries target clusters that
+       were invalidated.
+     - A read-unique sets the vector to the requester alone and answers with
+       the previous holders.
+     - bench ``unique``
+   * - R5
+     - medium
+     - Five clusters poll a line in a set with a query pending. Four fill the
+       wait buffer, the fifth blocks the bank's input, and the slice stops
+       accepting for every bank until the query ends.
+     - Kept, because requests to a held set must wait and valid/ready has no
+       retry. The stall is specified, and the wait buffer depth is a
+       parameter.
+     - bench ``hotset``
+   * - R6
+     - high
+     - BIST is started while traffic is live. Lookups read march patterns and
+       queued back-invalidates are overwritten.
+     - BIST starts only when every queue and pending entry is empty, otherwise
+       the start write ends with PSLVERR. Ready stays low through BIST and the
+       clear after it.
+     - bench ``bist``
+   * - R7
+     - high
+     - ``rst_n`` alone with four queries outstanding. The credit counter
+       returns to 4 while the mesh stop still holds four queries, and a late
+       answer counts toward a new query in the same entry.
+     - The mesh stop's and the home node's channel ends reset with ``rst_n``.
+       Ids carry a generation bit that toggles at each reset, and stale
+       answers are dropped.
+     - bench ``reset``
+   * - R8
+     - medium
+     - ``rst_n`` falls mid-cycle with ``hn_req_ready`` high. The home node
+       retires a request that the slice never answers.
+     - Every ready, valid and credit output is forced inactive by its
+       domain's asynchronously asserted reset.
+     - bench ``reset``, port checks in every run
+   * - R9
+     - medium
+     - APB flops share a chain with ``clk`` flops, so one bit is lost or
+       doubled per shift.
+     - The APB domain's flops form chain 16 on ``apb_pclk``.
+     - scan shift simulation, chain check of the placed design
+   * - R10
+     - medium
+     - The drafted outline leaves 16 um channels above and below the field and
+       up to 29 um between NW and NE.
+     - The outline is a rule computed from the bank's measured area.
+     - floorplan check of the placed design
+   * - R11
+     - high
+     - The locked cell ceilings are twice the planned sizes, so a bank three
+       times its planned size would pass.
+     - Kept as ceilings. The planned sizes set ``PENDING_QUERIES`` and stand
+       in the README, and the floorplan holds the bank to 54% utilization.
+     - synthesis cell counts in the run records
+   * - R12
+     - medium
+     - The budget table left clock-to-output, setup, uncertainty and derate
+       out of the ``ms_`` outputs, so a path built to it arrives 159 ps late.
+     - Every row of the budget table deducts the same overheads.
+     - ``signoff --early`` and placed timing of both levels
+
+Findings of the second reading
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A back-invalidated line is dirty. Its owner acknowledges only after the
+       home node has accepted the write-back, and the write-back queues behind
+       requests that wait on the held set, so the slice hangs.
+     - The home node accepts the write-back of a back-invalidated line into a
+       reserved buffer, one for each pending entry, without a request to the
+       filter. This is an integration rule.
+     - message model (deadlock without the rule), bench ``queries``
+       (acknowledgement delayed while requests wait)
+   * - S2
+     - high
+     - A query overtakes a granted fill. The cluster answers that it does not
+       hold the line, the way is reused, and the fill then leaves the line
+       untracked.
+     - The mesh stop holds a query or back-invalidate until its targets have
+       taken every fill already granted for that line. This is an integration
+       rule, and the message model carries fills.
+     - message model (ownership error without the rule)
+   * - S3
+     - high
+     - ``rst_n`` clears every set while clusters still hold lines, so a later
+       read-unique is told there are no other holders.
+     - ``rst_n`` is asserted only together with the clusters' reset or after
+       they have flushed this slice's lines, and answers from before the
+       reset are drained at the mesh stop before ``hn_req`` resumes. This is
+       an integration rule.
+     - bench ``reset`` (stale answers dropped), message model
+   * - S4
+     - high
+     - Requests to one bank in consecutive cycles, each to a different set.
+       Reads always win, so the second merged row overwrites the first in the
+       single write-row register and a presence update is lost. A ninth miss
+       in a full set finds no free pending entry.
+     - A read is issued only when a write-row register, a response credit and
+       a pending entry are reserved for its result. Otherwise the input
+       stalls and the waiting write takes the port. Two write-row registers
+       keep one lookup every 2 cycles.
+     - pipeline model (counterexample on the old rule), bench ``backtoback``
+   * - S5
+     - medium
+     - Scan capture needs ``test_mode`` 1 and ``scan_enable`` 0, which no mode
+       timed, so hold on the paths through the macro bypass was never checked.
+     - The shift mode keeps ``test_mode`` at 1 and leaves ``scan_enable``
+       free, so both shift and capture paths are timed at 100 MHz.
+     - shift mode of ``signoff`` at both levels
+   * - S6
+     - medium
+     - With more than 8 pending entries the back-invalidate message needs 81
+       bits, and the top bit, the generation, is lost.
+     - The back-invalidate id carries no kind bit, so entries up to 16 fit in
+       80 bits. The acknowledgement carries the kind.
+     - bench message format checks
