@@ -17,7 +17,7 @@ Parameters
 ============================  =======  ==========================================
 Parameter                     Value    Meaning
 ============================  =======  ==========================================
-``PENDING_QUERIES``           8        pending-query entries per bank (6 to 12)
+``PENDING_QUERIES``           12       pending-query entries per bank (6 to 12)
 ``WAIT_DEPTH``                4        wait buffer entries per bank
 ``INGRESS_DEPTH``             4        request queue entries per bank at the top
 ``RSP_DEPTH``                 4        response queue entries per bank at the top
