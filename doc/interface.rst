@@ -14,18 +14,18 @@ pulse of the credit signal, and one pulse returns exactly one credit.
 Parameters
 ----------
 
-============================  =======  ==========================================
-Parameter                     Value    Meaning
-============================  =======  ==========================================
-``PENDING_QUERIES``           12       pending-query entries per bank (6 to 12)
-``WAIT_DEPTH``                4        wait buffer entries per bank
-``INGRESS_DEPTH``             4        request queue entries per bank at the top
-``RSP_DEPTH``                 4        response queue entries per bank at the top
-``QRY_CREDITS``               4        query credits granted by the mesh stop
-``BINV_CREDITS``              4        back-invalidate credits granted by the mesh stop
-``QRSP_CREDITS``              4        query-response credits granted by the slice
-``BINV_QUEUE_DEPTH``          128      back-invalidate queue entries
-============================  =======  ==========================================
+====================  =====  ================================================
+Parameter             Value  Meaning
+====================  =====  ================================================
+``PENDING_QUERIES``   12     pending-query entries per bank (6 to 12)
+``WAIT_DEPTH``        4      wait buffer entries per bank
+``INGRESS_DEPTH``     4      request queue entries per bank at the top
+``RSP_DEPTH``         4      response queue entries per bank at the top
+``QRY_CREDITS``       4      query credits granted by the mesh stop
+``BINV_CREDITS``      4      back-invalidate credits granted by the mesh stop
+``QRSP_CREDITS``      4      query-response credits granted by the slice
+``BINV_QUEUE_DEPTH``  128    back-invalidate queue entries
+====================  =====  ================================================
 
 Addresses
 ---------
@@ -33,13 +33,13 @@ Addresses
 Physical addresses are 52 bits and lines 64 bytes. Bits PA[10:6] select the
 home-node slice and are neither stored nor checked by the slice.
 
-=========  ===========  =====================================
-Field      Bits         Use
-=========  ===========  =====================================
-bank       PA[12:11]    bank 0 (NW), 1 (NE), 2 (SW), 3 (SE)
-set        PA[20:13]    one of 256 sets of a bank
-tag        PA[51:21]    31 bits, stored with a valid bit
-=========  ===========  =====================================
+=====  =========  ===================================
+Field  Bits       Use
+=====  =========  ===================================
+bank   PA[12:11]  bank 0 (NW), 1 (NE), 2 (SW), 3 (SE)
+set    PA[20:13]  one of 256 sets of a bank
+tag    PA[51:21]  31 bits, stored with a valid bit
+=====  =========  ===================================
 
 Messages to the mesh stop carry the slice-local line address PA[51:11] (41
 bits), formed as {tag, set, bank}. The mesh stop adds its own slice number.
@@ -47,42 +47,42 @@ bits), formed as {tag, set, bank}. The mesh stop adds its own slice number.
 Top-level ports
 ---------------
 
-================  ====  ======  ==========  =====================================
-Port              Dir   Width   Clock       Description
-================  ====  ======  ==========  =====================================
-``clk``           in    1                   main clock, 850 MHz
-``rst_n``         in    1       async       main reset, active low
-``hn_req_valid``  in    1       ``clk``     request valid
-``hn_req_ready``  out   1       ``clk``     request ready, from a flop, forced 0 in reset
-``hn_req_data``   in    64      ``clk``     request, see below
-``hn_rsp_valid``  out   1       ``clk``     response valid, forced 0 in reset
-``hn_rsp_ready``  in    1       ``clk``     response ready
-``hn_rsp_data``   out   48      ``clk``     response, see below
-``ms_qry_valid``  out   1       ``clk``     query valid, forced 0 in reset
-``ms_qry_data``   out   88      ``clk``     query message
-``ms_qry_credit`` in    1       ``clk``     query credit return
-``ms_binv_valid`` out   1       ``clk``     back-invalidate valid, forced 0 in reset
-``ms_binv_data``  out   80      ``clk``     back-invalidate message
-``ms_binv_credit`` in   1       ``clk``     back-invalidate credit return
-``ms_qrsp_valid`` in    1       ``clk``     query response or acknowledgement valid
-``ms_qrsp_data``  in    16      ``clk``     query response or acknowledgement
-``ms_qrsp_credit`` out  1       ``clk``     query-response credit return, forced 0 in reset
-``apb_pclk``      in    1                   APB clock, 100 MHz, asynchronous to ``clk``
-``apb_presetn``   in    1       async       APB reset, active low
-``apb_psel``      in    1       ``apb_pclk``
-``apb_penable``   in    1       ``apb_pclk``
-``apb_pwrite``    in    1       ``apb_pclk``
-``apb_paddr``     in    12      ``apb_pclk`` byte address, bits [1:0] ignored
-``apb_pwdata``    in    32      ``apb_pclk``
-``apb_prdata``    out   32      ``apb_pclk``
-``apb_pready``    out   1       ``apb_pclk`` forced 0 in APB reset
-``apb_pslverr``   out   1       ``apb_pclk``
-``test_mode``     in    1       static      1 in scan test, 0 otherwise
-``scan_enable``   in    1       ``clk``     scan shift enable, also the clock gates' test enable
-``scan_bypass``   in    4       static      bit p skips bank p's scan segments
-``scan_in``       in    17      see below   chains 0 to 15 on ``clk``, 16 on ``apb_pclk``
-``scan_out``      out   17      see below
-================  ====  ======  ==========  =====================================
+==================  ===  =====  ============  ====================================================
+Port                Dir  Width  Clock         Description
+==================  ===  =====  ============  ====================================================
+``clk``             in   1                    main clock, 850 MHz
+``rst_n``           in   1      async         main reset, active low
+``hn_req_valid``    in   1      ``clk``       request valid
+``hn_req_ready``    out  1      ``clk``       request ready, from a flop, forced 0 in reset
+``hn_req_data``     in   64     ``clk``       request, see below
+``hn_rsp_valid``    out  1      ``clk``       response valid, forced 0 in reset
+``hn_rsp_ready``    in   1      ``clk``       response ready
+``hn_rsp_data``     out  48     ``clk``       response, see below
+``ms_qry_valid``    out  1      ``clk``       query valid, forced 0 in reset
+``ms_qry_data``     out  88     ``clk``       query message
+``ms_qry_credit``   in   1      ``clk``       query credit return
+``ms_binv_valid``   out  1      ``clk``       back-invalidate valid, forced 0 in reset
+``ms_binv_data``    out  80     ``clk``       back-invalidate message
+``ms_binv_credit``  in   1      ``clk``       back-invalidate credit return
+``ms_qrsp_valid``   in   1      ``clk``       query response or acknowledgement valid
+``ms_qrsp_data``    in   16     ``clk``       query response or acknowledgement
+``ms_qrsp_credit``  out  1      ``clk``       query-response credit return, forced 0 in reset
+``apb_pclk``        in   1                    APB clock, 100 MHz, asynchronous to ``clk``
+``apb_presetn``     in   1      async         APB reset, active low
+``apb_psel``        in   1      ``apb_pclk``
+``apb_penable``     in   1      ``apb_pclk``
+``apb_pwrite``      in   1      ``apb_pclk``
+``apb_paddr``       in   12     ``apb_pclk``  byte address, bits [1:0] ignored
+``apb_pwdata``      in   32     ``apb_pclk``
+``apb_prdata``      out  32     ``apb_pclk``
+``apb_pready``      out  1      ``apb_pclk``  forced 0 in APB reset
+``apb_pslverr``     out  1      ``apb_pclk``
+``test_mode``       in   1      static        1 in scan test, 0 otherwise
+``scan_enable``     in   1      ``clk``       scan shift enable, also the clock gates' test enable
+``scan_bypass``     in   4      static        bit p skips bank p's scan segments
+``scan_in``         in   17     see below     chains 0 to 15 on ``clk``, 16 on ``apb_pclk``
+``scan_out``        out  17     see below
+==================  ===  =====  ============  ====================================================
 
 Every ready, valid and credit output is the AND of its register and the raw
 reset pin of its domain, so it falls as soon as the reset is asserted and no
@@ -91,14 +91,14 @@ port takes part in a transfer while the logic behind it is in reset.
 Requests (``hn_req_data``, 64 bits)
 -----------------------------------
 
-=======  ===========  ============================================
-Bits     Field        Values
-=======  ===========  ============================================
-[1:0]    opcode       0 read, 1 read-unique, 2 evict, 3 reserved
-[6:2]    cluster      requesting cluster, 0 to 31
-[17:7]   txn          transaction id, returned in the response
-[63:18]  line         line address PA[51:6]
-=======  ===========  ============================================
+=======  =======  ==========================================
+Bits     Field    Values
+=======  =======  ==========================================
+[1:0]    opcode   0 read, 1 read-unique, 2 evict, 3 reserved
+[6:2]    cluster  requesting cluster, 0 to 31
+[17:7]   txn      transaction id, returned in the response
+[63:18]  line     line address PA[51:6]
+=======  =======  ==========================================
 
 * A read adds the requester to the line's presence vector.
 * A read-unique sets the vector to the requester alone.
@@ -112,14 +112,14 @@ Bits     Field        Values
 Responses (``hn_rsp_data``, 48 bits)
 ------------------------------------
 
-=======  ===========  ============================================
-Bits     Field        Values
-=======  ===========  ============================================
-[10:0]   txn          the request's transaction id
-[12:11]  status       0 MISS, 1 HIT, 2 reserved, 3 ERROR
-[44:13]  holders      presence vector before the request, requester's bit cleared
-[47:45]  reserved     0
-=======  ===========  ============================================
+=======  ========  ===========================================================
+Bits     Field     Values
+=======  ========  ===========================================================
+[10:0]   txn       the request's transaction id
+[12:11]  status    0 MISS, 1 HIT, 2 reserved, 3 ERROR
+[44:13]  holders   presence vector before the request, requester's bit cleared
+[47:45]  reserved  0
+=======  ========  ===========================================================
 
 MISS means that the line was not tracked. For a read or read-unique it has now
 been allocated, and holders is 0. HIT means that the line was tracked, and
@@ -130,14 +130,14 @@ given for every accepted request, except across ``rst_n``.
 Queries (``ms_qry_data``, 88 bits)
 ----------------------------------
 
-=======  ===========  ============================================
-Bits     Field        Values
-=======  ===========  ============================================
-[40:0]   line         slice-local line address PA[51:11] of the candidate
-[72:41]  targets      clusters asked, never 0
-[79:73]  id           {generation, bank[1:0], entry[3:0]}
-[87:80]  reserved     0
-=======  ===========  ============================================
+=======  ========  ===================================================
+Bits     Field     Values
+=======  ========  ===================================================
+[40:0]   line      slice-local line address PA[51:11] of the candidate
+[72:41]  targets   clusters asked, never 0
+[79:73]  id        {generation, bank[1:0], entry[3:0]}
+[87:80]  reserved  0
+=======  ========  ===================================================
 
 Each target answers once on the query-response channel with whether it still
 holds the line.
@@ -145,13 +145,13 @@ holds the line.
 Back-invalidates (``ms_binv_data``, 80 bits)
 --------------------------------------------
 
-=======  ===========  ============================================
-Bits     Field        Values
-=======  ===========  ============================================
-[40:0]   line         slice-local line address PA[51:11] of the victim
-[72:41]  targets      clusters that must invalidate, never 0
-[79:73]  id           {generation, bank[1:0], entry[3:0]}
-=======  ===========  ============================================
+=======  =======  ================================================
+Bits     Field    Values
+=======  =======  ================================================
+[40:0]   line     slice-local line address PA[51:11] of the victim
+[72:41]  targets  clusters that must invalidate, never 0
+[79:73]  id       {generation, bank[1:0], entry[3:0]}
+=======  =======  ================================================
 
 The channel implies the kind, so the id carries no kind bit and a 4-bit entry
 number fits for up to 16 entries. Each target acknowledges once on the
@@ -161,17 +161,17 @@ accepted any write-back of it.
 Query responses and acknowledgements (``ms_qrsp_data``, 16 bits)
 ----------------------------------------------------------------
 
-=======  ===========  ============================================
-Bits     Field        Values
-=======  ===========  ============================================
-[0]      held         query answer: 1 if the cluster still holds the line; 0 for an acknowledgement
-[5:1]    cluster      the answering cluster
-[9:6]    entry        entry number from the id
-[11:10]  bank         bank from the id
-[12]     generation   generation from the id
-[13]     kind         0 query answer, 1 back-invalidate acknowledgement
-[15:14]  reserved     ignored
-=======  ===========  ============================================
+=======  ==========  =============================================================================
+Bits     Field       Values
+=======  ==========  =============================================================================
+[0]      held        query answer: 1 if the cluster still holds the line; 0 for an acknowledgement
+[5:1]    cluster     the answering cluster
+[9:6]    entry       entry number from the id
+[11:10]  bank        bank from the id
+[12]     generation  generation from the id
+[13]     kind        0 query answer, 1 back-invalidate acknowledgement
+[15:14]  reserved    ignored
+=======  ==========  =============================================================================
 
 A response whose generation differs from the slice's current generation is
 dropped, and its credit is still returned. So is one that names an entry that
@@ -181,13 +181,13 @@ outstanding targets.
 Credits
 -------
 
-============  ==================  ==================  =========================
-Channel       Sender              Initial credits     Credit returned by
-============  ==================  ==================  =========================
-query         slice               ``QRY_CREDITS``     ``ms_qry_credit`` pulse
-back-inv.     slice               ``BINV_CREDITS``    ``ms_binv_credit`` pulse
-query resp.   mesh stop           ``QRSP_CREDITS``    ``ms_qrsp_credit`` pulse
-============  ==================  ==================  =========================
+===========  =========  ================  ========================
+Channel      Sender     Initial credits   Credit returned by
+===========  =========  ================  ========================
+query        slice      ``QRY_CREDITS``   ``ms_qry_credit`` pulse
+back-inv.    slice      ``BINV_CREDITS``  ``ms_binv_credit`` pulse
+query resp.  mesh stop  ``QRSP_CREDITS``  ``ms_qrsp_credit`` pulse
+===========  =========  ================  ========================
 
 A sender sends only while it holds a credit and uses one per message. The slice
 returns a query-response credit at the latest 4 cycles after the response
@@ -206,20 +206,20 @@ ends with PSLVERR, and a write may or may not have taken effect. An access to an
 address that is not listed, or a write to a read-only register, ends with
 PSLVERR and has no effect, and reads return 0 on PSLVERR.
 
-=======  ==============  ======  ======  ==========================================
-Offset   Name            Access  Domain  Contents
-=======  ==============  ======  ======  ==========================================
-0x000    ID              RO      APB     0x5346_0100
-0x004    SCRATCH         RW      APB     32 bits, reset 0 by ``apb_presetn``
-0x008    STATUS          RO      APB     [0] clk_ready, [1] bist_busy, [2] bist_done, [3] bist_pass, each synchronized into ``apb_pclk``
-0x00C    BIST_CTRL       WO      clk     [0] start; reads as 0 without error
-0x010    BIST_FAIL       RO      clk     [21:0] fail flag of each macro, see below
-0x014    BIST_CYCLES     RO      clk     cycles of the last BIST run
-0x018    REQ_COUNT       RO      clk     requests accepted since ``rst_n``, wraps
-0x01C    QRY_COUNT       RO      clk     queries sent since ``rst_n``, wraps
-0x020    BINV_COUNT      RO      clk     back-invalidates sent since ``rst_n``, wraps
-0x024    CONFIG          RO      APB     [3:0] ``PENDING_QUERIES``, [7:4] ``WAIT_DEPTH``, [11:8] ``QRY_CREDITS``, [15:12] ``BINV_CREDITS``, [19:16] ``QRSP_CREDITS``
-=======  ==============  ======  ======  ==========================================
+======  ===========  ======  ======  ===========================================================================================================================
+Offset  Name         Access  Domain  Contents
+======  ===========  ======  ======  ===========================================================================================================================
+0x000   ID           RO      APB     0x5346_0100
+0x004   SCRATCH      RW      APB     32 bits, reset 0 by ``apb_presetn``
+0x008   STATUS       RO      APB     [0] clk_ready, [1] bist_busy, [2] bist_done, [3] bist_pass, each synchronized into ``apb_pclk``
+0x00C   BIST_CTRL    WO      clk     [0] start; reads return 0
+0x010   BIST_FAIL    RO      clk     [21:0] fail flag of each macro, see below
+0x014   BIST_CYCLES  RO      clk     cycles of the last BIST run
+0x018   REQ_COUNT    RO      clk     requests accepted since ``rst_n``, wraps
+0x01C   QRY_COUNT    RO      clk     queries sent since ``rst_n``, wraps
+0x020   BINV_COUNT   RO      clk     back-invalidates sent since ``rst_n``, wraps
+0x024   CONFIG       RO      APB     [3:0] ``PENDING_QUERIES``, [7:4] ``WAIT_DEPTH``, [11:8] ``QRY_CREDITS``, [15:12] ``BINV_CREDITS``, [19:16] ``QRSP_CREDITS``
+======  ===========  ======  ======  ===========================================================================================================================
 
 ``clk_ready`` is 1 when ``clk``'s domain is out of reset and no array clear is
 running. ``bist_pass`` and ``BIST_FAIL`` are valid when ``bist_done`` is 1. A
@@ -241,39 +241,39 @@ Bank partition ports
 Every bank port is on ``clk``. The bank's ``rst_n`` is the top's synchronized
 reset, used synchronously.
 
-==================  ====  =====  ===============================================
-Port                Dir   Width  Description
-==================  ====  =====  ===============================================
-``clk``             in    1
-``rst_n``           in    1      synchronous reset from the top
-``test_mode``       in    1      static
-``scan_enable``     in    1
-``scan_in``         in    16     one segment of each of chains 0 to 15
-``scan_out``        out   16
-``req_valid``       in    1      request from the bank's ingress queue
-``req_ready``       out   1      from a flop
-``req_data``        in    57     {tag[30:0], set[7:0], txn[10:0], cluster[4:0], opcode[1:0]}
-``rsp_valid``       out   1      one response, from a flop
-``rsp_data``        out   45     {holders[31:0], status[1:0], txn[10:0]}
-``rsp_credit``      in    1      the top freed one entry of this bank's response queue
-``qry_valid``       out   1      query request
-``qry_ready``       in    1      the query engine took it
-``qry_data``        out   75     {entry[3:0], targets[31:0], tag[30:0], set[7:0]}
-``binv_valid``      out   1      back-invalidate request
-``binv_ready``      in    1      the back-invalidate queue took it
-``binv_data``       out   75     {entry[3:0], targets[31:0], tag[30:0], set[7:0]}
-``qrsp_valid``      in    1      an answer or acknowledgement for this bank
-``qrsp_data``       in    11     {kind, entry[3:0], cluster[4:0], held}
-``idle``            out   1      nothing in flight, wait buffer and entries empty
-``array_ready``     out   1      0 while the bank clears its sets
-``bist_mode``       in    1      macros belong to BIST, request input closed
-``bist_valid``      in    1      one BIST operation
-``bist_write``      in    1      1 write, 0 read and compare
-``bist_addr``       in    8      row
-``bist_data``       in    8      background byte, repeated across each macro's width
-``bist_clear``      in    1      clears the fail flags
-``bist_fail``       out   5      sticky fail flag of each macro, bit m as above
-==================  ====  =====  ===============================================
+===============  ===  =====  ===========================================================
+Port             Dir  Width  Description
+===============  ===  =====  ===========================================================
+``clk``          in   1
+``rst_n``        in   1      synchronous reset from the top
+``test_mode``    in   1      static
+``scan_enable``  in   1
+``scan_in``      in   16     one segment of each of chains 0 to 15
+``scan_out``     out  16
+``req_valid``    in   1      request from the bank's ingress queue
+``req_ready``    out  1      from a flop
+``req_data``     in   57     {tag[30:0], set[7:0], txn[10:0], cluster[4:0], opcode[1:0]}
+``rsp_valid``    out  1      one response, from a flop
+``rsp_data``     out  45     {holders[31:0], status[1:0], txn[10:0]}
+``rsp_credit``   in   1      the top freed one entry of this bank's response queue
+``qry_valid``    out  1      query request
+``qry_ready``    in   1      the query engine took it
+``qry_data``     out  75     {entry[3:0], targets[31:0], tag[30:0], set[7:0]}
+``binv_valid``   out  1      back-invalidate request
+``binv_ready``   in   1      the back-invalidate queue took it
+``binv_data``    out  75     {entry[3:0], targets[31:0], tag[30:0], set[7:0]}
+``qrsp_valid``   in   1      an answer or acknowledgement for this bank
+``qrsp_data``    in   11     {kind, entry[3:0], cluster[4:0], held}
+``idle``         out  1      nothing in flight, wait buffer and entries empty
+``array_ready``  out  1      0 while the bank clears its sets
+``bist_mode``    in   1      macros belong to BIST, request input closed
+``bist_valid``   in   1      one BIST operation
+``bist_write``   in   1      1 write, 0 read and compare
+``bist_addr``    in   8      row
+``bist_data``    in   8      background byte, repeated across each macro's width
+``bist_clear``   in   1      clears the fail flags
+``bist_fail``    out  5      sticky fail flag of each macro, bit m as above
+===============  ===  =====  ===========================================================
 
 The bank holds a response credit for each of the ``RSP_DEPTH`` entries of its
 response queue at the top. It reserves one when it issues a lookup and gives it
@@ -287,16 +287,16 @@ Pipeline and timing at the ports
 
 Without contention a request is answered 5 cycles after it is accepted.
 
-=================  ============================================================
+=================  ================================================
 Edge after accept  Where the request is
-=================  ============================================================
+=================  ================================================
 0                  top ingress register
 1                  bank input register, set check in the next cycle
 2                  macros latch the read address
 3                  row captured after the test bypass mux
 4                  compare and ranking done, bank response register
 5                  top egress register drives ``hn_rsp``
-=================  ============================================================
+=================  ================================================
 
 The merged row is loaded into one of the bank's two write-row registers and
 written into the set in the next cycle in which no read is issued. A bank issues
@@ -309,30 +309,30 @@ them.
 When requests meet
 ------------------
 
-==================================================  ==============================================================
-Case                                                Outcome
-==================================================  ==============================================================
-two requests to one set                             served in arrival order. The second waits in the wait buffer until the first's row is written
-request to a set with a query pending               waits in the wait buffer until the entry is freed, then is looked up in order
-request to a set with a back-invalidate pending     waits until every target has acknowledged and the entry is freed
-request for the victim line inside that window      the same: it waits, so it can never be answered as untracked
-query answer racing a request to the same set       the request waits. The answer is taken at once and decides the candidate
-acknowledgement racing a request                    the same: the request waits until the last acknowledgement frees the set
-requests to different sets of one bank              looked up in arrival order, at most one every 2 cycles
-wait buffer full                                    a request that must wait stalls the bank's input, then its ingress queue, then ``hn_req_ready``
-every pending entry in use                          the bank issues no lookup until one is freed, so its input stalls
-back-invalidate queue full                          the bank's entry waits to hand over its message, the set stays held
-query or back-invalidate credits exhausted          the message waits at the top. Entries stay held, other sets go on
-``hn_rsp_ready`` low                                responses wait in the response queues. When a bank's queue is full the bank issues no lookup
-``rst_n`` asserted in mid-traffic                   all in flight is discarded, outputs fall at once, credits restore, generation toggles
-first cycle after ``rst_n`` ends                    ``hn_req_ready`` stays 0 until every bank has cleared its 256 sets (about 260 cycles). A request offered then waits
-stale answer from before ``rst_n``                  dropped by its generation, its credit is returned
-``apb_presetn`` alone                               APB slave and handshake reset. The ``clk`` side finishes or drops its step and returns to idle. Traffic goes on
-first APB access after ``apb_presetn`` ends         served normally
-APB access during ``rst_n`` or an array clear       a ``clk`` register access ends with PSLVERR and no effect. APB registers answer normally
-BIST start with traffic live                        PSLVERR, no effect
-BIST running                                        ``hn_req_ready`` is 0 through BIST and the clear that follows it
-==================================================  ==============================================================
+===============================================  ===================================================================================================================
+Case                                             Outcome
+===============================================  ===================================================================================================================
+two requests to one set                          served in arrival order. The second waits in the wait buffer until the first's row is written
+request to a set with a query pending            waits in the wait buffer until the entry is freed, then is looked up in order
+request to a set with a back-invalidate pending  waits until every target has acknowledged and the entry is freed
+request for the victim line inside that window   the same: it waits, so it can never be answered as untracked
+query answer racing a request to the same set    the request waits. The answer is taken at once and decides the candidate
+acknowledgement racing a request                 the same: the request waits until the last acknowledgement frees the set
+requests to different sets of one bank           looked up in arrival order, at most one every 2 cycles
+wait buffer full                                 a request that must wait stalls the bank's input, then its ingress queue, then ``hn_req_ready``
+every pending entry in use                       the bank issues no lookup until one is freed, so its input stalls
+back-invalidate queue full                       the bank's entry waits to hand over its message, the set stays held
+query or back-invalidate credits exhausted       the message waits at the top. Entries stay held, other sets go on
+``hn_rsp_ready`` low                             responses wait in the response queues. When a bank's queue is full the bank issues no lookup
+``rst_n`` asserted in mid-traffic                all in flight is discarded, outputs fall at once, credits restore, generation toggles
+first cycle after ``rst_n`` ends                 ``hn_req_ready`` stays 0 until every bank has cleared its 256 sets (about 260 cycles). A request offered then waits
+stale answer from before ``rst_n``               dropped by its generation, its credit is returned
+``apb_presetn`` alone                            APB slave and handshake reset. The ``clk`` side finishes or drops its step and returns to idle. Traffic goes on
+first APB access after ``apb_presetn`` ends      served normally
+APB access during ``rst_n`` or an array clear    a ``clk`` register access ends with PSLVERR and no effect. APB registers answer normally
+BIST start with traffic live                     PSLVERR, no effect
+BIST running                                     ``hn_req_ready`` is 0 through BIST and the clear that follows it
+===============================================  ===================================================================================================================
 
 Drivers and loads
 -----------------

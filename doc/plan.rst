@@ -1,0 +1,358 @@
+Snoop filter slice specification
+================================
+
+The snoop filter slice (``snoop_slice``) records which of the chip's 32
+clusters may hold each line that one of the 32 home-node slices is responsible
+for. It tracks 8,192 lines, half of what the private L2 caches hold, in four
+address-interleaved banks. Each bank is a hardened partition (``snoop_bank``)
+placed four times, and holds 256 sets of 8 ways. The top holds the home-node
+interface, the query engine with its back-invalidate queue, the APB registers
+and the memory BIST controller. The design is in ASAP7 at 850 MHz (1.176 ns) at
+the SS corner, with 22 SRAM macros, memory BIST and scan.
+
+The ports, message formats, registers and the outcome of every meeting of
+requests are given in the interface specification (Snoop filter slice
+interfaces). This document gives the function, the micro-architecture, the
+clocking, the test structures, the floorplan and the budgets.
+
+Addresses and array contents
+----------------------------
+
+A line address is PA[51:6]. Bits PA[10:6] select the home-node slice and are
+not stored. PA[12:11] select the bank, PA[20:13] the set, and PA[51:21] form
+the 31-bit tag.
+
+A set is one row of 544 bits. The macros have no write mask, so every update
+rewrites the whole row.
+
+================================================  ======================  ====================================================
+Macro (instance)                                  Cell                    Row contents
+================================================  ======================  ====================================================
+tag 0, tag 1 (``u_tag0``, ``u_tag1``)             ``fakeram_256x128``     ways 0 to 3 and 4 to 7, each {valid, tag[30:0]}
+presence 0, 1 (``u_presence0``, ``u_presence1``)  ``fakeram_256x128``     ways 0 to 3 and 4 to 7, a 32-bit cluster vector each
+age (``u_age``)                                   ``fakeram7_256x32``     eight 4-bit ages
+queue A, B (top)                                  ``fakeregfile_128x64``  back-invalidate messages, 128 entries of 128 bits
+================================================  ======================  ====================================================
+
+The ages of a set are a permutation of the ranks 0 (youngest) to 7 (oldest).
+Making way w youngest adds one to the rank of every way younger than w and
+sets w to 0. A cleared set has every valid bit and vector at 0 and gives way w
+rank w. All three macro types have typical Liberty only, so sign-off derates
+them by 10%.
+
+Operation
+---------
+
+Lookups
+~~~~~~~
+
+The home-node pipeline sends a read, read-unique or evict on ``hn_req``. The
+top registers it, picks the bank by PA[12:11] and queues it for that bank. The
+bank reads the set, compares the eight tags and answers with the presence
+vector of the other holders as it was before the request.
+
+* A read that hits adds the requester to the vector and makes the way
+  youngest.
+* A read-unique that hits sets the vector to the requester alone and makes the
+  way youngest.
+* An evict that hits removes the requester. If the vector becomes empty the
+  valid bit is cleared and the ages are left alone.
+* An evict that misses changes nothing.
+* A read or read-unique that misses allocates. The lowest-numbered invalid way
+  is taken at once, with the requester alone in its vector, as youngest.
+
+Allocation in a full set
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a read or read-unique misses in a full set, the bank opens a pending
+entry, which holds the set, and records the three oldest ways as candidates.
+The query engine asks the holders of the first candidate whether they still
+hold it. When every target has answered and none holds the line, the way is
+reused. Otherwise the next candidate is queried. After three held candidates
+the oldest way is back-invalidated: its message goes into the 128-entry queue,
+which drains to the mesh stop as credits allow, and the way is reused for the
+new line at once. The entry then keeps the set held until every target has
+acknowledged, so a later request for the victim can never be answered as
+untracked while a cluster still holds it. A valid way always has a non-empty
+vector, so no query or back-invalidate is sent without a target.
+
+The entry stores way numbers, not row data. When a candidate must be queried
+or a way reused, the entry replays its set through the bank's pipeline, and
+the merge forms the query or writes the allocation. The set is held, so its row
+cannot have changed since the first lookup. The requester's response (MISS,
+with no holders) leaves when the allocation is written.
+
+Waiting requests
+~~~~~~~~~~~~~~~~
+
+A request to a held set, to a set whose row is read but not yet written, or to
+a set that already has a request waiting, goes into the bank's wait buffer
+(``WAIT_DEPTH`` = 4). Requests to one set are served in arrival order, and
+requests to other sets keep flowing past. A request that must wait while the
+wait buffer is full stalls the bank's input, then its ingress queue, then
+``hn_req_ready``. This stall is accepted, because the valid/ready interface has
+no retry.
+
+Ids and generations
+~~~~~~~~~~~~~~~~~~~
+
+Query and back-invalidate ids are {generation, bank, entry}. The generation
+bit toggles each time ``rst_n`` is released, and an answer or acknowledgement
+of the other generation is dropped. The flop that holds it has no reset, so its
+value after power-up is unknown. Only a change between the query and its
+answer matters.
+
+Units
+-----
+
+=====  =====================  ==================================================================================
+Level  Unit                   Job
+=====  =====================  ==================================================================================
+top    ingress                ``hn_req`` register, ready from a flop, four queues of ``INGRESS_DEPTH``, dispatch
+top    egress                 four response queues of ``RSP_DEPTH``, round-robin merge, ``hn_rsp`` register
+top    query engine           round-robin over the banks' queries, ids, credits, answer routing
+top    back-invalidate queue  round-robin over the banks, macros A and B, credits
+top    APB block              APB slave on ``apb_pclk``, handshake into ``clk``, registers
+top    BIST controller        March C- over all 22 macros at ``clk``, fail flags
+top    test control           reset synchronizers, scan bypass muxes, clock-gate test enables
+bank   set check              one-cycle compare against held sets, rows in flight and the wait buffer
+bank   array access           read and write arbitration, BIST and test muxes
+bank   lookup                 tag compare, ranking of the three oldest ways, holders
+bank   merge                  new row, held in a write-row register until written
+bank   pending queries        ``PENDING_QUERIES`` entries, answer counting, candidate order, replays
+bank   wait buffer            ``WAIT_DEPTH`` entries, in order per set
+bank   BIST interface         applies the controller's operations to five macros, compares
+=====  =====================  ==================================================================================
+
+Bank pipeline
+-------------
+
+A lookup is answered within 8 cycles of acceptance without contention. It
+takes 5.
+
+=================  ================================================
+Edge after accept  Where the request is
+=================  ================================================
+0                  top ingress register
+1                  bank input register, set check in the next cycle
+2                  macros latch the read address
+3                  row captured after the test bypass mux
+4                  compare and ranking done, bank response register
+5                  top egress register drives ``hn_rsp``
+=================  ================================================
+
+The bank macros are single-port, so a bank does one read or one write a cycle.
+The merged row is loaded into one of two write-row registers and written in the
+next cycle in which no read is issued. A read is issued only when a write-row
+register, a response credit and, for a new request, a free pending entry are
+reserved for its result. Otherwise the input stalls and the oldest waiting
+write takes the port. A reservation that turns out not to be needed is given
+back. In each cycle a replay goes first, then the oldest wait-buffer entry
+whose set is free, then the input register.
+
+With one write-row register and reads that always win, two requests to one
+bank in consecutive cycles would overwrite the first merged row before it is
+written, and a presence update would be lost. The reservation rule and the
+second write-row register remove that case and keep one lookup every 2 cycles
+in each bank. Four banks then accept one request per cycle when the requests
+rotate over them.
+
+Clocks, resets and modes
+------------------------
+
+============  ============  ====================================  ==================================
+Clock         Port          Period                                Domain
+============  ============  ====================================  ==================================
+``clk``       ``clk``       1.176 ns (func, bist), 10 ns (shift)  all but the APB slave
+``apb_pclk``  ``apb_pclk``  10 ns in every mode                   APB slave, asynchronous to ``clk``
+============  ============  ====================================  ==================================
+
+Scan shift uses the functional clock ports at 100 MHz, so no clock mux is
+needed. ``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the APB domain.
+Each is asserted asynchronously and released through a two-stage reset
+synchronizer. All other flops use the synchronized reset synchronously,
+because ASAP7's scan flops have no asynchronous reset. In ``test_mode`` the
+reset pin bypasses the synchronizer, so scan patterns control the reset. Every
+ready, valid and credit output is the AND of its flop and the raw reset pin of
+its domain.
+
+``rst_n`` discards every transaction in flight, and the neighbours' channel
+ends reset with it (see the integration notes). After ``rst_n`` every bank
+writes the cleared row into its 256 sets before ``hn_req_ready`` rises.
+``apb_presetn`` alone resets the APB slave and its handshake, and the ``clk``
+side of the handshake returns to idle.
+
+=====  =============  ===============  =============================================
+Mode   ``test_mode``  ``scan_enable``  What is timed
+=====  =============  ===============  =============================================
+func   0              0                functional paths at 850 MHz, BIST idle
+bist   0              0                BIST paths through the macro muxes at 850 MHz
+shift  1              free             scan shift and scan capture at 100 MHz
+=====  =============  ===============  =============================================
+
+In the shift mode ``scan_enable`` has no case value, so both the shift paths
+and the capture paths through the macro bypass mux get setup and hold checks.
+
+Clock gates are the kit's ICG behind a wrapper (``clock_gate``), with the test
+enable on ``scan_enable``. Synchronizers and memories also stand behind
+wrappers.
+
+Test
+----
+
+Scan
+~~~~
+
+There are 17 scan chains of at most 1,500 flops. Chains 0 to 15 are on
+``clk``, and each runs through one segment of the top and one segment in each
+bank, in the order top, NW, NE, SW, SE. ``scan_bypass[p]`` makes the top skip
+bank p's segments, so a chain stays whole with any bank left out. Chain 16 holds
+the APB domain's flops on ``apb_pclk``, so no chain crosses clock domains.
+Synchronizer and reset-synchronizer flops are not scanned, and no chain ends on
+a synchronizer's first stage.
+
+In ``test_mode`` every macro's read data is replaced by its own registered
+write data, so the logic behind the macros is controllable in scan capture.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST controller runs a March C- test on all 22 macros at the main clock,
+the four banks and the queue macros in parallel. March C- makes 10 operations
+on each row: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
+either (r0). It runs once for each of eight data backgrounds (0x00, 0x55, 0x33,
+0x0F, and each of these XORed with the row's parity), each byte repeated across
+the macro's width. One background takes 10 x 256 = 2,560 cycles, and eight take
+20,480, within the 40,000-cycle limit. The queue macros take part in the
+operations on rows 0 to 127. Status is read back over APB as go/no-go and 22
+fail flags (the register map is in the interface specification). BIST destroys
+the array contents, so the arrays are cleared after it.
+
+Floorplan
+---------
+
+Outline rule
+~~~~~~~~~~~~
+
+The outline follows from the bank's measured area, and ``flow/outline.tcl``
+recomputes it on every run. The bank's core height is the macro height (84 um)
+plus a strip for the pins, rounded up to two rows. Its width makes the cells,
+taps and macros fill 54% of the core. The slice is a 3:2 rectangle built around
+two rows of banks and the TSV field between them:
+
+* slice height H = 2h + f + 2 + 24, with h the bank's height, f the field's
+  height, 2 um for the keep-out above and below the field and two 12 um
+  channels
+* slice width W = 1.5 H = 2w + 12 plus the edge margins, with w the bank's
+  width
+* field area g f = 0.1 W H, centred on the horizontal midline, 60% of the way
+  east
+
+The TSV field and a 1 um keep-out around it hold no cells and no M1 to M7
+routing. They are drawn as a hard placement blockage and as routing
+blockages on M1 to M7. Only the M8 and M9 power straps cross the field, which
+follows the keep-out practice of stacked designs (Design and Analysis of 3D-MAPS,
+section on the TSV and bond-pad design).
+
+Bank
+~~~~
+
+The bank's pins lie on its south edge on M5. Seen from the west, the bank holds
+tag 0, the logic column of ways 0 to 3, presence 0, a spine with the age macro
+at the pin edge, presence 1, the logic column of ways 4 to 7 and tag 1. Every
+macro stands upright with its pin edge facing a logic column, and the age macro
+sits back to back with presence 0. The bank routes on M2 to M6, and its supply
+pins are its M6 straps.
+
+Slice
+~~~~~
+
+The banks NW and NE stand in the north row unmirrored (R0), and SW and SE in
+the south row mirrored about the X axis (MX), so every bank's pins face the
+middle band. The channels between the bank rows and the keep-out, and between
+NW and NE and between SW and SE, are 12 um wide. The top's logic sits in the hub
+at the west end of the middle band, with the two queue macros back to back on
+its north side. Soft placement blockages over the channels keep the top's cells
+in the hub and leave the channels to wires and repeaters.
+
+============================  =====  ==================================
+Pin group                     Edge   Layer and extent
+============================  =====  ==================================
+``hn_*``, ``clk``, ``rst_n``  west   M4, along the hub
+``ms_*``                      north  M7, over NW straight above the hub
+``apb_*``, test               south  M7, over SW
+============================  =====  ==================================
+
+The mesh-stop and APB pins reach the hub on M7 over NW and SW, because a bank
+routes only on M1 to M6.
+
+Power
+~~~~~
+
+The bank has M1 and M2 rails and M5 and M6 straps, and brings its supply up on
+M6. The top adds M7 straps and an M8 and M9 mesh, which also crosses the field.
+Static IR drop is 3% per rail in total, shared as 1% inside a bank and 2% at
+the top, with 3.0 mW for each 256x128, 1.2 mW for each 256x32 and 2.5 mW for
+each 128x64 macro.
+
+Budgets
+-------
+
+All figures are at the SS corner, in picoseconds, with port delays counted from
+the mean clock arrival at the registers. Each row deducts 35 ps of uncertainty,
+the flop's or macro's own clock-to-output and setup, the 60 ps of slack that
+functional macro paths must keep, and then divides by 1.05 for the derate.
+
+====================  =============  =======================
+Path                  Fixed items    Left for logic and wire
+====================  =============  =======================
+flop to flop          80 + 31        981
+flop to macro input   80 + 50 + 60   906
+macro output to flop  240 + 31 + 60  771
+``hn_`` input (470)   470 + 31       610
+``hn_`` output (470)  470 + 80       563
+``ms_`` input (650)   650 + 31       438
+``ms_`` output (650)  650 + 80       391
+bank input (470)      470 + 31       610
+bank output (420)     420 + 80       610
+====================  =============  =======================
+
+The flop's clock-to-output is 80 ps (DFFHQNx1 at SS, derated), its setup 31 ps,
+and the macros' access time 240 ps (218 ps in their typical Liberty, derated by
+10%).
+
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+One constraint set holds for all four copies, so it is sized for NE and SE,
+whose routes from the hub run about 250 um through the channels. With BUFx8
+repeaters every 100 um a route takes 79 ps per 100 um, so 250 um take 210 ps
+derated. The top's own logic on a boundary path is allowed 150 ps, and the
+offset between the two levels' mean clock arrivals 30 ps.
+
+* Bank input delay = 80 (top flop) + 150 (top logic) + 210 (wire) + 30 (offset)
+  = 470 ps.
+* Bank output delay = 210 (wire) + 150 (top logic) + 31 (top setup) + 30
+  (offset) = 421 ps, used as 420 ps.
+
+NW and SW use under 30 um of wire, so their paths keep about 185 ps more slack
+on the top's side. A path must never leave a bank and return to a bank in the
+same cycle through top logic alone, because the budget covers one crossing of
+the channel. In the shift mode every bank port has 5,000 ps in and out. Every
+minimum delay is 0.
+
+Test port budgets
+~~~~~~~~~~~~~~~~~
+
+=====================================  =======  ======================  ================
+Port                                   Clock    func, bist              shift
+=====================================  =======  ======================  ================
+``scan_in[15:0]``, ``scan_out[15:0]``           ``clk`` 470 in and out  4,000 in and out
+``scan_in[16]``, ``scan_out[16]``               ``apb_pclk`` 4,000      4,000
+``scan_enable``                        ``clk``  case value 0            4,000 in, free
+``scan_bypass[3:0]``                   ``clk``  case value 0            4,000 in, free
+``test_mode``                          static   case value 0            case value 1
+=====================================  =======  ======================  ================
+
+``scan_bypass`` is free in the shift mode, so both legs of every bypass mux
+are timed.
