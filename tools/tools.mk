@@ -1,0 +1,79 @@
+# Tool commands and synthesis targets
+
+# Tools
+SYNTH := gatesyn
+PNR := laypnr
+PNR_EXE := $(shell command -v $(PNR))
+SIM := poppy sim
+SIM_VERILATE := poppy verilate
+EQCHECK := eqcheck
+
+# Thread counts
+SYNTH_THREADS ?= 4
+EQCHECK_THREADS ?= 4
+PNR_THREADS ?= 4
+SIM_THREADS ?= 2
+
+# Canned command lines
+PNR_RUN = $(PNR) -no_splash -threads $(PNR_THREADS) -exit
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Four-state simulation: $(call SIM_FOUR_STATE,FILE_LIST,TOP,SEED,PLUSARGS)
+SIM_FOUR_STATE = $(SIM) -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) -j $(SIM_THREADS) $(4)
+
+# Slow-corner Liberty of the cells in three thresholds, then the macros
+ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(addprefix $(ASAP7_NLDM)/,fakeram_256x128.lib fakeram7_256x32.lib fakeregfile_128x64.lib)
+
+# RTL in the order of the file list
+RTL_LIST ?= rtl/files.f
+RTL_SOURCES = $(wildcard $(filter-out +% -%,$(shell sed -e 's/\#.*//' -e 's://.*::' $(RTL_LIST) 2>/dev/null)))
+BANK_SOURCES = $(filter-out rtl/top/%,$(RTL_SOURCES))
+
+# Largest share of SLVT cells at each level, in percent
+SLVT_LIMIT_PCT ?= 35
+
+.PHONY: synth-bank synth-slice equivalence-bank
+
+# Synthesis
+synth-bank: build/snoop_bank/synth.v
+synth-slice: build/snoop_slice/synth.v
+
+build/snoop_bank/synth.v: tools/synth.tcl $(RTL_LIST) $(BANK_SOURCES) $(wildcard constraints/snoop_bank/*.sdc)
+	@mkdir -p $(@D)
+	@echo "synth-bank: log in $(@D)/synth.log"
+	$(SYNTH_RUN) snoop_bank $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT_PCT) $(RTL_LIST) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep -h '^synth:\|FLOW-040' $(@D)/synth.log
+
+build/snoop_slice/synth.v: tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) $(wildcard constraints/snoop_slice/*.sdc)
+	@mkdir -p $(@D)
+	@echo "synth-slice: log in $(@D)/synth.log"
+	$(SYNTH_RUN) snoop_slice $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT_PCT) $(RTL_LIST) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep -h '^synth:\|FLOW-040' $(@D)/synth.log
+
+# Bank equivalence against the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with its
+# inputs one level down. After the scan swap, give EQCHECK_SCAN=1: scan_enable is held at 0 and scan_out is left out.
+# A fragment that sets EQCHECK_NETLIST after this include also names that netlist as a prerequisite of equivalence-bank.
+EQCHECK_NETLIST ?= build/snoop_bank/synth.v
+EQCHECK_HINTS ?= build/snoop_bank/stages
+EQCHECK_SCAN ?= 0
+EQCHECK_CONSTANTS = $(if $(filter 1,$(EQCHECK_SCAN)),constants: {scan_enable: 0})
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQCHECK_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)'))
+
+equivalence-bank: $(EQCHECK_NETLIST)
+	@echo "equivalence-bank: $(EQCHECK_NETLIST) against the RTL"
+	work=$$(realpath -m build/snoop_bank/eqcheck) && rm -rf $$work && mkdir -p $$work/inputs && \
+	$(SYNTH) ref --top snoop_bank $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+	  $(if $(filter 1,$(EQCHECK_SCAN)),--remove-port scan_out) \
+	  --findings $$work/inputs/ref.findings -o $$work/inputs/ref.v $(BANK_SOURCES) && \
+	$(if $(filter 1,$(EQCHECK_SCAN)),tclsh tools/eqcheck/drop_port.tcl snoop_bank scan_out $(EQCHECK_NETLIST) $$work/inputs/netlist.v,cp $(EQCHECK_NETLIST) $$work/inputs/netlist.v) && \
+	cp -r $(EQCHECK_HINTS) $$work/inputs/stages && \
+	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@CONSTANTS@|$(EQCHECK_CONSTANTS)|" \
+	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" tools/eqcheck/snoop_bank.yaml > $$work/job.yaml && \
+	cd $$work && $(EQCHECK) --config job.yaml
+	@echo "equivalence-bank: equivalent"
