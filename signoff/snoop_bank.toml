@@ -27,3 +27,34 @@ model = ["sim/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/models/fakeram7_256x32.v"]
+
+# Drivers and loads: top flops and channel repeaters drive the bank's ports
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Port budgets for the farthest placed copy, from the specification's budget section
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.88]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan flops and chains
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

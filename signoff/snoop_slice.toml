@@ -37,3 +37,59 @@ name = "snoop_bank"
 lef = "build/snoop_bank/snoop_bank.lef"
 gds = "build/snoop_bank/final.gds"
 lib = { slow = "build/snoop_bank/snoop_bank_ss.lib", typical = "build/snoop_bank/snoop_bank_tt.lib", fast = "build/snoop_bank/snoop_bank_ff.lib" }
+
+# Drivers and loads of the home node, mesh stop, APB and tester
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Functional ports keep their budgets while shifting
+[[timing.port]]
+name = ["hn_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["ms_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+# Test ports take 40% of their clock's period
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_enable", "scan_bypass*", "test_mode"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func", "bist"]
+reason = "asynchronous pins, each released by its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "in scan test the reset bypass drives each domain from its pin"
+
+# APB handshake and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.clk_ready", "u_bist.bist_busy", "u_bist.bist_done", "u_bist.bist_pass", "u_registers.acknowledge", "u_apb.request"]
+reason = "status flags and the APB request handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_select", "u_apb.request_write", "u_apb.request_start", "u_registers.response_data", "u_registers.response_error"]
+reason = "held stable while the synchronized request or acknowledge is high"
+
+# Scan flops and chains
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

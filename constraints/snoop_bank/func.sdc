@@ -1,0 +1,18 @@
+# Bank functional mode
+
+set clk_period 1176
+source constraints/snoop_bank/clocks.sdc
+
+# Hold the test controls and the BIST link in their functional state
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_enable]
+set_case_analysis 0 [get_ports bist_mode]
+
+# Give the macros to the lookup. Their input muxes follow the registered BIST flag, whose flop has only an
+# inverted output.
+set_case_analysis 1 [get_pins {u_bist.active$*/QN}]
+
+set input_budget 800
+set reset_budget 500
+set output_budget 880
+source constraints/snoop_bank/ports.sdc
