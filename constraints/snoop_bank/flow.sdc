@@ -9,5 +9,8 @@ set reset_budget 500
 set output_budget 880
 source constraints/snoop_bank/ports.sdc
 
-# Time the static test_mode as arriving with the clock, so that repair does not chase its select paths
-set_input_delay {*}$clk_arrival 0 [get_ports test_mode]
+# Give the test controls fixed shares of the cycle. Their trees fan out to every bypass mux and scan flop, and
+# without a bound repair leaves them so slow that the top cannot meet the bank's timing model.
+set_input_delay {*}$clk_arrival -max 300 [get_ports test_mode]
+set_input_delay {*}$clk_arrival -max 720 [get_ports scan_enable]
+set_output_delay {*}$clk_arrival -max 770 [get_ports scan_out*]

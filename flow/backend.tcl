@@ -1,0 +1,85 @@
+# Back-end session set-up
+
+source flow/common.tcl
+source flow/$design/backend.tcl
+
+# Read the cells, macros and blocks of each analysis corner
+proc read_corner_libraries {corners} {
+  global platform vt_flavors macro_cells corner_libs
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set kit_corner [string toupper $corner]
+    foreach flavor $vt_flavors {
+      # Skip the later SIMPLE library of the RVT fast corner, which lacks some arcs of the first.
+      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}VT_${kit_corner}_nldm_2\[12\]*.lib*]] {
+        read_liberty {*}$option $lib
+      }
+    }
+    # The macros have a typical view only, which stands for every corner under the derate of the constraints.
+    foreach cell $macro_cells {
+      read_liberty {*}$option $platform/lib/NLDM/$cell.lib
+    }
+    if {[dict exists $corner_libs $corner]} {
+      foreach lib [dict get $corner_libs $corner] {
+        read_liberty {*}$option $lib
+      }
+    }
+  }
+}
+
+# Open a stage's database for the given corners
+proc open_backend_stage {stage corners} {
+  global results
+  read_corner_libraries $corners
+  read_db $results/$stage.odb
+}
+
+# Report setup at the slow corner and hold at every corner
+proc report_corner_slack {label} {
+  global setup_corner analysis_corners
+  set corner [sta::find_corner $setup_corner]
+  set setup [sta::worst_slack -max -corner $corner]
+  set tns [sta::total_negative_slack -max -corner $corner]
+  set line [format "%s: setup WNS %.1f ps TNS %.1f ps at %s" $label $setup $tns $setup_corner]
+  set hold {}
+  foreach name $analysis_corners {
+    set slack [sta::worst_slack -min -corner [sta::find_corner $name]]
+    lappend hold $slack
+    append line [format ", hold WNS %.1f ps at %s" $slack $name]
+  }
+  puts $line
+  return [list $setup $tns [tcl::mathfunc::min {*}$hold]]
+}
+
+# Write the worst paths of both corners into a report
+proc report_corner_paths {file} {
+  global setup_corner hold_corner
+  report_checks -path_delay max -corner $setup_corner -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} > $file
+  report_checks -path_delay min -corner $hold_corner -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded >> $file
+  puts "Wrote $file"
+}
+
+# Report each macro's clock arrival against the registers' mean, at every corner
+proc report_macro_clocks {} {
+  global analysis_corners
+  foreach corner $analysis_corners {
+    set mean [mean_clock_arrival clk $corner]
+    puts [format "Mean clock arrival at the registers %.1f ps at %s" $mean $corner]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/clk]
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        puts [format "  %s clock %.1f ps, %+.1f ps from the mean" [$inst getName] [expr {($early + $late) / 2}] \
+          [expr {($early + $late) / 2 - $mean}]]
+      }
+    }
+  }
+}

@@ -1,0 +1,119 @@
+# Layout stages through placement
+
+OPENROAD ?= openroad
+PICTURE_WIDTH ?= 1200
+FLOW_SCRIPTS := flow/common.tcl flow/scan.tcl
+BANK_DIR := build/snoop_bank
+SLICE_DIR := build/snoop_slice
+BROKEN_DIR := build/pnr/broken
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: place-bank place-slice check-floorplan check-floorplan-bank check-floorplan-slice \
+	check-floorplan-fails picture-bank picture-slice
+
+place-bank: $(BANK_DIR)/place.def $(BANK_DIR)/snoop_bank_place.lef
+place-slice: $(SLICE_DIR)/place.def
+
+# Run one layout script for a level, with its log beside the results
+# $(1) level, $(2) script, $(3) log name
+define layout_step
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(3)"
+	DESIGN=$(1) $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# Stages of one level, each from the database of the one before
+# $(1) level
+define level_rules
+build/$(1)/area.tcl: build/$(1)/synth.v flow/area.tcl flow/$(1)/settings.tcl $(FLOW_SCRIPTS)
+	$$(call layout_step,$(1),flow/area.tcl,0_area)
+
+build/$(1)/outline.tcl: build/$(1)/area.tcl flow/outline.tcl flow/$(1)/settings.tcl
+	@echo "$(1): outline"
+	tclsh flow/outline.tcl $(1) build/$(1)
+
+build/$(1)/1_floorplan.odb: build/$(1)/outline.tcl flow/floorplan.tcl flow/$(1)/floorplan.tcl
+	$$(call layout_step,$(1),flow/floorplan.tcl,1_floorplan)
+
+build/$(1)/2_tapcell.odb: build/$(1)/1_floorplan.odb flow/tapcell.tcl
+	$$(call layout_step,$(1),flow/tapcell.tcl,2_tapcell)
+
+build/$(1)/3_power_grid.odb: build/$(1)/2_tapcell.odb flow/power_grid.tcl flow/$(1)/pdn.tcl
+	$$(call layout_step,$(1),flow/power_grid.tcl,3_power_grid)
+
+build/$(1)/4_scan_swap.odb: build/$(1)/3_power_grid.odb flow/scan_swap.tcl
+	$$(call layout_step,$(1),flow/scan_swap.tcl,4_scan_swap)
+
+build/$(1)/5_global_place.odb: build/$(1)/4_scan_swap.odb flow/global_place.tcl $(wildcard constraints/$(1)/*.sdc)
+	$$(call layout_step,$(1),flow/global_place.tcl,5_global_place)
+
+build/$(1)/6_repair.odb: build/$(1)/5_global_place.odb flow/repair.tcl $(wildcard constraints/$(1)/*.sdc)
+	$$(call layout_step,$(1),flow/repair.tcl,6_repair)
+
+build/$(1)/7_detail_place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/6_repair.odb flow/detail_place.tcl
+	$$(call layout_step,$(1),flow/detail_place.tcl,7_detail_place)
+	@grep -h "^Placed WNS" build/$(1)/logs/7_detail_place.log
+endef
+
+$(eval $(call level_rules,snoop_bank))
+$(eval $(call level_rules,snoop_slice))
+
+# Bank abstract for the top: LEF and a slow-corner timing model of the placed bank
+$(BANK_DIR)/snoop_bank_place.lef $(BANK_DIR)/snoop_bank_place_ss.lib &: $(BANK_DIR)/7_detail_place.odb flow/abstract.tcl
+	$(call layout_step,snoop_bank,flow/abstract.tcl,8_abstract)
+
+# The slice reads the bank's abstract and outline
+$(SLICE_DIR)/area.tcl: $(BANK_DIR)/snoop_bank_place.lef $(BANK_DIR)/snoop_bank_place_ss.lib
+$(SLICE_DIR)/outline.tcl: $(BANK_DIR)/outline.tcl
+
+# Floorplan and scan check of the placed levels
+check-floorplan: check-floorplan-bank check-floorplan-slice
+
+check-floorplan-bank: $(BANK_DIR)/7_detail_place.odb
+	@echo "check-floorplan: snoop_bank"
+	DESIGN=snoop_bank CHECK_DB=$< CHECK_REPORT=$(BANK_DIR)/check_floorplan.rpt \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(BANK_DIR)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|passed' $(BANK_DIR)/logs/check_floorplan.log; exit $$status
+
+check-floorplan-slice: $(SLICE_DIR)/7_detail_place.odb check-floorplan-bank
+	@echo "check-floorplan: snoop_slice"
+	DESIGN=snoop_slice CHECK_DB=$< CHECK_REPORT=$(SLICE_DIR)/check_floorplan.rpt \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(SLICE_DIR)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|passed' $(SLICE_DIR)/logs/check_floorplan.log; exit $$status
+
+# The check must fail on a deliberately broken copy of each level, naming every planted fault
+check-floorplan-fails: check-floorplan
+	@mkdir -p $(BROKEN_DIR)
+	@for level in snoop_bank snoop_slice; do \
+	  echo "check-floorplan-fails: $$level"; \
+	  DESIGN=$$level BROKEN_DB=$(BROKEN_DIR)/$$level.odb BROKEN_EXPECT=$(BROKEN_DIR)/$$level.expect \
+	    $(PNR_RUN) scripts/break_floorplan.tcl > $(BROKEN_DIR)/$$level.break.log 2>&1 \
+	    || { tail -20 $(BROKEN_DIR)/$$level.break.log; exit 1; }; \
+	  if DESIGN=$$level CHECK_DB=$(BROKEN_DIR)/$$level.odb CHECK_REPORT=$(BROKEN_DIR)/$$level.rpt \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(BROKEN_DIR)/$$level.check.log 2>&1; then \
+	    echo "check-floorplan-fails: the check passed a broken $$level"; exit 1; \
+	  fi; \
+	  while read -r name; do \
+	    grep -q "^FAIL $$name:" $(BROKEN_DIR)/$$level.check.log \
+	      || { echo "check-floorplan-fails: $$level fault $$name was not reported"; exit 1; }; \
+	    echo "check-floorplan-fails: $$level fault $$name reported"; \
+	  done < $(BROKEN_DIR)/$$level.expect; \
+	done
+
+# Pictures of the placed levels
+picture-bank: $(BANK_DIR)/place.png
+picture-slice: $(SLICE_DIR)/place.png
+
+$(BANK_DIR)/place.png: $(BANK_DIR)/place.def scripts/picture.tcl
+	@echo "picture: snoop_bank"
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_LEFS="$(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_256x32.lef" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \
+	  > $(BANK_DIR)/logs/picture.log 2>&1 || { tail -20 $(BANK_DIR)/logs/picture.log; exit 1; }
+
+$(SLICE_DIR)/place.png: $(SLICE_DIR)/place.def $(BANK_DIR)/snoop_bank_place.lef scripts/picture.tcl
+	@echo "picture: snoop_slice"
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_LEFS="$(ASAP7_LEF)/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank_place.lef" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \
+	  > $(SLICE_DIR)/logs/picture.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }

@@ -1,0 +1,35 @@
+# Bank back-end settings
+
+# Corners
+set analysis_corners {ss ff}
+set setup_corner ss
+set hold_corner ff
+set corner_libs {}
+
+# Clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_wire_layer M5
+set clock_layers M4-M6
+
+# Repair after the tree
+set cts_setup_margin 10
+set hold_margin 10
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# Global routing
+set route_adjustment 0.25
+set route_wns_floor -30
+
+
+# Fill: decap cells before detailed routing, plain fillers after, in every threshold so that each implant is matched
+set decap_cells {}
+foreach flavor {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$flavor
+  }
+  lappend decap_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+set fill_cells [lsearch -all -inline $decap_cells FILLER*]
+set physical_cells {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,74 @@
+# Deliberately broken floorplan
+
+source flow/common.tcl
+source flow/scan.tcl
+
+set broken $::env(BROKEN_DB)
+set expected [open $::env(BROKEN_EXPECT) w]
+open_stage 7_detail_place
+set block [ord::get_db_block]
+
+proc expect {name reason} {
+  upvar expected expected
+  puts $expected $name
+  puts "Planting a fault for $name: $reason"
+}
+
+if {$design eq "snoop_bank"} {
+
+  # Turn tag 0 so that its pins face the die edge
+  set tag [find_one fakeram_256x128 *u_tag0*]
+  $tag setPlacementStatus PLACED
+  $tag setOrient R0
+  expect faces_logic/[$tag getName] "tag 0 turned to R0"
+  expect column/tag0-presence0 "ways 0-3 no longer share a column"
+
+  # Move a request pin to the north edge
+  set pin [lindex [lsort [get_ports req_data*]] 0]
+  place_pin -pin_name [get_property $pin name] -layer M5 -location [list 50.0 [microns [[$block getDieArea] yMax]]] -force_to_die_boundary
+  expect pin_sides "one request pin on the north edge"
+
+  # Cut a chain at one flop's scan input
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      break
+    }
+  }
+  [$inst findITerm SI] disconnect
+  expect chains_cover_flops "chain cut at [$inst getName]"
+
+} else {
+
+  # Lift the M3 routing blockage off the field
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M3"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  expect field/routing_blockage/M3 "no M3 blockage over the field"
+
+  # Drop an inverter into the field
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set field [$blockage getBBox]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+  $inst setLocation [$field xCenter] [$field yCenter]
+  expect field/cells "[$inst getName] moved into the field"
+
+  # Place the SW bank unmirrored, with its pins on the die edge
+  set bank [find_one snoop_bank u_bank_sw]
+  $bank setPlacementStatus PLACED
+  $bank setOrient R0
+  expect orientation/bank_sw "SW placed R0"
+  expect faces_logic/u_bank_sw "SW pins face the south edge"
+}
+
+close $expected
+write_db $broken
+puts "Wrote $broken"
