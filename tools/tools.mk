@@ -14,6 +14,9 @@ EQCHECK_THREADS ?= 4
 PNR_THREADS ?= 4
 SIM_THREADS ?= 2
 
+# Messages of the place-and-route tool that say a constraint matched nothing
+PNR_UNMATCHED := STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472
+
 # Canned command lines
 PNR_RUN = $(PNR) -no_splash -threads $(PNR_THREADS) -exit
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
