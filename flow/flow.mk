@@ -20,6 +20,7 @@ define layout_step
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): $(3)"
 	DESIGN=$(1) $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
+	@! grep -E '$(PNR_UNMATCHED)' build/$(1)/logs/$(3).log || { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
 # Stages of one level, each from the database of the one before
@@ -117,3 +118,30 @@ $(SLICE_DIR)/place.png: $(SLICE_DIR)/place.def $(BANK_DIR)/snoop_bank_place.lef 
 	  PICTURE_LEFS="$(ASAP7_LEF)/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank_place.lef" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \
 	  > $(SLICE_DIR)/logs/picture.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }
+
+# Placement checks: unconstrained endpoints, constraints that match nothing, macro legality, supply connections
+.PHONY: check-place-bank check-place-fails
+
+check-place-bank: $(BANK_DIR)/5_global_place.odb flow/check_place.tcl
+	@echo "check-place: snoop_bank"
+	DESIGN=snoop_bank $(PNR_RUN) flow/check_place.tcl > $(BANK_DIR)/logs/check_place.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|check_place:' $(BANK_DIR)/logs/check_place.log | grep -v '^PASS macro_'; \
+	  if grep -E '$(PNR_UNMATCHED)' $(BANK_DIR)/logs/check_place.log; then echo "FAIL unmatched_constraint"; exit 1; fi; \
+	  exit $$status
+
+# The checks must fail on a deliberately broken copy, naming every planted fault
+check-place-fails: $(BANK_DIR)/5_global_place.odb flow/check_place.tcl scripts/break_place.tcl
+	@mkdir -p $(BROKEN_DIR)/place
+	DESIGN=snoop_bank BROKEN_DB=$(BROKEN_DIR)/place/5_global_place.odb BROKEN_EXPECT=$(BROKEN_DIR)/place.expect \
+	  BROKEN_SDC=$(BROKEN_DIR)/place_broken.sdc $(PNR_RUN) scripts/break_place.tcl > $(BROKEN_DIR)/place_break.log 2>&1 \
+	  || { tail -20 $(BROKEN_DIR)/place_break.log; exit 1; }
+	@if DESIGN=snoop_bank RESULTS=$(BROKEN_DIR)/place FLOW_SDC=$(BROKEN_DIR)/place_broken.sdc \
+	  $(PNR_RUN) flow/check_place.tcl > $(BROKEN_DIR)/place_check.log 2>&1 \
+	  && ! grep -qE '$(PNR_UNMATCHED)' $(BROKEN_DIR)/place_check.log; then \
+	  echo "check-place-fails: the checks passed a broken bank"; exit 1; fi
+	@grep -qE '$(PNR_UNMATCHED)' $(BROKEN_DIR)/place_check.log && echo "FAIL unmatched_constraint" >> $(BROKEN_DIR)/place_check.log; \
+	while read -r name; do \
+	  grep -q "^FAIL $$name" $(BROKEN_DIR)/place_check.log \
+	    || { echo "check-place-fails: fault $$name was not reported"; exit 1; }; \
+	  echo "check-place-fails: fault $$name reported"; \
+	done < $(BROKEN_DIR)/place.expect

@@ -1,0 +1,34 @@
+# Snoop filter slice
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+BUILD ?= build
+CI_OUT := $(BUILD)/ci
+
+include tools/tools.mk
+include tb/tb.mk
+include flow/flow.mk
+
+.PHONY: model ci ci-function ci-flow ci-early signoff
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Testbench at both levels, then mutants
+ci-function:
+	signoff run signoff/snoop_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
+	signoff run signoff/snoop_bank.toml --only lock,design,bench --out $(CI_OUT)/bank_function
+
+# Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL
+ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank
+	$(MAKE) equivalence-bank EQCHECK_NETLIST=$(BUILD)/snoop_bank/place.v EQCHECK_SCAN=1
+
+# Constraints of both levels before routing
+ci-early: synth-slice place-bank
+	signoff run signoff/snoop_bank.toml --early $(BUILD)/snoop_bank/place.def --out $(CI_OUT)/bank_early
+	signoff run signoff/snoop_slice.toml --early $(BUILD)/snoop_slice/synth.v --out $(CI_OUT)/slice_early
+
+ci: ci-function ci-flow ci-early
+	@echo "CI: all stages passed"
