@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow on a committed state. Slack is at the SS
+corner with 5% derates and 35 ps of setup uncertainty, against the flow's
+constraints, with ideal clocks up to placement. A record of each run that
+decided something is linked from its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`first synthesis <2026-12-21_first_synthesis>`
+     - ``0780ea5``
+     - bank
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,910 (estimate)
+   * - :doc:`first placement <2026-12-21_placement>`
+     - ``d25b882``
+     - bank
+     - detailed placement
+     - +64.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,493
+   * - :doc:`first placement <2026-12-21_placement>`
+     - ``d25b882``
+     - slice
+     - detailed placement
+     - +25.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,857
