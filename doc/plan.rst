@@ -124,6 +124,45 @@ bank   wait buffer            ``WAIT_DEPTH`` entries, in order per set
 bank   BIST interface         applies the controller's operations to five macros, compares
 =====  =====================  ==================================================================================
 
+Top units
+---------
+
+The ingress register takes a request when ``hn_req_ready`` is 1. That ready is
+a flop, 1 only while every bank queue keeps room for the request in the
+register and the one that the next edge may admit. The register empties every
+cycle into its bank, straight into the bank's input register when the bank's
+queue is empty and the bank is ready, otherwise into the queue, so order within
+a bank is kept.
+
+The egress takes each bank's queue head, or the bank's response directly when
+its queue is empty, and merges them round robin into the ``hn_rsp`` register.
+Each response that leaves a bank's lane returns one response credit to that
+bank.
+
+The query engine and the back-invalidate queue grant the banks round robin,
+with registered ready signals, so one bank sends at most every other cycle. A
+grant needs a credit (a query) or room in the 128-entry queue (a
+back-invalidate). Queue macro A holds message bits [63:0] and macro B bits
+[79:64]. The query engine registers each incoming answer, drops a wrong
+generation, routes the answer by its bank field to that bank in the next cycle,
+and returns its credit one cycle later.
+
+The APB slave answers its own registers with no wait state. A ``clk`` register
+is reached by a four-phase request and acknowledge handshake through two-flop
+synchronizers, with address and data held stable while the request is high.
+After ``rst_n`` the ``clk`` side acts on a request only once it has seen the
+request low, so a request raised before the reset is never carried out late.
+While the synchronized ``clk_ready`` is 0 the APB side ends a waiting access
+with PSLVERR.
+
+A BIST start first closes the ingress for 5 cycles and then accepts the start
+only if the ingress, the response lanes and the ``hn_rsp`` register, the query
+engine, the back-invalidate queue and every bank are idle. The controller then
+broadcasts one operation a cycle over the four bank links and applies it to the
+queue macros, waits 16 cycles for the banks' compare pipelines, captures the
+flags, and lets the banks clear their arrays. ``bist_done`` rises after the
+clear, and BIST_CYCLES counts from the accepted start to ``bist_done``.
+
 Bank pipeline
 -------------
 
@@ -313,8 +352,8 @@ macro output to flop  240 + 31 + 60  771
 ``hn_`` output (470)  470 + 80       563
 ``ms_`` input (650)   650 + 31       438
 ``ms_`` output (650)  650 + 80       391
-bank input (470)      470 + 31       610
-bank output (420)     420 + 80       610
+bank input (800)      800 + 31       295
+bank output (880)     880 + 80       172
 ====================  =============  =======================
 
 The flop's clock-to-output is 80 ps (DFFHQNx1 at SS, derated), its setup 31 ps,
@@ -327,19 +366,32 @@ Bank port budgets
 One constraint set holds for all four copies, so it is sized for NE and SE,
 whose routes from the hub run about 250 um through the channels. With BUFx8
 repeaters every 100 um a route takes 79 ps per 100 um, so 250 um take 210 ps
-derated. The top's own logic on a boundary path is allowed 150 ps, and the
-offset between the two levels' mean clock arrivals 30 ps.
+derated. The two levels' mean clock arrivals may differ by 30 ps. A boundary
+path is split where its logic is: the bank drives every output from a flop and
+registers its inputs, while the top arbitrates and merges bank outputs in the
+same cycle. The bank keeps 300 ps of logic at its inputs and 150 ps at its
+outputs.
 
-* Bank input delay = 80 (top flop) + 150 (top logic) + 210 (wire) + 30 (offset)
-  = 470 ps.
-* Bank output delay = 210 (wire) + 150 (top logic) + 31 (top setup) + 30
-  (offset) = 421 ps, used as 420 ps.
+* Input delay = 1141 - 31 (bank setup) - 300 x 1.05 = 795 ps, used as 800 ps.
+  The top keeps 800 - 80 - 210 - 30 = 480 ps from its flop to the channel.
+* Output delay = 1141 - 80 (bank clock-to-output) - 150 x 1.05 = 903 ps, used as
+  880 ps. The top keeps 880 - 210 - 31 - 30 = 609 ps from the channel to its
+  flop.
+* ``rst_n`` comes from one flop of the top and reaches every flop of the bank,
+  so its input delay is 500 ps, which leaves the bank 581 ps for its reset tree.
+
+==========  ===========  =========  ============  ===
+Mode        Input (max)  ``rst_n``  Output (max)  Min
+==========  ===========  =========  ============  ===
+func, bist  800          500        880           0
+shift       5,000        5,000      5,000         0
+==========  ===========  =========  ============  ===
 
 NW and SW use under 30 um of wire, so their paths keep about 185 ps more slack
-on the top's side. A path must never leave a bank and return to a bank in the
-same cycle through top logic alone, because the budget covers one crossing of
-the channel. In the shift mode every bank port has 5,000 ps in and out. Every
-minimum delay is 0.
+on the top's side. A functional path must never leave a bank and return to a
+bank in the same cycle through top logic alone, because the budget covers one
+crossing of the channel. Every minimum delay is 0, which is the nearest copy
+with no wire, so hold is checked for the worst case in every copy.
 
 Test port budgets
 ~~~~~~~~~~~~~~~~~

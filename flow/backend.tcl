@@ -37,6 +37,28 @@ proc open_backend_stage {stage corners} {
   read_db $results/$stage.odb
 }
 
+# Open the placed database. A level with hardened blocks reads the placed DEF against the blocks' final abstracts
+# instead, because the database still holds the abstracts that placement was made with.
+proc open_placement {corners} {
+  global results platform vt_flavors macro_cells block_lefs
+  read_corner_libraries $corners
+  if {![llength $block_lefs]} {
+    read_db $results/7_detail_place.odb
+    return
+  }
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor $vt_flavors {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach cell $macro_cells {
+    read_lef $platform/lef/$cell.lef
+  }
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
+  read_def $results/7_detail_place.def
+}
+
 # Report setup at the slow corner and hold at every corner
 proc report_corner_slack {label} {
   global setup_corner analysis_corners

@@ -1,7 +1,7 @@
 # Clock tree stage
 
 source flow/backend.tcl
-open_backend_stage 7_detail_place $analysis_corners
+open_placement $analysis_corners
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 file mkdir $results/reports

@@ -44,7 +44,7 @@ Figure                   Bank              Slice
 =======================  ================  =================================
 die (um)                 176.256 x 89.640  365.472 x 243.540
 cells after synthesis    14,011            7,230
-utilization              55.1%             hub only, see below
+utilization              54.9%             hub 34.1%
 movable cell area (um2)  2,493             1,857
 scan chains              16 of 190 or 191  0 to 15: 915 to 920 flops, 16: 73
 WNS, TNS (ps)            +64.7, 0          +25.5, 0

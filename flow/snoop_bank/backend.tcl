@@ -33,3 +33,11 @@ foreach flavor {R L SL} {
 }
 set fill_cells [lsearch -all -inline $decap_cells FILLER*]
 set physical_cells {TAPCELL* FILLER* DECAP*}
+
+# Views for the top, written one corner a session
+set view_corners {ss tt ff}
+set view_main_corner ss
+set view_sdc {constraints/snoop_bank/flow.sdc}
+
+# Hardened blocks inside this level
+set block_lefs {}
