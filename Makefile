@@ -9,8 +9,9 @@ CI_OUT := $(BUILD)/ci
 include tools/tools.mk
 include tb/tb.mk
 include flow/flow.mk
+include scripts/scripts.mk
 
-.PHONY: model ci ci-function ci-flow ci-early signoff
+.PHONY: model ci ci-function ci-flow ci-early ci-scripts signoff
 
 # Protocol models, outside CI
 model:
@@ -30,5 +31,9 @@ ci-early: synth-slice place-bank
 	signoff run signoff/snoop_bank.toml --early $(BUILD)/snoop_bank/place.def --out $(CI_OUT)/bank_early
 	signoff run signoff/snoop_slice.toml --early $(BUILD)/snoop_slice/synth.v --out $(CI_OUT)/slice_early
 
-ci: ci-function ci-flow ci-early
+# Own simulations: scan shift through every chain, no unknown control output after reset
+ci-scripts:
+	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest
+
+ci: ci-function ci-flow ci-early ci-scripts
 	@echo "CI: all stages passed"
