@@ -1,0 +1,89 @@
+{
+  "top": "snoop_bank",
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/common/sram_256x128.v",
+    "rtl/common/sram_256x32.v",
+    "rtl/bank/bank_age_rank.v",
+    "rtl/bank/bank_bist.v",
+    "rtl/bank/bank_lookup.v",
+    "rtl/bank/bank_pending.v",
+    "rtl/bank/bank_row_buffer.v",
+    "rtl/bank/bank_set_check.v",
+    "rtl/bank/bank_wait_buffer.v",
+    "rtl/bank/snoop_bank.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb_snoop_slice",
+    "files": [
+      "sim/models/fakeregfile_128x64.v",
+      "rtl/common/regfile_128x64.v",
+      "rtl/common/sync_2ff.v",
+      "rtl/common/reset_sync.v",
+      "rtl/top/slice_arbiter.v",
+      "rtl/top/slice_queue.v",
+      "rtl/top/slice_ingress.v",
+      "rtl/top/slice_egress.v",
+      "rtl/top/slice_query_engine.v",
+      "rtl/top/slice_binv_queue.v",
+      "rtl/top/slice_apb.v",
+      "rtl/top/slice_registers.v",
+      "rtl/top/slice_bist.v",
+      "rtl/top/slice_test_control.v",
+      "rtl/top/snoop_slice.v",
+      "tb/snoop_model.sv",
+      "tb/tb_pkg.sv",
+      "tb/hn_agent.sv",
+      "tb/mesh_agent.sv",
+      "tb/apb_master.sv",
+      "tb/tb_snoop_slice.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=stream",
+      "+test=workload +seed=2",
+      "+test=bist",
+      "+test=queries +seed=3",
+      "+test=evicts,read_unique +seed=4",
+      "+test=hot_set",
+      "+test=backpressure +seed=5",
+      "+test=same_bank +seed=6",
+      "+test=reset +seed=7",
+      "+test=apb_reset +seed=8",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank_nw"
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/snoop_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

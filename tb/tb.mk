@@ -1,0 +1,63 @@
+# Testbench targets
+
+TB_TOP := tb_snoop_slice
+TB_SOURCES := tb/snoop_model.sv tb/tb_pkg.sv tb/hn_agent.sv tb/mesh_agent.sv tb/apb_master.sv tb/tb_snoop_slice.sv
+TB_BUILD := $(BUILD)/tb
+TB_THREADS ?= 2
+TB_RUNS := stream workload bist queries evicts,read_unique hot_set backpressure same_bank reset apb_reset registers
+TEST ?= stream
+SEED ?= 1
+PERIOD_NS ?= 1.176
+tb_comma := ,
+
+# Design files from design.json, then the macro and kit-cell simulation models
+TB_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+TB_MODELS := $(wildcard sim/models/*.v) $(TB_EXTRA_MODELS)
+TB_FILES = $(TB_DESIGN_FILES) $(TB_MODELS) $(TB_SOURCES)
+TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
+
+.PHONY: sim sim-all sim-four-state tb-build
+
+tb-build: $(TB_BINARY)
+
+$(TB_BINARY): design.json $(TB_FILES)
+	@mkdir -p $(TB_BUILD)
+	@echo "tb-build: log in $(TB_BUILD)/verilator.log"
+	verilator --binary --timing -Wno-fatal -j $(TB_THREADS) --timescale 1ns/1ps --top-module $(TB_TOP) \
+	  --Mdir $(TB_BUILD)/verilator $(TB_FILES) > $(TB_BUILD)/verilator.log 2>&1 || { grep '%Error' $(TB_BUILD)/verilator.log | head -20; exit 1; }
+
+# One run: make sim TEST=stream SEED=1
+sim: $(TB_BINARY)
+	@set -o pipefail; log=$(TB_BUILD)/$(subst $(tb_comma),_,$(TEST))_$(SEED).log; \
+	echo "sim: test $(TEST), seed $(SEED), log in $$log"; \
+	$(TB_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) | tee $$log | grep -E 'FIGURE|BENCH|test .* (begins|ends)'; \
+	grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS'
+
+# Every run of the bench, as the sign-off command groups them
+sim-all: $(TB_BINARY)
+	@passed=0; failed=0; \
+	for test in $(TB_RUNS); do \
+	  log=$(TB_BUILD)/$$(echo $$test | tr , _)_$(SEED).log; \
+	  $(TB_BINARY) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS'; then \
+	    passed=$$((passed + 1)); echo "sim-all: $$test passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "sim-all: $$test FAILED, see $$log"; \
+	  fi; \
+	  grep '^FIGURE' $$log || true; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# One run in the four-state simulator; the command line comes from the tool include
+$(TB_BUILD)/files.f: design.json $(TB_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TB_FILES) > $@
+
+sim-four-state: $(TB_BUILD)/files.f
+	$(if $(SIM_FOUR_STATE),,$(error SIM_FOUR_STATE is not defined by the tool include))
+	@set -o pipefail; log=$(TB_BUILD)/four_state_$(subst $(tb_comma),_,$(TEST))_$(SEED).log; \
+	echo "sim-four-state: test $(TEST), seed $(SEED), log in $$log"; \
+	$(call SIM_FOUR_STATE,$(TB_BUILD)/files.f,$(TB_TOP),$(SEED),+test=$(TEST) +period_ns=$(PERIOD_NS)) | tee $$log | \
+	  grep -E 'FIGURE|BENCH|test .* (begins|ends)'; \
+	tail -1 $$log | grep -qx 'BENCH PASS'
