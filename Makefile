@@ -17,10 +17,10 @@ include scripts/scripts.mk
 model:
 	$(MAKE) -C model
 
-# Testbench at both levels, then mutants
+# Testbench at both levels, its coverage and mutants
 ci-function:
-	signoff run signoff/snoop_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
-	signoff run signoff/snoop_bank.toml --only lock,design,bench --out $(CI_OUT)/bank_function
+	signoff run signoff/snoop_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/snoop_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bank_function
 
 # Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL
 ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank

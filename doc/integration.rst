@@ -31,7 +31,8 @@ Mesh stop
   responses and acknowledgements only against the slice's ``QRSP_CREDITS``
   credits.
 * Hold a query or back-invalidate for a line until each of its targets has
-  taken every fill of that line that the home node granted before it. A query
+  taken every fill of that line that the home node granted before it. A fill
+  is granted once the slice has answered the read that asked for it. A query
   that overtakes a granted fill is answered "not held", the way is reused, and
   the fill then leaves a cluster holding a line that the slice no longer
   tracks.

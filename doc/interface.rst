@@ -103,11 +103,12 @@ Bits     Field    Values
 * A read adds the requester to the line's presence vector.
 * A read-unique sets the vector to the requester alone.
 * An evict removes the requester. An evict that empties the vector clears the
-  way's valid bit and leaves the ages alone. An evict that misses changes
+  way's valid bit. No evict changes the ages. An evict that misses changes
   nothing.
 * A read or read-unique that hits makes the way youngest. One that misses
   allocates the line with the requester alone in its vector, as youngest.
-* Opcode 3 is answered with status ERROR and changes nothing.
+* Opcode 3 is answered with status ERROR and holders 0, and changes nothing.
+  Its order against other requests to the same set is free.
 
 Responses (``hn_rsp_data``, 48 bits)
 ------------------------------------
@@ -121,7 +122,8 @@ Bits     Field     Values
 [47:45]  reserved  0
 =======  ========  ===========================================================
 
-MISS means that the line was not tracked. For a read or read-unique it has now
+``hn_rsp_valid`` and ``hn_rsp_data`` hold until the response is taken. MISS
+means that the line was not tracked. For a read or read-unique it has now
 been allocated, and holders is 0. HIT means that the line was tracked, and
 holders lists the other clusters that held it. Responses can leave in any order,
 and the home-node pipeline matches them by ``txn``. Exactly one response is
@@ -140,7 +142,9 @@ Bits     Field     Values
 =======  ========  ===================================================
 
 Each target answers once on the query-response channel with whether it still
-holds the line.
+holds the line. An answer never changes the candidate's presence vector, so
+when every candidate is held the back-invalidate targets the oldest way's whole
+vector.
 
 Back-invalidates (``ms_binv_data``, 80 bits)
 --------------------------------------------
@@ -190,9 +194,11 @@ query resp.  mesh stop  ``QRSP_CREDITS``  ``ms_qrsp_credit`` pulse
 ===========  =========  ================  ========================
 
 A sender sends only while it holds a credit and uses one per message. The slice
-returns a query-response credit at the latest 4 cycles after the response
-arrived. Credits are restored to their initial counts by ``rst_n``, at both
-ends.
+pulses ``ms_qrsp_credit`` within 5 edges of the edge at which it took the
+answer. Credits are restored to their initial counts by ``rst_n``, at both
+ends. After ``rst_n`` is released the mesh stop must wait 4 cycles before it
+sends, because the slice's input registers leave reset through the reset
+synchronizer.
 
 APB registers
 -------------
@@ -222,7 +228,8 @@ Offset  Name         Access  Domain  Contents
 ======  ===========  ======  ======  ===========================================================================================================================
 
 ``clk_ready`` is 1 when ``clk``'s domain is out of reset and no array clear is
-running. ``bist_pass`` and ``BIST_FAIL`` are valid when ``bist_done`` is 1. A
+running. BIST_CYCLES counts from the accepted start to ``bist_done``, which
+rises after the array clear that follows the march, so the clear is included. ``bist_pass`` and ``BIST_FAIL`` are valid when ``bist_done`` is 1. A
 write of 1 to BIST_CTRL.start starts BIST only when ``hn_req`` has no request in
 the ingress, and every wait buffer, pending entry, response queue and the
 back-invalidate queue is empty, and no BIST is running. Otherwise the write ends
