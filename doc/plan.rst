@@ -253,6 +253,12 @@ a synchronizer's first stage.
 In ``test_mode`` every macro's read data is replaced by its own registered
 write data, so the logic behind the macros is controllable in scan capture.
 
+The chains are stitched by location after the first global placement. In the
+placement run of commit ``d25b882`` every bank segment holds 190 or 191 flops
+and every top segment 155 or 156, so chains 0 to 15 hold 915 to 920 flops, and
+chain 16 holds the 73 flops of the APB domain. With one bank bypassed a chain
+is 190 or 191 flops shorter.
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -292,6 +298,20 @@ routing. They are drawn as a hard placement blockage and as routing
 blockages on M1 to M7. Only the M8 and M9 power straps cross the field, which
 follows the keep-out practice of stacked designs (Design and Analysis of 3D-MAPS,
 section on the TSV and bond-pad design).
+
+The figures below are from the placement run of commit ``d25b882`` (the run
+records give the rest).
+
+================================  ============================
+Figure                            Value
+================================  ============================
+bank die                          176.256 x 89.640 um
+bank utilization after placement  54.9%
+slice die                         365.472 x 243.540 um (1.501)
+TSV field                         232.637 x 38.260 um, 10.01%
+channels                          12.000 um
+hub                               101.965 x 64.260 um
+================================  ============================
 
 Bank
 ~~~~
@@ -408,3 +428,36 @@ Port                                   Clock    func, bist              shift
 
 ``scan_bypass`` is free in the shift mode, so both legs of every bypass mux
 are timed.
+
+Verification
+------------
+
+The testbench (Slice testbench, in the testbench's own notes) drives the slice
+from its ports and checks every response, query and back-invalidate against a
+reference model written from the interface specification. The bank partition
+is tested where it stands, in its four copies. It runs in Verilator, and in the
+four-state simulator from a random two-state start, because the generation bit
+has no reset.
+
+=======================  ===================================  ======  ======
+Figure                   Run                                  Result  Limit
+=======================  ===================================  ======  ======
+requests per cycle       ``stream``, rotating over the banks  1.000   1.0
+lookup cycles            ``stream``, uncontended              5       8
+BIST cycles              ``bist``, read back over APB         20,758  40,000
+workload requests/cycle  ``workload``, random banks and sets  0.722   none
+=======================  ===================================  ======  ======
+
+The figures are from the sign-off bench runs of commit ``COMMIT_BENCH``. The lookup
+is counted from the acceptance edge to the first cycle in which the response
+is valid. The workload's throughput is lower than the stream's because random
+banks meet a busy bank more often than a rotation does, each bank takes one
+lookup every 2 cycles, and allocations in full sets hold their sets for a
+probe round trip.
+
+Two own simulations cover what the sign-off command does not: a scan shift
+simulation on the placed netlists, which shifts a pattern through all 17 chains
+with no bank and with each bank bypassed and checks each chain's length and
+polarity, and a four-state simulation in which no control output is unknown
+after reset. The protocol models are described in their own chapter (Protocol
+models).
