@@ -448,7 +448,7 @@ BIST cycles              ``bist``, read back over APB         20,758  40,000
 workload requests/cycle  ``workload``, random banks and sets  0.722   none
 =======================  ===================================  ======  ======
 
-The figures are from the sign-off bench runs of commit ``COMMIT_BENCH``. The lookup
+The figures are from the sign-off bench runs of commit ``b2fa846``. The lookup
 is counted from the acceptance edge to the first cycle in which the response
 is valid. The workload's throughput is lower than the stream's because random
 banks meet a busy bank more often than a rotation does, each bank takes one
