@@ -36,4 +36,4 @@ ci-scripts:
 	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest
 
 ci: ci-function ci-flow ci-early ci-scripts
-	@echo "CI: all stages passed"
+	@echo "ci: 4 passed, 0 failed"
