@@ -90,6 +90,17 @@ reason = "held stable while the synchronized request or acknowledge is high"
 # Scan flops and chains
 [[inserted]]
 hold = { scan_enable = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank_*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis, and the top's own segments are inserted ahead of each bank's scan inputs"
+
+# Reserved and ignored message bits
+[[allow]]
+what = "constant_output"
+names = ["hn_rsp_data[45]", "hn_rsp_data[46]", "hn_rsp_data[47]", "ms_qry_data[80]", "ms_qry_data[81]", "ms_qry_data[82]", "ms_qry_data[83]", "ms_qry_data[84]", "ms_qry_data[85]", "ms_qry_data[86]", "ms_qry_data[87]"]
+reason = "reserved bits of the response and query formats, driven 0 as the interface specification requires"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "hn_req_data[18]", "hn_req_data[19]", "hn_req_data[20]", "hn_req_data[21]", "hn_req_data[22]", "ms_qrsp_data[14]", "ms_qrsp_data[15]"]
+reason = "byte-address bits of word registers, the slice-select bits PA[10:6] that every request to this slice shares, and reserved bits of the query response, all ignored as the interface specification states"
