@@ -23,6 +23,8 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # Four-state simulation: $(call SIM_FOUR_STATE,FILE_LIST,TOP,SEED,PLUSARGS)
 SIM_FOUR_STATE = $(SIM) -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) -j $(SIM_THREADS) $(4)
+# Start one module from random two-state values: $(call SIM_RANDOM_START,SEED,MODULE)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 
 # Slow-corner Liberty of the cells in three thresholds, then the macros
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
