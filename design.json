@@ -76,7 +76,8 @@
       "+test=same_bank +seed=6",
       "+test=reset +seed=7",
       "+test=apb_reset +seed=8",
-      "+test=registers"
+      "+test=registers",
+      "+test=bist_faults +memory_fault=u_bank_nw.u_presence1,u_bank_ne.u_tag0,u_bank_sw.u_age,u_binv_queue.u_ram_b +memory_fault_row=37 +memory_fault_bit=70 +memory_fault_value=1 +memory_fault_to_ns=27000"
     ],
     "timescale": "1ns/1ps"
   },

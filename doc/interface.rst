@@ -122,7 +122,11 @@ Bits     Field     Values
 [47:45]  reserved  0
 =======  ========  ===========================================================
 
-``hn_rsp_valid`` and ``hn_rsp_data`` hold until the response is taken. MISS
+The egress merges the four banks' response queues round robin. While
+responses of several banks are waiting, no bank sends a second response on
+``hn_rsp`` before each other waiting bank has sent one. Which bank goes first
+after ``rst_n`` is free. ``hn_rsp_valid`` and ``hn_rsp_data`` hold until the
+response is taken. MISS
 means that the line was not tracked. For a read or read-unique it has now
 been allocated, and holders is 0. HIT means that the line was tracked, and
 holders lists the other clusters that held it. Responses can leave in any order,

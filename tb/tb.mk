@@ -4,7 +4,7 @@ TB_TOP := tb_snoop_slice
 TB_SOURCES := tb/snoop_model.sv tb/tb_pkg.sv tb/hn_agent.sv tb/mesh_agent.sv tb/apb_master.sv tb/tb_snoop_slice.sv
 TB_BUILD := $(BUILD)/tb
 TB_THREADS ?= 2
-TB_RUNS := stream workload bist queries evicts,read_unique hot_set backpressure same_bank reset apb_reset registers
+TB_PLUSARGS := $(BUILD)/tb/plusargs.txt
 TEST ?= stream
 SEED ?= 1
 PERIOD_NS ?= 1.176
@@ -12,6 +12,8 @@ tb_comma := ,
 
 # Design files from design.json, then the macro and kit-cell simulation models
 TB_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_EXTRA_MODELS ?= $(KIT_SEQ_MODEL)
 TB_MODELS := $(wildcard sim/models/*.v) $(TB_EXTRA_MODELS)
 TB_FILES = $(TB_DESIGN_FILES) $(TB_MODELS) $(TB_SOURCES)
 TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
@@ -33,19 +35,23 @@ sim: $(TB_BINARY)
 	$(TB_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) | tee $$log | grep -E 'FIGURE|BENCH|test .* (begins|ends)'; \
 	grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS'
 
-# Every run of the bench, as the sign-off command groups them
-sim-all: $(TB_BINARY)
-	@passed=0; failed=0; \
-	for test in $(TB_RUNS); do \
-	  log=$(TB_BUILD)/$$(echo $$test | tr , _)_$(SEED).log; \
-	  $(TB_BINARY) +test=$$test +seed=$(SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+# Every run of the bench, with the plusargs that the sign-off configuration lists
+$(TB_PLUSARGS): design.json
+	@mkdir -p $(@D)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+sim-all: $(TB_BINARY) $(TB_PLUSARGS)
+	@passed=0; failed=0; run=0; \
+	while read -r args; do \
+	  run=$$((run + 1)); log=$(TB_BUILD)/run_$$run.log; \
+	  $(TB_BINARY) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS'; then \
-	    passed=$$((passed + 1)); echo "sim-all: $$test passed"; \
+	    passed=$$((passed + 1)); echo "sim-all: $$args passed"; \
 	  else \
-	    failed=$$((failed + 1)); echo "sim-all: $$test FAILED, see $$log"; \
+	    failed=$$((failed + 1)); echo "sim-all: $$args FAILED, see $$log"; \
 	  fi; \
 	  grep '^FIGURE' $$log || true; \
-	done; \
+	done < $(TB_PLUSARGS); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -58,6 +64,6 @@ sim-four-state: $(TB_BUILD)/files.f
 	$(if $(SIM_FOUR_STATE),,$(error SIM_FOUR_STATE is not defined by the tool include))
 	@set -o pipefail; log=$(TB_BUILD)/four_state_$(subst $(tb_comma),_,$(TEST))_$(SEED).log; \
 	echo "sim-four-state: test $(TEST), seed $(SEED), log in $$log"; \
-	$(call SIM_FOUR_STATE,$(TB_BUILD)/files.f,$(TB_TOP),$(SEED),+test=$(TEST) +period_ns=$(PERIOD_NS)) | tee $$log | \
+	$(call SIM_FOUR_STATE,$(TB_BUILD)/files.f,$(TB_TOP),$(SEED),$(call SIM_RANDOM_START,$(SEED),snoop_slice) +test=$(TEST) +period_ns=$(PERIOD_NS)) | tee $$log | \
 	  grep -E 'FIGURE|BENCH|test .* (begins|ends)'; \
 	tail -1 $$log | grep -qx 'BENCH PASS'
