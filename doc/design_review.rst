@@ -40,7 +40,7 @@ Findings on the plan
      - An evict that empties the vector clears the valid bit and leaves the
        ages. An evict that misses only answers. No query or back-invalidate is
        sent with an empty target vector.
-     - bench ``evicts``, target check in every run
+     - bench ``evicts,read_unique``, target check in every run
    * - R3
      - medium
      - With the write slot fixed three cycles after the read, a bank revisited
@@ -57,7 +57,7 @@ Findings on the plan
        were invalidated.
      - A read-unique sets the vector to the requester alone and answers with
        the previous holders.
-     - bench ``unique``
+     - bench ``evicts,read_unique``
    * - R5
      - medium
      - Five clusters poll a line in a set with a query pending. Four fill the
@@ -66,7 +66,7 @@ Findings on the plan
      - Kept, because requests to a held set must wait and valid/ready has no
        retry. The stall is specified, and the wait buffer depth is a
        parameter.
-     - bench ``hotset``
+     - bench ``hot_set``
    * - R6
      - high
      - BIST is started while traffic is live. Lookups read march patterns and
@@ -74,7 +74,7 @@ Findings on the plan
      - BIST starts only when every queue and pending entry is empty, otherwise
        the start write ends with PSLVERR. Ready stays low through BIST and the
        clear after it.
-     - bench ``bist``
+     - bench ``bist`` (start refused with traffic live)
    * - R7
      - high
      - ``rst_n`` alone with four queries outstanding. The credit counter
@@ -167,7 +167,7 @@ Findings of the second reading
        a pending entry are reserved for its result. Otherwise the input
        stalls and the waiting write takes the port. Two write-row registers
        keep one lookup every 2 cycles.
-     - pipeline model (counterexample on the old rule), bench ``backtoback``
+     - pipeline model (counterexample on the old rule), bench ``same_bank``
    * - S5
      - medium
      - Scan capture needs ``test_mode`` 1 and ``scan_enable`` 0, which no mode
