@@ -9,6 +9,7 @@ CI_OUT := $(BUILD)/ci
 include tools/tools.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/backend.mk
 include scripts/scripts.mk
 
 .PHONY: model ci ci-function ci-flow ci-early ci-scripts signoff

@@ -86,7 +86,8 @@ proc report_corner_paths {file} {
   puts "Wrote $file"
 }
 
-# Report each macro's clock arrival against the registers' mean, at every corner
+# Report the clock arrival at each macro's or block's clock pins against the registers' mean, at every corner.
+# A block's own latency comes on top of the arrival at its pin.
 proc report_macro_clocks {} {
   global analysis_corners
   foreach corner $analysis_corners {
@@ -96,11 +97,16 @@ proc report_macro_clocks {} {
       if {![[$inst getMaster] isBlock]} {
         continue
       }
-      set pin [get_pins [$inst getName]/clk]
-      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        puts [format "  %s clock %.1f ps, %+.1f ps from the mean" [$inst getName] [expr {($early + $late) / 2}] \
-          [expr {($early + $late) / 2 - $mean}]]
+      foreach name {clk wclk rclk} {
+        if {[$inst findITerm $name] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins [$inst getName]/$name]
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+          set arrival [expr {($early + $late) / 2}]
+          puts [format "  %s/%s %.1f ps, %+.1f ps from the mean" [$inst getName] $name $arrival [expr {$arrival - $mean}]]
+        }
       }
     }
   }

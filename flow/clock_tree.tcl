@@ -31,7 +31,7 @@ detailed_placement
 estimate_parasitics -placement
 report_corner_slack "Setup repair"
 
-# Repair hold at the fast corner, with a small margin for the top's flat timing
+# Repair hold at both corners, with a small margin for the flat timing of the levels together
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -20,7 +20,7 @@ puts "Wrote $results/final.v"
 
 # Time the extracted layout at every corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-lassign [report_corner_slack "Final"] setup tns hold
+report_corner_slack "Final"
 report_clock_skew -digits 1
 report_macro_clocks
 report_corner_paths $results/reports/final.rpt

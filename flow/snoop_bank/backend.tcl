@@ -16,14 +16,16 @@ set clock_layers M4-M6
 # Repair after the tree
 set cts_setup_margin 10
 set hold_margin 10
-set hold_buffer BUFx2_ASAP7_75t_R
 
 # Global routing
 set route_adjustment 0.25
 set route_wns_floor -30
 
+# Macros that keep vias out of their pin edge, with the depth into the macro in um
+set pin_edge_via_keepout {}
 
-# Fill: decap cells before detailed routing, plain fillers after, in every threshold so that each implant is matched
+# Fill with decap cells before detailed routing and plain fillers after, in every threshold so that each implant
+# is matched
 set decap_cells {}
 foreach flavor {R L SL} {
   foreach size {10 6 4 2 1} {
@@ -34,8 +36,7 @@ foreach flavor {R L SL} {
 set fill_cells [lsearch -all -inline $decap_cells FILLER*]
 set physical_cells {TAPCELL* FILLER* DECAP*}
 
-# Views for the top, written one corner a session
-set view_corners {ss tt ff}
+# Views for the top, written one corner a session. The slow corner's session also writes the abstract.
 set view_main_corner ss
 set view_sdc {constraints/snoop_bank/flow.sdc}
 

@@ -1,0 +1,78 @@
+# Layout stages from the clock tree to GDS and the hand-off views
+
+KLAYOUT ?= klayout
+BACKEND_SCRIPTS := flow/common.tcl flow/backend.tcl
+ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ASAP7_LAYER_TECH := $(ASAP7_PLATFORM)/KLayout/asap7.lyt
+ASAP7_CELL_LEFS := $(foreach flavor,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+ASAP7_CELL_GDS := $(foreach flavor,R L SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+level_views = build/$(1)/$(1).lef $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib) build/$(1)/final.spef
+BANK_VIEWS := $(call level_views,snoop_bank)
+SLICE_VIEWS := $(call level_views,snoop_slice)
+
+.PHONY: route-bank gds-bank views-bank route-slice gds-slice views-slice
+
+route-bank: $(BANK_DIR)/final.def
+gds-bank: $(BANK_DIR)/final.gds
+views-bank: $(BANK_VIEWS)
+route-slice: $(SLICE_DIR)/final.def
+gds-slice: $(SLICE_DIR)/final.gds
+views-slice: $(SLICE_VIEWS)
+
+# Run one back-end script for a level, with its log beside the results
+# $(1) level, $(2) script, $(3) log name, $(4) more environment
+define backend_step
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(3)"
+	DESIGN=$(1) $(4) $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# Stages of one level after placement
+# $(1) level, $(2) extra prerequisites of the clock tree stage
+define backend_rules
+build/$(1)/8_clock_tree.odb: build/$(1)/7_detail_place.odb flow/clock_tree.tcl flow/$(1)/backend.tcl \
+	$(BACKEND_SCRIPTS) $(wildcard constraints/$(1)/*.sdc) $(2)
+	$$(call backend_step,$(1),flow/clock_tree.tcl,8_clock_tree)
+	@grep -h "^Hold repair:" build/$(1)/logs/8_clock_tree.log
+
+build/$(1)/10_detail_route.odb: build/$(1)/8_clock_tree.odb flow/route.tcl
+	$$(call backend_step,$(1),flow/route.tcl,9_route)
+	@grep -h "^Global route repaired:\|^Detailed route violations:" build/$(1)/logs/9_route.log
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/10_detail_route.odb flow/finish.tcl
+	$$(call backend_step,$(1),flow/finish.tcl,11_finish)
+	@grep -h "^Final:" build/$(1)/logs/11_finish.log
+endef
+
+$(eval $(call backend_rules,snoop_bank,))
+$(eval $(call backend_rules,snoop_slice,$(BANK_VIEWS)))
+
+# Views of a level, one corner a session. The slow corner's session also writes the abstract and the parasitics.
+# $(1) level
+define views_rules
+build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib: build/$(1)/$(1)_%.lib: build/$(1)/final.odb flow/views.tcl \
+	flow/$(1)/backend.tcl
+	$$(call backend_step,$(1),flow/views.tcl,12_views_$$*,VIEW_CORNER=$$*)
+
+build/$(1)/$(1)_ss.lib build/$(1)/$(1).lef build/$(1)/final.spef &: build/$(1)/final.odb flow/views.tcl \
+	flow/$(1)/backend.tcl
+	$$(call backend_step,$(1),flow/views.tcl,12_views_ss,VIEW_CORNER=ss)
+endef
+
+$(eval $(call views_rules,snoop_bank))
+$(eval $(call views_rules,snoop_slice))
+
+# GDS: the routed DEF with the kit's cell layouts, and at the top the bank's own GDS
+# $(1) level, $(2) LEF of macros and blocks, $(3) GDS of blocks
+define gds_rule
+build/$(1)/final.gds: build/$(1)/final.def scripts/gds_merge.py $(3)
+	@echo "$(1): GDS"
+	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd layer_tech=$(ASAP7_LAYER_TECH) -rd def_file=$$< \
+	  -rd lef_files="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_CELL_LEFS) $(2)" \
+	  -rd gds_files="$(ASAP7_CELL_GDS) $(3)" -rd empty_cells='^fake' -rd out_file=$$@ \
+	  > build/$(1)/logs/13_gds.log 2>&1 || { tail -20 build/$(1)/logs/13_gds.log; rm -f $$@; exit 1; }
+	@grep -h "^gds_merge: wrote" build/$(1)/logs/13_gds.log
+endef
+
+$(eval $(call gds_rule,snoop_bank,$(addprefix $(ASAP7_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_256x32.lef),))
+$(eval $(call gds_rule,snoop_slice,$(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef,$(BANK_DIR)/final.gds))
