@@ -16,12 +16,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   foreach bpin [$bterm getBPins] {
-    set layers {}
+    set keep {}
     foreach box [$bpin getBoxes] {
-      lappend layers [[$box getTechLayer] getName]
+      if {[[$box getTechLayer] getName] eq $supply_pin_layer} {
+        lappend keep [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
-    if {[lsort -unique $layers] ne [list $supply_pin_layer]} {
-      odb::dbBPin_destroy $bpin
+    odb::dbBPin_destroy $bpin
+    if {[llength $keep]} {
+      set pin [odb::dbBPin_create $bterm]
+      foreach shape $keep {
+        odb::dbBox_create $pin {*}$shape
+      }
+      $pin setPlacementStatus FIRM
     }
   }
 }

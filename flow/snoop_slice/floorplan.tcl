@@ -63,7 +63,7 @@ proc spread_pins {names edge from to} {
   set pair [expr {2 * $strap_m7_width + $strap_m7_spacing}]
   set free {}
   for {set x $from} {$x <= $to} {set x [expr {$x + $pin_min_distance}]} {
-    set phase [expr {fmod($x - $strap_m7_offset, $strap_m7_pitch)}]
+    set phase [expr {fmod($x - $strap_m7_offset + $strap_m7_width / 2.0, $strap_m7_pitch)}]
     if {$phase < 0} {
       set phase [expr {$phase + $strap_m7_pitch}]
     }

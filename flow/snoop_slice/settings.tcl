@@ -77,11 +77,11 @@ set strap_m7_spacing 0.32
 set strap_m7_pitch 10.8
 set strap_m7_offset 2.0
 set strap_m8_width 1.6
-set strap_m8_spacing 0.8
+set strap_m8_spacing 1.0
 set strap_m8_pitch 21.6
 set strap_m8_offset 4.0
 set strap_m9_width 1.6
-set strap_m9_spacing 0.8
+set strap_m9_spacing 1.0
 set strap_m9_pitch 21.6
 set strap_m9_offset 4.0
 set cut_pitch_m6_m7 0.078
