@@ -27,7 +27,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells {snoop_bank}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
-# Join the queue macros' M4 supply bars to the M5 straps that cross them
+# Feed the queue macros through dense M5 straps over their M4 supply bars. The core's M5 straps alone
+# crossed each macro once or twice and left it 2.4% below the supply.
 define_pdn_grid -name queue -voltage_domains CORE -macro -cells {fakeregfile_128x64} \
   -halo [list $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid queue -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+  -pitch $queue_strap_pitch -offset $queue_strap_offset -number_of_straps $queue_straps
 add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M6}

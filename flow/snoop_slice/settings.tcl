@@ -68,6 +68,9 @@ set strap_m5_width 0.12
 set strap_m5_spacing 0.072
 set strap_m5_pitch 5.4
 set strap_m5_offset 0.3
+set queue_strap_pitch 1.08
+set queue_strap_offset 1.5
+set queue_straps 5
 set strap_m6_width 0.288
 set strap_m6_spacing 0.096
 set strap_m6_pitch 5.4
