@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it
 and who worked concrete cases through it. Findings R1 to R12 come from that
 review. Findings S1 to S6 come from a second reading of the plan against the
-requirements, in which nothing was run. Findings M1 onwards come from the
-protocol models (see the chapter on the protocol models in the specification).
+requirements, in which nothing was run. Findings M1 to M5 come from the
+protocol models (Protocol models), each shown as a counterexample with its rule
+switched off.
 Every finding is listed with its failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
@@ -182,3 +183,66 @@ Findings of the second reading
      - The back-invalidate id carries no kind bit, so entries up to 16 fit in
        80 bits. The acknowledgement carries the kind.
      - bench message format checks
+
+Findings of the protocol models
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - Cluster 1 reads A, cluster 0 reads B in the same one-way set. A's fill
+       is delayed, B's query reaches cluster 1 first and is answered "not
+       held", and B takes the way. Cluster 1 then takes the fill and holds A
+       untracked.
+     - Fills pass through the mesh stop, which holds a query or
+       back-invalidate behind every earlier fill of its line (integration
+       rule, as S2).
+     - message model; the bench's mesh stop holds answers behind fills in
+       flight (``evicts,read_unique``, ``workload``)
+   * - M2
+     - high
+     - A modified line is back-invalidated while requests to its set wait.
+       The write-back queues behind them on ``hn_req`` and the acknowledgement
+       that would free the set waits for it.
+     - The home node takes such write-backs into reserved buffers (integration
+       rule, as S1).
+     - message model; the bench's clusters acknowledge without using
+       ``hn_req``
+   * - M3
+     - high
+     - An answer in flight across ``rst_n`` counts toward a new query of the
+       same entry, and a held line is reused untracked.
+     - Ids carry a generation bit and stale answers are dropped. No answer
+       from before one reset may be in flight when the next reset ends.
+     - message model; bench ``reset`` (an old-generation answer names a live
+       query)
+   * - M4
+     - high
+     - With one write-row register and no reservation, one bank reads X, then
+       Y, then Z. Y's row overwrites X's unwritten row and X's update is lost.
+     - A read issues only with a write-row register, a response credit and an
+       entry reserved (as S4).
+     - pipeline model; bench ``same_bank``
+   * - M5
+     - medium
+     - Without a compare of the input against the wait buffer, and without the
+       wait buffer's priority, a newer read of a set issues before an older
+       one that waited for the same set.
+     - The issue order (replay, oldest waiting request, input) is specified,
+       and the RTL follows it.
+     - pipeline model (its ``rtl_order`` configuration passes); bench
+       ``same_bank`` and ``hot_set``
+   * - M6
+     - low
+     - The interface specification promised arrival order for requests to
+       different sets of one bank, which the wait buffer does not keep.
+     - The order across sets is now stated as free.
+     - interface specification

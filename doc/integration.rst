@@ -21,6 +21,11 @@ Home-node pipeline
   acknowledges the back-invalidate only after this write-back is accepted, and
   the set stays held until then, so a write-back that queued behind ``hn_req``
   could wait forever on the held set. Send no evict for such a line.
+* Keep at most one read or read-unique of a line outstanding, from its request
+  until the cluster has taken its fill.
+* Send every fill to the clusters through the mesh stop, so that the mesh stop
+  sees each fill before it forwards a later query or back-invalidate of that
+  line.
 * Reset your end of ``hn_req`` and ``hn_rsp`` together with ``rst_n``.
 
 Mesh stop
@@ -43,14 +48,17 @@ Mesh stop
 * Copy the id into every answer and acknowledgement, and set the kind bit.
 * Reset your channel ends with ``rst_n``, and drop every answer that belongs
   to a message sent before the reset. The slice also drops answers of the
-  wrong generation, but one generation bit repeats after two resets.
+  wrong generation, but one generation bit repeats after two resets, so no
+  answer from before one reset may still be in flight when the next reset
+  ends.
 
 Clusters and resets
 -------------------
 
 ``rst_n`` clears every set of the slice. Assert it only together with the
-clusters' reset, or after every cluster has written back and invalidated the
-lines of this slice, because a line that a cluster keeps across the clear is
+clusters' reset, in which every cluster invalidates this slice's lines and
+drops its fills and write-backs in flight, or after every cluster has written
+back and invalidated the lines of this slice, because a line that a cluster keeps across the clear is
 no longer tracked, and a later read-unique by another cluster would be told
 there are no other holders. ``apb_presetn`` alone touches only the APB slave
 and can be asserted at any time.

@@ -312,7 +312,8 @@ Edge after accept  Where the request is
 The merged row is loaded into one of the bank's two write-row registers and
 written into the set in the next cycle in which no read is issued. A bank issues
 a read only when a write-row register, a pending entry and a response credit are
-reserved for its result. Otherwise its input stalls and the oldest waiting write
+reserved for its result. A replay needs no new entry, and a replay that only
+forms a query needs no response credit. Otherwise its input stalls and the oldest waiting write
 takes the port. A bank can therefore sustain one lookup every 2 cycles, and the
 four banks together accept one request per cycle when the requests rotate over
 them.
@@ -329,10 +330,10 @@ request to a set with a back-invalidate pending  waits until every target has ac
 request for the victim line inside that window   the same: it waits, so it can never be answered as untracked
 query answer racing a request to the same set    the request waits. The answer is taken at once and decides the candidate
 acknowledgement racing a request                 the same: the request waits until the last acknowledgement frees the set
-requests to different sets of one bank           looked up in arrival order, at most one every 2 cycles
+requests to different sets of one bank           order free: a request to a free set can pass one that waits on a held set. At most one lookup every 2 cycles
 wait buffer full                                 a request that must wait stalls the bank's input, then its ingress queue, then ``hn_req_ready``
 every pending entry in use                       the bank issues no lookup until one is freed, so its input stalls
-back-invalidate queue full                       the bank's entry waits to hand over its message, the set stays held
+back-invalidate queue full                       cannot occur: at most 4 x ``PENDING_QUERIES`` (48) are outstanding and the queue holds 128
 query or back-invalidate credits exhausted       the message waits at the top. Entries stay held, other sets go on
 ``hn_rsp_ready`` low                             responses wait in the response queues. When a bank's queue is full the bank issues no lookup
 ``rst_n`` asserted in mid-traffic                all in flight is discarded, outputs fall at once, credits restore, generation toggles

@@ -187,7 +187,11 @@ register, a response credit and, for a new request, a free pending entry are
 reserved for its result. Otherwise the input stalls and the oldest waiting
 write takes the port. A reservation that turns out not to be needed is given
 back. In each cycle a replay goes first, then the oldest wait-buffer entry
-whose set is free, then the input register.
+whose set is free, then the input register. The input is compared with the
+held sets and the rows in flight, not with the wait buffer, so this order is
+what keeps requests to one set in arrival order: a waiting request always
+issues before a newer one to its set, in the cycle the set becomes free. The
+pipeline model shows a newer request overtaking without it.
 
 With one write-row register and reads that always win, two requests to one
 bank in consecutive cycles would overwrite the first merged row before it is
