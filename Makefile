@@ -12,7 +12,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/scripts.mk
 
-.PHONY: model ci ci-function ci-flow ci-early ci-scripts signoff
+.PHONY: model ci ci-function ci-flow ci-early ci-scripts signoff own-checks
 
 # Protocol models, outside CI
 model:
@@ -38,3 +38,16 @@ ci-scripts:
 
 ci: ci-function ci-flow ci-early ci-scripts
 	@echo "ci: 4 passed, 0 failed"
+
+# Both levels from the RTL to GDS, their whole sign-off, then the project's own checks
+SIGNOFF_CORES ?= 8
+
+signoff: gds-bank views-bank gds-slice
+	signoff run signoff/snoop_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_bank
+	signoff run signoff/snoop_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_slice
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) check-floorplan four-state
+	$(MAKE) scan-shift SCAN_SHIFT_TOP_DEF=$(BUILD)/snoop_slice/final.def SCAN_SHIFT_TOP_NETLIST=$(BUILD)/snoop_slice/final.v \
+	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v
