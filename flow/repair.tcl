@@ -12,7 +12,7 @@ set_max_fanout $max_fanout [current_design]
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell $port_buffer_cell
 repair_design
 
 # Check that scan enable now drives a tree

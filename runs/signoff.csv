@@ -3,15 +3,32 @@ snoop_bank,bench_bist_cycles,20758
 snoop_bank,bench_lookup_cycles,5
 snoop_bank,bench_requests_per_cycle,1
 snoop_bank,bench_workload_requests_per_cycle,0.722
-snoop_bank,cell_area_um2,2723.56
-snoop_bank,core_area_um2,15532.7
-snoop_bank,die_area_um2,15799.6
+snoop_bank,cell_area_um2,2742.19
+snoop_bank,core_area_um2,16297.9
+snoop_bank,die_area_um2,16574.1
 snoop_bank,excepted_endpoints,0
 snoop_bank,exceptions,9
-snoop_bank,hold_slack_ns,0.006254
+snoop_bank,hold_slack_ns,0.008979
 snoop_bank,period_ns,1.176
-snoop_bank,power_mw,27.4963
-snoop_bank,setup_slack_ns,0.019618
+snoop_bank,power_mw,27.5086
+snoop_bank,setup_slack_ns,0.068931
 snoop_bank,synth_cells,14011
-snoop_bank,timed_endpoints,23614
-snoop_bank,wire_length_um,179073
+snoop_bank,timed_endpoints,23617
+snoop_bank,wire_length_um,178232
+snoop_slice,bench_bist_cycles,20758
+snoop_slice,bench_lookup_cycles,5
+snoop_slice,bench_requests_per_cycle,1
+snoop_slice,bench_workload_requests_per_cycle,0.722
+snoop_slice,cell_area_um2,1841.73
+snoop_slice,core_area_um2,89007.1
+snoop_slice,die_area_um2,89007.1
+snoop_slice,excepted_endpoints,1500
+snoop_slice,exceptions,17
+snoop_slice,hold_slack_ns,0.011164
+snoop_slice,max_delays_ns,11.176
+snoop_slice,period_ns,1.176
+snoop_slice,power_mw,126.886
+snoop_slice,setup_slack_ns,0.077828
+snoop_slice,synth_cells,7230
+snoop_slice,timed_endpoints,20544
+snoop_slice,wire_length_um,268056

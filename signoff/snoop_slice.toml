@@ -89,8 +89,8 @@ reason = "held stable while the synchronized request or acknowledge is high"
 
 # Scan flops and chains
 [[inserted]]
-hold = { scan_enable = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank_*/scan_in*"]
+hold = { scan_enable = 0, "u_bank_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the top's own segments are inserted ahead of each bank's scan inputs"
 

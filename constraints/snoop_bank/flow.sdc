@@ -13,4 +13,3 @@ source constraints/snoop_bank/ports.sdc
 # without a bound repair leaves them so slow that the top cannot meet the bank's timing model.
 set_input_delay {*}$clk_arrival -max 300 [get_ports test_mode]
 set_input_delay {*}$clk_arrival -max 720 [get_ports scan_enable]
-set_output_delay {*}$clk_arrival -max 770 [get_ports scan_out*]

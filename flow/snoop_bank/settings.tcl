@@ -11,7 +11,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set flow_sdc {constraints/snoop_bank/flow.sdc}
 
 # Outline
-set utilization 54.0
+# The floorplan's share, so that the routed bank, with its clock tree and hold buffers, fills the specification's 54%
+set utilization 51.5
 set core_margin_x 0.432
 set core_margin_y 0.54
 set macro_halo_x 1.296
@@ -65,6 +66,9 @@ set place_density 0.60
 
 # Repair
 set max_fanout 24
+
+# Port buffers
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set setup_margin 0.0
 set wns_target -60.0
 set test_ports {test_mode scan_enable scan_in* scan_out*}

@@ -77,11 +77,11 @@ set strap_m6_pitch 5.4
 set strap_m6_offset 0.513
 set strap_m7_width 0.544
 set strap_m7_spacing 0.32
-set strap_m7_pitch 10.8
+set strap_m7_pitch 5.4
 set strap_m7_offset 2.0
 set strap_m8_width 1.6
 set strap_m8_spacing 1.0
-set strap_m8_pitch 21.6
+set strap_m8_pitch 10.8
 set strap_m8_offset 4.0
 set strap_m9_width 1.6
 set strap_m9_spacing 1.0
@@ -104,6 +104,9 @@ set place_density 0.60
 
 # Repair
 set max_fanout 24
+
+# Output port buffers strong enough for the M7 routes over the banks to the north and south pins
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set setup_margin 0.0
 set wns_target -60.0
 set test_ports {test_mode scan_enable scan_bypass* scan_in* scan_out*}
