@@ -11,6 +11,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/scripts.mk
+include scripts/targets.mk
 
 .PHONY: model ci ci-function ci-flow ci-early ci-scripts signoff own-checks
 
@@ -48,6 +49,4 @@ signoff: gds-bank views-bank gds-slice
 	$(MAKE) own-checks
 
 own-checks:
-	$(MAKE) check-floorplan four-state
-	$(MAKE) scan-shift SCAN_SHIFT_TOP_DEF=$(BUILD)/snoop_slice/final.def SCAN_SHIFT_TOP_NETLIST=$(BUILD)/snoop_slice/final.v \
-	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v
+	$(MAKE) four-state flat-timing check-targets
