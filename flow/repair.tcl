@@ -23,7 +23,12 @@ if {$enable_loads > $max_fanout} {
 }
 
 # Repair setup at the slow corner
-repair_timing -setup -setup_margin $setup_margin
+# Keep the port buffers at the top, where removing one from a short input path leaves a port unbuffered
+if {$keep_port_buffers} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $results/reports/6_repair_setup.rpt

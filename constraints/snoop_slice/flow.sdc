@@ -8,4 +8,8 @@ source constraints/snoop_slice/ports.sdc
 
 # Time the test controls as arriving with the clock. In every sign-off mode each is either held constant or timed
 # against the 10 ns shift clock, so the flow only needs them fast enough for the banks' own budgets.
-set_input_delay {*}$clk_arrival 0 [get_ports {test_mode scan_bypass* scan_enable}]
+set_input_delay {*}$clk_arrival 0 [get_ports {test_mode scan_enable}]
+
+# Hold the static bank bypass in its functional state. Its legs run from the south pins to the hub and back, and at
+# the functional clock they would drive repair on paths that sign-off times only at the 10 ns shift clock.
+set_case_analysis 0 [get_ports scan_bypass*]

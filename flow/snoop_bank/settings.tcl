@@ -68,6 +68,7 @@ set place_density 0.60
 set max_fanout 24
 
 # Port buffers
+set keep_port_buffers 0
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set setup_margin 0.0
 set wns_target -60.0

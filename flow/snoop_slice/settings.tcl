@@ -106,6 +106,7 @@ set place_density 0.60
 set max_fanout 24
 
 # Output port buffers strong enough for the M7 routes over the banks to the north and south pins
+set keep_port_buffers 1
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set setup_margin 0.0
 set wns_target -60.0
