@@ -285,8 +285,10 @@ Outline rule
 
 The outline follows from the bank's measured area, and ``flow/outline.tcl``
 recomputes it on every run. The bank's core height is the macro height (84 um)
-plus a strip for the pins, rounded up to two rows. Its width makes the cells,
-taps and macros fill 54% of the core. The slice is a 3:2 rectangle built around
+plus a strip for the pins, rounded up to two rows. Its width makes the
+synthesized cells, taps and macros fill 51.5% of the core, because the clock
+tree and the hold buffers add about 2.5 points, so the routed bank fills the
+specification's 54%. The slice is a 3:2 rectangle built around
 two rows of banks and the TSV field between them:
 
 * slice height H = 2h + f + 2 + 24, with h the bank's height, f the field's
@@ -303,19 +305,20 @@ blockages on M1 to M7. Only the M8 and M9 power straps cross the field, which
 follows the keep-out practice of stacked designs (Design and Analysis of 3D-MAPS,
 section on the TSV and bond-pad design).
 
-The figures below are from the placement run of commit ``d25b882`` (the run
-records give the rest).
+The figures below are from the run of commit ``8215602`` (the run records give
+the rest).
 
-================================  ============================
-Figure                            Value
-================================  ============================
-bank die                          176.256 x 89.640 um
-bank utilization after placement  54.9%
-slice die                         365.472 x 243.540 um (1.501)
-TSV field                         232.637 x 38.260 um, 10.01%
-channels                          12.000 um
-hub                               101.965 x 64.260 um
-================================  ============================
+========================  ============================
+Figure                    Value
+========================  ============================
+bank die                  184.896 x 89.640 um
+bank utilization, placed  52.4%
+bank utilization, routed  53.9%
+slice die                 382.320 x 254.880 um (1.500)
+TSV field                 196.464 x 49.600 um, 10.00%
+channels                  12.000 um
+hub                       130.160 x 75.600 um
+========================  ============================
 
 Bank
 ~~~~
@@ -353,7 +356,9 @@ Power
 ~~~~~
 
 The bank has M1 and M2 rails and M5 and M6 straps, and brings its supply up on
-M6. The top adds M7 straps and an M8 and M9 mesh, which also crosses the field.
+M6. The top adds M7 straps at 5.4 um and an M8 and M9 mesh at 10.8 and 21.6 um,
+which also crosses the field, and five dense M5 straps over each queue macro.
+Its supply pins are the M9 straps.
 Static IR drop is 3% per rail in total, shared as 1% inside a bank and 2% at
 the top, with 3.0 mW for each 256x128, 1.2 mW for each 256x32 and 2.5 mW for
 each 128x64 macro.

@@ -19,16 +19,16 @@ snoop_slice,bench_bist_cycles,20758
 snoop_slice,bench_lookup_cycles,5
 snoop_slice,bench_requests_per_cycle,1
 snoop_slice,bench_workload_requests_per_cycle,0.722
-snoop_slice,cell_area_um2,1841.73
-snoop_slice,core_area_um2,89007.1
-snoop_slice,die_area_um2,89007.1
+snoop_slice,cell_area_um2,1892.73
+snoop_slice,core_area_um2,97445.7
+snoop_slice,die_area_um2,97445.7
 snoop_slice,excepted_endpoints,1500
 snoop_slice,exceptions,17
-snoop_slice,hold_slack_ns,0.011164
+snoop_slice,hold_slack_ns,0.005069
 snoop_slice,max_delays_ns,11.176
 snoop_slice,period_ns,1.176
-snoop_slice,power_mw,126.886
-snoop_slice,setup_slack_ns,0.077828
-snoop_slice,synth_cells,7230
+snoop_slice,power_mw,126.972
+snoop_slice,setup_slack_ns,0.029523
+snoop_slice,synth_cells,7228
 snoop_slice,timed_endpoints,20544
-snoop_slice,wire_length_um,268056
+snoop_slice,wire_length_um,281515
