@@ -357,7 +357,11 @@ if {$start < 0} {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
       break
     }
-    set net [get_nets -quiet -of_objects [get_pins $name]]
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       lappend missing $name
     }
