@@ -49,3 +49,43 @@ decided something is linked from its row.
      - not run
      - not run
      - 1,857
+   * - :doc:`routing <2026-12-21_route>`
+     - ``a61cce6``
+     - bank
+     - GDS, views
+     - +53.1
+     - 0
+     - +10.4 (FF)
+     - none
+     - 0
+     - 2,724
+   * - :doc:`routing <2026-12-21_route>`
+     - ``a61cce6``
+     - slice
+     - GDS
+     - +55.2
+     - 0
+     - +11.4 (FF)
+     - none
+     - 0
+     - not read
+   * - :doc:`sign-off <2026-12-21_signoff>`
+     - ``8215602``
+     - bank
+     - SIGNOFF PASS
+     - +68.9
+     - 0
+     - +9.0 (FF)
+     - none
+     - 0
+     - 2,742
+   * - :doc:`sign-off <2026-12-21_signoff>`
+     - ``8215602``
+     - slice
+     - SIGNOFF PASS
+     - +29.5
+     - 0
+     - +5.1 (FF)
+     - none
+     - 0
+     - 1,893
