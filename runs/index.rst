@@ -19,7 +19,7 @@ decided something is linked from its row.
      - Overflow
      - DRC
      - Cell area (um2)
-   * - :doc:`first synthesis <2026-12-21_first_synthesis>`
+   * - `first synthesis <2026-12-21_first_synthesis.rst>`__
      - ``0780ea5``
      - bank
      - synthesis
@@ -29,7 +29,7 @@ decided something is linked from its row.
      - not run
      - not run
      - 1,910 (estimate)
-   * - :doc:`first placement <2026-12-21_placement>`
+   * - `first placement <2026-12-21_placement.rst>`__
      - ``d25b882``
      - bank
      - detailed placement
@@ -39,7 +39,7 @@ decided something is linked from its row.
      - not run
      - not run
      - 2,493
-   * - :doc:`first placement <2026-12-21_placement>`
+   * - `first placement <2026-12-21_placement.rst>`__
      - ``d25b882``
      - slice
      - detailed placement
@@ -49,7 +49,7 @@ decided something is linked from its row.
      - not run
      - not run
      - 1,857
-   * - :doc:`routing <2026-12-21_route>`
+   * - `routing <2026-12-21_route.rst>`__
      - ``a61cce6``
      - bank
      - GDS, views
@@ -59,7 +59,7 @@ decided something is linked from its row.
      - none
      - 0
      - 2,724
-   * - :doc:`routing <2026-12-21_route>`
+   * - `routing <2026-12-21_route.rst>`__
      - ``a61cce6``
      - slice
      - GDS
@@ -69,7 +69,7 @@ decided something is linked from its row.
      - none
      - 0
      - not read
-   * - :doc:`sign-off <2026-12-21_signoff>`
+   * - `sign-off <2026-12-21_signoff.rst>`__
      - ``8215602``
      - bank
      - SIGNOFF PASS
@@ -79,7 +79,7 @@ decided something is linked from its row.
      - none
      - 0
      - 2,742
-   * - :doc:`sign-off <2026-12-21_signoff>`
+   * - `sign-off <2026-12-21_signoff.rst>`__
      - ``8215602``
      - slice
      - SIGNOFF PASS
