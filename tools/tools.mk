@@ -59,24 +59,24 @@ build/snoop_slice/synth.v: tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) $(wildcard
 
 # Bank equivalence against the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with its
-# inputs one level down. After the scan swap, give EQCHECK_SCAN=1: scan_enable is held at 0 and scan_out is left out.
-# A fragment that sets EQCHECK_NETLIST after this include also names that netlist as a prerequisite of equivalence-bank.
-EQCHECK_NETLIST ?= build/snoop_bank/synth.v
+# inputs one level down. After the scan swap, give EQUIV_SCAN=1: scan_enable is held at 0 and scan_out is left out.
+# A fragment that sets EQUIV_NETLIST after this include also names that netlist as a prerequisite of equivalence-bank.
+EQUIV_NETLIST ?= build/snoop_bank/synth.v
 EQCHECK_HINTS ?= build/snoop_bank/stages
-EQCHECK_SCAN ?= 0
-EQCHECK_CONSTANTS = $(if $(filter 1,$(EQCHECK_SCAN)),constants: {scan_enable: 0})
+EQUIV_SCAN ?= 0
+EQCHECK_CONSTANTS = $(if $(filter 1,$(EQUIV_SCAN)),constants: {scan_enable: 0})
 empty :=
 space := $(empty) $(empty)
 comma := ,
 EQCHECK_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)'))
 
-equivalence-bank: $(EQCHECK_NETLIST)
-	@echo "equivalence-bank: $(EQCHECK_NETLIST) against the RTL"
+equivalence-bank: $(EQUIV_NETLIST)
+	@echo "equivalence-bank: $(EQUIV_NETLIST) against the RTL"
 	work=$$(realpath -m build/snoop_bank/eqcheck) && rm -rf $$work && mkdir -p $$work/inputs && \
 	$(SYNTH) ref --top snoop_bank $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
-	  $(if $(filter 1,$(EQCHECK_SCAN)),--remove-port scan_out) \
+	  $(if $(filter 1,$(EQUIV_SCAN)),--remove-port scan_out) \
 	  --findings $$work/inputs/ref.findings -o $$work/inputs/ref.v $(BANK_SOURCES) && \
-	$(if $(filter 1,$(EQCHECK_SCAN)),tclsh tools/eqcheck/drop_port.tcl snoop_bank scan_out $(EQCHECK_NETLIST) $$work/inputs/netlist.v,cp $(EQCHECK_NETLIST) $$work/inputs/netlist.v) && \
+	$(if $(filter 1,$(EQUIV_SCAN)),tclsh tools/eqcheck/drop_port.tcl snoop_bank scan_out $(EQUIV_NETLIST) $$work/inputs/netlist.v,cp $(EQUIV_NETLIST) $$work/inputs/netlist.v) && \
 	cp -r $(EQCHECK_HINTS) $$work/inputs/stages && \
 	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@CONSTANTS@|$(EQCHECK_CONSTANTS)|" \
 	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" tools/eqcheck/snoop_bank.yaml > $$work/job.yaml && \
