@@ -26,7 +26,7 @@ ci-function:
 
 # Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL
 ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank
-	$(MAKE) equivalence-bank EQCHECK_NETLIST=$(BUILD)/snoop_bank/place.v EQCHECK_SCAN=1
+	$(MAKE) equivalence-bank EQUIV_NETLIST=$(BUILD)/snoop_bank/place.v EQUIV_SCAN=1
 
 # Constraints of both levels before routing
 ci-early: synth-slice place-bank
