@@ -246,3 +246,57 @@ Findings of the protocol models
        different sets of one bank, which the wait buffer does not keep.
      - The order across sets is now stated as free.
      - interface specification
+
+Findings of the implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - I1
+     - medium
+     - The bank's flow left ``test_mode`` unconstrained, so its repair built
+       slow trees, and its timing model asked the top for ``test_mode`` about
+       1,000 ps before the edge. The top missed by -71.5 ps at placement.
+     - The bank's flow constraints give the test controls fixed shares of the
+       cycle.
+     - placement record, sign-off of both levels
+   * - I2
+     - high
+     - No test planted a macro fault, so BIST's fail detection and the clearing
+       of its flags between runs were never exercised (two surviving mutants).
+     - The macro models take a stuck-at fault on a plusarg, and a run expects
+       exactly the planted flags, then a clean pass.
+     - bench ``bist_faults``
+   * - I3
+     - medium
+     - Timing repair at placement removed the buffer of one input port, which
+       sign-off reports as a port without a buffer.
+     - The top's repair keeps its buffers.
+     - sign-off ``electrical``
+   * - I4
+     - medium
+     - Flat timing counts the top's port budgets from the mean clock arrival
+       of every register, the banks' included, which lies about 50 ps before
+       the top's own. Three ``ms_qry_data`` outputs then miss by up to -18.5 ps
+       and ``hn_req_data[16]`` misses hold by -1.1 ps, and bank SE's
+       ``scan_out[6]`` exceeds its output budget by 26 ps.
+     - Open. The reference for a port budget in a flat analysis is to be
+       settled with the chip's clock plan.
+     - ``make flat-timing``
+   * - I5
+     - low
+     - Mutants that survive: a single-bit BIST compare fault, the egress
+       arbiter's pointer after reset (no two banks can compete for the first
+       grant after the clear), a scan bypass mux bit (chains exist only in the
+       layout), the queue's test-mode data (the bench keeps ``test_mode`` at 0),
+       an inverted clock-gate clock in a bank entry, and two bank clear
+       conditions.
+     - None yet. Both levels meet the mutant bars with them.
+     - sign-off ``mutants``
