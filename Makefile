@@ -19,10 +19,11 @@ include scripts/targets.mk
 model:
 	$(MAKE) -C model
 
-# Testbench at both levels, its coverage and mutants
+# Testbench at both levels, its coverage and mutants. These run on one core, because with several the sign-off
+# command's mutant runner once met a script of its own still open for writing ("Text file busy").
 ci-function:
-	signoff run signoff/snoop_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
-	signoff run signoff/snoop_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bank_function
+	signoff run signoff/snoop_slice.toml -j 1 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/snoop_bank.toml -j 1 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bank_function
 
 # Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL
 ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank
