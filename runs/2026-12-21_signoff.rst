@@ -87,6 +87,16 @@ of cells (18,654 placed cells, with taps, clock tree and hold buffers) and
 outline rule the slice is 382.320 x 254.880 um, its TSV field 196.464 x 49.600 um
 (10.0% of the slice) and every channel 12.000 um.
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` ran in a fresh clone of commit ``e976af7``, which differs from
+``8215602`` in documents and in the flat timing script alone. It rebuilt both
+levels from the RTL to GDS and gave the same verdicts, ``SIGNOFF PASS`` for
+``snoop_bank`` (27 passed) and for ``snoop_slice`` (29 passed). Its own checks
+then passed the four-state simulation and ended on flat timing, with the same
+misses as above.
+
 Not run
 -------
 
