@@ -1,0 +1,154 @@
+# Hand-off views of both levels
+
+HANDOFF_DIR := build/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_LEVELS := snoop_bank snoop_slice
+HANDOFF_MODES := func bist shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_TOLERANCE ?= 0.2
+
+# Take the routed databases as they stand. The finishing stage's inputs are marked old, so a hand-off never runs the
+# layout again, and makes again only the views, GDS and hand-off files that are older than a final database.
+HANDOFF_KEEP := $(foreach level,$(HANDOFF_LEVELS),-o build/$(level)/10_detail_route.odb) -o flow/finish.tcl
+HANDOFF_MAKEFILES := $(firstword $(MAKEFILE_LIST)) \
+  $(shell grep -Eqs '^\s*-?include\s.*flow/handoff\.mk' $(firstword $(MAKEFILE_LIST)) || echo flow/handoff.mk)
+
+.PHONY: handoff handoff-files handoff-selftest handoff-always
+
+handoff-always:
+
+handoff:
+	@for level in $(HANDOFF_LEVELS); do \
+	  for file in final.odb final.def final.v; do \
+	    test -f build/$$level/$$file || { echo "handoff: build/$$level/$$file is missing, so there is nothing to hand off"; exit 1; }; \
+	  done; \
+	  mkdir -p build/$$level/logs; \
+	done
+	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) handoff-files
+
+handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
+	@echo "handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))"
+
+# Files, constraints, their check and the manifest of one level
+# $(1) level, $(2) views of blocks inside it
+define handoff_rules
+handoff_$(1)_sdc := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
+handoff_$(1)_files := $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+  $(1).v $(1).spef) $$(handoff_$(1)_sdc)
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: build/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: build/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: build/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# ASAP7 has one set of RC rules, so one extraction serves every corner.
+$(HANDOFF_DIR)/$(1)/$(1).spef: build/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# One file a mode and corner, because the port delays count from the corner's own mean clock arrival
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final.spef flow/handoff_sdc.tcl $(BACKEND_SCRIPTS) \
+	flow/$(1)/backend.tcl $(wildcard constraints/$(1)/*.sdc) $(2)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@stem=$$*; echo "handoff: $(1) constraints, mode $$$${stem%_*}, corner $$$${stem##*_}"; \
+	DESIGN=$(1) HANDOFF_MODE=$$$${stem%_*} HANDOFF_CORNER=$$$${stem##*_} HANDOFF_OUT=$$@ \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; rm -f $$@; exit 1; }
+	@grep -h 'mean arrival' $(HANDOFF_LOGS)/$(1)_$$*_sdc.log
+
+# Time each hand-off file alone on the final netlist against the sourced constraints of its mode and corner
+$(HANDOFF_LOGS)/$(1)_check.log: $$(handoff_$(1)_sdc) build/$(1)/final.v build/$(1)/final.spef flow/handoff_check.tcl $(2)
+	@mkdir -p $(HANDOFF_LOGS)
+	@rm -f $$@.tmp; failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    stem=$(HANDOFF_LOGS)/$(1)_$$$${mode}_$$$${corner}; \
+	    echo "handoff-check: $(1) $$$$mode at $$$$corner, logs in $$$${stem}_*.log"; \
+	    for kind in sourced handoff; do \
+	      sdc=$$$$([ $$$$kind = handoff ] && echo $(HANDOFF_DIR)/$(1)/$(1)_$$$${mode}_$$$${corner}.sdc); \
+	      log=$$$${stem}_$$$$kind.log; \
+	      DESIGN=$(1) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner HANDOFF_NETLIST=build/$(1)/final.v \
+	        HANDOFF_SPEF=build/$(1)/final.spef HANDOFF_CHECK_SDC=$$$$sdc HANDOFF_SLACKS=$$$${stem}.slacks \
+	        HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) $(PNR_RUN) flow/handoff_check.tcl > $$$$log 2>&1; \
+	      status=$$$$?; \
+	      grep -h '^\(PASS\|FAIL\)' $$$$log | tee -a $$@.tmp; \
+	      if [ $$$$status -ne 0 ]; then \
+	        grep -q '^FAIL' $$$$log || { echo "FAIL $(1)/$$$$mode/$$$$corner: the timer stopped" | tee -a $$@.tmp; tail -5 $$$$log; }; \
+	        failed=$$$$((failed + 1)); \
+	        break; \
+	      fi; \
+	    done; \
+	  done; \
+	done; \
+	echo "handoff-check: $(1), $$$$(grep -c '^PASS' $$@.tmp) passed, $$$$failed failed"; \
+	test $$$$failed -eq 0 && mv $$@.tmp $$@
+
+$(HANDOFF_DIR)/$(1)/MANIFEST: $$(handoff_$(1)_files) $(HANDOFF_LOGS)/$(1)_check.log handoff-always
+	@{ \
+	  echo "# Hand-off views of $(1), written by make handoff"; \
+	  echo "# Commit $$$$(git rev-parse HEAD) ($$$$(git log -1 --format=%s))"; \
+	  changed=$$$$(git status --porcelain -- Makefile flow constraints scripts tools | wc -l); \
+	  if [ $$$$changed -ne 0 ]; then echo "# The checkout had $$$$changed changed or new files under the flow, constraints, scripts and tools"; fi; \
+	  echo "# Built from build/$(1)/final.odb of $$$$(date -u -r build/$(1)/final.odb '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "# One SPEF serves every corner, because ASAP7 has one set of RC rules. The constraints are given for each"; \
+	  echo "# mode and corner, because their port delays count from that corner's mean clock arrival."; \
+	  echo "# Each constraint file was timed alone against the sourced constraints, $$$$(grep -c '^PASS' $(HANDOFF_LOGS)/$(1)_check.log) of $$$$(grep -c . $(HANDOFF_LOGS)/$(1)_check.log) passed."; \
+	  ( cd $$(@D) && sha256sum $$(notdir $$(handoff_$(1)_files)) ); \
+	} > $$@.tmp && mv $$@.tmp $$@
+	@echo "handoff: wrote $$@"
+endef
+
+$(eval $(call handoff_rules,snoop_bank,))
+$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS)))
+
+# A helper call on a clock that reaches no register must stop the constraint run, and constraints of the slow corner
+# timed at the fast one must fail the check
+HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
+
+handoff-selftest:
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@for file in build/snoop_bank/final.odb build/snoop_bank/final.spef build/snoop_bank/final.v \
+	  $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc; do \
+	  test -f $$file || { echo "handoff-selftest: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@{ cat constraints/snoop_bank/func.sdc; \
+	  echo 'create_clock -name unused -period 1176'; \
+	  echo 'set unused_arrival [at_mean_arrival unused]'; \
+	  echo 'set_output_delay {*}$$unused_arrival -max 100 [get_ports idle] -add_delay'; \
+	} > $(HANDOFF_SELFTEST)/func_unresolved.sdc
+	@echo "handoff-selftest: constraints with a helper call on a clock without registers"
+	@if DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_SDC=$(HANDOFF_SELFTEST)/func_unresolved.sdc \
+	  HANDOFF_OUT=$(HANDOFF_SELFTEST)/snoop_bank_func_ss.sdc $(PNR_RUN) flow/handoff_sdc.tcl \
+	  > $(HANDOFF_SELFTEST)/unresolved.log 2>&1; then \
+	  echo "handoff-selftest: FAIL, the unresolved helper call passed"; exit 1; fi
+	@grep -q "can't be resolved" $(HANDOFF_SELFTEST)/unresolved.log \
+	  || { echo "handoff-selftest: FAIL, the run stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/unresolved.log; exit 1; }
+	@test ! -e $(HANDOFF_SELFTEST)/snoop_bank_func_ss.sdc \
+	  || { echo "handoff-selftest: FAIL, constraints were written"; exit 1; }
+	@echo "handoff-selftest: the constraint run stopped: $$(grep -o "at_mean_arrival unused.*resolved" $(HANDOFF_SELFTEST)/unresolved.log | head -1)"
+	@echo "handoff-selftest: SS constraints timed at FF"
+	@for sdc in "" $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc; do \
+	  DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=ff HANDOFF_NETLIST=build/snoop_bank/final.v \
+	    HANDOFF_SPEF=build/snoop_bank/final.spef HANDOFF_CHECK_SDC=$$sdc HANDOFF_SLACKS=$(HANDOFF_SELFTEST)/func_ff.slacks \
+	    HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) $(PNR_RUN) flow/handoff_check.tcl > $(HANDOFF_SELFTEST)/wrong_corner$${sdc:+_handoff}.log 2>&1; \
+	  status=$$?; \
+	  if [ -z "$$sdc" ] && [ $$status -ne 0 ]; then \
+	    echo "handoff-selftest: FAIL, the sourced session stopped"; tail -5 $(HANDOFF_SELFTEST)/wrong_corner.log; exit 1; fi; \
+	  if [ -n "$$sdc" ] && [ $$status -eq 0 ]; then \
+	    echo "handoff-selftest: FAIL, the check passed SS constraints at FF"; exit 1; fi; \
+	done
+	@grep -q '^FAIL snoop_bank/func/ff: .*figures out of it' $(HANDOFF_SELFTEST)/wrong_corner_handoff.log \
+	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/wrong_corner_handoff.log; exit 1; }
+	@grep -h '^FAIL' $(HANDOFF_SELFTEST)/wrong_corner_handoff.log | cut -c1-400
+	@echo "handoff-selftest: PASS, both bad inputs failed"
