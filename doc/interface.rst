@@ -207,44 +207,108 @@ synchronizer.
 APB registers
 -------------
 
-Registers marked APB answer in the access phase with no wait state. Registers
-marked ``clk`` are reached through a request and acknowledge handshake into the
-main clock, and the access phase waits for it, about 6 ``apb_pclk`` cycles. An
-access to a ``clk`` register while ``clk_ready`` (STATUS bit 0) is 0 ends at once
-with PSLVERR and has no effect. An access whose handshake is cut by ``rst_n``
-ends with PSLVERR, and a write may or may not have taken effect. An access to an
-address that is not listed, or a write to a read-only register, ends with
-PSLVERR and has no effect, and reads return 0 on PSLVERR.
+Every register is 32 bits wide at a word address, and PADDR[1:0] are ignored.
+Bits that the tables below do not name read as 0. Registers in the APB domain
+answer in the access phase with no wait state. Registers in the ``clk`` domain
+are reached through a request and acknowledge handshake into the main clock,
+and the access phase waits for it, about 6 ``apb_pclk`` cycles.
 
-======  ===========  ======  ======  ===========================================================================================================================
-Offset  Name         Access  Domain  Contents
-======  ===========  ======  ======  ===========================================================================================================================
-0x000   ID           RO      APB     0x5346_0100
-0x004   SCRATCH      RW      APB     32 bits, reset 0 by ``apb_presetn``
-0x008   STATUS       RO      APB     [0] clk_ready, [1] bist_busy, [2] bist_done, [3] bist_pass, each synchronized into ``apb_pclk``
-0x00C   BIST_CTRL    WO      clk     [0] start; reads return 0
-0x010   BIST_FAIL    RO      clk     [21:0] fail flag of each macro, see below
-0x014   BIST_CYCLES  RO      clk     cycles of the last BIST run
-0x018   REQ_COUNT    RO      clk     requests accepted since ``rst_n``, wraps
-0x01C   QRY_COUNT    RO      clk     queries sent since ``rst_n``, wraps
-0x020   BINV_COUNT   RO      clk     back-invalidates sent since ``rst_n``, wraps
-0x024   CONFIG       RO      APB     [3:0] ``PENDING_QUERIES``, [7:4] ``WAIT_DEPTH``, [11:8] ``QRY_CREDITS``, [15:12] ``BINV_CREDITS``, [19:16] ``QRSP_CREDITS``
-======  ===========  ======  ======  ===========================================================================================================================
+An access ends with PSLVERR in the following cases, and a read then returns 0:
 
-``clk_ready`` is 1 when ``clk``'s domain is out of reset and no array clear is
-running. BIST_CYCLES counts from the accepted start to ``bist_done``, which
-rises after the array clear that follows the march, so the clear is included. ``bist_pass`` and ``BIST_FAIL`` are valid when ``bist_done`` is 1. A
-write of 1 to BIST_CTRL.start starts BIST only when ``hn_req`` has no request in
-the ingress, and every wait buffer, pending entry, response queue and the
-back-invalidate queue is empty, and no BIST is running. Otherwise the write ends
-with PSLVERR and has no effect.
+* The address is not listed (0x028 to 0xFFC). The access has no effect.
+* A write goes to a register whose access is RO. The write has no effect.
+* The access goes to a ``clk`` register while ``clk_ready`` (STATUS bit 0) is
+  0. It ends at once and has no effect.
+* ``rst_n`` is asserted while the access waits for the handshake. A write may or
+  may not have taken effect.
+* A BIST start is refused, as described under BIST control.
+
+======  ===========  ======  ======  ==============================  ============================================================================================================
+Offset  Name         Access  Domain  Reset value                     Contents
+======  ===========  ======  ======  ==============================  ============================================================================================================
+0x000   ID           RO      APB     0x5346_0100, constant           identification
+0x004   SCRATCH      RW      APB     0, by ``apb_presetn`` only      32 bits with no function. A write takes effect in its setup phase
+0x008   STATUS       RO      APB     see STATUS                      [0] ``clk_ready``, [1] ``bist_busy``, [2] ``bist_done``, [3] ``bist_pass``
+0x00C   BIST_CTRL    WO      clk     none                            [0] start, see BIST control. A read returns 0 and ends without PSLVERR
+0x010   BIST_FAIL    RO      clk     0, by ``rst_n``                 [21:0] fail flag of each macro, see BIST fail flags
+0x014   BIST_CYCLES  RO      clk     0, by ``rst_n``                 [15:0] cycles of the last BIST run, from the accepted start to ``bist_done``
+0x018   REQ_COUNT    RO      clk     0, by ``rst_n``                 requests accepted on ``hn_req``, wraps after 2^32 - 1
+0x01C   QRY_COUNT    RO      clk     0, by ``rst_n``                 queries sent on ``ms_qry``, wraps after 2^32 - 1
+0x020   BINV_COUNT   RO      clk     0, by ``rst_n``                 back-invalidates sent on ``ms_binv``, wraps after 2^32 - 1
+0x024   CONFIG       RO      APB     0x0004_444C, constant           [3:0] ``PENDING_QUERIES``, [7:4] ``WAIT_DEPTH``, [11:8] ``QRY_CREDITS``, [15:12] ``BINV_CREDITS``, [19:16] ``QRSP_CREDITS``
+======  ===========  ======  ======  ==============================  ============================================================================================================
+
+STATUS
+~~~~~~
+
+The four flags are held in the ``clk`` domain and pass two-flop synchronizers
+into ``apb_pclk``, so a change shows in STATUS two to three ``apb_pclk`` cycles
+after it happens. The synchronizers have no reset, so ``apb_presetn`` does not
+change what STATUS shows.
+
+===  =============  ========================  ===============================================================  ==========================================================
+Bit  Flag           Value while ``rst_n`` 0   Set to 1                                                         Cleared to 0
+===  =============  ========================  ===============================================================  ==========================================================
+0    ``clk_ready``  0                         when every bank has written the cleared row into its 256 sets    by ``rst_n``, and when the march ends, for the array clear
+1    ``bist_busy``  0                         when a start is accepted                                         when ``bist_done`` rises
+2    ``bist_done``  0                         after the array clear that follows the march                     by ``rst_n`` and when a start is accepted
+3    ``bist_pass``  0                         when the march ends with all 22 fail flags at 0                  by ``rst_n`` and when a start is accepted
+===  =============  ========================  ===============================================================  ==========================================================
+
+``bist_pass`` and BIST_FAIL are final once ``bist_done`` is 1. They take their
+values when the march ends, ahead of the array clear, while ``bist_busy`` is
+still 1.
+
+BIST control
+~~~~~~~~~~~~
+
+A write to BIST_CTRL with bit 0 at 1 asks for a start. The ``clk`` side first
+holds ``hn_req_ready`` at 0 for 5 cycles, and then accepts the start only if no
+BIST is running and the slice is idle: no request in the ingress, the response
+queues and the ``hn_rsp`` register empty, the query engine idle, the
+back-invalidate queue empty, and in every bank no lookup in flight and an empty
+wait buffer and pending-entry table. The write then ends without PSLVERR when
+the start is accepted and with PSLVERR when it is refused. A refused start has
+no effect beyond those 5 cycles without ``hn_req_ready``. A write with bit 0 at
+0 ends without PSLVERR and has no effect.
+
+From the accepted start until ``bist_done`` rises, BIST owns the arrays:
+
+* ``hn_req_ready`` is 0, and a request offered meanwhile waits.
+* BIST_FAIL reads 0 until the march ends, and BIST_CYCLES reads the cycles
+  counted so far.
+* A further start is refused with PSLVERR. The other registers answer as usual,
+  and the counters keep their values.
+* When the march ends, ``clk_ready`` falls while the banks clear their arrays,
+  and every ``clk`` register access ends with PSLVERR until it rises again.
+
+BIST destroys the array contents. After ``bist_done`` every set is cleared as
+after ``rst_n``, so every lookup misses and allocates.
 
 BIST fail flags
 ~~~~~~~~~~~~~~~
 
 Bit 5b + m is macro m of bank b, with m = 0 tag 0, 1 tag 1, 2 presence 0,
 3 presence 1, 4 age. Bit 20 is back-invalidate queue macro A and bit 21 macro B.
+A flag is set when any read of the march returns a value other than the one
+written, and stays set until the next accepted start or ``rst_n``.
 ``bist_pass`` is 1 when all 22 flags are 0.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone resets every ``clk`` register and the ``clk`` side of the
+handshake, stops a BIST that is running and clears the arrays. STATUS then reads
+0 until the clear ends and ``clk_ready`` rises. The APB registers answer
+throughout, and SCRATCH keeps its value.
+
+``apb_presetn`` alone resets SCRATCH to 0 and the APB side of the handshake.
+The ``clk`` registers, the counters, the BIST results and a BIST that is running
+are not touched, and traffic goes on. An access cut by ``apb_presetn`` is not
+completed. If it was a write to BIST_CTRL that the ``clk`` side had already taken,
+the start check still runs and BIST may start. An access whose setup phase falls
+in the two ``apb_pclk`` cycles after ``apb_presetn`` is released is answered
+with up to two wait states, while the APB reset synchronizer releases.
 
 Bank partition ports
 --------------------
@@ -340,9 +404,9 @@ query or back-invalidate credits exhausted       the message waits at the top. E
 first cycle after ``rst_n`` ends                 ``hn_req_ready`` stays 0 until every bank has cleared its 256 sets (about 260 cycles). A request offered then waits
 stale answer from before ``rst_n``               dropped by its generation, its credit is returned
 ``apb_presetn`` alone                            APB slave and handshake reset. The ``clk`` side finishes or drops its step and returns to idle. Traffic goes on
-first APB access after ``apb_presetn`` ends      served normally
+first APB access after ``apb_presetn`` ends      served normally, with up to two wait states while the APB reset synchronizer releases
 APB access during ``rst_n`` or an array clear    a ``clk`` register access ends with PSLVERR and no effect. APB registers answer normally
-BIST start with traffic live                     PSLVERR, no effect
+BIST start with traffic live                     PSLVERR. ``hn_req_ready`` is 0 for 5 cycles, and nothing else changes
 BIST running                                     ``hn_req_ready`` is 0 through BIST and the clear that follows it
 ===============================================  ===================================================================================================================
 
