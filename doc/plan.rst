@@ -277,6 +277,34 @@ operations on rows 0 to 127. Status is read back over APB as go/no-go and 22
 fail flags (the register map is in the interface specification). BIST destroys
 the array contents, so the arrays are cleared after it.
 
+Size
+----
+
+The requirements estimated the design before its RTL was written. The first
+synthesis of the complete RTL measured it, and those counts replace the
+estimate as the planned size. Nothing was added to the design or taken out of
+it to approach the estimate.
+
+``PENDING_QUERIES`` moves the bank's size most, by about 390 cells an entry
+(first synthesis, ``0780ea5``). Even at 12, the top of the accepted range of 6
+to 12, the bank stays well below its estimate, so 12 was set.
+
+=========  ========  ========  ========  ===========================================
+Level      Estimate  Measured  Share     Measured in
+=========  ========  ========  ========  ===========================================
+bank       22,000    14,011    64%       first synthesis, ``0780ea5``
+top        14,000    7,228     52%       synthesis of ``8215602``
+slice      102,000   63,272    62%       four banks and the top, as above
+=========  ========  ========  ========  ===========================================
+
+Counts are synthesized cells, without the 22 macros, the scan swap, the clock
+tree or repair. The first synthesis counted 7,230 cells at the top, and the
+bank's count has not changed since. The sign-off command counts logic cells a
+little differently, 13,994 a bank and 7,212 at the top, 63,188 over both levels
+(sign-off of ``8215602``). The bank's outline follows from its measured area
+(Outline rule), and the sign-off limits keep twice the estimate as the ceiling
+of each level.
+
 Floorplan
 ---------
 
@@ -395,32 +423,72 @@ Bank port budgets
 One constraint set holds for all four copies, so it is sized for NE and SE,
 whose routes from the hub run about 250 um through the channels. With BUFx8
 repeaters every 100 um a route takes 79 ps per 100 um, so 250 um take 210 ps
-derated. The two levels' mean clock arrivals may differ by 30 ps. A boundary
-path is split where its logic is: the bank drives every output from a flop and
-registers its inputs, while the top arbitrates and merges bank outputs in the
-same cycle. The bank keeps 300 ps of logic at its inputs and 150 ps at its
-outputs.
+derated. A boundary path is split where its logic is: the bank drives every
+output from a flop and registers its inputs, while the top arbitrates and
+merges bank outputs in the same cycle. The bank keeps 300 ps of logic at its
+inputs and 150 ps at its outputs, out of the 1,141 ps that the period leaves
+after the setup uncertainty.
 
-* Input delay = 1141 - 31 (bank setup) - 300 x 1.05 = 795 ps, used as 800 ps.
-  The top keeps 800 - 80 - 210 - 30 = 480 ps from its flop to the channel.
-* Output delay = 1141 - 80 (bank clock-to-output) - 150 x 1.05 = 903 ps, used as
-  880 ps. The top keeps 880 - 210 - 31 - 30 = 609 ps from the channel to its
-  flop.
-* ``rst_n`` comes from one flop of the top and reaches every flop of the bank,
-  so its input delay is 500 ps, which leaves the bank 581 ps for its reset tree.
+Both levels count their port delays from their own mean clock arrival, so the
+difference between the two means is lost to every boundary path. It is the one
+measured figure of the table, d = 15.9 ps, from flat timing (``make
+flat-timing``) on the routed layouts of commit ``8215602`` in the func mode at
+SS: the registers of bank NW are clocked 15.9 ps before the top's, those of NE,
+SW and SE 10.7, 12.9 and 14.4 ps before. The top's share deducts d whichever
+way the path runs.
 
-==========  ===========  =========  ============  ===
-Mode        Input (max)  ``rst_n``  Output (max)  Min
-==========  ===========  =========  ============  ===
-func, bist  800          500        880           0
-shift       5,000        5,000      5,000         0
-==========  ===========  =========  ============  ===
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Max (ps)
+     - Min (ps)
+     - Derivation of the bank's budget
+     - Left to the top (ps)
+   * - inputs but ``rst_n``
+     - func, bist
+     - 800
+     - 0
+     - 1,141 - 31 (bank setup) - 300 x 1.05 = 795, used as 800
+     - 800 - 80 (clock-to-output) - 210 (channel) - d = 494, from its flop to
+       the channel
+   * - ``rst_n``
+     - func, bist
+     - 500
+     - 0
+     - comes from one flop of the top and reaches every flop of the bank, so
+       the bank keeps (1,141 - 500 - 31) / 1.05 = 581 for its reset tree
+     - 500 - 80 - 210 - d = 194, from its flop to the channel
+   * - outputs
+     - func, bist
+     - 880
+     - 0
+     - 1,141 - 80 (bank clock-to-output) - 150 x 1.05 = 903, used as 880
+     - 880 - 210 - 31 (setup) - d = 623, from the channel to its flop
+   * - every port
+     - shift
+     - 5,000
+     - 0
+     - half of the 10,000 ps shift period, because the chains pass from bank to
+       bank through the top's bypass muxes
+     - 10,000 - 35 - 5,000 - 210 - d = 4,739
+   * - every port
+     - every mode
+     -
+     - 0
+     - the nearest copy has no wire, so hold is checked for the worst case in
+       every copy
+     -
+
+The bank's hand-off constraints carry these budgets in every mode, counted from
+the bank's own mean clock arrival at each corner (integration notes, Hand-off
+views).
 
 NW and SW use under 30 um of wire, so their paths keep about 185 ps more slack
 on the top's side. A functional path must never leave a bank and return to a
 bank in the same cycle through top logic alone, because the budget covers one
-crossing of the channel. Every minimum delay is 0, which is the nearest copy
-with no wire, so hold is checked for the worst case in every copy.
+crossing of the channel.
 
 Test port budgets
 ~~~~~~~~~~~~~~~~~
