@@ -3,7 +3,8 @@ First synthesis and the number of pending entries
 
 The first synthesis of the complete RTL counted the cells of both levels to
 set ``PENDING_QUERIES``, which the specification allows from 6 to 12 and which
-moves the bank's size most. The bank was synthesized at 6, 8 and 12 entries,
+moves the bank's size most. The bank was synthesized at 6, 8 and 12 entries
+from the RTL of commit ``5cace41``, with the parameter set for each run,
 at the SS corner and 1.176 ns, with the macros as black boxes and before scan,
 clock tree and repair.
 
@@ -18,8 +19,9 @@ clock tree and repair.
 
 Each entry costs about 390 cells. Even at 12 entries the bank stays near
 14,000 cells against the planned 22,000, so 12, the upper end of the accepted
-range, comes nearest and was set. The top synthesized to 7,230 cells with the
-bank as a black box, against the planned 14,000. Nothing was added to reach
+range, comes nearest and was set in ``0780ea5``. The top synthesized to 7,230
+cells with the bank as a black box (the flow's synthesis in the placement run
+of ``d25b882``), against the planned 14,000. Nothing was added to reach
 the planned sizes. The locked ceilings (44,000 and 28,000 cells) are far from
 both counts.
 

@@ -4,7 +4,8 @@ Clock tree, routing and GDS of both levels
 Both levels were taken from placement through the clock tree, global and
 detailed routing, fill, the GDS merge and, for the bank, its abstract, three
 Liberty views and parasitics. Figures are the flow's own, at SS for setup and
-at SS and FF for hold, with the flow's extraction.
+at SS and FF for hold, with the flow's extraction. The bank's figures are those
+of commit ``d9cec13`` and the slice's final ones those of ``a61cce6``.
 
 .. image:: img/snoop_bank_final.png
    :width: 45%
@@ -39,11 +40,11 @@ final, extracted       +53.1 ps        +31.9 / +10.4  56.4% utilization
 Slice
 -----
 
-The first global routing of the slice ran the slew and load repair on every
-net, and the tool buffered against crosstalk that no limit asks for: 33,900
+The first global routing of the slice, on a working copy before commit
+``d9cec13``, ran the slew and load repair on every net, and the tool buffered against crosstalk that no limit asks for: 33,900
 buffers in 27,093 nets, 15,684 tracks of overflow and a WNS of -363 ps. The
 routing stage now repairs slew and load after global routing only where a
-limit is broken. The detailed router then left 70 violations, none of them in
+limit is broken (``d9cec13``). The detailed router then left 70 violations, none of them in
 the routing stage's own doing:
 
 =====  ================================  ==================================================
@@ -58,10 +59,11 @@ Count  Rule                              Cause and fix
                                          kept 0.1 um off the macro's pin edge
 =====  ================================  ==================================================
 
-With these fixes the slice routes with no violation. The static drop at the
-back-invalidate queue macros then read 2.37% against the top's 2% share,
+With these fixes (``5f7121b``) the slice routes with no violation. The static
+drop at the back-invalidate queue macros then read 2.37% against the top's 2%
+share,
 because only one or two core M5 straps crossed each macro. Five M5 straps over
-each macro bring it to 1.64% on VDD and 1.70% on VSS, fed over the slice's M9
+each macro bring it to 1.64% on VDD and 1.70% on VSS (``a61cce6``), fed over the slice's M9
 supply pins (sign-off's ``ir`` check, with the macro powers of the
 specification).
 
