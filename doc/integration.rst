@@ -1,32 +1,199 @@
 Integration notes
 =================
 
-The snoop filter slice is placed once in each home-node slice, between the
-home-node pipeline on its west edge and the mesh stop on its north edge. It
-stays correct only if its neighbours keep the rules below. Each rule closes a
-failing case that the design review or the protocol models found, and the
-review table names it.
+The snoop filter slice (``snoop_slice``) is a hard macro, placed once in each
+home-node slice between the home-node pipeline on its west edge and the mesh
+stop on its north edge. It holds four copies of the bank partition
+(``snoop_bank``), the top's logic and two queue macros, and it is signed off at
+its own level. You place it, connect its pins and supply straps, run its BIST
+and scan, and time it in the chip with the views listed at the end. Every figure
+below names the run or commit it comes from. The ports, messages and registers
+are specified in Snoop filter slice interfaces, and the budgets are derived in
+the Snoop filter slice specification.
+
+Outline and pins
+----------------
+
+The slice is 382.320 x 254.880 um, with its origin at the lower left corner
+(layout of commit ``8215602``). Its abstract blocks M1 to M9 over the whole
+outline, so the chip routes no signal across it below the kit's pad layer. All
+signal pins lie on the edges named below, on the layers given.
+
+======================================  =====  =====  =====  =================================
+Pins                                    Count  Edge   Layer  Extent along the edge (um)
+======================================  =====  =====  =====  =================================
+``hn_*``, ``clk``, ``rst_n``            118    west   M4     y = 110.0 to 164.2, along the hub
+``ms_*``                                190    north  M7     x = 1.2 to 128.7, over bank NW
+``apb_*``, ``scan_*``, ``test_mode``    123    south  M7     x = 1.2 to 183.0, over bank SW
+======================================  =====  =====  =====  =================================
+
+The banks stand in two rows with their pins facing the middle band. NW and NE
+are unmirrored (R0), SW and SE are mirrored about the X axis (MX). Each bank is
+184.896 x 89.640 um.
+
+====  ========================  ===========
+Bank  Origin (um)               Orientation
+====  ========================  ===========
+NW    (0.240, 165.240)          R0
+NE    (197.136, 165.240)        R0
+SW    (0.240, 0.000)            MX
+SE    (197.136, 0.000)          MX
+====  ========================  ===========
+
+TSV field
+---------
+
+The stacked cache die's TSV field lies inside the slice, on its horizontal
+midline and 60% of the way east, at (131.112, 102.640) to (327.672, 152.240) um,
+196.560 x 49.600 um (10.0% of the slice, layout of commit ``8215602``). The
+field and a 1 um keep-out around it, (130.112, 101.640) to (328.672, 153.240)
+um, hold no cells and no routing on M1 to M7. Only the slice's M8 and M9 supply
+straps cross it. You must place the slice so that this rectangle lies over the
+cache die's TSV field. Your own grid may cross the field above M9.
+
+Power
+-----
+
+The slice has one supply pair, VDD and VSS. Its M9 straps are its supply pins,
+and the M8 straps below them join the M7 straps of the top and the banks' M6
+pins. Both layers run the whole length or width of the slice. The positions are
+the strap centres, measured from the slice's origin, in the layout of commit
+``8215602``.
+
+=====  ==========  =====  =====  ============================  ============================
+Layer  Direction   Width  Pitch  VSS centres                   VDD centres
+=====  ==========  =====  =====  ============================  ============================
+M8     horizontal  1.6    10.8   y = 4.0 + 10.8 k, 24 straps   y = 6.6 + 10.8 k, 23 straps
+M9     vertical    1.6    21.6   x = 4.0 + 21.6 k, 18 straps   x = 6.6 + 21.6 k, 18 straps
+=====  ==========  =====  =====  ============================  ============================
+
+Your grid must connect to every M9 strap from the layer above, with vias spread
+along the strap. The static IR figures below assume that each M9 strap is held
+at the supply over its whole length, because no bump map was available. The drop
+in your grid down to the straps adds to them.
+
+=====  ==========  ==========  ============  ==============================
+Level  Drop, VDD   Drop, VSS   Share         Run
+=====  ==========  ==========  ============  ==============================
+bank   0.39%       0.36%       1% of 3%      sign-off of ``8215602``
+top    0.97%       0.98%       2% of 3%      sign-off of ``8215602``
+=====  ==========  ==========  ============  ==============================
+
+The drops of the two levels add, so a bank's cells see at most 1.36% on VDD.
+The figures are estimates. They rest on the macros' stated powers (3.0 mW for
+each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each 128x64 macro) and on
+the cells' power under the testbench's workload activity, 27.5 mW a bank and
+127.0 mW for the slice (sign-off of ``8215602``).
+
+Clocks
+------
+
+``clk`` runs at 850 MHz in the functional and BIST modes and at 100 MHz in scan
+shift. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both enter
+on their own pins and need no phase relation to your clocks beyond the port
+budgets below.
+
+The insertion delay is the mean clock arrival at the registers, counted from
+the level's ``clk`` pin. The bank's figure is its own, from its ``clk`` pin. The
+slice's figure includes the top's tree to the banks.
+
+===================================  ============  ============  =======================================================
+Registers                            SS            FF            Run
+===================================  ============  ============  =======================================================
+bank, from its own ``clk`` pin       189.3 ps      108.4 ps      sign-off layout of ``8215602``, sign-off's parasitics
+slice, the top's registers           360.4 ps      217.0 ps      flat timing of ``8215602``, func mode
+slice, the banks' registers          344.5 to      210.0 to      flat timing of ``8215602``, func mode
+                                     349.7 ps      212.7 ps
+===================================  ============  ============  =======================================================
+
+The levels' mean arrivals differ by at most 15.9 ps at SS and 7.1 ps at FF, in
+each case the registers of bank NW being clocked earlier than the top's. The
+port budgets of the bank allow for the SS figure.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's registers, at
+the SS corner, and every minimum is 0. Your logic outside the slice gets the
+rest of the cycle. The hand-off constraints give each budget as a number for
+each corner (Views).
+
+======================================  ==========  ==============================  ==============
+Ports                                   Clock       func, bist                      shift
+======================================  ==========  ==============================  ==============
+``hn_*``                                ``clk``     470 in and out                  470 in and out
+``ms_*``                                ``clk``     650 in and out                  650 in and out
+``apb_*``                               apb_pclk    4,000                           4,000
+``scan_in[15:0]``, ``scan_out[15:0]``   ``clk``     470                             4,000
+``scan_in[16]``, ``scan_out[16]``       apb_pclk    4,000                           4,000
+``scan_enable``, ``scan_bypass[3:0]``   ``clk``     case value 0                    4,000
+``test_mode``                           static      case value 0                    case value 1
+``rst_n``, ``apb_presetn``              async       their clock's period, no hold   the same
+======================================  ==========  ==============================  ==============
+
+Inside the slice, one constraint set holds for all four placed copies of the
+bank: 800 ps on its inputs, 500 ps on ``rst_n`` and 880 ps on its outputs in
+the func and BIST modes, and 5,000 ps in scan shift. Flat timing across both
+levels of commit ``8215602`` measured the worst boundary slack of each copy, in
+the func and BIST modes.
+
+====  ===============  ==============  ===================================
+Bank  Setup (SS)       Hold (FF)       Worst setup path
+====  ===============  ==============  ===================================
+NW    +277.8 ps        +49.4 ps        into the bank, from an ingress queue
+NE    +174.1 ps        +120.6 ps       out of the bank, to the ``hn_rsp`` register
+SW    +300.4 ps        +45.0 ps        into the bank, from an ingress queue
+SE    +65.4 ps         +114.3 ps       out of the bank, to ``scan_out[14]``
+====  ===============  ==============  ===================================
+
+The same run misses on three of the slice's own ``ms_qry_data`` outputs (setup,
+up to -18.5 ps) and on ``hn_req_data[16]`` (hold, -1.1 ps), and bank SE's
+``scan_out[6]`` takes 906 ps of its 880 ps output budget. These stand among the
+open items (Tsodilo-SF snoop filter slice, Open items).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the APB domain. Each is
+asserted asynchronously and released through a two-stage reset synchronizer,
+and in scan test (``test_mode`` at 1) each drives its domain directly. Every
+ready, valid and credit output falls as soon as the reset pin of its domain is
+asserted. Keep the following rules:
+
+* After ``rst_n`` rises, ``hn_req_ready`` stays 0 while every bank writes its
+  256 sets (about 260 cycles). The mesh stop must wait 4 cycles before it sends.
+* ``rst_n`` clears every set of the slice. Assert it only together with the
+  clusters' reset, in which every cluster invalidates this slice's lines and
+  drops its fills and write-backs in flight, or after every cluster has written
+  back and invalidated the lines of this slice. A line that a cluster keeps
+  across the clear is no longer tracked, and a later read-unique by another
+  cluster would be told that there are no other holders.
+* Reset your ends of ``hn_req``, ``hn_rsp`` and the three mesh-stop channels
+  together with ``rst_n``, and drop every answer that belongs to a message sent
+  before the reset. One generation bit separates answers across a reset, so no
+  answer from before one reset may still be in flight when the next one ends.
+* ``apb_presetn`` alone touches only the APB slave and can be asserted at any
+  time. Traffic and a running BIST go on.
 
 Home-node pipeline
 ------------------
 
-* Send every request of a coherent read, read-unique or evict to the slice on
-  ``hn_req``, and hold it until ``hn_req_ready`` is 1. Responses return on
-  ``hn_rsp`` in any order, and you match them by ``txn``. Keep ``txn`` unique
-  among your outstanding requests.
+* Send every coherent read, read-unique or evict to the slice on ``hn_req``,
+  and hold it until ``hn_req_ready`` is 1. Responses return on ``hn_rsp`` in any
+  order, and you match them by ``txn``. Keep ``txn`` unique among your
+  outstanding requests.
 * Accept the write-back of a line that a back-invalidate removes into a buffer
   reserved for it, without sending a request to the slice and without waiting
   for any filter response. Reserve one such buffer for each pending entry of
-  the slice (4 banks times ``PENDING_QUERIES``). Note that the owner
-  acknowledges the back-invalidate only after this write-back is accepted, and
-  the set stays held until then, so a write-back that queued behind ``hn_req``
-  could wait forever on the held set. Send no evict for such a line.
+  the slice (4 banks times ``PENDING_QUERIES``, 48). The owner acknowledges the
+  back-invalidate only after this write-back is accepted, and the set stays
+  held until then, so a write-back queued behind ``hn_req`` could wait forever
+  on the held set. Send no evict for such a line.
 * Keep at most one read or read-unique of a line outstanding, from its request
   until the cluster has taken its fill.
 * Send every fill to the clusters through the mesh stop, so that the mesh stop
   sees each fill before it forwards a later query or back-invalidate of that
   line.
-* Reset your end of ``hn_req`` and ``hn_rsp`` together with ``rst_n``.
 
 Mesh stop
 ---------
@@ -36,50 +203,129 @@ Mesh stop
   responses and acknowledgements only against the slice's ``QRSP_CREDITS``
   credits.
 * Hold a query or back-invalidate for a line until each of its targets has
-  taken every fill of that line that the home node granted before it. A fill
-  is granted once the slice has answered the read that asked for it. A query
-  that overtakes a granted fill is answered "not held", the way is reused, and
-  the fill then leaves a cluster holding a line that the slice no longer
-  tracks.
+  taken every fill of that line that the home node granted before it. A fill is
+  granted once the slice has answered the read that asked for it. A query that
+  overtakes a granted fill is answered "not held", the way is reused, and the
+  fill then leaves a cluster holding a line that the slice no longer tracks.
 * Deliver exactly one answer from each target of a query, and exactly one
-  acknowledgement from each target of a back-invalidate. A target
-  acknowledges after it has invalidated the line and the home node has
-  accepted any write-back of it.
+  acknowledgement from each target of a back-invalidate, sent after the target
+  has invalidated the line and the home node has accepted any write-back of it.
 * Copy the id into every answer and acknowledgement, and set the kind bit.
-* Reset your channel ends with ``rst_n``, and drop every answer that belongs
-  to a message sent before the reset. The slice also drops answers of the
-  wrong generation, but one generation bit repeats after two resets, so no
-  answer from before one reset may still be in flight when the next reset
-  ends.
 
-Clusters and resets
--------------------
+Memory BIST
+-----------
 
-``rst_n`` clears every set of the slice. Assert it only together with the
-clusters' reset, in which every cluster invalidates this slice's lines and
-drops its fills and write-backs in flight, or after every cluster has written
-back and invalidated the lines of this slice, because a line that a cluster keeps across the clear is
-no longer tracked, and a later read-unique by another cluster would be told
-there are no other holders. ``apb_presetn`` alone touches only the APB slave
-and can be asserted at any time.
+The BIST controller runs March C- with eight data backgrounds over all 22
+macros at the main clock. It destroys the array contents, so start it only
+while no cluster holds lines of this slice, after the same flush as for
+``rst_n``. The slice refuses a start while any request is in flight. Run it
+over APB as follows (register map in Snoop filter slice interfaces, APB
+registers).
 
-BIST destroys the array contents. Start it only while no cluster holds lines
-of this slice, after the same flush as for ``rst_n``. The slice refuses a
-start while any request is in flight.
+====  ==============================  ===================================================================
+Step  Access                          Expected
+====  ==============================  ===================================================================
+1     read STATUS until bit 0 is 1    ``clk_ready``: the ``clk`` domain is out of reset and not clearing
+2     write 0x1 to BIST_CTRL          no PSLVERR: BIST has started. PSLVERR: traffic was live, try again
+3     read STATUS until it is 0x5     ``bist_done`` and ``clk_ready`` are 1 and ``bist_busy`` is 0
+      or 0xD
+4     read STATUS bit 3               ``bist_pass``, the go/no-go result: 1 when every macro passed
+5     read BIST_FAIL                  one fail flag for each of the 22 macros, all 0 on a pass
+6     read BIST_CYCLES                cycles from the accepted start to ``bist_done``
+====  ==============================  ===================================================================
 
-Placement of the banks
-----------------------
+A run of all 22 macros takes 20,758 ``clk`` cycles (24.4 us at 850 MHz),
+within the specification's limit of 40,000 (testbench run ``bist`` of commit
+``8215602``). While it runs, ``hn_req_ready`` is 0. Between the march and
+``bist_done`` the banks clear their arrays, and ``clk_ready`` reads 0 for about
+260 cycles, so a poll in step 3 that reads ``clk`` registers instead of STATUS
+ends with PSLVERR then.
 
-The bank partition is placed four times. NW and NE stand in the north row
-unmirrored (R0), and SW and SE in the south row mirrored about the X axis
-(MX), so that every bank's pins face the middle band. One set of port budgets
-holds for all four copies. The budgets and their derivation are in the
-specification, in the section on budgets.
+Scan
+----
 
-Hand-off views
---------------
+The slice has 17 scan chains. Chains 0 to 15 shift on ``clk`` and each runs
+through one segment of the top and then one segment in each bank, in the order
+NW, NE, SW, SE. Chain 16 holds the APB domain's flops and shifts on
+``apb_pclk``. Scan shift runs at 100 MHz on the functional clock pins. The
+lengths below are those of the layout of commit ``8215602``, as the scan shift
+simulation on its routed netlists traced them. A chain marked inverted gives
+out the complement of what was shifted in.
 
-The hand-off views of both levels are the GDS, LEF abstract, Liberty for each
-corner, netlist, SPEF and SDC. The README says which of them the current
-flow builds. The BIST register map is in the interface specification, under
-APB registers.
+================  ==========  ===  =========  ======  ========
+Chains            Clock       Top  Each bank  Length  Inverted
+================  ==========  ===  =========  ======  ========
+0 to 6, 8 to 14   ``clk``     155  190        915     yes
+7                 ``clk``     155  191        919     yes
+15                ``clk``     156  191        920     no
+16                apb_pclk    73   none       73      yes
+================  ==========  ===  =========  ======  ========
+
+``scan_bypass[p]`` makes chains 0 to 15 skip the segments of bank p (0 NW,
+1 NE, 2 SW, 3 SE), so a chain stays whole with any bank left out and becomes
+190 or 191 flops shorter for each bank bypassed. The same simulation shifted
+every chain with no bank bypassed and with each bank bypassed in turn.
+
+======================  ==========================================================================================
+Control                 Use
+======================  ==========================================================================================
+``test_mode``           1 for the whole scan test. It replaces each macro's read data by its own registered write
+                        data, so the logic behind the macros can be captured, and it lets the reset pins drive
+                        their domains directly. 0 in functional use
+``scan_enable``         1 to shift, 0 to capture. It is also the test enable of every clock gate
+``scan_bypass[3:0]``    static during a test. 0 in functional use
+======================  ==========================================================================================
+
+Views
+-----
+
+``make handoff`` builds the views of both levels from their routed databases
+into one folder a level, with a manifest that gives each file's SHA-256 and
+the commit it was built at. The slice's views are what you integrate, and the
+bank's serve a check of the slice in context.
+
+====================================  ============================================================================
+File                                  Contents
+====================================  ============================================================================
+``LEVEL.gds``                         layout, with the kit's cells and, at the slice, the banks merged in
+``LEVEL.lef``                         abstract: outline, pins, supply straps, blockages on every layer it uses
+``LEVEL_ss.lib``, ``_tt``, ``_ff``    timing model at each corner of the ASAP7 libraries
+``LEVEL.v``                           routed netlist
+``LEVEL.spef``                        routed parasitics, valid at every corner because ASAP7 has one RC set
+``LEVEL_MODE_CORNER.sdc``             constraints of each mode (func, bist, shift) at each corner
+``MANIFEST``                          SHA-256 of every file, the commit and the date of the routed database
+====================================  ============================================================================
+
+The constraints of each mode stand alone and need no procedure of the project's
+sign-off. The project's own constraints count every port delay from the mean
+clock arrival at the registers. In the hand-off files each delay is resolved to
+a plain number for one corner, so you read the file that matches the corner of
+your analysis. Its comment lines give the mean arrival it counts from, with
+the corner and the number of registers. As in sign-off, late data count from
+the late and early data from the early arrival, under the 5% derate, of the
+register nearest that mean.
+
+``make handoff`` times each constraint file alone on the routed netlist and
+compares it with the project's constraints. Without clock reconvergence credit
+the two agree at every port and in the worst slack to within 0.2 ps. With the
+credit, the hand-off file is never more optimistic, but sign-off credits an
+output path with the clock path that its register shares with the reference
+register, which a plain number cannot carry. In the hand-off built at commit
+``595f7cb`` the files read up to 16 ps less slack than the project's
+constraints at the bank's ports and up to 41 ps less at the slice's, and the
+slice's worst setup slack at SS read +33.4 ps against +56.8 ps.
+
+Estimates
+---------
+
+The SRAM macros have typical Liberty only. Every timing corner uses that one
+view under a derate of 10% in each direction, so every figure that rests on a
+macro is an estimate:
+
+* setup and hold of every path into or out of a macro, including the BIST and
+  scan capture paths through the macro bypass, and the 60 ps margin of the
+  functional macro paths
+* the banks' timing models at SS and FF, whose macro arcs come from the
+  typical view
+* the static IR drop and the power above, which rest on the macros' stated
+  powers
