@@ -113,10 +113,10 @@ port budgets of the bank allow for the SS figure.
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the level's registers, at
-the SS corner, and every minimum is 0. Your logic outside the slice gets the
-rest of the cycle. The hand-off constraints give each budget as a number for
-each corner (Views).
+Every budget, in ps, counts from the mean clock arrival at the level's
+registers at the SS corner, and every minimum is 0. Your logic outside the
+slice gets the rest of the cycle. The hand-off constraints give each budget as
+a number for each corner (Views).
 
 ======================================  ==========  ==============================  ==============
 Ports                                   Clock       func, bist                      shift
