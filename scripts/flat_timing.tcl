@@ -495,6 +495,77 @@ if {$check eq "timing"} {
     }
   }
 
+  # Compare the clock arrivals of the top's registers, each copy's registers and the macros
+  # The port budgets of both levels assume that the levels' mean arrivals agree, so a copy whose registers are
+  # clocked far from the top's fails here.
+  progress "measuring the clock arrivals"
+  proc owner_of {name} {
+    global banks
+    foreach bank $banks {
+      if {[string match $bank/* $name]} {
+        return $bank
+      }
+    }
+    return top
+  }
+  proc add_arrival {key pin} {
+    upvar groups groups
+    set early [time_of $pin arrival_min_rise]
+    set late [time_of $pin arrival_max_rise]
+    if {$early ne "" && $late ne ""} {
+      dict lappend groups $key [expr {($early + $late) / 2.0}]
+    }
+  }
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks clk]] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      add_arrival "[owner_of [get_full_name $pin]] registers" $pin
+    }
+  }
+  foreach macro [get_cells -hierarchical -filter "is_macro == 1"] {
+    if {[get_property $macro ref_name] in $::env(FLAT_MACRO_CELLS)} {
+      foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
+        add_arrival "[owner_of [get_full_name $macro]] macros" $pin
+      }
+    }
+  }
+  foreach bank $banks {
+    set pins [leaf_pins [get_nets $bank/clk] input]
+    set times [lsearch -all -inline -not [lmap pin $pins { time_of $pin arrival_max_rise }] ""]
+    if {$times ne ""} {
+      puts [format "  clock arrival, %s clock port: %.1f ps at its first cells" $bank [tcl::mathfunc::min {*}$times]]
+    }
+  }
+  set arrival_means [dict create]
+  foreach owner [concat top $banks] {
+    foreach kind {registers macros} {
+      if {![dict exists $groups "$owner $kind"]} {
+        puts "  clock arrival, $owner $kind: none found"
+        continue
+      }
+      set values [dict get $groups "$owner $kind"]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict set arrival_means "$owner $kind" $mean
+      puts [format "  clock arrival, %s %s: mean %.1f ps, min %.1f ps, max %.1f ps over %d pins" $owner $kind $mean \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    }
+  }
+  set balance_limit $::env(FLAT_CLOCK_BALANCE_PS)
+  if {![dict exists $arrival_means "top registers"]} {
+    verdict clock_balance 0 "no register of the top found"
+  } else {
+    set top_mean [dict get $arrival_means "top registers"]
+    foreach bank $banks {
+      if {![dict exists $arrival_means "$bank registers"]} {
+        verdict clock_balance/$bank 0 "no register of $bank found"
+        continue
+      }
+      set gap [expr {[dict get $arrival_means "$bank registers"] - $top_mean}]
+      verdict clock_balance/$bank [expr {abs($gap) <= $balance_limit}] \
+        "mean register arrival [ps $gap] ps from the top's ([format %.1f $top_mean] ps), limit $balance_limit ps"
+    }
+  }
+
   # Measure each copy's port budgets from the mean clock arrival at its own registers
   # Inputs are taken at the bank's first cells and outputs at its drivers, so the short wires inside the bank count
   # against the top.
@@ -525,6 +596,7 @@ if {$check eq "timing"} {
     set worst [dict create]
     set over {}
     set untimed {}
+    set port_rows {}
     dict for {name direction} $bank_ports {
       if {$name in $clock_ports} {
         continue
@@ -561,6 +633,7 @@ if {$check eq "timing"} {
           set share [expr {$mean + $hold_uncertainty - [tcl::mathfunc::max {*}$times]}]
           set margin [expr {$share - $budget}]
         }
+        lappend port_rows [format "%-10s %-24s %-6s %-3s %9.1f %7s %+9.1f" $bank $name $direction $side $share $budget $margin]
         set key $direction,$side
         if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
           dict set worst $key [list $margin $share $budget $name]
@@ -570,7 +643,17 @@ if {$check eq "timing"} {
         }
       }
     }
-    set line "mean clock arrival [format %.1f $mean] ps over $count registers"
+    set report [open $report_path a]
+    puts $report "\nBank port budgets of $bank, from its registers' mean clock arrival of [format %.1f $mean] ps"
+    puts $report [format "%-10s %-24s %-6s %-3s %9s %7s %9s" copy port dir side share budget margin]
+    foreach row $port_rows {
+      puts $report $row
+    }
+    foreach item $untimed {
+      puts $report "$bank $item: not timed in this mode"
+    }
+    close $report
+    set line "mean clock arrival [format %.1f $mean] ps over $count registers, [llength $port_rows] port sides"
     foreach key {input,max input,min output,max output,min} {
       if {[dict exists $worst $key]} {
         lassign [dict get $worst $key] margin share budget name

@@ -18,6 +18,8 @@ FLAT_BANK_NETLIST ?= $(BANK_DIR)/final.v
 FLAT_TOP_SDC_DIR ?= constraints/snoop_slice
 FLAT_BANK_SDC_DIR ?= constraints/snoop_bank
 FLAT_SLACK_LIMIT ?= 0
+# Largest gap between the mean clock arrivals of the top's registers and of each bank copy's, in ps
+FLAT_CLOCK_BALANCE_PS ?= 10
 # Bank ports of the scan chains, which pass from bank to bank through the top's bypass muxes
 FLAT_SCAN_PORTS := scan_in* scan_out*
 
@@ -43,7 +45,7 @@ flat_session = set -o pipefail; \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
   FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_BANK_SPEF=$(call flat_bank_spef,$(2)) \
   FLAT_TOP_SDC=$(FLAT_TOP_SDC_DIR)/$(1).sdc FLAT_BANK_SDC=$(FLAT_BANK_SDC_DIR)/$(1).sdc \
-  FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_MACRO_MARGIN=$(MACRO_MARGIN_PS) FLAT_MACRO_CELLS="$(FLAT_MACRO_CELLS)" \
+  FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_CLOCK_BALANCE_PS=$(FLAT_CLOCK_BALANCE_PS) FLAT_MACRO_MARGIN=$(MACRO_MARGIN_PS) FLAT_MACRO_CELLS="$(FLAT_MACRO_CELLS)" \
   FLAT_MACRO_COUNT=$(FLAT_MACRO_COUNT) FLAT_SCAN_PORTS="$(FLAT_SCAN_PORTS)" FLAT_REPORT=$(4).rpt $(5) \
   $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(4).log | grep --line-buffered -E '^(PASS|FAIL|flat-timing|  |Error|\[ERROR)' \
   && { ! grep -E '$(PNR_UNMATCHED)' $(4).log || { echo "FAIL constraints/messages: the timer found names that match nothing"; false; }; }
