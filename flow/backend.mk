@@ -6,7 +6,8 @@ ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ASAP7_LAYER_TECH := $(ASAP7_PLATFORM)/KLayout/asap7.lyt
 ASAP7_CELL_LEFS := $(foreach flavor,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 ASAP7_CELL_GDS := $(foreach flavor,R L SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
-level_views = build/$(1)/$(1).lef $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib) build/$(1)/final.spef
+level_views = build/$(1)/$(1).lef $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib build/$(1)/$(1)_$(corner)_clock.tcl) \
+  build/$(1)/final.spef
 BANK_VIEWS := $(call level_views,snoop_bank)
 SLICE_VIEWS := $(call level_views,snoop_slice)
 
@@ -50,11 +51,15 @@ $(eval $(call backend_rules,snoop_slice,$(BANK_VIEWS)))
 # Views of a level, one corner a session. The slow corner's session also writes the abstract and the parasitics.
 # $(1) level
 define views_rules
-build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib: build/$(1)/$(1)_%.lib: build/$(1)/final.odb flow/views.tcl \
+build/$(1)/$(1)_tt.lib build/$(1)/$(1)_tt_clock.tcl &: build/$(1)/final.odb flow/views.tcl \
 	flow/$(1)/backend.tcl
-	$$(call backend_step,$(1),flow/views.tcl,12_views_$$*,VIEW_CORNER=$$*)
+	$$(call backend_step,$(1),flow/views.tcl,12_views_tt,VIEW_CORNER=tt)
 
-build/$(1)/$(1)_ss.lib build/$(1)/$(1).lef build/$(1)/final.spef &: build/$(1)/final.odb flow/views.tcl \
+build/$(1)/$(1)_ff.lib build/$(1)/$(1)_ff_clock.tcl &: build/$(1)/final.odb flow/views.tcl \
+	flow/$(1)/backend.tcl
+	$$(call backend_step,$(1),flow/views.tcl,12_views_ff,VIEW_CORNER=ff)
+
+build/$(1)/$(1)_ss.lib build/$(1)/$(1)_ss_clock.tcl build/$(1)/$(1).lef build/$(1)/final.spef &: build/$(1)/final.odb flow/views.tcl \
 	flow/$(1)/backend.tcl
 	$$(call backend_step,$(1),flow/views.tcl,12_views_ss,VIEW_CORNER=ss)
 endef

@@ -111,3 +111,46 @@ proc report_macro_clocks {} {
     }
   }
 }
+
+# Early and late arrival of a rising clock at a pin at one corner, empty if it has none
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [list $early $late]
+  }
+  return ""
+}
+
+# Hold each path from a block's output to the block's own output budget at the hold corner
+# The block's model gives its outputs' real clock-to-output, while its budget lets them change as early as its
+# registers' mean clock arrival plus the hold uncertainty. A minimum delay on each output, of the difference, makes
+# hold repair give the top's side of every such path the delay that the budget asks for.
+proc constrain_block_outputs {} {
+  global block_clock_balance hold_corner register_clock_latency block_hold_uncertainty
+  if {![llength $block_clock_balance]} {
+    return
+  }
+  set uncertainty $block_hold_uncertainty
+  set count 0
+  foreach {master pin liberty} $block_clock_balance {
+    foreach inst [get_cells -filter "ref_name == $master" *] {
+      lassign [clock_arrival_at [get_pins [get_full_name $inst]/$pin] $hold_corner] early late
+      set mean [expr {($early + $late) / 2 + $register_clock_latency($hold_corner)}]
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        with_output_to_variable text [list report_arrival -scene $hold_corner -digits 3 $output]
+        if {![regexp {\(clk \^\) r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text -> rise fall]} {
+          continue
+        }
+        set times [list $rise $fall]
+        set excess [expr {[tcl::mathfunc::min {*}$times] - $mean - $uncertainty}]
+        if {$excess > 0} {
+          set_min_delay $excess -through $output
+          incr count
+        }
+      }
+    }
+  }
+  if {$count} {
+    puts "Block outputs held to their budgets: $count"
+  }
+}

@@ -5,6 +5,9 @@ open_backend_stage 8_clock_tree $analysis_corners
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+foreach clock_file $block_clock_files {
+  source $clock_file
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 file mkdir $results/reports
 
@@ -39,6 +42,7 @@ foreach {master depth} $pin_edge_via_keepout {
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_report_file $results/reports/9_congestion.rpt
 estimate_parasitics -global_routing
+constrain_block_outputs
 report_corner_slack "Global route"
 
 # Repair what the routes changed, then route the touched nets again. Slew and load are repaired only where the

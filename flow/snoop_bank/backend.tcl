@@ -13,9 +13,16 @@ set clock_max_skew 30
 set clock_wire_layer M5
 set clock_layers M4-M6
 
+# No hardened blocks to balance
+set block_clock_balance {}
+set block_clock_files {}
+
 # Repair after the tree
 set cts_setup_margin 10
-set hold_margin 10
+
+# Repair hold 15 ps beyond zero, because flat timing of both levels reads hold inside the bank a few ps worse than
+# the bank alone
+set hold_margin 15
 
 # Global routing
 set route_adjustment 0.25

@@ -23,9 +23,20 @@ set clock_max_skew 30
 set clock_wire_layer M5
 set clock_layers M4-M7
 
+# Blocks whose clock pins the tree balances to their registers' mean latency: master, pin and Liberty at the setup
+# corner, and the latency files that the block's views sessions write
+set block_clock_balance [list snoop_bank clk $bank_views/snoop_bank_ss.lib]
+set block_clock_files [list $bank_views/snoop_bank_ss_clock.tcl $bank_views/snoop_bank_ff_clock.tcl]
+
+# Hold uncertainty of the block's output budgets, as in its constraints
+set block_hold_uncertainty 8
+
 # Repair after the tree
 set cts_setup_margin 10
-set hold_margin 10
+
+# Repair hold 20 ps beyond zero, because in flat timing the port budgets count from the mean arrival of every
+# register, the banks' included, which shares less of the tree with the top's registers
+set hold_margin 20
 
 # Global routing
 set route_adjustment 0.25
