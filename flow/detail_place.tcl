@@ -10,6 +10,9 @@ file mkdir $results/reports
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {[file exists flow/$design/detail_place.tcl]} {
+  source flow/$design/detail_place.tcl
+}
 
 # Time the legal placement at the slow corner
 estimate_parasitics -placement

@@ -45,13 +45,16 @@ build/$(1)/3_power_grid.odb: build/$(1)/2_tapcell.odb flow/power_grid.tcl flow/$
 build/$(1)/4_scan_swap.odb: build/$(1)/3_power_grid.odb flow/scan_swap.tcl
 	$$(call layout_step,$(1),flow/scan_swap.tcl,4_scan_swap)
 
-build/$(1)/5_global_place.odb: build/$(1)/4_scan_swap.odb flow/global_place.tcl $(wildcard constraints/$(1)/*.sdc)
+build/$(1)/5_global_place.odb: build/$(1)/4_scan_swap.odb flow/global_place.tcl $(wildcard flow/$(1)/global_place.tcl) \
+	$(wildcard constraints/$(1)/*.sdc)
 	$$(call layout_step,$(1),flow/global_place.tcl,5_global_place)
 
-build/$(1)/6_repair.odb: build/$(1)/5_global_place.odb flow/repair.tcl $(wildcard constraints/$(1)/*.sdc)
+build/$(1)/6_repair.odb: build/$(1)/5_global_place.odb flow/repair.tcl $(wildcard flow/$(1)/repair.tcl) \
+	$(wildcard constraints/$(1)/*.sdc)
 	$$(call layout_step,$(1),flow/repair.tcl,6_repair)
 
-build/$(1)/7_detail_place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/6_repair.odb flow/detail_place.tcl
+build/$(1)/7_detail_place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/6_repair.odb flow/detail_place.tcl \
+	$(wildcard flow/$(1)/detail_place.tcl)
 	$$(call layout_step,$(1),flow/detail_place.tcl,7_detail_place)
 	@grep -h "^Placed WNS" build/$(1)/logs/7_detail_place.log
 endef

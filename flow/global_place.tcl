@@ -56,7 +56,16 @@ if {![check_setup -verbose -unconstrained_endpoints]} {
   error "the constraints leave endpoints unconstrained"
 }
 
+# Place the level's own cells that the placer can't judge, and hold them while it places the rest with timing
+set held_cells {}
+if {[file exists flow/$design/global_place.tcl]} {
+  source flow/$design/global_place.tcl
+}
+
 # Place again with timing, from where the cells stand
 global_placement -timing_driven -incremental -density $place_density
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
 
 save_stage 5_global_place

@@ -13,6 +13,9 @@ set_max_fanout $max_fanout [current_design]
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer_cell
+if {[file exists flow/$design/repair.tcl]} {
+  source flow/$design/repair.tcl
+}
 repair_design
 
 # Check that scan enable now drives a tree
