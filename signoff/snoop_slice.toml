@@ -63,6 +63,12 @@ name = ["scan_in*", "scan_out*", "scan_enable", "scan_bypass*", "test_mode"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# In scan test the reset bypass makes the reset pins test inputs of their clocks
+[[timing.port]]
+name = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -4,6 +4,7 @@ set clk_period 1176
 source constraints/snoop_slice/clocks.sdc
 
 # Leave the test controls free, so that repair covers the paths of every mode at the functional clock
+set reset_hold 1
 source constraints/snoop_slice/ports.sdc
 
 # Time the test controls as arriving with the clock. In every sign-off mode each is either held constant or timed
