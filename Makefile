@@ -6,6 +6,20 @@ SHELL := /bin/bash
 BUILD ?= build
 CI_OUT := $(BUILD)/ci
 
+# A recipe that fails leaves no target behind, which a later run would take as up to date
+.DELETE_ON_ERROR:
+
+# Stages are redone when the content of their inputs changes, not their dates. The targets of a stage depend on a
+# stamp that holds the hash of its inputs, and the helper rewrites the stamp only when that hash changes, so a
+# checkout with new file dates rebuilds nothing. Further inputs can be added as prerequisites of the stamp.
+# $(1) stamp, $(2) inputs
+define content_stamp
+$(1): $(2) FORCE
+	@scripts/content_stamp.sh $$@ $$(filter-out FORCE,$$^)
+endef
+
+FORCE:
+
 include tools/tools.mk
 include tb/tb.mk
 include flow/flow.mk

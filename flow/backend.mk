@@ -28,51 +28,55 @@ define backend_step
 	DESIGN=$(1) $(4) $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
 endef
 
+# Files that every back-end session of a level reads besides its script and the database before it. From the clock
+# tree on, the top reads the bank's own views.
+backend_inputs = $(call level_inputs,$(1)) $(BACKEND_SCRIPTS) flow/$(1)/backend.tcl $(backend_blocks_$(1))
+backend_blocks_snoop_slice = $(BANK_VIEWS)
+BACKEND_STAGES := 8_clock_tree 9_route 11_finish views
+
 # Stages of one level after placement
-# $(1) level, $(2) extra prerequisites of the clock tree stage
+# $(1) level
 define backend_rules
-build/$(1)/8_clock_tree.odb: build/$(1)/7_detail_place.odb flow/clock_tree.tcl flow/$(1)/backend.tcl \
-	$(BACKEND_SCRIPTS) $(wildcard constraints/$(1)/*.sdc) $(2)
+$(call content_stamp,build/$(1)/stamps/8_clock_tree,build/$(1)/7_detail_place.odb build/$(1)/7_detail_place.def \
+  flow/clock_tree.tcl)
+build/$(1)/8_clock_tree.odb: build/$(1)/stamps/8_clock_tree
 	$$(call backend_step,$(1),flow/clock_tree.tcl,8_clock_tree)
 	@grep -h "^Hold repair:" build/$(1)/logs/8_clock_tree.log
 
-build/$(1)/10_detail_route.odb: build/$(1)/8_clock_tree.odb flow/route.tcl
+$(call content_stamp,build/$(1)/stamps/9_route,build/$(1)/8_clock_tree.odb flow/route.tcl)
+build/$(1)/10_detail_route.odb: build/$(1)/stamps/9_route
 	$$(call backend_step,$(1),flow/route.tcl,9_route)
 	@grep -h "^Global route repaired:\|^Detailed route violations:" build/$(1)/logs/9_route.log
 
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/10_detail_route.odb flow/finish.tcl
+$(call content_stamp,build/$(1)/stamps/11_finish,build/$(1)/10_detail_route.odb flow/finish.tcl)
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/stamps/11_finish
 	$$(call backend_step,$(1),flow/finish.tcl,11_finish)
 	@grep -h "^Final:" build/$(1)/logs/11_finish.log
-endef
-
-$(eval $(call backend_rules,snoop_bank,))
-$(eval $(call backend_rules,snoop_slice,$(BANK_VIEWS)))
 
 # Views of a level, one corner a session. The slow corner's session also writes the abstract and the parasitics.
-# $(1) level
-define views_rules
-build/$(1)/$(1)_tt.lib build/$(1)/$(1)_tt_clock.tcl &: build/$(1)/final.odb flow/views.tcl \
-	flow/$(1)/backend.tcl
+$(call content_stamp,build/$(1)/stamps/views,build/$(1)/final.odb flow/views.tcl)
+build/$(1)/$(1)_tt.lib build/$(1)/$(1)_tt_clock.tcl &: build/$(1)/stamps/views
 	$$(call backend_step,$(1),flow/views.tcl,12_views_tt,VIEW_CORNER=tt)
 
-build/$(1)/$(1)_ff.lib build/$(1)/$(1)_ff_clock.tcl &: build/$(1)/final.odb flow/views.tcl \
-	flow/$(1)/backend.tcl
+build/$(1)/$(1)_ff.lib build/$(1)/$(1)_ff_clock.tcl &: build/$(1)/stamps/views
 	$$(call backend_step,$(1),flow/views.tcl,12_views_ff,VIEW_CORNER=ff)
 
-build/$(1)/$(1)_ss.lib build/$(1)/$(1)_ss_clock.tcl build/$(1)/$(1).lef build/$(1)/final.spef &: build/$(1)/final.odb flow/views.tcl \
-	flow/$(1)/backend.tcl
+build/$(1)/$(1)_ss.lib build/$(1)/$(1)_ss_clock.tcl build/$(1)/$(1).lef build/$(1)/final.spef &: build/$(1)/stamps/views
 	$$(call backend_step,$(1),flow/views.tcl,12_views_ss,VIEW_CORNER=ss)
+
+$(addprefix build/$(1)/stamps/,$(BACKEND_STAGES)): $(call backend_inputs,$(1))
 endef
 
-$(eval $(call views_rules,snoop_bank))
-$(eval $(call views_rules,snoop_slice))
+$(eval $(call backend_rules,snoop_bank))
+$(eval $(call backend_rules,snoop_slice))
 
 # GDS: the routed DEF with the kit's cell layouts, and at the top the bank's own GDS
 # $(1) level, $(2) LEF of macros and blocks, $(3) GDS of blocks
 define gds_rule
-build/$(1)/final.gds: build/$(1)/final.def scripts/gds_merge.py $(3)
+$(call content_stamp,build/$(1)/stamps/13_gds,build/$(1)/final.def scripts/gds_merge.py $(2) $(3))
+build/$(1)/final.gds: build/$(1)/stamps/13_gds
 	@echo "$(1): GDS"
-	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd layer_tech=$(ASAP7_LAYER_TECH) -rd def_file=$$< \
+	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd layer_tech=$(ASAP7_LAYER_TECH) -rd def_file=build/$(1)/final.def \
 	  -rd lef_files="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_CELL_LEFS) $(2)" \
 	  -rd gds_files="$(ASAP7_CELL_GDS) $(3)" -rd empty_cells='^fake' -rd out_file=$$@ \
 	  > build/$(1)/logs/13_gds.log 2>&1 || { tail -20 build/$(1)/logs/13_gds.log; rm -f $$@; exit 1; }

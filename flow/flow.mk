@@ -23,70 +23,108 @@ define layout_step
 	@! grep -E '$(PNR_UNMATCHED)' build/$(1)/logs/$(3).log || { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
+# Files that every layout session of a level reads besides its script and the database before it. The top also
+# reads the placed bank's abstract and outline.
+level_inputs = $(FLOW_SCRIPTS) flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) $(level_blocks_$(1)) \
+  $(wildcard $(addprefix flow/$(1)/,global_place.tcl repair.tcl detail_place.tcl))
+level_blocks_snoop_slice = $(BANK_DIR)/snoop_bank_place.lef $(BANK_DIR)/snoop_bank_place_ss.lib $(BANK_DIR)/outline.tcl
+LAYOUT_STAGES := area outline 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6_repair 7_detail_place
+
 # Stages of one level, each from the database of the one before
 # $(1) level
 define level_rules
-build/$(1)/area.tcl: build/$(1)/synth.v flow/area.tcl flow/$(1)/settings.tcl $(FLOW_SCRIPTS)
+$(call content_stamp,build/$(1)/stamps/area,build/$(1)/synth.v flow/area.tcl)
+build/$(1)/area.tcl: build/$(1)/stamps/area
 	$$(call layout_step,$(1),flow/area.tcl,0_area)
 
-build/$(1)/outline.tcl: build/$(1)/area.tcl flow/outline.tcl flow/$(1)/settings.tcl
+$(call content_stamp,build/$(1)/stamps/outline,build/$(1)/area.tcl flow/outline.tcl)
+build/$(1)/outline.tcl: build/$(1)/stamps/outline
 	@echo "$(1): outline"
 	tclsh flow/outline.tcl $(1) build/$(1)
 
-build/$(1)/1_floorplan.odb: build/$(1)/outline.tcl flow/floorplan.tcl flow/$(1)/floorplan.tcl
+$(call content_stamp,build/$(1)/stamps/1_floorplan,build/$(1)/outline.tcl build/$(1)/synth.v flow/floorplan.tcl flow/$(1)/floorplan.tcl)
+build/$(1)/1_floorplan.odb: build/$(1)/stamps/1_floorplan
 	$$(call layout_step,$(1),flow/floorplan.tcl,1_floorplan)
 
-build/$(1)/2_tapcell.odb: build/$(1)/1_floorplan.odb flow/tapcell.tcl
+$(call content_stamp,build/$(1)/stamps/2_tapcell,build/$(1)/1_floorplan.odb flow/tapcell.tcl)
+build/$(1)/2_tapcell.odb: build/$(1)/stamps/2_tapcell
 	$$(call layout_step,$(1),flow/tapcell.tcl,2_tapcell)
 
-build/$(1)/3_power_grid.odb: build/$(1)/2_tapcell.odb flow/power_grid.tcl flow/$(1)/pdn.tcl
+$(call content_stamp,build/$(1)/stamps/3_power_grid,build/$(1)/2_tapcell.odb flow/power_grid.tcl flow/$(1)/pdn.tcl)
+build/$(1)/3_power_grid.odb: build/$(1)/stamps/3_power_grid
 	$$(call layout_step,$(1),flow/power_grid.tcl,3_power_grid)
 
-build/$(1)/4_scan_swap.odb: build/$(1)/3_power_grid.odb flow/scan_swap.tcl
+$(call content_stamp,build/$(1)/stamps/4_scan_swap,build/$(1)/3_power_grid.odb flow/scan_swap.tcl)
+build/$(1)/4_scan_swap.odb: build/$(1)/stamps/4_scan_swap
 	$$(call layout_step,$(1),flow/scan_swap.tcl,4_scan_swap)
 
-build/$(1)/5_global_place.odb: build/$(1)/4_scan_swap.odb flow/global_place.tcl $(wildcard flow/$(1)/global_place.tcl) \
-	$(wildcard constraints/$(1)/*.sdc)
+$(call content_stamp,build/$(1)/stamps/5_global_place,build/$(1)/4_scan_swap.odb flow/global_place.tcl)
+build/$(1)/5_global_place.odb: build/$(1)/stamps/5_global_place
 	$$(call layout_step,$(1),flow/global_place.tcl,5_global_place)
 
-build/$(1)/6_repair.odb: build/$(1)/5_global_place.odb flow/repair.tcl $(wildcard flow/$(1)/repair.tcl) \
-	$(wildcard constraints/$(1)/*.sdc)
+$(call content_stamp,build/$(1)/stamps/6_repair,build/$(1)/5_global_place.odb flow/repair.tcl)
+build/$(1)/6_repair.odb: build/$(1)/stamps/6_repair
 	$$(call layout_step,$(1),flow/repair.tcl,6_repair)
 
-build/$(1)/7_detail_place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/6_repair.odb flow/detail_place.tcl \
-	$(wildcard flow/$(1)/detail_place.tcl)
+$(call content_stamp,build/$(1)/stamps/7_detail_place,build/$(1)/6_repair.odb flow/detail_place.tcl)
+build/$(1)/7_detail_place.odb build/$(1)/7_detail_place.def build/$(1)/place.def build/$(1)/place.v &: \
+	build/$(1)/stamps/7_detail_place
 	$$(call layout_step,$(1),flow/detail_place.tcl,7_detail_place)
 	@grep -h "^Placed WNS" build/$(1)/logs/7_detail_place.log
+
+$(addprefix build/$(1)/stamps/,$(LAYOUT_STAGES)): $(call level_inputs,$(1))
 endef
 
 $(eval $(call level_rules,snoop_bank))
 $(eval $(call level_rules,snoop_slice))
 
 # Bank abstract for the top: LEF and a slow-corner timing model of the placed bank
-$(BANK_DIR)/snoop_bank_place.lef $(BANK_DIR)/snoop_bank_place_ss.lib &: $(BANK_DIR)/7_detail_place.odb flow/abstract.tcl
+$(eval $(call content_stamp,$(BANK_DIR)/stamps/8_abstract,$(BANK_DIR)/7_detail_place.odb flow/abstract.tcl \
+  $(call level_inputs,snoop_bank)))
+$(BANK_DIR)/snoop_bank_place.lef $(BANK_DIR)/snoop_bank_place_ss.lib &: $(BANK_DIR)/stamps/8_abstract
 	$(call layout_step,snoop_bank,flow/abstract.tcl,8_abstract)
 
-# The slice reads the bank's abstract and outline
-$(SLICE_DIR)/area.tcl: $(BANK_DIR)/snoop_bank_place.lef $(BANK_DIR)/snoop_bank_place_ss.lib
-$(SLICE_DIR)/outline.tcl: $(BANK_DIR)/outline.tcl
-
-# Floorplan and scan check of the placed levels
+# Floorplan and scan check of the placed levels. Each check here leaves a record only when it passes, and runs again
+# when the content of what it reads changes. The phony target prints the record.
 check-floorplan: check-floorplan-bank check-floorplan-slice
 
-check-floorplan-bank: $(BANK_DIR)/7_detail_place.odb
+check-floorplan-bank: $(BANK_DIR)/check_floorplan.passed
+	@head -1 $<
+
+check-floorplan-slice: $(SLICE_DIR)/check_floorplan.passed
+	@head -1 $<
+
+$(eval $(call content_stamp,$(BANK_DIR)/stamps/check_floorplan,$(BANK_DIR)/7_detail_place.odb \
+  scripts/check_floorplan.tcl $(call level_inputs,snoop_bank)))
+$(BANK_DIR)/check_floorplan.passed: $(BANK_DIR)/stamps/check_floorplan
+	@rm -f $@
 	@echo "check-floorplan: snoop_bank"
-	DESIGN=snoop_bank CHECK_DB=$< CHECK_REPORT=$(BANK_DIR)/check_floorplan.rpt \
+	DESIGN=snoop_bank CHECK_DB=$(BANK_DIR)/7_detail_place.odb CHECK_REPORT=$(BANK_DIR)/check_floorplan.rpt \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(BANK_DIR)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|passed' $(BANK_DIR)/logs/check_floorplan.log; exit $$status
+	@{ echo "check-floorplan: snoop_bank passed, log in $(BANK_DIR)/logs/check_floorplan.log"; \
+	  md5sum $(BANK_DIR)/check_floorplan.rpt; } > $@
 
-check-floorplan-slice: $(SLICE_DIR)/7_detail_place.odb check-floorplan-bank
+# The slice's check reads the bank's report, whose hash the bank's record holds
+$(eval $(call content_stamp,$(SLICE_DIR)/stamps/check_floorplan,$(SLICE_DIR)/7_detail_place.odb \
+  $(BANK_DIR)/check_floorplan.passed scripts/check_floorplan.tcl $(call level_inputs,snoop_slice)))
+$(SLICE_DIR)/check_floorplan.passed: $(SLICE_DIR)/stamps/check_floorplan
+	@rm -f $@
 	@echo "check-floorplan: snoop_slice"
-	DESIGN=snoop_slice CHECK_DB=$< CHECK_REPORT=$(SLICE_DIR)/check_floorplan.rpt \
+	DESIGN=snoop_slice CHECK_DB=$(SLICE_DIR)/7_detail_place.odb CHECK_REPORT=$(SLICE_DIR)/check_floorplan.rpt \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(SLICE_DIR)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|passed' $(SLICE_DIR)/logs/check_floorplan.log; exit $$status
+	@echo "check-floorplan: snoop_slice passed, log in $(SLICE_DIR)/logs/check_floorplan.log" > $@
 
 # The check must fail on a deliberately broken copy of each level, naming every planted fault
-check-floorplan-fails: check-floorplan
+check-floorplan-fails: $(BROKEN_DIR)/floorplan.passed
+	@head -1 $<
+
+$(eval $(call content_stamp,$(BROKEN_DIR)/stamps/floorplan,$(BANK_DIR)/check_floorplan.passed \
+  $(SLICE_DIR)/check_floorplan.passed $(BANK_DIR)/7_detail_place.odb $(SLICE_DIR)/7_detail_place.odb \
+  scripts/break_floorplan.tcl scripts/check_floorplan.tcl $(call level_inputs,snoop_bank) $(call level_inputs,snoop_slice)))
+$(BROKEN_DIR)/floorplan.passed: $(BROKEN_DIR)/stamps/floorplan
+	@rm -f $@
 	@mkdir -p $(BROKEN_DIR)
 	@for level in snoop_bank snoop_slice; do \
 	  echo "check-floorplan-fails: $$level"; \
@@ -103,21 +141,25 @@ check-floorplan-fails: check-floorplan
 	    echo "check-floorplan-fails: $$level fault $$name reported"; \
 	  done < $(BROKEN_DIR)/$$level.expect; \
 	done
+	@echo "check-floorplan-fails: the check failed on both broken levels, logs in $(BROKEN_DIR)" > $@
 
 # Pictures of the placed levels
 picture-bank: $(BANK_DIR)/place.png
 picture-slice: $(SLICE_DIR)/place.png
 
-$(BANK_DIR)/place.png: $(BANK_DIR)/place.def scripts/picture.tcl
+$(eval $(call content_stamp,$(BANK_DIR)/stamps/picture,$(BANK_DIR)/place.def scripts/picture.tcl))
+$(BANK_DIR)/place.png: $(BANK_DIR)/stamps/picture
 	@echo "picture: snoop_bank"
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_DEF=$(BANK_DIR)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  PICTURE_LEFS="$(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_256x32.lef" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \
 	  > $(BANK_DIR)/logs/picture.log 2>&1 || { tail -20 $(BANK_DIR)/logs/picture.log; exit 1; }
 
-$(SLICE_DIR)/place.png: $(SLICE_DIR)/place.def $(BANK_DIR)/snoop_bank_place.lef scripts/picture.tcl
+$(eval $(call content_stamp,$(SLICE_DIR)/stamps/picture,$(SLICE_DIR)/place.def $(BANK_DIR)/snoop_bank_place.lef \
+  scripts/picture.tcl))
+$(SLICE_DIR)/place.png: $(SLICE_DIR)/stamps/picture
 	@echo "picture: snoop_slice"
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_DEF=$(SLICE_DIR)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  PICTURE_LEFS="$(ASAP7_LEF)/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank_place.lef" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \
 	  > $(SLICE_DIR)/logs/picture.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }
@@ -125,15 +167,28 @@ $(SLICE_DIR)/place.png: $(SLICE_DIR)/place.def $(BANK_DIR)/snoop_bank_place.lef 
 # Placement checks: unconstrained endpoints, constraints that match nothing, macro legality, supply connections
 .PHONY: check-place-bank check-place-fails
 
-check-place-bank: $(BANK_DIR)/5_global_place.odb flow/check_place.tcl
+check-place-bank: $(BANK_DIR)/check_place.passed
+	@head -1 $<
+
+$(eval $(call content_stamp,$(BANK_DIR)/stamps/check_place,$(BANK_DIR)/5_global_place.odb flow/check_place.tcl \
+  $(call level_inputs,snoop_bank)))
+$(BANK_DIR)/check_place.passed: $(BANK_DIR)/stamps/check_place
+	@rm -f $@
 	@echo "check-place: snoop_bank"
 	DESIGN=snoop_bank $(PNR_RUN) flow/check_place.tcl > $(BANK_DIR)/logs/check_place.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|check_place:' $(BANK_DIR)/logs/check_place.log | grep -v '^PASS macro_'; \
 	  if grep -E '$(PNR_UNMATCHED)' $(BANK_DIR)/logs/check_place.log; then echo "FAIL unmatched_constraint"; exit 1; fi; \
 	  exit $$status
+	@echo "check-place: snoop_bank passed, log in $(BANK_DIR)/logs/check_place.log" > $@
 
 # The checks must fail on a deliberately broken copy, naming every planted fault
-check-place-fails: $(BANK_DIR)/5_global_place.odb flow/check_place.tcl scripts/break_place.tcl
+check-place-fails: $(BROKEN_DIR)/place.passed
+	@head -1 $<
+
+$(eval $(call content_stamp,$(BROKEN_DIR)/stamps/place,$(BANK_DIR)/5_global_place.odb flow/check_place.tcl \
+  scripts/break_place.tcl $(call level_inputs,snoop_bank)))
+$(BROKEN_DIR)/place.passed: $(BROKEN_DIR)/stamps/place
+	@rm -f $@
 	@mkdir -p $(BROKEN_DIR)/place
 	DESIGN=snoop_bank BROKEN_DB=$(BROKEN_DIR)/place/5_global_place.odb BROKEN_EXPECT=$(BROKEN_DIR)/place.expect \
 	  BROKEN_SDC=$(BROKEN_DIR)/place_broken.sdc $(PNR_RUN) scripts/break_place.tcl > $(BROKEN_DIR)/place_break.log 2>&1 \
@@ -148,3 +203,4 @@ check-place-fails: $(BANK_DIR)/5_global_place.odb flow/check_place.tcl scripts/b
 	    || { echo "check-place-fails: fault $$name was not reported"; exit 1; }; \
 	  echo "check-place-fails: fault $$name reported"; \
 	done < $(BROKEN_DIR)/place.expect
+	@echo "check-place-fails: the checks failed on the broken bank, logs in $(BROKEN_DIR)" > $@
