@@ -41,17 +41,21 @@ SLVT_LIMIT_PCT ?= 35
 
 .PHONY: synth-bank synth-slice equivalence-bank
 
-# Synthesis
+# Synthesis, redone when the content of the RTL, the constraints or the script changes
 synth-bank: build/snoop_bank/synth.v
 synth-slice: build/snoop_slice/synth.v
 
-build/snoop_bank/synth.v: tools/synth.tcl $(RTL_LIST) $(BANK_SOURCES) $(wildcard constraints/snoop_bank/*.sdc)
+$(eval $(call content_stamp,build/snoop_bank/stamps/synth,tools/synth.tcl $(RTL_LIST) $(BANK_SOURCES) \
+  $(wildcard constraints/snoop_bank/*.sdc)))
+build/snoop_bank/synth.v: build/snoop_bank/stamps/synth
 	@mkdir -p $(@D)
 	@echo "synth-bank: log in $(@D)/synth.log"
 	$(SYNTH_RUN) snoop_bank $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT_PCT) $(RTL_LIST) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
 	@grep -h '^synth:\|FLOW-040' $(@D)/synth.log
 
-build/snoop_slice/synth.v: tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) $(wildcard constraints/snoop_slice/*.sdc)
+$(eval $(call content_stamp,build/snoop_slice/stamps/synth,tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) \
+  $(wildcard constraints/snoop_slice/*.sdc)))
+build/snoop_slice/synth.v: build/snoop_slice/stamps/synth
 	@mkdir -p $(@D)
 	@echo "synth-slice: log in $(@D)/synth.log"
 	$(SYNTH_RUN) snoop_slice $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT_PCT) $(RTL_LIST) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
