@@ -27,33 +27,70 @@ include flow/backend.mk
 include scripts/scripts.mk
 include scripts/targets.mk
 
-.PHONY: model ci ci-function ci-flow ci-early ci-scripts signoff own-checks
+.PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
+	ci-early-slice ci-scripts signoff own-checks
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
 
-# Testbench at both levels, its coverage and mutants. These run on one core, because with several the sign-off
-# command's mutant runner once met a script of its own still open for writing ("Text file busy").
-ci-function:
-	signoff run signoff/snoop_slice.toml -j 1 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
-	signoff run signoff/snoop_bank.toml -j 1 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bank_function
+# CI parts, run side by side in one make, so that no file is built by two processes at once. Each part that passes
+# leaves a mark, and the closing line counts the marks.
+CI_PARTS := ci-function ci-flow ci-early ci-scripts
+CI_PASSED := $(CI_OUT)/passed
+CI_JOBS ?= 3
+CI_THREADS ?= 1
+CI_SLICE_CORES ?= 3
+CI_BANK_CORES ?= 2
+CI_EARLY_CORES ?= 1
+ci_mark = @mkdir -p $(CI_PASSED) && touch $(CI_PASSED)/$@
+
+ci:
+	@rm -rf $(CI_PASSED) && mkdir -p $(CI_PASSED)
+	@$(MAKE) --no-print-directory --keep-going -j $(CI_JOBS) --output-sync=target \
+	  PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) EQCHECK_THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) \
+	  ci-parts; \
+	passed=0; failed=0; missed=; \
+	for part in $(CI_PARTS); do \
+	  if [ -e $(CI_PASSED)/$$part ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$part"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed$${missed:+ (failed:$$missed)}"; \
+	test $$failed -eq 0
+
+ci-parts: $(CI_PARTS)
+
+# Testbench at both levels, its coverage and mutants, one level a process. The sign-off command's mutant runner once
+# met a script of its own still open for writing ("Text file busy") at four cores, so each process runs on few.
+ci-function: ci-function-slice ci-function-bank
+	$(ci_mark)
+
+ci-function-slice:
+	signoff run signoff/snoop_slice.toml -j $(CI_SLICE_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/slice_function
+
+ci-function-bank:
+	signoff run signoff/snoop_bank.toml -j $(CI_BANK_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/bank_function
 
 # Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL
 ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank
-	$(MAKE) equivalence-bank EQUIV_NETLIST=$(BUILD)/snoop_bank/place.v EQUIV_SCAN=1
+	$(MAKE) --no-print-directory equivalence-bank EQUIV_NETLIST=$(BUILD)/snoop_bank/place.v EQUIV_SCAN=1
+	$(ci_mark)
 
 # Constraints of both levels before routing
-ci-early: synth-slice place-bank
-	signoff run signoff/snoop_bank.toml --early $(BUILD)/snoop_bank/place.def --out $(CI_OUT)/bank_early
-	signoff run signoff/snoop_slice.toml --early $(BUILD)/snoop_slice/synth.v --out $(CI_OUT)/slice_early
+ci-early: ci-early-bank ci-early-slice
+	$(ci_mark)
+
+ci-early-bank: place-bank
+	signoff run signoff/snoop_bank.toml -j $(CI_EARLY_CORES) --early $(BUILD)/snoop_bank/place.def --out $(CI_OUT)/bank_early
+
+ci-early-slice: synth-slice
+	signoff run signoff/snoop_slice.toml -j $(CI_EARLY_CORES) --early $(BUILD)/snoop_slice/synth.v \
+	  --out $(CI_OUT)/slice_early
 
 # Own simulations: scan shift through every chain, no unknown control output after reset
-ci-scripts:
-	$(MAKE) scan-shift scan-shift-selftest four-state four-state-selftest
-
-ci: ci-function ci-flow ci-early ci-scripts
-	@echo "ci: 4 passed, 0 failed"
+ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest
+	$(ci_mark)
 
 # Both levels from the RTL to GDS, their whole sign-off, then the project's own checks
 SIGNOFF_CORES ?= 8
