@@ -27,7 +27,6 @@ if [ ! -e "$stamp" ]; then
     fi
   done
   touch -r "$newest" "$fresh"
-  echo "stamp: $stamp made, dated as $newest"
 else
   changed=$( { diff "$stamp" "$fresh" || true; } | sed -n 's/^> [0-9a-f]*  //p' | paste -s -d ' ')
   echo "stamp: $stamp changed by ${changed:-removed inputs}"
