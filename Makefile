@@ -60,7 +60,8 @@ ci:
 ci-parts: $(CI_PARTS)
 
 # Testbench at both levels, its coverage and mutants, one level a process. The sign-off command's mutant runner once
-# met a script of its own still open for writing ("Text file busy") at four cores, so each process runs on few.
+# met a script of its own still open for writing ("Text file busy") at four cores in one process, so each level
+# gets fewer cores and the two run side by side.
 ci-function: ci-function-slice ci-function-bank
 	$(ci_mark)
 
