@@ -7,9 +7,10 @@ HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE ?= 0.2
 
-# Take the routed databases as they stand. The finishing stage's inputs are marked old, so a hand-off never runs the
-# layout again, and makes again only the views, GDS and hand-off files that are older than a final database.
-HANDOFF_KEEP := $(foreach level,$(HANDOFF_LEVELS),-o build/$(level)/10_detail_route.odb) -o flow/finish.tcl
+# Take the routed databases as they stand. The routed database and the finishing stage's content stamp are marked
+# old, so a hand-off never runs the layout again, and makes again only the views, GDS and hand-off files whose
+# inputs changed.
+HANDOFF_KEEP := $(foreach level,$(HANDOFF_LEVELS),-o build/$(level)/10_detail_route.odb -o build/$(level)/stamps/11_finish)
 HANDOFF_MAKEFILES := $(firstword $(MAKEFILE_LIST)) \
   $(shell grep -Eqs '^\s*-?include\s.*flow/handoff\.mk' $(firstword $(MAKEFILE_LIST)) || echo flow/handoff.mk)
 
