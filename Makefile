@@ -26,6 +26,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/scripts.mk
 include scripts/targets.mk
+include flow/handoff.mk
 
 .PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
 	ci-early-slice ci-scripts signoff own-checks
@@ -101,5 +102,8 @@ signoff: gds-bank views-bank gds-slice
 	signoff run signoff/snoop_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_slice
 	$(MAKE) own-checks
 
+# Own checks on the final layouts: the scan shift simulation runs on both levels' routed netlists
 own-checks:
-	$(MAKE) four-state flat-timing check-targets
+	$(MAKE) --keep-going four-state flat-timing check-targets scan-shift \
+	  SCAN_SHIFT_TOP_DEF=$(BUILD)/snoop_slice/final.def SCAN_SHIFT_TOP_NETLIST=$(BUILD)/snoop_slice/final.v \
+	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v

@@ -23,9 +23,11 @@ FLAT_CLOCK_BALANCE_PS ?= 10
 # Bank ports of the scan chains, which pass from bank to bank through the top's bypass muxes
 FLAT_SCAN_PORTS := scan_in* scan_out*
 
-# Parasitics of a level at a corner, from sign-off's own extraction where a run has left it and else from the flow.
+# Parasitics of a level at a corner, from sign-off's own extraction where a run has left it on the current layout and
+# else from the flow.
 # FLAT_TOP_SPEF and FLAT_BANK_SPEF replace them at every corner.
-level_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef) $(2)/final.spef)
+level_spef = $(firstword $(shell test $(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef -nt $(2)/final.def 2>/dev/null \
+  && echo $(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef) $(2)/final.spef)
 flat_top_spef = $(or $(FLAT_TOP_SPEF),$(call level_spef,snoop_slice,$(SLICE_DIR),$(1)))
 flat_bank_spef = $(or $(FLAT_BANK_SPEF),$(call level_spef,snoop_bank,$(BANK_DIR),$(1)))
 
