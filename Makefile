@@ -29,7 +29,7 @@ include scripts/targets.mk
 include flow/handoff.mk
 
 .PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
-	ci-early-slice ci-scripts signoff own-checks
+	ci-early-slice ci-scripts signoff own-checks record-signoff
 
 # Protocol models, outside CI
 model:
@@ -101,6 +101,11 @@ signoff: gds-bank views-bank gds-slice
 	signoff run signoff/snoop_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_bank
 	signoff run signoff/snoop_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_slice
 	$(MAKE) own-checks
+
+# Write the sign-off figures that the record check compares into runs/signoff.csv, after a whole run of both levels
+record-signoff:
+	python3 -B scripts/record_signoff.py --out runs/signoff.csv \
+	  $(BUILD)/signoff/snoop_bank/report.json $(BUILD)/signoff/snoop_slice/report.json
 
 # Own checks on the final layouts: the scan shift simulation runs on both levels' routed netlists
 own-checks:
