@@ -518,12 +518,12 @@ if {$check eq "timing"} {
   }
   set groups [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks clk]] {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::env(FLAT_MACRO_CELLS)} {
       add_arrival "[owner_of [get_full_name $pin]] registers" $pin
     }
   }
-  foreach macro [get_cells -hierarchical -filter "is_macro == 1"] {
-    if {[get_property $macro ref_name] in $::env(FLAT_MACRO_CELLS)} {
+  foreach cell $::env(FLAT_MACRO_CELLS) {
+    foreach macro [get_cells -quiet -hierarchical -filter "ref_name == $cell"] {
       foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
         add_arrival "[owner_of [get_full_name $macro]] macros" $pin
       }
@@ -577,7 +577,8 @@ if {$check eq "timing"} {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock_pins -edge_triggered] {
-      if {![string match $bank/* [get_full_name $pin]]} {
+      if {![string match $bank/* [get_full_name $pin]]
+          || [get_property [get_cells -of_objects $pin] ref_name] in $::env(FLAT_MACRO_CELLS)} {
         continue
       }
       set early [time_of $pin arrival_min_rise]
