@@ -67,3 +67,18 @@ sim-four-state: $(TB_BUILD)/files.f
 	$(call SIM_FOUR_STATE,$(TB_BUILD)/files.f,$(TB_TOP),$(SEED),$(call SIM_RANDOM_START,$(SEED),snoop_slice) +test=$(TEST) +period_ns=$(PERIOD_NS)) | tee $$log | \
 	  grep -E 'FIGURE|BENCH|test .* (begins|ends)'; \
 	tail -1 $$log | grep -qx 'BENCH PASS'
+
+# Proofs that the bank's two clear conditions never act in the slice, and that an entry's fields load
+# only while nothing reads them, by k-induction
+PROOFS := slice_clear bank_clear entry_gate
+
+.PHONY: proofs
+
+proofs:
+	@mkdir -p $(TB_BUILD)/proofs
+	@for proof in $(PROOFS); do \
+	  echo "proofs: $$proof, log in $(TB_BUILD)/proofs/$$proof.log"; \
+	  (cd tb/proofs && sby -f -d $(abspath $(TB_BUILD))/proofs/$$proof $$proof.sby) > $(TB_BUILD)/proofs/$$proof.log 2>&1; \
+	  grep -q 'DONE (PASS' $(TB_BUILD)/proofs/$$proof.log || { tail -5 $(TB_BUILD)/proofs/$$proof.log; exit 1; }; \
+	  echo "proofs: $$proof passes"; \
+	done
