@@ -298,5 +298,18 @@ Findings of the implementation
        layout), the queue's test-mode data (the bench keeps ``test_mode`` at 0),
        an inverted clock-gate clock in a bank entry, and two bank clear
        conditions.
-     - None yet. Both levels meet the mutant bars with them.
-     - sign-off ``mutants``
+     - The bench now runs scan capture and shift, a second fault pattern, the
+       first egress grants after reset, every pending entry and both clears.
+       The compare bit, the bypass bit and the queue's test data are caught.
+       The arbiter's reset value only picks the first grant after reset, which
+       the interface leaves free. In functional mode that grant is never
+       contested either, because every set is empty after the clear and the
+       first response arrives alone. Both clear conditions are proved
+       never to act in the slice. The inverted gate clock loads entry 8's
+       fields half a cycle early, with the same value, and that is proved to
+       happen only while the entry is reserved and nothing reads them. The
+       sign-off command's own proof cannot show it, because its model has a
+       single clock, so it stays a survivor.
+     - bench ``scan_capture``, ``bist_faults`` (both runs),
+       ``first_grant``, ``entries`` and ``clear``; ``make proofs``;
+       sign-off ``mutants``
