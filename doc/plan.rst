@@ -254,8 +254,13 @@ the APB domain's flops on ``apb_pclk``, so no chain crosses clock domains.
 Synchronizer and reset-synchronizer flops are not scanned, and no chain ends on
 a synchronizer's first stage.
 
-In ``test_mode`` every macro's read data is replaced by its own registered
-write data, so the logic behind the macros is controllable in scan capture.
+In ``test_mode`` every macro's read data is replaced by write data that comes
+from flops, so the logic behind the macros is controllable in scan capture. In
+a bank the read row is the row presented at the macros' write port in the same
+cycle, which the write-row registers (or the BIST controller's data) drive. In
+the back-invalidate queue the read data is a register that takes the queue
+macro's write data at each write. BIST must not run in ``test_mode``, because
+its reads then do not come from the macros.
 
 The chains are stitched by location after the first global placement. In the
 placement run of commit ``d25b882`` every bank segment holds 190 or 191 flops
