@@ -85,3 +85,24 @@ endef
 
 $(eval $(call gds_rule,snoop_bank,$(addprefix $(ASAP7_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_256x32.lef),))
 $(eval $(call gds_rule,snoop_slice,$(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef,$(BANK_DIR)/final.gds))
+
+# Pictures of the routed levels, from their final DEFs
+.PHONY: picture-final
+picture-final: $(BANK_DIR)/final.png $(SLICE_DIR)/final.png
+
+$(eval $(call content_stamp,$(BANK_DIR)/stamps/picture_final,$(BANK_DIR)/final.def scripts/picture.tcl))
+$(BANK_DIR)/final.png: $(BANK_DIR)/stamps/picture_final
+	@echo "picture: snoop_bank final"
+	PICTURE_DEF=$(BANK_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_LEFS="$(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_256x32.lef" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \
+	  > $(BANK_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(BANK_DIR)/logs/picture_final.log; exit 1; }
+
+$(eval $(call content_stamp,$(SLICE_DIR)/stamps/picture_final,$(SLICE_DIR)/final.def $(BANK_DIR)/snoop_bank.lef \
+  scripts/picture.tcl))
+$(SLICE_DIR)/final.png: $(SLICE_DIR)/stamps/picture_final
+	@echo "picture: snoop_slice final"
+	PICTURE_DEF=$(SLICE_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_LEFS="$(ASAP7_LEF)/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \
+	  > $(SLICE_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/picture_final.log; exit 1; }
