@@ -9,9 +9,10 @@ SIM_VERILATE := poppy verilate
 EQCHECK := eqcheck
 
 # Thread counts
+# The layouts repeat exactly only at the thread count that they were made with, and the recorded ones used 8.
 SYNTH_THREADS ?= 4
 EQCHECK_THREADS ?= 4
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 SIM_THREADS ?= 2
 
 # Messages of the place-and-route tool that say a constraint matched nothing
