@@ -13,3 +13,4 @@ set_case_analysis 0 [get_ports scan_bypass*]
 set_case_analysis 1 [get_pins {u_bist.bist_mode$*/QN}]
 
 source constraints/snoop_slice/ports.sdc
+source constraints/snoop_slice/resets.sdc

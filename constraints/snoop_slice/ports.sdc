@@ -51,29 +51,3 @@ set_input_delay {*}$apb_arrival -max 4000 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb_arrival -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_arrival -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[16]}]
-
-# Resets
-# In scan test the reset pins drive their domains through the reset bypass, so they are test inputs of their clocks
-# with the test budget. Otherwise each is asserted asynchronously and released through its reset synchronizer.
-# rst_n then reaches the synchronizer, the AND gates that force the ready, valid and credit outputs low, and the
-# reset bypass, so it is bounded to one main clock period. apb_presetn reaches the APB reset synchronizer and the AND
-# gate at apb_pready, so it is bounded to one APB clock period.
-if {[info exists reset_bypass] && $reset_bypass} {
-  set_input_delay {*}$clk_arrival -max $test_budget [get_ports rst_n]
-  set_input_delay {*}$clk_arrival -min 0 [get_ports rst_n]
-  set_input_delay {*}$apb_arrival -max 4000 [get_ports apb_presetn]
-  set_input_delay {*}$apb_arrival -min 0 [get_ports apb_presetn]
-} else {
-  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-  set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
-}
-
-# The functional modes check no hold from the reset pins. The flow checks it, so that repair also meets the scan
-# test's hold at the synchronizers.
-if {[info exists reset_hold] && $reset_hold} {
-  set_input_delay {*}$clk_arrival -min 0 [get_ports rst_n]
-  set_input_delay {*}$apb_arrival -min 0 [get_ports apb_presetn]
-} elseif {!([info exists reset_bypass] && $reset_bypass)} {
-  set_false_path -hold -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports apb_presetn]
-}

@@ -7,7 +7,5 @@ source constraints/snoop_slice/clocks.sdc
 # every bypass mux are timed
 set_case_analysis 1 [get_ports test_mode]
 
-# Time the reset pins as test inputs, since test_mode selects the reset bypass
-set reset_bypass 1
-
 source constraints/snoop_slice/ports.sdc
+source constraints/snoop_slice/resets_shift.sdc
