@@ -94,12 +94,25 @@ proc collect {} {
     }
     foreach side {max min} {
       set value [get_property $port slack_$side]
+      if {[get_property $port direction] eq "output"} {
+        set value [clocked_slack $port $side]
+      }
       if {[finite $value]} {
         dict set slacks [get_full_name $port],$side $value
       }
     }
   }
   return $slacks
+}
+
+# Worst slack at an output over paths from clocked startpoints, for the reason above
+proc clocked_slack {port side} {
+  foreach path [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 50] {
+    if {[get_property $path startpoint_clock] ne ""} {
+      return [get_property $path slack]
+    }
+  }
+  return ""
 }
 
 set unclocked [unclocked_inputs]
