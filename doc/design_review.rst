@@ -282,14 +282,17 @@ Findings of the implementation
      - sign-off ``electrical``
    * - I4
      - medium
-     - Flat timing counts the top's port budgets from the mean clock arrival
-       of every register, the banks' included, which lies about 50 ps before
-       the top's own. Three ``ms_qry_data`` outputs then miss by up to -18.5 ps
-       and ``hn_req_data[16]`` misses hold by -1.1 ps, and bank SE's
-       ``scan_out[6]`` exceeds its output budget by 26 ps.
-     - Open. The reference for a port budget in a flat analysis is to be
-       settled with the chip's clock plan.
-     - ``make flat-timing``
+     - Flat timing of the layouts of ``8215602`` missed on three
+       ``ms_qry_data`` outputs (-18.5 ps), on hold at ``hn_req_data[16]``
+       (-1.1 ps) and on bank SE's ``scan_out[6]`` budget (906 ps against
+       880). The tree builder balanced the banks to their latest register, so
+       their registers ran 11 to 16 ps early, and the port wires over the banks
+       ran along the die edge through buffers that repair left in the channels.
+     - Fixed in the flow. The tree balances the banks to their mean register
+       latency, port buffers stand at the band edge across the banks, the last
+       scan bypass muxes at the channel mouth, and hold repair gives bank
+       outputs their budget.
+     - ``make flat-timing``, closure run record
    * - I5
      - low
      - Mutants that survive: a single-bit BIST compare fault, the egress
