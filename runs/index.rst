@@ -89,3 +89,29 @@ decided something is linked from its row.
      - none
      - 0
      - 1,893
+   * - `full run <2026-12-21_full_run.rst>`__
+     - ``89e3c5a``
+     - bank
+     - SIGNOFF PASS
+     - +71.3
+     - 0
+     - +10.7 (FF)
+     - none
+     - 0
+     - 2,776
+   * - `full run <2026-12-21_full_run.rst>`__
+     - ``89e3c5a``
+     - slice
+     - SIGNOFF PASS
+     - +65.5
+     - 0
+     - +9.4 (FF)
+     - none
+     - 0
+     - 2,076
+
+The `closure record <2026-12-21_closure.rst>`__ gives the causes of the flat
+timing misses on the layouts of ``8215602``, the fixes in the flow and the
+figures before and after. ``runs/signoff.csv`` is written by ``make
+record-signoff`` (``scripts/record_signoff.py``) from both levels' sign-off
+reports, and the sign-off command's record check holds each later run to it.
