@@ -15,14 +15,14 @@ Outline and pins
 ----------------
 
 The slice is 382.320 x 254.880 um, with its origin at the lower left corner
-(layout of commit ``8215602``). Its abstract blocks M1 to M9 over the whole
-outline, so the chip routes no signal across it below the kit's pad layer. All
-signal pins lie on the edges named below, on the layers given.
+(layout of the full run of commit ``89e3c5a``). Its abstract blocks M1 to M9
+over the whole outline, so the chip routes no signal across it below the kit's
+pad layer. All signal pins lie on the edges named below, on the layers given.
 
 ======================================  =====  =====  =====  =================================
 Pins                                    Count  Edge   Layer  Extent along the edge (um)
 ======================================  =====  =====  =====  =================================
-``hn_*``, ``clk``, ``rst_n``            118    west   M4     y = 110.0 to 164.2, along the hub
+``hn_*``, ``clk``, ``rst_n``            118    west   M4     y = 110.7 to 164.2, along the hub
 ``ms_*``                                190    north  M7     x = 1.2 to 128.7, over bank NW
 ``apb_*``, ``scan_*``, ``test_mode``    123    south  M7     x = 1.2 to 183.0, over bank SW
 ======================================  =====  =====  =====  =================================
@@ -45,11 +45,12 @@ TSV field
 
 The stacked cache die's TSV field lies inside the slice, on its horizontal
 midline and 60% of the way east, at (131.112, 102.640) to (327.672, 152.240) um,
-196.560 x 49.600 um (10.0% of the slice, layout of commit ``8215602``). The
-field and a 1 um keep-out around it, (130.112, 101.640) to (328.672, 153.240)
-um, hold no cells and no routing on M1 to M7. Only the slice's M8 and M9 supply
-straps cross it. You must place the slice so that this rectangle lies over the
-cache die's TSV field. Your own grid may cross the field above M9.
+196.560 x 49.600 um (10.0% of the slice, layout of the full run of commit
+``89e3c5a``). The field and a 1 um keep-out around it, (130.112, 101.640) to
+(328.672, 153.240) um, hold no cells and no routing on M1 to M7. Only the
+slice's M8 and M9 supply straps cross it. You must place the slice so that this
+rectangle lies over the cache die's TSV field. Your own grid may cross the
+field above M9.
 
 Power
 -----
@@ -57,8 +58,8 @@ Power
 The slice has one supply pair, VDD and VSS. Its M9 straps are its supply pins,
 and the M8 straps below them join the M7 straps of the top and the banks' M6
 pins. Both layers run the whole length or width of the slice. The positions are
-the strap centres, measured from the slice's origin, in the layout of commit
-``8215602``.
+the strap centres, measured from the slice's origin, in the layout of the full
+run of commit ``89e3c5a``.
 
 =====  ==========  =====  =====  ============================  ============================
 Layer  Direction   Width  Pitch  VSS centres                   VDD centres
@@ -72,18 +73,19 @@ along the strap. The static IR figures below assume that each M9 strap is held
 at the supply over its whole length, because no bump map was available. The drop
 in your grid down to the straps adds to them.
 
-=====  ==========  ==========  ============  ==============================
-Level  Drop, VDD   Drop, VSS   Share         Run
-=====  ==========  ==========  ============  ==============================
-bank   0.39%       0.36%       1% of 3%      sign-off of ``8215602``
-top    0.97%       0.98%       2% of 3%      sign-off of ``8215602``
-=====  ==========  ==========  ============  ==============================
+=====  ==========  ==========  ========  ===========================================
+Level  Drop, VDD   Drop, VSS   Share     Run
+=====  ==========  ==========  ========  ===========================================
+bank   0.374%      0.360%      1% of 3%  sign-off, full run of commit ``89e3c5a``
+top    0.975%      0.983%      2% of 3%  sign-off, full run of commit ``89e3c5a``
+=====  ==========  ==========  ========  ===========================================
 
-The drops of the two levels add, so a bank's cells see at most 1.36% on VDD.
-The figures are estimates. They rest on the macros' stated powers (3.0 mW for
-each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each 128x64 macro) and on
-the cells' power under the testbench's workload activity, 27.5 mW a bank and
-127.0 mW for the slice (sign-off of ``8215602``).
+The drops of the two levels add, so a bank's cells see at most 1.349% on VDD
+and 1.343% on VSS. The figures are estimates. They rest on the macros' stated
+powers (3.0 mW for each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each
+128x64 macro) and on the cells' power under the testbench's workload activity,
+27.5 mW a bank and 127.3 mW for the slice (sign-off, full run of commit
+``89e3c5a``).
 
 Clocks
 ------
@@ -95,20 +97,29 @@ budgets below.
 
 The insertion delay is the mean clock arrival at the registers, counted from
 the level's ``clk`` pin. The bank's figure is its own, from its ``clk`` pin. The
-slice's figure includes the top's tree to the banks.
+slice's figure includes the top's tree to the banks. Every row below is from
+the full run of commit ``89e3c5a``. The figures of one level differ between
+analyses, by up to 24.3 ps at the slice, so compare figures of one analysis
+only.
 
-===================================  ============  ============  =======================================================
-Registers                            SS            FF            Run
-===================================  ============  ============  =======================================================
-bank, from its own ``clk`` pin       189.3 ps      108.4 ps      sign-off layout of ``8215602``, sign-off's parasitics
-slice, the top's registers           360.4 ps      217.0 ps      flat timing of ``8215602``, func mode
-slice, the banks' registers          344.5 to      210.0 to      flat timing of ``8215602``, func mode
-                                     349.7 ps      212.7 ps
-===================================  ============  ============  =======================================================
+===============================  ==========  ==========  ======================================
+Registers                        SS          FF          Analysis
+===============================  ==========  ==========  ======================================
+bank, from its own ``clk`` pin   190.4 ps    109.3 ps    sign-off of the bank
+bank, from its own ``clk`` pin   176.2 ps    103.1 ps    the bank's views, clock latency file
+slice, the top's registers       455.1 ps    276.1 ps    sign-off of the slice
+slice, the top's registers       430.8 ps    260.5 ps    the slice's views, clock latency file
+slice, the top's registers       455.0 ps    276.1 ps    flat timing, func mode
+slice, the banks' registers      448.8 to    268.4 to    flat timing, func mode
+                                 458.2 ps    278.1 ps
+===============================  ==========  ==========  ======================================
 
-The levels' mean arrivals differ by at most 15.9 ps at SS and 7.1 ps at FF, in
-each case the registers of bank NW being clocked earlier than the top's. The
-port budgets of the bank allow for the SS figure.
+The slice's clock tree is built so that the banks' registers, at the mean
+latency of the bank's views at SS, are clocked together with the top's. In the
+flat design, in the func mode, the banks' mean arrivals lie within 6.2 ps of
+the top's at SS and 7.7 ps at FF. The largest difference at both corners is
+that of bank NE, whose registers are clocked earlier than the top's. Flat
+timing allows 10 ps. The port budgets of the bank allow for the SS figure.
 
 Port budgets
 ------------
@@ -134,22 +145,28 @@ Ports                                   Clock       func, bist                  
 Inside the slice, one constraint set holds for all four placed copies of the
 bank: 800 ps on its inputs, 500 ps on ``rst_n`` and 880 ps on its outputs in
 the func and BIST modes, and 5,000 ps in scan shift. Flat timing across both
-levels of commit ``8215602`` measured the worst boundary slack of each copy, in
-the func and BIST modes.
+levels, in the full run of commit ``89e3c5a``, shows that this set holds in
+every placed context. Its budget check passes for every copy in every mode at
+both corners, on each of the 662 timed port sides in the func and BIST modes
+and the 666 in scan shift. The ports held by a case value are not timed in
+their mode (``test_mode``, ``scan_enable`` and ``bist_mode`` in func and BIST,
+``test_mode`` in shift). The same run gives the worst boundary slack of each
+copy over the three modes.
 
-====  ===============  ==============  ===================================
-Bank  Setup (SS)       Hold (FF)       Worst setup path
-====  ===============  ==============  ===================================
-NW    +277.8 ps        +49.4 ps        into the bank, from an ingress queue
-NE    +174.1 ps        +120.6 ps       out of the bank, to the ``hn_rsp`` register
-SW    +300.4 ps        +45.0 ps        into the bank, from an ingress queue
-SE    +65.4 ps         +114.3 ps       out of the bank, to ``scan_out[14]``
-====  ===============  ==============  ===================================
+====  ==========  ==========  ==============================================================
+Bank  Setup (SS)  Hold (FF)   Worst setup path
+====  ==========  ==========  ==============================================================
+NW    +300.1 ps   +68.4 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+NE    +176.9 ps   +88.1 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+SW    +302.1 ps   +69.3 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+SE    +175.4 ps   +105.5 ps   out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+====  ==========  ==========  ==============================================================
 
-The same run misses on three of the slice's own ``ms_qry_data`` outputs (setup,
-up to -18.5 ps) and on ``hn_req_data[16]`` (hold, -1.1 ps), and bank SE's
-``scan_out[6]`` takes 906 ps of its 880 ps output budget. These stand among the
-open items (Tsodilo-SF snoop filter slice, Open items).
+The port nearest its budget is bank SE's ``scan_out[5]`` in the func and BIST
+modes (805.3 ps of 880 ps at SS) and bank SE's ``scan_in[14]`` in scan shift
+(4,750.0 ps of 5,000 ps at SS). The flat design meets timing in every mode at
+both corners, with a worst setup slack of +29.3 ps (func and BIST, SS) and a
+worst hold slack of +6.2 ps (FF).
 
 Resets
 ------
@@ -235,11 +252,11 @@ Step  Access                          Expected
 ====  ==============================  ===================================================================
 
 A run of all 22 macros takes 20,758 ``clk`` cycles (24.4 us at 850 MHz),
-within the specification's limit of 40,000 (testbench run ``bist`` of commit
-``8215602``). While it runs, ``hn_req_ready`` is 0. Between the march and
-``bist_done`` the banks clear their arrays, and ``clk_ready`` reads 0 for about
-260 cycles, so a poll in step 3 that reads ``clk`` registers instead of STATUS
-ends with PSLVERR then.
+within the specification's limit of 40,000 (sign-off's testbench run ``bist``,
+full run of commit ``89e3c5a``). While it runs, ``hn_req_ready`` is 0. Between
+the march and ``bist_done`` the banks clear their arrays, and ``clk_ready``
+reads 0 for about 260 cycles, so a poll in step 3 that reads ``clk`` registers
+instead of STATUS ends with PSLVERR then.
 
 Scan
 ----
@@ -248,9 +265,9 @@ The slice has 17 scan chains. Chains 0 to 15 shift on ``clk`` and each runs
 through one segment of the top and then one segment in each bank, in the order
 NW, NE, SW, SE. Chain 16 holds the APB domain's flops and shifts on
 ``apb_pclk``. Scan shift runs at 100 MHz on the functional clock pins. The
-lengths below are those of the layout of commit ``8215602``, as the scan shift
-simulation on its routed netlists traced them. A chain marked inverted gives
-out the complement of what was shifted in.
+lengths below are those of the layout of the full run of commit ``89e3c5a``, as
+the scan shift simulation on its routed netlists traced them. A chain marked
+inverted gives out the complement of what was shifted in.
 
 ================  ==========  ===  =========  ======  ========
 Chains            Clock       Top  Each bank  Length  Inverted
@@ -264,7 +281,9 @@ Chains            Clock       Top  Each bank  Length  Inverted
 ``scan_bypass[p]`` makes chains 0 to 15 skip the segments of bank p (0 NW,
 1 NE, 2 SW, 3 SE), so a chain stays whole with any bank left out and becomes
 190 or 191 flops shorter for each bank bypassed. The same simulation shifted
-every chain with no bank bypassed and with each bank bypassed in turn.
+every chain with no bank bypassed and with each bank bypassed in turn. With any
+one bank bypassed, chain 7 gives out true data and chain 15 inverted data, and
+the other chains keep their polarity.
 
 ======================  ==========================================================================================
 Control                 Use
@@ -306,14 +325,16 @@ the late and early data from the early arrival, under the 5% derate, of the
 register nearest that mean.
 
 ``make handoff`` times each constraint file alone on the routed netlist and
-compares it with the project's constraints. Without clock reconvergence credit
-the two agree at every port and in the worst slack to within 0.2 ps. With the
-credit, the hand-off file is never more optimistic, but sign-off credits an
-output path with the clock path that its register shares with the reference
-register, which a plain number cannot carry. In the hand-off built at commit
-``595f7cb`` the files read up to 16 ps less slack than the project's
-constraints at the bank's ports and up to 41 ps less at the slice's, and the
-slice's worst setup slack at SS read +33.4 ps against +56.8 ps.
+compares it with the project's constraints, within 0.2 ps. Without clock
+reconvergence credit the two agree at every port and in the worst slack. With
+the credit, the hand-off file is never more optimistic, but it can be more
+pessimistic, because sign-off credits an output path with the clock path that
+its register shares with the reference register, which a plain number cannot
+carry. In the hand-off of the full run of commit ``89e3c5a`` the two agreed to
+within 0.08 ps without the credit. With it, the files read up to 16.2 ps less
+slack than the project's constraints at the bank's ports and up to 58.0 ps less
+at the slice's, and the slice's worst setup slack at SS read +27.2 ps against
++60.9 ps.
 
 Estimates
 ---------
@@ -324,7 +345,8 @@ macro is an estimate:
 
 * setup and hold of every path into or out of a macro, including the BIST and
   scan capture paths through the macro bypass, and the 60 ps margin of the
-  functional macro paths
+  functional macro paths (at least +110.7 ps kept at SS in the flat design, in
+  the full run of commit ``89e3c5a``)
 * the banks' timing models at SS and FF, whose macro arcs come from the
   typical view
 * the static IR drop and the power above, which rest on the macros' stated

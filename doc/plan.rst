@@ -263,10 +263,10 @@ macro's write data at each write. BIST must not run in ``test_mode``, because
 its reads then do not come from the macros.
 
 The chains are stitched by location after the first global placement. In the
-placement run of commit ``d25b882`` every bank segment holds 190 or 191 flops
-and every top segment 155 or 156, so chains 0 to 15 hold 915 to 920 flops, and
-chain 16 holds the 73 flops of the APB domain. With one bank bypassed a chain
-is 190 or 191 flops shorter.
+layout of the full run of commit ``89e3c5a`` every bank segment holds 190 or
+191 flops and every top segment 155 or 156, so chains 0 to 15 hold 915 to 920
+flops, and chain 16 holds the 73 flops of the APB domain. With one bank
+bypassed a chain is 190 or 191 flops shorter.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -285,10 +285,10 @@ the array contents, so the arrays are cleared after it.
 Size
 ----
 
-The requirements estimated the design before its RTL was written. The first
-synthesis of the complete RTL measured it, and those counts replace the
-estimate as the planned size. Nothing was added to the design or taken out of
-it to approach the estimate.
+The requirements estimated the design before its RTL was written. Synthesis of
+the complete RTL measured it, and the counts of the full run of commit
+``89e3c5a`` replace the estimate as the planned size. Nothing was added to the
+design or taken out of it to approach the estimate.
 
 ``PENDING_QUERIES`` moves the bank's size most, by about 390 cells an entry
 (first synthesis, ``0780ea5``). Even at 12, the top of the accepted range of 6
@@ -297,18 +297,18 @@ to 12, the bank stays well below its estimate, so 12 was set.
 =========  ========  ========  ========  ===========================================
 Level      Estimate  Measured  Share     Measured in
 =========  ========  ========  ========  ===========================================
-bank       22,000    14,011    64%       first synthesis, ``0780ea5``
-top        14,000    7,228     52%       synthesis of ``8215602``
-slice      102,000   63,272    62%       four banks and the top, as above
+bank       22,000    14,011    64%       synthesis, full run of commit ``89e3c5a``
+top        14,000    7,252     52%       synthesis, full run of commit ``89e3c5a``
+slice      102,000   63,296    62%       four banks and the top, as above
 =========  ========  ========  ========  ===========================================
 
 Counts are synthesized cells, without the 22 macros, the scan swap, the clock
-tree or repair. The first synthesis counted 7,230 cells at the top, and the
-bank's count has not changed since. The sign-off command counts logic cells a
-little differently, 13,994 a bank and 7,212 at the top, 63,188 over both levels
-(sign-off of ``8215602``). The bank's outline follows from its measured area
-(Outline rule), and the sign-off limits keep twice the estimate as the ceiling
-of each level.
+tree or repair. The first synthesis (``0780ea5``) counted 14,011 cells a bank
+and 7,230 at the top. The sign-off command counts logic cells a little
+differently, 13,994 a bank and 7,236 at the top, 63,212 over both levels
+(sign-off, full run of commit ``89e3c5a``). The bank's outline follows from its
+measured area (Outline rule), and the sign-off limits keep twice the estimate
+as the ceiling of each level.
 
 Floorplan
 ---------
@@ -338,19 +338,19 @@ blockages on M1 to M7. Only the M8 and M9 power straps cross the field, which
 follows the keep-out practice of stacked designs (Design and Analysis of 3D-MAPS,
 section on the TSV and bond-pad design).
 
-The figures below are from the run of commit ``8215602`` (the run records give
-the rest).
+The figures below are from the full run of commit ``89e3c5a`` (the run records
+give the rest).
 
 ========================  ============================
 Figure                    Value
 ========================  ============================
 bank die                  184.896 x 89.640 um
-bank utilization, placed  52.4%
-bank utilization, routed  53.9%
+bank utilization, placed  52.6%
+bank utilization, routed  54.1%
 slice die                 382.320 x 254.880 um (1.500)
-TSV field                 196.464 x 49.600 um, 10.00%
+TSV field                 196.560 x 49.600 um, 10.00%
 channels                  12.000 um
-hub                       130.160 x 75.600 um
+hub                       130.112 x 75.600 um
 ========================  ============================
 
 Bank
@@ -436,11 +436,24 @@ after the setup uncertainty.
 
 Both levels count their port delays from their own mean clock arrival, so the
 difference between the two means is lost to every boundary path. It is the one
-measured figure of the table, d = 15.9 ps, from flat timing (``make
-flat-timing``) on the routed layouts of commit ``8215602`` in the func mode at
-SS: the registers of bank NW are clocked 15.9 ps before the top's, those of NE,
-SW and SE 10.7, 12.9 and 14.4 ps before. The top's share deducts d whichever
-way the path runs.
+measured figure of the table, the largest difference between a bank copy's
+mean register clock arrival and the top's. Flat timing (``make flat-timing``)
+of the full run of commit ``89e3c5a``, in the func mode, gives d = 6.2 ps at SS
+and 7.7 ps at FF, both for bank NE, whose registers are clocked before the
+top's. The table uses the SS figure, because the budgets are set at SS. The
+top's share deducts d whichever way the path runs.
+
+======  ==========  ==========  ==========  ==========
+Corner  NW          NE          SW          SE
+======  ==========  ==========  ==========  ==========
+SS      +1.2 ps     -6.2 ps     +3.2 ps     -5.2 ps
+FF      +1.7 ps     -7.7 ps     +2.0 ps     -6.4 ps
+======  ==========  ==========  ==========  ==========
+
+The figures are each copy's mean register arrival less the top's, so a
+negative figure means the copy is clocked earlier. The slice's clock tree is
+balanced to the bank's mean register latency. Before that, flat timing of the
+layouts of commit ``8215602`` measured 10.7 to 15.9 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -456,28 +469,28 @@ way the path runs.
      - 800
      - 0
      - 1,141 - 31 (bank setup) - 300 x 1.05 = 795, used as 800
-     - 800 - 80 (clock-to-output) - 210 (channel) - d = 494, from its flop to
-       the channel
+     - 800 - 80 (clock-to-output) - 210 (channel) - d = 503.8, from its flop
+       to the channel
    * - ``rst_n``
      - func, bist
      - 500
      - 0
      - comes from one flop of the top and reaches every flop of the bank, so
        the bank keeps (1,141 - 500 - 31) / 1.05 = 581 for its reset tree
-     - 500 - 80 - 210 - d = 194, from its flop to the channel
+     - 500 - 80 - 210 - d = 203.8, from its flop to the channel
    * - outputs
      - func, bist
      - 880
      - 0
      - 1,141 - 80 (bank clock-to-output) - 150 x 1.05 = 903, used as 880
-     - 880 - 210 - 31 (setup) - d = 623, from the channel to its flop
+     - 880 - 210 - 31 (setup) - d = 632.8, from the channel to its flop
    * - every port
      - shift
      - 5,000
      - 0
      - half of the 10,000 ps shift period, because the chains pass from bank to
        bank through the top's bypass muxes
-     - 10,000 - 35 - 5,000 - 210 - d = 4,739
+     - 10,000 - 35 - 5,000 - 210 - d = 4,748.8
    * - every port
      - every mode
      -
@@ -530,12 +543,12 @@ BIST cycles              ``bist``, read back over APB         20,758  40,000
 workload requests/cycle  ``workload``, random banks and sets  0.722   none
 =======================  ===================================  ======  ======
 
-The figures are from the sign-off bench runs of commit ``b2fa846``. The lookup
-is counted from the acceptance edge to the first cycle in which the response
-is valid. The workload's throughput is lower than the stream's because random
-banks meet a busy bank more often than a rotation does, each bank takes one
-lookup every 2 cycles, and allocations in full sets hold their sets for a
-probe round trip.
+The figures are from the sign-off bench runs of the full run of commit
+``89e3c5a``. The lookup is counted from the acceptance edge to the first cycle
+in which the response is valid. The workload's throughput is lower than the
+stream's because random banks meet a busy bank more often than a rotation does,
+each bank takes one lookup every 2 cycles, and allocations in full sets hold
+their sets for a probe round trip.
 
 Two own simulations cover what the sign-off command does not: a scan shift
 simulation on the placed netlists, which shifts a pattern through all 17 chains
