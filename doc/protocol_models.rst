@@ -40,7 +40,9 @@ message    86                          about 2 minutes
 pipeline   96                          about 1 minute
 =========  ==========================  =================
 
-The whole target took 5 minutes 42 seconds on the 15-core build machine.
+The whole target took 5 minutes 42 seconds on the 15-core build machine. These
+times, and the state counts below, are from ``make model`` on the models of
+commit ``045300c``, which have not changed since.
 
 Message-level model
 -------------------
