@@ -110,6 +110,10 @@ decided something is linked from its row.
      - 0
      - 2,076
 
+The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
+from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
+same figures.
+
 The `closure record <2026-12-21_closure.rst>`__ gives the causes of the flat
 timing misses on the layouts of ``8215602``, the fixes in the flow and the
 figures before and after. ``runs/signoff.csv`` is written by ``make
