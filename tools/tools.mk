@@ -11,7 +11,7 @@ EQCHECK := eqcheck
 # Thread counts
 # The layouts repeat exactly only at the thread count that they were made with, and the recorded ones used 8.
 SYNTH_THREADS ?= 4
-EQCHECK_THREADS ?= 4
+EQUIV_THREADS ?= 4
 PNR_THREADS ?= 8
 SIM_THREADS ?= 2
 
@@ -84,6 +84,6 @@ equivalence-bank: $(EQUIV_NETLIST)
 	$(if $(filter 1,$(EQUIV_SCAN)),tclsh tools/eqcheck/drop_port.tcl snoop_bank scan_out $(EQUIV_NETLIST) $$work/inputs/netlist.v,cp $(EQUIV_NETLIST) $$work/inputs/netlist.v) && \
 	cp -r $(EQCHECK_HINTS) $$work/inputs/stages && \
 	sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@CONSTANTS@|$(EQCHECK_CONSTANTS)|" \
-	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" tools/eqcheck/snoop_bank.yaml > $$work/job.yaml && \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/eqcheck/snoop_bank.yaml > $$work/job.yaml && \
 	cd $$work && $(EQCHECK) --config job.yaml
 	@echo "equivalence-bank: equivalent"
