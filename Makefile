@@ -49,7 +49,7 @@ ci_mark = @mkdir -p $(CI_PASSED) && touch $(CI_PASSED)/$@
 ci:
 	@rm -rf $(CI_PASSED) && mkdir -p $(CI_PASSED)
 	@$(MAKE) --no-print-directory --keep-going -j $(CI_JOBS) --output-sync=target \
-	  PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) EQCHECK_THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) \
+	  PNR_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) \
 	  ci-parts; \
 	passed=0; failed=0; missed=; \
 	for part in $(CI_PARTS); do \
