@@ -86,6 +86,19 @@ endef
 $(eval $(call gds_rule,snoop_bank,$(addprefix $(ASAP7_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_256x32.lef),))
 $(eval $(call gds_rule,snoop_slice,$(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef,$(BANK_DIR)/final.gds))
 
+# Clock branches from the slice's root to each bank's clock pin, at the clock tree stage with the tree builder's
+# estimates and on the routed layout with the sign-off parasitics
+.PHONY: clock-branches
+BRANCH_CORNER ?= ss
+clock-branches:
+	@mkdir -p $(SLICE_DIR)/logs
+	DESIGN=snoop_slice BRANCH_STAGE=8_clock_tree BRANCH_CORNER=$(BRANCH_CORNER) $(PNR_RUN) scripts/clock_branches.tcl \
+	  > $(SLICE_DIR)/logs/clock_branches_estimate.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/clock_branches_estimate.log; exit 1; }
+	DESIGN=snoop_slice BRANCH_STAGE=final BRANCH_CORNER=$(BRANCH_CORNER) \
+	  BRANCH_SPEF=build/signoff/snoop_slice/parasitics/$(shell echo $(BRANCH_CORNER) | tr a-z A-Z).spef $(PNR_RUN) scripts/clock_branches.tcl \
+	  > $(SLICE_DIR)/logs/clock_branches_routed.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/clock_branches_routed.log; exit 1; }
+	@grep -h "^clock-branches\|^  " $(SLICE_DIR)/logs/clock_branches_estimate.log $(SLICE_DIR)/logs/clock_branches_routed.log
+
 # Pictures of the routed levels, from their final DEFs
 .PHONY: picture-final
 picture-final: $(BANK_DIR)/final.png $(SLICE_DIR)/final.png

@@ -59,11 +59,39 @@ SW          458.2 ps (+3.2)      278.1 ps (+2.0)
 SE          449.8 ps (-5.2)      269.7 ps (-6.4)
 ==========  ===================  ===================
 
-The east copies stay 5 to 8 ps early, within the limit of 10 ps; the cause of
-that remainder was not looked into. All figures in these tables are from flat timing in the
+The east copies stay 5 to 8 ps early, within the limit of 10 ps (cause in the
+next section). All figures in these tables are from flat timing in the
 func mode; the "before" figures are from the flow's own extraction of the
 layouts of ``8215602``, the "after" ones from the sign-off command's extraction
 in the full run.
+
+East copies early
+-----------------
+
+The four bank clock pins hang on a sub-tree of their own below
+``clkbuf_2_0_0_clk``, with one branch to the west copies and one to the east
+copies. ``make clock-branches`` (``scripts/clock_branches.tcl``) times each
+branch at SS twice: at the clock tree stage with the tree builder's wire
+estimates, and on the routed layout with the sign-off command's parasitics.
+The layouts are those of the release run of ``70285c7``:
+
+==========  ==============  ==============  =====================================
+Clock pin   Estimated       Routed          Capacitance of the branch's nets
+==========  ==============  ==============  =====================================
+NW          312.7 ps        294.0 ps        -10 to -18% of the estimate
+NE          315.3 ps        287.2 ps        -19 to -24% of the estimate
+SW          314.3 ps        296.0 ps        -3 to -11% of the estimate
+SE          314.5 ps        287.3 ps        -14 to -24% of the estimate
+==========  ==============  ==============  =====================================
+
+The tree builder balanced the four pins within 2.6 ps on its estimates. Once
+routed, the east branch's nets carry about a fifth less capacitance than
+estimated, against about a tenth on the west branch, so the east
+branch's buffers switch about 3 ps faster than estimated at three of its four
+stages, and the west branch's about 1 ps faster. The east pins end 7 to 9 ps before the west pins.
+Only the routed wires show this, so the clock tree stage cannot see it. It was
+not corrected, because every copy stays within the 10 ps limit and each
+copy's port budgets count from its own registers' mean arrival.
 
 Port wires across the banks
 ---------------------------
