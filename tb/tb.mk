@@ -68,13 +68,24 @@ sim-four-state: $(TB_BUILD)/files.f
 	  grep -E 'FIGURE|BENCH|test .* (begins|ends)'; \
 	tail -1 $$log | grep -qx 'BENCH PASS'
 
-# Proofs that the bank's two clear conditions never act in the slice, and that an entry's fields load
-# only while nothing reads them, by k-induction
-PROOFS := slice_clear bank_clear entry_gate
+# Proofs that the bank's two clear conditions never act in the slice, that an entry's fields load
+# only while nothing reads them, and that slice mutant 18 cannot change the response port, by k-induction
+PROOFS := slice_clear bank_clear entry_gate bank_first_response slice_first_grant
+PROOF_MUTANT := $(TB_BUILD)/proofs/slice_arbiter_mutant.v
 
 .PHONY: proofs
 
-proofs:
+# Mutant 18 resets the response egress's round-robin pointer to 2. The proof reads this copy
+# next to its own work folder.
+$(PROOF_MUTANT): rtl/top/slice_arbiter.v
+	@mkdir -p $(@D)
+	@sed -e "33s/last <= 2'd3;/last <= 2'd2;/" -e 's/^module slice_arbiter (/module slice_arbiter_mutant (/' $< > $@.tmp
+	@if [ "$$(diff $< $@.tmp | grep -c '^>')" != 2 ] || ! sed -n 33p $@.tmp | grep -q "last <= 2'd2;"; then \
+	  echo "proofs: line 33 of $< is no longer the reset of the pointer to 3, mutant 18 not made"; rm -f $@.tmp; exit 1; \
+	fi
+	@mv $@.tmp $@
+
+proofs: $(PROOF_MUTANT)
 	@mkdir -p $(TB_BUILD)/proofs
 	@for proof in $(PROOFS); do \
 	  echo "proofs: $$proof, log in $(TB_BUILD)/proofs/$$proof.log"; \
