@@ -90,8 +90,9 @@ ci-early-slice: synth-slice
 	signoff run signoff/snoop_slice.toml -j $(CI_EARLY_CORES) --early $(BUILD)/snoop_slice/synth.v \
 	  --out $(CI_OUT)/slice_early
 
-# Own simulations: scan shift through every chain, no unknown control output after reset
-ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest
+# Own simulations and proofs: scan shift through every chain, no unknown control output after reset, the mutants
+# that no test can reach
+ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs
 	$(ci_mark)
 
 # Both levels from the RTL to GDS, their whole sign-off, then the project's own checks

@@ -305,14 +305,17 @@ Findings of the implementation
        first egress grants after reset, every pending entry and both clears.
        The compare bit, the bypass bit and the queue's test data are caught.
        The arbiter's reset value only picks the first grant after reset, which
-       the interface leaves free. In functional mode that grant is never
-       contested either, because every set is empty after the clear and the
-       first response arrives alone. Both clear conditions are proved
+       the interface leaves free. Proofs show that in functional mode no two
+       banks compete for that grant, so the mutant changes no port but
+       ``hn_rsp_data`` while ``hn_rsp_valid`` is 0. With ``test_mode`` at 1
+       a one-cycle reset can let two banks compete, which no proof covers.
+       Both clear conditions are proved
        never to act in the slice. The inverted gate clock loads entry 8's
        fields half a cycle early, with the same value, and that is proved to
        happen only while the entry is reserved and nothing reads them. The
        sign-off command's own proof cannot show it, because its model has a
        single clock, so it stays a survivor.
      - bench ``scan_capture``, ``bist_faults`` (both runs),
-       ``first_grant``, ``entries`` and ``clear``; ``make proofs``;
+       ``first_grant``, ``entries`` and ``clear``; ``make proofs``
+       (``bank_first_response``, ``slice_first_grant`` and three more);
        sign-off ``mutants``
