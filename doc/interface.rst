@@ -86,7 +86,9 @@ Port                Dir  Width  Clock         Description
 
 Every ready, valid and credit output is the AND of its register and the raw
 reset pin of its domain, so it falls as soon as the reset is asserted and no
-port takes part in a transfer while the logic behind it is in reset.
+port takes part in a transfer while the logic behind it is in reset. A data
+output (``hn_rsp_data``, ``ms_qry_data``, ``ms_binv_data``) carries a message
+only while its valid is 1, and its value is undefined otherwise.
 
 Requests (``hn_req_data``, 64 bits)
 -----------------------------------
