@@ -112,7 +112,8 @@ decided something is linked from its row.
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
-same figures.
+same figures, and the `closing run <2026-12-21_closing_run.rst>`__ did the same
+from ``7a5b5a4``.
 
 The `closure record <2026-12-21_closure.rst>`__ gives the causes of the flat
 timing misses on the layouts of ``8215602``, the fixes in the flow and the
