@@ -217,7 +217,8 @@ and the access phase waits for it, about 6 ``apb_pclk`` cycles.
 
 An access ends with PSLVERR in the following cases, and a read then returns 0:
 
-* The address is not listed (0x028 to 0xFFC). The access has no effect.
+* The address is not listed (0x02C to 0xFFC, and 0x028 in revision 1.0). The
+  access has no effect.
 * A write goes to a register whose access is RO. The write has no effect.
 * The access goes to a ``clk`` register while ``clk_ready`` (STATUS bit 0) is
   0. It ends at once and has no effect.
@@ -228,7 +229,7 @@ An access ends with PSLVERR in the following cases, and a read then returns 0:
 ======  ===========  ======  ======  ==============================  ============================================================================================================
 Offset  Name         Access  Domain  Reset value                     Contents
 ======  ===========  ======  ======  ==============================  ============================================================================================================
-0x000   ID           RO      APB     0x5346_0100, constant           identification
+0x000   ID           RO      APB     0x5346_0101, constant           identification, revision 1.1. Revision 1.0 reads 0x5346_0100
 0x004   SCRATCH      RW      APB     0, by ``apb_presetn`` only      32 bits with no function. A write takes effect in its setup phase
 0x008   STATUS       RO      APB     see STATUS                      [0] ``clk_ready``, [1] ``bist_busy``, [2] ``bist_done``, [3] ``bist_pass``
 0x00C   BIST_CTRL    WO      clk     none                            [0] start, see BIST control. A read returns 0 and ends without PSLVERR
@@ -238,7 +239,12 @@ Offset  Name         Access  Domain  Reset value                     Contents
 0x01C   QRY_COUNT    RO      clk     0, by ``rst_n``                 queries sent on ``ms_qry``, wraps after 2^32 - 1
 0x020   BINV_COUNT   RO      clk     0, by ``rst_n``                 back-invalidates sent on ``ms_binv``, wraps after 2^32 - 1
 0x024   CONFIG       RO      APB     0x0004_444C, constant           [3:0] ``PENDING_QUERIES``, [7:4] ``WAIT_DEPTH``, [11:8] ``QRY_CREDITS``, [15:12] ``BINV_CREDITS``, [19:16] ``QRSP_CREDITS``
+0x028   STALL_COUNT  RO      clk     0, by ``rst_n`` only            revision 1.1: stalled edges on ``hn_req``, see STALL_COUNT, wraps after 2^32 - 1. Unlisted in revision 1.0
 ======  ===========  ======  ======  ==============================  ============================================================================================================
+
+Revision 1.1 differs from revision 1.0 only in the ID value and in STALL_COUNT.
+In revision 1.0 an access to 0x028 ends with PSLVERR, has no effect and a read
+returns 0, as at every unlisted offset.
 
 STATUS
 ~~~~~~
@@ -261,6 +267,39 @@ Bit  Flag           Value while ``rst_n`` 0   Set to 1                          
 values when the march ends, ahead of the array clear, while ``bist_busy`` is
 still 1.
 
+STALL_COUNT
+~~~~~~~~~~~
+
+STALL_COUNT counts the rising edges of ``clk`` at which ``hn_req_valid`` is 1
+and the ingress's ready register is 0. While ``rst_n`` is 1 that register is
+what ``hn_req_ready`` shows, so the count is the number of edges at which the
+home node offered a request and the slice did not take it. Edges with
+``hn_req_valid`` at 0, and edges at which a request is taken, are not counted.
+It counts whatever the cause of the stall: a full ingress or wait buffer, the
+5-cycle hold-off before a BIST start, a BIST run and the array clear after
+``rst_n`` or after BIST.
+
+The stall is first registered and then added to the count, both in the ``clk``
+domain and both reset by the synchronized ``rst_n``. The figures that follow
+are in functional mode (``test_mode`` at 0).
+
+* Counting starts at the third rising edge of ``clk`` at which ``rst_n`` is
+  sampled 1. The two edges before it, which the reset synchronizer takes, are
+  not counted even when ``hn_req_valid`` is 1 and ``hn_req_ready`` is 0. A
+  request offered from the first cycle after ``rst_n`` is released and held
+  through the array clear is therefore counted at every stalled edge but the
+  first two.
+* A read includes a stalled edge E exactly when the ``clk`` side takes the read
+  at edge E + 2 or later. The ``clk`` side takes a read two edges after the
+  first ``clk`` edge that samples the APB side's request, and that request
+  rises at the ``apb_pclk`` edge that ends the first cycle of the access phase.
+  So a read includes every stalled edge up to the first or second ``clk`` edge
+  after that ``apb_pclk`` edge, and none later.
+
+A write ends with PSLVERR and has no effect, and an access while ``clk_ready``
+is 0 ends with PSLVERR, as for every ``clk`` register. ``apb_presetn`` alone
+does not change STALL_COUNT. From 0xFFFF_FFFF the next stalled edge gives 0.
+
 BIST control
 ~~~~~~~~~~~~
 
@@ -279,8 +318,9 @@ From the accepted start until ``bist_done`` rises, BIST owns the arrays:
 * ``hn_req_ready`` is 0, and a request offered meanwhile waits.
 * BIST_FAIL reads 0 until the march ends, and BIST_CYCLES reads the cycles
   counted so far.
-* A further start is refused with PSLVERR. The other registers answer as usual,
-  and the counters keep their values.
+* A further start is refused with PSLVERR. The other registers answer as usual.
+  REQ_COUNT, QRY_COUNT and BINV_COUNT keep their values, and STALL_COUNT goes
+  on counting, since a request offered meanwhile is stalled.
 * When the march ends, ``clk_ready`` falls while the banks clear their arrays,
   and every ``clk`` register access ends with PSLVERR until it rises again.
 
