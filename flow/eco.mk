@@ -32,3 +32,59 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth $(ECO_TREE)/files.f
 	@echo "eco1-synth: log in $(@D)/synth.log"
 	$(SYNTH_RUN) snoop_slice $(@D) $(SYNTH_THREADS) $(SLVT_LIMIT_PCT) $(ECO_TREE)/files.f > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
 	@grep -h '^synth:' $(@D)/synth.log
+
+# Patch of the routed slice: the registers and gates that the patched copy adds or changes, found by simulating both
+# netlists together
+ECO_LEFS := $(ASAP7_CELL_LEFS) $(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef
+ECO_LIBERTY := $(filter-out %FAKE.lib,$(SS_LIBS))
+
+.PHONY: eco1-patch eco1 eco1-gds eco1-views eco1-picture
+
+eco1-patch: $(ECO_DIR)/eco1_patch.tsv
+eco1: $(ECO_DIR)/final.def
+eco1-gds: $(ECO_DIR)/final.gds
+ECO_VIEWS := $(ECO_DIR)/snoop_slice.lef $(foreach corner,ss tt ff,$(ECO_DIR)/snoop_slice_$(corner).lib \
+  $(ECO_DIR)/snoop_slice_$(corner)_clock.tcl) $(ECO_DIR)/final.spef
+eco1-views: $(ECO_VIEWS)
+
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/patch,$(SLICE_DIR)/synth.v $(ECO_DIR)/synth.v $(SLICE_DIR)/final.v \
+  scripts/eco_patch.py $(BANK_DIR)/snoop_bank.lef))
+$(ECO_DIR)/eco1_patch.tsv: $(ECO_DIR)/stamps/patch
+	@echo "eco1-patch: log in $(ECO_DIR)/logs/eco1_patch.log"
+	@mkdir -p $(ECO_DIR)/logs
+	python3 -B scripts/eco_patch.py --old $(SLICE_DIR)/synth.v --new $(ECO_DIR)/synth.v --routed $(SLICE_DIR)/final.v \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --out $@ > $(ECO_DIR)/logs/eco1_patch.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/eco1_patch.log; exit 1; }
+	@grep -h '^eco_patch: [0-9]' $(ECO_DIR)/logs/eco1_patch.log
+
+# The ECO stage on release 1.0's routed slice, with the release bank's views
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/eco1,$(SLICE_DIR)/final.odb $(ECO_DIR)/eco1_patch.tsv flow/eco1.tcl \
+  flow/snoop_slice/eco1.tcl flow/scan.tcl $(call backend_inputs,snoop_slice)))
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/stamps/eco1
+	$(call backend_step,snoop_slice_eco1,flow/eco1.tcl,eco1,DESIGN=snoop_slice RESULTS=$(ECO_DIR) \
+	  ECO_START=$(SLICE_DIR)/final.odb ECO_PATCH=$(ECO_DIR)/eco1_patch.tsv)
+	@grep -h '^ECO: \(added\|removed\|freed\|cells added\|new endpoints\|stitched\)\|^Detailed route violations\|^Final:' \
+	  $(ECO_DIR)/logs/eco1.log
+
+# Views of the ECO's slice, one corner a session, as for the release
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/views,$(ECO_DIR)/final.odb flow/views.tcl $(call backend_inputs,snoop_slice)))
+$(ECO_DIR)/snoop_slice_tt.lib $(ECO_DIR)/snoop_slice_tt_clock.tcl &: $(ECO_DIR)/stamps/views
+	$(call backend_step,snoop_slice_eco1,flow/views.tcl,12_views_tt,DESIGN=snoop_slice RESULTS=$(ECO_DIR) VIEW_CORNER=tt)
+
+$(ECO_DIR)/snoop_slice_ff.lib $(ECO_DIR)/snoop_slice_ff_clock.tcl &: $(ECO_DIR)/stamps/views
+	$(call backend_step,snoop_slice_eco1,flow/views.tcl,12_views_ff,DESIGN=snoop_slice RESULTS=$(ECO_DIR) VIEW_CORNER=ff)
+
+$(ECO_DIR)/snoop_slice_ss.lib $(ECO_DIR)/snoop_slice_ss_clock.tcl $(ECO_DIR)/snoop_slice.lef $(ECO_DIR)/final.spef &: \
+  $(ECO_DIR)/stamps/views
+	$(call backend_step,snoop_slice_eco1,flow/views.tcl,12_views_ss,DESIGN=snoop_slice RESULTS=$(ECO_DIR) VIEW_CORNER=ss)
+
+# GDS of the ECO's slice, with the release bank's GDS
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/13_gds,$(ECO_DIR)/final.def scripts/gds_merge.py \
+  $(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef $(BANK_DIR)/final.gds))
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/13_gds
+	@echo "snoop_slice_eco1: GDS"
+	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd layer_tech=$(ASAP7_LAYER_TECH) -rd def_file=$(ECO_DIR)/final.def \
+	  -rd lef_files="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_CELL_LEFS) $(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef" \
+	  -rd gds_files="$(ASAP7_CELL_GDS) $(BANK_DIR)/final.gds" -rd empty_cells='^fake' -rd out_file=$@ \
+	  > $(ECO_DIR)/logs/13_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/13_gds.log; rm -f $@; exit 1; }
+	@grep -h "^gds_merge: wrote" $(ECO_DIR)/logs/13_gds.log
