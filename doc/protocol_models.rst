@@ -13,7 +13,8 @@ Each model is checked in several configurations. A configuration overrides
 some of the constants at the top of the model. Configurations that must pass
 are checked for every property. Configurations that switch off one rule of the
 specification must report a known counterexample, which shows that the
-property can fail and that the rule is what prevents it.
+property can fail and that the rule is what prevents it. These configurations
+are kept with the bad inputs of the other checks, in ``tests/cases/model``.
 
 Running the models
 ------------------

@@ -117,19 +117,21 @@ $(SLICE_DIR)/check_floorplan.passed: $(SLICE_DIR)/stamps/check_floorplan
 	@echo "check-floorplan: snoop_slice passed, log in $(SLICE_DIR)/logs/check_floorplan.log" > $@
 
 # The check must fail on a deliberately broken copy of each level, naming every planted fault
+BROKEN_FLOORPLAN := tests/cases/check_floorplan/break_floorplan.tcl
+
 check-floorplan-fails: $(BROKEN_DIR)/floorplan.passed
 	@head -1 $<
 
 $(eval $(call content_stamp,$(BROKEN_DIR)/stamps/floorplan,$(BANK_DIR)/check_floorplan.passed \
   $(SLICE_DIR)/check_floorplan.passed $(BANK_DIR)/7_detail_place.odb $(SLICE_DIR)/7_detail_place.odb \
-  scripts/break_floorplan.tcl scripts/check_floorplan.tcl $(call level_inputs,snoop_bank) $(call level_inputs,snoop_slice)))
+  $(BROKEN_FLOORPLAN) scripts/check_floorplan.tcl $(call level_inputs,snoop_bank) $(call level_inputs,snoop_slice)))
 $(BROKEN_DIR)/floorplan.passed: $(BROKEN_DIR)/stamps/floorplan
 	@rm -f $@
 	@mkdir -p $(BROKEN_DIR)
 	@for level in snoop_bank snoop_slice; do \
 	  echo "check-floorplan-fails: $$level"; \
 	  DESIGN=$$level BROKEN_DB=$(BROKEN_DIR)/$$level.odb BROKEN_EXPECT=$(BROKEN_DIR)/$$level.expect \
-	    $(PNR_RUN) scripts/break_floorplan.tcl > $(BROKEN_DIR)/$$level.break.log 2>&1 \
+	    $(PNR_RUN) $(BROKEN_FLOORPLAN) > $(BROKEN_DIR)/$$level.break.log 2>&1 \
 	    || { tail -20 $(BROKEN_DIR)/$$level.break.log; exit 1; }; \
 	  if DESIGN=$$level CHECK_DB=$(BROKEN_DIR)/$$level.odb CHECK_REPORT=$(BROKEN_DIR)/$$level.rpt \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(BROKEN_DIR)/$$level.check.log 2>&1; then \
@@ -182,16 +184,18 @@ $(BANK_DIR)/check_place.passed: $(BANK_DIR)/stamps/check_place
 	@echo "check-place: snoop_bank passed, log in $(BANK_DIR)/logs/check_place.log" > $@
 
 # The checks must fail on a deliberately broken copy, naming every planted fault
+BROKEN_PLACE := tests/cases/check_place/break_place.tcl
+
 check-place-fails: $(BROKEN_DIR)/place.passed
 	@head -1 $<
 
 $(eval $(call content_stamp,$(BROKEN_DIR)/stamps/place,$(BANK_DIR)/5_global_place.odb flow/check_place.tcl \
-  scripts/break_place.tcl $(call level_inputs,snoop_bank)))
+  $(BROKEN_PLACE) $(call level_inputs,snoop_bank)))
 $(BROKEN_DIR)/place.passed: $(BROKEN_DIR)/stamps/place
 	@rm -f $@
 	@mkdir -p $(BROKEN_DIR)/place
 	DESIGN=snoop_bank BROKEN_DB=$(BROKEN_DIR)/place/5_global_place.odb BROKEN_EXPECT=$(BROKEN_DIR)/place.expect \
-	  BROKEN_SDC=$(BROKEN_DIR)/place_broken.sdc $(PNR_RUN) scripts/break_place.tcl > $(BROKEN_DIR)/place_break.log 2>&1 \
+	  BROKEN_SDC=$(BROKEN_DIR)/place_broken.sdc $(PNR_RUN) $(BROKEN_PLACE) > $(BROKEN_DIR)/place_break.log 2>&1 \
 	  || { tail -20 $(BROKEN_DIR)/place_break.log; exit 1; }
 	@if DESIGN=snoop_bank RESULTS=$(BROKEN_DIR)/place FLOW_SDC=$(BROKEN_DIR)/place_broken.sdc \
 	  $(PNR_RUN) flow/check_place.tcl > $(BROKEN_DIR)/place_check.log 2>&1 \

@@ -116,6 +116,7 @@ $(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS)))
 # A helper call on a clock that reaches no register must stop the constraint run, and constraints of the slow corner
 # timed at the fast one must fail the check
 HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
+HANDOFF_SELFTEST_CLOCK := tests/cases/handoff/unresolved_clock.sdc
 
 handoff-selftest:
 	@mkdir -p $(HANDOFF_SELFTEST)
@@ -123,11 +124,7 @@ handoff-selftest:
 	  $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc; do \
 	  test -f $$file || { echo "handoff-selftest: FAIL, $$file is missing"; exit 1; }; \
 	done
-	@{ cat constraints/snoop_bank/func.sdc; \
-	  echo 'create_clock -name unused -period 1176'; \
-	  echo 'set unused_arrival [at_mean_arrival unused]'; \
-	  echo 'set_output_delay {*}$$unused_arrival -max 100 [get_ports idle] -add_delay'; \
-	} > $(HANDOFF_SELFTEST)/func_unresolved.sdc
+	@cat constraints/snoop_bank/func.sdc $(HANDOFF_SELFTEST_CLOCK) > $(HANDOFF_SELFTEST)/func_unresolved.sdc
 	@echo "handoff-selftest: constraints with a helper call on a clock without registers"
 	@if DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_SDC=$(HANDOFF_SELFTEST)/func_unresolved.sdc \
 	  HANDOFF_OUT=$(HANDOFF_SELFTEST)/snoop_bank_func_ss.sdc $(PNR_RUN) flow/handoff_sdc.tcl \

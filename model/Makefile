@@ -10,29 +10,21 @@ TIME_LIMIT := 300
 
 # Configurations of the message-level model
 protocol_passing := protocol_collide protocol_ways protocol_sets
-protocol_failing := protocol_fill_overtaken protocol_writeback_through_filter protocol_no_generation
 
 protocol_collide_settings :=
 protocol_ways_settings := CLUSTER_COUNT=2 LINES_PER_SET=3 WAY_COUNT=2 RESET_LIMIT=0
 protocol_sets_settings := CLUSTER_COUNT=2 SET_COUNT=2 PENDING_QUERIES=2 RESET_LIMIT=0
-protocol_fill_overtaken_settings := CLUSTER_COUNT=2 FILL_ORDER=false
-protocol_fill_overtaken_expect := invariant "every held line is tracked" failed
-protocol_writeback_through_filter_settings := CLUSTER_COUNT=2 WRITEBACK_BUFFER=false
-protocol_writeback_through_filter_expect := deadlock
-protocol_no_generation_settings := CLUSTER_COUNT=2 GENERATION_CHECK=false
-protocol_no_generation_expect := invariant "every held line is tracked" failed
 
 # Configurations of the bank pipeline model
 pipeline_passing := pipeline_specified pipeline_rtl_order pipeline_two_clusters
-pipeline_failing := pipeline_one_write_row pipeline_input_overtakes_wait
 
 pipeline_specified_settings :=
 pipeline_rtl_order_settings := INPUT_CHECKS_WAIT=false FIXED_PRIORITY=true
 pipeline_two_clusters_settings := CLUSTER_COUNT=2 SET_COUNT=2 WAIT_DEPTH=1
-pipeline_one_write_row_settings := RESERVE_WRITE_ROW=false WRITE_ROWS=1
-pipeline_one_write_row_expect := invariant "the observed set holds the reference row unless a newer row waits" failed
-pipeline_input_overtakes_wait_settings := INPUT_CHECKS_WAIT=false
-pipeline_input_overtakes_wait_expect := request changed its set ahead of an older one
+
+# Configurations of both models that must fail
+FAILING_CASES := ../tests/cases/model/failing.mk
+include $(FAILING_CASES)
 
 .PHONY: all protocol pipeline protocol-checkers pipeline-checkers protocol-runs pipeline-runs rumur clean
 .SECONDARY:
@@ -78,10 +70,10 @@ define configure
 	mv $@.tmp $@
 endef
 
-$(OUT)/protocol_%.m: snoop_protocol.m Makefile | $(OUT)
+$(OUT)/protocol_%.m: snoop_protocol.m Makefile $(FAILING_CASES) | $(OUT)
 	$(call configure,$<,$(protocol_$*_settings))
 
-$(OUT)/pipeline_%.m: bank_pipeline.m Makefile | $(OUT)
+$(OUT)/pipeline_%.m: bank_pipeline.m Makefile $(FAILING_CASES) | $(OUT)
 	$(call configure,$<,$(pipeline_$*_settings))
 
 # Generate and compile the checker. A configuration that must fail runs on one

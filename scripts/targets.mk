@@ -66,29 +66,30 @@ flat-timing: $(FLAT_INPUTS)
 	test $$failed -eq 0
 
 # Doctored copies of both levels' constraints, each with a case analysis on a missing pin and the bank's with its
-# input and output budgets cut, and a slack limit of 100 ps must fail on each of these
+# input and output budgets cut, and a raised slack limit must fail on each of these
 FLAT_SELFTEST_DIR := $(TARGETS_SELFTEST_DIR)/flat
-FLAT_SELFTEST_FAULTS := constraints/match setup/func/SS hold/func/SS $(addprefix budget/,$(FLAT_BANKS))
+FLAT_SELFTEST_CASES := tests/cases/flat_timing
+include $(FLAT_SELFTEST_CASES)/case.mk
 
-flat-timing-selftest: $(FLAT_INPUTS)
+flat-timing-selftest: $(FLAT_INPUTS) $(wildcard $(FLAT_SELFTEST_CASES)/*)
 	@mkdir -p $(FLAT_SELFTEST_DIR)/snoop_slice $(FLAT_SELFTEST_DIR)/snoop_bank
-	sed 's/u_bist\.bist_mode\$$/u_bist.bist_mode_missing$$/' $(FLAT_TOP_SDC_DIR)/func.sdc > $(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc
-	sed -e 's/^set input_budget .*/set input_budget 100/' -e 's/^set output_budget .*/set output_budget 1100/' \
-	  -e 's/u_bist\.active\$$/u_bist.active_missing$$/' $(FLAT_BANK_SDC_DIR)/func.sdc > $(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc
+	sed -f $(FLAT_SELFTEST_CASES)/snoop_slice_func.sed $(FLAT_TOP_SDC_DIR)/func.sdc > $(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc
+	sed -f $(FLAT_SELFTEST_CASES)/snoop_bank_func.sed $(FLAT_BANK_SDC_DIR)/func.sdc > $(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc
 	@! cmp -s $(FLAT_TOP_SDC_DIR)/func.sdc $(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc \
 	  || { echo "flat-timing-selftest: FAIL, the slice's constraints have no case analysis to break"; exit 1; }
 	@! cmp -s $(FLAT_BANK_SDC_DIR)/func.sdc $(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc \
 	  || { echo "flat-timing-selftest: FAIL, the bank's constraints have no budgets to cut"; exit 1; }
 	@echo "flat-timing-selftest: func at SS with the doctored constraints, log in $(FLAT_SELFTEST_DIR)/func_SS.log"
 	@if ( $(call flat_session,func,SS,timing,$(FLAT_SELFTEST_DIR)/func_SS,FLAT_TOP_SDC=$(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc \
-	  FLAT_BANK_SDC=$(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc FLAT_SLACK_LIMIT=100) ) > $(FLAT_SELFTEST_DIR)/func_SS.out; then \
+	  FLAT_BANK_SDC=$(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc FLAT_SLACK_LIMIT=$(FLAT_SELFTEST_SLACK_LIMIT)) ) \
+	  > $(FLAT_SELFTEST_DIR)/func_SS.out; then \
 	  echo "flat-timing-selftest: FAIL, flat timing passed the doctored constraints"; exit 1; fi
 	@for fault in $(FLAT_SELFTEST_FAULTS); do \
 	  grep -q "^FAIL $$fault:" $(FLAT_SELFTEST_DIR)/func_SS.log \
 	    || { echo "flat-timing-selftest: FAIL, $$fault was not reported"; exit 1; }; \
 	  echo "flat-timing-selftest: $$fault reported"; \
 	done
-	@for pin in bist_mode_missing active_missing; do \
+	@for pin in $(FLAT_SELFTEST_MISSING_PINS); do \
 	  grep -q "^FAIL constraints/match: .*$$pin" $(FLAT_SELFTEST_DIR)/func_SS.log \
 	    || { echo "flat-timing-selftest: FAIL, the case analysis on $$pin was not named"; exit 1; }; \
 	done
@@ -102,16 +103,19 @@ macro-slack: $(FLAT_INPUTS)
 	@echo "macro-slack: func at SS, log in $(MACRO_DIR)/func_SS.log"
 	@$(call flat_session,func,SS,macros,$(MACRO_DIR)/func_SS)
 
-# A limit raised to 2 ns must fail at every macro
-macro-slack-selftest: $(FLAT_INPUTS)
+# A limit raised above the clock period must fail at every macro
+include tests/cases/macro_slack/case.mk
+
+macro-slack-selftest: $(FLAT_INPUTS) tests/cases/macro_slack/case.mk
 	@mkdir -p $(TARGETS_SELFTEST_DIR)/macros
-	@echo "macro-slack-selftest: func at SS with a limit of 2000 ps, log in $(TARGETS_SELFTEST_DIR)/macros/func_SS.log"
-	@if ( $(call flat_session,func,SS,macros,$(TARGETS_SELFTEST_DIR)/macros/func_SS,FLAT_MACRO_MARGIN=2000) ) > /dev/null; then \
-	  echo "macro-slack-selftest: FAIL, the check passed a limit of 2000 ps"; exit 1; fi
+	@echo "macro-slack-selftest: func at SS with a limit of $(MACRO_SELFTEST_MARGIN_PS) ps, log in $(TARGETS_SELFTEST_DIR)/macros/func_SS.log"
+	@if ( $(call flat_session,func,SS,macros,$(TARGETS_SELFTEST_DIR)/macros/func_SS,FLAT_MACRO_MARGIN=$(MACRO_SELFTEST_MARGIN_PS)) ) \
+	  > /dev/null; then \
+	  echo "macro-slack-selftest: FAIL, the check passed a limit of $(MACRO_SELFTEST_MARGIN_PS) ps"; exit 1; fi
 	@count=$$(grep -c '^FAIL macro_slack/' $(TARGETS_SELFTEST_DIR)/macros/func_SS.log); \
 	test "$$count" -eq $(FLAT_MACRO_COUNT) \
 	  || { echo "macro-slack-selftest: FAIL, $$count of $(FLAT_MACRO_COUNT) macros reported"; exit 1; }; \
-	echo "macro-slack-selftest: PASS, all $$count macros reported below a limit of 2000 ps"
+	echo "macro-slack-selftest: PASS, all $$count macros reported below a limit of $(MACRO_SELFTEST_MARGIN_PS) ps"
 
 # SLVT share of each level's final netlist
 SLVT_LEVELS := snoop_bank snoop_slice
@@ -126,9 +130,9 @@ slvt-share: $(BANK_DIR)/final.v $(SLICE_DIR)/final.v scripts/targets/slvt_share.
 	test $$failed -eq 0
 
 # A copy of the bank's netlist with every RVT cell turned SLVT must fail
-slvt-share-selftest: $(BANK_DIR)/final.v scripts/targets/slvt_share.py
+slvt-share-selftest: $(BANK_DIR)/final.v scripts/targets/slvt_share.py tests/cases/slvt_share/all_slvt.sed
 	@mkdir -p $(SLVT_SELFTEST_DIR)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(BANK_DIR)/final.v > $(SLVT_SELFTEST_DIR)/snoop_bank.v
+	sed -f tests/cases/slvt_share/all_slvt.sed $(BANK_DIR)/final.v > $(SLVT_SELFTEST_DIR)/snoop_bank.v
 	@if python3 -B scripts/targets/slvt_share.py --netlist $(SLVT_SELFTEST_DIR)/snoop_bank.v --level snoop_bank \
 	  --limit-pct $(SLVT_LIMIT_PCT); then echo "slvt-share-selftest: FAIL, the check passed an SLVT netlist"; exit 1; fi
 	@echo "slvt-share-selftest: PASS, the check failed on the doctored netlist"
@@ -171,12 +175,12 @@ floorplan-targets: $(FLOORPLAN_INPUTS)
 
 # The bank with its fill left in and a slice with a wider channel, a cell in the field and a wire across it must
 # fail on each of these
-FLOORPLAN_SELFTEST_FAULTS := snoop_bank/utilization snoop_slice/channel/north snoop_slice/field/cells snoop_slice/field/signal_wires
+include tests/cases/floorplan_targets/case.mk
 
-floorplan-targets-selftest: $(FLOORPLAN_INPUTS) scripts/targets/break_final.tcl
+floorplan-targets-selftest: $(FLOORPLAN_INPUTS) tests/cases/floorplan_targets/break_final.tcl tests/cases/floorplan_targets/case.mk
 	@mkdir -p $(FLOORPLAN_SELFTEST_DIR)
 	@BROKEN_SOURCE=$(SLICE_DIR)/final.odb BROKEN_DB=$(FLOORPLAN_SELFTEST_DIR)/snoop_slice.odb \
-	  $(PNR_RUN) scripts/targets/break_final.tcl > $(FLOORPLAN_SELFTEST_DIR)/break_final.log 2>&1 \
+	  $(PNR_RUN) tests/cases/floorplan_targets/break_final.tcl > $(FLOORPLAN_SELFTEST_DIR)/break_final.log 2>&1 \
 	  || { tail -20 $(FLOORPLAN_SELFTEST_DIR)/break_final.log; exit 1; }
 	@grep '^break-final:' $(FLOORPLAN_SELFTEST_DIR)/break_final.log
 	@$(call floorplan_check,snoop_bank,$(BANK_DIR)/final.odb,$(FLOORPLAN_SELFTEST_DIR)/snoop_bank); \
@@ -214,15 +218,17 @@ chain_length = mkdir -p $(1); rm -f $(1)/check.log; echo "chain-length: scan shi
 chain-length:
 	@$(call chain_length,$(CHAIN_DIR))
 
-# A limit cut to 900 flops must fail on the longest chains
+# A limit cut below the longest chain must fail
+include tests/cases/chain_length/case.mk
+
 chain-length-selftest:
 	@mkdir -p $(TARGETS_SELFTEST_DIR)
 	@if ( $(call chain_length,$(TARGETS_SELFTEST_DIR)/scan_shift) ) > $(TARGETS_SELFTEST_DIR)/chain_length.log 2>&1; then \
-	  echo "chain-length-selftest: FAIL, the check passed a limit of 900"; exit 1; fi
+	  echo "chain-length-selftest: FAIL, the check passed a limit of $(CHAIN_LIMIT)"; exit 1; fi
 	@grep '^FAIL chain_length: longest chain [0-9]* flops' $(TARGETS_SELFTEST_DIR)/chain_length.log \
 	  || { echo "chain-length-selftest: FAIL, no chain was reported over the limit"; exit 1; }
-	@echo "chain-length-selftest: PASS, the check failed at a limit of 900"
-chain-length-selftest: CHAIN_LIMIT = 900
+	@echo "chain-length-selftest: PASS, the check failed at a limit of $(CHAIN_LIMIT)"
+chain-length-selftest: CHAIN_LIMIT = $(CHAIN_SELFTEST_LIMIT)
 
 # Every target check, and every check on its broken input
 TARGET_CHECKS := slvt-share macro-slack floorplan-targets chain-length

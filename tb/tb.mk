@@ -72,17 +72,17 @@ sim-four-state: $(TB_BUILD)/files.f
 # only while nothing reads them, and that slice mutant 18 cannot change the response port, by k-induction
 PROOFS := slice_clear bank_clear entry_gate bank_first_response slice_first_grant
 PROOF_MUTANT := $(TB_BUILD)/proofs/slice_arbiter_mutant.v
+PROOF_MUTANT_PATCH := tests/cases/proofs/slice_arbiter_mutant.patch
 
 .PHONY: proofs
 
 # Mutant 18 resets the response egress's round-robin pointer to 2. The proof reads this copy
-# next to its own work folder.
-$(PROOF_MUTANT): rtl/top/slice_arbiter.v
+# next to its own work folder. Patch refuses an output path through the build folder's link, so
+# the copy is written to standard output.
+$(PROOF_MUTANT): rtl/top/slice_arbiter.v $(PROOF_MUTANT_PATCH)
 	@mkdir -p $(@D)
-	@sed -e "33s/last <= 2'd3;/last <= 2'd2;/" -e 's/^module slice_arbiter (/module slice_arbiter_mutant (/' $< > $@.tmp
-	@if [ "$$(diff $< $@.tmp | grep -c '^>')" != 2 ] || ! sed -n 33p $@.tmp | grep -q "last <= 2'd2;"; then \
-	  echo "proofs: line 33 of $< is no longer the reset of the pointer to 3, mutant 18 not made"; rm -f $@.tmp; exit 1; \
-	fi
+	@patch --quiet --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- --output=- $< $(PROOF_MUTANT_PATCH) > $@.tmp \
+	  || { echo "proofs: $(PROOF_MUTANT_PATCH) no longer applies to $<, mutant 18 not made"; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
 proofs: $(PROOF_MUTANT)

@@ -17,25 +17,11 @@ def fail(failures, message):
     failures.append(message)
 
 
-def write_netlist(top_netlist, bank_netlist, path, broken_flop):
+def write_netlist(top_netlist, bank_netlist, path):
     with open(top_netlist) as stream:
         top = stream.read()
     with open(bank_netlist) as stream:
         bank = stream.read()
-
-    # Tie one scan input low for the self-test
-    if broken_flop is not None:
-        header = re.compile(r"\s\\?" + re.escape(broken_flop) + r"\s+\(")
-        matches = list(header.finditer(bank))
-        if len(matches) != 1:
-            raise TraceError(f"found {len(matches)} instances named {broken_flop} in {bank_netlist}")
-        body = bank[matches[0].end():]
-        statement = body[:body.index(";")]
-        connection = re.search(r"\.SI\(([^()]*)\)", statement)
-        if connection is None:
-            raise TraceError(f"{broken_flop} has no SI connection")
-        start = matches[0].end() + connection.start(1)
-        bank = bank[:start] + "1'b0" + bank[matches[0].end() + connection.end(1):]
 
     # The kit has simulation models of its R cells alone, and the L and SL cells share their functions
     text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", top + "\n" + bank)
@@ -149,7 +135,6 @@ def main():
     parser.add_argument("--max-length", type=int, required=True)
     parser.add_argument("--netlist-out", required=True)
     parser.add_argument("--log", required=True)
-    parser.add_argument("--break-chain", type=int, help="tie low one scan input of this chain's bank segment")
     parser.add_argument("--simulate", required=True, help="simulator command line that runs the testbench")
     arguments = parser.parse_args()
     banks = arguments.banks.split(",")
@@ -158,8 +143,8 @@ def main():
     # Trace the chains of the layout
     print(f"scan-shift: tracing chains in {arguments.top_def} and {arguments.bank_def}", flush=True)
     try:
-        configurations, off_chains, segments = layout_chains(arguments.top_def, arguments.bank_def,
-                                                             arguments.liberty, banks, chain_count)
+        configurations, off_chains, _ = layout_chains(arguments.top_def, arguments.bank_def,
+                                                      arguments.liberty, banks, chain_count)
     except (TraceError, OSError) as error:
         print(f"scan-shift: FAIL, {error}")
         return 1
@@ -173,13 +158,8 @@ def main():
         fail(failures, f"longest chain has {longest} flops, more than {arguments.max_length}")
 
     # Write the netlist to simulate
-    broken_flop = None
-    if arguments.break_chain is not None:
-        names = segments[f"scan_in[{arguments.break_chain}]"][3]
-        broken_flop = names[len(names) // 2]
-        print(f"scan-shift: tying low the scan input of bank flop {broken_flop} on chain {arguments.break_chain}")
     try:
-        write_netlist(arguments.top_netlist, arguments.bank_netlist, arguments.netlist_out, broken_flop)
+        write_netlist(arguments.top_netlist, arguments.bank_netlist, arguments.netlist_out)
     except (TraceError, OSError) as error:
         print(f"scan-shift: FAIL, {error}")
         return 1
