@@ -2,6 +2,9 @@
 
 ECO_TREE := build/eco1
 ECO_DIR := build/snoop_slice_eco1
+# Release 1.0's slice, named here in full so that a run of the own checks on the ECO, which sets SLICE_DIR to the
+# ECO's folder, never takes the ECO's results for the release's
+ECO_RELEASE := build/snoop_slice
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_COPIED := rtl/files.f $(RTL_SOURCES) $(TB_SOURCES) design.json
 
@@ -47,22 +50,22 @@ ECO_VIEWS := $(ECO_DIR)/snoop_slice.lef $(foreach corner,ss tt ff,$(ECO_DIR)/sno
   $(ECO_DIR)/snoop_slice_$(corner)_clock.tcl) $(ECO_DIR)/final.spef
 eco1-views: $(ECO_VIEWS)
 
-$(eval $(call content_stamp,$(ECO_DIR)/stamps/patch,$(SLICE_DIR)/synth.v $(ECO_DIR)/synth.v $(SLICE_DIR)/final.v \
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/patch,$(ECO_RELEASE)/synth.v $(ECO_DIR)/synth.v $(ECO_RELEASE)/final.v \
   scripts/eco_patch.py $(BANK_DIR)/snoop_bank.lef))
 $(ECO_DIR)/eco1_patch.tsv: $(ECO_DIR)/stamps/patch
 	@echo "eco1-patch: log in $(ECO_DIR)/logs/eco1_patch.log"
 	@mkdir -p $(ECO_DIR)/logs
-	python3 -B scripts/eco_patch.py --old $(SLICE_DIR)/synth.v --new $(ECO_DIR)/synth.v --routed $(SLICE_DIR)/final.v \
+	python3 -B scripts/eco_patch.py --old $(ECO_RELEASE)/synth.v --new $(ECO_DIR)/synth.v --routed $(ECO_RELEASE)/final.v \
 	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --out $@ > $(ECO_DIR)/logs/eco1_patch.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/eco1_patch.log; exit 1; }
 	@grep -h '^eco_patch: [0-9]' $(ECO_DIR)/logs/eco1_patch.log
 
 # The ECO stage on release 1.0's routed slice, with the release bank's views
-$(eval $(call content_stamp,$(ECO_DIR)/stamps/eco1,$(SLICE_DIR)/final.odb $(ECO_DIR)/eco1_patch.tsv flow/eco1.tcl \
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/eco1,$(ECO_RELEASE)/final.odb $(ECO_DIR)/eco1_patch.tsv flow/eco1.tcl \
   flow/snoop_slice/eco1.tcl flow/scan.tcl $(call backend_inputs,snoop_slice)))
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/stamps/eco1
 	$(call backend_step,snoop_slice_eco1,flow/eco1.tcl,eco1,DESIGN=snoop_slice RESULTS=$(ECO_DIR) \
-	  ECO_START=$(SLICE_DIR)/final.odb ECO_PATCH=$(ECO_DIR)/eco1_patch.tsv)
+	  ECO_START=$(ECO_RELEASE)/final.odb ECO_PATCH=$(ECO_DIR)/eco1_patch.tsv)
 	@grep -h '^ECO: \(added\|removed\|freed\|cells added\|new endpoints\|stitched\)\|^Detailed route violations\|^Final:' \
 	  $(ECO_DIR)/logs/eco1.log
 
@@ -88,3 +91,23 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/13_gds
 	  -rd gds_files="$(ASAP7_CELL_GDS) $(BANK_DIR)/final.gds" -rd empty_cells='^fake' -rd out_file=$@ \
 	  > $(ECO_DIR)/logs/13_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/13_gds.log; rm -f $@; exit 1; }
 	@grep -h "^gds_merge: wrote" $(ECO_DIR)/logs/13_gds.log
+
+# Pictures of the ECO's slice: the whole die, and the hub with the added cells marked
+ECO_PICTURE_LEFS := $(ASAP7_LEF)/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef
+eco1-picture: $(ECO_DIR)/final.png $(ECO_DIR)/eco1_hub.png
+
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/picture_final,$(ECO_DIR)/final.def $(BANK_DIR)/snoop_bank.lef scripts/picture.tcl))
+$(ECO_DIR)/final.png: $(ECO_DIR)/stamps/picture_final
+	@echo "picture: snoop_slice_eco1 final"
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(ECO_PICTURE_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \
+	  > $(ECO_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture_final.log; exit 1; }
+
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/picture_hub,$(ECO_DIR)/final.def $(BANK_DIR)/snoop_bank.lef scripts/eco_picture.tcl))
+$(ECO_DIR)/eco1_hub.png: $(ECO_DIR)/stamps/picture_hub
+	@echo "picture: snoop_slice_eco1 added cells"
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(ECO_PICTURE_LEFS)" \
+	  PICTURE_CELLS="eco1_* u_registers.stall*" PICTURE_MARGIN=4 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -gui scripts/eco_picture.tcl \
+	  > $(ECO_DIR)/logs/picture_hub.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture_hub.log; exit 1; }
+	@grep -h '^eco-picture:' $(ECO_DIR)/logs/picture_hub.log

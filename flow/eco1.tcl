@@ -21,6 +21,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 puts "ECO: start from $start_db, patch $patch_file"
 
+# The database keeps the brackets of a flattened register's name escaped. Names are compared without the escapes.
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} [plain_name $name]]
+}
+
 proc is_physical {inst} {
   global physical_cells
   set master [[$inst getMaster] getName]
@@ -46,7 +55,7 @@ proc count_masters {pattern} {
 set release_insts {}
 foreach inst [$block getInsts] {
   if {![is_physical $inst]} {
-    dict set release_insts [$inst getName] [$inst getMaster]
+    dict set release_insts [plain_name [$inst getName]] [$inst getMaster]
   }
 }
 set decaps_before [count_masters DECAP*]
@@ -147,7 +156,7 @@ foreach entry $patch_lines {
   if {$master eq "NULL"} {
     error "no master $master_name for $name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [database_name $name]]
   lappend added $inst
 }
 foreach entry $patch_lines {
@@ -184,7 +193,6 @@ puts "ECO: moved [llength $sinks] inputs onto new cones"
 
 # Remove the cells that lost their last load, and then the nets left empty
 set removed {}
-set added_names [lmap inst $added {$inst getName}]
 while {1} {
   set dead {}
   foreach inst [$block getInsts] {
@@ -224,7 +232,7 @@ while {1} {
         lappend nets $net
       }
     }
-    lappend removed [$inst getName]
+    lappend removed [plain_name [$inst getName]]
     odb::dbInst_destroy $inst
     foreach net $nets {
       touch $net
@@ -383,7 +391,7 @@ proc ungated_main_clock {inst} {
 # runs on the main clock through buffers alone. The scan enable comes from the same flop's net.
 set main_flops {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst] && [lsearch -exact $added_registers [$inst getName]] < 0 && [ungated_main_clock $inst]} {
+  if {[is_scan_flop $inst] && [lsearch -exact $added_registers [plain_name [$inst getName]]] < 0 && [ungated_main_clock $inst]} {
     lappend main_flops $inst
   }
 }
@@ -517,16 +525,26 @@ connect_supplies
 
 # Find the timing pin of a database pin, whose instance name may hold brackets
 proc timing_pin {iterm} {
-  set name [string map {[ \\[ ] \\] * \\* ? \\?} [[$iterm getInst] getName]]
+  set name [string map {[ \\[ ] \\] * \\* ? \\?} [plain_name [[$iterm getInst] getName]]]
   return [get_pins $name/[[$iterm getMTerm] getName]]
 }
 
-proc endpoint_slack {iterm corner kind} {
-  set path [find_timing_paths -to [timing_pin $iterm] -path_delay $kind -corner $corner -group_path_count 1]
-  if {![llength $path]} {
-    return 1e9
+# Worst path to a pin, over every path group, and its slack
+proc worst_path {iterm corner kind} {
+  set worst ""
+  set worst_slack 1e9
+  foreach path [find_timing_paths -to [timing_pin $iterm] -path_delay $kind -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack < $worst_slack} {
+      set worst $path
+      set worst_slack $slack
+    }
   }
-  return [get_property [lindex $path 0] slack]
+  return [list $worst $worst_slack]
+}
+
+proc endpoint_slack {iterm corner kind} {
+  return [lindex [worst_path $iterm $corner $kind] 1]
 }
 
 # Buffer the new nets of high fanout. The copied cones carry the fanout of the netlist before placement, which the
@@ -577,7 +595,7 @@ puts "ECO: $fanout_buffers buffers on new nets of more than $eco_max_fanout load
 # Legalize the buffers and resized cells with every released cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $release_insts [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $release_insts [plain_name [$inst getName]]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -589,24 +607,6 @@ foreach inst $locked {
 connect_supplies
 global_route -end_incremental -congestion_report_file $results/reports/eco1_congestion_repaired.rpt
 estimate_parasitics -global_routing
-set endpoints {}
-foreach inst $new_flops {
-  lappend endpoints [$inst findITerm D]
-}
-lappend endpoints {*}$sinks
-
-# Repair setup at the slow corner on the new endpoints: size the new cells of the worst path up, one at a time,
-# keeping each change that raises the slack
-proc path_cells {path} {
-  set cells {}
-  foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {[llength $cell] && [get_full_name $cell] ne ""} {
-      lappend cells [regsub -all {\\(.)} [get_full_name $cell] {\1}]
-    }
-  }
-  return [lsort -unique $cells]
-}
 
 proc faster_masters {master_name} {
   global dont_use_cells
@@ -634,8 +634,70 @@ proc faster_masters {master_name} {
   return $found
 }
 
+# Size up each new driver whose loads see a slower edge than the target, to the size that gives the fastest edge
+proc load_slew {iterm} {
+  set worst 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      set worst [expr {max($worst, [get_property [timing_pin $other] slew_max])}]
+    }
+  }
+  return $worst
+}
+set slew_sized 0
+foreach inst [$block getInsts] {
+  set name [plain_name [$inst getName]]
+  set original [[$inst getMaster] getName]
+  if {[dict exists $release_insts $name] || [is_physical $inst] || [regexp {^(SDF|DFF|TIE)} $original]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getMTerm]
+    }
+  }
+  if {$output eq "" || [load_slew [$inst findITerm [$output getName]]] <= $eco_slew_target} {
+    continue
+  }
+  set best $original
+  set best_slew [load_slew [$inst findITerm [$output getName]]]
+  foreach candidate [faster_masters $original] {
+    replace_cell [get_cells [string map {[ \\[ ] \\] * \\* ? \\?} $name]] $candidate
+    set slew [load_slew [$inst findITerm [$output getName]]]
+    if {$slew < $best_slew} {
+      set best $candidate
+      set best_slew $slew
+    }
+  }
+  replace_cell [get_cells [string map {[ \\[ ] \\] * \\* ? \\?} $name]] $best
+  if {$best ne $original} {
+    incr slew_sized
+    puts [format "ECO: %s to %s for a %.1f ps edge" $name $best $best_slew]
+  }
+}
+puts "ECO: $slew_sized new drivers sized for slew"
+set endpoints {}
+foreach inst $new_flops {
+  lappend endpoints [$inst findITerm D]
+}
+lappend endpoints {*}$sinks
+
+# Repair setup at the slow corner on the new endpoints: size the new cells of the worst path up, one at a time,
+# keeping each change that raises the slack
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cell] && [get_full_name $cell] ne ""} {
+      lappend cells [regsub -all {\\(.)} [get_full_name $cell] {\1}]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
 set sized 0
-foreach round {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29} {
+for {set round 0} {$round < $eco_sizing_rounds} {incr round} {
   set worst ""
   set worst_slack 1e9
   foreach iterm $endpoints {
@@ -648,10 +710,10 @@ foreach round {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 
   if {$worst_slack >= $eco_setup_margin} {
     break
   }
-  set path [find_timing_paths -to [timing_pin $worst] -path_delay max -corner $setup_corner -group_path_count 1]
+  set path [lindex [worst_path $worst $setup_corner max] 0]
   set best_gain 0
   set best_change {}
-  foreach name [path_cells [lindex $path 0]] {
+  foreach name [path_cells $path] {
     if {[dict exists $release_insts $name]} {
       continue
     }
@@ -705,7 +767,7 @@ puts "ECO: $hold_buffers hold buffers ahead of the new endpoints"
 # Legalize the buffers with every other cell locked again
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $release_insts [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $release_insts [plain_name [$inst getName]]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -746,7 +808,8 @@ if {$worst_setup < 0} {
   error "the new endpoints miss setup"
 }
 
-# Destroy the wires of the touched nets alone, and route them
+# Destroy the wires of the touched nets alone, and route them. The incremental global routes have already removed
+# the wires of the nets whose pins changed in their sessions, so this takes the rest.
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -759,7 +822,7 @@ foreach name [dict keys $touched] {
     incr rerouted
   }
 }
-puts "ECO: destroyed the wires of $rerouted touched nets"
+puts "ECO: [dict size $touched] nets touched, of which $rerouted still had wires, now destroyed"
 set drc_report $results/reports/eco1_route_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
@@ -787,7 +850,7 @@ set decaps_after [count_masters DECAP*]
 set now {}
 foreach inst [$block getInsts] {
   if {![is_physical $inst]} {
-    dict set now [$inst getName] 1
+    dict set now [plain_name [$inst getName]] 1
   }
 }
 set cells_added 0

@@ -10,7 +10,10 @@ HANDOFF_TOLERANCE ?= 0.2
 # Take the routed databases as they stand. The routed database and the finishing stage's content stamp are marked
 # old, so a hand-off never runs the layout again, and makes again only the views, GDS and hand-off files whose
 # inputs changed.
-HANDOFF_KEEP := $(foreach level,$(HANDOFF_LEVELS),-o build/$(level)/10_detail_route.odb -o build/$(level)/stamps/11_finish)
+HANDOFF_KEEP := $(foreach level,$(HANDOFF_LEVELS),-o build/$(level)/10_detail_route.odb -o build/$(level)/stamps/11_finish) \
+  -o $(ECO_DIR)/eco1_patch.tsv -o $(ECO_DIR)/stamps/eco1
+# Revision 1.1's slice, from the ECO's folder, beside release 1.0's two levels
+HANDOFF_ECO := snoop_slice_rev1.1
 HANDOFF_MAKEFILES := $(firstword $(MAKEFILE_LIST)) \
   $(shell grep -Eqs '^\s*-?include\s.*flow/handoff\.mk' $(firstword $(MAKEFILE_LIST)) || echo flow/handoff.mk)
 
@@ -19,68 +22,68 @@ HANDOFF_MAKEFILES := $(firstword $(MAKEFILE_LIST)) \
 handoff-always:
 
 handoff:
-	@for level in $(HANDOFF_LEVELS); do \
+	@for folder in $(addprefix build/,$(HANDOFF_LEVELS)) $(ECO_DIR); do \
 	  for file in final.odb final.def final.v; do \
-	    test -f build/$$level/$$file || { echo "handoff: build/$$level/$$file is missing, so there is nothing to hand off"; exit 1; }; \
+	    test -f $$folder/$$file || { echo "handoff: $$folder/$$file is missing, so there is nothing to hand off"; exit 1; }; \
 	  done; \
-	  mkdir -p build/$$level/logs; \
+	  mkdir -p $$folder/logs; \
 	done
 	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) handoff-files
 
-handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
-	@echo "handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))"
+handoff-files: $(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_ECO),$(HANDOFF_DIR)/$(level)/MANIFEST)
+	@echo "handoff: $(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_ECO),$(HANDOFF_DIR)/$(level))"
 
 # Files, constraints, their check and the manifest of one level
-# $(1) level, $(2) views of blocks inside it
+# $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) folder of its hand-off, $(5) revision
 define handoff_rules
-handoff_$(1)_sdc := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
-handoff_$(1)_files := $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-  $(1).v $(1).spef) $$(handoff_$(1)_sdc)
+handoff_$(4)_sdc := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(4)/$(1)_$(mode)_$(corner).sdc))
+handoff_$(4)_files := $(addprefix $(HANDOFF_DIR)/$(4)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+  $(1).v $(1).spef) $$(handoff_$(4)_sdc)
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: build/$(1)/final.gds
+$(HANDOFF_DIR)/$(4)/$(1).gds: $(3)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).lef: build/$(1)/$(1).lef
+$(HANDOFF_DIR)/$(4)/$(1).lef: $(3)/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: build/$(1)/$(1)_%.lib
+$(HANDOFF_DIR)/$(4)/$(1)_%.lib: $(3)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: build/$(1)/final.v
+$(HANDOFF_DIR)/$(4)/$(1).v: $(3)/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # ASAP7 has one set of RC rules, so one extraction serves every corner.
-$(HANDOFF_DIR)/$(1)/$(1).spef: build/$(1)/final.spef
+$(HANDOFF_DIR)/$(4)/$(1).spef: $(3)/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # One file a mode and corner, because the port delays count from the corner's own mean clock arrival
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: build/$(1)/final.odb build/$(1)/final.spef flow/handoff_sdc.tcl $(BACKEND_SCRIPTS) \
+$(HANDOFF_DIR)/$(4)/$(1)_%.sdc: $(3)/final.odb $(3)/final.spef flow/handoff_sdc.tcl $(BACKEND_SCRIPTS) \
 	flow/$(1)/backend.tcl $(wildcard constraints/$(1)/*.sdc) $(2)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@stem=$$*; echo "handoff: $(1) constraints, mode $$$${stem%_*}, corner $$$${stem##*_}"; \
-	DESIGN=$(1) HANDOFF_MODE=$$$${stem%_*} HANDOFF_CORNER=$$$${stem##*_} HANDOFF_OUT=$$@ \
-	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; rm -f $$@; exit 1; }
-	@grep -h 'mean arrival' $(HANDOFF_LOGS)/$(1)_$$*_sdc.log
+	DESIGN=$(1) RESULTS=$(3) HANDOFF_MODE=$$$${stem%_*} HANDOFF_CORNER=$$$${stem##*_} HANDOFF_OUT=$$@ \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(4)_$$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(4)_$$*_sdc.log; rm -f $$@; exit 1; }
+	@grep -h 'mean arrival' $(HANDOFF_LOGS)/$(4)_$$*_sdc.log
 
 # Time each hand-off file alone on the final netlist against the sourced constraints of its mode and corner
-$(HANDOFF_LOGS)/$(1)_check.log: $$(handoff_$(1)_sdc) build/$(1)/final.v build/$(1)/final.spef flow/handoff_check.tcl $(2)
+$(HANDOFF_LOGS)/$(4)_check.log: $$(handoff_$(4)_sdc) $(3)/final.v $(3)/final.spef flow/handoff_check.tcl $(2)
 	@mkdir -p $(HANDOFF_LOGS)
 	@rm -f $$@.tmp; failed=0; \
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    stem=$(HANDOFF_LOGS)/$(1)_$$$${mode}_$$$${corner}; \
+	    stem=$(HANDOFF_LOGS)/$(4)_$$$${mode}_$$$${corner}; \
 	    echo "handoff-check: $(1) $$$$mode at $$$$corner, logs in $$$${stem}_*.log"; \
 	    for kind in sourced handoff; do \
-	      sdc=$$$$([ $$$$kind = handoff ] && echo $(HANDOFF_DIR)/$(1)/$(1)_$$$${mode}_$$$${corner}.sdc); \
+	      sdc=$$$$([ $$$$kind = handoff ] && echo $(HANDOFF_DIR)/$(4)/$(1)_$$$${mode}_$$$${corner}.sdc); \
 	      log=$$$${stem}_$$$$kind.log; \
-	      DESIGN=$(1) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner HANDOFF_NETLIST=build/$(1)/final.v \
-	        HANDOFF_SPEF=build/$(1)/final.spef HANDOFF_CHECK_SDC=$$$$sdc HANDOFF_SLACKS=$$$${stem}.slacks \
+	      DESIGN=$(1) RESULTS=$(3) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner HANDOFF_NETLIST=$(3)/final.v \
+	        HANDOFF_SPEF=$(3)/final.spef HANDOFF_CHECK_SDC=$$$$sdc HANDOFF_SLACKS=$$$${stem}.slacks \
 	        HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) $(PNR_RUN) flow/handoff_check.tcl > $$$$log 2>&1; \
 	      status=$$$$?; \
 	      grep -h '^\(PASS\|FAIL\)' $$$$log | tee -a $$@.tmp; \
@@ -95,23 +98,24 @@ $(HANDOFF_LOGS)/$(1)_check.log: $$(handoff_$(1)_sdc) build/$(1)/final.v build/$(
 	echo "handoff-check: $(1), $$$$(grep -c '^PASS' $$@.tmp) passed, $$$$failed failed"; \
 	test $$$$failed -eq 0 && mv $$@.tmp $$@
 
-$(HANDOFF_DIR)/$(1)/MANIFEST: $$(handoff_$(1)_files) $(HANDOFF_LOGS)/$(1)_check.log handoff-always
+$(HANDOFF_DIR)/$(4)/MANIFEST: $$(handoff_$(4)_files) $(HANDOFF_LOGS)/$(4)_check.log handoff-always
 	@{ \
-	  echo "# Hand-off views of $(1), written by make handoff"; \
+	  echo "# Hand-off views of $(1), revision $(5), written by make handoff"; \
 	  echo "# Commit $$$$(git rev-parse HEAD) ($$$$(git log -1 --format=%s))"; \
 	  changed=$$$$(git status --porcelain -- Makefile flow constraints scripts tools | wc -l); \
 	  if [ $$$$changed -ne 0 ]; then echo "# The checkout had $$$$changed changed or new files under the flow, constraints, scripts and tools"; fi; \
-	  echo "# Built from build/$(1)/final.odb of $$$$(date -u -r build/$(1)/final.odb '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "# Built from $(3)/final.odb of $$$$(date -u -r $(3)/final.odb '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "# One SPEF serves every corner, because ASAP7 has one set of RC rules. The constraints are given for each"; \
 	  echo "# mode and corner, because their port delays count from that corner's mean clock arrival."; \
-	  echo "# Each constraint file was timed alone against the sourced constraints, $$$$(grep -c '^PASS' $(HANDOFF_LOGS)/$(1)_check.log) of $$$$(grep -c . $(HANDOFF_LOGS)/$(1)_check.log) passed."; \
-	  ( cd $$(@D) && sha256sum $$(notdir $$(handoff_$(1)_files)) ); \
+	  echo "# Each constraint file was timed alone against the sourced constraints, $$$$(grep -c '^PASS' $(HANDOFF_LOGS)/$(4)_check.log) of $$$$(grep -c . $(HANDOFF_LOGS)/$(4)_check.log) passed."; \
+	  ( cd $$(@D) && sha256sum $$(notdir $$(handoff_$(4)_files)) ); \
 	} > $$@.tmp && mv $$@.tmp $$@
 	@echo "handoff: wrote $$@"
 endef
 
-$(eval $(call handoff_rules,snoop_bank,))
-$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS)))
+$(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,1.0))
+$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,1.0))
+$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),$(ECO_DIR),$(HANDOFF_ECO),1.1))
 
 # A helper call on a clock that reaches no register must stop the constraint run, and constraints of the slow corner
 # timed at the fast one must fail the check

@@ -1,10 +1,12 @@
 """Functional ECO patch between two synthesized netlists of one design.
 
 Both netlists are simulated together on the same random values of every register output, block output and input
-port (65,536 patterns at once), which gives each net a signature. A register, block input or output port whose net
+port, which gives each net a signature. The patterns come in groups in which a value is 1 with a probability from
+3% to 97%, so that a wide AND or OR, such as a carry into the top of a counter, takes both values in some group. A register, block input or output port whose net
 has another signature in the new netlist than in the old one is a changed sink. Its new input cone is copied gate by
 gate until it meets a net whose signature, or its complement, an old net has that the routed netlist still holds.
-Equal signatures are only a strong hint: the equivalence check of the patched layout is the proof.
+A net that stays constant over every pattern is reused only as a constant. Equal signatures are only a strong hint:
+the equivalence check of the patched layout is the proof.
 
 The patch names the registers and gates to add, their connections and the changed sinks, for the layout's ECO
 script, which applies it by query.
@@ -18,7 +20,10 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-PATTERNS = 65536
+GROUP = 32768
+# Number of uniform words ORed (positive) or ANDed (negative) for the probability of a 1 in each group
+GROUP_WAYS = (1, 1, 2, -2, 4, -4, 5, -5)
+PATTERNS = GROUP * len(GROUP_WAYS)
 MASK = (1 << PATTERNS) - 1
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
@@ -72,7 +77,15 @@ def read_functions(liberty_paths):
 
 
 def leaf_value(name):
-    return random.Random(name).getrandbits(PATTERNS)
+    generator = random.Random(name)
+    value = 0
+    for index, ways in enumerate(GROUP_WAYS):
+        words = [generator.getrandbits(GROUP) for _ in range(abs(ways))]
+        group = 0 if ways > 0 else (1 << GROUP) - 1
+        for word in words:
+            group = group | word if ways > 0 else group & word
+        value |= group << (index * GROUP)
+    return value
 
 
 class Netlist:
@@ -148,6 +161,20 @@ class Netlist:
             self.values[current] = eval(function, {}, names) & MASK
         return self.values[net]
 
+    def constant(self, net, depth=0):
+        """Is the net tied, directly or through gates whose every input is tied?"""
+        if CONSTANT.match(net):
+            return True
+        if net not in self.driver or depth > 50:
+            return False
+        master, pins = self.cells[self.driver[net][0]]
+        if master.startswith("TIE"):
+            return True
+        if self.kind(master) != "gate":
+            return False
+        inputs = [n for p, n in pins.items() if self.directions[master].get(p) == "INPUT"]
+        return bool(inputs) and all(self.constant(n, depth + 1) for n in inputs)
+
     def sink_nets(self):
         """Register data inputs, block inputs and output ports, with their nets."""
         found = {}
@@ -188,6 +215,8 @@ def main():
     # Old nets that the layout still holds, by signature. Ports are reached through their input buffers.
     available = {}
     for net in sorted(set(old.driver) | old.inputs):
+        if old.value(net) in (0, MASK) and not old.constant(net):
+            continue
         if net in old.inputs:
             available.setdefault(old.value(net), f"port:{net}")
         elif net in routed_nets:
@@ -203,8 +232,11 @@ def main():
         return 1
     added_registers = sorted(cell for cell, (master, _) in new.cells.items()
                              if new.kind(master) == "register" and cell not in old.cells)
+    # A sink whose input stays constant over every pattern without a tie counts as changed, since the patterns may
+    # have missed where it differs
     changed = [(sink, net) for sink, net in sorted(new_sinks.items())
-               if sink not in old_sinks or new.value(net) != old.value(old_sinks[sink])]
+               if sink not in old_sinks or new.value(net) != old.value(old_sinks[sink])
+               or (new.value(net) in (0, MASK) and not new.constant(net))]
     added_sinks = [sink for sink, _ in changed if sink[0] in added_registers]
     print(f"eco_patch: {len(added_registers)} new registers, {len(changed) - len(added_sinks)} changed sinks of "
           f"old cells, {len(added_sinks)} inputs of new registers")
@@ -215,13 +247,15 @@ def main():
 
     def reference(net):
         signature = new.value(net)
+        if signature in (0, MASK) and not new.constant(net):
+            signature = ("net", net)
         if signature in made:
             return made[signature]
         if signature in available:
             return available[signature]
         if net in new.inputs:
             return f"port:{net}"
-        complement = signature ^ MASK
+        complement = signature ^ MASK if isinstance(signature, int) else None
         if complement in available:
             name = f"{args.prefix}inv_{len(cells)}"
             cells[name] = (args.inverter, {"A": available[complement], "Y": f"new:{name}_y"})

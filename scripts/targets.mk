@@ -28,7 +28,8 @@ FLAT_SCAN_PORTS := scan_in* scan_out*
 # FLAT_TOP_SPEF and FLAT_BANK_SPEF replace them at every corner.
 level_spef = $(firstword $(shell test $(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef -nt $(2)/final.def 2>/dev/null \
   && echo $(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef) $(2)/final.spef)
-flat_top_spef = $(or $(FLAT_TOP_SPEF),$(call level_spef,snoop_slice,$(SLICE_DIR),$(1)))
+SLICE_SIGNOFF_NAME ?= snoop_slice
+flat_top_spef = $(or $(FLAT_TOP_SPEF),$(call level_spef,$(SLICE_SIGNOFF_NAME),$(SLICE_DIR),$(1)))
 flat_bank_spef = $(or $(FLAT_BANK_SPEF),$(call level_spef,snoop_bank,$(BANK_DIR),$(1)))
 
 # Cell Liberty of a corner in the three thresholds, then the macros. The RVT fast corner has a later SIMPLE library

@@ -121,36 +121,37 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the stall counter's flops are new clock sinks, and the old input cones of the changed registers are removed with their last load"
 except = [
   "u_registers.stall_count*", "u_registers.stalled*",
-  "_10095_", "_10110_", "_10120_", "_10121_", "_10122_", "_10124_", "_10125_", "_10127_", "_10128_", "_10131_",
-  "_10134_", "_10135_", "_10136_", "_10139_", "_10140_", "_10141_", "_10160_", "_10161_", "_10166_", "_10169_",
-  "_10170_", "_10172_", "_10174_", "_10175_", "_10177_", "_10178_", "_10182_", "_10185_", "_10196_", "_10198_",
-  "_10199_", "_10201_", "_10202_", "_10203_", "_10211_", "_10213_", "_10214_", "_10217_", "_10219_", "_10220_",
-  "_10222_", "_10223_", "_10224_", "_10226_", "_10227_", "_10229_", "_10230_", "_10231_", "_10233_", "_10234_",
-  "_10235_", "_10240_", "_10241_", "_10242_", "_10244_", "_10245_", "_10246_", "_10248_", "_10249_", "_10251_",
-  "_10252_", "_10253_", "_10305_", "_10310_", "_10311_", "_10312_", "_10313_", "_10314_", "_10315_", "_10316_",
-  "_10317_", "_10318_", "_10319_", "_10320_", "_10321_", "_10322_", "_10323_", "_10324_", "_10325_", "_10326_",
-  "_10327_", "_10328_", "_10329_", "_10330_", "_10331_", "_10332_", "_10333_", "_10334_", "_10335_", "_10336_",
-  "_10337_", "_10338_", "_10339_", "_10340_", "_10341_", "_10342_", "_10343_", "_10344_", "_10345_", "_10346_",
-  "_10347_", "_10348_", "_10349_", "_10350_", "_10351_", "_10352_", "_10353_", "_10354_", "_10355_", "_10356_",
-  "_10357_", "_10358_", "_10359_", "_10360_", "_10361_", "_10362_", "_10363_", "_10364_", "_10365_", "_10366_",
-  "_10367_", "_10368_", "_10369_", "_10370_", "_10371_", "_10372_", "_10373_", "_10374_", "_10375_", "_10376_",
-  "_10377_", "_10378_", "_10379_", "_10380_", "_10381_", "_10382_", "_10383_", "_10384_", "_10385_", "_10386_",
-  "_10387_", "_10388_", "_10389_", "_10390_", "_10391_", "_10392_", "_10393_", "_10394_", "_10767_", "_10768_",
-  "_10769_", "_10770_", "_10771_", "_10772_", "_10773_", "_12343_", "_12432_", "_12452_", "_12645_", "_12656_",
-  "_12657_", "_12658_", "rebuffer3652", "rebuffer3665", "rebuffer3666", "rebuffer3667", "rebuffer3668",
-  "rebuffer3669", "rebuffer3925", "rebuffer4238", "rebuffer4243"
+  "_10095_", "_10110_", "_10120_", "_10121_", "_10122_", "_10124_", "_10125_", "_10127_", "_10128_", "_10129_",
+  "_10131_", "_10134_", "_10135_", "_10136_", "_10139_", "_10140_", "_10141_", "_10144_", "_10160_", "_10161_",
+  "_10166_", "_10169_", "_10170_", "_10172_", "_10174_", "_10175_", "_10177_", "_10178_", "_10182_", "_10185_",
+  "_10188_", "_10189_", "_10192_", "_10196_", "_10198_", "_10199_", "_10201_", "_10202_", "_10203_", "_10205_",
+  "_10206_", "_10207_", "_10211_", "_10213_", "_10214_", "_10217_", "_10219_", "_10220_", "_10222_", "_10223_",
+  "_10224_", "_10226_", "_10227_", "_10229_", "_10230_", "_10231_", "_10233_", "_10234_", "_10235_", "_10237_",
+  "_10238_", "_10240_", "_10241_", "_10242_", "_10244_", "_10245_", "_10246_", "_10248_", "_10249_", "_10251_",
+  "_10252_", "_10253_", "_10255_", "_10305_", "_10310_", "_10311_", "_10312_", "_10313_", "_10314_", "_10315_",
+  "_10316_", "_10317_", "_10318_", "_10319_", "_10320_", "_10321_", "_10322_", "_10323_", "_10324_", "_10325_",
+  "_10326_", "_10327_", "_10328_", "_10329_", "_10330_", "_10331_", "_10332_", "_10333_", "_10334_", "_10335_",
+  "_10336_", "_10337_", "_10338_", "_10339_", "_10340_", "_10341_", "_10342_", "_10343_", "_10344_", "_10345_",
+  "_10346_", "_10347_", "_10348_", "_10349_", "_10350_", "_10351_", "_10352_", "_10353_", "_10354_", "_10355_",
+  "_10356_", "_10357_", "_10358_", "_10359_", "_10360_", "_10361_", "_10362_", "_10363_", "_10364_", "_10365_",
+  "_10366_", "_10367_", "_10368_", "_10369_", "_10370_", "_10371_", "_10372_", "_10373_", "_10374_", "_10375_",
+  "_10376_", "_10377_", "_10378_", "_10379_", "_10380_", "_10381_", "_10382_", "_10383_", "_10384_", "_10385_",
+  "_10386_", "_10387_", "_10388_", "_10389_", "_10390_", "_10391_", "_10392_", "_10393_", "_10394_", "_10767_",
+  "_10768_", "_10769_", "_10770_", "_10771_", "_10772_", "_10773_", "_12343_", "_12432_", "_12452_", "_12645_",
+  "_12656_", "_12657_", "_12658_", "rebuffer3652", "rebuffer3665", "rebuffer3666", "rebuffer3667", "rebuffer3668",
+  "rebuffer3669", "rebuffer3925", "rebuffer4208", "rebuffer4238", "rebuffer4243", "rebuffer4244"
 ]
 
 # Size of the ECO: the trial ECO's figures plus 10%, for the router's moves of neighbouring nets and clock trunks
-# and for a cone copied again after a change of synthesis (trial: 327 cells added, 171 removed, 910 nets rerouted)
+# and for a cone copied again after a change of synthesis (trial: 362 cells added, 184 removed, 978 nets rerouted)
 [[goal]]
 figure = "cells_added"
-max = 360
+max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 190
+max = 205
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1080
