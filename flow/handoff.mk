@@ -113,9 +113,29 @@ $(HANDOFF_DIR)/$(4)/MANIFEST: $$(handoff_$(4)_files) $(HANDOFF_LOGS)/$(4)_check.
 	@echo "handoff: wrote $$@"
 endef
 
+# Scan chains of a slice layout with the release bank, each chain's length and polarity in every bypass setting,
+# from a scan shift simulation of the routed netlists
+# $(1) folder of the slice's layout, $(2) folder of its hand-off
+define handoff_chains
+handoff_$(2)_files += $(HANDOFF_DIR)/$(2)/snoop_slice_chains.txt
+$(HANDOFF_DIR)/$(2)/MANIFEST: $(HANDOFF_DIR)/$(2)/snoop_slice_chains.txt
+
+$(HANDOFF_DIR)/$(2)/snoop_slice_chains.txt: $(1)/final.def $(1)/final.v $(BANK_DIR)/final.def $(BANK_DIR)/final.v \
+	scripts/scan_chains.py $(SCAN_SHIFT_INPUTS)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@echo "handoff: scan chains of $(2), log in $(HANDOFF_LOGS)/$(2)_scan_shift.log"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_SHIFT_DIR=$(HANDOFF_LOGS)/$(2)_scan_shift \
+	  SCAN_SHIFT_TOP_DEF=$(1)/final.def SCAN_SHIFT_TOP_NETLIST=$(1)/final.v \
+	  SCAN_SHIFT_BANK_DEF=$(BANK_DIR)/final.def SCAN_SHIFT_BANK_NETLIST=$(BANK_DIR)/final.v \
+	  > $(HANDOFF_LOGS)/$(2)_scan_shift.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(2)_scan_shift.log; exit 1; }
+	python3 -B scripts/scan_chains.py $(HANDOFF_LOGS)/$(2)_scan_shift/check.log snoop_slice > $$@.tmp && mv $$@.tmp $$@
+endef
+
 $(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,1.0))
 $(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,1.0))
 $(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),$(ECO_DIR),$(HANDOFF_ECO),1.1))
+$(eval $(call handoff_chains,build/snoop_slice,snoop_slice))
+$(eval $(call handoff_chains,$(ECO_DIR),$(HANDOFF_ECO)))
 
 # A helper call on a clock that reaches no register must stop the constraint run, and constraints of the slow corner
 # timed at the fast one must fail the check
