@@ -128,10 +128,12 @@ own-checks:
 	  SCAN_SHIFT_TOP_DEF=$(BUILD)/snoop_slice/final.def SCAN_SHIFT_TOP_NETLIST=$(BUILD)/snoop_slice/final.v \
 	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v
 
-# The same checks on revision 1.1: the patched RTL, the ECO's slice with the release bank, in folders of their own
+# The same checks on revision 1.1: the patched RTL, the ECO's slice with the release bank, in folders of their own.
+# The release's RTL list stays as it is, since the release's synthesis depends on it.
 own-checks-eco1: eco1-tree
 	$(MAKE) --keep-going four-state flat-timing check-targets scan-shift \
-	  RTL_LIST=$(ECO_TREE)/files.f SLICE_DIR=$(ECO_DIR) SLICE_SIGNOFF_NAME=snoop_slice_eco1 \
+	  FOUR_STATE_RTL="$$(sed -e 's/#.*//' -e 's://.*::' $(ECO_TREE)/files.f | xargs)" \
+	  SLICE_DIR=$(ECO_DIR) SLICE_SIGNOFF_NAME=snoop_slice_eco1 \
 	  TARGETS_DIR=$(BUILD)/targets_eco1 VERIF_DIR=$(BUILD)/verif_eco1 \
 	  SCAN_SHIFT_TOP_DEF=$(ECO_DIR)/final.def SCAN_SHIFT_TOP_NETLIST=$(ECO_DIR)/final.v \
 	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v

@@ -6,7 +6,9 @@ ECO_DIR := build/snoop_slice_eco1
 # ECO's folder, never takes the ECO's results for the release's
 ECO_RELEASE := build/snoop_slice
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-ECO_COPIED := rtl/files.f $(RTL_SOURCES) $(TB_SOURCES) design.json
+# The release's own sources, named from its file list whatever RTL_LIST a run gives
+ECO_RELEASE_SOURCES := $(wildcard $(filter-out +% -%,$(shell sed -e 's/\#.*//' -e 's://.*::' rtl/files.f)))
+ECO_COPIED := rtl/files.f $(ECO_RELEASE_SOURCES) $(TB_SOURCES) design.json
 
 .PHONY: eco1-tree eco1-synth
 
@@ -28,7 +30,7 @@ $(ECO_TREE)/design.json $(ECO_TREE)/files.f &: $(ECO_TREE)/stamps/tree
 
 # Synthesis of the patched copy, the reference of the ECO's equivalence
 # The copy's RTL is made from the RTL patch and the release sources alone, so they stand for its content.
-$(eval $(call content_stamp,$(ECO_DIR)/stamps/synth,tools/synth.tcl eco/rtl.patch rtl/files.f $(RTL_SOURCES) scripts/eco_tree.py \
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/synth,tools/synth.tcl eco/rtl.patch rtl/files.f $(ECO_RELEASE_SOURCES) scripts/eco_tree.py \
   $(wildcard constraints/snoop_slice/*.sdc)))
 $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth $(ECO_TREE)/files.f
 	@mkdir -p $(@D)
@@ -94,10 +96,10 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/13_gds
 
 # Pictures of the ECO's slice: the whole die, and the hub with the added cells marked
 ECO_PICTURE_LEFS := $(ASAP7_LEF)/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef
-eco1-picture: $(ECO_DIR)/final.png $(ECO_DIR)/eco1_hub.png
+eco1-picture: $(ECO_DIR)/eco1_final.png $(ECO_DIR)/eco1_hub.png
 
-$(eval $(call content_stamp,$(ECO_DIR)/stamps/picture_final,$(ECO_DIR)/final.def $(BANK_DIR)/snoop_bank.lef scripts/picture.tcl))
-$(ECO_DIR)/final.png: $(ECO_DIR)/stamps/picture_final
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/picture_eco1_final,$(ECO_DIR)/final.def $(BANK_DIR)/snoop_bank.lef scripts/picture.tcl))
+$(ECO_DIR)/eco1_final.png: $(ECO_DIR)/stamps/picture_eco1_final
 	@echo "picture: snoop_slice_eco1 final"
 	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(ECO_PICTURE_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \

@@ -64,7 +64,9 @@ FOUR_STATE_DIR := $(VERIF_DIR)/four_state
 FOUR_STATE_SELFTEST_DIR := $(VERIF_DIR)/four_state_selftest
 include tests/cases/four_state/case.mk
 FOUR_STATE_PATCHED := $(FOUR_STATE_SELFTEST_DIR)/$(notdir $(FOUR_STATE_BROKEN_FILE))
-FOUR_STATE_INPUTS := $(RTL_LIST) $(RTL_SOURCES) $(VERIF_MACRO_MODELS) scripts/four_state/tb_four_state.sv
+# The RTL to simulate, the release's unless a run names another copy
+FOUR_STATE_RTL ?= $(RTL_SOURCES)
+FOUR_STATE_INPUTS := $(FOUR_STATE_RTL) $(VERIF_MACRO_MODELS) scripts/four_state/tb_four_state.sv
 
 # The kit's clock-gate model uses latch primitives that its INVBUF model file defines
 VERIF_ICG_MODELS := $(wildcard $(VERIF_CELL_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v $(VERIF_CELL_VERILOG)/asap7sc7p5t_INVBUF_RVT_*.v)
@@ -75,7 +77,7 @@ four_state_command = $(call SIM_FOUR_STATE,$(1)/files.f,tb_four_state,1,) 2>&1 |
   | grep --line-buffered '^four-state' && tail -1 $(1)/simulation.log | grep -q '^four-state: PASS'
 
 four-state: $(FOUR_STATE_INPUTS)
-	@mkdir -p $(FOUR_STATE_DIR) && $(call four_state_files,$(FOUR_STATE_DIR),$(RTL_SOURCES))
+	@mkdir -p $(FOUR_STATE_DIR) && $(call four_state_files,$(FOUR_STATE_DIR),$(FOUR_STATE_RTL))
 	@echo "four-state: log in $(FOUR_STATE_DIR)/simulation.log"
 	@set -o pipefail; $(call four_state_command,$(FOUR_STATE_DIR))
 
