@@ -99,7 +99,7 @@ ci-early-slice: synth-slice
 
 # Own simulations and proofs: scan shift through every chain, no unknown control output after reset, the mutants
 # that no test can reach
-ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs
+ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs eco1-proofs
 	$(ci_mark)
 
 # Both levels from the RTL to GDS, their whole sign-off, then the project's own checks
@@ -131,7 +131,7 @@ own-checks:
 # The same checks on revision 1.1: the patched RTL, the ECO's slice with the release bank, in folders of their own.
 # The release's RTL list stays as it is, since the release's synthesis depends on it.
 own-checks-eco1: eco1-tree
-	$(MAKE) --keep-going four-state flat-timing check-targets scan-shift \
+	$(MAKE) --keep-going four-state flat-timing check-targets scan-shift eco1-proofs \
 	  FOUR_STATE_RTL="$$(sed -e 's/#.*//' -e 's://.*::' $(ECO_TREE)/files.f | xargs)" \
 	  SLICE_DIR=$(ECO_DIR) SLICE_SIGNOFF_NAME=snoop_slice_eco1 \
 	  TARGETS_DIR=$(BUILD)/targets_eco1 VERIF_DIR=$(BUILD)/verif_eco1 \

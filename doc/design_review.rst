@@ -319,3 +319,85 @@ Findings of the implementation
        ``first_grant``, ``entries`` and ``clear``; ``make proofs``
        (``bank_first_response``, ``slice_first_grant`` and three more);
        sign-off ``mutants``
+
+Review of revision 1.1
+----------------------
+
+Revision 1.1 adds the STALL_COUNT register and a new ID by a functional ECO on
+release 1.0's routed slice. Its plan (section Revision 1.1 of the
+specification) was reviewed in the same way before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The stall flop takes ``hn_req_valid``, a port input with a minimum
+       input delay of 0, like the ingress register whose path holds the
+       slice's worst hold slack. Placed by the APB registers on the nearest
+       leaf, it may hang on an ``apb_pclk`` leaf or a gated ``clk`` leaf, so
+       it runs on the wrong clock or only when that gate opens, equivalence
+       fails, and without a repair step its hold fails at FF.
+     - The ECO finds the ingress's ready register by name, places the stall
+       flop beside it on its clock leaf, and hangs each counter flop on the
+       leaf of the nearest flop whose clock comes from ``clk`` through
+       buffers alone. The new endpoints get hold repair at FF with the flow's
+       20 ps margin and setup repair at SS before the route.
+     - ECO stage log, sign-off of revision 1.1 (``equiv``, ``clocks``,
+       ``slack``), flat timing on the ECO's layout
+   * - E2
+     - medium
+     - The released layout has no free site, because the flow fills every
+       site with decap and filler cells. Removing every filler to place the
+       new cells also takes out every decap cell, and a refill after routing
+       puts plain fillers in their place, which the frozen figures, which
+       leave physical cells out, do not show.
+     - Fill is removed only in a window around the new cells' targets, by
+       master and box, and only that window is refilled, with plain fillers.
+       The run record gives the decap count before and after.
+     - ECO run record
+   * - E3
+     - medium
+     - The 33 new flops join a ``clk`` chain through inverting scan flops, so
+       that chain's length and polarity change in every bypass setting. The
+       scan shift simulation takes its lengths from the layout and still
+       passes, so a tester working from the release 1.0 figures fails on that
+       chain.
+     - The specification names the chain (chain 2) and gives its new length
+       and polarity in every bypass setting, and the integration notes and
+       the hand-off of revision 1.1 carry them.
+     - scan shift simulation on the ECO's routed netlist, integration notes
+   * - E4
+     - medium
+     - The home node may offer a request in the first cycle after ``rst_n``
+       rises. ``hn_req_ready`` is 0 then, so the definition counts those
+       edges, but the counter leaves reset with the synchronized reset, two
+       edges later, so a bench that holds ``hn_req_valid`` through the clear
+       reads fewer. The interface also said that the counters keep their
+       values during BIST, which STALL_COUNT does not. Taking the condition
+       from the ``hn_req_ready`` port would bring the raw reset to a flop
+       input and break the reset crossing rule.
+     - The interface specification states the edge at which counting starts
+       after ``rst_n`` and the lag of a read. The condition comes from the
+       ingress's ready register, and the BIST paragraph names the three
+       traffic counters that keep their values.
+     - bench runs ``registers,apb_reset,stall_count`` and
+       ``bist,clear,stall_bist`` on the patched copy, proof
+       ``stall_counter`` (``make eco1-proofs``)
+   * - E5
+     - medium
+     - The plan both reroutes only the touched nets and bounds the nets
+       rerouted by a goal. The router also moves neighbouring nets and clock
+       trunks, so a bound at the count of touched nets fails on the first
+       real route.
+     - The goals on cells added and removed and on nets rerouted are the trial
+       ECO's figures plus 10%, and the specification says that neighbouring
+       nets and clock trunks may be rerouted.
+     - ``goals`` of the sign-off of revision 1.1
+

@@ -278,6 +278,20 @@ Chains            Clock       Top  Each bank  Length  Inverted
 16                apb_pclk    73   none       73      yes
 ================  ==========  ===  =========  ======  ========
 
+Revision 1.1 adds 33 flops to the top segment of chain 2. Its chains are those
+of the table except chain 2, which the scan shift simulation on the ECO's
+routed netlist traced as follows (ECO run, see Revision 1.1 below).
+
+=========  ==========  ===  =========  ======  ========
+Chain      Clock       Top  Each bank  Length  Inverted
+=========  ==========  ===  =========  ======  ========
+2, 1.0     ``clk``     155  190        915     yes
+2, 1.1     ``clk``     188  190        948     no
+=========  ==========  ===  =========  ======  ========
+
+With any one bank bypassed, chain 2 of revision 1.1 is 758 flops long and
+gives out true data, where revision 1.0's was 725 flops and inverted.
+
 ``scan_bypass[p]`` makes chains 0 to 15 skip the segments of bank p (0 NW,
 1 NE, 2 SW, 3 SE), so a chain stays whole with any bank left out and becomes
 190 or 191 flops shorter for each bank bypassed. The same simulation shifted
@@ -336,8 +350,20 @@ slack than the project's constraints at the bank's ports and up to 58.0 ps less
 at the slice's, and the slice's worst setup slack at SS read +27.2 ps against
 +60.9 ps.
 
+Revision 1.1
+------------
+
+Revision 1.1 of the slice differs from release 1.0 in the ID register
+(0x5346_0101), the STALL_COUNT register at 0x028 (Snoop filter slice
+interfaces, STALL_COUNT) and chain 2 (Scan above). Its ports, pins, outline,
+bank views and port budgets are those of release 1.0, so you integrate it in
+the same place with the same bank views. ``make handoff`` writes its slice
+views into ``build/handoff/snoop_slice_rev1.1``, whose manifest names the
+revision and the commit, beside the release 1.0 folders of both levels. The
+bank's views are release 1.0's in both revisions.
+
 Estimates
----------
+----------
 
 The SRAM macros have typical Liberty only. Every timing corner uses that one
 view under a derate of 10% in each direction, so every figure that rests on a

@@ -294,7 +294,9 @@ are in functional mode (``test_mode`` at 0).
   first ``clk`` edge that samples the APB side's request, and that request
   rises at the ``apb_pclk`` edge that ends the first cycle of the access phase.
   So a read includes every stalled edge up to the first or second ``clk`` edge
-  after that ``apb_pclk`` edge, and none later.
+  strictly after that ``apb_pclk`` edge, and none later. An access whose setup
+  phase falls in the two ``apb_pclk`` cycles after ``apb_presetn`` is released
+  waits up to two more ``apb_pclk`` cycles before its request rises.
 
 A write ends with PSLVERR and has no effect, and an access while ``clk_ready``
 is 0 ends with PSLVERR, as for every ``clk`` register. ``apb_presetn`` alone
@@ -323,6 +325,8 @@ From the accepted start until ``bist_done`` rises, BIST owns the arrays:
   on counting, since a request offered meanwhile is stalled.
 * When the march ends, ``clk_ready`` falls while the banks clear their arrays,
   and every ``clk`` register access ends with PSLVERR until it rises again.
+  STATUS shows the fall two to three ``apb_pclk`` cycles late, so an access
+  started just before STATUS shows it can still end with PSLVERR.
 
 BIST destroys the array contents. After ``bist_done`` every set is cleared as
 after ``rst_n``, so every lookup misses and allocates.

@@ -556,3 +556,114 @@ with no bank and with each bank bypassed and checks each chain's length and
 polarity, and a four-state simulation in which no control output is unknown
 after reset. The protocol models are described in their own chapter (Protocol
 models).
+
+Revision 1.1
+------------
+
+Revision 1.1 adds one register, STALL_COUNT at 0x028, which counts the edges
+at which the home node offers a request that the slice does not take, and sets
+the ID to 0x5346_0101. The interface specification gives the register. Release
+1.0 is signed off and its views are out, so the change is made by a functional
+ECO on release 1.0's routed slice, and the bank does not change.
+
+On the APB side, word 10 joins the forwarded ``clk`` registers as select 7,
+and bit 0 of the ID constant changes. On the ``clk`` side, a stall flop takes
+``hn_req_valid`` and the inverse of the ingress's ready register, a 32-bit
+counter adds the stall flop, and the read mux of the main-clock registers gets
+an input for select 7. The stall flop and the counter are reset by the
+synchronized ``rst_n``. No port, bank port or macro changes.
+
+Sources and reference
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, constraints and layout scripts of release 1.0 stay as they are, so
+that ``make`` rebuilds release 1.0's databases byte for byte. The RTL change
+and the testbench change are patches in ``eco/``, which ``make eco1-tree``
+applies to a copy of the release sources in ``build/eco1``. The patched copy is
+synthesized with the release's script, and that netlist is the reference of
+the ECO's equivalence check.
+
+The patch
+~~~~~~~~~
+
+No tool computes a functional patch, so ``make eco1-patch`` finds it by
+simulating the release's and the patched synthesized netlists together. Every
+register output, block output and input port gets the same random values in
+both, 262,144 patterns in eight groups in which a value is 1 with a
+probability from 3% to 97%, so that wide ANDs such as the carry into the top
+of the counter take both values. A register, block input or output port whose
+input has another signature in the patched netlist has changed. Its new input
+cone is copied gate by gate until it meets a net of the release netlist with
+the same signature, or its complement, that the routed layout still holds. A
+net that stays constant over every pattern is reused only where it is tied.
+Equal signatures are a hint and not a proof: the sign-off command's
+equivalence check proves the patched layout against the patched netlist.
+
+The patch changes the inputs of 72 registers: the 32 bits of the APB read
+data, the APB slave's ready, error, select, write, start and waiting
+registers, and the 32 bits of the main-clock registers' response data. It adds
+the 33 new registers and 309 gates. The patched synthesis builds the read mux
+and the APB decode anew, so few of their inner nets match the release's, and
+the ECO replaces those cones instead of adding a mux input to them.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make eco1`` runs the stage on release 1.0's routed slice, with the release
+bank's views. It finds every object by name, master or place.
+
+* Add the new registers as scan flops and the new gates, connect them, move
+  the changed registers' inputs onto their new cones, and remove the cells
+  that lost their last load with those inputs.
+* Aim each new cell at the mean of the pins that it connects to, and the stall
+  flop at the ingress's ready register, since it takes a port input and must
+  keep its clock arrival near that of the other port registers.
+* Remove the decap and filler cells in a window around the targets, starting
+  1.5 um around each and growing by 1 um until the window holds twice the new
+  cells' area. Every released cell is locked while the new cells are
+  legalized into the window.
+* Hang the stall flop on the ready register's clock leaf, and each counter
+  flop on the leaf of the nearest flop whose clock comes from ``clk`` through
+  buffers alone, never an ``apb_pclk`` leaf or a gated one, with at most 8 new
+  flops a leaf. Each new flop takes its scan enable from the same flop.
+* Stitch the 33 new flops into chain 2, after the flop of that chain nearest
+  to them.
+* Buffer the new nets of more than 8 loads, which the copied cones carry from
+  the netlist before placement, size up new drivers whose loads see an edge
+  slower than 200 ps, and size new cells on the worst path until every new
+  endpoint has 20 ps of setup slack at SS on global routes. Hold is repaired
+  at FF with the flow's 20 ps margin, by a buffer ahead of each new endpoint
+  that misses it. A repair of the whole design is not used, because it would
+  rework released nets on estimated wires.
+* Route the touched nets in detail, refill the window with plain fillers,
+  extract and time the layout, and write the database, its DEF and netlist.
+  The incremental global routes remove the wires of every net whose pins
+  change, and the router may also move neighbouring nets and clock trunks.
+
+``make eco1-gds`` merges the GDS with the release bank's, and the views are
+made as for the release.
+
+The new flops make chain 2 948 flops long with no bank bypassed and 758 with
+any one bank bypassed, and it gives out true data in every bypass setting,
+where it gave out inverted data before (915 and 725 flops). Every other chain
+is as in release 1.0.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``snoop_slice_eco1``, which
+includes the slice's locked limits unchanged, names the patched copy as its
+design and its synthesized netlist as the equivalence reference, and takes the
+release 1.0 bank views. Its frozen table starts from release 1.0's final slice
+layout and keeps the ports, pins, pin order, outline, placement and clock
+tree. The exceptions are the 33 new flops, which are new sinks of the clock
+tree, and the cells of the old cones that the ECO removes, which the placement
+check counts as removed. Its own goals bound the cells added and removed and
+the nets rerouted at the trial ECO's figures plus 10% (362 cells added, 184
+removed and 978 nets rerouted in the trial). The router also moves
+neighbouring nets and clock trunks, so the nets rerouted are more than the
+nets that the ECO touched.
+Flat timing with the release bank, the four-state simulation of the patched
+RTL, the scan shift simulation through every chain with each bank bypassed,
+and the target checks run on the ECO's layout as on release 1.0's.
+

@@ -113,3 +113,19 @@ $(ECO_DIR)/eco1_hub.png: $(ECO_DIR)/stamps/picture_hub
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -gui scripts/eco_picture.tcl \
 	  > $(ECO_DIR)/logs/picture_hub.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture_hub.log; exit 1; }
 	@grep -h '^eco-picture:' $(ECO_DIR)/logs/picture_hub.log
+
+# Proofs of the revision 1.1 bench, in the patched copy's proof folder
+ECO_PROOFS := stall_counter
+.PHONY: eco1-proofs
+
+eco1-proofs: eco1-tree
+	@mkdir -p $(ECO_TREE)/proofs_out
+	@for proof in $(ECO_PROOFS); do \
+	  echo "eco1-proofs: $$proof, log in $(ECO_TREE)/proofs_out/$$proof.log"; \
+	  test -f $(ECO_TREE)/tb/proofs/$$proof.sby || { echo "eco1-proofs: $$proof.sby is missing from the patched copy"; exit 1; }; \
+	  (cd $(ECO_TREE)/tb/proofs && sby -f -d $(abspath $(ECO_TREE))/proofs_out/$$proof $$proof.sby) \
+	    > $(ECO_TREE)/proofs_out/$$proof.log 2>&1; \
+	  grep -q 'DONE (PASS' $(ECO_TREE)/proofs_out/$$proof.log || { tail -5 $(ECO_TREE)/proofs_out/$$proof.log; exit 1; }; \
+	  echo "eco1-proofs: $$proof passes"; \
+	done
+
