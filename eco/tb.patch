@@ -1,4 +1,4 @@
-The revision 1.1 testbench expects ID 0x5346_0101 and STALL_COUNT at 0x028, moves the first unlisted offset to 0x02C, and adds the stall_count, stall_bist and stall_wrap tests, the first two in the registers and BIST runs.
+The revision 1.1 testbench expects ID 0x5346_0101 and STALL_COUNT at 0x028, moves the first unlisted offset to 0x02C, adds the stall_count, stall_bist and stall_wrap tests, the first two in the registers and BIST runs, and adds the stall_counter proof of STALL_COUNT's counting, wrap and read.
 
 --- a/tb/tb_snoop_slice.sv
 +++ b/tb/tb_snoop_slice.sv
@@ -450,3 +450,204 @@ The revision 1.1 testbench expects ID 0x5346_0101 and STALL_COUNT at 0x028, move
        "+test=scan_capture +seed=9 +memory_fault=u_binv_queue.u_ram_a,u_binv_queue.u_ram_b +memory_fault_row=0 +memory_fault_bit=13 +memory_fault_value=0",
        "+test=bist_faults +memory_fault=u_bank_nw.u_presence1,u_bank_ne.u_tag0,u_bank_sw.u_age,u_binv_queue.u_ram_b +memory_fault_row=37 +memory_fault_bit=70 +memory_fault_value=1 +memory_fault_to_ns=27000",
        "+test=bist_faults +memory_fault=u_bank_se.u_tag0,u_bank_nw.u_tag1,u_bank_ne.u_presence0,u_bank_se.u_age,u_binv_queue.u_ram_a +memory_fault_row=200 +memory_fault_bit=18 +memory_fault_value=0 +memory_fault_to_ns=27000"
+--- /dev/null
++++ b/tb/proofs/stall_counter.sby
+@@ -0,0 +1,33 @@
++# STALL_COUNT counting, wrap and read
++[options]
++mode prove
++depth 10
++
++[engines]
++smtbmc yices
++
++[script]
++read_verilog sync_2ff.v slice_registers.v
++hierarchy -top slice_registers
++proc
++flatten
++expose w:stalled w:stall_count
++rename slice_registers registers_exposed
++read_verilog -sv -formal stall_counter.sv
++hierarchy -top stall_counter
++prep -top stall_counter
++
++# Stop unless the wrap and a checked read can be reached from a free start. The sat command with -falsify fails
++# when it proves the signal always 0, and runs on a copy without the assertions, which it cannot model.
++design -save model
++flatten
++chformal -lower
++chformal -assert -remove
++sat -seq 2 -prove-skip 1 -set-assumes -prove wrap_reached 0 -falsify
++sat -seq 9 -prove-skip 8 -set-assumes -prove read_reached 0 -falsify
++design -load model
++
++[files]
++../../rtl/common/sync_2ff.v
++../../rtl/top/slice_registers.v
++stall_counter.sv
+--- /dev/null
++++ b/tb/proofs/stall_counter.sv
+@@ -0,0 +1,162 @@
++// STALL_COUNT counting, wrap and read
++module stall_counter (
++    input wire        clk,
++    input wire        rst_n,
++    input wire        request,
++    input wire [2:0]  request_select,
++    input wire        request_write,
++    input wire        request_start,
++    input wire        clk_ready,
++    input wire        start_done,
++    input wire        start_error,
++    input wire [21:0] bist_fail,
++    input wire [15:0] bist_cycles,
++    input wire        request_accepted,
++    input wire        query_sent,
++    input wire        binv_sent,
++    input wire        request_offered,
++    input wire        request_ready
++);
++
++    wire        acknowledge;
++    wire        response_error;
++    wire [31:0] response_data;
++    wire        start_request;
++    wire        stalled;
++    wire [31:0] stall_count;
++
++    registers_exposed u_registers (
++        .clk              (clk),
++        .rst_n            (rst_n),
++        .request          (request),
++        .request_select   (request_select),
++        .request_write    (request_write),
++        .request_start    (request_start),
++        .acknowledge      (acknowledge),
++        .response_error   (response_error),
++        .response_data    (response_data),
++        .clk_ready        (clk_ready),
++        .start_request    (start_request),
++        .start_done       (start_done),
++        .start_error      (start_error),
++        .bist_fail        (bist_fail),
++        .bist_cycles      (bist_cycles),
++        .request_accepted (request_accepted),
++        .query_sent       (query_sent),
++        .binv_sent        (binv_sent),
++        .request_offered  (request_offered),
++        .request_ready    (request_ready),
++        .stalled          (stalled),
++        .stall_count      (stall_count)
++    );
++
++    localparam [2:0] SELECT_STALL_COUNT = 3'd7;
++
++    wire port_stall = request_offered && !request_ready;
++    wire stall_read = (request_select == SELECT_STALL_COUNT) && !request_write && !request_start;
++
++    // Keep the inputs and state of the last edge
++    reg [2:0]  steps = 3'd0;
++    reg        last_rst_n;
++    reg        last_port_stall;
++    reg        last_stalled;
++    reg [31:0] last_count;
++
++    // Count stalled edges from the ports, and keep the counts after the last three edges
++    reg [31:0] port_count;
++    reg [31:0] last_port_count;
++    reg [31:0] older_port_count;
++
++    // Keep the handshake and BIST start signals of the last six edges, newest in bit 0
++    reg [5:0]  request_history;
++    reg [5:0]  stall_read_history;
++    reg [5:0]  clk_ready_history;
++    reg [5:0]  reset_history;
++    reg [5:0]  acknowledge_history;
++    reg [5:0]  start_history;
++
++    always @(posedge clk) begin
++        if (steps != 3'd7) begin
++            steps <= steps + 3'd1;
++        end
++        last_rst_n <= rst_n;
++        last_port_stall <= port_stall;
++        last_stalled <= stalled;
++        last_count <= stall_count;
++
++        if (!rst_n) begin
++            port_count <= 32'd0;
++        end else begin
++            port_count <= port_count + {31'd0, port_stall};
++        end
++        last_port_count <= port_count;
++        older_port_count <= last_port_count;
++
++        request_history <= {request_history[4:0], request};
++        stall_read_history <= {stall_read_history[4:0], stall_read};
++        clk_ready_history <= {clk_ready_history[4:0], clk_ready};
++        reset_history <= {reset_history[4:0], rst_n};
++        acknowledge_history <= {acknowledge_history[4:0], acknowledge};
++        start_history <= {start_history[4:0], start_request || start_done || start_error};
++    end
++
++    // Start the port count from the block's own state, since the initial state is free
++    always @(*) begin
++        if (steps == 3'd0) begin
++            assume (port_count == stall_count + {31'd0, stalled});
++        end
++    end
++
++    // Check reset, the stall register and the count
++    always @(*) begin
++        if (steps != 3'd0) begin
++            if (!last_rst_n) begin
++                assert (stall_count == 32'd0);
++                assert (!stalled);
++            end else begin
++                assert (stalled == last_port_stall);
++                if (last_stalled) begin
++                    assert (stall_count == last_count + 32'd1);
++                end else begin
++                    assert (stall_count == last_count);
++                end
++            end
++        end
++        assert (stall_count + {31'd0, stalled} == port_count);
++    end
++
++    // Check the wrap from the top value
++    wire wrap_edge = (steps != 3'd0) && last_rst_n && last_stalled && (last_count == 32'hFFFF_FFFF);
++
++    always @(*) begin
++        if (wrap_edge) begin
++            assert (stall_count == 32'd0);
++        end
++    end
++
++    // Find a read of select 7 first sampled two edges ago, with no reset and clk_ready at 1 since
++    wire read_window = (steps == 3'd7) && (request_history[3:0] == 4'b0111) && (stall_read_history[2:0] == 3'b111)
++                       && (clk_ready_history[2:0] == 3'b111) && (reset_history[3:0] == 4'b1111);
++
++    // Require an idle clk side before it, with request low for three edges and neither an acknowledge nor a BIST
++    // start in the window. A start taken before an APB reset can still finish and raise acknowledge, as the
++    // interface allows, so such a window is left out.
++    wire idle_before = (request_history[5:3] == 3'b000) && (reset_history[5:4] == 2'b11)
++                       && (acknowledge_history == 6'b000000) && (start_history == 6'b000000);
++
++    wire read_taken = read_window && idle_before && acknowledge;
++
++    // Check a read taken at the second edge after its request is first sampled. It returns every stall up to the
++    // edge that first sampled the request.
++    always @(*) begin
++        if (read_taken) begin
++            assert (!response_error);
++            assert (response_data == older_port_count);
++        end
++    end
++
++    // Name the wrap and the checked read for the script, which asks the solver to reach both
++    (* keep *) wire wrap_reached = wrap_edge && (stall_count == 32'd0);
++    (* keep *) wire read_reached = read_taken;
++
++endmodule
