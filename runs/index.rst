@@ -109,6 +109,26 @@ decided something is linked from its row.
      - none
      - 0
      - 2,076
+   * - `ECO trial <2026-12-21_revision_1.1_eco.rst>`__
+     - ``c876e00``
+     - slice revision 1.1
+     - sign-off, failed equivalence, parasitics, slew
+     - +37.7 (flow)
+     - 0
+     - +9.2 (FF, flow)
+     - none
+     - 0
+     - not recorded
+   * - `revision 1.1 run <2026-12-21_revision_1.1_eco.rst>`__
+     - ``d1a1d5a``
+     - slice revision 1.1
+     - SIGNOFF PASS
+     - +50.6
+     - 0
+     - +10.3 (FF)
+     - none left, 2 rerouted
+     - 0
+     - 2,102
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -120,3 +140,8 @@ timing misses on the layouts of ``8215602``, the fixes in the flow and the
 figures before and after. ``runs/signoff.csv`` is written by ``make
 record-signoff`` (``scripts/record_signoff.py``) from both levels' sign-off
 reports, and the sign-off command's record check holds each later run to it.
+
+The `revision 1.1 ECO run <2026-12-21_revision_1.1_eco.rst>`__ rebuilt release
+1.0 from a clean checkout of ``d1a1d5a`` with the release run's checksums, then
+built revision 1.1's ECO on the released slice and signed it off. Its record
+also gives the trials of the ECO that failed, and why.
