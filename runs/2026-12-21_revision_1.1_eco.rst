@@ -45,6 +45,13 @@ bench BIST run, revision 1.1           20,758 cycles, status read over APB
 hand-off self-check                    9 of 9 at each of the three folders
 =====================================  ==============================================
 
+.. image:: img/snoop_slice_eco1_final.png
+   :width: 480
+
+The picture (``make eco1-picture``, layout of this run) shows the whole slice
+after the ECO, which looks as release 1.0's does: the new cells take 0.05% of
+the die.
+
 The last lines of the run::
 
     SIGNOFF PASS snoop_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
