@@ -326,6 +326,7 @@ File                                  Contents
 ``LEVEL.v``                           routed netlist
 ``LEVEL.spef``                        routed parasitics, valid at every corner because ASAP7 has one RC set
 ``LEVEL_MODE_CORNER.sdc``             constraints of each mode (func, bist, shift) at each corner
+``snoop_slice_chains.txt``            at the slice, every scan chain's length and polarity in every bypass setting
 ``MANIFEST``                          SHA-256 of every file, the commit and the date of the routed database
 ====================================  ============================================================================
 
