@@ -10,10 +10,7 @@ HANDOFF_TOLERANCE ?= 0.2
 # Take the routed databases as they stand. The routed database and the finishing stage's content stamp are marked
 # old, so a hand-off never runs the layout again, and makes again only the views, GDS and hand-off files whose
 # inputs changed.
-HANDOFF_KEEP := $(foreach level,$(HANDOFF_LEVELS),-o build/$(level)/10_detail_route.odb -o build/$(level)/stamps/11_finish) \
-  -o $(ECO_DIR)/eco1_patch.tsv -o $(ECO_DIR)/stamps/eco1
-# Revision 1.1's slice, from the ECO's folder, beside release 1.0's two levels
-HANDOFF_ECO := snoop_slice_rev1.1
+HANDOFF_KEEP := $(foreach level,$(HANDOFF_LEVELS),-o build/$(level)/10_detail_route.odb -o build/$(level)/stamps/11_finish)
 HANDOFF_MAKEFILES := $(firstword $(MAKEFILE_LIST)) \
   $(shell grep -Eqs '^\s*-?include\s.*flow/handoff\.mk' $(firstword $(MAKEFILE_LIST)) || echo flow/handoff.mk)
 
@@ -22,7 +19,7 @@ HANDOFF_MAKEFILES := $(firstword $(MAKEFILE_LIST)) \
 handoff-always:
 
 handoff:
-	@for folder in $(addprefix build/,$(HANDOFF_LEVELS)) $(ECO_DIR); do \
+	@for folder in $(addprefix build/,$(HANDOFF_LEVELS)); do \
 	  for file in final.odb final.def final.v; do \
 	    test -f $$folder/$$file || { echo "handoff: $$folder/$$file is missing, so there is nothing to hand off"; exit 1; }; \
 	  done; \
@@ -30,8 +27,8 @@ handoff:
 	done
 	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) handoff-files
 
-handoff-files: $(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_ECO),$(HANDOFF_DIR)/$(level)/MANIFEST)
-	@echo "handoff: $(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_ECO),$(HANDOFF_DIR)/$(level))"
+handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
+	@echo "handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))"
 
 # Files, constraints, their check and the manifest of one level
 # $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) folder of its hand-off, $(5) revision
@@ -131,11 +128,9 @@ $(HANDOFF_DIR)/$(2)/snoop_slice_chains.txt: $(1)/final.def $(1)/final.v $(BANK_D
 	python3 -B scripts/scan_chains.py $(HANDOFF_LOGS)/$(2)_scan_shift/check.log snoop_slice > $$@.tmp && mv $$@.tmp $$@
 endef
 
-$(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,1.0))
-$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,1.0))
-$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),$(ECO_DIR),$(HANDOFF_ECO),1.1))
+$(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,2.0))
+$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,2.0))
 $(eval $(call handoff_chains,build/snoop_slice,snoop_slice))
-$(eval $(call handoff_chains,$(ECO_DIR),$(HANDOFF_ECO)))
 
 # A helper call on a clock that reaches no register must stop the constraint run, and constraints of the slow corner
 # timed at the fast one must fail the check

@@ -32,20 +32,3 @@ snoop_slice,setup_slack_ns,0.065451
 snoop_slice,synth_cells,7252
 snoop_slice,timed_endpoints,20544
 snoop_slice,wire_length_um,277460
-snoop_slice_eco1,bench_bist_cycles,20758
-snoop_slice_eco1,bench_lookup_cycles,5
-snoop_slice_eco1,bench_requests_per_cycle,1
-snoop_slice_eco1,bench_workload_requests_per_cycle,0.722
-snoop_slice_eco1,cell_area_um2,2102.23
-snoop_slice_eco1,core_area_um2,97445.7
-snoop_slice_eco1,die_area_um2,97445.7
-snoop_slice_eco1,excepted_endpoints,638
-snoop_slice_eco1,exceptions,17
-snoop_slice_eco1,hold_slack_ns,0.010337
-snoop_slice_eco1,max_delays_ns,11.176
-snoop_slice_eco1,period_ns,1.176
-snoop_slice_eco1,power_mw,127.332
-snoop_slice_eco1,setup_slack_ns,0.050612
-snoop_slice_eco1,synth_cells,7411
-snoop_slice_eco1,timed_endpoints,20775
-snoop_slice_eco1,wire_length_um,281590

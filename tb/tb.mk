@@ -70,7 +70,7 @@ sim-four-state: $(TB_BUILD)/files.f
 
 # Proofs that the bank's two clear conditions never act in the slice, that an entry's fields load
 # only while nothing reads them, and that slice mutant 18 cannot change the response port, by k-induction
-PROOFS := slice_clear bank_clear entry_gate bank_first_response slice_first_grant
+PROOFS := slice_clear bank_clear entry_gate bank_first_response slice_first_grant stall_counter
 PROOF_MUTANT := $(TB_BUILD)/proofs/slice_arbiter_mutant.v
 PROOF_MUTANT_PATCH := tests/cases/proofs/slice_arbiter_mutant.patch
 
