@@ -30,7 +30,8 @@ endef
 
 # Files that every back-end session of a level reads besides its script and the database before it. From the clock
 # tree on, the top reads the bank's own views.
-backend_inputs = $(call level_inputs,$(1)) $(BACKEND_SCRIPTS) flow/$(1)/backend.tcl $(backend_blocks_$(1))
+backend_inputs = $(call level_inputs,$(1)) $(BACKEND_SCRIPTS) flow/$(1)/backend.tcl $(backend_blocks_$(1)) \
+  $(wildcard flow/$(1)/clock_trunk.tcl)
 backend_blocks_snoop_slice = $(BANK_VIEWS)
 BACKEND_STAGES := 8_clock_tree 9_route 11_finish views
 

@@ -37,6 +37,16 @@ foreach {master pin liberty} $block_clock_balance {
     $master $modelled $mean [expr {$modelled - $mean}] [llength $pins]]
 }
 
+# Build the level's own trunk first, where it has one. The trunk script names the nets below its taps in
+# tree_nets, and the tree builder then builds only those, leaving the trunk as placed.
+set tree_nets {}
+if {[file exists flow/$design/clock_trunk.tcl]} {
+  source flow/$design/clock_trunk.tcl
+}
+if {[llength $tree_nets]} {
+  lappend tree_options -clk_nets $tree_nets
+}
+
 # Build the tree. The macros stay on the clock net, so that the tree builder gives them leaves of the register tree,
 # balanced with the registers.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$tree_options
