@@ -26,6 +26,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/scripts.mk
 include scripts/targets.mk
+include scripts/power.mk
 include flow/handoff.mk
 
 .PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
