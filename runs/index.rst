@@ -129,6 +129,16 @@ decided something is linked from its row.
      - none left, 2 rerouted
      - 0
      - 2,102
+   * - `release 1.1 baseline <2026-12-21_release_1.1_baseline.rst>`__
+     - ``b5c035c``
+     - bank and slice revision 1.1
+     - power breakdown and clock trees of the built copy
+     - +30.0 (flat, func)
+     - 0
+     - +7.3 (flat, FF)
+     - not run
+     - not run
+     - not run
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -145,3 +155,8 @@ The `revision 1.1 ECO run <2026-12-21_revision_1.1_eco.rst>`__ rebuilt release
 1.0 from a clean checkout of ``d1a1d5a`` with the release run's checksums, then
 built revision 1.1's ECO on the released slice and signed it off. Its record
 also gives the trials of the ECO that failed, and why.
+
+The `release 1.1 baseline <2026-12-21_release_1.1_baseline.rst>`__ breaks
+release 1.1's sign-off power down at both levels (``make power-breakdown``) and
+describes its clock trees (``make clock-report``), on a copy of the build of
+``b5c035c``, as the reference for release 2.0.
