@@ -14,7 +14,7 @@ Both new targets read a copy of the release 1.1 build, with the sign-off run
 folders of ``snoop_bank`` and ``snoop_slice_eco1``. The flat timing of the
 functional mode was rerun on the same copy. All ran at commit ``85580f9``::
 
-    B=/var/cache/tsodilo/baseline_b5c035c/build
+    B=path/to/a/copy/of/the/b5c035c/build
     make power-breakdown power-breakdown-selftest PNR_THREADS=4 POWER_BUILD=$B POWER_SLICE_NAME=snoop_slice_eco1
     make clock-report PNR_THREADS=4 POWER_BUILD=$B POWER_SLICE_NAME=snoop_slice_eco1
     make flat-timing FLAT_MODES=func PNR_THREADS=4 BANK_DIR=$B/snoop_bank SLICE_DIR=$B/snoop_slice_eco1 \
