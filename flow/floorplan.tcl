@@ -2,11 +2,11 @@
 
 source flow/common.tcl
 
-# Read the netlist and the derived outline
+# Read the netlist and the fixed outline
 read_views
 read_verilog $results/synth.v
 link_design $design
-source $results/outline.tcl
+source flow/$design/outline.tcl
 
 # Make the die, the rows and the tracks
 initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t

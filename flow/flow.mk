@@ -24,25 +24,17 @@ define layout_step
 endef
 
 # Files that every layout session of a level reads besides its script and the database before it. The top also
-# reads the placed bank's abstract and outline.
+# reads the placed bank's abstract.
 level_inputs = $(FLOW_SCRIPTS) flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) $(level_blocks_$(1)) \
   $(wildcard $(addprefix flow/$(1)/,global_place.tcl repair.tcl detail_place.tcl))
-level_blocks_snoop_slice = $(BANK_DIR)/snoop_bank_place.lef $(BANK_DIR)/snoop_bank_place_ss.lib $(BANK_DIR)/outline.tcl
-LAYOUT_STAGES := area outline 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6_repair 7_detail_place
+level_blocks_snoop_slice = $(BANK_DIR)/snoop_bank_place.lef $(BANK_DIR)/snoop_bank_place_ss.lib
+LAYOUT_STAGES := 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6_repair 7_detail_place
 
 # Stages of one level, each from the database of the one before
 # $(1) level
 define level_rules
-$(call content_stamp,build/$(1)/stamps/area,build/$(1)/synth.v flow/area.tcl)
-build/$(1)/area.tcl: build/$(1)/stamps/area
-	$$(call layout_step,$(1),flow/area.tcl,0_area)
-
-$(call content_stamp,build/$(1)/stamps/outline,build/$(1)/area.tcl flow/outline.tcl)
-build/$(1)/outline.tcl: build/$(1)/stamps/outline
-	@echo "$(1): outline"
-	tclsh flow/outline.tcl $(1) build/$(1)
-
-$(call content_stamp,build/$(1)/stamps/1_floorplan,build/$(1)/outline.tcl build/$(1)/synth.v flow/floorplan.tcl flow/$(1)/floorplan.tcl)
+$(call content_stamp,build/$(1)/stamps/1_floorplan,build/$(1)/synth.v flow/floorplan.tcl flow/$(1)/outline.tcl \
+  flow/$(1)/floorplan.tcl)
 build/$(1)/1_floorplan.odb: build/$(1)/stamps/1_floorplan
 	$$(call layout_step,$(1),flow/floorplan.tcl,1_floorplan)
 

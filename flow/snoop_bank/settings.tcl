@@ -10,18 +10,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Constraints for placement and repair
 set flow_sdc {constraints/snoop_bank/flow.sdc}
 
-# Outline
-# The floorplan's share, so that the routed bank, with its clock tree and hold buffers, fills the specification's 54%
-set utilization 51.5
-set core_margin_x 0.432
-set core_margin_y 0.54
+# Floorplan, around the fixed outline of outline.tcl
 set macro_halo_x 1.296
 set macro_halo_y 0.54
 set pin_strip 4.32
-set column_share 0.34
 
 # Macros, found by master and instance name
-set tag_master fakeram_256x128
 set macro_roles {
   tag0 {fakeram_256x128 *u_tag0*}
   presence0 {fakeram_256x128 *u_presence0*}

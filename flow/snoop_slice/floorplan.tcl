@@ -1,8 +1,9 @@
 # Slice field and pins
 
 set block [ord::get_db_block]
-lassign $field_keepout_box x0 y0 x1 y1
-set keepout [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+lassign $field x0 y0 x1 y1
+set keepout [list [dbu [expr {$x0 - $field_keepout}]] [dbu [expr {$y0 - $field_keepout}]] \
+  [dbu [expr {$x1 + $field_keepout}]] [dbu [expr {$y1 + $field_keepout}]]]
 
 # Keep cells out of the field and its margin
 odb::dbBlockage_create $block {*}$keepout
@@ -19,11 +20,12 @@ foreach role {bank_nw bank_ne bank_sw bank_se} {
   set edges($role) [list [$bank xMin] [$bank yMin] [$bank xMax] [$bank yMax]]
 }
 lassign $keepout field_x0 field_y0 field_x1 field_y1
+set hub_x1 [dbu [lindex $hub 2]]
 set channels [list \
   [list [lindex $edges(bank_nw) 2] [lindex $edges(bank_nw) 1] [lindex $edges(bank_ne) 0] [lindex $edges(bank_nw) 3]] \
   [list [lindex $edges(bank_sw) 2] [lindex $edges(bank_sw) 1] [lindex $edges(bank_se) 0] [lindex $edges(bank_sw) 3]] \
-  [list $field_x0 $field_y1 [$die_box xMax] [lindex $edges(bank_nw) 1]] \
-  [list $field_x0 [lindex $edges(bank_sw) 3] [$die_box xMax] $field_y0] \
+  [list $hub_x1 $field_y1 [$die_box xMax] [lindex $edges(bank_nw) 1]] \
+  [list $hub_x1 [lindex $edges(bank_sw) 3] [$die_box xMax] $field_y0] \
   [list $field_x1 $field_y0 [$die_box xMax] $field_y1]]
 foreach channel $channels {
   [odb::dbBlockage_create $block {*}$channel] setSoft
@@ -57,9 +59,9 @@ foreach row [$block getRows] {
 # Spread a group of pins in order along the north or south edge, clear of the M7 straps.
 # place_pins finds no slots where a bank abuts the die edge, so these pins are placed one by one.
 proc spread_pins {names edge from to} {
-  global die_height pin_ver_layers pin_min_distance strap_m7_width strap_m7_spacing strap_m7_pitch strap_m7_offset
+  global die_area pin_ver_layers pin_min_distance strap_m7_width strap_m7_spacing strap_m7_pitch strap_m7_offset
   set layer [lindex $pin_ver_layers 0]
-  set y [expr {$edge eq "north" ? $die_height : 0}]
+  set y [expr {$edge eq "north" ? [lindex $die_area 3] : 0}]
   set pair [expr {2 * $strap_m7_width + $strap_m7_spacing}]
   set free {}
   for {set x $from} {$x <= $to} {set x [expr {$x + $pin_min_distance}]} {

@@ -14,18 +14,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Constraints for placement and repair
 set flow_sdc {constraints/snoop_slice/flow.sdc}
 
-# Outline
-set bank_outline $bank_results/outline.tcl
-set aspect 1.5
-set channel 12.0
-set edge_margin 0.0
-set field_share 0.10
-set field_east 0.60
-set field_keepout 1.0
-set least_field_height 20.0
+# Floorplan, around the fixed outline of outline.tcl
 set field_layers {M1 M2 M3 M4 M5 M6 M7}
-set binv_master fakeregfile_128x64
-set binv_gap 4.32
 set macro_halo_x 1.296
 set macro_halo_y 0.54
 
@@ -48,7 +38,6 @@ set pin_groups {
   north {ms_*}
   south {apb_* scan_in* scan_bypass* scan_out* scan_enable test_mode}
 }
-set pin_clearance 1.0
 set pin_hor_layers {M4}
 set pin_ver_layers {M7}
 set pin_min_distance 0.128
