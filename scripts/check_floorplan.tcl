@@ -18,6 +18,21 @@ set keepout_expected 1.0
 set channel_limit 12.0
 set longest_chain 1500
 
+# Release 1.0's outline in um, pin extents along their edges
+# These are kept apart from the floorplan's settings, so that an edit there fails here too.
+if {$design eq "snoop_bank"} {
+  set expected_die {0 0 184.896 89.640}
+  set expected_core {0.432 0.540 184.464 89.100}
+  set expected_pins {south {47.004 126.396}}
+} else {
+  set expected_die {0 0 382.320 254.880}
+  set expected_core {0 0 382.320 254.880}
+  set expected_origins {bank_nw {0.240 165.240} bank_ne {197.136 165.240} bank_sw {0.240 0} bank_se {197.136 0}}
+  set expected_field {131.112 102.640 327.672 152.240}
+  set expected_hub {0 89.640 130.112 165.240}
+  set expected_pins {west {90.640 164.240} north {1.240 129.112} south {1.240 184.136}}
+}
+
 proc verdict {name ok detail} {
   global passed failed
   if {$ok} {
@@ -64,6 +79,24 @@ proc covers {outer inner} {
 
 proc area {box} {
   return [expr {double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+}
+
+proc box_um {box} {
+  return "([um [lindex $box 0]], [um [lindex $box 1]]) to ([um [lindex $box 2]], [um [lindex $box 3]])"
+}
+
+proc dbu_box {box} {
+  return [lmap value $box {dbu $value}]
+}
+
+proc same_box {a b} {
+  global tolerance
+  foreach p $a q $b {
+    if {abs($p - $q) > $tolerance} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Open the placed design
@@ -179,6 +212,22 @@ proc port_edge {bterm} {
   return inside
 }
 
+proc pin_group {name} {
+  global design pin_groups
+  if {$design eq "snoop_bank"} {
+    return south
+  }
+  set wanted none
+  foreach {group patterns} $pin_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted $group
+      }
+    }
+  }
+  return $wanted
+}
+
 set edge_counts [dict create west 0 east 0 south 0 north 0 inside 0]
 set misplaced {}
 foreach bterm [$block getBTerms] {
@@ -187,18 +236,7 @@ foreach bterm [$block getBTerms] {
   }
   set edge [port_edge $bterm]
   dict incr edge_counts $edge
-  if {$design eq "snoop_bank"} {
-    set wanted south
-  } else {
-    set wanted none
-    foreach {group patterns} $pin_groups {
-      foreach pattern $patterns {
-        if {[string match $pattern [$bterm getName]]} {
-          set wanted $group
-        }
-      }
-    }
-  }
+  set wanted [pin_group [$bterm getName]]
   if {$edge ne $wanted} {
     lappend misplaced "[$bterm getName] on $edge, wanted $wanted"
   }
@@ -207,6 +245,41 @@ foreach edge {west north south east} {
   figure pins_$edge [dict get $edge_counts $edge]
 }
 verdict pin_sides [expr {$misplaced eq ""}] "[llength $misplaced] misplaced[expr {$misplaced eq "" ? "" : ": [lrange $misplaced 0 4]"}]"
+
+# Pins of each group within their extent along the edge
+# clk and the bank's scan ports are left out, because the clock tree and the chains set their places.
+set extent_counts [dict create]
+set strays [dict create]
+foreach {edge extent} $expected_pins {
+  dict set extent_counts $edge 0
+  dict set strays $edge {}
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
+    continue
+  }
+  if {$design eq "snoop_bank" && [regexp {^scan_(in|out)\[} $name]} {
+    continue
+  }
+  set edge [pin_group $name]
+  if {![dict exists $expected_pins $edge]} {
+    continue
+  }
+  lassign [box_of $bterm] x0 y0 x1 y1
+  set along [expr {$edge in {west east} ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
+  lassign [dict get $expected_pins $edge] from to
+  dict incr extent_counts $edge
+  if {$along < [dbu $from] - $tolerance || $along > [dbu $to] + $tolerance} {
+    dict lappend strays $edge "$name at [um $along]"
+  }
+}
+foreach {edge extent} $expected_pins {
+  set outside [dict get $strays $edge]
+  set count [dict get $extent_counts $edge]
+  verdict outline/pins/$edge [expr {$count > 0 && $outside eq ""}] \
+    "$count pins, [llength $outside] outside [join $extent " to "] um[expr {$outside eq "" ? "" : ": [lrange $outside 0 4]"}]"
+}
 
 # Routing and supply layers, in the settings and in the database
 set layer_numbers [dict create]
@@ -271,6 +344,8 @@ verdict supplies [expr {$floating eq ""}] "[llength $floating] supply pins off t
 
 # Outline and utilization
 figure die_um "[um [expr {[lindex $die 2] - [lindex $die 0]}]] x [um [expr {[lindex $die 3] - [lindex $die 1]}]]"
+verdict outline/die [same_box $die [dbu_box $expected_die]] "[box_um $die], wanted [box_um [dbu_box $expected_die]]"
+verdict outline/core [same_box $core [dbu_box $expected_core]] "[box_um $core], wanted [box_um [dbu_box $expected_core]]"
 set used 0.0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
@@ -326,6 +401,10 @@ if {$design eq "snoop_bank"} {
     if {[dict exists $roles $role]} {
       set inst [dict get $roles $role]
       verdict orientation/$role [expr {[$inst getOrient] eq $orient}] "[$inst getOrient], wanted $orient"
+      set origin [lrange [box_of $inst] 0 1]
+      set wanted [dbu_box [dict get $expected_origins $role]]
+      verdict outline/origin/$role [same_box $origin $wanted] \
+        "([um [lindex $origin 0]], [um [lindex $origin 1]]), wanted ([um [lindex $wanted 0]], [um [lindex $wanted 1]])"
     }
   }
   if {[dict size $roles] >= 4} {
@@ -339,20 +418,27 @@ if {$design eq "snoop_bank"} {
     verdict channel/south [expr {$south_gap > 0 && $south_gap <= [dbu $channel_limit] + $tolerance}] "SW to SE [um $south_gap] um"
     figure channel_columns_um [um $north_gap]
 
-    # Field from the rule: a tenth of the slice, 60% east on the midline, between the channels
+    # Field and its keep-out at their fixed boxes, drawn as the one hard placement blockage
     set width [expr {[lindex $die 2] - [lindex $die 0]}]
     set height [expr {[lindex $die 3] - [lindex $die 1]}]
-    set bank_height [expr {[lindex $nw 3] - [lindex $nw 1]}]
     set keep [dbu $keepout_expected]
-    set field_height [expr {$height - 2 * $bank_height - 2 * $keep - 2 * [dbu $channel_limit]}]
-    set field_width [expr {0.1 * $width * $height / $field_height}]
-    set centre_x [expr {0.6 * $width}]
-    set centre_y [expr {$height / 2.0}]
-    set field [list [expr {round($centre_x - $field_width / 2)}] [expr {round($centre_y - $field_height / 2.0)}] \
-      [expr {round($centre_x + $field_width / 2)}] [expr {round($centre_y + $field_height / 2.0)}]]
+    set field [dbu_box $expected_field]
     set keepout [list [expr {[lindex $field 0] - $keep}] [expr {[lindex $field 1] - $keep}] \
       [expr {[lindex $field 2] + $keep}] [expr {[lindex $field 3] + $keep}]]
-    figure field_um "[um [expr {[lindex $field 2] - [lindex $field 0]}]] x [um $field_height] at ([um [lindex $field 0]], [um [lindex $field 1]])"
+    set drawn {}
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} {
+        lappend drawn [box_of $blockage]
+      }
+    }
+    verdict outline/field [expr {[llength $drawn] == 1 && [same_box [lindex $drawn 0] $keepout]}] \
+      "[llength $drawn] hard blockages[expr {[llength $drawn] ? ", at [box_um [lindex $drawn 0]]" : ""}], wanted [box_um $keepout]"
+    if {[llength $drawn] > 0} {
+      lassign [lindex $drawn 0] x0 y0 x1 y1
+      set measured [list [expr {$x0 + $keep}] [expr {$y0 + $keep}] [expr {$x1 - $keep}] [expr {$y1 - $keep}]]
+      figure field_um "[um [expr {$x1 - $x0 - 2 * $keep}]] x [um [expr {$y1 - $y0 - 2 * $keep}]] at ([um [lindex $measured 0]], [um [lindex $measured 1]])"
+      figure field_share_pct [format %.2f [expr {100.0 * [area $measured] / [area $die]}]]
+    }
     verdict aspect [expr {abs(double($width) / $height - 1.5) <= 0.005}] "W/H [format %.4f [expr {double($width) / $height}]]"
     verdict channel/field [expr {[lindex $nw 1] - [lindex $keepout 3] <= [dbu $channel_limit] + $tolerance
                                  && [lindex $keepout 1] - [lindex $sw 3] <= [dbu $channel_limit] + $tolerance
@@ -432,6 +518,7 @@ if {$design eq "snoop_bank"} {
       }
     }
     figure hub_um "[um [lindex $keepout 0]] x [um [expr {$band_high - $band_low}]]"
+    verdict outline/hub [same_box $hub [dbu_box $expected_hub]] "[box_um $hub], wanted [box_um [dbu_box $expected_hub]]"
     figure hub_utilization_pct [format %.1f [expr {100.0 * $hub_used / [area $hub]}]]
   }
 }

@@ -37,6 +37,15 @@ if {$design eq "snoop_bank"} {
   [$inst findITerm SI] disconnect
   expect chains_cover_flops "chain cut at [$inst getName]"
 
+  # Move a response pin west of the signal pins' extent
+  place_pin -pin_name {rsp_data[0]} -layer M5 -location {20.0 0} -force_to_die_boundary
+  expect outline/pins/south "rsp_data\[0\] at x = 20 um"
+
+  # Widen the die by one column
+  set die [$block getDieArea]
+  $block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [dbu 0.432]}] [$die yMax]]
+  expect outline/die "die 0.432 um wider"
+
 } else {
 
   # Lift the M3 routing blockage off the field
@@ -67,6 +76,36 @@ if {$design eq "snoop_bank"} {
   $bank setOrient R0
   expect orientation/bank_sw "SW placed R0"
   expect faces_logic/u_bank_sw "SW pins face the south edge"
+
+  # Move the NE bank two rows south
+  set bank [find_one snoop_bank u_bank_ne]
+  lassign [$bank getLocation] x y
+  $bank setPlacementStatus PLACED
+  $bank setLocation $x [expr {$y - [dbu 0.54]}]
+  expect outline/origin/bank_ne "NE 0.54 um south"
+
+  # Move the field's placement blockage two columns east
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      set shift [dbu 0.108]
+      set moved [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
+      odb::dbBlockage_create $block {*}$moved
+      break
+    }
+  }
+  expect outline/field "placement blockage 0.108 um east"
+  expect field/placement_blockage "the blockage no longer covers the west margin"
+
+  # Move a home-node pin below its extent on the west edge
+  place_pin -pin_name hn_req_valid -layer M4 -location {0 50.0} -force_to_die_boundary
+  expect outline/pins/west "hn_req_valid at y = 50 um"
+
+  # Widen the die by one column
+  set die [$block getDieArea]
+  $block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [dbu 0.432]}] [$die yMax]]
+  expect outline/die "die 0.432 um wider"
 }
 
 close $expected
