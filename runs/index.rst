@@ -129,6 +129,26 @@ decided something is linked from its row.
      - none left, 2 rerouted
      - 0
      - 2,102
+   * - `fixed outline <2026-12-21_fixed_outline.rst>`__
+     - ``1a76a3d``
+     - bank
+     - detailed placement
+     - +56.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,501
+   * - `fixed outline <2026-12-21_fixed_outline.rst>`__
+     - ``1a76a3d``
+     - slice
+     - detailed placement
+     - +26.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,018
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
