@@ -68,9 +68,17 @@ placed utilization of 52.4% lies 0.4 points above the lower end of the check's
 band (54 +/- 2%), so a power change that removes cells has little room before
 the check fails.
 
+Routed levels
+-------------
+
+Both levels were then routed by the current flow for ``make
+floorplan-targets``, which runs the floorplan check on the final databases.
+Every new item passed there, and the bank without its fill came to 54.1% of
+the core, as in release 1.0. ``make floorplan-targets-selftest`` still finds
+its four planted faults.
+
 Not run
 -------
 
-Clock tree, routing and sign-off were not run on the new flow. The floorplan
-check on the routed databases (``make floorplan-targets``) was run by hand on
-release 1.0's final databases only, where every new item passed.
+Sign-off was not run on the new flow, apart from the early run of the bank on
+its placed DEF, which passed.
