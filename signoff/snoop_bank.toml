@@ -58,3 +58,8 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Power on the workload: less the macros' stated 13.2 mW, at least 10% below revision 1.1's 14.32 mW
+[[goal]]
+figure = "power_mw"
+max = 26.0

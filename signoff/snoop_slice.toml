@@ -110,3 +110,9 @@ reason = "reserved bits of the response and query formats, driven 0 as the inter
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "hn_req_data[18]", "hn_req_data[19]", "hn_req_data[20]", "hn_req_data[21]", "hn_req_data[22]", "ms_qrsp_data[14]", "ms_qrsp_data[15]"]
 reason = "byte-address bits of word registers, the slice-select bits PA[10:6] that every request to this slice shares, and reserved bits of the query response, all ignored as the interface specification states"
+
+# Power on the workload, the banks' own runs included: less the macros' stated 57.8 mW, at least 10% below
+# revision 1.1's 69.53 mW
+[[goal]]
+figure = "power_mw"
+max = 120.3
