@@ -240,6 +240,18 @@ Clock gates are the kit's ICG behind a wrapper (``clock_gate``), with the test
 enable on ``scan_enable``. Synchronizers and memories also stand behind
 wrappers.
 
+Each memory wrapper gates its macro's clock, so that a macro is clocked only
+in the cycles that access it. The gate takes the enable that reaches the
+macro pin, after the BIST multiplexers, so BIST and the lookup see the macros
+as before. A bank macro is gated by its chip enable. A queue macro has one gate
+for ``rclk``, enabled by the read enable, and one for ``wclk``, enabled by the
+write enable. The macros hold their contents and read data while their enable
+is low, and their read data is used only in the cycle after a read. A macro
+has no reset, so these enables carry no reset term. A gate on a register that
+has a reset must have the synchronized reset ORed into its enable, because
+every flop resets synchronously and a gate held closed during reset would keep
+the old state.
+
 Test
 ----
 
@@ -409,6 +421,7 @@ Path                  Fixed items    Left for logic and wire
 ====================  =============  =======================
 flop to flop          80 + 31        981
 flop to macro input   80 + 50 + 60   906
+flop to macro gate    80 + 135 + 60  825
 macro output to flop  240 + 31 + 60  771
 ``hn_`` input (470)   470 + 31       610
 ``hn_`` output (470)  470 + 80       563
@@ -421,6 +434,11 @@ bank output (880)     880 + 80       172
 The flop's clock-to-output is 80 ps (DFFHQNx1 at SS, derated), its setup 31 ps,
 and the macros' access time 240 ps (218 ps in their typical Liberty, derated by
 10%).
+
+A macro's clock gate is clocked about 65 ps before the macro pin (the gate and
+the buffer that the tree builder puts after it), and its enable must set up
+about 70 ps ahead of that earlier edge, so the gate's row counts 135 ps against the
+macro's 50 ps of setup.
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~

@@ -129,6 +129,26 @@ decided something is linked from its row.
      - none left, 2 rerouted
      - 0
      - 2,102
+   * - `macro clock gating <2026-12-21_macro_clock_gating.rst>`__
+     - ``0954893``
+     - bank
+     - GDS, views, power and timing checks
+     - +51.1
+     - 0
+     - +12.7 (FF)
+     - none
+     - 0
+     - not recorded
+   * - `macro clock gating <2026-12-21_macro_clock_gating.rst>`__
+     - ``0954893``
+     - slice
+     - GDS, power and timing checks
+     - +62.3
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - not recorded
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -145,3 +165,7 @@ The `revision 1.1 ECO run <2026-12-21_revision_1.1_eco.rst>`__ rebuilt release
 1.0 from a clean checkout of ``d1a1d5a`` with the release run's checksums, then
 built revision 1.1's ECO on the released slice and signed it off. Its record
 also gives the trials of the ECO that failed, and why.
+
+The `macro clock gating record <2026-12-21_macro_clock_gating.rst>`__ gives
+the power of both levels before and after the macro clocks were gated, with
+the function checks and the setup slack of the new enables.
