@@ -159,6 +159,26 @@ decided something is linked from its row.
      - not run
      - not run
      - 2,018
+   * - `macro clock gating <2026-12-21_macro_clock_gating.rst>`__
+     - ``0954893``
+     - bank
+     - GDS, views, power and timing checks
+     - +51.1
+     - 0
+     - +12.7 (FF)
+     - none
+     - 0
+     - not recorded
+   * - `macro clock gating <2026-12-21_macro_clock_gating.rst>`__
+     - ``0954893``
+     - slice
+     - GDS, power and timing checks
+     - +62.3
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - not recorded
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -180,3 +200,6 @@ The `release 1.1 baseline <2026-12-21_release_1.1_baseline.rst>`__ breaks
 release 1.1's sign-off power down at both levels (``make power-breakdown``) and
 describes its clock trees (``make clock-report``), on a copy of the build of
 ``b5c035c``, as the reference for release 2.0.
+The `macro clock gating record <2026-12-21_macro_clock_gating.rst>`__ gives
+the power of both levels before and after the macro clocks were gated, with
+the function checks and the setup slack of the new enables.
