@@ -42,7 +42,8 @@ build/$(1)/outline.tcl: build/$(1)/stamps/outline
 	@echo "$(1): outline"
 	tclsh flow/outline.tcl $(1) build/$(1)
 
-$(call content_stamp,build/$(1)/stamps/1_floorplan,build/$(1)/outline.tcl build/$(1)/synth.v flow/floorplan.tcl flow/$(1)/floorplan.tcl)
+$(call content_stamp,build/$(1)/stamps/1_floorplan,build/$(1)/outline.tcl build/$(1)/synth.v flow/floorplan.tcl flow/$(1)/floorplan.tcl \
+  $(wildcard flow/$(1)/clock_pin.tcl))
 build/$(1)/1_floorplan.odb: build/$(1)/stamps/1_floorplan
 	$$(call layout_step,$(1),flow/floorplan.tcl,1_floorplan)
 
