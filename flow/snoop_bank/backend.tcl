@@ -13,6 +13,20 @@ set clock_max_skew 30
 set clock_wire_layer M5
 set clock_layers M4-M6
 
+# Clock trunk
+set trunk_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_tap_buffer BUFx12f_ASAP7_75t_L
+set trunk_gate_cell ICGx1_ASAP7_75t_R
+set trunk_root_height 1.08
+set trunk_gate_offset 1.08
+set trunk_layers M5-M6
+set trunk_tree_options {-distance_between_buffers 150 -sink_clustering_size 64 -sink_clustering_max_diameter 80}
+
+# Widths come from the layers' width tables, which allow nothing between the minimum and these. The spacing is what
+# the spacing tables ask of any wire wider than the minimum.
+set trunk_ndr_width {M5 0.12 M6 0.16}
+set trunk_ndr_spacing {M5 0.072 M6 0.072}
+
 # No hardened blocks to balance
 set block_clock_balance {}
 set block_clock_files {}
