@@ -14,13 +14,16 @@ set clock_wire_layer M5
 set clock_layers M4-M6
 
 # Clock trunk
-set trunk_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_root_buffer BUFx24_ASAP7_75t_L
 set trunk_tap_buffer BUFx12f_ASAP7_75t_L
 set trunk_gate_cell ICGx1_ASAP7_75t_R
 set trunk_root_height 1.08
 set trunk_gate_offset 1.08
 set trunk_layers M5-M6
 set trunk_tree_options {-distance_between_buffers 150 -sink_clustering_size 64 -sink_clustering_max_diameter 80}
+
+# Gates of more registers than four full leaves get a tree a level deeper than the rest, so they hang on the pin net
+set trunk_early_gate_size 256
 
 # Widths come from the layers' width tables, which allow nothing between the minimum and these. The spacing is what
 # the spacing tables ask of any wire wider than the minimum.

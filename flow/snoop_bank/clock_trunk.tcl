@@ -80,7 +80,7 @@ foreach {name column_x} $tap_columns {
 
 # Move each clock gate beside a tap: the tap of its column where all its registers lie in one, else the spine's
 # The gate stays on the trunk net, beside the tap buffer rather than behind it, so that its own delay stands in for
-# the tap's on the gated branch. A gate whose registers spread over the bank sits in the middle, next to the root.
+# the tap's on the gated branch. A gate whose registers spread over the bank sits in the middle, near the root.
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set loads {}
@@ -104,12 +104,23 @@ foreach gate $gates {
   if {[dict size $regions] == 1 && [dict exists $tap_places [dict keys $regions]]} {
     set region [dict keys $regions]
   }
-  lassign [dict get $tap_places $region] tap_x tap_y
-  $gate setLocation [dbu $tap_x] [dbu [expr {$tap_y + $trunk_gate_offset}]]
+  lassign [dict get $tap_places $region] x y
+  set place "beside the $region tap"
+
+  # Feed the largest gates from the pin, ahead of the root buffer
+  # Their trees come out a level deeper than the others, and the root's delay that they skip makes up for it.
+  if {[llength $loads] > $trunk_early_gate_size} {
+    set clock_input [$gate findITerm CLK]
+    $clock_input disconnect
+    $clock_input connect [$block findNet clk]
+    set x $pin_x
+    set y $root_y
+    set place "at the pin"
+  }
+  $gate setLocation [dbu $x] [dbu [expr {$y + $trunk_gate_offset}]]
   $gate setPlacementStatus PLACED
   lappend tree_nets [$gated_net getName]
-  puts [format "Gate %s beside tap %s drives %d sinks on %s" [$gate getName] $region [llength $loads] \
-    [$gated_net getName]]
+  puts [format "Gate %s %s drives %d sinks on %s" [$gate getName] $place [llength $loads] [$gated_net getName]]
 }
 detailed_placement
 
