@@ -25,10 +25,10 @@ set trunk_tree_options {-distance_between_buffers 150 -sink_clustering_size 64 -
 # Gates of more registers than four full leaves get a tree a level deeper than the rest, so they hang on the pin net
 set trunk_early_gate_size 256
 
-# Widths come from the layers' width tables, which allow nothing between the minimum and these. The spacing is what
-# the spacing tables ask of any wire wider than the minimum.
-set trunk_ndr_width {M5 0.12 M6 0.16}
-set trunk_ndr_spacing {M5 0.072 M6 0.072}
+# Keep the trunk at the layers' own width and double their spacing. The sign-off extraction prices a wider rule at
+# the default width, so a wider trunk times faster in the flow than at sign-off and hold repair misses the difference.
+set trunk_ndr_width {M5 0.024 M6 0.032}
+set trunk_ndr_spacing {M5 0.048 M6 0.064}
 
 # No hardened blocks to balance
 set block_clock_balance {}
