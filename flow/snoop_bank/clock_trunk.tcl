@@ -15,6 +15,18 @@ proc instance_centre {insts} {
   return [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
 }
 
+# Name of the column nearest an x position
+proc nearest_column {x} {
+  global tap_columns
+  set nearest {}
+  foreach {name column_x} $tap_columns {
+    if {![llength $nearest] || abs($x - $column_x) < [lindex $nearest 1]} {
+      set nearest [list $name [expr {abs($x - $column_x)}]]
+    }
+  }
+  return [lindex $nearest 0]
+}
+
 # Find the clock pin and the logic columns
 set port [$block findBTerm clk]
 set pin_box [$port getBBox]
@@ -46,13 +58,7 @@ foreach term [$trunk_net getITerms] {
     continue
   }
   lassign [instance_centre [list $inst]] x y
-  set nearest {}
-  foreach {name column_x} $tap_columns {
-    if {![llength $nearest] || abs($x - $column_x) < [lindex $nearest 1]} {
-      set nearest [list $name [expr {abs($x - $column_x)}]]
-    }
-  }
-  dict lappend column_sinks [lindex $nearest 0] $term
+  dict lappend column_sinks [nearest_column $x] $term
 }
 
 # Put a tap at the centre of each column's sinks and hand the sinks to it
@@ -92,13 +98,7 @@ foreach gate $gates {
     set inst [$term getInst]
     lappend loads $inst
     lassign [instance_centre [list $inst]] x y
-    set nearest {}
-    foreach {name column_x} $tap_columns {
-      if {![llength $nearest] || abs($x - $column_x) < [lindex $nearest 1]} {
-        set nearest [list $name [expr {abs($x - $column_x)}]]
-      }
-    }
-    dict incr regions [lindex $nearest 0]
+    dict incr regions [nearest_column $x]
   }
   set region spine
   if {[dict size $regions] == 1 && [dict exists $tap_places [dict keys $regions]]} {
@@ -124,7 +124,7 @@ foreach gate $gates {
 }
 detailed_placement
 
-# Route the trunk wide and spaced on the upper layers
+# Route the trunk on the upper layers with its own spacing
 create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 foreach net [list clk [$trunk_net getName]] {
   assign_ndr -ndr clock_trunk -net $net
