@@ -34,7 +34,7 @@ LAYOUT_STAGES := 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6
 # $(1) level
 define level_rules
 $(call content_stamp,build/$(1)/stamps/1_floorplan,build/$(1)/synth.v flow/floorplan.tcl flow/$(1)/outline.tcl \
-  flow/$(1)/floorplan.tcl)
+  flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/clock_pin.tcl))
 build/$(1)/1_floorplan.odb: build/$(1)/stamps/1_floorplan
 	$$(call layout_step,$(1),flow/floorplan.tcl,1_floorplan)
 

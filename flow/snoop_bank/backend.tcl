@@ -13,6 +13,23 @@ set clock_max_skew 30
 set clock_wire_layer M5
 set clock_layers M4-M6
 
+# Clock trunk
+set trunk_root_buffer BUFx24_ASAP7_75t_L
+set trunk_tap_buffer BUFx12f_ASAP7_75t_L
+set trunk_gate_cell ICGx1_ASAP7_75t_R
+set trunk_root_height 1.08
+set trunk_gate_offset 1.08
+set trunk_layers M5-M6
+set trunk_tree_options {-distance_between_buffers 150 -sink_clustering_size 64 -sink_clustering_max_diameter 80}
+
+# Gates of more registers than four full leaves get a tree a level deeper than the rest, so they hang on the pin net
+set trunk_early_gate_size 256
+
+# Keep the trunk at the layers' own width and double their spacing. The sign-off extraction prices a wider rule at
+# the default width, so a wider trunk times faster in the flow than at sign-off and hold repair misses the difference.
+set trunk_ndr_width {M5 0.024 M6 0.032}
+set trunk_ndr_spacing {M5 0.048 M6 0.064}
+
 # No hardened blocks to balance
 set block_clock_balance {}
 set block_clock_files {}
