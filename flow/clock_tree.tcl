@@ -53,6 +53,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# Finish the level's trunk now that the trees below it stand
+if {[info procs finish_clock_trunk] ne ""} {
+  finish_clock_trunk
+}
+
 # Read the constraints again now that the tree stands, so that port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 read_constraints

@@ -38,6 +38,11 @@ foreach {master depth} $pin_edge_via_keepout {
   }
 }
 
+# Give the clock trunk its wire rule and layers again, since they live in the session
+if {[info procs apply_clock_trunk_rules] ne ""} {
+  apply_clock_trunk_rules
+}
+
 # Route globally. The router stops with an error on overflow.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_report_file $results/reports/9_congestion.rpt

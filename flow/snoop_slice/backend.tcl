@@ -62,3 +62,160 @@ set physical_cells {TAPCELL* FILLER* DECAP*}
 # Views for the chip, written one corner a session. The slow corner's session also writes the abstract.
 set view_main_corner ss
 set view_sdc {constraints/snoop_slice/flow.sdc}
+
+# Clock trunk: buffers from the clock port to the four bank clock pins and to the hub's tap, routed on M6 and M7
+set trunk_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_branch_buffer BUFx12f_ASAP7_75t_L
+set trunk_layers M6-M7
+set trunk_turn_clearance 3.0
+set trunk_branch_offset 1.0
+set hub_delay_buffer BUFx4f_ASAP7_75t_SL
+
+# Give the trunk's nets their wide rule and layers, and the four branches to the banks one length. The layer and
+# length requests live in the session, so every back-end stage applies them again.
+proc apply_clock_trunk_rules {} {
+  global trunk_layers
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+  }
+  set nets {}
+  set branches {}
+  foreach net [$block getNets] {
+    if {[string match clk_trunk_*_net [$net getName]]} {
+      lappend nets [$net getName]
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      if {[regexp {^clk_trunk_(north|south)_(west|east)_net$} [$net getName]]} {
+        lappend branches [$net getName]
+      }
+    }
+  }
+  if {![llength $nets]} {
+    return
+  }
+  set_net_routing -layers $trunk_layers [get_nets $nets]
+  set_net_routing -match_length 1.0 [get_nets $branches]
+  puts "Clock trunk rules on [llength $nets] nets, [llength $branches] branches matched in length"
+}
+
+# Mean register arrival of each bank copy: its clock pin's arrival and the bank's own mean latency
+proc bank_copy_means {corner} {
+  global register_clock_latency
+  set means {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == snoop_bank" *] -filter "name == clk"] {
+    lassign [clock_arrival_at $pin $corner] early late
+    dict set means [get_full_name [get_cells -of_objects $pin]] [expr {($early + $late) / 2 + $register_clock_latency($corner)}]
+  }
+  return $means
+}
+
+# Report the hub's and each copy's mean register arrival
+proc report_trunk_means {label} {
+  global analysis_corners
+  foreach corner $analysis_corners {
+    set hub [mean_clock_arrival clk $corner]
+    set line [format "%s: hub registers %.1f ps at %s" $label $hub $corner]
+    dict for {bank mean} [bank_copy_means $corner] {
+      append line [format ", %s %.1f (%+.1f)" $bank $mean [expr {$mean - $hub}]]
+    }
+    puts $line
+  }
+}
+
+# Mean clock arrival over named register clock pins at one corner
+proc mean_pin_arrival {pins corner} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set times [clock_arrival_at [get_pins $name] $corner]
+    if {[llength $times]} {
+      set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "none of [llength $pins] register clock pins has a clock arrival at $corner"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Gaps between the banks' mean register arrival and that of the given registers, at the setup and hold corners
+proc hub_gaps {pins} {
+  global setup_corner hold_corner
+  estimate_parasitics -placement
+  set gaps {}
+  foreach corner [list $setup_corner $hold_corner] {
+    set banks [dict values [bank_copy_means $corner]]
+    set target [expr {[tcl::mathop::+ {*}$banks] / [llength $banks]}]
+    lappend gaps [expr {$target - [mean_pin_arrival $pins $corner]}]
+  }
+  return $gaps
+}
+
+# Put one delay buffer ahead of a pin and return its input pin
+proc delay_ahead_of {pin name} {
+  global hub_delay_buffer
+  lassign [lmap value [centre_of [[[ord::get_db_block] findInst [get_name [get_cells -of_objects $pin]]] getBBox]] {microns $value}] x y
+  set inst [insert_buffer -buffer_cell $hub_delay_buffer -load_pins $pin -location [list [expr {$x + 0.6}] $y] \
+    -buffer_name $name -net_name ${name}_net]
+  return [get_pins -of_objects [get_cells [get_name $inst]] -filter "direction == input"]
+}
+
+# Delay one hub feed by a chain of buffers ahead of it, so that its registers are clocked with the banks'. Three
+# buffers are put in first, the third to learn a chain buffer's delay at each corner, and the chain takes the count
+# that leaves the smaller gap at the worse corner. The buffers are SLVT, whose delay falls from SS to FF about as
+# the banks' branches and trees do.
+proc tune_hub_feed {feed_cell pins label} {
+  global setup_corner hold_corner
+  set feed [get_pins $feed_cell/A]
+  lassign [hub_gaps $pins] setup_gap hold_gap
+  puts [format "%s gap to the banks without a delay stage: %.1f ps at %s, %.1f ps at %s" $label $setup_gap \
+    $setup_corner $hold_gap $hold_corner]
+  if {$setup_gap <= 0} {
+    puts "$label delay stage: none, since these registers are clocked after the banks'"
+    return
+  }
+  set feed [delay_ahead_of $feed ${feed_cell}_delay_0]
+  set feed [delay_ahead_of $feed ${feed_cell}_delay_1]
+  lassign [hub_gaps $pins] setup_two hold_two
+  set feed [delay_ahead_of $feed ${feed_cell}_delay_2]
+  lassign [hub_gaps $pins] setup_three hold_three
+  set setup_step [expr {$setup_two - $setup_three}]
+  set hold_step [expr {$hold_two - $hold_three}]
+  if {$setup_step <= 0 || $hold_step <= 0} {
+    error [format "a delay buffer moved the %s by %.1f ps at %s and %.1f ps at %s" $label $setup_step $setup_corner \
+      $hold_step $hold_corner]
+  }
+  set best 3
+  set best_worst ""
+  for {set count 3} {$count <= 40} {incr count} {
+    set worst [expr {max(abs($setup_three - ($count - 3) * $setup_step), abs($hold_three - ($count - 3) * $hold_step))}]
+    if {$best_worst eq "" || $worst < $best_worst} {
+      set best $count
+      set best_worst $worst
+    }
+  }
+  for {set count 3} {$count < $best} {incr count} {
+    set feed [delay_ahead_of $feed ${feed_cell}_delay_$count]
+  }
+  lassign [hub_gaps $pins] setup_gap hold_gap
+  puts [format "%s delay stage: %d buffers of %.1f ps at %s and %.1f ps at %s, leaving %.1f ps and %.1f ps" $label \
+    $best $setup_step $setup_corner $hold_step $hold_corner $setup_gap $hold_gap]
+}
+
+# Set the hub's delay stages, one for the free registers and one for those behind the clock gates
+proc finish_clock_trunk {} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  report_trunk_means "Trunk before the delay stage"
+  tune_hub_feed clk_trunk_hub $::hub_free_registers "Free registers'"
+  tune_hub_feed clk_trunk_gates $::hub_gated_registers "Gated registers'"
+  detailed_placement
+  apply_clock_trunk_rules
+  report_trunk_means "Trunk with the delay stage"
+
+  # Keep repair off the trunk
+  set_dont_touch [get_cells clk_trunk_*]
+  set_dont_touch [get_nets clk_trunk_*]
+}
