@@ -104,7 +104,9 @@ foreach {edge patterns} $pin_groups {
 spread_pins [dict get $groups north] north {*}$north_pins
 spread_pins [dict get $groups south] south {*}$south_pins
 
-# Place the home-node pins along the hub on the west edge
-set_io_pin_constraint -pin_names [dict get $groups west] -region left:[join $west_pins -]
+# Fix the clock pin, then place the other home-node pins along the hub on the west edge
+place_pin -pin_name clk -layer [lindex $pin_hor_layers 0] -location $clock_pin -force_to_die_boundary
+set west_names [lsearch -all -inline -not -exact [dict get $groups west] clk]
+set_io_pin_constraint -pin_names $west_names -region left:[join $west_pins -]
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance $pin_min_distance \
   -exclude right:* -exclude top:* -exclude bottom:*

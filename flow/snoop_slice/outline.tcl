@@ -24,6 +24,9 @@ set field_keepout 1.0
 # The hub fills the middle band west of the keep-out
 set hub {0 89.640 130.112 165.240}
 
+# Clock pin on the west edge at the hub's middle, on an M4 track, where the trunk starts
+set clock_pin {0 127.452}
+
 # Pin extents along the west edge (y) and the north and south edges (x), 1 um inside the hub and the banks they cross
 set west_pins {90.640 164.240}
 set north_pins {1.240 129.112}
