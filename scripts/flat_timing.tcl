@@ -566,6 +566,20 @@ if {$check eq "timing"} {
     }
   }
 
+  # Hold the mean register arrival of the top and of each copy to the insertion target at the setup corner
+  if {$corner eq "SS"} {
+    set insertion_limit $::env(FLAT_CLOCK_INSERTION_PS)
+    foreach owner [concat top $banks] {
+      if {![dict exists $arrival_means "$owner registers"]} {
+        verdict clock_insertion/$owner 0 "no register of $owner found"
+        continue
+      }
+      set mean [dict get $arrival_means "$owner registers"]
+      verdict clock_insertion/$owner [expr {$mean <= $insertion_limit}] \
+        "mean register arrival [format %.1f $mean] ps after the clock port, limit $insertion_limit ps"
+    }
+  }
+
   # Measure each copy's port budgets from the mean clock arrival at its own registers
   # Inputs are taken at the bank's first cells and outputs at its drivers, so the short wires inside the bank count
   # against the top.

@@ -20,6 +20,8 @@ FLAT_BANK_SDC_DIR ?= constraints/snoop_bank
 FLAT_SLACK_LIMIT ?= 0
 # Largest gap between the mean clock arrivals of the top's registers and of each bank copy's, in ps
 FLAT_CLOCK_BALANCE_PS ?= 10
+# Largest mean register arrival after the slice's clock port at SS, of the top's registers and of each copy's, in ps
+FLAT_CLOCK_INSERTION_PS ?= 390
 # Bank ports of the scan chains, which pass from bank to bank through the top's bypass muxes
 FLAT_SCAN_PORTS := scan_in* scan_out*
 
@@ -48,7 +50,8 @@ flat_session = set -o pipefail; \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
   FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_BANK_SPEF=$(call flat_bank_spef,$(2)) \
   FLAT_TOP_SDC=$(FLAT_TOP_SDC_DIR)/$(1).sdc FLAT_BANK_SDC=$(FLAT_BANK_SDC_DIR)/$(1).sdc \
-  FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_CLOCK_BALANCE_PS=$(FLAT_CLOCK_BALANCE_PS) FLAT_MACRO_MARGIN=$(MACRO_MARGIN_PS) FLAT_MACRO_CELLS="$(FLAT_MACRO_CELLS)" \
+  FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_CLOCK_BALANCE_PS=$(FLAT_CLOCK_BALANCE_PS) \
+  FLAT_CLOCK_INSERTION_PS=$(FLAT_CLOCK_INSERTION_PS) FLAT_MACRO_MARGIN=$(MACRO_MARGIN_PS) FLAT_MACRO_CELLS="$(FLAT_MACRO_CELLS)" \
   FLAT_MACRO_COUNT=$(FLAT_MACRO_COUNT) FLAT_SCAN_PORTS="$(FLAT_SCAN_PORTS)" FLAT_REPORT=$(4).rpt $(5) \
   $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(4).log | grep --line-buffered -E '^(PASS|FAIL|flat-timing|  |Error|\[ERROR)' \
   && { ! grep -E '$(PNR_UNMATCHED)' $(4).log || { echo "FAIL constraints/messages: the timer found names that match nothing"; false; }; }
@@ -82,7 +85,8 @@ flat-timing-selftest: $(FLAT_INPUTS) $(wildcard $(FLAT_SELFTEST_CASES)/*)
 	  || { echo "flat-timing-selftest: FAIL, the bank's constraints have no budgets to cut"; exit 1; }
 	@echo "flat-timing-selftest: func at SS with the doctored constraints, log in $(FLAT_SELFTEST_DIR)/func_SS.log"
 	@if ( $(call flat_session,func,SS,timing,$(FLAT_SELFTEST_DIR)/func_SS,FLAT_TOP_SDC=$(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc \
-	  FLAT_BANK_SDC=$(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc FLAT_SLACK_LIMIT=$(FLAT_SELFTEST_SLACK_LIMIT)) ) \
+	  FLAT_BANK_SDC=$(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc FLAT_SLACK_LIMIT=$(FLAT_SELFTEST_SLACK_LIMIT) \
+	  FLAT_CLOCK_INSERTION_PS=$(FLAT_SELFTEST_INSERTION_PS)) ) \
 	  > $(FLAT_SELFTEST_DIR)/func_SS.out; then \
 	  echo "flat-timing-selftest: FAIL, flat timing passed the doctored constraints"; exit 1; fi
 	@for fault in $(FLAT_SELFTEST_FAULTS); do \
