@@ -54,6 +54,9 @@ report_corner_slack "Global route"
 # global routes broke a limit, because the repair otherwise also buffers nets against crosstalk that no limit asks
 # for (33,900 buffers at the slice, which then overflowed).
 global_route -start_incremental
+if {[info procs correct_clock_trunk] ne ""} {
+  correct_clock_trunk
+}
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 puts "Slew, capacitance and fanout violations on global routes: $electrical"

@@ -68,9 +68,15 @@ set trunk_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_branch_buffer BUFx12f_ASAP7_75t_L
 set trunk_layers M6-M7
-set trunk_turn_clearance 3.0
+set trunk_turn_clearance 8.0
 set trunk_branch_offset 1.0
 set hub_delay_buffer BUFx4f_ASAP7_75t_SL
+set branch_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set branch_spread_limit 3.0
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
 # Give the trunk's nets their wide rule and layers, and the four branches to the banks one length. The layer and
 # length requests live in the session, so every back-end stage applies them again.
@@ -82,12 +88,16 @@ proc apply_clock_trunk_rules {} {
   }
   set nets {}
   set branches {}
+  set legs {}
   foreach net [$block getNets] {
     if {[string match clk_trunk_*_net [$net getName]]} {
       lappend nets [$net getName]
       assign_ndr -ndr clock_trunk -net [$net getName]
       if {[regexp {^clk_trunk_(north|south)_(west|east)_net$} [$net getName]]} {
         lappend branches [$net getName]
+      }
+      if {[regexp {^clk_trunk_(north|south)_turn_net$} [$net getName]]} {
+        lappend legs [$net getName]
       }
     }
   }
@@ -96,6 +106,7 @@ proc apply_clock_trunk_rules {} {
   }
   set_net_routing -layers $trunk_layers [get_nets $nets]
   set_net_routing -match_length 1.0 [get_nets $branches]
+  set_net_routing -match_length 1.0 [get_nets $legs]
   puts "Clock trunk rules on [llength $nets] nets, [llength $branches] branches matched in length"
 }
 
@@ -143,7 +154,10 @@ proc mean_pin_arrival {pins corner} {
 # Gaps between the banks' mean register arrival and that of the given registers, at the setup and hold corners
 proc hub_gaps {pins} {
   global setup_corner hold_corner
-  estimate_parasitics -placement
+  if {![info exists ::hub_estimate]} {
+    set ::hub_estimate -placement
+  }
+  estimate_parasitics $::hub_estimate
   set gaps {}
   foreach corner [list $setup_corner $hold_corner] {
     set banks [dict values [bank_copy_means $corner]]
@@ -156,10 +170,18 @@ proc hub_gaps {pins} {
 # Put one delay buffer ahead of a pin and return its input pin
 proc delay_ahead_of {pin name} {
   global hub_delay_buffer
-  lassign [lmap value [centre_of [[[ord::get_db_block] findInst [get_name [get_cells -of_objects $pin]]] getBBox]] {microns $value}] x y
+  set load [get_cells -of_objects $pin]
+  set net [get_nets -of_objects $pin]
+  unset_dont_touch $load
+  unset_dont_touch $net
+  lassign [lmap value [centre_of [[[ord::get_db_block] findInst [get_name $load]] getBBox]] {microns $value}] x y
   set inst [insert_buffer -buffer_cell $hub_delay_buffer -load_pins $pin -location [list [expr {$x + 0.6}] $y] \
     -buffer_name $name -net_name ${name}_net]
-  return [get_pins -of_objects [get_cells [get_name $inst]] -filter "direction == input"]
+  set cell [get_cells [get_name $inst]]
+  set_dont_touch $load
+  set_dont_touch $cell
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell]]
+  return [get_pins -of_objects $cell -filter "direction == input"]
 }
 
 # Delay one hub feed by a chain of buffers ahead of it, so that its registers are clocked with the banks'. Three
@@ -218,4 +240,177 @@ proc finish_clock_trunk {} {
   # Keep repair off the trunk
   set_dont_touch [get_cells clk_trunk_*]
   set_dont_touch [get_nets clk_trunk_*]
+}
+
+# Take one delay buffer out of a hub feed's chain, the first after the root
+proc remove_first_delay {feed_cell} {
+  set block [ord::get_db_block]
+  set first ""
+  foreach inst [$block getInsts] {
+    if {[string match ${feed_cell}_delay_* [$inst getName]]} {
+      set input [[$inst findITerm A] getNet]
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "" && ![string match ${feed_cell}_delay_* [$driver getName]]} {
+        set first $inst
+      }
+    }
+  }
+  if {$first eq ""} {
+    return 0
+  }
+  set input [[$first findITerm A] getNet]
+  set output [[$first findITerm Y] getNet]
+  set loads [lsearch -all -inline -not [$output getITerms] [$first findITerm Y]]
+  $first setDoNotTouch 0
+  $output setDoNotTouch 0
+  $input setDoNotTouch 0
+  odb::dbInst_destroy $first
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm connect $input
+    $load setDoNotTouch $held
+  }
+  odb::dbNet_destroy $output
+  $input setDoNotTouch 1
+  return 1
+}
+
+# Register clock pins below a clock net, through buffers and, where asked, through clock gates
+proc registers_below {net_name through_gates} {
+  set found {}
+  set nets [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        if {$through_gates} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } else {
+        lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $found
+}
+
+# Delay of one hub delay buffer at the setup corner, from the arrivals at its pins
+proc hub_delay_step {feed_cell corner} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${feed_cell}_delay_* [$inst getName]]} {
+      set cell [get_cells [$inst getName]]
+      lassign [clock_arrival_at [get_pins -of_objects $cell -filter "direction == input"] $corner] early_in late_in
+      lassign [clock_arrival_at [get_pins -of_objects $cell -filter "direction == output"] $corner] early_out late_out
+      return [expr {($early_out + $late_out - $early_in - $late_in) / 2}]
+    }
+  }
+  error "$feed_cell has no delay buffers to measure"
+}
+
+# Correct the trunk once on the global routes, ahead of repair: size the bank branches' last buffers where the four
+# bank pins are clocked apart, then add or take out hub delay buffers so that the hub's registers are clocked with
+# the banks' again
+proc correct_clock_trunk {} {
+  global setup_corner hold_corner branch_buffer_sizes branch_spread_limit
+  set block [ord::get_db_block]
+  set ::hub_estimate -global_routing
+  estimate_parasitics -global_routing
+  report_trunk_means "Trunk on global routes"
+  report_wire_length -net [get_nets clk_trunk_*] -global_route -verbose
+
+  # Arrival at each bank pin, midway between early and late as the branches report takes it
+  set branches {}
+  foreach row {north south} {
+    foreach side {west east} {
+      set pin [get_pins -of_objects [get_nets clk_trunk_${row}_${side}_net] -filter "direction == input"]
+      dict set branches clk_trunk_${row}_$side $pin
+    }
+  }
+  proc branch_arrival {pin} {
+    lassign [clock_arrival_at $pin $::setup_corner] early late
+    return [expr {($early + $late) / 2}]
+  }
+  set arrivals [dict map {cell pin} $branches {branch_arrival $pin}]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+  dict for {cell arrival} $arrivals {
+    puts [format "Branch %s reaches %s at %.1f ps at %s" $cell [get_full_name [dict get $branches $cell]] $arrival $setup_corner]
+  }
+
+  # Slow each early branch by a smaller last buffer where that brings it nearer the latest
+  if {$spread > $branch_spread_limit} {
+    dict for {cell pin} $branches {
+      set inst [$block findInst $cell]
+      set best [[$inst getMaster] getName]
+      set best_gap [expr {$latest - [dict get $arrivals $cell]}]
+      unset_dont_touch [get_cells $cell]
+      foreach size $branch_buffer_sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -global_routing
+        set gap [expr {abs($latest - [branch_arrival $pin])}]
+        if {$gap < $best_gap} {
+          set best $size
+          set best_gap $gap
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      $inst setPlacementStatus PLACED
+      set_dont_touch [get_cells $cell]
+      puts [format "Branch %s takes %s, %.1f ps from the latest" $cell $best $best_gap]
+    }
+  } else {
+    puts [format "Branches within %.1f ps of each other, left as built" $spread]
+  }
+
+  # Set the delay stages again on the routes
+  foreach {feed_cell tap gates label} {clk_trunk_hub clk_trunk_hub_tap_net 0 "Free registers'"
+      clk_trunk_gates clk_trunk_gates_tap_net 1 "Gated registers'"} {
+    set pins [registers_below $tap $gates]
+    estimate_parasitics -global_routing
+    lassign [hub_gaps $pins] setup_gap hold_gap
+    set step [hub_delay_step $feed_cell $setup_corner]
+    set change [expr {round($setup_gap / $step)}]
+    puts [format "%s gap on global routes: %.1f ps at %s, %.1f ps at %s, a delay buffer %.1f ps, %+d buffers" $label \
+      $setup_gap $setup_corner $hold_gap $hold_corner $step $change]
+    for {set count 0} {$count < -$change} {incr count} {
+      if {![remove_first_delay $feed_cell]} {
+        break
+      }
+    }
+    set feed [get_pins $feed_cell/A]
+    for {set count 0} {$count < $change} {incr count} {
+      set feed [delay_ahead_of $feed ${feed_cell}_delay_routed_$count]
+    }
+  }
+
+  # Legalize and hold the trunk again
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match clk_trunk_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  set_dont_touch [get_cells clk_trunk_*]
+  set_dont_touch [get_nets clk_trunk_*]
+  apply_clock_trunk_rules
+  estimate_parasitics -global_routing
+  report_trunk_means "Trunk corrected on global routes"
 }

@@ -5,10 +5,6 @@ set clock_net [$block findNet clk]
 set trunk_cells {}
 set trunk_nets {}
 
-proc centre_of {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Place one trunk buffer, its input on a given net and its output on a new net
 proc trunk_buffer {name master x y input_net} {
   global block trunk_cells trunk_nets
@@ -70,10 +66,10 @@ set port_point [centre_of [[$block findBTerm clk] getBBox]]
 lassign [lmap value $port_point {microns $value}] port_x port_y
 set root_net [trunk_buffer clk_trunk_root $trunk_root_buffer [expr {$port_x + 1.0}] $port_y $clock_net]
 
-# Bank branches: along the hub to the field's west edge, then up or down into the channel, along it to a split
-# point midway between the row's two bank pins, and from there one matched branch to each pin
+# Bank branches: along the hub to the field's west edge, where one buffer for each row turns up or down into the
+# channel, along it to a split point midway between the row's two bank pins, and from there one matched branch to
+# each pin
 set turn_x [expr {$field_x0 - $trunk_turn_clearance}]
-set trunk_net [trunk_buffer clk_trunk_east $trunk_buffer $turn_x $port_y $root_net]
 foreach row {north south} {
   set row_pins {}
   foreach iterm $bank_pins {
@@ -90,7 +86,9 @@ foreach row {north south} {
   lassign [lindex $row_pins 1] east_x
   set channel_y [expr {$row eq "north" ? ($field_y1 + $pin_y) / 2 : ($field_y0 + $pin_y) / 2}]
   set split_x [expr {($west_x + $east_x) / 2}]
-  set split_net [trunk_buffer clk_trunk_${row}_split $trunk_buffer $split_x $channel_y $trunk_net]
+  set turn_y [expr {$row eq "north" ? $port_y + $trunk_branch_offset : $port_y - $trunk_branch_offset}]
+  set turn_net [trunk_buffer clk_trunk_${row}_turn $trunk_buffer $turn_x $turn_y $root_net]
+  set split_net [trunk_buffer clk_trunk_${row}_split $trunk_buffer $split_x $channel_y $turn_net]
   set branch_nets {}
   foreach pin $row_pins side {west east} {
     lassign $pin x y iterm
