@@ -63,7 +63,9 @@ set physical_cells {TAPCELL* FILLER* DECAP*}
 set view_main_corner ss
 set view_sdc {constraints/snoop_slice/flow.sdc}
 
-# Clock trunk: buffers from the clock port to the four bank clock pins and to the hub's tap, routed on M6 and M7
+# Clock trunk: buffers from the clock port to the four bank clock pins and to the hub's tap, routed on M6 and M7 at
+# double spacing. The wires keep the layers' own width, because sign-off's extraction prices a wider rule at the
+# default width, which would clock the banks later at sign-off than the trunk was balanced for.
 set trunk_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_branch_buffer BUFx12f_ASAP7_75t_L
@@ -73,6 +75,7 @@ set trunk_branch_offset 1.0
 set hub_delay_buffer BUFx4f_ASAP7_75t_SL
 set branch_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set branch_spread_limit 3.0
+set trunk_correction_gain 2.0
 
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -84,7 +87,7 @@ proc apply_clock_trunk_rules {} {
   global trunk_layers
   set block [ord::get_db_block]
   if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+    create_ndr -name clock_trunk -spacing {M6:M7 *2}
   }
   set nets {}
   set branches {}
@@ -386,10 +389,19 @@ proc correct_clock_trunk {} {
     set pins [registers_below $tap $gates]
     estimate_parasitics -global_routing
     lassign [hub_gaps $pins] setup_gap hold_gap
-    set step [hub_delay_step $feed_cell $setup_corner]
-    set change [expr {round($setup_gap / $step)}]
-    puts [format "%s gap on global routes: %.1f ps at %s, %.1f ps at %s, a delay buffer %.1f ps, %+d buffers" $label \
-      $setup_gap $setup_corner $hold_gap $hold_corner $step $change]
+    set setup_step [hub_delay_step $feed_cell $setup_corner]
+    set hold_step [hub_delay_step $feed_cell $hold_corner]
+    set change 0
+    set best [expr {max(abs($setup_gap), abs($hold_gap))}]
+    foreach count {-2 -1 1 2} {
+      set worst [expr {max(abs($setup_gap - $count * $setup_step), abs($hold_gap - $count * $hold_step))}]
+      if {$worst < $best - $::trunk_correction_gain} {
+        set change $count
+        set best $worst
+      }
+    }
+    puts [format "%s gap on global routes: %.1f ps at %s, %.1f ps at %s, a delay buffer %.1f and %.1f ps, %+d buffers" \
+      $label $setup_gap $setup_corner $hold_gap $hold_corner $setup_step $hold_step $change]
     for {set count 0} {$count < -$change} {incr count} {
       if {![remove_first_delay $feed_cell]} {
         break
