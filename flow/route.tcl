@@ -38,6 +38,11 @@ foreach {master depth} $pin_edge_via_keepout {
   }
 }
 
+# Give the clock trunk its wire rule and layers again, since they live in the session
+if {[info procs apply_clock_trunk_rules] ne ""} {
+  apply_clock_trunk_rules
+}
+
 # Route globally. The router stops with an error on overflow.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_report_file $results/reports/9_congestion.rpt
@@ -49,6 +54,9 @@ report_corner_slack "Global route"
 # global routes broke a limit, because the repair otherwise also buffers nets against crosstalk that no limit asks
 # for (33,900 buffers at the slice, which then overflowed).
 global_route -start_incremental
+if {[info procs correct_clock_trunk] ne ""} {
+  correct_clock_trunk
+}
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 puts "Slew, capacitance and fanout violations on global routes: $electrical"

@@ -62,3 +62,367 @@ set physical_cells {TAPCELL* FILLER* DECAP*}
 # Views for the chip, written one corner a session. The slow corner's session also writes the abstract.
 set view_main_corner ss
 set view_sdc {constraints/snoop_slice/flow.sdc}
+
+# Clock trunk: buffers from the clock port to the four bank clock pins and to the hub's tap, routed on M6 and M7 at
+# double spacing. The wires keep the layers' own width, because sign-off's extraction prices a wider rule at the
+# default width, which would clock the banks later at sign-off than the trunk was balanced for.
+set trunk_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_branch_buffer BUFx12f_ASAP7_75t_L
+set trunk_layers M6-M7
+set trunk_turn_clearance 8.0
+set trunk_branch_offset 1.0
+set hub_delay_buffer BUFx4f_ASAP7_75t_SL
+set branch_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set branch_spread_limit 3.0
+set trunk_correction_gain 2.0
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Give the trunk's nets their wide rule and layers, and the four branches to the banks one length. The layer and
+# length requests live in the session, so every back-end stage applies them again.
+proc apply_clock_trunk_rules {} {
+  global trunk_layers
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -spacing {M6:M7 *2}
+  }
+  set nets {}
+  set branches {}
+  set legs {}
+  foreach net [$block getNets] {
+    if {[string match clk_trunk_*_net [$net getName]]} {
+      lappend nets [$net getName]
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      if {[regexp {^clk_trunk_(north|south)_(west|east)_net$} [$net getName]]} {
+        lappend branches [$net getName]
+      }
+      if {[regexp {^clk_trunk_(north|south)_turn_net$} [$net getName]]} {
+        lappend legs [$net getName]
+      }
+    }
+  }
+  if {![llength $nets]} {
+    return
+  }
+  set_net_routing -layers $trunk_layers [get_nets $nets]
+  set_net_routing -match_length 1.0 [get_nets $branches]
+  set_net_routing -match_length 1.0 [get_nets $legs]
+  puts "Clock trunk rules on [llength $nets] nets, [llength $branches] branches matched in length"
+}
+
+# Mean register arrival of each bank copy: its clock pin's arrival and the bank's own mean latency
+proc bank_copy_means {corner} {
+  global register_clock_latency
+  set means {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == snoop_bank" *] -filter "name == clk"] {
+    lassign [clock_arrival_at $pin $corner] early late
+    dict set means [get_full_name [get_cells -of_objects $pin]] [expr {($early + $late) / 2 + $register_clock_latency($corner)}]
+  }
+  return $means
+}
+
+# Report the hub's and each copy's mean register arrival
+proc report_trunk_means {label} {
+  global analysis_corners
+  foreach corner $analysis_corners {
+    set hub [mean_clock_arrival clk $corner]
+    set line [format "%s: hub registers %.1f ps at %s" $label $hub $corner]
+    dict for {bank mean} [bank_copy_means $corner] {
+      append line [format ", %s %.1f (%+.1f)" $bank $mean [expr {$mean - $hub}]]
+    }
+    puts $line
+  }
+}
+
+# Mean clock arrival over named register clock pins at one corner
+proc mean_pin_arrival {pins corner} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set times [clock_arrival_at [get_pins $name] $corner]
+    if {[llength $times]} {
+      set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "none of [llength $pins] register clock pins has a clock arrival at $corner"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Gaps between the banks' mean register arrival and that of the given registers, at the setup and hold corners
+proc hub_gaps {pins} {
+  global setup_corner hold_corner
+  if {![info exists ::hub_estimate]} {
+    set ::hub_estimate -placement
+  }
+  estimate_parasitics $::hub_estimate
+  set gaps {}
+  foreach corner [list $setup_corner $hold_corner] {
+    set banks [dict values [bank_copy_means $corner]]
+    set target [expr {[tcl::mathop::+ {*}$banks] / [llength $banks]}]
+    lappend gaps [expr {$target - [mean_pin_arrival $pins $corner]}]
+  }
+  return $gaps
+}
+
+# Put one delay buffer ahead of a pin and return its input pin
+proc delay_ahead_of {pin name} {
+  global hub_delay_buffer
+  set load [get_cells -of_objects $pin]
+  set net [get_nets -of_objects $pin]
+  unset_dont_touch $load
+  unset_dont_touch $net
+  lassign [lmap value [centre_of [[[ord::get_db_block] findInst [get_name $load]] getBBox]] {microns $value}] x y
+  set inst [insert_buffer -buffer_cell $hub_delay_buffer -load_pins $pin -location [list [expr {$x + 0.6}] $y] \
+    -buffer_name $name -net_name ${name}_net]
+  set cell [get_cells [get_name $inst]]
+  set_dont_touch $load
+  set_dont_touch $cell
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell]]
+  return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+# Delay one hub feed by a chain of buffers ahead of it, so that its registers are clocked with the banks'. Three
+# buffers are put in first, the third to learn a chain buffer's delay at each corner, and the chain takes the count
+# that leaves the smaller gap at the worse corner. The buffers are SLVT, whose delay falls from SS to FF about as
+# the banks' branches and trees do.
+proc tune_hub_feed {feed_cell pins label} {
+  global setup_corner hold_corner
+  set feed [get_pins $feed_cell/A]
+  lassign [hub_gaps $pins] setup_gap hold_gap
+  puts [format "%s gap to the banks without a delay stage: %.1f ps at %s, %.1f ps at %s" $label $setup_gap \
+    $setup_corner $hold_gap $hold_corner]
+  if {$setup_gap <= 0} {
+    puts "$label delay stage: none, since these registers are clocked after the banks'"
+    return
+  }
+  set feed [delay_ahead_of $feed ${feed_cell}_delay_0]
+  set feed [delay_ahead_of $feed ${feed_cell}_delay_1]
+  lassign [hub_gaps $pins] setup_two hold_two
+  set feed [delay_ahead_of $feed ${feed_cell}_delay_2]
+  lassign [hub_gaps $pins] setup_three hold_three
+  set setup_step [expr {$setup_two - $setup_three}]
+  set hold_step [expr {$hold_two - $hold_three}]
+  if {$setup_step <= 0 || $hold_step <= 0} {
+    error [format "a delay buffer moved the %s by %.1f ps at %s and %.1f ps at %s" $label $setup_step $setup_corner \
+      $hold_step $hold_corner]
+  }
+  set best 3
+  set best_worst ""
+  for {set count 3} {$count <= 40} {incr count} {
+    set worst [expr {max(abs($setup_three - ($count - 3) * $setup_step), abs($hold_three - ($count - 3) * $hold_step))}]
+    if {$best_worst eq "" || $worst < $best_worst} {
+      set best $count
+      set best_worst $worst
+    }
+  }
+  for {set count 3} {$count < $best} {incr count} {
+    set feed [delay_ahead_of $feed ${feed_cell}_delay_$count]
+  }
+  lassign [hub_gaps $pins] setup_gap hold_gap
+  puts [format "%s delay stage: %d buffers of %.1f ps at %s and %.1f ps at %s, leaving %.1f ps and %.1f ps" $label \
+    $best $setup_step $setup_corner $hold_step $hold_corner $setup_gap $hold_gap]
+}
+
+# Set the hub's delay stages, one for the free registers and one for those behind the clock gates
+proc finish_clock_trunk {} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  report_trunk_means "Trunk before the delay stage"
+  tune_hub_feed clk_trunk_hub $::hub_free_registers "Free registers'"
+  tune_hub_feed clk_trunk_gates $::hub_gated_registers "Gated registers'"
+  detailed_placement
+  apply_clock_trunk_rules
+  report_trunk_means "Trunk with the delay stage"
+
+  # Keep repair off the trunk
+  set_dont_touch [get_cells clk_trunk_*]
+  set_dont_touch [get_nets clk_trunk_*]
+}
+
+# Take one delay buffer out of a hub feed's chain, the first after the root
+proc remove_first_delay {feed_cell} {
+  set block [ord::get_db_block]
+  set first ""
+  foreach inst [$block getInsts] {
+    if {[string match ${feed_cell}_delay_* [$inst getName]]} {
+      set input [[$inst findITerm A] getNet]
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "" && ![string match ${feed_cell}_delay_* [$driver getName]]} {
+        set first $inst
+      }
+    }
+  }
+  if {$first eq ""} {
+    return 0
+  }
+  set input [[$first findITerm A] getNet]
+  set output [[$first findITerm Y] getNet]
+  set loads [lsearch -all -inline -not [$output getITerms] [$first findITerm Y]]
+  $first setDoNotTouch 0
+  $output setDoNotTouch 0
+  $input setDoNotTouch 0
+  odb::dbInst_destroy $first
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm connect $input
+    $load setDoNotTouch $held
+  }
+  odb::dbNet_destroy $output
+  $input setDoNotTouch 1
+  return 1
+}
+
+# Register clock pins below a clock net, through buffers and, where asked, through clock gates
+proc registers_below {net_name through_gates} {
+  set found {}
+  set nets [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        if {$through_gates} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } else {
+        lappend found [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $found
+}
+
+# Delay of one hub delay buffer at the setup corner, from the arrivals at its pins
+proc hub_delay_step {feed_cell corner} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${feed_cell}_delay_* [$inst getName]]} {
+      set cell [get_cells [$inst getName]]
+      lassign [clock_arrival_at [get_pins -of_objects $cell -filter "direction == input"] $corner] early_in late_in
+      lassign [clock_arrival_at [get_pins -of_objects $cell -filter "direction == output"] $corner] early_out late_out
+      return [expr {($early_out + $late_out - $early_in - $late_in) / 2}]
+    }
+  }
+  error "$feed_cell has no delay buffers to measure"
+}
+
+# Correct the trunk once on the global routes, ahead of repair: size the bank branches' last buffers where the four
+# bank pins are clocked apart, then add or take out hub delay buffers so that the hub's registers are clocked with
+# the banks' again
+proc correct_clock_trunk {} {
+  global setup_corner hold_corner branch_buffer_sizes branch_spread_limit
+  set block [ord::get_db_block]
+  set ::hub_estimate -global_routing
+  estimate_parasitics -global_routing
+  report_trunk_means "Trunk on global routes"
+  report_wire_length -net [get_nets clk_trunk_*] -global_route -verbose
+
+  # Arrival at each bank pin, midway between early and late as the branches report takes it
+  set branches {}
+  foreach row {north south} {
+    foreach side {west east} {
+      set pin [get_pins -of_objects [get_nets clk_trunk_${row}_${side}_net] -filter "direction == input"]
+      dict set branches clk_trunk_${row}_$side $pin
+    }
+  }
+  proc branch_arrival {pin} {
+    lassign [clock_arrival_at $pin $::setup_corner] early late
+    return [expr {($early + $late) / 2}]
+  }
+  set arrivals [dict map {cell pin} $branches {branch_arrival $pin}]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+  dict for {cell arrival} $arrivals {
+    puts [format "Branch %s reaches %s at %.1f ps at %s" $cell [get_full_name [dict get $branches $cell]] $arrival $setup_corner]
+  }
+
+  # Slow each early branch by a smaller last buffer where that brings it nearer the latest
+  if {$spread > $branch_spread_limit} {
+    dict for {cell pin} $branches {
+      set inst [$block findInst $cell]
+      set best [[$inst getMaster] getName]
+      set best_gap [expr {$latest - [dict get $arrivals $cell]}]
+      unset_dont_touch [get_cells $cell]
+      foreach size $branch_buffer_sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -global_routing
+        set gap [expr {abs($latest - [branch_arrival $pin])}]
+        if {$gap < $best_gap} {
+          set best $size
+          set best_gap $gap
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      $inst setPlacementStatus PLACED
+      set_dont_touch [get_cells $cell]
+      puts [format "Branch %s takes %s, %.1f ps from the latest" $cell $best $best_gap]
+    }
+  } else {
+    puts [format "Branches within %.1f ps of each other, left as built" $spread]
+  }
+
+  # Set the delay stages again on the routes
+  foreach {feed_cell tap gates label} {clk_trunk_hub clk_trunk_hub_tap_net 0 "Free registers'"
+      clk_trunk_gates clk_trunk_gates_tap_net 1 "Gated registers'"} {
+    set pins [registers_below $tap $gates]
+    estimate_parasitics -global_routing
+    lassign [hub_gaps $pins] setup_gap hold_gap
+    set setup_step [hub_delay_step $feed_cell $setup_corner]
+    set hold_step [hub_delay_step $feed_cell $hold_corner]
+    set change 0
+    set best [expr {max(abs($setup_gap), abs($hold_gap))}]
+    foreach count {-2 -1 1 2} {
+      set worst [expr {max(abs($setup_gap - $count * $setup_step), abs($hold_gap - $count * $hold_step))}]
+      if {$worst < $best - $::trunk_correction_gain} {
+        set change $count
+        set best $worst
+      }
+    }
+    puts [format "%s gap on global routes: %.1f ps at %s, %.1f ps at %s, a delay buffer %.1f and %.1f ps, %+d buffers" \
+      $label $setup_gap $setup_corner $hold_gap $hold_corner $setup_step $hold_step $change]
+    for {set count 0} {$count < -$change} {incr count} {
+      if {![remove_first_delay $feed_cell]} {
+        break
+      }
+    }
+    set feed [get_pins $feed_cell/A]
+    for {set count 0} {$count < $change} {incr count} {
+      set feed [delay_ahead_of $feed ${feed_cell}_delay_routed_$count]
+    }
+  }
+
+  # Legalize and hold the trunk again
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match clk_trunk_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  set_dont_touch [get_cells clk_trunk_*]
+  set_dont_touch [get_nets clk_trunk_*]
+  apply_clock_trunk_rules
+  estimate_parasitics -global_routing
+  report_trunk_means "Trunk corrected on global routes"
+}
