@@ -58,7 +58,7 @@ $(call content_stamp,build/$(1)/stamps/4_scan_swap,build/$(1)/3_power_grid.odb f
 build/$(1)/4_scan_swap.odb: build/$(1)/stamps/4_scan_swap
 	$$(call layout_step,$(1),flow/scan_swap.tcl,4_scan_swap)
 
-$(call content_stamp,build/$(1)/stamps/5_global_place,build/$(1)/4_scan_swap.odb flow/global_place.tcl)
+$(call content_stamp,build/$(1)/stamps/5_global_place,build/$(1)/4_scan_swap.odb flow/global_place.tcl flow/spares.tcl)
 build/$(1)/5_global_place.odb: build/$(1)/stamps/5_global_place
 	$$(call layout_step,$(1),flow/global_place.tcl,5_global_place)
 

@@ -9,6 +9,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Place once without timing, to learn where the flops go
 global_placement -density $place_density
 
+# Add the spare cells at fixed sites, so that the stitch below takes their flops in
+source flow/spares.tcl
+
 # Stitch each group of chains by location
 foreach group $scan_groups {
   set clock [dict get $group clock]

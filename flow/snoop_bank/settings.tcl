@@ -64,6 +64,19 @@ set scan_cell_flavor R
 # Global placement
 set place_density 0.60
 
+# Spare cells: ten groups over each logic column, about 1% of the bank's 14,000 logic cells
+set spare_masters {
+  inverter INVx2_ASAP7_75t_R
+  nand NAND2x1_ASAP7_75t_R
+  nor NOR2x1_ASAP7_75t_R
+  aoi AOI21x1_ASAP7_75t_R
+  buffer BUFx2_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_regions {{column tag0 presence0} {column presence1 tag1}}
+set spare_grid {2 5}
+
 # Repair
 set max_fanout 24
 

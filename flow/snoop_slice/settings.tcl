@@ -102,6 +102,20 @@ set scan_cell_flavor R
 # Global placement
 set place_density 0.60
 
+# Spare cells: ten groups in the hub, about 1% of the top's 7,400 logic cells. None stands in the channels, where a
+# spare flop would load a clock branch to the banks and take repeater sites.
+set spare_masters {
+  inverter INVx2_ASAP7_75t_R
+  nand NAND2x1_ASAP7_75t_R
+  nor NOR2x1_ASAP7_75t_R
+  aoi AOI21x1_ASAP7_75t_R
+  buffer BUFx2_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_regions {hub}
+set spare_grid {5 2}
+
 # Repair
 set max_fanout 24
 
