@@ -69,6 +69,39 @@ if {$design eq "snoop_bank"} {
   expect faces_logic/u_bank_sw "SW pins face the south edge"
 }
 
+# Spare cells
+# Move one spare gate out of its region and free it, and open another to repair. In the bank the gate comes from the
+# east column, since tag 0 turned above already covers spares of the west one.
+set spare [find_one * spare_0_inverter]
+if {$design eq "snoop_bank"} {
+  foreach inst [find_instances * spare_*_inverter] {
+    if {[[$inst getBBox] xMin] > [[$spare getBBox] xMin]} {
+      set spare $inst
+    }
+  }
+  set right [[find_one fakeram_256x128 *u_presence1*] getBBox]
+  set spare_x [expr {[$right xMin] - [dbu 2.0]}]
+  set spare_y [$right yCenter]
+  set spare_place "into the spine"
+} else {
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set spare_field [$blockage getBBox]
+    }
+  }
+  set north [[find_one snoop_bank u_bank_nw] getBBox]
+  set spare_x [expr {[$spare_field xMin] + [dbu 20.0]}]
+  set spare_y [expr {([$spare_field yMax] + [$north yMin]) / 2}]
+  set spare_place "into the channel above the field"
+}
+$spare setPlacementStatus PLACED
+$spare setLocation $spare_x $spare_y
+expect spares/inside "[$spare getName] moved $spare_place"
+expect spares/fixed "[$spare getName] set PLACED"
+set opened [find_one * spare_1_nand]
+$opened setDoNotTouch 0
+expect spares/dont_touch "[$opened getName] no longer dont_touch"
+
 close $expected
 write_db $broken
 puts "Wrote $broken"
