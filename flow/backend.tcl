@@ -57,6 +57,22 @@ proc open_placement {corners} {
     read_lef $lef
   }
   read_def $results/7_detail_place.def
+
+  # Mark the spare gates, tie cells and tie nets dont_touch again, because a DEF carries no such mark. Without it the
+  # tree stage's repair gives each tied input a tie cell of its own.
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_*_low [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "Spare cells held dont_touch: $held"
 }
 
 # Report setup at the slow corner and hold at every corner
