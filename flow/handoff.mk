@@ -35,7 +35,7 @@ handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFES
 define handoff_rules
 handoff_$(4)_sdc := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(4)/$(1)_$(mode)_$(corner).sdc))
 handoff_$(4)_files := $(addprefix $(HANDOFF_DIR)/$(4)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-  $(1).v $(1).spef) $$(handoff_$(4)_sdc)
+  $(1).v $(1).spef $(1)_spares.txt) $$(handoff_$(4)_sdc)
 
 $(HANDOFF_DIR)/$(4)/$(1).gds: $(3)/final.gds
 	@mkdir -p $$(@D)
@@ -57,6 +57,11 @@ $(HANDOFF_DIR)/$(4)/$(1).v: $(3)/final.v
 $(HANDOFF_DIR)/$(4)/$(1).spef: $(3)/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+# Every spare cell with its group, kind and place, for a later change in metal alone
+$(HANDOFF_DIR)/$(4)/$(1)_spares.txt: $(3)/final.def scripts/spare_cells.py
+	@mkdir -p $$(@D)
+	python3 -B scripts/spare_cells.py $(1) $$< --out $$@.tmp && mv $$@.tmp $$@
 
 # One file a mode and corner, because the port delays count from the corner's own mean clock arrival
 $(HANDOFF_DIR)/$(4)/$(1)_%.sdc: $(3)/final.odb $(3)/final.spef flow/handoff_sdc.tcl $(BACKEND_SCRIPTS) \
