@@ -264,40 +264,30 @@ Scan
 The slice has 17 scan chains. Chains 0 to 15 shift on ``clk`` and each runs
 through one segment of the top and then one segment in each bank, in the order
 NW, NE, SW, SE. Chain 16 holds the APB domain's flops and shifts on
-``apb_pclk``. Scan shift runs at 100 MHz on the functional clock pins. The
-lengths below are those of the layout of the full run of commit ``89e3c5a``, as
-the scan shift simulation on its routed netlists traced them. A chain marked
-inverted gives out the complement of what was shifted in.
-
-================  ==========  ===  =========  ======  ========
-Chains            Clock       Top  Each bank  Length  Inverted
-================  ==========  ===  =========  ======  ========
-0 to 6, 8 to 14   ``clk``     155  190        915     yes
-7                 ``clk``     155  191        919     yes
-15                ``clk``     156  191        920     no
-16                apb_pclk    73   none       73      yes
-================  ==========  ===  =========  ======  ========
-
-Revision 1.1 adds 33 flops to the top segment of chain 2. Its chains are those
-of the table except chain 2, which the scan shift simulation on the ECO's
-routed netlist traced as follows (ECO run, see Revision 1.1 below).
-
-=========  ==========  ===  =========  ======  ========
-Chain      Clock       Top  Each bank  Length  Inverted
-=========  ==========  ===  =========  ======  ========
-2, 1.0     ``clk``     155  190        915     yes
-2, 1.1     ``clk``     188  190        948     no
-=========  ==========  ===  =========  ======  ========
-
-With any one bank bypassed, chain 2 of revision 1.1 is 758 flops long and
-gives out true data, where revision 1.0's was 725 flops and inverted.
+``apb_pclk``. Scan shift runs at 100 MHz on the functional clock pins. A chain
+marked inverted gives out the complement of what was shifted in.
 
 ``scan_bypass[p]`` makes chains 0 to 15 skip the segments of bank p (0 NW,
-1 NE, 2 SW, 3 SE), so a chain stays whole with any bank left out and becomes
-190 or 191 flops shorter for each bank bypassed. The same simulation shifted
-every chain with no bank bypassed and with each bank bypassed in turn. With any
-one bank bypassed, chain 7 gives out true data and chain 15 inverted data, and
-the other chains keep their polarity.
+1 NE, 2 SW, 3 SE), so a chain stays whole with any bank left out. The lengths
+below are those of the release 2.0 layout with its spare flops, as the scan
+shift simulation on the routed netlists of commit ``cdfacff`` traced them
+with no bank bypassed and with each bank bypassed in turn. Every bank copy
+gives the same figure, so one column serves all four bypass settings.
+
+==========================  ==========  ===  =========  ===========  ========  =================  ========
+Chains                      Clock       Top  Each bank  No bypass    Inverted  One bank bypassed  Inverted
+==========================  ==========  ===  =========  ===========  ========  =================  ========
+0, 4, 8, 12                 ``clk``     157  191        921          yes       730                no
+1, 3, 6, 9, 11, 14          ``clk``     158  191        922          no        731                yes
+2, 5, 7, 10, 13, 15         ``clk``     158  192        926          no        734                no
+16                          apb_pclk    73   none       73           yes       73                 yes
+==========================  ==========  ===  =========  ===========  ========  =================  ========
+
+The stitch takes the spare flops (Spare cells below) as it takes every other
+flop and splits each level's flops evenly by location, so the segments of a
+level differ by one flop at most. Releases 1.0 and 1.1 had segments of 190 or
+191 flops in a bank and 155 or 156 at the top, and chains of 915 to 920
+flops, with chain 2 of revision 1.1 at 948.
 
 ======================  ==========================================================================================
 Control                 Use
@@ -308,6 +298,24 @@ Control                 Use
 ``scan_enable``         1 to shift, 0 to capture. It is also the test enable of every clock gate
 ``scan_bypass[3:0]``    static during a test. 0 in functional use
 ======================  ==========================================================================================
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for a change in the metal layers alone:
+20 groups in a bank, over its two logic columns, and 10 at the top, in the hub.
+A group holds an inverter, a two-input NAND and NOR, an AOI21, a buffer and a
+scan flop, with every input on the net of its own tie cell (``spare_N_low``)
+and every output open. The cells are locked, and the gates and tie cells are
+dont_touch, so your change finds them where the list puts them. The flop hangs
+on an ungated leaf of ``clk`` and sits in a scan chain, so its clock needs no
+work, but a change that gives its data input a function changes what scan
+captures in it.
+
+To use a spare gate, you disconnect its inputs from ``spare_N_low``, connect
+them and its output to the nets of the change, and route those nets.
+``LEVEL_spares.txt`` in the hand-off lists every spare cell with its group,
+kind, cell, place and orientation, taken from the final DEF.
 
 Views
 -----
@@ -327,6 +335,7 @@ File                                  Contents
 ``LEVEL.spef``                        routed parasitics, valid at every corner because ASAP7 has one RC set
 ``LEVEL_MODE_CORNER.sdc``             constraints of each mode (func, bist, shift) at each corner
 ``snoop_slice_chains.txt``            at the slice, every scan chain's length and polarity in every bypass setting
+``LEVEL_spares.txt``                  every spare cell with its group, kind, cell, place and orientation
 ``MANIFEST``                          SHA-256 of every file, the commit and the date of the routed database
 ====================================  ============================================================================
 

@@ -266,7 +266,8 @@ The chains are stitched by location after the first global placement. In the
 layout of the full run of commit ``89e3c5a`` every bank segment holds 190 or
 191 flops and every top segment 155 or 156, so chains 0 to 15 hold 915 to 920
 flops, and chain 16 holds the 73 flops of the APB domain. With one bank
-bypassed a chain is 190 or 191 flops shorter.
+bypassed a chain is 190 or 191 flops shorter. Release 2.0 adds the spare flops
+(Spare cells) to chains 0 to 15, and the integration notes give its lengths.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -384,6 +385,48 @@ Pin group                     Edge   Layer and extent
 
 The mesh-stop and APB pins reach the hub on M7 over NW and SW, because a bank
 routes only on M1 to M6.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold groups of spare cells, so that a later change can be made in
+the metal layers alone. Every group holds the cells below, side by side in one
+row in this order from west to east, with one tie cell that holds every input
+of the group low on the net ``spare_N_low``.
+
+========  =======================  ====================
+Kind      Cell                     Instance
+========  =======================  ====================
+tie       ``TIELOx1_ASAP7_75t_R``  ``spare_N_tie``
+inverter  ``INVx2_ASAP7_75t_R``    ``spare_N_inverter``
+NAND      ``NAND2x1_ASAP7_75t_R``  ``spare_N_nand``
+NOR       ``NOR2x1_ASAP7_75t_R``   ``spare_N_nor``
+AOI       ``AOI21x1_ASAP7_75t_R``  ``spare_N_aoi``
+buffer    ``BUFx2_ASAP7_75t_R``    ``spare_N_buffer``
+flop      ``SDFHx1_ASAP7_75t_R``   ``spare_N_flop``
+========  =======================  ====================
+
+The groups are placed on a grid over the level's logic, each at the free row
+site nearest its grid point.
+
+=====  ======  =====  ===============================================  =====================
+Level  Groups  Cells  Where                                            Share of logic cells
+=====  ======  =====  ===============================================  =====================
+bank   20      140    two across and five up over each logic column    1.0% of 14,011
+top    10      70     five across and two up over the hub              0.9% of 7,411
+=====  ======  =====  ===============================================  =====================
+
+The top's spare cells stand in the hub only, so that no spare flop loads a
+clock branch to a bank and no spare cell takes a repeater site in a channel.
+
+The groups are created after the first global placement, before the scan
+stitch, and are locked at their sites, so no later step moves them. The gates
+and tie cells are dont_touch, so no repair step sizes, buffers or removes them,
+and their outputs are left open. The flops are not dont_touch, because the
+tree builder must connect them. Each spare flop has its clock pin on the
+ungated root net ``clk``, so it hangs on an ungated leaf of the tree, its data
+input on the tie net and its scan enable on ``scan_enable``. The stitch then
+takes it into a chain as it does every other flop (Scan).
 
 Power
 ~~~~~

@@ -129,6 +129,26 @@ decided something is linked from its row.
      - none left, 2 rerouted
      - 0
      - 2,102
+   * - `spare cells <2026-12-21_spare_cells.rst>`__
+     - ``cdfacff``
+     - bank
+     - GDS, views, sign-off groups
+     - +52.7
+     - 0
+     - +12.3 (FF)
+     - none left
+     - 0 (router)
+     - 2,805
+   * - `spare cells <2026-12-21_spare_cells.rst>`__
+     - ``cdfacff``
+     - slice
+     - GDS, views, sign-off groups
+     - +49.9
+     - 0
+     - +11.8 (FF)
+     - none left
+     - 0 (router)
+     - 2,107
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -145,3 +165,7 @@ The `revision 1.1 ECO run <2026-12-21_revision_1.1_eco.rst>`__ rebuilt release
 1.0 from a clean checkout of ``d1a1d5a`` with the release run's checksums, then
 built revision 1.1's ECO on the released slice and signed it off. Its record
 also gives the trials of the ECO that failed, and why.
+
+The `spare cells run <2026-12-21_spare_cells.rst>`__ built both levels with
+the spare cells of release 2.0 and judged them by the sign-off groups that
+spare cells can upset, not by a whole sign-off run.
