@@ -18,16 +18,8 @@ foreach region $spare_regions {
       lappend regions [list [$left xMax] [$core yMin] [$right xMin] [$core yMax]]
     }
     hub {
-      set north ""
-      set south ""
-      foreach role {bank_nw bank_sw} {
-        set box [[find_one {*}[dict get $macro_roles $role]] getBBox]
-        if {$role eq "bank_nw"} {
-          set north [$box yMin]
-        } else {
-          set south [$box yMax]
-        }
-      }
+      set north [[[find_one {*}[dict get $macro_roles bank_nw]] getBBox] yMin]
+      set south [[[find_one {*}[dict get $macro_roles bank_sw]] getBBox] yMax]
       set east ""
       foreach blockage [$block getBlockages] {
         if {![$blockage isSoft]} {
