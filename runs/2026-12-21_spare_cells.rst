@@ -5,10 +5,10 @@ Both levels were built to GDS and views with the spare cells of commit
 ``cdfacff`` (Snoop filter slice specification, Spare cells): 20 groups of seven
 cells in the bank and 10 at the top. The bank's layout was then judged by the
 sign-off groups that spare cells can upset (equivalence with the synthesized
-netlist and the RTL, structure, placement, slack, electrical and clocks), and
-the slice's by the same groups with the new bank views. The scan shift
-simulation ran on both routed netlists, and the floorplan check and its broken
-copies on both placed levels.
+netlist and the RTL, structure, placement, slack, electrical and clocks) and by
+the layout groups, and the slice's by the same groups with the new bank views.
+The scan shift simulation ran on both routed netlists, and the floorplan check
+and its broken copies on both placed levels.
 
 Tie cells at the slice
 ----------------------
@@ -51,14 +51,18 @@ a bank clock pin.
 Sign-off groups
 ---------------
 
-=====  =================================  ======================================
+=====  =================================  ==========================================
 Level  Group                              Result
-=====  =================================  ======================================
+=====  =================================  ==========================================
 bank   placement, structure, equiv, rtl   PASS, no item listed for the spares
 bank   slack, electrical, clocks          PASS, 54, 19 and 15 items
 slice  placement, structure, equiv, rtl   PASS, no item listed for the spares
 slice  slack, electrical, clocks          PASS, 66, 19 and 24 items
-=====  =================================  ======================================
+bank   crossings, grid, routing, LVS      PASS, antenna N/A (the kit has no rules)
+bank   DRC                                PASS, only rules that stock blocks break
+slice  crossings, grid, routing, LVS      PASS, antenna N/A (the kit has no rules)
+slice  DRC                                PASS, only rules that stock blocks break
+=====  =================================  ==========================================
 
 Equivalence and the RTL check accepted the spare flops, which only feed scan
 inputs, with the existing scan entry that holds ``scan_enable`` at 0. The
@@ -137,6 +141,9 @@ Check                                  Result
 ``make flat-timing``                   FAIL, 4 of 6 sessions passed, bank SE output budget missed in func and bist at SS
 =====================================  =================================================================================
 
-Not run: the other sign-off groups (DRC, LVS, routing, antennas, power, IR
-drop and the rest), the four-state simulation, which reads the RTL alone, and
-CI.
+Not run: the remaining sign-off groups (the bench, coverage and mutants,
+gate simulation, power, IR drop, macros, corners, parasitics, frozen, goals
+and the record), the four-state simulation, which reads the RTL alone, and CI
+as a whole. Of CI's flow part, the placement checks and their broken copy, the
+early run on the placed bank and the bank's equivalence on its placed netlist
+were run and passed.
