@@ -13,7 +13,7 @@ the SS corner, with 22 SRAM macros, memory BIST and scan.
 The ports, message formats, registers and the outcome of every meeting of
 requests are given in the interface specification (Snoop filter slice
 interfaces). This document gives the function, the micro-architecture, the
-clocking, the test structures, the floorplan and the budgets.
+clocking, the test structures, the floorplan, the budgets and the power goals.
 
 Addresses and array contents
 ----------------------------
@@ -319,9 +319,9 @@ Counts are synthesized cells, without the 22 macros, the scan swap, the clock
 tree or repair. The first synthesis (``0780ea5``) counted 14,011 cells a bank
 and 7,230 at the top. The sign-off command counts logic cells a little
 differently, 13,994 a bank and 7,236 at the top, 63,212 over both levels
-(sign-off, full run of commit ``89e3c5a``). The bank's outline follows from its
-measured area (Outline rule), and the sign-off limits keep twice the estimate
-as the ceiling of each level.
+(sign-off, full run of commit ``89e3c5a``). The outlines were set from release
+1.0's measured bank area and are now fixed (Outline rule), and the sign-off
+limits keep twice the estimate as the ceiling of each level.
 
 Floorplan
 ---------
@@ -329,21 +329,23 @@ Floorplan
 Outline rule
 ~~~~~~~~~~~~
 
-The outline follows from the bank's measured area, and ``flow/outline.tcl``
-recomputes it on every run. The bank's core height is the macro height (84 um)
-plus a strip for the pins, rounded up to two rows. Its width makes the
-synthesized cells, taps and macros fill 51.5% of the core, because the clock
-tree and the hold buffers add about 2.5 points, so the routed bank fills the
-specification's 54%. The slice is a 3:2 rectangle built around
-two rows of banks and the TSV field between them:
+The outlines of both levels are release 1.0's figures. They stand as numbers
+in each level's floorplan settings, and the floorplan check holds every placed
+and routed layout to them, so the outline no longer follows the synthesized
+area. The figures were computed once, from release 1.0's synthesized bank, by
+the outline rule of that release:
 
-* slice height H = 2h + f + 2 + 24, with h the bank's height, f the field's
-  height, 2 um for the keep-out above and below the field and two 12 um
-  channels
-* slice width W = 1.5 H = 2w + 12 plus the edge margins, with w the bank's
-  width
-* field area g f = 0.1 W H, centred on the horizontal midline, 60% of the way
-  east
+* The bank's core height is the macro height (84 um) plus a strip for the
+  pins, rounded up to two rows. Its width makes the synthesized cells, taps and
+  macros fill 51.5% of the core, because the clock tree and the hold buffers
+  add about 2.5 points and the routed bank then fills 54%.
+* The slice is a 3:2 rectangle around two rows of banks and the TSV field
+  between them, with height H = 2h + f + 2 + 24 and width W = 1.5 H = 2w + 12
+  plus the edge margins. Here h and w are the bank's height and width, f the
+  field's height, 2 um the keep-out above and below the field, and 24 um the
+  two channels.
+* The field's area g f is 0.1 W H, centred on the horizontal midline 60% of
+  the way east.
 
 The TSV field and a 1 um keep-out around it hold no cells and no M1 to M7
 routing. They are drawn as a hard placement blockage and as routing
@@ -351,20 +353,42 @@ blockages on M1 to M7. Only the M8 and M9 power straps cross the field, which
 follows the keep-out practice of stacked designs (Design and Analysis of 3D-MAPS,
 section on the TSV and bond-pad design).
 
-The figures below are from the full run of commit ``89e3c5a`` (the run records
-give the rest).
+The fixed figures are given below in um, with each box as its lower left and
+upper right corners.
 
-========================  ============================
-Figure                    Value
-========================  ============================
-bank die                  184.896 x 89.640 um
-bank utilization, placed  52.6%
-bank utilization, routed  54.1%
-slice die                 382.320 x 254.880 um (1.500)
-TSV field                 196.560 x 49.600 um, 10.00%
-channels                  12.000 um
-hub                       130.112 x 75.600 um
-========================  ============================
+=============================  ===================================================
+Figure                         Value
+=============================  ===================================================
+bank die                       (0, 0) to (184.896, 89.640)
+bank core                      (0.432, 0.540) to (184.464, 89.100)
+bank signal pins, south edge   x = 47.004 to 126.396
+slice die and core             (0, 0) to (382.320, 254.880), aspect 1.500
+bank NW origin                 (0.240, 165.240), R0
+bank NE origin                 (197.136, 165.240), R0
+bank SW origin                 (0.240, 0), MX
+bank SE origin                 (197.136, 0), MX
+channels                       12.000 between the bank columns and beside the field
+TSV field                      (131.112, 102.640) to (327.672, 152.240),
+                               196.560 x 49.600, 10.00% of the slice
+keep-out                       1.0 around the field, (130.112, 101.640) to
+                               (328.672, 153.240)
+hub                            (0, 89.640) to (130.112, 165.240), 130.112 x 75.600
+west pins                      y = 90.640 to 164.240
+north pins                     x = 1.240 to 129.112
+south pins                     x = 1.240 to 184.136
+=============================  ===================================================
+
+The pin extents leave out ``clk``, whose place is set for the clock tree, and
+the bank's scan pins, which the floorplan puts at fixed places, one pair a
+chain.
+
+A change in the cell count, for power or for any other reason, now moves the
+utilization and not the outline, because the locked ``die_area_um2`` goals
+leave no room for a larger die. The floorplan check holds the bank's
+utilization, spare cells included, to 54 +/- 2% of the core. The fixed outline
+record measured 52.4% on the placed bank, as in release 1.0, which is only 0.4
+points above the lower end of that band, so a change that removes cells has
+little room. The routed bank without its fill came to 54.1% of the core.
 
 Bank
 ~~~~
@@ -618,113 +642,103 @@ polarity, and a four-state simulation in which no control output is unknown
 after reset. The protocol models are described in their own chapter (Protocol
 models).
 
+Power on the workload
+---------------------
+
+The figure of record is the sign-off command's ``power_mw`` of each level, on
+the activity of the testbench's workload run at the typical corner. The slice's
+figure counts every bank copy at the bank's own ``power_mw``. The macros'
+Liberty models are abstract and charge their clock energy at every edge, and
+the limits add a stated estimate for each macro (3.0 mW a ``fakeram_256x128``,
+1.2 mW a ``fakeram7_256x32``, 2.5 mW a ``fakeregfile_128x64``), so a bank
+carries 13.2 mW of stated power and the slice 57.8 mW.
+
+Release 1.1 breaks down as follows (run record Release 1.1 baseline: power and
+clock trees). The slice column holds the top's own lines, and its stated line
+holds the four banks at 27.518 mW each and the two queue macros. Each sum
+agrees with ``power_mw`` to better than the breakdown's 0.5% tolerance.
+
+===================================  ==========  ===========
+Line                                 Bank (mW)   Slice (mW)
+===================================  ==========  ===========
+clock tree buffers and clock gates   0.601       0.949
+register clock pins                  0.693       0.931
+registers, other power               0.106       0.146
+combinational logic                  0.763       0.787
+macros, stated estimates             13.200      115.073
+macros, Liberty, clock pins          11.437      9.150
+macros, Liberty, other pins          0.059       0.009
+leakage, cells and macros            0.660       0.287
+``power_mw``                         27.518      127.332
+===================================  ==========  ===========
+
+Goals
+~~~~~
+
+Release 2.0 must bring ``power_mw`` less the stated macro power at least 10%
+below the same figure of revision 1.1 at each level. The exact bounds are
+rounded down to the goals, which stand on ``power_mw`` in each level's sign-off
+configuration. All figures are in mW.
+
+=====  ============  ======  =========  =========  ===========  =====
+Level  Revision 1.1  Stated  Reducible  90% of it  Exact bound  Goal
+=====  ============  ======  =========  =========  ===========  =====
+bank   27.52         13.2    14.32      12.89      26.09        26.0
+slice  127.33        57.8    69.53      62.58      120.38       120.3
+=====  ============  ======  =========  =========  ===========  =====
+
+No limit or margin is given away for power. The timing limits, the hold margin,
+the port budgets and the SLVT share are those of release 1.0.
+
+Levers
+~~~~~~
+
+Each lever is taken for the line of the breakdown that it answers.
+
+* The macros' Liberty clock pins are the largest reducible line, 11.44 mW a
+  bank and 9.15 mW at the top, because every macro clock ran free. The macro
+  clock gates (Clocks, resets and modes) answer it. A bank macro is accessed in
+  42.7% of the workload's cycles and a queue macro in 6.5%, so the gates leave
+  a macro about that share of its clock power. With the gates the macro clock
+  gating record measured 20.90 mW for the bank and 92.07 mW for the slice, so
+  both goals are met by this lever alone.
+* The clock tree and the register clock pins take 1.29 mW a bank, less than
+  the bank's 1.43 mW cut even if both were removed. The shorter clock tree of
+  release 2.0 is therefore taken for its insertion delay and not for power.
+* Smaller cells, which act on combinational logic (0.76 mW a bank), and a
+  threshold change, which acts on cell leakage (0.089 mW over both levels),
+  were not needed.
+
 Revision 1.1
 ------------
 
-Revision 1.1 adds one register, STALL_COUNT at 0x028, which counts the edges
-at which the home node offers a request that the slice does not take, and sets
-the ID to 0x5346_0101. The interface specification gives the register. Release
-1.0 is signed off and its views are out, so the change is made by a functional
-ECO on release 1.0's routed slice, and the bank does not change.
+Revision 1.1 added the STALL_COUNT register at 0x028, which counts the edges
+at which the home node offers a request that the slice does not take, and set
+the ID to 0x5346_0101. The interface specification gives the register and its
+behaviour. Release 1.0 had been signed off and handed off, so the change was
+made by a functional ECO on release 1.0's routed slice, and the bank was left
+as it was. The RTL and testbench changes were patches applied to a copy of the
+release sources, an ECO stage added the new cells to the routed database with
+every released cell locked, and the ECO had its own sign-off configuration,
+which kept release 1.0's ports, pins, outline, placement and clock tree under
+a frozen table.
 
-On the APB side, word 10 joins the forwarded ``clk`` registers as select 7,
-and bit 0 of the ID constant changes. On the ``clk`` side, a stall flop takes
-``hn_req_valid`` and the inverse of the ingress's ready register, a 32-bit
-counter adds the stall flop, and the read mux of the main-clock registers gets
-an input for select 7. The stall flop and the counter are reset by the
-synchronized ``rst_n``. No port, bank port or macro changes.
+That build, with its patches, its ECO stage and its sign-off, is kept at commit
+``b5c035c``, the last commit that holds it. You build releases 1.0 and 1.1
+there from a clean clone::
 
-Sources and reference
-~~~~~~~~~~~~~~~~~~~~~
+    git checkout b5c035c
+    make signoff
+    make handoff
 
-The RTL, constraints and layout scripts of release 1.0 stay as they are, so
-that ``make`` rebuilds release 1.0's databases byte for byte. The RTL change
-and the testbench change are patches in ``eco/``, which ``make eco1-tree``
-applies to a copy of the release sources in ``build/eco1``. The patched copy is
-synthesized with the release's script, and that netlist is the reference of
-the ECO's equivalence check.
+``make signoff`` there rebuilds release 1.0 at both levels and signs it off,
+then builds the ECO on release 1.0's routed slice and signs it off. ``make
+handoff`` writes revision 1.1's slice views beside release 1.0's views of both
+levels.
 
-The patch
-~~~~~~~~~
-
-No tool computes a functional patch, so ``make eco1-patch`` finds it by
-simulating the release's and the patched synthesized netlists together. Every
-register output, block output and input port gets the same random values in
-both, 262,144 patterns in eight groups in which a value is 1 with a
-probability from 3% to 97%, so that wide ANDs such as the carry into the top
-of the counter take both values. A register, block input or output port whose
-input has another signature in the patched netlist has changed. Its new input
-cone is copied gate by gate until it meets a net of the release netlist with
-the same signature, or its complement, that the routed layout still holds. A
-net that stays constant over every pattern is reused only where it is tied.
-Equal signatures are a hint and not a proof: the sign-off command's
-equivalence check proves the patched layout against the patched netlist.
-
-The patch changes the inputs of 72 registers: the 32 bits of the APB read
-data, the APB slave's ready, error, select, write, start and waiting
-registers, and the 32 bits of the main-clock registers' response data. It adds
-the 33 new registers and 309 gates. The patched synthesis builds the read mux
-and the APB decode anew, so few of their inner nets match the release's, and
-the ECO replaces those cones instead of adding a mux input to them.
-
-The ECO stage
-~~~~~~~~~~~~~
-
-``make eco1`` runs the stage on release 1.0's routed slice, with the release
-bank's views. It finds every object by name, master or place.
-
-* Add the new registers as scan flops and the new gates, connect them, move
-  the changed registers' inputs onto their new cones, and remove the cells
-  that lost their last load with those inputs.
-* Aim each new cell at the mean of the pins that it connects to, and the stall
-  flop at the ingress's ready register, since it takes a port input and must
-  keep its clock arrival near that of the other port registers.
-* Remove the decap and filler cells in a window around the targets, starting
-  1.5 um around each and growing by 1 um until the window holds twice the new
-  cells' area. Every released cell is locked while the new cells are
-  legalized into the window.
-* Hang the stall flop on the ready register's clock leaf, and each counter
-  flop on the leaf of the nearest flop whose clock comes from ``clk`` through
-  buffers alone, never an ``apb_pclk`` leaf or a gated one, with at most 8 new
-  flops a leaf. Each new flop takes its scan enable from the same flop.
-* Stitch the 33 new flops into chain 2, after the flop of that chain nearest
-  to them.
-* Buffer the new nets of more than 8 loads, which the copied cones carry from
-  the netlist before placement, size up new drivers whose loads see an edge
-  slower than 200 ps, and size new cells on the worst path until every new
-  endpoint has 20 ps of setup slack at SS on global routes. Hold is repaired
-  at FF with the flow's 20 ps margin, by a buffer ahead of each new endpoint
-  that misses it. A repair of the whole design is not used, because it would
-  rework released nets on estimated wires.
-* Route the touched nets in detail, refill the window with plain fillers,
-  extract and time the layout, and write the database, its DEF and netlist.
-  The incremental global routes remove the wires of every net whose pins
-  change, and the router may also move neighbouring nets and clock trunks.
-
-``make eco1-gds`` merges the GDS with the release bank's, and the views are
-made as for the release.
-
-The new flops make chain 2 948 flops long with no bank bypassed and 758 with
-any one bank bypassed, and it gives out true data in every bypass setting,
-where it gave out inverted data before (915 and 725 flops). Every other chain
-is as in release 1.0.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-The ECO has its own sign-off configuration, ``snoop_slice_eco1``, which
-includes the slice's locked limits unchanged, names the patched copy as its
-design and its synthesized netlist as the equivalence reference, and takes the
-release 1.0 bank views. Its frozen table starts from release 1.0's final slice
-layout and keeps the ports, pins, pin order, outline, placement and clock
-tree. The exceptions are the 33 new flops, which are new sinks of the clock
-tree, and the cells of the old cones that the ECO removes, which the placement
-check counts as removed. Its own goals bound the cells added and removed and
-the nets rerouted at the trial ECO's figures plus 10% (362 cells added, 184
-removed and 978 nets rerouted in the trial). The router also moves
-neighbouring nets and clock trunks, so the nets rerouted are more than the
-nets that the ECO touched.
-Flat timing with the release bank, the four-state simulation of the patched
-RTL, the scan shift simulation through every chain with each bank bypassed,
-and the target checks run on the ECO's layout as on release 1.0's.
-
+Since release 2.0 the RTL and the testbench hold the change, and both levels
+are built from them. The stall flop and the counter are
+ordinary registers of the top, so they are placed, clocked and stitched with
+the rest, and the chain lengths of release 2.0 are given in the integration
+notes. The ID stays 0x5346_0101, because it names the register interface,
+which release 2.0 does not change. The hand-off manifest names the release.
