@@ -401,3 +401,130 @@ specification) was reviewed in the same way before the ECO was built.
        nets and clock trunks may be rerouted.
      - ``goals`` of the sign-off of revision 1.1
 
+
+Review of release 2.0
+---------------------
+
+Release 2.0 re-implements both levels with revision 1.1's function, the macro
+clock gates, a designed clock tree, a fixed outline and spare cells. Its plan
+was given, with the requirements and release 1.1's documents, scripts,
+constraints and run records, to two reviewers who had no part in it. The table
+names the check that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The farthest sinks of NE and SE (tag 1's clock pins, 88 um up the
+       macro) are about 491 um of route from the slice's ``clk`` pin wherever
+       the bank pin lies, because moving the pin west shortens the top's
+       branch by what it adds inside the bank. At the 0.83 ps/um that the
+       documents assumed, the wire alone takes 407 ps, so a 370 ps target
+       split as 150 ps in the bank and 220 ps at the top fails at both
+       levels. The top's share had also been taken as the difference of two
+       analyses.
+     - The bank's ``clk`` pin is placed by script for the shortest route from
+       the slice's ``clk`` pin to the farthest NE and SE sinks, and the bank
+       gets its own trunk on M5 and M6. The trunk's delay per um was measured
+       before the rest of the tree was built on it. The slice's target is a
+       mean register arrival of at most 390 ps at SS, for the top and for
+       every bank copy, and the bank's own insertion follows from the pin and
+       is reported.
+     - trunk trials at the clock tree stage (delay per um of routed buffer
+       chains at SS), the bank's floorplan log of every pin candidate and the chosen
+       place, flat timing's ``clock_insertion`` check in ``make flat-timing``
+       (part of the own checks of ``make signoff``), which its self-test
+       fails at 100 ps
+   * - P2
+     - high
+     - A designed trunk survives the tree builder only if the builder gets the
+       tap nets, and each tap is then built alone, so gated branches are not
+       balanced. The hub lies within about 130 um of the pin, so its
+       registers would be clocked 87 to 163 ps before those of NE and SE,
+       against the 10 ps that flat timing allows, and the bank's gated input
+       register can fall far outside the port-register limit.
+     - The hub's two feeds get delay stages set from the bank views' mean
+       register latency, with the buffer count that leaves the smaller gap at
+       the worse of SS and FF. Every tap and gated
+       net goes to the builder, each gate beside its tap. The four branches to
+       the bank pins are matched in length on M6 and M7 under one wire rule.
+       On the global routes, ahead of setup and hold repair, a correction
+       measures the four bank pins and the hub's gap and resizes the branches
+       or changes the hub's delay stages.
+     - flat timing's ``clock_balance`` check (10 ps) in every mode at SS and
+       FF, the sign-off ``clocks`` check of each level (port registers near
+       the mean), the trunk reports of the clock tree stage and the route
+       stage, which give the hub's and each copy's mean register arrival
+   * - P3
+     - high
+     - The outline script recomputed both outlines from the synthesized area,
+       one 0.432 um bank column for about 19.7 um2 of cells. A power change
+       that adds about 200 gates widens the bank to 16,612.8 um2 and the slice
+       to 97,873 um2 and fails both locked area goals. One that removes as
+       many narrows the bank and moves the TSV field off its fixed box, which
+       no check caught.
+     - The outlines, bank origins, field, hub and pin extents are fixed at
+       release 1.0's figures in the floorplan settings (specification, Outline
+       rule). A change in the cell count moves only the utilization, which the
+       floorplan check holds to 54 +/- 2% in the bank.
+     - floorplan check, items ``outline/die``, ``outline/core``,
+       ``outline/pins/EDGE``, ``outline/origin/BANK``, ``outline/field``,
+       ``outline/hub`` and ``utilization`` (the bank in CI, both levels in
+       ``make check-floorplan``). ``make check-floorplan-fails`` reports a
+       wider die at both levels, a bank pin and a west pin outside their
+       extents, a moved NE bank and a moved field blockage (spare cells
+       record). The core, hub and utilization items have no planted fault.
+   * - P4
+     - medium
+     - The locked proof of STALL_COUNT reads only the synchronizer and
+       ``slice_registers.v``. Gating STALL_COUNT, QRY_COUNT or BINV_COUNT adds
+       a ``clock_gate`` instance that the proof cannot resolve, so ``make
+       proofs`` fails in CI on every landing. Other proofs expose internal
+       names and apply a mutant patch to ``slice_arbiter.v``.
+     - Power changes stay out of ``slice_registers.v`` and
+       ``slice_arbiter.v`` and keep every name that a locked proof exposes.
+       The macro clock gates change only the memory wrappers, the two levels'
+       top modules and the back-invalidate queue, so neither file has changed
+       since revision 1.1's function was taken into the RTL.
+     - ``make proofs`` in CI, 6 of 6 with the macro clock gates (macro clock
+       gating record)
+   * - P5
+     - medium
+     - Every flop resets synchronously, and the existing gates clock only
+       registers without reset. A new gate on a pending entry's state,
+       enabled by its events alone, stays closed while ``rst_n`` is asserted
+       mid-traffic. The entry keeps waiting for acknowledgements of the old
+       generation, which are dropped, and the first request to its set after
+       the reset waits forever.
+     - Every new enable of a register with reset has the synchronized reset
+       ORed in (specification, Clocks, resets and modes). The macro clock
+       gates carry no reset term, because the macros have no reset, and
+       release 2.0 adds no gate on a register.
+     - bench ``reset,first_grant`` (``rst_n`` alone in mid-traffic) and
+       ``registers,apb_reset,stall_count``, ``make four-state``, all run with
+       the macro clock gates (macro clock gating record)
+   * - P6
+     - low
+     - Spare cells spread over the whole band put about half of the top's
+       spare flops where the only clock is the branch to NE and SE. They break
+       the matched load of the four branches, take repeater sites in the
+       channels and stand 150 to 250 um from the logic that they would fix.
+     - The top's spare cells stand in the hub only, with their flops on
+       ungated hub leaves, and no other sink hangs on a branch to a bank.
+     - floorplan check, item ``spares/inside`` at both levels, which ``make
+       check-floorplan-fails`` fails on a spare cell moved out of its region.
+       The spare cells record traced every spare flop to the port through
+       tree buffers alone, with no leaf of a top spare flop driving a bank
+       clock pin.
+
+The reviewers found sound the arithmetic of the power goals (exact bounds
+26.09 and 120.38 mW, rounded down), the chain lengths with the spare flops
+against the limit of 1,500 flops, and spare cells with tied inputs and open
+outputs under the sign-off command's checks.
