@@ -6,7 +6,7 @@ home-node slice between the home-node pipeline on its west edge and the mesh
 stop on its north edge. It holds four copies of the bank partition
 (``snoop_bank``), the top's logic and two queue macros, and it is signed off at
 its own level. You place it, connect its pins and supply straps, run its BIST
-and scan, and time it in the chip with the views listed at the end. Every figure
+and scan, and time it in the chip with the hand-off views. Every figure
 below names the run or commit it comes from. The ports, messages and registers
 are specified in Snoop filter slice interfaces, and the budgets are derived in
 the Snoop filter slice specification.
@@ -95,31 +95,20 @@ shift. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both enter
 on their own pins and need no phase relation to your clocks beyond the port
 budgets below.
 
+Clock insertion
+---------------
+
 The insertion delay is the mean clock arrival at the registers, counted from
-the level's ``clk`` pin. The bank's figure is its own, from its ``clk`` pin. The
-slice's figure includes the top's tree to the banks. Every row below is from
-the full run of commit ``89e3c5a``. The figures of one level differ between
-analyses, by up to 24.3 ps at the slice, so compare figures of one analysis
-only.
+the level's ``clk`` pin. The bank's figure is its own, from its ``clk`` pin,
+and the slice's includes the top's trunk to the banks. The slice's tree is
+built so that every bank copy's registers are clocked together with the top's,
+and flat timing allows 10 ps between each copy's mean and the top's at both
+corners. At SS the mean register arrival at the slice, of the top's registers
+and of every copy's, is at most 390 ps. The figures of one level differ between
+analyses (sign-off, the views' clock latency file and flat timing), so you
+should compare figures of one analysis only.
 
-===============================  ==========  ==========  ======================================
-Registers                        SS          FF          Analysis
-===============================  ==========  ==========  ======================================
-bank, from its own ``clk`` pin   190.4 ps    109.3 ps    sign-off of the bank
-bank, from its own ``clk`` pin   176.2 ps    103.1 ps    the bank's views, clock latency file
-slice, the top's registers       455.1 ps    276.1 ps    sign-off of the slice
-slice, the top's registers       430.8 ps    260.5 ps    the slice's views, clock latency file
-slice, the top's registers       455.0 ps    276.1 ps    flat timing, func mode
-slice, the banks' registers      448.8 to    268.4 to    flat timing, func mode
-                                 458.2 ps    278.1 ps
-===============================  ==========  ==========  ======================================
-
-The slice's clock tree is built so that the banks' registers, at the mean
-latency of the bank's views at SS, are clocked together with the top's. In the
-flat design, in the func mode, the banks' mean arrivals lie within 6.2 ps of
-the top's at SS and 7.7 ps at FF. The largest difference at both corners is
-that of bank NE, whose registers are clocked earlier than the top's. Flat
-timing allows 10 ps. The port budgets of the bank allow for the SS figure.
+Release 2.0's release run gives the insertion of each level at SS and FF.
 
 Port budgets
 ------------
@@ -317,13 +306,15 @@ them and its output to the nets of the change, and route those nets.
 ``LEVEL_spares.txt`` in the hand-off lists every spare cell with its group,
 kind, cell, place and orientation, taken from the final DEF.
 
-Views
------
+Hand-off views
+--------------
 
-``make handoff`` builds the views of both levels from their routed databases
-into one folder a level, with a manifest that gives each file's SHA-256 and
-the commit it was built at. The slice's views are what you integrate, and the
-bank's serve a check of the slice in context.
+``make handoff`` builds the views of release 2.0 from the routed databases of
+both levels into ``build/handoff/snoop_bank`` and ``build/handoff/snoop_slice``.
+Each folder has a manifest whose first line names the level and revision 2.0,
+and which gives each file's SHA-256 and the commit it was built at. The slice's
+views are what you integrate, and the bank's serve a check of the slice in
+context.
 
 ====================================  ============================================================================
 File                                  Contents
@@ -360,17 +351,21 @@ slack than the project's constraints at the bank's ports and up to 58.0 ps less
 at the slice's, and the slice's worst setup slack at SS read +27.2 ps against
 +60.9 ps.
 
-Revision 1.1
-------------
+Releases 1.0 and 1.1
+--------------------
 
-Revision 1.1 of the slice differs from release 1.0 in the ID register
+Revision 1.1 of the slice differed from release 1.0 in the ID register
 (0x5346_0101), the STALL_COUNT register at 0x028 (Snoop filter slice
-interfaces, STALL_COUNT) and chain 2 (Scan above). Its ports, pins, outline,
-bank views and port budgets are those of release 1.0, so you integrate it in
-the same place with the same bank views. ``make handoff`` writes its slice
-views into ``build/handoff/snoop_slice_rev1.1``, whose manifest names the
-revision and the commit, beside the release 1.0 folders of both levels. The
-bank's views are release 1.0's in both revisions.
+interfaces, STALL_COUNT) and chain 2 (Scan above). It was an ECO on release
+1.0's routed slice, with release 1.0's ports, pins, outline, bank views and
+port budgets. Release 2.0 holds the same function, with both levels built anew,
+so you take its bank views together with its slice views and do not mix them
+with those of an earlier release.
+
+The views of releases 1.0 and 1.1 are built at commit ``b5c035c``, where
+``make handoff`` writes release 1.0's folders of both levels and revision
+1.1's slice views into ``build/handoff/snoop_slice_rev1.1``, whose manifest
+names the revision and the commit. The bank's views are release 1.0's in both.
 
 Estimates
 ----------
