@@ -100,10 +100,15 @@ foreach row {north south} {
     puts [format "Branch to %s/clk at (%.1f, %.1f) from the split at (%.1f, %.1f)" $bank $x $y $split_x $channel_y]
   }
   lappend matched_nets $branch_nets
+
+  # A third branch from each split point feeds the hub, the north one its free registers and the south one its
+  # clock gates, so that the hub's clock shares the banks' trunk and wire up to the split
+  set hub_branch_nets($row) [trunk_buffer clk_trunk_${row}_hub $trunk_branch_buffer $split_x \
+    [expr {$row eq "north" ? $channel_y - $trunk_branch_offset : $channel_y + $trunk_branch_offset}] $split_net]
 }
 
-# Hub tap at the centre of the hub's sinks, with the clock gates beside it. The gates have a feed of their own from
-# the root, so that the delay stage can clock the registers behind them with the others.
+# Hub tap at the centre of the hub's sinks, with the clock gates beside it. The gates have a feed of their own, so
+# that the delay stage can clock the registers behind them with the others.
 set sum_x 0.0
 set sum_y 0.0
 foreach iterm $hub_pins {
@@ -113,10 +118,10 @@ foreach iterm $hub_pins {
 }
 set hub_x [microns [expr {$sum_x / [llength $hub_pins]}]]
 set hub_y [microns [expr {$sum_y / [llength $hub_pins]}]]
-set hub_feed [trunk_buffer clk_trunk_hub $trunk_buffer [expr {$port_x + 2.0}] $port_y $root_net]
+set hub_feed [trunk_buffer clk_trunk_hub $trunk_buffer [expr {$hub_x - 2.0}] $hub_y $hub_branch_nets(north)]
 set hub_net [trunk_buffer clk_trunk_hub_tap $trunk_buffer $hub_x $hub_y $hub_feed]
 move_sinks $hub_pins $hub_net
-set gate_feed [trunk_buffer clk_trunk_gates $trunk_buffer [expr {$port_x + 2.0}] [expr {$port_y + 1.0}] $root_net]
+set gate_feed [trunk_buffer clk_trunk_gates $trunk_buffer [expr {$hub_x - 2.0}] [expr {$hub_y + 1.0}] $hub_branch_nets(south)]
 set gate_net [trunk_buffer clk_trunk_gates_tap $trunk_buffer $hub_x [expr {$hub_y + 1.0}] $gate_feed]
 move_sinks $gate_pins $gate_net
 set gated_nets {}
