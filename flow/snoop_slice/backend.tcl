@@ -315,17 +315,17 @@ proc registers_below {net_name through_gates} {
   return $found
 }
 
-# Delay of one hub delay buffer at the setup corner, from the arrivals at its pins
+# Delay of one hub delay buffer at a corner, from the arrivals at the pins of the first that the hub has
 proc hub_delay_step {feed_cell corner} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${feed_cell}_delay_* [$inst getName]]} {
+    if {[string match clk_trunk_*_delay_* [$inst getName]]} {
       set cell [get_cells [$inst getName]]
       lassign [clock_arrival_at [get_pins -of_objects $cell -filter "direction == input"] $corner] early_in late_in
       lassign [clock_arrival_at [get_pins -of_objects $cell -filter "direction == output"] $corner] early_out late_out
       return [expr {($early_out + $late_out - $early_in - $late_in) / 2}]
     }
   }
-  error "$feed_cell has no delay buffers to measure"
+  error "the hub has no delay buffers to measure"
 }
 
 # Correct the trunk once on the global routes, ahead of repair: size the bank branches' last buffers where the four
