@@ -179,6 +179,26 @@ decided something is linked from its row.
      - none
      - 0
      - not recorded
+   * - `spare cells <2026-12-21_spare_cells.rst>`__
+     - ``cdfacff``
+     - bank
+     - GDS, views, sign-off groups
+     - +52.7
+     - 0
+     - +12.3 (FF)
+     - none left
+     - 0 (router)
+     - 2,805
+   * - `spare cells <2026-12-21_spare_cells.rst>`__
+     - ``cdfacff``
+     - slice
+     - GDS, views, sign-off groups
+     - +49.9
+     - 0
+     - +11.8 (FF)
+     - none left
+     - 0 (router)
+     - 2,107
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -203,3 +223,6 @@ describes its clock trees (``make clock-report``), on a copy of the build of
 The `macro clock gating record <2026-12-21_macro_clock_gating.rst>`__ gives
 the power of both levels before and after the macro clocks were gated, with
 the function checks and the setup slack of the new enables.
+The `spare cells run <2026-12-21_spare_cells.rst>`__ built both levels with
+the spare cells of release 2.0 and judged them by the sign-off groups that
+spare cells can upset, not by a whole sign-off run.
