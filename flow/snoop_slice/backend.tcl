@@ -229,13 +229,15 @@ proc tune_hub_feed {feed_cell pins label} {
     $best $setup_step $setup_corner $hold_step $hold_corner $setup_gap $hold_gap]
 }
 
-# Set the hub's delay stages, one for the free registers and one for those behind the clock gates
+# Set the hub's delay stages: the gates' feed only where the registers behind the gates are clocked before the
+# banks', then the free registers' feed against the mean of all the hub's registers, which the flat timing holds
+# to the banks' means
 proc finish_clock_trunk {} {
   set ::clock_tree_built 1
   estimate_parasitics -placement
   report_trunk_means "Trunk before the delay stage"
-  tune_hub_feed clk_trunk_hub $::hub_free_registers "Free registers'"
   tune_hub_feed clk_trunk_gates $::hub_gated_registers "Gated registers'"
+  tune_hub_feed clk_trunk_hub [concat $::hub_free_registers $::hub_gated_registers] "Hub registers'"
   detailed_placement
   apply_clock_trunk_rules
   report_trunk_means "Trunk with the delay stage"
@@ -384,16 +386,20 @@ proc correct_clock_trunk {} {
   }
 
   # Set the delay stages again on the routes
-  foreach {feed_cell tap gates label} {clk_trunk_hub clk_trunk_hub_tap_net 0 "Free registers'"
-      clk_trunk_gates clk_trunk_gates_tap_net 1 "Gated registers'"} {
-    set pins [registers_below $tap $gates]
+  set gated [registers_below clk_trunk_gates_tap_net 1]
+  set all [concat $gated [registers_below clk_trunk_hub_tap_net 0]]
+  foreach {feed_cell pins label} [list clk_trunk_gates $gated "Gated registers'" clk_trunk_hub $all "Hub registers'"] {
     estimate_parasitics -global_routing
     lassign [hub_gaps $pins] setup_gap hold_gap
     set setup_step [hub_delay_step $feed_cell $setup_corner]
     set hold_step [hub_delay_step $feed_cell $hold_corner]
     set change 0
     set best [expr {max(abs($setup_gap), abs($hold_gap))}]
-    foreach count {-2 -1 1 2} {
+    set counts [expr {$feed_cell eq "clk_trunk_gates" ? {1 2} : {-2 -1 1 2}}]
+    if {$feed_cell eq "clk_trunk_gates" && $setup_gap <= 0} {
+      set counts {}
+    }
+    foreach count $counts {
       set worst [expr {max(abs($setup_gap - $count * $setup_step), abs($hold_gap - $count * $hold_step))}]
       if {$worst < $best - $::trunk_correction_gain} {
         set change $count
