@@ -75,8 +75,9 @@ ci-function-bank:
 	signoff run signoff/snoop_bank.toml -j $(CI_BANK_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/bank_function
 
-# Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL
-ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank
+# Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL, then the
+# slice's placement against the bank's abstract and the floorplan check of both levels with its broken copies
+ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank check-floorplan-slice check-floorplan-fails
 	$(MAKE) --no-print-directory equivalence-bank EQUIV_NETLIST=$(BUILD)/snoop_bank/place.v EQUIV_SCAN=1
 	$(ci_mark)
 
