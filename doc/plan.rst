@@ -252,6 +252,73 @@ has a reset must have the synchronized reset ORed into its enable, because
 every flop resets synchronously and a gate held closed during reset would keep
 the old state.
 
+Clock tree
+~~~~~~~~~~
+
+Both levels build their own clock trunk by script ahead of the tree builder,
+which then builds only the leaves below the trunk's taps. The registers of the
+top and of every bank copy must be clocked, on average, at most 390 ps after
+the slice's ``clk`` pin at SS, every copy's mean within 10 ps of the top's at
+SS and at FF, and the registers on port paths within the sign-off clocks
+check's limit of their level's mean (5% of the period, 58.8 ps). Release 1.1
+clocked the slice's registers 455 ps after the pin, with both trees built by
+the tree builder from its defaults.
+
+The farthest sinks of NE and SE, the clock pins of tag 1 about 88 um up the
+macro, are about 491 um of route from the slice's ``clk`` pin wherever the
+bank's pin stands, because the field blocks M1 to M7 and the route runs through
+the hub and the channels. A trunk of BUFx12f buffers every 80 um, routed at
+double spacing, gave 0.45 ps/um at SS in the bank's clock tree trials (0.40 to
+0.52 ps/um for the other spacings and sizes tried), so about 220 ps of the 390
+ps go to the trunk over the longest route, and the rest to the leaf levels and
+the clock gates. The top's share is its arrival at the bank clock pins and the
+bank's share is its own mean register latency, which the bank's views give the
+top. The release run gives both (Clock insertion in the integration notes).
+
+Every trunk wire routes at twice the layer's spacing and at the layer's own
+width. A wider rule was tried in the bank, but sign-off's extraction prices
+such a wire at the default width, so the levels would be clocked later at
+sign-off than they were balanced for.
+
+**Bank.** The script places the bank's ``clk`` pin on its pin edge where the
+route from the slice's ``clk`` pin to the farthest NE and SE sinks is
+shortest in total, and among equal totals where the route inside the bank to
+the farther logic column is shortest. Every position up to x = 91.6 um gives
+491.2 um, and past 92.5 um tag 0 becomes the farthest sink, so the pin stands
+at x = 91.6 um (release 1.0: 80.8 um, where the pin placer put it). A BUFx24
+root beside the pin drives three taps on M5 and M6, one over each logic column
+and one over the spine. Each clock gate stands beside the tap of its column,
+or beside the spine's tap where its registers spread over the bank, and the
+two row gates, which clock 544 registers each, take the pin's net ahead of the
+root so that their registers are not clocked late. The tree builder gets every
+tap net and every gated net.
+
+**Top.** The slice's ``clk`` pin is fixed on the west edge at y = 127.452 um,
+the hub's middle. A root buffer beside it drives one turn buffer for each bank
+row, 8 um west of the field's keep-out. Each turn buffer drives its row's
+split buffer in the channel between the field and the row, midway between the
+row's two bank clock pins, and the split buffer drives three branch buffers
+beside it: one to each bank clock pin and one back to the hub. The branches
+to the four bank pins have one length and one load, and all trunk nets route
+on M6 and M7. The north hub branch feeds the tap of the hub's free registers,
+queue macros and spare flops, and the south one feeds a buffer that drives the
+clock pin of every clock gate, with the gates moved beside the hub's tap. The
+hub's clock so shares the banks' trunk and wire up to the split points, and
+its delay falls from SS to FF about as the banks' does.
+
+The hub's registers are then clocked with the banks' registers by a delay
+stage, a chain of SLVT BUFx4f buffers ahead of the hub's tap, set at the clock
+tree stage from the bank views' mean register latency. The count is the one
+that leaves the smaller gap between the hub's mean and the copies' mean at the
+worse of SS and FF. The gates' feed gets a chain of its own only where the
+registers behind the gates are clocked before the banks'. After global
+routing, and ahead of setup and hold repair, the route stage measures the
+branches as ``make clock-branches`` does, sizes the branches' last buffers if
+the bank pins are more than 3 ps apart, and adds or takes out up to two delay
+buffers where that narrows the worse corner's gap by more than 2 ps. The
+report that follows the correction prices the changed nets without their
+routes, so it reads the hub later than the routed layout does.
+
 Test
 ----
 
