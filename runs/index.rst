@@ -199,6 +199,16 @@ decided something is linked from its row.
      - none left
      - 0 (router)
      - 2,107
+   * - `release 2.0 clock trials <2026-12-21_release_2.0_clock_trials.rst>`__
+     - working copies
+     - slice, trial H3
+     - flat timing, flow's extraction
+     - +36.8 (flat, func)
+     - 0
+     - +9.0 (flat, FF)
+     - none left
+     - 0 (router)
+     - not measured
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -226,3 +236,6 @@ the function checks and the setup slack of the new enables.
 The `spare cells run <2026-12-21_spare_cells.rst>`__ built both levels with
 the spare cells of release 2.0 and judged them by the sign-off groups that
 spare cells can upset, not by a whole sign-off run.
+The `release 2.0 clock trials <2026-12-21_release_2.0_clock_trials.rst>`__
+decided the designed clock trunks of both levels, with the trunk's delay per
+um, at the clock tree stage and through routing in working copies of the flow.
