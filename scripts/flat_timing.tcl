@@ -87,34 +87,8 @@ proc query_origin {} {
   return "$::env(FLAT_TOP_SDC) or a file that it sources"
 }
 
-foreach command $watched {
-  rename ::$command ::unwatched_$command
-  proc ::$command {args} [string map [list COMMAND $command] {
-    set found [::unwatched_COMMAND {*}$args]
-    if {[llength $found] == 0} {
-      set origin [query_origin]
-      if {![string match /opt/signoff/* $origin]} {
-        lappend ::unmatched "$origin: COMMAND $args"
-      }
-    }
-    return $found
-  }]
-}
-
-# Read the slice's constraints after the clock tree, as sign-off does
-progress "reading $::env(FLAT_TOP_SDC)"
-set ::clock_tree_built 1
-if {[catch {read_sdc $::env(FLAT_TOP_SDC)} error]} {
-  verdict constraints/read 0 "$::env(FLAT_TOP_SDC) stopped: $error"
-}
-set_propagated_clock [all_clocks]
-
-foreach command $watched {
-  rename ::$command {}
-  rename ::unwatched_$command ::$command
-}
-
-# Read the bank's own constraints of this mode
+# Read the bank's own constraints of this mode first, and hold every copy's inner pins, so that the slice's
+# constraints pick their reference registers among those that the mode clocks
 # They run in a separate interpreter that keeps their case analysis, derates on library cells, clock uncertainty and
 # port budgets. Any other command stops the read, so that nothing the bank was timed with is dropped unnoticed.
 # Clocks, drivers and loads come from the flat design.
@@ -321,6 +295,34 @@ foreach case $pin_cases {
     }
     set_case_analysis $value $pins
   }
+}
+
+# Watch the slice's queries
+foreach command $watched {
+  rename ::$command ::unwatched_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set found [::unwatched_COMMAND {*}$args]
+    if {[llength $found] == 0} {
+      set origin [query_origin]
+      if {![string match /opt/signoff/* $origin]} {
+        lappend ::unmatched "$origin: COMMAND $args"
+      }
+    }
+    return $found
+  }]
+}
+
+# Read the slice's constraints after the clock tree, as sign-off does
+progress "reading $::env(FLAT_TOP_SDC)"
+set ::clock_tree_built 1
+if {[catch {read_sdc $::env(FLAT_TOP_SDC)} error]} {
+  verdict constraints/read 0 "$::env(FLAT_TOP_SDC) stopped: $error"
+}
+set_propagated_clock [all_clocks]
+
+foreach command $watched {
+  rename ::$command {}
+  rename ::unwatched_$command ::$command
 }
 
 # Derate the bank's macros
