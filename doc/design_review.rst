@@ -437,11 +437,12 @@ names the check that covers each fix.
        mean register arrival of at most 390 ps at SS, for the top and for
        every bank copy, and the bank's own insertion follows from the pin and
        is reported.
-     - trunk trials at the clock tree stage (delay per um of routed buffer
-       chains at SS), the bank's floorplan log of every pin candidate and the chosen
-       place, flat timing's ``clock_insertion`` check in ``make flat-timing``
-       (part of the own checks of ``make signoff``), which its self-test
-       fails at 100 ps
+     - the trunk's delay per um and the bank's pin choice in the run record
+       Release 2.0 clock tree trials, the bank's floorplan log of every pin
+       candidate, and flat timing's ``clock_insertion`` check in ``make
+       flat-timing`` (part of the own checks of ``make signoff``), which its
+       self-test fails at 100 ps. The release 2.0 run gives 335.8 ps for the
+       top and 335.3 to 341.9 ps for the copies at SS
    * - P2
      - high
      - A designed trunk survives the tree builder only if the builder gets the
@@ -460,8 +461,11 @@ names the check that covers each fix.
        or changes the hub's delay stages.
      - flat timing's ``clock_balance`` check (10 ps) in every mode at SS and
        FF, the sign-off ``clocks`` check of each level (port registers near
-       the mean), the trunk reports of the clock tree stage and the route
-       stage, which give the hub's and each copy's mean register arrival
+       the mean), and the trunk reports of the clock tree stage and the route
+       stage, which give the hub's and each copy's mean register arrival but
+       hold no limit. The trials that chose the hub's feeds are in the run
+       record Release 2.0 clock tree trials, and the release 2.0 run gives
+       -0.4 to +6.1 ps at SS and +4.0 to +7.0 ps at FF
    * - P3
      - high
      - The outline script recomputed both outlines from the synthesized area,
@@ -476,8 +480,8 @@ names the check that covers each fix.
        floorplan check holds to 54 +/- 2% in the bank.
      - floorplan check, items ``outline/die``, ``outline/core``,
        ``outline/pins/EDGE``, ``outline/origin/BANK``, ``outline/field``,
-       ``outline/hub`` and ``utilization`` (the bank in CI, both levels in
-       ``make check-floorplan``). ``make check-floorplan-fails`` reports a
+       ``outline/hub`` and ``utilization``, on both placed levels in CI.
+       ``make check-floorplan-fails``, also in CI, reports a
        wider die at both levels, a bank pin and a west pin outside their
        extents, a moved NE bank and a moved field blockage (spare cells
        record). The core, hub and utilization items have no planted fault.

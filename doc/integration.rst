@@ -76,16 +76,15 @@ in your grid down to the straps adds to them.
 =====  ==========  ==========  ========  ===========================================
 Level  Drop, VDD   Drop, VSS   Share     Run
 =====  ==========  ==========  ========  ===========================================
-bank   0.374%      0.360%      1% of 3%  sign-off, full run of commit ``89e3c5a``
-top    0.975%      0.983%      2% of 3%  sign-off, full run of commit ``89e3c5a``
+bank   0.274%      0.295%      1% of 3%  sign-off, release 2.0 run
+top    0.744%      0.750%      2% of 3%  sign-off, release 2.0 run
 =====  ==========  ==========  ========  ===========================================
 
-The drops of the two levels add, so a bank's cells see at most 1.349% on VDD
-and 1.343% on VSS. The figures are estimates. They rest on the macros' stated
+The drops of the two levels add, so a bank's cells see at most 1.018% on VDD
+and 1.045% on VSS. The figures are estimates. They rest on the macros' stated
 powers (3.0 mW for each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each
 128x64 macro) and on the cells' power under the testbench's workload activity,
-27.5 mW a bank and 127.3 mW for the slice (sign-off, full run of commit
-``89e3c5a``).
+21.0 mW a bank and 92.5 mW for the slice (sign-off, release 2.0 run).
 
 Clocks
 ------
@@ -108,7 +107,24 @@ and of every copy's, is at most 390 ps. The figures of one level differ between
 analyses (sign-off, the views' clock latency file and flat timing), so you
 should compare figures of one analysis only.
 
-Release 2.0's release run gives the insertion of each level at SS and FF.
+The release 2.0 run gives the figures below, in ps, with the sign-off
+parasitics (runs, Release 2.0 run).
+
+=========================================  ===========  ===========
+Figure                                     SS           FF
+=========================================  ===========  ===========
+bank, own registers after its ``clk`` pin  187.3        112.7
+bank views' mean register latency          165.5        99.8
+slice, bank clock pins                     153.9-159.0  108.1-110.7
+slice, top's registers                     335.8        215.7
+slice, each bank copy's registers          335.3-341.9  219.6-222.7
+=========================================  ===========  ===========
+
+The slice's ``clk`` pin stands on the west edge at y = 127.452 um, the hub's
+middle, where the trunk starts, and the bank's at x = 91.6 um on its pin edge.
+The slice's port budgets count from the mean arrivals above, so your clock
+tree must allow for the slice's 335.8 ps at SS, about 120 ps less than
+release 1.1's.
 
 Port budgets
 ------------

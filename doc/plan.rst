@@ -776,6 +776,11 @@ Each lever is taken for the line of the breakdown that it answers.
   threshold change, which acts on cell leakage (0.089 mW over both levels),
   were not needed.
 
+The release 2.0 run, with the clock trunks and the spare cells as well,
+measured 20.999 mW for the bank and 92.460 mW for the slice, 46% and 50% below
+revision 1.1 once the stated power is taken out (run record Release 2.0 run,
+which breaks both down by line).
+
 Revision 1.1
 ------------
 
