@@ -15,14 +15,14 @@ Outline and pins
 ----------------
 
 The slice is 382.320 x 254.880 um, with its origin at the lower left corner
-(layout of the full run of commit ``89e3c5a``). Its abstract blocks M1 to M9
+(release 2.0 run). Its abstract blocks M1 to M9
 over the whole outline, so the chip routes no signal across it below the kit's
 pad layer. All signal pins lie on the edges named below, on the layers given.
 
 ======================================  =====  =====  =====  =================================
 Pins                                    Count  Edge   Layer  Extent along the edge (um)
 ======================================  =====  =====  =====  =================================
-``hn_*``, ``clk``, ``rst_n``            118    west   M4     y = 110.7 to 164.2, along the hub
+``hn_*``, ``clk``, ``rst_n``            118    west   M4     y = 90.7 to 164.2, along the hub
 ``ms_*``                                190    north  M7     x = 1.2 to 128.7, over bank NW
 ``apb_*``, ``scan_*``, ``test_mode``    123    south  M7     x = 1.2 to 183.0, over bank SW
 ======================================  =====  =====  =====  =================================
@@ -45,8 +45,7 @@ TSV field
 
 The stacked cache die's TSV field lies inside the slice, on its horizontal
 midline and 60% of the way east, at (131.112, 102.640) to (327.672, 152.240) um,
-196.560 x 49.600 um (10.0% of the slice, layout of the full run of commit
-``89e3c5a``). The field and a 1 um keep-out around it, (130.112, 101.640) to
+196.560 x 49.600 um (10.0% of the slice, fixed since release 1.0). The field and a 1 um keep-out around it, (130.112, 101.640) to
 (328.672, 153.240) um, hold no cells and no routing on M1 to M7. Only the
 slice's M8 and M9 supply straps cross it. You must place the slice so that this
 rectangle lies over the cache die's TSV field. Your own grid may cross the
@@ -58,8 +57,8 @@ Power
 The slice has one supply pair, VDD and VSS. Its M9 straps are its supply pins,
 and the M8 straps below them join the M7 straps of the top and the banks' M6
 pins. Both layers run the whole length or width of the slice. The positions are
-the strap centres, measured from the slice's origin, in the layout of the full
-run of commit ``89e3c5a``.
+the strap centres, measured from the slice's origin, in the layout of the
+release 2.0 run.
 
 =====  ==========  =====  =====  ============================  ============================
 Layer  Direction   Width  Pitch  VSS centres                   VDD centres
@@ -150,28 +149,29 @@ Ports                                   Clock       func, bist                  
 Inside the slice, one constraint set holds for all four placed copies of the
 bank: 800 ps on its inputs, 500 ps on ``rst_n`` and 880 ps on its outputs in
 the func and BIST modes, and 5,000 ps in scan shift. Flat timing across both
-levels, in the full run of commit ``89e3c5a``, shows that this set holds in
-every placed context. Its budget check passes for every copy in every mode at
-both corners, on each of the 662 timed port sides in the func and BIST modes
-and the 666 in scan shift. The ports held by a case value are not timed in
-their mode (``test_mode``, ``scan_enable`` and ``bist_mode`` in func and BIST,
+levels, in the release 2.0 run, shows that this set holds in every placed
+context. Its budget check passes for every copy in every mode at both corners,
+on each of the 662 timed port sides in the func mode, the 658 to 660 in the
+BIST mode and the 666 in scan shift. The ports held by a case value are not
+timed in their mode (``test_mode``, ``scan_enable`` and ``bist_mode`` in func
+and BIST, with the ports whose logic the BIST mode holds still, and
 ``test_mode`` in shift). The same run gives the worst boundary slack of each
 copy over the three modes.
 
 ====  ==========  ==========  ==============================================================
 Bank  Setup (SS)  Hold (FF)   Worst setup path
 ====  ==========  ==========  ==============================================================
-NW    +300.1 ps   +68.4 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-NE    +176.9 ps   +88.1 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-SW    +302.1 ps   +69.3 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-SE    +175.4 ps   +105.5 ps   out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+NW    +268.3 ps   +61.6 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+NE    +225.7 ps   +82.1 ps    out of the bank, from a BIST fail flag to ``bist_pass``
+SW    +314.0 ps   +51.6 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+SE    +188.8 ps   +85.9 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
 ====  ==========  ==========  ==============================================================
 
-The port nearest its budget is bank SE's ``scan_out[5]`` in the func and BIST
-modes (805.3 ps of 880 ps at SS) and bank SE's ``scan_in[14]`` in scan shift
-(4,750.0 ps of 5,000 ps at SS). The flat design meets timing in every mode at
-both corners, with a worst setup slack of +29.3 ps (func and BIST, SS) and a
-worst hold slack of +6.2 ps (FF).
+The port nearest its budget is bank SE's ``rsp_valid`` in the func and BIST
+modes (770.1 ps of 880 ps at SS) and bank SE's ``scan_in[12]`` in scan shift
+(4,793.9 ps of 5,000 ps at SS). The flat design meets timing in every mode at
+both corners, with a worst setup slack of +49.5 ps (func and BIST, SS) and a
+worst hold slack of +6.6 ps (FF).
 
 Resets
 ------
@@ -258,7 +258,7 @@ Step  Access                          Expected
 
 A run of all 22 macros takes 20,758 ``clk`` cycles (24.4 us at 850 MHz),
 within the specification's limit of 40,000 (sign-off's testbench run ``bist``,
-full run of commit ``89e3c5a``). While it runs, ``hn_req_ready`` is 0. Between
+release 2.0 run). While it runs, ``hn_req_ready`` is 0. Between
 the march and ``bist_done`` the banks clear their arrays, and ``clk_ready``
 reads 0 for about 260 cycles, so a poll in step 3 that reads ``clk`` registers
 instead of STATUS ends with PSLVERR then.
@@ -392,8 +392,8 @@ macro is an estimate:
 
 * setup and hold of every path into or out of a macro, including the BIST and
   scan capture paths through the macro bypass, and the 60 ps margin of the
-  functional macro paths (at least +110.7 ps kept at SS in the flat design, in
-  the full run of commit ``89e3c5a``)
+  functional macro paths (at least +90.7 ps kept at SS in the flat design, in
+  the release 2.0 run)
 * the banks' timing models at SS and FF, whose macro arcs come from the
   typical view
 * the static IR drop and the power above, which rest on the macros' stated

@@ -695,8 +695,8 @@ BIST cycles              ``bist``, read back over APB         20,758  40,000
 workload requests/cycle  ``workload``, random banks and sets  0.722   none
 =======================  ===================================  ======  ======
 
-The figures are from the sign-off bench runs of the full run of commit
-``89e3c5a``. The lookup is counted from the acceptance edge to the first cycle
+The figures are from the sign-off bench runs of the release 2.0 run, and
+release 1.0 gave the same. The lookup is counted from the acceptance edge to the first cycle
 in which the response is valid. The workload's throughput is lower than the
 stream's because random banks meet a busy bank more often than a rotation does,
 each bank takes one lookup every 2 cycles, and allocations in full sets hold

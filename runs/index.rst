@@ -209,6 +209,26 @@ decided something is linked from its row.
      - none left
      - 0 (router)
      - not measured
+   * - `release 2.0 run <2026-12-21_release_2.0.rst>`__
+     - ``09baf2b``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +53.0
+     - 0
+     - +10.0
+     - none left
+     - 0
+     - 2,971
+   * - `release 2.0 run <2026-12-21_release_2.0.rst>`__
+     - ``09baf2b``
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +111.7
+     - 0
+     - +14.7
+     - none left
+     - 0
+     - 2,126
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -239,3 +259,7 @@ spare cells can upset, not by a whole sign-off run.
 The `release 2.0 clock trials <2026-12-21_release_2.0_clock_trials.rst>`__
 decided the designed clock trunks of both levels, with the trunk's delay per
 um, at the clock tree stage and through routing in working copies of the flow.
+The `release 2.0 run <2026-12-21_release_2.0.rst>`__ built release 2.0 from a
+clean clone of ``09baf2b``, signed off both levels, passed every own check and
+built the hand-off views, with the same DEF and GDS as the integration run
+before it.
