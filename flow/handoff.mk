@@ -31,7 +31,8 @@ handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFES
 	@echo "handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))"
 
 # Files, constraints, their check and the manifest of one level
-# $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) folder of its hand-off, $(5) revision
+# $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) folder of its hand-off, $(5) revision,
+# $(6) table of the spare cells that the revision uses
 define handoff_rules
 handoff_$(4)_sdc := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(4)/$(1)_$(mode)_$(corner).sdc))
 handoff_$(4)_files := $(addprefix $(HANDOFF_DIR)/$(4)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
@@ -59,9 +60,9 @@ $(HANDOFF_DIR)/$(4)/$(1).spef: $(3)/final.spef
 	cp $$< $$@
 
 # Every spare cell with its group, kind and place, for a later change in metal alone
-$(HANDOFF_DIR)/$(4)/$(1)_spares.txt: $(3)/final.def scripts/spare_cells.py
+$(HANDOFF_DIR)/$(4)/$(1)_spares.txt: $(3)/final.def scripts/spare_cells.py $(6)
 	@mkdir -p $$(@D)
-	python3 -B scripts/spare_cells.py $(1) $$< --out $$@.tmp && mv $$@.tmp $$@
+	python3 -B scripts/spare_cells.py $(1) $$< $(if $(6),--uses $(6)) --out $$@.tmp && mv $$@.tmp $$@
 
 # One file a mode and corner, because the port delays count from the corner's own mean clock arrival
 $(HANDOFF_DIR)/$(4)/$(1)_%.sdc: $(3)/final.odb $(3)/final.spef flow/handoff_sdc.tcl $(BACKEND_SCRIPTS) \

@@ -144,4 +144,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 16
