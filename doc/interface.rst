@@ -5,7 +5,9 @@ The snoop filter slice (``snoop_slice``) tracks, for one home-node slice, which 
 the 32 clusters may hold each of 8,192 lines. This page gives every port and
 register of the slice and of its bank partition (``snoop_bank``), the message
 formats, and the outcome wherever two requests can meet on one address or
-resource. You can verify the design from this page and the plan alone.
+resource. You can verify the design from this page and the plan alone. The
+page describes revision 2.1 of the slice and marks each point where an earlier
+revision differs.
 
 All times are at the ports. A transfer on a valid/ready channel happens at a
 rising edge of ``clk`` where both are 1. A credit is returned by a one-cycle
@@ -229,7 +231,7 @@ An access ends with PSLVERR in the following cases, and a read then returns 0:
 ======  ===========  ======  ======  ==============================  ============================================================================================================
 Offset  Name         Access  Domain  Reset value                     Contents
 ======  ===========  ======  ======  ==============================  ============================================================================================================
-0x000   ID           RO      APB     0x5346_0101, constant           identification, revision 1.1. Revision 1.0 reads 0x5346_0100
+0x000   ID           RO      APB     0x5346_0201, constant           identification, revision 2.1. Revision 1.1 and release 2.0 read 0x5346_0101, revision 1.0 0x5346_0100
 0x004   SCRATCH      RW      APB     0, by ``apb_presetn`` only      32 bits with no function. A write takes effect in its setup phase
 0x008   STATUS       RO      APB     see STATUS                      [0] ``clk_ready``, [1] ``bist_busy``, [2] ``bist_done``, [3] ``bist_pass``
 0x00C   BIST_CTRL    WO      clk     none                            [0] start, see BIST control. A read returns 0 and ends without PSLVERR
@@ -239,12 +241,14 @@ Offset  Name         Access  Domain  Reset value                     Contents
 0x01C   QRY_COUNT    RO      clk     0, by ``rst_n``                 queries sent on ``ms_qry``, wraps after 2^32 - 1
 0x020   BINV_COUNT   RO      clk     0, by ``rst_n``                 back-invalidates sent on ``ms_binv``, wraps after 2^32 - 1
 0x024   CONFIG       RO      APB     0x0004_444C, constant           [3:0] ``PENDING_QUERIES``, [7:4] ``WAIT_DEPTH``, [11:8] ``QRY_CREDITS``, [15:12] ``BINV_CREDITS``, [19:16] ``QRSP_CREDITS``
-0x028   STALL_COUNT  RO      clk     0, by ``rst_n`` only            revision 1.1: stalled edges on ``hn_req``, see STALL_COUNT, wraps after 2^32 - 1. Unlisted in revision 1.0
+0x028   STALL_COUNT  RO      clk     0, by ``rst_n`` only            edges at which traffic stalls ``hn_req``, see STALL_COUNT, wraps after 2^32 - 1. Unlisted in revision 1.0
 ======  ===========  ======  ======  ==============================  ============================================================================================================
 
-Revision 1.1 differs from revision 1.0 only in the ID value and in STALL_COUNT.
-In revision 1.0 an access to 0x028 ends with PSLVERR, has no effect and a read
-returns 0, as at every unlisted offset.
+Revision 2.1 differs from release 2.0 only in the ID value and in the edges
+that STALL_COUNT counts (STALL_COUNT). Release 2.0 has the register interface
+and the ID of revision 1.1, which differs from revision 1.0 only in the ID
+value and in STALL_COUNT. In revision 1.0 an access to 0x028 ends with
+PSLVERR, has no effect and a read returns 0, as at every unlisted offset.
 
 STATUS
 ~~~~~~
@@ -270,37 +274,83 @@ still 1.
 STALL_COUNT
 ~~~~~~~~~~~
 
-STALL_COUNT counts the rising edges of ``clk`` at which ``hn_req_valid`` is 1
-and the ingress's ready register is 0. While ``rst_n`` is 1 that register is
-what ``hn_req_ready`` shows, so the count is the number of edges at which the
-home node offered a request and the slice did not take it. Edges with
-``hn_req_valid`` at 0, and edges at which a request is taken, are not counted.
-It counts whatever the cause of the stall: a full ingress or wait buffer, the
-5-cycle hold-off before a BIST start, a BIST run and the array clear after
-``rst_n`` or after BIST.
+STALL_COUNT measures the back-pressure that traffic puts on the home-node
+pipeline. It counts the rising edges of ``clk`` at which all of the following
+hold:
+
+* ``hn_req_valid`` is 1.
+* The ingress's ready register is 0.
+* That register was loaded at the edge before while ``accept_open`` was 1.
+
+``accept_open`` is 1 while the BIST controller is idle and ``clk_ready`` is 1,
+that is while the slice accepts requests. The ready register is loaded at every
+edge with ``accept_open`` and the room in the four ingress queues, and while
+``rst_n`` is 1 it is what ``hn_req_ready`` shows. A 0 that was loaded while
+``accept_open`` was 1 therefore comes from the ingress queues, which fill when a
+bank's input stalls (When requests meet), and such a stall is counted at every
+edge. Edges with ``hn_req_valid`` at 0, and edges at which a request is taken,
+are not counted.
+
+The slice also closes its ingress for its own work: the 5-cycle hold-off before
+a BIST start, the BIST run, and the array clear after BIST or after ``rst_n``.
+In each of them ``accept_open`` is 0, so a request held through any of them
+adds nothing. The table gives both ends of each window, for a request offered
+at every edge. Edge numbers count from the following events:
+
+* S is the edge at which the BIST controller takes the start request. The
+  ``clk`` side takes a write to BIST_CTRL at an edge A, in the same way as it
+  takes a read (see below), and S is A + 1.
+* C is the edge at which ``clk_ready`` rises at the end of an array clear.
+* F is the edge at which ``bist_done`` rises. After a BIST run it is C + 1,
+  because the controller spends one cycle in its last state between the two.
+* R is the third rising edge of ``clk`` at which ``rst_n`` is sampled 1.
+
+=====================================================  ======================  ======================  ==================================
+Window                                                 First edge not counted  Last edge not counted   Next edge
+=====================================================  ======================  ======================  ==================================
+hold-off of a refused start                            S + 2                   S + 6                   S + 7 counts if the queues are full
+hold-off of an accepted start, BIST run and its clear  S + 2                   F + 1, which is C + 2   F + 2 takes the request
+array clear after ``rst_n``                            R                       C + 1                   C + 2 takes the request
+=====================================================  ======================  ======================  ==================================
+
+Edge S + 1 follows the rule, since the ready register was loaded at S while the
+controller was still idle. A start refused at the check lets the ready register
+follow the queues again from S + 6, so a request that the queues still hold
+back is counted from S + 7 on. After BIST and after ``rst_n`` the queues are
+empty, so a request held through the window is taken at the first edge after
+it. A start written while BIST runs is refused at once, without a hold-off, and
+moves no window. ``clk_ready`` is 0 only during an array clear, from the first
+edge of a reset or the edge that ends the march until C, so the edges that it
+holds back lie within the windows above.
 
 The stall is first registered and then added to the count, both in the ``clk``
 domain and both reset by the synchronized ``rst_n``. The figures that follow
 are in functional mode (``test_mode`` at 0).
 
-* Counting starts at the third rising edge of ``clk`` at which ``rst_n`` is
-  sampled 1. The two edges before it, which the reset synchronizer takes, are
-  not counted even when ``hn_req_valid`` is 1 and ``hn_req_ready`` is 0. A
-  request offered from the first cycle after ``rst_n`` is released and held
-  through the array clear is therefore counted at every stalled edge but the
-  first two.
-* A read includes a stalled edge E exactly when the ``clk`` side takes the read
+* Counting starts at edge R. The two edges before it, which the reset
+  synchronizer takes, are not counted even when ``hn_req_valid`` is 1 and
+  ``hn_req_ready`` is 0. The array clear follows, so the first edge that can be
+  counted after ``rst_n`` is C + 2.
+* A read includes a counted edge E exactly when the ``clk`` side takes the read
   at edge E + 2 or later. The ``clk`` side takes a read two edges after the
   first ``clk`` edge that samples the APB side's request, and that request
   rises at the ``apb_pclk`` edge that ends the first cycle of the access phase.
-  So a read includes every stalled edge up to the first or second ``clk`` edge
+  So a read includes every counted edge up to the first or second ``clk`` edge
   strictly after that ``apb_pclk`` edge, and none later. An access whose setup
   phase falls in the two ``apb_pclk`` cycles after ``apb_presetn`` is released
   waits up to two more ``apb_pclk`` cycles before its request rises.
 
 A write ends with PSLVERR and has no effect, and an access while ``clk_ready``
 is 0 ends with PSLVERR, as for every ``clk`` register. ``apb_presetn`` alone
-does not change STALL_COUNT. From 0xFFFF_FFFF the next stalled edge gives 0.
+does not change STALL_COUNT. From 0xFFFF_FFFF the next counted edge gives 0.
+
+Revisions 1.1 and 2.0 count every edge at which ``hn_req_valid`` is 1 and the
+ready register is 0, whatever the cause of the stall. They therefore also count
+the edges of the windows above, and STALL_COUNT goes on counting through a BIST
+run. A request offered from the first cycle after ``rst_n`` is released and
+held through the array clear is counted at every stalled edge but the first
+two, that is from R to C + 1. Their counting start, read lag, wrap and PSLVERR
+cases are those given above.
 
 BIST control
 ~~~~~~~~~~~~
@@ -321,8 +371,9 @@ From the accepted start until ``bist_done`` rises, BIST owns the arrays:
 * BIST_FAIL reads 0 until the march ends, and BIST_CYCLES reads the cycles
   counted so far.
 * A further start is refused with PSLVERR. The other registers answer as usual.
-  REQ_COUNT, QRY_COUNT and BINV_COUNT keep their values, and STALL_COUNT goes
-  on counting, since a request offered meanwhile is stalled.
+  REQ_COUNT, QRY_COUNT, BINV_COUNT and STALL_COUNT keep their values. In
+  revisions 1.1 and 2.0 STALL_COUNT goes on counting, since a request offered
+  meanwhile is stalled.
 * When the march ends, ``clk_ready`` falls while the banks clear their arrays,
   and every ``clk`` register access ends with PSLVERR until it rises again.
   STATUS shows the fall two to three ``apb_pclk`` cycles late, so an access
