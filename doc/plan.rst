@@ -814,3 +814,178 @@ ordinary registers of the top, so they are placed, clocked and stitched with
 the rest, and the chain lengths of release 2.0 are given in the integration
 notes. The ID stays 0x5346_0101, because it names the register interface,
 which release 2.0 does not change. The hand-off manifest names the release.
+
+Revision 2.1
+------------
+
+Revision 2.1 changes what STALL_COUNT counts, so that the register measures the
+back-pressure that traffic puts on the home-node pipeline and no longer the
+cycles in which the slice refuses requests for its own work. It also sets the
+ID to 0x5346_0201. The interface specification gives the rule edge by edge
+(Snoop filter slice interfaces, STALL_COUNT). Release 2.0 is signed off and its
+base layers stay exactly as released, so the change is made in the metal
+layers alone with the top's spare cells, and the bank is left as it is.
+
+Change
+~~~~~~
+
+The ingress's ready register is loaded from ``accept_open`` and the room in the
+ingress queues. A stall is counted only when that register was loaded while
+``accept_open`` was 1, so the stall flop needs ``accept_open`` one edge late. A
+new register of the main-clock registers, ``accept_seen``, takes
+``accept_open`` at every edge, and the stall flop's input becomes
+``hn_req_valid`` and not ready and ``accept_seen``. On the APB side, bit 8 of
+the ID constant falls and bit 9 rises. Every other register, every port, BIST,
+scan and the bank stay as in release 2.0.
+
+The RTL change is a patch under ``eco/``, and ``make eco2-tree`` applies it to
+a copy of the release sources. The copy is synthesized as the reference for
+equivalence (``make eco2-synth``), and the ECO's sign-off runs the copy's
+bench, coverage and mutants. The release's RTL, testbench, constraints and
+layout scripts stay as they are, so make still rebuilds release 2.0's database.
+
+``accept_seen`` is written without a reset, as the generation flop is, because
+the spare flop that implements it has none. A register written with a reset
+takes 0 at the first edge of a reset asserted mid-traffic, while the spare
+flop takes ``accept_open``, which can still be 1 there, and equivalence would
+fail on that register. The count does not need the reset. ``clk_ready`` falls
+at the first edge of a reset, and the reset synchronizer holds the reset for
+at least two edges, so ``accept_seen`` holds 0 before the stall flop leaves
+reset.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change was designed by hand from release 2.0's synthesized slice netlist.
+It takes seven spare gates and one spare flop from groups 2 and 3 (Spare
+cells), which stand nearest to the logic that they join. In the layout of the
+release 2.0 run group 2 lies at x = 63.5 to 66.6 um and group 3 at x = 89.5 to 92.6 um,
+both at y = 108.27 um, with the stall logic near (75, 117) um and the APB read
+data register near (70, 94) um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 24 30 20
+
+   * - Spare cell
+     - Kind
+     - Function
+     - Inputs
+     - Loads
+   * - ``spare_2_nor``
+     - NOR2x1
+     - ``accept_open``, as NOT (NOT idle OR NOT ``clk_ready``)
+     - A: the inverse of the BIST controller's idle decode (the inverter after
+       the AND3 of ``u_bist.state``). B: QN of ``u_bist.clk_ready``
+     - D of ``spare_2_flop``
+   * - ``spare_2_flop``
+     - SDFHx1
+     - ``accept_seen``
+     - D: ``accept_open``. CLK, SE and SI as released
+     - B of ``spare_2_aoi`` from QN, and its scan chain as before
+   * - ``spare_2_inverter``
+     - INVx2
+     - inverse of the old stall term
+     - A: the old D net of ``u_registers.stalled`` (the AND3 of the reset
+       released, ready at 0 and ``hn_req_valid``)
+     - A1 and A2 of ``spare_2_aoi``
+   * - ``spare_2_aoi``
+     - AOI21x1
+     - old stall term AND ``accept_seen``, with A1 and A2 joined as a NOR2
+     - A1, A2: from ``spare_2_inverter``. B: QN of ``spare_2_flop``
+     - D of ``u_registers.stalled``
+   * - ``spare_3_inverter``
+     - INVx2
+     - inverse of bit 8's old input
+     - A: the old D net of ``u_apb.apb_prdata[8]``
+     - A of ``spare_3_nor``
+   * - ``spare_3_nor``
+     - NOR2x1
+     - bit 8's old input AND NOT the ID load
+     - A: from ``spare_3_inverter``. B: the ID-load term
+     - D of ``u_apb.apb_prdata[8]``
+   * - ``spare_3_aoi``
+     - AOI21x1
+     - NOT (bit 9's old input OR the ID load), with A1 and A2 joined as a
+       NOR2
+     - A1, A2: the old D net of ``u_apb.apb_prdata[9]``. B: the ID-load term
+     - A and B of ``spare_3_nand``
+   * - ``spare_3_nand``
+     - NAND2x1
+     - bit 9's old input OR the ID load, with A and B joined as an inverter
+     - A, B: from ``spare_3_aoi``
+     - D of ``u_apb.apb_prdata[9]``
+
+The ID-load term is 1 exactly when the APB data register is loaded with the
+ID: the APB reset is released, ``apb_psel`` is 1, neither ``apb_pready_reg``
+nor ``waiting`` is set, ``apb_pwrite`` is 0 and all ten bits of
+``apb_paddr[11:2]`` are 0. Bit 8's input cannot be taken alone as that term,
+because it also carries scratch reads, forwarded ``clk`` register reads and
+the hold branches. The release 2.0 netlist already holds the term as a net.
+It is the output of the NOR2 that feeds the C input of the AO221 for each bit
+at which the ID reads 1 (in bit 8's cone, the AO221 that feeds the AO32 at the
+D input of ``apb_prdata[8]``). That NOR2 combines the local-read term (start,
+reset released, read, and local register word 0, 1, 2 or 9) with the decode
+of ``word[3:0]`` that excludes words 1, 2 and 9, so no spare gate is needed to
+form it. ``accept_open`` has no equal net in that netlist, where it appears
+only ANDed with the reset, so one spare NOR2 forms it.
+
+The change touches 16 nets. Seven are new, on the outputs of the spare cells
+used. Nine exist already: the idle decode's inverse, the QN net of
+``clk_ready``, the old stall term, the QN net of ``spare_2_flop``, the ID-load
+term, the old input nets of ``apb_prdata[8]`` and ``apb_prdata[9]``, and the
+tie nets ``spare_2_low`` and ``spare_3_low``. Group 2 keeps its NAND and
+buffer, group 3 its buffer and flop, and the other eight groups stay whole.
+
+The spare flop used was already in its scan chain and stays there, and no flop
+is added or removed, so every chain keeps the length and polarity of release
+2.0 in every bypass setting (integration notes, Scan). Its scan capture now
+takes ``accept_open`` where it took the tie net.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO is a scripted stage on release 2.0's routed slice database, written as
+plain tool commands. It finds every object by query from the named registers
+and ports above, checks that the structure found is the one given here, and
+stops when it is not. It adds, removes, resizes and moves no cell, fill
+included. It moves spare inputs from their group's tie net to the functional
+nets, and moves the loads that the change takes over onto the spare outputs.
+
+Only the changed nets are routed, and every other wire stays as released. In
+an incremental route the router also moves neighbouring nets and clock trunks,
+and release 2.0 leaves no room for that, with +6.6 ps of flat hold at FF and
+its bank copies clocked +4.0 to +7.0 ps from the top at FF against the 10 ps
+window (release 2.0 run). So the changed nets are routed in a scratch session loaded from the
+DEF, with every other net held as special wiring, and their wiring is spliced
+back into the patched database. No repair step runs, because every repair adds
+or resizes cells. Setup at SS and hold at FF on the changed paths are read
+before the route, and full timing, ``make clock-branches`` and flat timing
+after it. A miss is fixed by choosing other spares, by moving a load onto a
+spare buffer, or by a spare buffer or inverter pair as delay, never by a new
+cell.
+
+Both changed cones are proved equal to the patched copy's synthesis before the
+ECO edits the database (``make eco2-cones``). The ECO has its own sign-off
+configuration, the revision 2.1 sign-off configuration, which includes the
+slice's limits unchanged, names the patched copy as its design and its
+synthesis as the reference netlist, and takes the release 2.0 bank views. Its
+frozen table starts from release 2.0's final slice database and keeps the
+ports, pins, pin order, outline, placement, base layers and clock tree with no
+exception, since the spare flop is already a sink of the tree and the spare
+gates keep their places. Flat timing with the release 2.0 bank views, the scan
+shift simulation through every chain with each bank bypassed, and the target
+checks run on the ECO's database. The four-state simulation reads RTL, so it
+runs on the patched copy, and the netlist's unknown states rest on the
+sign-off command's gate simulation and on the reset argument above.
+
+The goals of that configuration follow from the change:
+
+* Cells added, removed, resized and moved are 0, because the change is made in
+  metal alone.
+* Nets rerouted are at most 16, the count of changed nets, because every other
+  net is held during the route.
+* The layers that the route does not use are frozen, so that the count of
+  changed masks is fixed.
+* Power keeps release 2.0's goal of 120.3 mW (Goals), because no cell is
+  added.
