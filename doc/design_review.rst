@@ -532,3 +532,94 @@ The reviewers found sound the arithmetic of the power goals (exact bounds
 26.09 and 120.38 mW, rounded down), the chain lengths with the spare flops
 against the limit of 1,500 flops, and spare cells with tied inputs and open
 outputs under the sign-off command's checks.
+
+Review of revision 2.1
+----------------------
+
+Revision 2.1 changes what STALL_COUNT counts and sets the ID to 0x5346_0201 by
+a metal-only ECO on release 2.0's routed slice, with the top's spare cells. Its
+plan (section Revision 2.1 of the specification) was given, with the
+requirements and release 2.0's documents, RTL, scripts, constraints and run
+records, to one reviewer who had no part in it, before the database was
+edited. The table names the check that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - The plan took bit 8 of the APB data register's input as 1 exactly when
+       the ID is read. It is also 1 on a SCRATCH read with bit 8 set, on a
+       forwarded read whose data has bit 8 set (REQ_COUNT at 0x100 or more,
+       BIST_CYCLES, STALL_COUNT) and in the hold branches. ORing it into bit 9
+       makes SCRATCH written with 0x100 read back 0x300, and ANDing bit 8 with
+       the address decode alone clears a held bit 8 while ``apb_paddr`` is 0.
+       The bench's register tests and equivalence fail.
+     - Both bits are gated by the exact term under which the ID is loaded:
+       the APB reset released, ``apb_psel`` at 1, neither ``apb_pready_reg``
+       nor ``waiting`` set, ``apb_pwrite`` at 0 and all ten bits of
+       ``apb_paddr[11:2]`` at 0, since word 16 also has ``word[3:0]`` at 0.
+       The release 2.0 netlist holds that term as a net, so the change takes
+       seven spare gates and one spare flop, counted against the groups
+       before the database is edited (specification, Revision 2.1).
+     - the revision 2.1 register tests of the bench (the ID, and SCRATCH and
+       the ``clk`` registers read with bit 8 or 9 set), the equivalence of
+       both changed cones with the patched copy's synthesis before the ECO
+       (``make eco2-cones``), and the equivalence check of the revision 2.1
+       sign-off
+   * - M2
+     - medium
+     - Every register of the RTL resets synchronously, so a new register
+       written with a reset takes 0 in reset, while the spare flop, which has
+       no reset, takes ``accept_open``. The two differ at the first edge of a
+       reset asserted mid-traffic with ``clk_ready`` still 1 and the BIST
+       controller idle, and equivalence fails on that register.
+     - The patched RTL writes ``accept_seen`` without a reset, as it does the
+       generation flop. The specification gives the reason: ``clk_ready``
+       falls at the first edge of a reset and the reset synchronizer holds
+       the reset for at least two edges, so the register holds 0 before the
+       stall flop leaves reset.
+     - the RTL patch, the equivalence of the changed cones (``make
+       eco2-cones``), and the equivalence check of the revision 2.1 sign-off
+   * - M3
+     - medium
+     - In an incremental route the router also moves neighbouring nets and
+       clock trunks (revision 1.1's ECO rerouted 978 nets for 739 touched, run
+       record Revision 1.1 ECO run). Release 2.0 has +6.6 ps of flat hold at
+       FF and its bank copies are clocked +4.0 to +7.0 ps from the top at FF
+       against a 10 ps window. A moved trunk or neighbour can then fail hold
+       or the window, and a metal-only change has no repair step and no spare
+       outside the hub to fix it.
+     - Only the changed nets are routed, in a scratch session loaded from the
+       DEF with every other net held as special wiring, and their wiring is
+       spliced into the patched database. The goal on nets rerouted is the
+       count of changed nets, the layers that the route does not use are
+       frozen, and full timing, ``make clock-branches`` and flat timing are
+       read after the route.
+     - the scratch route with held nets in the ECO stage, the
+       ``nets_rerouted`` goal and the frozen layers of the revision 2.1
+       sign-off, and ``make clock-branches`` and flat timing after the route
+   * - M4
+     - low
+     - The four-state simulation reads RTL only and its bench names RTL
+       signals, so it cannot run on the ECO's database, and a check that
+       cannot run fails.
+     - It runs on the patched copy's RTL. The netlist's unknown states rest on
+       the sign-off command's gate simulation and on the reset argument of
+       finding M2 above.
+     - the four-state simulation (``make four-state``) on the patched copy's
+       RTL
+
+The reviewer found sound the counting rule at both ends of the hold-off, for
+both kinds of refused start, the BIST run and its last state, the clears after BIST and after ``rst_n``,
+``clk_ready`` and a reset asserted mid-traffic. The reviewer also found sound
+the read lag and the behaviour under ``apb_presetn`` alone, the frozen
+placement, base-layer and clock tree items with no exception, the goals of no
+cell added, removed, resized or moved, the unchanged chain lengths and
+polarities, and the added delay on the ``hn_req_valid`` path, which helps hold.
