@@ -318,7 +318,8 @@ work, but a change that gives its data input a function changes what scan
 captures in it.
 
 To use a spare gate, you disconnect its inputs from ``spare_N_low``, connect
-them and its output to the nets of the change, and route those nets.
+them and its output to the nets of the change, and route those nets. Revision
+2.1 uses eight of the top's spare cells (Revision 2.1 below).
 ``LEVEL_spares.txt`` in the hand-off lists every spare cell with its group,
 kind, cell, place and orientation, taken from the final DEF.
 
@@ -366,6 +367,34 @@ within 0.08 ps without the credit. With it, the files read up to 16.2 ps less
 slack than the project's constraints at the bank's ports and up to 58.0 ps less
 at the slice's, and the slice's worst setup slack at SS read +27.2 ps against
 +60.9 ps.
+
+Revision 2.1
+------------
+
+Revision 2.1 of the slice reads 0x5346_0201 in its ID register, and its
+STALL_COUNT counts only the stalls that traffic causes, no longer the hold-off
+before a BIST start, the BIST run or an array clear (Snoop filter slice
+interfaces, STALL_COUNT). It is a change in the metal layers alone on release
+2.0's routed slice, so the outline, pins, supply straps, port budgets and
+clock tree are those of release 2.0, and you take release 2.0's bank views
+with it.
+
+The change uses spare cells of groups 2 and 3 at the top, and the bank's spare
+cells are untouched. The top's groups keep the following cells.
+
+======  =============================================  ==================================
+Group   Spare cells left                               Used by revision 2.1
+======  =============================================  ==================================
+0, 1    inverter, NAND, NOR, AOI, buffer and flop      none
+2       NAND and buffer                                inverter, NOR, AOI and flop
+3       buffer and flop                                inverter, NAND, NOR and AOI
+4 to 9  inverter, NAND, NOR, AOI, buffer and flop      none
+======  =============================================  ==================================
+
+The flop used, ``spare_2_flop``, was already in its scan chain and stays there,
+so every chain keeps the length and polarity given under Scan in every bypass
+setting. Its data input now takes a function in place of the tie net, so the
+value that scan capture leaves in it is no longer always 0.
 
 Releases 1.0 and 1.1
 --------------------
