@@ -41,7 +41,7 @@ model:
 # leaves a mark, and the closing line counts the marks.
 CI_PARTS := ci-function ci-flow ci-early ci-scripts
 CI_PASSED := $(CI_OUT)/passed
-CI_JOBS ?= 4
+CI_JOBS ?= 5
 CI_THREADS ?= 1
 CI_SLICE_CORES ?= 3
 CI_BANK_CORES ?= 2

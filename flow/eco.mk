@@ -150,7 +150,8 @@ clock-branches-eco2:
 	    DESIGN=snoop_slice RESULTS=$$results BRANCH_STAGE=final BRANCH_CORNER=$$corner \
 	      BRANCH_SPEF=$(BUILD)/signoff/$$level/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
 	      $(PNR_RUN) scripts/clock_branches.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	    grep -h "^clock-branches\|^  " $$log; \
+	    echo "clock-branches-eco2: $$level at $$corner"; \
+	    grep -h "^clock-branches: u_" $$log; \
 	  done; \
 	done
 
