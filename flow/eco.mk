@@ -159,6 +159,7 @@ clock-branches-eco2:
 HANDOFF_KEEP += -o $(ECO_DIR)/eco2_scratch.def -o $(ECO_DIR)/stamps/finish
 $(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),$(ECO_DIR),snoop_slice_2.1,2.1,flow/snoop_slice/eco2_spares.tsv))
 $(eval $(call handoff_chains,$(ECO_DIR),snoop_slice_2.1))
+HANDOFF_FOLDERS += snoop_slice_2.1
 handoff-files: $(HANDOFF_DIR)/snoop_slice_2.1/MANIFEST
 
 # Pictures of the ECO's slice: the whole die, and the hub with the used spare cells and changed nets marked

@@ -3,6 +3,7 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_LEVELS := snoop_bank snoop_slice
+HANDOFF_FOLDERS := $(HANDOFF_LEVELS)
 HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE ?= 0.2
@@ -28,7 +29,7 @@ handoff:
 	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) handoff-files
 
 handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
-	@echo "handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))"
+	@echo "handoff: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF_DIR)/$(folder))"
 
 # Files, constraints, their check and the manifest of one level
 # $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) folder of its hand-off, $(5) revision,
