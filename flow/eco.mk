@@ -53,3 +53,42 @@ eco2-proofs: eco2-tree
 	  grep -q 'DONE (PASS' $(ECO_TREE)/proofs_out/$$proof.log || { tail -5 $(ECO_TREE)/proofs_out/$$proof.log; exit 1; }; \
 	  echo "eco2-proofs: $$proof passes"; \
 	done
+
+# The revision 2.1 bench on release 2.0's RTL, which counts the hold-off, BIST and clear windows and reads ID
+# 0x5346_0101. The tests of those windows, of the resets and of the ID must fail there, and the traffic test,
+# whose count both revisions share, must pass.
+ECO_RELEASE_BENCH := $(BUILD)/eco2_release_rtl
+ECO_RELEASE_FAILING := stall_windows stall_resets readback
+ECO_RELEASE_PASSING := stall_traffic
+
+.PHONY: eco2-bench-release-rtl
+
+eco2-bench-release-rtl:
+	@echo "eco2-bench-release-rtl: patching the bench alone into a copy in $(ECO_RELEASE_BENCH)"
+	@rm -rf $(ECO_RELEASE_BENCH) && mkdir -p $(ECO_RELEASE_BENCH)
+	@cp -r rtl tb design.json $(ECO_RELEASE_BENCH)/
+	@patch -p1 --quiet --no-backup-if-mismatch --fuzz=0 -d $(ECO_RELEASE_BENCH) < eco/tb.patch
+	@python3 -B scripts/eco_tree.py $(ECO_RELEASE_BENCH)
+	@echo "eco2-bench-release-rtl: building the bench, log in $(ECO_RELEASE_BENCH)/verilator.log"
+	@files=$$(python3 -c 'import json; d = json.load(open("$(ECO_RELEASE_BENCH)/design.json")); print(" ".join(d["files"]))'); \
+	bench=$$(python3 -c 'import json; d = json.load(open("$(ECO_RELEASE_BENCH)/design.json")); print(" ".join(d["bench"]["files"]))'); \
+	verilator --binary --timing -Wno-fatal -j $(TB_THREADS) --timescale 1ns/1ps --top-module $(TB_TOP) \
+	  --Mdir $(ECO_RELEASE_BENCH)/verilator $$files $(TB_MODELS) $$bench > $(ECO_RELEASE_BENCH)/verilator.log 2>&1 \
+	  || { grep '%Error' $(ECO_RELEASE_BENCH)/verilator.log | head -20; exit 1; }
+	@wrong=0; \
+	for test in $(ECO_RELEASE_FAILING) $(ECO_RELEASE_PASSING); do \
+	  log=$(ECO_RELEASE_BENCH)/$$test.log; \
+	  $(ECO_RELEASE_BENCH)/verilator/V$(TB_TOP) +test=$$test +seed=8 +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  errors=$$(grep -c 'BENCH ERROR' $$log); \
+	  case " $(ECO_RELEASE_FAILING) " in *" $$test "*) expected=fail ;; *) expected=pass ;; esac; \
+	  if [ $$errors -gt 0 ] && [ $$expected = fail ]; then \
+	    echo "eco2-bench-release-rtl: $$test fails on release 2.0's RTL as it must, $$errors errors, first:"; \
+	    grep -m 3 'BENCH ERROR' $$log; \
+	  elif [ $$errors -eq 0 ] && [ $$expected = pass ] && grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS'; then \
+	    echo "eco2-bench-release-rtl: $$test passes on release 2.0's RTL as it must"; \
+	  else \
+	    echo "eco2-bench-release-rtl: $$test ended with $$errors errors, expected it to $$expected, see $$log"; \
+	    wrong=$$((wrong + 1)); \
+	  fi; \
+	done; \
+	test $$wrong -eq 0
