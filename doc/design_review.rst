@@ -568,7 +568,7 @@ edited. The table names the check that covers each fix.
        The release 2.0 netlist holds that term as a net, so the change takes
        seven spare gates and one spare flop, counted against the groups
        before the database is edited (specification, Revision 2.1).
-     - the revision 2.1 register tests of the bench (the ID, and SCRATCH and
+     - the revision 2.1 bench test ``readback`` (the ID, and SCRATCH and
        the ``clk`` registers read with bit 8 or 9 set), the equivalence of
        both changed cones with the patched copy's synthesis before the ECO
        (``make eco2-cones``), and the equivalence check of the revision 2.1
@@ -600,11 +600,11 @@ edited. The table names the check that covers each fix.
        DEF with every other net held as special wiring, and their wiring is
        spliced into the patched database. The goal on nets rerouted is the
        count of changed nets, the layers that the route does not use are
-       frozen, and full timing, ``make clock-branches`` and flat timing are
+       frozen, and full timing, ``make clock-branches-eco2`` and flat timing are
        read after the route.
      - the scratch route with held nets in the ECO stage, the
        ``nets_rerouted`` goal and the frozen layers of the revision 2.1
-       sign-off, and ``make clock-branches`` and flat timing after the route
+       sign-off, and ``make clock-branches-eco2`` and flat timing after the route
    * - M4
      - low
      - The four-state simulation reads RTL only and its bench names RTL
@@ -613,8 +613,11 @@ edited. The table names the check that covers each fix.
      - It runs on the patched copy's RTL. The netlist's unknown states rest on
        the sign-off command's gate simulation and on the reset argument of
        finding M2 above.
-     - the four-state simulation (``make four-state``) on the patched copy's
-       RTL
+     - the four-state simulation on the patched copy's RTL (``make
+       own-checks-eco2``), and the bench tests ``stall_resets`` and
+       ``stall_windows``, which assert ``rst_n`` and a BIST start during a
+       stall. The sign-off's gate simulation runs the bench on the ECO's
+       netlist.
 
 The reviewer found sound the counting rule at both ends of the hold-off, for
 both kinds of refused start, the BIST run and its last state, the clears after BIST and after ``rst_n``,

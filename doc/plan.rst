@@ -960,7 +960,7 @@ window (release 2.0 run). So the changed nets are routed in a scratch session lo
 DEF, with every other net held as special wiring, and their wiring is spliced
 back into the patched database. No repair step runs, because every repair adds
 or resizes cells. Setup at SS and hold at FF on the changed paths are read
-before the route, and full timing, ``make clock-branches`` and flat timing
+before the route, and full timing, ``make clock-branches-eco2`` and flat timing
 after it. A miss is fixed by choosing other spares, by moving a load onto a
 spare buffer, or by a spare buffer or inverter pair as delay, never by a new
 cell.
