@@ -134,7 +134,8 @@ own-checks:
 # and the ECO's clock branches on the sign-off parasitics. The release's RTL list stays as it is, since the
 # release's synthesis depends on it.
 own-checks-eco2: eco2-tree
-	$(MAKE) --keep-going four-state flat-timing check-targets scan-shift eco2-proofs eco2-cones clock-branches-eco2 \
+	$(MAKE) --keep-going four-state flat-timing check-targets scan-shift eco2-proofs eco2-cones eco2-cones-selftest \
+	  clock-branches-eco2 \
 	  FOUR_STATE_RTL="$$(sed -e 's/#.*//' -e 's://.*::' $(ECO_TREE)/files.f | xargs)" \
 	  SLICE_DIR=$(ECO_DIR) SLICE_SIGNOFF_NAME=snoop_slice_eco2 \
 	  TARGETS_DIR=$(BUILD)/targets_eco2 VERIF_DIR=$(BUILD)/verif_eco2 \

@@ -56,7 +56,6 @@ eco2-proofs: eco2-tree
 
 # Hand design of the change on release 2.0's netlist, proved against the patched copy's synthesis before the
 # database is edited: the next state of the new register, the stall flop and the read data bits 8 and 9
-ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 ECO_CONES := --register spare_2_flop=u_registers.accept_seen --register u_registers.stalled \
   --register 'u_apb.apb_prdata[8]' --register 'u_apb.apb_prdata[9]'
 
@@ -65,14 +64,16 @@ ECO_CONES := --register spare_2_flop=u_registers.accept_seen --register u_regist
 eco2-cones: $(ECO_DIR)/cones_hand.passed $(ECO_DIR)/cones_connect.passed
 
 $(eval $(call content_stamp,$(ECO_DIR)/stamps/cones_hand,$(ECO_RELEASE)/final.v $(ECO_DIR)/synth.v \
-  scripts/eco2_patch.py scripts/eco_cones.py))
+  scripts/eco2_patch.py scripts/eco_cones.py tools/tools.mk))
 $(ECO_DIR)/cones_hand.passed: $(ECO_DIR)/stamps/cones_hand
 	@mkdir -p $(ECO_DIR)/cones
 	python3 -B scripts/eco2_patch.py --netlist $(ECO_RELEASE)/final.v --out $(ECO_DIR)/cones/hand.v \
 	  > $(ECO_DIR)/cones/hand_patch.log || { cat $(ECO_DIR)/cones/hand_patch.log; exit 1; }
+	rm -rf $(ECO_DIR)/cones/hand
 	python3 -B scripts/eco_cones.py --reference $(ECO_DIR)/synth.v --netlist $(ECO_DIR)/cones/hand.v $(ECO_CONES) \
-	  --liberty $(ECO_LIBERTY) --work $(ECO_DIR)/cones/hand | tee $(ECO_DIR)/cones/hand.log
-	grep -q '^eco_cones: PASS' $(ECO_DIR)/cones/hand.log && cp $(ECO_DIR)/cones/hand.log $@
+	  --work $(ECO_DIR)/cones/hand
+	@set -o pipefail; { $(call EQUIV_CONES,$(ECO_DIR)/cones/hand); } | tee $(ECO_DIR)/cones/hand.log
+	cp $(ECO_DIR)/cones/hand.log $@
 
 # The ECO's connections on release 2.0's routed slice, with the release bank's views
 ECO_STAGE_INPUTS := flow/snoop_slice/backend.tcl flow/snoop_slice/settings.tcl flow/common.tcl flow/backend.tcl \
@@ -88,11 +89,13 @@ $(ECO_DIR)/eco2_connect.odb $(ECO_DIR)/eco2_connect.def $(ECO_DIR)/eco2_connect.
 
 # The connected netlist proved again before the route
 $(eval $(call content_stamp,$(ECO_DIR)/stamps/cones_connect,$(ECO_DIR)/eco2_connect.v $(ECO_DIR)/synth.v \
-  scripts/eco_cones.py))
+  scripts/eco_cones.py tools/tools.mk))
 $(ECO_DIR)/cones_connect.passed: $(ECO_DIR)/stamps/cones_connect
+	rm -rf $(ECO_DIR)/cones/connect
 	python3 -B scripts/eco_cones.py --reference $(ECO_DIR)/synth.v --netlist $(ECO_DIR)/eco2_connect.v $(ECO_CONES) \
-	  --liberty $(ECO_LIBERTY) --work $(ECO_DIR)/cones/connect | tee $(ECO_DIR)/cones/connect.log
-	grep -q '^eco_cones: PASS' $(ECO_DIR)/cones/connect.log && cp $(ECO_DIR)/cones/connect.log $@
+	  --work $(ECO_DIR)/cones/connect
+	@set -o pipefail; { $(call EQUIV_CONES,$(ECO_DIR)/cones/connect); } | tee $(ECO_DIR)/cones/connect.log
+	cp $(ECO_DIR)/cones/connect.log $@
 
 # Route of the changed nets alone, in a session from the DEF with every other net held, spliced into the
 # connected DEF
@@ -223,3 +226,16 @@ eco2-bench-release-rtl:
 	  fi; \
 	done; \
 	test $$wrong -eq 0
+
+# The cone check on release 2.0's own netlist, which lacks the change, must fail on every cone
+.PHONY: eco2-cones-selftest
+
+eco2-cones-selftest: $(ECO_DIR)/synth.v
+	rm -rf $(ECO_DIR)/cones/selftest
+	python3 -B scripts/eco_cones.py --reference $(ECO_DIR)/synth.v --netlist $(ECO_RELEASE)/final.v $(ECO_CONES) \
+	  --work $(ECO_DIR)/cones/selftest
+	@set -o pipefail; if { $(call EQUIV_CONES,$(ECO_DIR)/cones/selftest); } | tee $(ECO_DIR)/cones/selftest.log; then \
+	  echo "eco2-cones-selftest: FAIL, the release's netlist passed"; exit 1; fi
+	@test $$(grep -c 'is not proved equal' $(ECO_DIR)/cones/selftest.log) -eq 4 \
+	  || { echo "eco2-cones-selftest: FAIL, not every cone of the release's netlist failed"; exit 1; }
+	@echo "eco2-cones-selftest: PASS, all 4 cones of the release's netlist failed"

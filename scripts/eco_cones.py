@@ -1,8 +1,7 @@
-"""Changed cones of an ECO proved against a reference netlist."""
+"""Changed cones of an ECO and of a reference netlist, as modules for an equivalence check."""
 
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
 
@@ -121,9 +120,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist with the ECO")
     parser.add_argument("--register", action="append", required=True,
                         help="NAME or NETLIST_NAME=REFERENCE_NAME, a register whose next state is compared")
-    parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--yosys", default="yosys")
     args = parser.parse_args()
 
     reference = Netlist(args.reference)
@@ -138,8 +135,9 @@ def main():
         pairs.append((gate, gold))
 
     work = Path(args.work)
-    work.mkdir(parents=True, exist_ok=True)
-    modules = []
+    inputs = work / "inputs"
+    inputs.mkdir(parents=True, exist_ok=True)
+    listing = []
     for index, (gate, gold) in enumerate(pairs):
         gate_root = netlist.cells[netlist.register(gate)][1]["D"]
         gold_root = reference.cells[reference.register(gold)][1]["D"]
@@ -147,40 +145,18 @@ def main():
         gate_cells = cone(netlist, gate_root, leaves, renames)
         gold_cells = cone(reference, gold_root, leaves, {})
         leaf_names = {key: f"leaf{number}" for number, key in enumerate(sorted(leaves))}
-        print(f"eco_cones: {gold}: {len(gold_cells)} cells in the reference, {len(gate_cells)} in the netlist, "
-              f"{len(leaf_names)} inputs")
-        modules.append(module_text(f"gold{index}", reference, gold_cells, gold_root, leaf_names, {}))
-        modules.append(module_text(f"gate{index}", netlist, gate_cells, gate_root, leaf_names, renames))
-        with open(work / f"inputs{index}.txt", "w") as listing:
+        print(f"eco_cones: cone {index}, {gold}: {len(gold_cells)} cells in the reference, {len(gate_cells)} in the "
+              f"netlist, {len(leaf_names)} inputs")
+        (inputs / f"golden{index}.v").write_text(module_text("cone", reference, gold_cells, gold_root, leaf_names, {}))
+        (inputs / f"candidate{index}.v").write_text(module_text("cone", netlist, gate_cells, gate_root, leaf_names,
+                                                                renames))
+        with open(work / f"inputs{index}.txt", "w") as names:
             for key, name in sorted(leaf_names.items(), key=lambda item: item[1]):
-                listing.write(f"{name} {key[0]} {key[1]}\n")
-    (work / "cones.v").write_text("\n".join(modules))
-
-    # Prove each cone in a run of its own
-    proved = 0
-    for index, (gate, gold) in enumerate(pairs):
-        script = [f"read_liberty -overwrite {lib}" for lib in args.liberty]
-        script += ["read_verilog cones.v",
-                   f"miter -equiv -flatten -make_assert gold{index} gate{index} miter{index}",
-                   f"sat -verify -prove-asserts -show-inputs miter{index}"]
-        (work / f"prove{index}.ys").write_text("\n".join(script) + "\n")
-        log = work / f"prove{index}.log"
-        result = subprocess.run([args.yosys, "-q", "-l", log.name, "-s", f"prove{index}.ys"], cwd=work,
-                                stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
-        text = log.read_text() if log.exists() else ""
-        if result.returncode == 0 and "SAT proof finished - no model found: SUCCESS!" in text:
-            proved += 1
-            print(f"eco_cones: next state of {gate} equals {gold}'s")
-            continue
-        print(f"eco_cones: next state of {gate} differs from {gold}'s or was not decided, see {log}")
-        names = dict(line.split(" ", 1) for line in (work / f"inputs{index}.txt").read_text().splitlines())
-        for line in text.splitlines():
-            match = re.match(r"\s+\\in_(leaf\d+)\s+\S+\s+\S+\s+(\S+)", line)
-            if match:
-                print(f"  {names[match.group(1)]} = {match.group(2)}")
-    verdict = "PASS" if proved == len(pairs) else "FAIL"
-    print(f"eco_cones: {verdict}, {proved} of {len(pairs)} cones proved")
-    return 0 if proved == len(pairs) else 1
+                names.write(f"{name} {key[0]} {key[1]}\n")
+        listing.append(f"{index} {gate} {gold}")
+    (work / "cones.txt").write_text("\n".join(listing) + "\n")
+    print(f"eco_cones: {len(pairs)} cones written to {inputs}")
+    return 0
 
 
 if __name__ == "__main__":
