@@ -169,6 +169,7 @@ handoff-files: $(HANDOFF_DIR)/snoop_slice_2.1/MANIFEST
 ECO_PICTURE_LEFS := $(ASAP7_LEF)/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef
 ECO_PICTURE_CELLS := spare_2_nor spare_2_flop spare_2_inverter spare_2_aoi spare_3_inverter spare_3_nor spare_3_aoi \
   spare_3_nand u_registers.stalled* u_apb.apb_prdata??8??* u_apb.apb_prdata??9??*
+ECO_HUB_PICTURE_WIDTH ?= 640
 eco2-picture: $(ECO_DIR)/eco2_final.png $(ECO_DIR)/eco2_hub.png
 
 $(eval $(call content_stamp,$(ECO_DIR)/stamps/picture_final,$(ECO_DIR)/final.def $(BANK_DIR)/snoop_bank.lef scripts/picture.tcl))
@@ -182,7 +183,7 @@ $(eval $(call content_stamp,$(ECO_DIR)/stamps/picture_hub,$(ECO_DIR)/final.def $
   $(BANK_DIR)/snoop_bank.lef scripts/eco_picture.tcl))
 $(ECO_DIR)/eco2_hub.png: $(ECO_DIR)/stamps/picture_hub
 	@echo "picture: snoop_slice_eco2 spare cells and changed nets"
-	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(ECO_PICTURE_LEFS)" \
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(ECO_HUB_PICTURE_WIDTH) PICTURE_LEFS="$(ECO_PICTURE_LEFS)" \
 	  PICTURE_CELLS="$(ECO_PICTURE_CELLS)" PICTURE_NETS=$(ECO_DIR)/eco2_nets.txt PICTURE_MARGIN=4 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -gui scripts/eco_picture.tcl \
 	  > $(ECO_DIR)/logs/picture_hub.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture_hub.log; exit 1; }
