@@ -396,6 +396,14 @@ so every chain keeps the length and polarity given under Scan in every bypass
 setting. Its data input now takes a function in place of the tie net, so the
 value that scan capture leaves in it is no longer always 0.
 
+``make handoff`` writes revision 2.1's slice views into
+``build/handoff/snoop_slice_2.1``, with the files of the table under Hand-off
+views and a manifest that names revision 2.1 and the commit. Its
+``snoop_slice_spares.txt`` marks each spare cell that revision 2.1 uses with its
+function, and the check of that list fails when a used cell is not listed or a
+listed one is still tied. The bank's views stay those of release 2.0 in
+``build/handoff/snoop_bank``.
+
 Releases 1.0 and 1.1
 --------------------
 
