@@ -229,6 +229,16 @@ decided something is linked from its row.
      - none left
      - 0
      - 2,126
+   * - `revision 2.1 ECO run <2026-12-22_revision_2.1_eco.rst>`__
+     - ``c98a327``
+     - slice, revision 2.1
+     - sign-off, SIGNOFF PASS
+     - +111.7
+     - 0
+     - +14.7
+     - none left
+     - 0
+     - 2,126
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -263,3 +273,7 @@ The `release 2.0 run <2026-12-21_release_2.0.rst>`__ built release 2.0 from a
 clean clone of ``09baf2b``, signed off both levels, passed every own check and
 built the hand-off views, with the same DEF and GDS as the integration run
 before it.
+The `revision 2.1 ECO run <2026-12-22_revision_2.1_eco.rst>`__ rebuilt release
+2.0 from a clean clone of ``c98a327`` with the release run's checksums and
+signed it off, then built revision 2.1's metal-only ECO on the released slice
+and signed it off, and built the hand-off views of both.
