@@ -986,6 +986,11 @@ The goals of that configuration follow from the change:
 * Nets rerouted are at most 16, the count of changed nets, because every other
   net is held during the route.
 * The layers that the route does not use are frozen, so that the count of
-  changed masks is fixed.
+  changed masks is fixed. The route runs on M2 to M4, and its vias land on M1,
+  so M5 to M9 and V4 to V8 are frozen, and the ECO changes the masks of M1 to
+  M4 and V1 to V3.
 * Power keeps release 2.0's goal of 120.3 mW (Goals), because no cell is
   added.
+
+The revision 2.1 run met every goal, with 16 nets rerouted and 92.460 mW, and
+gave ``SIGNOFF PASS`` (runs, Revision 2.1 ECO run).
