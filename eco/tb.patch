@@ -1,16 +1,18 @@
-Revision 2.1 testbench: ID 0x5346_0201, STALL_COUNT counted only on edges whose ready register was loaded while the slice accepted requests, new tests of the hold-off, BIST and clear windows, of traffic stalls, of both resets and of read data with bit 8 or 9 set, and the stall counter proof on the new rule.
+Revision 2.1 testbench: ID 0x5346_0201, STALL_COUNT counted only on edges whose ready register was loaded while the slice accepted requests, new tests of the hold-off, BIST and clear windows, of traffic stalls, of both resets, of read data with bit 8 or 9 set, of every STATUS bit through both resets, of SCRATCH after an apb_presetn pulse between two edges, and of every pending entry allocated alone after answers that find its candidate dropped, and the stall counter proof on the new rule.
 
 diff -ru a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -73,8 +73,8 @@
+@@ -72,9 +72,9 @@
+       "+test=queries +seed=3",
        "+test=evicts,read_unique +seed=4",
        "+test=hot_set,same_bank +seed=6",
-       "+test=backpressure,entries +seed=5",
+-      "+test=backpressure,entries +seed=5",
 -      "+test=reset,first_grant +seed=7",
 -      "+test=registers,apb_reset,stall_count +seed=8",
++      "+test=backpressure,entries,entries_free +seed=5",
 +      "+test=reset,first_grant,stall_resets,stall_windows +seed=7",
-+      "+test=registers,apb_reset,stall_count,stall_traffic,readback +seed=8",
++      "+test=registers,apb_reset,stall_count,stall_traffic,readback,status,apb_pulse +seed=8",
        "+test=scan_capture +seed=9 +memory_fault=u_binv_queue.u_ram_a,u_binv_queue.u_ram_b +memory_fault_row=0 +memory_fault_bit=13 +memory_fault_value=0",
        "+test=bist_faults +memory_fault=u_bank_nw.u_presence1,u_bank_ne.u_tag0,u_bank_sw.u_age,u_binv_queue.u_ram_b +memory_fault_row=37 +memory_fault_bit=70 +memory_fault_value=1 +memory_fault_to_ns=27000",
        "+test=bist_faults +memory_fault=u_bank_se.u_tag0,u_bank_nw.u_tag1,u_bank_ne.u_presence0,u_bank_se.u_age,u_binv_queue.u_ram_a +memory_fault_row=200 +memory_fault_bit=18 +memory_fault_value=0 +memory_fault_to_ns=27000"
@@ -46,6 +48,38 @@ diff -ru a/tb/apb_master.sv b/tb/apb_master.sv
 +  endtask
 +
  endmodule
+diff -ru a/tb/mesh_agent.sv b/tb/mesh_agent.sv
+--- a/tb/mesh_agent.sv
++++ b/tb/mesh_agent.sv
+@@ -50,6 +50,8 @@
+   bit              hold_binv_credits;
+   bit              hold_line_valid;
+   line_t           hold_line;
++  bit              release_line_valid;
++  line_t           release_line;
+   bit              keep_stale;
+   bit              newest_first;
+ 
+@@ -79,6 +81,7 @@
+     hold_qry_credits = 0;
+     hold_binv_credits = 0;
+     hold_line_valid = 0;
++    release_line_valid = 0;
+     hold_line = '0;
+     keep_stale = 0;
+     newest_first = 0;
+@@ -231,7 +234,10 @@
+       return 1;
+     if (job.stale)
+       return !hold_answers;
+-    if (hold_answers || (hold_line_valid && job.line == hold_line))
++    // Answers held back, except those for the one line let through
++    if (hold_answers && !(release_line_valid && job.line == release_line))
++      return 0;
++    if (hold_line_valid && job.line == hold_line)
+       return 0;
+     // Earlier fills of the line to this cluster complete first
+     return !model.fill_pending(job.cluster, job.line);
 diff -ru a/tb/proofs/stall_counter.sby b/tb/proofs/stall_counter.sby
 --- a/tb/proofs/stall_counter.sby
 +++ b/tb/proofs/stall_counter.sby
@@ -367,7 +401,15 @@ diff -ru a/tb/tb_snoop_slice.sv b/tb/tb_snoop_slice.sv
        stall_read_edges++;
      end
  
-@@ -1601,6 +1730,7 @@
+@@ -396,6 +525,7 @@
+     u_mesh.hold_qry_credits = 0;
+     u_mesh.hold_binv_credits = 0;
+     u_mesh.hold_line_valid = 0;
++    u_mesh.release_line_valid = 0;
+     u_mesh.keep_stale = 0;
+     u_mesh.newest_first = 0;
+   endtask
+@@ -1601,6 +1731,7 @@
        return;
      end
  
@@ -375,7 +417,7 @@ diff -ru a/tb/tb_snoop_slice.sv b/tb/tb_snoop_slice.sv
      if (value != stall_read_window[0] && value != stall_read_window[1]) begin
        fail($sformatf("%s: STALL_COUNT reads %0d (%h), expected %0d or %0d stalled edges", what, value, value,
                       stall_read_window[0], stall_read_window[1]));
-@@ -1736,7 +1866,7 @@
+@@ -1736,7 +1867,7 @@
      release_reset();
      finish_txn(txn, 1000);
      wait_clk_ready();
@@ -384,7 +426,7 @@ diff -ru a/tb/tb_snoop_slice.sv b/tb/tb_snoop_slice.sv
      check_stall_count("after the clear with a request offered", value);
      if (value != expected)
        fail($sformatf("STALL_COUNT %0d after a request held through the clear, taken at edge %0d after rst_n, expected %0d",
-@@ -1775,8 +1905,8 @@
+@@ -1775,8 +1906,8 @@
      check_stall_count("before the refused start", earlier);
      expect_write(REG_BIST_CTRL, 32'h1, 1, "BIST start with traffic live");
      check_stall_count("after the refused start", value);
@@ -395,7 +437,7 @@ diff -ru a/tb/tb_snoop_slice.sv b/tb/tb_snoop_slice.sv
                       value - earlier));
      if (u_hn.pending() == 0)
        fail("the reads ran out before the refused start ended");
-@@ -1811,6 +1941,8 @@
+@@ -1811,6 +1942,8 @@
        // Read early in the march only, since STATUS shows the clear after it two to three apb_pclk cycles late
        if (seen_busy && status[1] && status[0] && polls % 8 == 0 && polls < 80) begin
          check_stall_count("during BIST", value);
@@ -404,7 +446,7 @@ diff -ru a/tb/tb_snoop_slice.sv b/tb/tb_snoop_slice.sv
          expect_read(REG_REQ_COUNT, requests, 0, "REQ_COUNT during BIST");
          if (polls == 40)
            expect_write(REG_BIST_CTRL, 32'h1, 1, "BIST start during BIST");
-@@ -1829,9 +1961,8 @@
+@@ -1829,9 +1962,8 @@
      if (txn >= 0)
        finish_txn(txn, 2000);
      check_stall_count("after BIST", value);
@@ -416,7 +458,7 @@ diff -ru a/tb/tb_snoop_slice.sv b/tb/tb_snoop_slice.sv
      progress($sformatf("stall_bist: %0d stalled edges across a BIST of %0d cycles", value - earlier, bist_cycles));
  
      // BIST with nothing offered adds nothing
-@@ -1847,6 +1978,446 @@
+@@ -1847,6 +1979,446 @@
                         stall_reads_first, stall_reads_second));
    endtask
  
@@ -863,7 +905,156 @@ diff -ru a/tb/tb_snoop_slice.sv b/tb/tb_snoop_slice.sv
    // Wrap of STALL_COUNT from a value forced just below it. The force reaches inside the slice, which the
    // sign-off bench must not do and a netlist cannot serve, so the test is built only with +define+STALL_WRAP.
    task automatic test_stall_wrap();
-@@ -2172,6 +2743,10 @@
+@@ -2099,6 +2671,148 @@
+     u_mesh.newest_first = 0;
+   endtask
+ 
++  // Every pending entry allocates after answers that find the candidate dropped
++  task automatic test_entries_free();
++    int set;
++    int unsigned queries_before;
++    int unsigned reuse_before;
++    int unsigned binvs_before;
++    int unsigned reuse_expected;
++    int waited;
++    line_t candidates [$];
++    bit listed;
++
++    progress($sformatf("entries_free: %0d full sets a bank", pending_queries));
++    for (int way = 0; way < WAYS; way++)
++      for (int index = 0; index < pending_queries; index++)
++        for (int bank = 0; bank < BANKS; bank++)
++          void'(send(OP_READ, (index + 4 * way + bank) % CLUSTERS, make_line(bank, 8 + index * 19, fresh_tag())));
++    wait_idle(8000, "entries_free fill");
++
++    progress("entries_free: one allocation for each entry, answers held");
++    u_mesh.hold_answers = 1;
++    queries_before = u_mesh.queries_seen;
++    reuse_before = model.query_reuse_count;
++    binvs_before = u_mesh.binvs_seen;
++    for (int index = 0; index < pending_queries; index++)
++      for (int bank = 0; bank < BANKS; bank++) begin
++        set = 8 + index * 19;
++        void'(send(OP_READ, (index + bank + 7) % CLUSTERS, make_line(bank, set, fresh_tag())));
++      end
++    wait_until_queries(queries_before + BANKS * pending_queries, 4000);
++
++    // Drop every candidate silently, as a cluster does with a clean line, so that each answer is not held
++    for (int index = u_mesh.jobs.size() - 1; index >= 0; index--)
++      if (!u_mesh.jobs[index].kind && !u_mesh.jobs[index].forged && !u_mesh.jobs[index].stale) begin
++        clusters.drop(u_mesh.jobs[index].cluster, u_mesh.jobs[index].line);
++        listed = 0;
++        foreach (candidates[known])
++          if (candidates[known] == u_mesh.jobs[index].line)
++            listed = 1;
++        if (!listed)
++          candidates.push_back(u_mesh.jobs[index].line);
++      end
++    progress($sformatf("entries_free: %0d candidates dropped by their holders", candidates.size()));
++
++    // Answer one entry at a time, newest first, so that each allocation finds its bank otherwise idle
++    progress("entries_free: answers released one entry at a time, newest first");
++    foreach (candidates[index]) begin
++      reuse_expected = model.query_reuse_count + 1;
++      u_mesh.release_line = candidates[index];
++      u_mesh.release_line_valid = 1;
++      waited = 0;
++      while (model.query_reuse_count < reuse_expected && waited < 200) begin
++        tick(1);
++        waited++;
++      end
++      if (model.query_reuse_count < reuse_expected)
++        fail($sformatf("entries_free: no allocation within 200 cycles of the answers for %s",
++                       line_name(candidates[index])));
++      tick(20);
++    end
++    u_mesh.release_line_valid = 0;
++    u_mesh.hold_answers = 0;
++    wait_idle(10000, "entries_free");
++
++    // Check one query and one reuse for each entry
++    if (u_mesh.queries_seen != queries_before + BANKS * pending_queries)
++      fail($sformatf("entries_free: %0d queries, expected %0d", u_mesh.queries_seen - queries_before,
++                     BANKS * pending_queries));
++    if (model.query_reuse_count != reuse_before + BANKS * pending_queries)
++      fail($sformatf("entries_free: %0d ways reused free, expected %0d", model.query_reuse_count - reuse_before,
++                     BANKS * pending_queries));
++    if (u_mesh.binvs_seen != binvs_before)
++      fail($sformatf("entries_free: %0d back-invalidates, expected none", u_mesh.binvs_seen - binvs_before));
++  endtask
++
++  // Read STATUS and compare all its bits
++  task automatic expect_status(bit [31:0] expected, string what);
++    bit [31:0] status;
++    read_register(REG_STATUS, status);
++    if (status != expected)
++      fail($sformatf("status: STATUS reads %h %s, expected %h", status, what, expected));
++  endtask
++
++  // STATUS flags through both resets, with no BIST run since rst_n
++  task automatic test_status();
++    progress("status: flags after rst_n");
++    wait_clk_ready();
++    expect_status(32'h1, "after rst_n");
++
++    progress("status: flags during rst_n and the clear");
++    assert_reset();
++    repeat (4) @(posedge apb_pclk);
++    expect_status(32'h0, "during rst_n");
++    release_reset();
++    expect_status(32'h0, "during the clear");
++    if (!clearing)
++      fail("status: the clear ended before the read made during it");
++    wait_clear();
++    wait_clk_ready();
++    expect_status(32'h1, "after the clear");
++
++    progress("status: flags after a write of 0 to BIST_CTRL");
++    expect_write(REG_BIST_CTRL, 32'h0, 0, "BIST_CTRL write of 0");
++    repeat (4) @(posedge apb_pclk);
++    expect_status(32'h1, "after a write of 0 to BIST_CTRL");
++
++    progress("status: flags after apb_presetn alone");
++    @(posedge apb_pclk);
++    #1;
++    apb_presetn = 0;
++    repeat (3) @(posedge apb_pclk);
++    #1;
++    apb_presetn = 1;
++    repeat (3) @(posedge apb_pclk);
++    expect_status(32'h1, "after apb_presetn");
++  endtask
++
++  // A pulse of apb_presetn between two apb_pclk edges, which the asynchronous reset must still take
++  task automatic test_apb_pulse();
++    bit [31:0] requests;
++
++    progress("apb_pulse: SCRATCH written, counters read");
++    wait_clk_ready();
++    expect_write(REG_SCRATCH, 32'h6d3c_a5f1, 0, "SCRATCH write");
++    expect_read(REG_SCRATCH, 32'h6d3c_a5f1, 0, "SCRATCH read");
++    serve(OP_READ, 3, make_line(2, 77, fresh_tag()));
++    read_register(REG_REQ_COUNT, requests);
++
++    // Place the pulse from 30% to 70% of the cycle after a rising edge, so that no edge samples it
++    progress("apb_pulse: apb_presetn low for 40% of one apb_pclk cycle, between two edges");
++    @(posedge apb_pclk);
++    #(apb_period_ns * 0.3);
++    apb_presetn = 0;
++    #(apb_period_ns * 0.4);
++    apb_presetn = 1;
++    repeat (4) @(posedge apb_pclk);
++
++    progress("apb_pulse: SCRATCH reset, clk registers and STATUS kept");
++    expect_read(REG_SCRATCH, 32'h0, 0, "SCRATCH after a short apb_presetn pulse");
++    expect_read(REG_REQ_COUNT, requests, 0, "REQ_COUNT after a short apb_presetn pulse");
++    expect_status(32'h1, "after a short apb_presetn pulse");
++  endtask
++
+   // Fill a set and allocate once more, so that the query shows the ages as well as the tags
+   task automatic check_cleared_set(int bank, int set, int first_cluster);
+     line_t lines [8];
+@@ -2172,9 +2886,16 @@
        "stall_count": test_stall_count();
        "stall_bist": test_stall_bist();
        "stall_wrap": test_stall_wrap();
@@ -874,7 +1065,13 @@ diff -ru a/tb/tb_snoop_slice.sv b/tb/tb_snoop_slice.sv
        "scan_capture": test_scan_capture();
        "first_grant": test_first_grant();
        "entries": test_entries();
-@@ -2220,6 +2795,12 @@
++      "entries_free": test_entries_free();
++      "status": test_status();
++      "apb_pulse": test_apb_pulse();
+       "clear": test_clear();
+       default: fail($sformatf("unknown test %s", name));
+     endcase
+@@ -2220,6 +2941,12 @@
      stall_read_edges = 2;
      stall_reads_first = 0;
      stall_reads_second = 0;
