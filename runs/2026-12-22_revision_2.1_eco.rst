@@ -5,11 +5,14 @@ Revision 2.1 changes what STALL_COUNT counts and sets the ID to 0x5346_0201
 (specification, Revision 2.1) by a metal-only ECO on release 2.0's routed slice.
 The integration run built it in the working build on top of release 2.0's
 databases and signed it off. The release run then repeated ``make signoff`` and
-``make handoff`` from a clean clone of commit ``c98a327``. ``make signoff``
+``make handoff`` from a clean clone of commit ``aea88cf``. ``make signoff``
 rebuilt release 2.0 at both levels with the checksums of its release record,
 signed both off, built the ECO and signed it off, and every own check passed on
-both. ``make signoff`` took 47 minutes and ``make handoff``
-2.
+both. ``make signoff`` took 49 minutes and ``make handoff`` 2. A first
+release run from ``c98a327`` had given the same layouts, verdicts and own
+checks. The bench then gained three tests (``status``, ``apb_pulse`` and
+``entries_free``) for survivors of a second mutant draw on the patched copy
+(testbench guide, Revision 2.1), and the release run was repeated.
 
 Result
 ------

@@ -230,7 +230,7 @@ decided something is linked from its row.
      - 0
      - 2,126
    * - `revision 2.1 ECO run <2026-12-22_revision_2.1_eco.rst>`__
-     - ``c98a327``
+     - ``aea88cf``
      - slice, revision 2.1
      - sign-off, SIGNOFF PASS
      - +111.7
@@ -274,6 +274,6 @@ clean clone of ``09baf2b``, signed off both levels, passed every own check and
 built the hand-off views, with the same DEF and GDS as the integration run
 before it.
 The `revision 2.1 ECO run <2026-12-22_revision_2.1_eco.rst>`__ rebuilt release
-2.0 from a clean clone of ``c98a327`` with the release run's checksums and
+2.0 from a clean clone of ``aea88cf`` with the release run's checksums and
 signed it off, then built revision 2.1's metal-only ECO on the released slice
 and signed it off, and built the hand-off views of both.
