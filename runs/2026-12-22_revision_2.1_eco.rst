@@ -222,7 +222,7 @@ What was not run
 
 * The four-state simulation reads RTL, so it ran on the patched copy's RTL. The
   ECO's netlist was simulated by the sign-off command's gate simulation only.
-* eqcheck gave no answer on the whole slice netlist against the patched
+* The equivalence tool gave no answer on the whole slice netlist against the patched
   synthesis (``tools/``), so the own equivalence check covers the four changed
   cones, and the sign-off command's equivalence check the whole netlist.
 * No repair, antenna or DRC step of the router ran after the splice. The
