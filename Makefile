@@ -28,10 +28,9 @@ include scripts/scripts.mk
 include scripts/targets.mk
 include scripts/power.mk
 include flow/handoff.mk
-include flow/eco.mk
 
-.PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-function-eco2 ci-flow ci-early ci-early-bank \
-	ci-early-slice ci-scripts signoff own-checks record-signoff signoff-eco2 own-checks-eco2
+.PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
+	ci-early-slice ci-scripts signoff own-checks record-signoff
 
 # Protocol models, outside CI
 model:
@@ -65,7 +64,7 @@ ci-parts: $(CI_PARTS)
 # Testbench at both levels, its coverage and mutants, one level a process. The sign-off command's mutant runner once
 # met a script of its own still open for writing ("Text file busy") at four cores in one process, so each level
 # gets fewer cores and the two run side by side.
-ci-function: ci-function-slice ci-function-bank ci-function-eco2
+ci-function: ci-function-slice ci-function-bank
 	$(ci_mark)
 
 ci-function-slice:
@@ -75,11 +74,6 @@ ci-function-slice:
 ci-function-bank:
 	signoff run signoff/snoop_bank.toml -j $(CI_BANK_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/bank_function
-
-# Revision 2.1's bench, coverage and mutants on the patched copy
-ci-function-eco2: eco2-tree
-	signoff run signoff/snoop_slice_eco2.toml -j $(CI_SLICE_CORES) --only lock,design,bench,coverage,mutants \
-	  --out $(CI_OUT)/eco2_function
 
 # Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL, then the
 # slice's placement against the bank's abstract and the floorplan check of both levels with its broken copies
@@ -100,44 +94,24 @@ ci-early-slice: synth-slice
 
 # Own simulations and proofs: scan shift through every chain, no unknown control output after reset, the mutants
 # that no test can reach
-ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs eco2-proofs
+ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs
 	$(ci_mark)
 
-# Both levels of release 2.0 from the RTL to GDS, their whole sign-off and the project's own checks, then
-# revision 2.1's ECO on the release's slice, its sign-off and the same checks
+# Both levels from the RTL to GDS, their whole sign-off and the project's own checks
 SIGNOFF_CORES ?= 8
 
 signoff: gds-bank views-bank gds-slice
 	signoff run signoff/snoop_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_bank
 	signoff run signoff/snoop_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_slice
 	$(MAKE) own-checks
-	$(MAKE) signoff-eco2
-
-# Revision 2.1: the ECO on the released slice, its sign-off with the release bank's views, then the own checks on it
-signoff-eco2: eco2-gds eco2-views
-	signoff run signoff/snoop_slice_eco2.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_slice_eco2
-	$(MAKE) own-checks-eco2
 
 # Write the sign-off figures that the record check compares into runs/signoff.csv, after a whole run of both levels
 record-signoff:
 	python3 -B scripts/record_signoff.py --out runs/signoff.csv \
-	  $(BUILD)/signoff/snoop_bank/report.json $(BUILD)/signoff/snoop_slice/report.json \
-	  $(BUILD)/signoff/snoop_slice_eco2/report.json
+	  $(BUILD)/signoff/snoop_bank/report.json $(BUILD)/signoff/snoop_slice/report.json
 
 # Own checks on the final layouts: the scan shift simulation runs on both levels' routed netlists
 own-checks:
 	$(MAKE) --keep-going four-state flat-timing check-targets scan-shift \
 	  SCAN_SHIFT_TOP_DEF=$(BUILD)/snoop_slice/final.def SCAN_SHIFT_TOP_NETLIST=$(BUILD)/snoop_slice/final.v \
-	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v
-
-# The same checks on revision 2.1: the patched RTL, the ECO's slice with the release bank, in folders of their own,
-# and the ECO's clock branches on the sign-off parasitics. The release's RTL list stays as it is, since the
-# release's synthesis depends on it.
-own-checks-eco2: eco2-tree
-	$(MAKE) --keep-going four-state flat-timing check-targets scan-shift eco2-proofs eco2-cones eco2-cones-selftest \
-	  clock-branches-eco2 \
-	  FOUR_STATE_RTL="$$(sed -e 's/#.*//' -e 's://.*::' $(ECO_TREE)/files.f | xargs)" \
-	  SLICE_DIR=$(ECO_DIR) SLICE_SIGNOFF_NAME=snoop_slice_eco2 \
-	  TARGETS_DIR=$(BUILD)/targets_eco2 VERIF_DIR=$(BUILD)/verif_eco2 \
-	  SCAN_SHIFT_TOP_DEF=$(ECO_DIR)/final.def SCAN_SHIFT_TOP_NETLIST=$(ECO_DIR)/final.v \
 	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v

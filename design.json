@@ -72,9 +72,9 @@
       "+test=queries +seed=3",
       "+test=evicts,read_unique +seed=4",
       "+test=hot_set,same_bank +seed=6",
-      "+test=backpressure,entries +seed=5",
-      "+test=reset,first_grant +seed=7",
-      "+test=registers,apb_reset,stall_count +seed=8",
+      "+test=backpressure,entries,entries_free +seed=5",
+      "+test=reset,first_grant,stall_resets,stall_windows +seed=7",
+      "+test=registers,apb_reset,stall_count,stall_traffic,readback,status,apb_pulse +seed=8",
       "+test=scan_capture +seed=9 +memory_fault=u_binv_queue.u_ram_a,u_binv_queue.u_ram_b +memory_fault_row=0 +memory_fault_bit=13 +memory_fault_value=0",
       "+test=bist_faults +memory_fault=u_bank_nw.u_presence1,u_bank_ne.u_tag0,u_bank_sw.u_age,u_binv_queue.u_ram_b +memory_fault_row=37 +memory_fault_bit=70 +memory_fault_value=1 +memory_fault_to_ns=27000",
       "+test=bist_faults +memory_fault=u_bank_se.u_tag0,u_bank_nw.u_tag1,u_bank_ne.u_presence0,u_bank_se.u_age,u_binv_queue.u_ram_a +memory_fault_row=200 +memory_fault_bit=18 +memory_fault_value=0 +memory_fault_to_ns=27000"

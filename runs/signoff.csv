@@ -32,20 +32,3 @@ snoop_slice,setup_slack_ns,0.111708
 snoop_slice,synth_cells,7357
 snoop_slice,timed_endpoints,20831
 snoop_slice,wire_length_um,279214
-snoop_slice_eco2,bench_bist_cycles,20758
-snoop_slice_eco2,bench_lookup_cycles,5
-snoop_slice_eco2,bench_requests_per_cycle,1
-snoop_slice_eco2,bench_workload_requests_per_cycle,0.722
-snoop_slice_eco2,cell_area_um2,2126.39
-snoop_slice_eco2,core_area_um2,97445.7
-snoop_slice_eco2,die_area_um2,97445.7
-snoop_slice_eco2,excepted_endpoints,638
-snoop_slice_eco2,exceptions,17
-snoop_slice_eco2,hold_slack_ns,0.01467
-snoop_slice_eco2,max_delays_ns,11.176
-snoop_slice_eco2,period_ns,1.176
-snoop_slice_eco2,power_mw,92.4599
-snoop_slice_eco2,setup_slack_ns,0.111651
-snoop_slice_eco2,synth_cells,7357
-snoop_slice_eco2,timed_endpoints,20834
-snoop_slice_eco2,wire_length_um,279448
