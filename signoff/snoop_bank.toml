@@ -59,7 +59,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
-# Power on the workload: less the macros' stated 13.2 mW, at least 10% below revision 1.1's 14.32 mW
+# Power on the workload at 1.0 GHz: release 2.0's energy per cycle. The macros' stated 13.2 mW stays fixed and only
+# the rest of release 2.0's 26.0 mW goal follows the clock: 13.2 + 12.8 x 1.176 = 28.25 mW, rounded down.
 [[goal]]
 figure = "power_mw"
-max = 26.0
+max = 28.2

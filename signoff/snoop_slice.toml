@@ -111,8 +111,9 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "hn_req_data[18]", "hn_req_data[19]", "hn_req_data[20]", "hn_req_data[21]", "hn_req_data[22]", "ms_qrsp_data[14]", "ms_qrsp_data[15]"]
 reason = "byte-address bits of word registers, the slice-select bits PA[10:6] that every request to this slice shares, and reserved bits of the query response, all ignored as the interface specification states"
 
-# Power on the workload, the banks' own runs included: less the macros' stated 57.8 mW, at least 10% below
-# revision 1.1's 69.53 mW
+# Power on the workload at 1.0 GHz, the banks' own runs included: release 2.0's energy per cycle. The macros'
+# stated 57.8 mW stays fixed and only the rest of release 2.0's 120.3 mW goal follows the clock:
+# 57.8 + 62.5 x 1.176 = 131.30 mW.
 [[goal]]
 figure = "power_mw"
-max = 120.3
+max = 131.3

@@ -7,7 +7,7 @@ TB_THREADS ?= 2
 TB_PLUSARGS := $(BUILD)/tb/plusargs.txt
 TEST ?= stream
 SEED ?= 1
-PERIOD_NS ?= 1.176
+PERIOD_NS ?= 1.0
 tb_comma := ,
 
 # Design files from design.json, then the macro and kit-cell simulation models

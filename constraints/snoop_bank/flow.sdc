@@ -1,6 +1,6 @@
 # Bank constraints for placement and routing
 
-set clk_period 1176
+set clk_period 1000
 source constraints/snoop_bank/clocks.sdc
 
 # Leave test_mode, scan_enable and bist_mode free, so that repair covers the paths of every mode at the functional clock

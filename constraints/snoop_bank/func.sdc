@@ -1,6 +1,6 @@
 # Bank functional mode
 
-set clk_period 1176
+set clk_period 1000
 source constraints/snoop_bank/clocks.sdc
 
 # Hold the test controls and the BIST link in their functional state

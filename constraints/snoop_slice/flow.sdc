@@ -1,6 +1,6 @@
 # Slice constraints for placement and routing
 
-set clk_period 1176
+set clk_period 1000
 source constraints/snoop_slice/clocks.sdc
 
 # Leave the test controls free, so that repair covers the paths of every mode at the functional clock

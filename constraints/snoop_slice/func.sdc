@@ -1,6 +1,6 @@
 # Slice functional mode
 
-set clk_period 1176
+set clk_period 1000
 source constraints/snoop_slice/clocks.sdc
 
 # Hold the test controls in their functional state

@@ -4,7 +4,7 @@
 
 module tb_four_state;
 
-    localparam real CLK_PERIOD = 1.176;
+    localparam real CLK_PERIOD = 1.0;
     localparam real APB_PERIOD = 10.0;
     localparam RESET_CYCLES = 20;
     localparam CLEAR_LIMIT = 2000;
