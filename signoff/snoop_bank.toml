@@ -34,17 +34,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Port budgets for the farthest placed copy, from the specification's budget section
+# Port budgets at 1.0 ns, as the constraints set them (specification, Release 3.0, Bank port budgets)
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.422]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.88]
+input_ns = [0.0, 0.71]
+output_ns = [0.0, 0.768]
 
 [[timing.port]]
 name = ["*"]

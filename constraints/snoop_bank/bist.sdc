@@ -12,7 +12,5 @@ set_case_analysis 1 [get_ports bist_mode]
 # input muxes follow the registered BIST flag, whose flop has only an inverted output.
 set_case_analysis 0 [get_pins {u_bist.active$*/QN}]
 
-set input_budget 800
-set reset_budget 500
-set output_budget 880
+source constraints/snoop_bank/budgets.sdc
 source constraints/snoop_bank/ports.sdc
