@@ -73,9 +73,10 @@ if {[llength $macros]} {
   set_path_margin 60 -from $macros
 }
 
-# Hold the top's side of each functional bank path to the bank's port budgets (800 ps before an input, 500 before
-# rst_n, 880 after an output), less the 210 ps of channel wire and 30 ps of clock offset that the layout keeps
+# Hold the top's side of each functional bank path to the bank's port budgets, less the 210 ps of channel wire and
+# 30 ps of clock offset that the layout keeps
 if {$top eq "snoop_slice"} {
+  source constraints/snoop_bank/budgets.sdc
   set channel 240
   set banks [get_cells u_bank_*]
   set bank_pins [get_pins -of_objects $banks]
@@ -84,9 +85,9 @@ if {$top eq "snoop_slice"} {
   set bank_inputs [get_pins $bank_pins -filter "direction == input"]
   set bank_outputs [get_pins $bank_pins -filter "direction == output"]
   puts "synth: [llength $bank_inputs] bank inputs and [llength $bank_outputs] bank outputs held to their budgets"
-  set_max_delay [expr {800 - $channel}] -to $bank_inputs
-  set_max_delay [expr {500 - $channel}] -to [get_pins u_bank_*/rst_n]
-  set_max_delay [expr {880 - $channel}] -from $bank_outputs
+  set_max_delay [expr {$input_budget - $channel}] -to $bank_inputs
+  set_max_delay [expr {$reset_budget - $channel}] -to [get_pins u_bank_*/rst_n]
+  set_max_delay [expr {$output_budget - $channel}] -from $bank_outputs
 }
 
 # Build, keeping the inner stages for the equivalence check
