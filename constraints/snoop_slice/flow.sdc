@@ -6,13 +6,15 @@ source constraints/snoop_slice/clocks.sdc
 # Leave the test controls free, so that repair covers the paths of every mode at the functional clock
 source constraints/snoop_slice/ports.sdc
 
-# Time the test controls as arriving with the clock. In every sign-off mode each is either held constant or timed
-# against the 10 ns shift clock, so the flow only needs them fast enough for the banks' own budgets.
-set_input_delay {*}$clk_arrival 0 [get_ports {test_mode scan_enable}]
+# Time scan enable as arriving with the clock. In every sign-off mode it is either held constant or timed against
+# the 10 ns shift clock, so the flow only needs it fast enough for the banks' own budget.
+set_input_delay {*}$clk_arrival 0 [get_ports scan_enable]
 
-# Hold the static bank bypass in its functional state. Its legs run from the south pins to the hub and back, and at
-# the functional clock they would drive repair on paths that sign-off times only at the 10 ns shift clock.
-set_case_analysis 0 [get_ports scan_bypass*]
+# Hold the static test controls in their functional state. The bypass legs run from the south pins to the hub and
+# back, and test_mode selects the banks' macro read data, so at the functional clock they would drive repair on paths
+# that sign-off times only at the 10 ns shift clock. At 1.0 ns, test_mode's route to bank NE and the bank's own
+# test_mode paths no longer fit in one cycle together.
+set_case_analysis 0 [get_ports {scan_bypass* test_mode}]
 
 # Bound the reset pins as the functional modes do, and check their hold as scan test does, so that repair meets the
 # shift mode's hold at the reset synchronizers

@@ -20,6 +20,20 @@ foreach clock [all_clocks] {
   }
 }
 
+# Buffer the inputs that buffer_ports skips because the flow holds them by case analysis. Synthesis can leave
+# such a port driving many cells, and scan shift still switches it.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+      || [$bterm getName] in $clock_ports || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set base [regsub -all {\W} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${base}_port_buffer \
+    -net_name ${base}_buffered
+  puts "Buffered port [$bterm getName] under case analysis"
+}
+
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
