@@ -7,8 +7,10 @@ for. It tracks 8,192 lines, half of what the private L2 caches hold, in four
 address-interleaved banks. Each bank is a hardened partition (``snoop_bank``)
 placed four times, and holds 256 sets of 8 ways. The top holds the home-node
 interface, the query engine with its back-invalidate queue, the APB registers
-and the memory BIST controller. The design is in ASAP7 at 850 MHz (1.176 ns) at
-the SS corner, with 22 SRAM macros, memory BIST and scan.
+and the memory BIST controller. The design is in ASAP7 at 1.0 GHz (1.0 ns) at
+the SS corner, with 22 SRAM macros, memory BIST and scan. Releases up to 2.1
+ran at 850 MHz (1.176 ns), and release 3.0 (Release 3.0: the 1.0 GHz speed
+grade) gives what the faster grade changes.
 
 The ports, message formats, registers and the outcome of every meeting of
 requests are given in the interface specification (Snoop filter slice
@@ -206,7 +208,7 @@ Clocks, resets and modes
 ============  ============  ====================================  ==================================
 Clock         Port          Period                                Domain
 ============  ============  ====================================  ==================================
-``clk``       ``clk``       1.176 ns (func, bist), 10 ns (shift)  all but the APB slave
+``clk``       ``clk``       1.0 ns (func, bist), 10 ns (shift)    all but the APB slave
 ``apb_pclk``  ``apb_pclk``  10 ns in every mode                   APB slave, asynchronous to ``clk``
 ============  ============  ====================================  ==================================
 
@@ -228,8 +230,8 @@ side of the handshake returns to idle.
 =====  =============  ===============  =============================================
 Mode   ``test_mode``  ``scan_enable``  What is timed
 =====  =============  ===============  =============================================
-func   0              0                functional paths at 850 MHz, BIST idle
-bist   0              0                BIST paths through the macro muxes at 850 MHz
+func   0              0                functional paths at 1.0 GHz, BIST idle
+bist   0              0                BIST paths through the macro muxes at 1.0 GHz
 shift  1              free             scan shift and scan capture at 100 MHz
 =====  =============  ===============  =============================================
 
@@ -260,7 +262,8 @@ which then builds only the leaves below the trunk's taps. The registers of the
 top and of every bank copy must be clocked, on average, at most 390 ps after
 the slice's ``clk`` pin at SS, every copy's mean within 10 ps of the top's at
 SS and at FF, and the registers on port paths within the sign-off clocks
-check's limit of their level's mean (5% of the period, 58.8 ps). Release 1.1
+check's limit of their level's mean (5% of the period, 50 ps at 1.0 ns and
+58.8 ps at 1.176 ns). Release 1.1
 clocked the slice's registers 455 ps after the pin, with both trees built by
 the tree builder from its defaults.
 
@@ -545,10 +548,13 @@ each 128x64 macro.
 Budgets
 -------
 
-All figures are at the SS corner, in picoseconds, with port delays counted from
-the mean clock arrival at the registers. Each row deducts 35 ps of uncertainty,
-the flop's or macro's own clock-to-output and setup, the 60 ps of slack that
-functional macro paths must keep, and then divides by 1.05 for the derate.
+The budgets below are those of releases 1.0 to 2.1, at 1.176 ns. Release 3.0
+derives them again at 1.0 ns with the same fixed items (Release 3.0: the 1.0
+GHz speed grade). All figures are at the SS corner, in picoseconds, with port
+delays counted from the mean clock arrival at the registers. Each row deducts
+35 ps of uncertainty, the flop's or macro's own clock-to-output and setup, the
+60 ps of slack that functional macro paths must keep, and then divides by 1.05
+for the derate.
 
 ====================  =============  =======================
 Path                  Fixed items    Left for logic and wire
@@ -666,13 +672,15 @@ Test port budgets
 =====================================  =======  ======================  ================
 Port                                   Clock    func, bist              shift
 =====================================  =======  ======================  ================
-``scan_in[15:0]``, ``scan_out[15:0]``           ``clk`` 470 in and out  4,000 in and out
+``scan_in[15:0]``, ``scan_out[15:0]``           ``clk`` 400 in and out  4,000 in and out
 ``scan_in[16]``, ``scan_out[16]``               ``apb_pclk`` 4,000      4,000
 ``scan_enable``                        ``clk``  case value 0            4,000 in, free
 ``scan_bypass[3:0]``                   ``clk``  case value 0            4,000 in, free
 ``test_mode``                          static   case value 0            case value 1
 =====================================  =======  ======================  ================
 
+The ports on ``clk`` take 40% of the period, so chains 0 to 15 have 400 ps in
+the func and bist modes at 1.0 ns (470 ps at 1.176 ns) and 4,000 ps in shift.
 ``scan_bypass`` is free in the shift mode, so both legs of every bypass mux
 are timed.
 
@@ -838,11 +846,11 @@ new register of the main-clock registers, ``accept_seen``, takes
 the ID constant falls and bit 9 rises. Every other register, every port, BIST,
 scan and the bank stay as in release 2.0.
 
-The RTL change is a patch under ``eco/``, and ``make eco2-tree`` applies it to
-a copy of the release sources. The copy is synthesized as the reference for
-equivalence (``make eco2-synth``), and the ECO's sign-off runs the copy's
-bench, coverage and mutants. The release's RTL, testbench, constraints and
-layout scripts stay as they are, so make still rebuilds release 2.0's database.
+The RTL change was a patch under ``eco/``, which make applied to a copy of the
+release sources. The copy was synthesized as the reference for equivalence,
+and the ECO's sign-off ran the copy's bench, coverage and mutants. The
+release's RTL, testbench, constraints and layout scripts stayed as they were,
+so that make rebuilt release 2.0's database (Building revision 2.1).
 
 ``accept_seen`` is written without a reset, as the generation flop is, because
 the spare flop that implements it has none. A register written with a reset
@@ -960,13 +968,13 @@ window (release 2.0 run). So the changed nets are routed in a scratch session lo
 DEF, with every other net held as special wiring, and their wiring is spliced
 back into the patched database. No repair step runs, because every repair adds
 or resizes cells. Setup at SS and hold at FF on the changed paths are read
-before the route, and full timing, ``make clock-branches-eco2`` and flat timing
-after it. A miss is fixed by choosing other spares, by moving a load onto a
+before the route, and full timing, the clock branch measurement and flat
+timing after it. A miss is fixed by choosing other spares, by moving a load onto a
 spare buffer, or by a spare buffer or inverter pair as delay, never by a new
 cell.
 
 Both changed cones are proved equal to the patched copy's synthesis before the
-ECO edits the database (``make eco2-cones``). The ECO has its own sign-off
+ECO edits the database. The ECO has its own sign-off
 configuration, the revision 2.1 sign-off configuration, which includes the
 slice's limits unchanged, names the patched copy as its design and its
 synthesis as the reference netlist, and takes the release 2.0 bank views. Its
@@ -994,3 +1002,266 @@ The goals of that configuration follow from the change:
 
 The revision 2.1 run met every goal, with 16 nets rerouted and 92.460 mW, and
 gave ``SIGNOFF PASS`` (runs, Revision 2.1 ECO run).
+
+Building revision 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 takes both patches of revision 2.1 into the RTL and the testbench,
+so they no longer apply, and the ECO build with its patches, stages, cone
+checks and sign-off configuration has left the tree. It is kept at commit
+``76dd9cb``, the last commit that holds it. You build releases 2.0 and 2.1
+there from a clean clone::
+
+    git checkout 76dd9cb
+    make signoff
+    make handoff
+
+``make signoff`` there rebuilds release 2.0 at both levels and signs it off,
+then builds the ECO on release 2.0's routed slice and signs it off. ``make
+handoff`` writes revision 2.1's slice views beside release 2.0's views of both
+levels.
+
+Release 3.0: the 1.0 GHz speed grade
+------------------------------------
+
+Release 3.0 is the slice implemented and signed off for the chip's faster
+grade, in which the home node and the mesh run at 1.0 GHz. The corner stays
+SS at 0.63 V and 100 C with 5% OCV, and the uncertainty stays 35 ps for setup
+and 8 ps for hold, with hold also checked at FF. The function is revision
+2.1's, and the ID stays 0x5346_0201 because it names the register interface,
+which does not change. The hand-off manifest names the release and the grade.
+
+The slice takes the same place in the chip as release 2.0, so the following
+stay as they are:
+
+* the slice's outline, its pins and their order, the bank's outline and the
+  four origins, the TSV field, and every macro's place and orientation
+* the port delays of 470 ps to the home-node pipeline, 650 ps to the mesh stop
+  and 4 ns for APB, which keep their values in ns
+* the modes, the scan chains and their bypass, and APB and scan shift at
+  100 MHz
+
+The period of ``clk`` in the func and bist modes falls from 1.176 ns to 1.0 ns
+in the constraints of both levels. A layout that meets setup at 1.0 ns
+also meets it at 1.176 ns, and hold does not depend on the period, so release
+3.0 meets every timing target of the 850 MHz grade as well. Its power at
+850 MHz is claimed only where a run at 850 MHz measures it, because leakage
+does not fall with the clock and the threshold voltage plan below raises it.
+
+Budgets at SS and 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period less the 35 ps setup uncertainty leaves 965 ps (1,141 ps at
+1.176 ns). Each row deducts the fixed items of its ends, which Budgets gives
+(flop clock-to-output 80 ps and setup 31 ps, macro access 240 ps and setup
+50 ps, 135 ps for a macro clock gate's enable), and 60 ps of slack where a
+macro is an end, then divides the rest by 1.05 for the derate. All figures are
+in ps.
+
+=====================  =============  ======================  ========  ==========
+Path                   Fixed items    Derivation at 1.0 ns    1.0 ns    1.176 ns
+=====================  =============  ======================  ========  ==========
+flop to flop           80 + 31        (965 - 111) / 1.05      813       981
+flop to macro input    80 + 50 + 60   (965 - 190) / 1.05      738       906
+flop to macro gate     80 + 135 + 60  (965 - 275) / 1.05      657       825
+macro output to flop   240 + 31 + 60  (965 - 331) / 1.05      604       771
+``hn_`` input (470)    470 + 31       (965 - 501) / 1.05      442       610
+``hn_`` output (470)   470 + 80       (965 - 550) / 1.05      395       563
+``ms_`` input (650)    650 + 31       (965 - 681) / 1.05      270       438
+``ms_`` output (650)   650 + 80       (965 - 730) / 1.05      224       391
+bank input (800)       800 + 31       (965 - 831) / 1.05      128       295
+bank output (880)      880 + 80       (965 - 960) / 1.05      5         172
+=====================  =============  ======================  ========  ==========
+
+The 1.176 ns column is release 2.0's. Every path loses 176 / 1.05 = 168 ps of
+logic and wire, which is 17% of a flop-to-flop path, 22% of a macro read path
+and 38% of an ``ms_`` input path. The last two rows show that release 2.0's
+bank budgets leave the bank almost nothing at 1.0 ns, so they are derived again
+below. The table does not deduct the derate on the parts of the launch and
+capture clock paths that the two registers do not share. The trial measures it
+for each path class.
+
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+One constraint set still holds for all four copies. Release 2.0's split gave
+the bank a fixed share of logic, 300 ps at its inputs and 150 ps at its
+outputs, which at 1.0 ns makes an output budget of 965 - 80 - 150 x 1.05 =
+727.5 ps. That split no longer fits the layout. In the release 2.0 run bank
+SE's ``rsp_valid`` takes 770.1 ps on the top's side and passes flat timing with
++188.8 ps, which leaves 182.1 ps on the bank's side (integration notes, Port
+budgets). At 1.0 ns its flat path still passes with +12.8 ps, but only an
+output budget between 770.1 and 782.9 ps holds on both sides.
+
+Each budget is therefore set from the delays measured on both sides of the
+worst port path over the four copies:
+
+* T is the top's share of that path, counted from the top's own mean register
+  arrival. Flat timing's budget check counts it from each copy's mean, so its
+  figure is corrected by that copy's measured offset from the top.
+* d is the difference between a copy's mean register arrival and the top's,
+  taken at the 10 ps that flat timing's clock window allows, not at a measured
+  figure, so that the budget holds for any copy inside the window.
+* B is the bank's own share, counted from the bank's mean register arrival.
+  For an input it runs from the pin to the register, setup included, and for
+  an output from the clock to the pin.
+
+A budget must lie in the window from T + d to P - 35 - B, where P is the
+period, and it is set in the middle of that window, so that both levels keep
+the same margin. An empty window means that no budget holds in every copy, and
+the path is then taken up as a path class for the levers. The budget of
+``rst_n`` is set in the same way, with B the bank's measured reset tree from
+its pin to the farthest flop. Kept at 500 ps, it would cut the bank's share
+for that tree from (1,141 - 500 - 31) / 1.05 = 581 ps to (965 - 500 - 31) /
+1.05 = 413 ps. The func and bist modes share one period and keep one budget
+each for inputs, ``rst_n`` and outputs, set in the window that both modes
+leave. The shift mode gets its own at 10 ns. Every minimum stays 0, because
+the nearest copy has no wire.
+
+The budgets are set twice. They are first set on release 2.0's flat timing at
+1.0 ns, for the trial and the levers, and then set again from the layout after
+the levers, for the release. At the release every port of every copy must fit
+its budget in every mode, and the bank's hand-off constraints carry these
+budgets in every mode.
+
+=====================  ==========  ==================================  ================================  ============================  ==========================
+Ports                  Modes       From release 2.0's flat timing      Worst path after the levers       Window after the levers       Budget at release
+=====================  ==========  ==================================  ================================  ============================  ==========================
+inputs but ``rst_n``   func, bist  {{bank_input_budget_first}}         {{bank_input_worst_path}}         {{bank_input_window}}         {{bank_input_budget}}
+``rst_n``              func, bist  {{bank_reset_budget_first}}         {{bank_reset_worst_path}}         {{bank_reset_window}}         {{bank_reset_budget}}
+outputs                func, bist  {{bank_output_budget_first}}        {{bank_output_worst_path}}        {{bank_output_window}}        {{bank_output_budget}}
+every port             shift       {{bank_shift_budget_first}}         {{bank_shift_worst_path}}         {{bank_shift_window}}         {{bank_shift_budget}}
+=====================  ==========  ==================================  ================================  ============================  ==========================
+
+The slice's own test ports on ``clk`` take 40% of the period in the func and
+bist modes, which gives 400 ps (Test port budgets).
+
+How the period is met
+~~~~~~~~~~~~~~~~~~~~~
+
+A trial comes first. Both levels are synthesized and placed at 1.0 ns from
+revision 2.1's RTL with no other change, and the failing endpoints at SS are
+read by path class: the read row through compare, age ranking and merge, the
+same-set check, the write row into the macros, the macro clock gates, the bank
+boundary with its channel repeaters, the hub's arbitration and merge of bank
+outputs, the port paths and BIST. The trial's record gives each class with its
+worst slack, its endpoint count, the shares of cells, wire and fixed items on
+its worst path, and the derate on its unshared clock path, because the levers
+differ by class.
+
+Three classes are short before the trial:
+
+* The ``ms_`` outputs are wire paths. Release 1.0's worst, from
+  ``u_query_engine.message[68]`` to ``ms_qry_data[70]``, arrives 461.7 ps after
+  the mean (run record Closure of flat timing across both levels) against the
+  224 ps that the row leaves, most of it buffers and M7 wire across NW. Their
+  levers are the registers' places at the hub's north edge under the pins'
+  route and the size of the driver into the M7 wire, not threshold voltage.
+* The macro clock-gate enables had +170.1 and +163.4 ps at 1.176 ns (run
+  record Macro clock gating), about -6 and -13 ps at 1.0 ns against the 60 ps
+  that macro paths keep. They run through the same-set check and the slot
+  arbitration. Besides faster data cells, the gate can drive its macro's clock
+  pin with no tree buffer after it, which wins back most of the 65 ps that the
+  row counts for that buffer.
+* The read row kept +90.7 ps of macro slack at 1.176 ns (release 2.0 run), so
+  it needs 145 ps more at 1.0 ns.
+
+The levers are taken in this order, each chosen from the trial's reading of its
+class: threshold voltage, cell sizing and buffering, placement guidance inside
+the fixed floorplan, the port budget split, and the RTL last.
+
+The hub's clock delay stage is no lever. Both levels count their port delays
+from their own mean register arrival, so moving the hub against the banks only
+changes d, and it gives one direction of every boundary path what it takes
+from the other. In the release 2.0 run the copies stand -0.4 to +6.1 ps from
+the top at SS and +4.0 to +7.0 ps at FF, so the 10 ps window lets the hub move
+at most 3.0 ps earlier or 9.6 ps later. The stage is set again at the clock
+tree stage from the bank views' mean register latency, for balance only,
+because faster cells change the bank's own tree.
+
+The rest of the clock stays as in release 2.0: the designed trunks, the mean
+register arrival of at most 390 ps at SS, each copy's mean within 10 ps of the
+top's, and the port registers within the clocks check's limit, 50 ps at
+1.0 ns, checked at the clock tree stage and after routing. Hold is repaired at
+FF with the flow's margin. Faster cells shorten hold paths, so flat hold at FF
+(+6.6 ps in release 2.0) is read at every step. Spare cells are placed as in
+release 2.0.
+
+Stage edges
+~~~~~~~~~~~
+
+The locked proof ``bank_first_response`` fixes the edge of every stage after a
+request is accepted: the input register at +1, the macro access with the
+initial row at +2, the lookup at +3 and ``rsp_valid`` at exactly +4. The bank
+model of ``slice_first_grant`` fixes the same edges. An RTL change therefore
+moves logic within a stage or between stages without moving those signals, by
+retiming, duplicated registers or precomputed compares. A split of compare and
+ranking would move ``rsp_valid`` to +5 and fail the proof in CI.
+
+An RTL change is made only for a path class that the trial or a later placed
+run shows the other levers cannot close, and its commit names that report. A
+class that needs another stage is recorded with its report and listed as
+pending, and the work goes on. The lookup stays within 8 cycles, the same-set
+check against pending queries and recent writes stays within one cycle, and
+the banks together still accept one request per cycle. Every change keeps each
+name that a locked proof or the testbench exposes, and runs ``make proofs``
+with the reset-alone, mid-traffic and four-state tests.
+
+Area
+~~~~
+
+The bank's outline is fixed (Outline rule), and the locked area goal holds it,
+with 16,574.1 of 16,575 um2 used. In the release 2.0 run the bank routes at
+55.3% against the top of the floorplan check's band of 54 +/- 2%, which leaves
+about 114 um2 of cells, 3.8% of its 2,971.3 um2 cell area. Sizing and
+buffering for paths 17 to 22% shorter, hold buffers for faster cells at FF, or
+a register stage across the 544-bit read row (about 170 um2) would each take
+more than that. Threshold voltage therefore comes first, because it costs no
+area. Area for upsizing and hold buffers comes from downsizing cells whose
+paths keep slack, and each lever's area is read at placement. Utilization,
+spare cells included, stays within the band.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT cells may be used freely. SLVT cells may make up at most 35% of each
+level's cells, which the target checks count (release 2.0 run: 0.9% in the
+bank and 2.9% at the top). The kit's threshold flavours of a cell share its
+footprint, so a swap changes neither the area nor the placement. Each swap
+raises leakage, which the power goal counts, and the run record gives leakage
+by flavour.
+
+Power goals
+~~~~~~~~~~~
+
+``power_mw`` may not exceed release 2.0's goal in energy per cycle. The
+sign-off figure adds the macros' stated power (13.2 mW a bank, 57.8 mW for the
+slice) as fixed figures that do not follow the clock, so only the rest of
+release 2.0's goal is scaled by the period ratio 1.176 / 1.000. The bound is
+rounded down to the goal, which stands on ``power_mw`` in that level's sign-off
+configuration. All figures are in mW.
+
+=====  ================  ======  ====  ============  ===========  =====
+Level  Release 2.0 goal  Stated  Rest  Rest x 1.176  Exact bound  Goal
+=====  ================  ======  ====  ============  ===========  =====
+bank   26.0              13.2    12.8  15.05         28.25        28.2
+slice  120.3             57.8    62.5  73.50         131.30       131.3
+=====  ================  ======  ====  ============  ===========  =====
+
+Scaling the whole of release 2.0's goal would have let the bank's own power
+rise 15% per cycle. The run record gives power by line against release 2.0's
+and leakage by threshold flavour, and IR drop is read against the 1% and 2%
+shares with the higher power.
+
+Closure and release
+~~~~~~~~~~~~~~~~~~~
+
+Every check of release 2.0 must pass at both levels at 1.0 ns: ``SIGNOFF
+PASS``, flat timing in every mode at both corners with every bank port of every
+copy within its budget, the four-state simulation, the scan shift simulation
+through every chain with each bank bypassed, and the target checks (macro slack
+at least 60 ps, SLVT share, floorplan and chains). The run records give the
+trial by path class, each run that decides something, and the release 3.0 run
+against release 2.0. Release 3.0 comes from one ``make signoff`` on a clean
+checkout, and ``make handoff`` builds its views. Releases 2.0 and 2.1 build at
+commit ``76dd9cb`` (Building revision 2.1).
