@@ -6,8 +6,8 @@ the 32 clusters may hold each of 8,192 lines. This page gives every port and
 register of the slice and of its bank partition (``snoop_bank``), the message
 formats, and the outcome wherever two requests can meet on one address or
 resource. You can verify the design from this page and the plan alone. The
-page describes revision 2.1 of the slice and marks each point where an earlier
-revision differs.
+page describes release 3.0 of the slice, whose ports and registers are those of
+revision 2.1, and marks each point where an earlier revision differs.
 
 All times are at the ports. A transfer on a valid/ready channel happens at a
 rising edge of ``clk`` where both are 1. A credit is returned by a one-cycle
@@ -52,7 +52,7 @@ Top-level ports
 ==================  ===  =====  ============  ====================================================
 Port                Dir  Width  Clock         Description
 ==================  ===  =====  ============  ====================================================
-``clk``             in   1                    main clock, 850 MHz
+``clk``             in   1                    main clock, 1.0 GHz (850 MHz up to revision 2.1)
 ``rst_n``           in   1      async         main reset, active low
 ``hn_req_valid``    in   1      ``clk``       request valid
 ``hn_req_ready``    out  1      ``clk``       request ready, from a flop, forced 0 in reset
@@ -217,6 +217,20 @@ answer in the access phase with no wait state. Registers in the ``clk`` domain
 are reached through a request and acknowledge handshake into the main clock,
 and the access phase waits for it, about 6 ``apb_pclk`` cycles.
 
+``apb_prdata`` carries data only in the last cycle of a read that ends without
+PSLVERR, the cycle in which ``apb_pready`` is 1. The slice returns it to 0 at
+the ``apb_pclk`` edge that completes the access, and it stays 0 until the next
+read is answered, whatever an idle bus shows on ``apb_paddr``. It is therefore
+0 while a ``clk`` register access waits, in the last cycle of a write or of an
+access that ends with PSLVERR, and after ``apb_presetn``.
+
+APB does not let a master leave an access before ``apb_pready`` is 1. If a
+master leaves a ``clk`` register access early, the slice still finishes it and
+holds its answer, with ``apb_pready`` at 1, until the next access. That access
+then ends in its first access cycle with the held answer, data and PSLVERR
+alike, whatever its own address, and has no effect of its own. This is the one
+case in which ``apb_prdata`` is not 0 on an idle bus.
+
 An access ends with PSLVERR in the following cases, and a read then returns 0:
 
 * The address is not listed (0x02C to 0xFFC, and 0x028 in revision 1.0). The
@@ -231,7 +245,7 @@ An access ends with PSLVERR in the following cases, and a read then returns 0:
 ======  ===========  ======  ======  ==============================  ============================================================================================================
 Offset  Name         Access  Domain  Reset value                     Contents
 ======  ===========  ======  ======  ==============================  ============================================================================================================
-0x000   ID           RO      APB     0x5346_0201, constant           identification, revision 2.1. Revision 1.1 and release 2.0 read 0x5346_0101, revision 1.0 0x5346_0100
+0x000   ID           RO      APB     0x5346_0201, constant           identification, revision 2.1, also in release 3.0. Revision 1.1 and release 2.0 read 0x5346_0101, revision 1.0 0x5346_0100
 0x004   SCRATCH      RW      APB     0, by ``apb_presetn`` only      32 bits with no function. A write takes effect in its setup phase
 0x008   STATUS       RO      APB     see STATUS                      [0] ``clk_ready``, [1] ``bist_busy``, [2] ``bist_done``, [3] ``bist_pass``
 0x00C   BIST_CTRL    WO      clk     none                            [0] start, see BIST control. A read returns 0 and ends without PSLVERR
@@ -369,7 +383,7 @@ From the accepted start until ``bist_done`` rises, BIST owns the arrays:
 
 * ``hn_req_ready`` is 0, and a request offered meanwhile waits.
 * BIST_FAIL reads 0 until the march ends, and BIST_CYCLES reads the cycles
-  counted so far.
+  counted so far (BIST_CYCLES below).
 * A further start is refused with PSLVERR. The other registers answer as usual.
   REQ_COUNT, QRY_COUNT, BINV_COUNT and STALL_COUNT keep their values. In
   revisions 1.1 and 2.0 STALL_COUNT goes on counting, since a request offered
@@ -381,6 +395,31 @@ From the accepted start until ``bist_done`` rises, BIST owns the arrays:
 
 BIST destroys the array contents. After ``bist_done`` every set is cleared as
 after ``rst_n``, so every lookup misses and allocates.
+
+BIST_CYCLES
+~~~~~~~~~~~
+
+BIST_CYCLES counts the ``clk`` edges of a BIST run. With S, C and F the edges
+defined under STALL_COUNT (the controller takes the start request at S,
+``clk_ready`` rises at C after the clear, and ``bist_done`` rises at F), the
+start is accepted at S + 5, where ``bist_busy`` rises. The register is cleared at S + 5 and adds one at every edge from S + 6
+to F, both included. A read returns the value held before the edge at which
+the ``clk`` side takes it, which STALL_COUNT gives for every read.
+
+==============================  =================================================
+Read taken at edge T            BIST_CYCLES
+==============================  =================================================
+up to S + 5                     the count of the last run, or 0 after ``rst_n``
+S + 6 to F + 1                  T - S - 6
+after F + 1                     F - S - 5, until the next accepted start
+==============================  =================================================
+
+A refused start leaves BIST_CYCLES as it was. Reads between the end of the
+march and C end with PSLVERR, since ``clk_ready`` is 0 then. At the ports
+``hn_req_ready`` is 0 at every edge from S + 2 to F + 1 and 1 at F + 2, so after
+a run BIST_CYCLES reads exactly 5 less than the number of edges at which
+``hn_req_ready`` was 0 from the hold-off to the end of the clear. A run of all
+22 macros gives 20,758 (specification, Verification).
 
 BIST fail flags
 ~~~~~~~~~~~~~~~
