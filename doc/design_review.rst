@@ -387,9 +387,9 @@ specification) was reviewed in the same way before the ECO was built.
        after ``rst_n`` and the lag of a read. The condition comes from the
        ingress's ready register, and the BIST paragraph names the three
        traffic counters that keep their values.
-     - bench runs ``registers,apb_reset,stall_count`` and
-       ``bist,clear,stall_bist`` on the patched copy, proof
-       ``stall_counter`` (``make eco1-proofs``)
+     - bench tests ``stall_count`` and ``stall_bist``, run on the patched copy
+       in revision 1.1 and in the testbench itself since release 2.0, and the
+       proof ``stall_counter``, now in ``make proofs``
    * - E5
      - medium
      - The plan both reroutes only the touched nets and bounds the nets
@@ -571,8 +571,8 @@ edited. The table names the check that covers each fix.
      - the revision 2.1 bench test ``readback`` (the ID, and SCRATCH and
        the ``clk`` registers read with bit 8 or 9 set), the equivalence of
        both changed cones with the patched copy's synthesis before the ECO
-       (``make eco2-cones``), and the equivalence check of the revision 2.1
-       sign-off
+       (``make eco2-cones`` at commit ``76dd9cb``), and the equivalence check
+       of the revision 2.1 sign-off
    * - M2
      - medium
      - Every register of the RTL resets synchronously, so a new register
@@ -585,8 +585,9 @@ edited. The table names the check that covers each fix.
        falls at the first edge of a reset and the reset synchronizer holds
        the reset for at least two edges, so the register holds 0 before the
        stall flop leaves reset.
-     - the RTL patch, the equivalence of the changed cones (``make
-       eco2-cones``), and the equivalence check of the revision 2.1 sign-off
+     - the RTL patch, now in the RTL itself, the equivalence of the changed
+       cones (``make eco2-cones`` at commit ``76dd9cb``), and the equivalence
+       check of the revision 2.1 sign-off
    * - M3
      - medium
      - In an incremental route the router also moves neighbouring nets and
@@ -600,11 +601,12 @@ edited. The table names the check that covers each fix.
        DEF with every other net held as special wiring, and their wiring is
        spliced into the patched database. The goal on nets rerouted is the
        count of changed nets, the layers that the route does not use are
-       frozen, and full timing, ``make clock-branches-eco2`` and flat timing are
-       read after the route.
+       frozen, and full timing, the clock branch measurement and flat timing
+       are read after the route.
      - the scratch route with held nets in the ECO stage, the
        ``nets_rerouted`` goal and the frozen layers of the revision 2.1
-       sign-off, and ``make clock-branches-eco2`` and flat timing after the route
+       sign-off, and ``make clock-branches-eco2`` and flat timing after the
+       route, all at commit ``76dd9cb``
    * - M4
      - low
      - The four-state simulation reads RTL only and its bench names RTL
@@ -614,10 +616,10 @@ edited. The table names the check that covers each fix.
        the sign-off command's gate simulation and on the reset argument of
        finding M2 above.
      - the four-state simulation on the patched copy's RTL (``make
-       own-checks-eco2``), and the bench tests ``stall_resets`` and
-       ``stall_windows``, which assert ``rst_n`` and a BIST start during a
-       stall. The sign-off's gate simulation runs the bench on the ECO's
-       netlist.
+       own-checks-eco2`` at commit ``76dd9cb``), and the bench tests
+       ``stall_resets`` and ``stall_windows``, which assert ``rst_n`` and a
+       BIST start during a stall. The sign-off's gate simulation runs the
+       bench on the ECO's netlist.
 
 The reviewer found sound the counting rule at both ends of the hold-off, for
 both kinds of refused start, the BIST run and its last state, the clears after BIST and after ``rst_n``,
@@ -626,3 +628,140 @@ the read lag and the behaviour under ``apb_presetn`` alone, the frozen
 placement, base-layer and clock tree items with no exception, the goals of no
 cell added, removed, resized or moved, the unchanged chain lengths and
 polarities, and the added delay on the ``hn_req_valid`` path, which helps hold.
+
+Review of release 3.0
+---------------------
+
+Release 3.0 implements both levels again for the 1.0 GHz grade, with revision
+2.1's function in the RTL (section Release 3.0 of the specification). Its plan
+was given to three reviewers who had no part in it. Two had the requirements,
+the whole plan, the locked limits and the released design's documents, run
+records, scripts and constraints, and one had only the plan's budget sections
+and the specification's derivation of the budgets. A fault that two reviewers
+found stands once. The ids S1 to S9 belong to this table and are not those of
+the second reading above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The plan's last lever was an added RTL stage within the 8-cycle
+       lookup. The locked proof ``bank_first_response`` fixes each stage's
+       edge after acceptance (input +1, access +2, lookup +3, ``rsp_valid``
+       at exactly +4), and the bank model of ``slice_first_grant`` does the
+       same. Splitting compare and ranking moves ``rsp_valid`` to +5 and fails
+       the proof in CI, and the proof cannot be edited.
+     - The stage edges stay. An RTL change moves logic within or between
+       stages without moving those signals (retiming, duplicated registers,
+       precomputed compares), and a class that needs a stage is recorded with
+       its report and listed as pending.
+     - ``make proofs`` (``bank_first_response``, ``slice_first_grant``) in CI
+       on every landing, and the rule that an RTL change keeps the stage
+       edges (specification, Stage edges)
+   * - S2
+     - high
+     - The ``ms_`` outputs are wire paths. Release 1.0's worst,
+       ``u_query_engine.message[68]`` to ``ms_qry_data[70]``, arrives
+       461.7 ps after the mean with no logic, about 363 ps of it buffers and
+       M7 wire across NW, against the 224 ps that the budget row leaves at
+       1.0 ns. Threshold voltage, then the first lever, barely moves it.
+     - The plan names the class and its levers, the registers' places at the
+       hub's north edge under the pins' route and the driver into the M7
+       wire, and the trial gives the shares of cells and wire for every class.
+     - the release 3.0 trial's record (path class ``ms_`` outputs), and flat
+       timing in the release 3.0 run
+   * - S3
+     - high
+     - The macro clock-gate enables had +170.1 and +163.4 ps at 1.176 ns, so
+       about -6 and -13 ps at 1.0 ns, 66 and 73 ps short of the 60 ps that
+       macro paths keep. The path runs through the same-set check, which must
+       stay in one cycle, and 65 ps of the budget row is the tree buffer after
+       the gate.
+     - The trial reads the gate enables as a class of their own, and the gate
+       can drive its macro's clock pin with no tree buffer after it.
+     - the release 3.0 trial's record (path class macro clock-gate enables),
+       and the target checks' macro slack (at least 60 ps) in the release 3.0
+       run
+   * - S4
+     - high
+     - The bank routes at 55.3% against the floorplan band's 56% on an outline
+       that the locked area goal holds (16,574.1 of 16,575 um2), which leaves
+       about 114 um2, 3.8% of its cell area. Sizing and buffering for paths
+       17 to 22% shorter, hold buffers for faster cells at FF, or a register
+       stage across the 544-bit read row (about 170 um2) each exceed it.
+     - Threshold voltage first, since it costs no area. Area for sizing and
+       hold buffers comes from downsizing cells with slack, and each lever's
+       area is read at placement.
+     - the floorplan check's ``utilization`` item (54 +/- 2%) on every placed
+       bank, and the area read at each placement in the run records
+   * - S5
+     - medium
+     - Release 2.0's split (300 ps of bank logic at the inputs, 150 ps at the
+       outputs) gives an output budget of 727.5 ps at 1.0 ns. Bank SE's
+       ``rsp_valid`` takes 182.1 ps on the bank's side and 770.1 ps on the
+       top's, so it misses that budget by 42.6 ps while its flat path passes
+       with +12.8 ps, and only 770.1 to 782.9 ps holds. Kept at 500 ps,
+       ``rst_n`` cuts the bank's reset tree share from 581 to 413 ps. The
+       measured d of 6.2 ps stood where the clock window allows 10 ps.
+     - Each budget is set in the middle of the window that the measured
+       delays on each side of the worst port path leave, first on release
+       2.0's flat timing and again after the trial's levers. ``rst_n`` is set
+       from the bank's measured reset tree, d is taken at 10 ps, and the test
+       ports at 40% of the period get 400 ps.
+     - flat timing's budget check of every port of every copy in every mode
+       in the release 3.0 run, with the derivation in the specification
+       (Bank port budgets under Release 3.0)
+   * - S6
+     - medium
+     - The power goal scaled the whole of release 2.0's goal, but the
+       sign-off figure adds the macros' stated 13.2 and 57.8 mW as fixed
+       figures. A bank goal of 30.5 mW lets the bank's own power rise 15% per
+       cycle, and a bank at that goal draws 27.9 mW at 850 MHz, so the claim
+       that release 3.0 meets every 850 MHz target fails for power.
+     - Only the part that follows the clock is scaled, to 28.2 mW for the
+       bank and 131.3 mW for the slice. The 850 MHz claim covers timing only.
+     - the ``power_mw`` goals of both sign-off configurations, and the
+       README's 850 MHz claim, which is limited to timing
+   * - S7
+     - medium
+     - Once the RTL and the testbench hold revision 2.1's patches, CI's
+       revision 2.1 targets apply the RTL patch again, with no fuzz, to a tree
+       that already holds it and fail, and ``make signoff`` runs the ECO
+       stage, which looks for its structure in the 3.0 database and stops.
+     - The revision 2.1 ECO build, its configuration, targets and record rows
+       leave the tree in the same commit, and the README names the commit at
+       which releases 2.0 and 2.1 build (``76dd9cb``).
+     - commit ``d065e0b``, which folded revision 2.1 into the base and removed
+       the ECO build, and CI, which holds no revision 2.1 target
+   * - S8
+     - medium
+     - The plan listed the hub's clock delay stage as a lever. Port delays
+       count from each level's mean register arrival, and the copies stand
+       -0.4 to +6.1 ps from the top at SS, so the window lets the hub move at
+       most 3.0 ps earlier or 9.6 ps later, and any move takes from one
+       direction of the boundary what it gives the other.
+     - The stage is no lever. It is set again from the bank views for
+       balance only.
+     - the delay stage of the clock tree stage, and flat timing's
+       ``clock_balance`` check (10 ps) in the release 3.0 run
+   * - S9
+     - low
+     - The budget table deducts no derate on the parts of the launch and
+       capture clock paths that are not shared.
+     - The trial measures it for each path class.
+     - the derate column of the release 3.0 trial's record
+
+The reviewers found sound every row of the budget table at 1.0 ns and the
+release 2.0 figures beside it, the shift-mode and hold rows, IR drop with all
+cell power scaled by 1.176, the SLVT room (0.9% and 2.9% against 35%), the
+chain lengths, the BIST cycles and the lookup latency, the port-register skew
+(25.4 ps against 50 ps at 1.0 ns), the bench's delays that follow
+``period_ns``, the period set by one variable in each level's constraints, and
+releases 2.0 and 2.1 building from their own commit.
