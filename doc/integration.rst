@@ -88,8 +88,8 @@ powers (3.0 mW for each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each
 Clocks
 ------
 
-``clk`` runs at 850 MHz in the functional and BIST modes and at 100 MHz in scan
-shift. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both enter
+``clk`` runs at 1.0 GHz in the functional and BIST modes, from release 3.0 on
+(850 MHz up to revision 2.1), and at 100 MHz in scan shift. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both enter
 on their own pins and need no phase relation to your clocks beyond the port
 budgets below.
 
@@ -139,7 +139,7 @@ Ports                                   Clock       func, bist                  
 ``hn_*``                                ``clk``     470 in and out                  470 in and out
 ``ms_*``                                ``clk``     650 in and out                  650 in and out
 ``apb_*``                               apb_pclk    4,000                           4,000
-``scan_in[15:0]``, ``scan_out[15:0]``   ``clk``     470                             4,000
+``scan_in[15:0]``, ``scan_out[15:0]``   ``clk``     400                             4,000
 ``scan_in[16]``, ``scan_out[16]``       apb_pclk    4,000                           4,000
 ``scan_enable``, ``scan_bypass[3:0]``   ``clk``     case value 0                    4,000
 ``test_mode``                           static      case value 0                    case value 1
@@ -256,7 +256,7 @@ Step  Access                          Expected
 6     read BIST_CYCLES                cycles from the accepted start to ``bist_done``
 ====  ==============================  ===================================================================
 
-A run of all 22 macros takes 20,758 ``clk`` cycles (24.4 us at 850 MHz),
+A run of all 22 macros takes 20,758 ``clk`` cycles (20.8 us at 1.0 GHz),
 within the specification's limit of 40,000 (sign-off's testbench run ``bist``,
 release 2.0 run). While it runs, ``hn_req_ready`` is 0. Between
 the march and ``bist_done`` the banks clear their arrays, and ``clk_ready``
@@ -396,13 +396,16 @@ so every chain keeps the length and polarity given under Scan in every bypass
 setting. Its data input now takes a function in place of the tie net, so the
 value that scan capture leaves in it is no longer always 0.
 
-``make handoff`` writes revision 2.1's slice views into
+The views of revision 2.1 are built at commit ``76dd9cb``, the last commit
+that holds its ECO build, where ``make handoff`` writes release 2.0's folders
+of both levels and revision 2.1's slice views into
 ``build/handoff/snoop_slice_2.1``, with the files of the table under Hand-off
 views and a manifest that names revision 2.1 and the commit. Its
-``snoop_slice_spares.txt`` marks each spare cell that revision 2.1 uses with its
-function, and the check of that list fails when a used cell is not listed or a
-listed one is still tied. The bank's views stay those of release 2.0 in
-``build/handoff/snoop_bank``.
+``snoop_slice_spares.txt`` marks each spare cell that revision 2.1 uses with
+its function, and the check of that list fails when a used cell is not listed
+or a listed one is still tied. The bank's views are release 2.0's. Release 3.0
+holds revision 2.1's function with both levels built anew, so you do not mix
+its views with those of an earlier release.
 
 Releases 1.0 and 1.1
 --------------------
