@@ -29,7 +29,7 @@ def main():
     parser.add_argument("--flat", nargs="+", required=True, help="flat timing logs of the modes at SS; each "
                         "report is read from the .rpt beside its log")
     parser.add_argument("--bank", nargs="+", required=True, help="bank port shares, one file a mode")
-    parser.add_argument("--skip", nargs="*", default=["scan_in*", "scan_out*", "scan_enable", "test_mode"],
+    parser.add_argument("--skip", nargs="*", default=[],
                         help="ports whose budget is not one of the three")
     args = parser.parse_args()
 
