@@ -7,6 +7,8 @@ HANDOFF_FOLDERS := $(HANDOFF_LEVELS)
 HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE ?= 0.2
+HANDOFF_RELEASE := 3.0
+HANDOFF_GRADE := 1.0 GHz grade, main clock period 1.0 ns at SS
 
 # Take the routed databases as they stand. The routed database and the finishing stage's content stamp are marked
 # old, so a hand-off never runs the layout again, and makes again only the views, GDS and hand-off files whose
@@ -32,7 +34,7 @@ handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFES
 	@echo "handoff: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF_DIR)/$(folder))"
 
 # Files, constraints, their check and the manifest of one level
-# $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) folder of its hand-off, $(5) revision,
+# $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) folder of its hand-off, $(5) release,
 # $(6) table of the spare cells that the revision uses
 define handoff_rules
 handoff_$(4)_sdc := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(4)/$(1)_$(mode)_$(corner).sdc))
@@ -104,7 +106,7 @@ $(HANDOFF_LOGS)/$(4)_check.log: $$(handoff_$(4)_sdc) $(3)/final.v $(3)/final.spe
 
 $(HANDOFF_DIR)/$(4)/MANIFEST: $$(handoff_$(4)_files) $(HANDOFF_LOGS)/$(4)_check.log handoff-always
 	@{ \
-	  echo "# Hand-off views of $(1), revision $(5), written by make handoff"; \
+	  echo "# Hand-off views of $(1), release $(5), for the $(HANDOFF_GRADE), written by make handoff"; \
 	  echo "# Commit $$$$(git rev-parse HEAD) ($$$$(git log -1 --format=%s))"; \
 	  changed=$$$$(git status --porcelain -- Makefile flow constraints scripts tools | wc -l); \
 	  if [ $$$$changed -ne 0 ]; then echo "# The checkout had $$$$changed changed or new files under the flow, constraints, scripts and tools"; fi; \
@@ -135,8 +137,8 @@ $(HANDOFF_DIR)/$(2)/snoop_slice_chains.txt: $(1)/final.def $(1)/final.v $(BANK_D
 	python3 -B scripts/scan_chains.py $(HANDOFF_LOGS)/$(2)_scan_shift/check.log snoop_slice > $$@.tmp && mv $$@.tmp $$@
 endef
 
-$(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,2.0))
-$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,2.0))
+$(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,$(HANDOFF_RELEASE)))
+$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,$(HANDOFF_RELEASE)))
 $(eval $(call handoff_chains,build/snoop_slice,snoop_slice))
 
 # A helper call on a clock that reaches no register must stop the constraint run, and constraints of the slow corner
