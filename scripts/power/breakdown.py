@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 import tomllib
 
@@ -22,10 +23,14 @@ LINES = [
 
 KINDS = {"clock", "register", "macro", "other"}
 
-# The timer here and the sign-off one compute slews apart, which moves single cells by up to 0.5%, so an instance
-# agrees with the sign-off power table within 1% or a picowatt
+# Threshold flavour of a kit cell, from its name
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+# The timer here and the sign-off one compute slews apart, which moves single cells by up to 0.5%, and small gates
+# on slow inputs by up to 2% (four NOR2x1 of 0.17 nW each, 2.8 pW apart, in the release 3.0 trial's bank), so an
+# instance agrees with the sign-off power table within 1% or 10 picowatts
 INSTANCE_SHARE = 0.01
-INSTANCE_WATTS = 1e-12
+INSTANCE_WATTS = 1e-11
 
 # The clock pins of a register may draw a few parts in a million more than all its pins did
 CLOCK_PIN_SHARE = 1e-5
@@ -191,6 +196,7 @@ def breakdown(args, tag):
     sums = dict.fromkeys((key for key, _ in LINES), 0.0)
     macro_counts = {}
     left_out_w = 0.0
+    flavour_leakage = {"RVT": 0.0, "LVT": 0.0, "SLVT": 0.0}
     for name, (cell, kind, internal, switching, leakage, clock_pin) in instances.items():
         dynamic = internal + switching
         # A hardened block counts with its own run's power alone. The sign-off run gives it no Liberty power, where
@@ -217,6 +223,10 @@ def breakdown(args, tag):
             else:
                 sums["combinational"] += dynamic
             sums["leakage_cells"] += leakage
+            flavour = FLAVOUR.search(cell)
+            if not flavour:
+                raise InputError(f"{args.split}: {name} is a {cell}, of no threshold flavour")
+            flavour_leakage[{"R": "RVT", "L": "LVT", "SL": "SLVT"}[flavour.group(1)]] += leakage
         if clock_pin > internal * (1 + CLOCK_PIN_SHARE) + INSTANCE_WATTS or clock_pin < 0:
             raise InputError(f"{args.split}: {name} has {clock_pin} W at its clock pins of {internal} W internal")
     stated_mw = sums["macro_stated"] * 1e3
@@ -235,6 +245,8 @@ def breakdown(args, tag):
     rows.append(f"{'sign-off power_mw':<36} {power_mw:9.3f}")
     if blocks:
         rows.append(f"left out: {left_out_w * 1e3:.3f} mW of Liberty power at the hardened blocks' pins")
+    rows.append("leakage of cells by threshold flavour: " + ", ".join(
+        f"{key} {value * 1e3:.3f} mW" for key, value in flavour_leakage.items()))
     rows.append("macros: " + ", ".join(f"{count} {cell} at {stated[cell]:.3f} mW"
                                        for cell, count in sorted(macro_counts.items())))
     with open(args.out, "w") as handle:
