@@ -20,6 +20,11 @@ endef
 
 FORCE:
 
+# Constraints that synthesis and the layout read. The bank's sign-off budgets are set from the finished layout and no
+# layout session reads them, so setting them redoes no stage.
+LAYOUT_SDC_snoop_bank := $(filter-out constraints/snoop_bank/budgets.sdc,$(wildcard constraints/snoop_bank/*.sdc))
+LAYOUT_SDC_snoop_slice := $(wildcard constraints/snoop_slice/*.sdc)
+
 include tools/tools.mk
 include tb/tb.mk
 include flow/flow.mk

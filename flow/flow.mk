@@ -25,7 +25,7 @@ endef
 
 # Files that every layout session of a level reads besides its script and the database before it. The top also
 # reads the placed bank's abstract.
-level_inputs = $(FLOW_SCRIPTS) flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) $(level_blocks_$(1)) \
+level_inputs = $(FLOW_SCRIPTS) flow/$(1)/settings.tcl $(LAYOUT_SDC_$(1)) $(level_blocks_$(1)) \
   $(wildcard $(addprefix flow/$(1)/,global_place.tcl repair.tcl detail_place.tcl))
 level_blocks_snoop_slice = $(BANK_DIR)/snoop_bank_place.lef $(BANK_DIR)/snoop_bank_place_ss.lib
 LAYOUT_STAGES := 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6_repair 7_detail_place

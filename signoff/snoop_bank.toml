@@ -38,13 +38,13 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.422]
+input_ns = [0.0, 0.398]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.71]
-output_ns = [0.0, 0.768]
+input_ns = [0.0, 0.658]
+output_ns = [0.0, 0.740]
 
 [[timing.port]]
 name = ["*"]
