@@ -3,6 +3,12 @@
 source flow/backend.tcl
 open_placement $analysis_corners
 read_constraints
+
+# Hold the level's port wires again, since the placement was read from DEF, which keeps no such mark
+if {[file exists flow/$design/port_wires.tcl]} {
+  source flow/$design/port_wires.tcl
+  hold_bank_port_wires
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 file mkdir $results/reports
 

@@ -1,17 +1,6 @@
 # Slice port buffers
 
-# Move the buffer of each north or south port that lies over a bank to the band edge straight across the bank.
-# The port's wire then runs on M7, the one layer over the bank. Left to the legalizer, the buffer goes to the nearest
-# channel, and its wire must run along the die edge, where the bank leaves no layer in that direction.
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend banks $inst
-  }
-}
 
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -34,50 +23,21 @@ foreach bterm [$block getBTerms] {
   puts "Buffered port [$bterm getName] under case analysis"
 }
 
+# Move the buffer of each port over a bank to the band edge straight across the bank, and give it the drive for
+# the M7 wire. Left to the legalizer, the buffer goes to the nearest channel, and its wire must run along the die
+# edge, where the bank leaves no layer in that direction.
+source flow/snoop_slice/port_wires.tcl
+set wire_driver [[ord::get_db] findMaster $bank_wire_driver]
 set moved 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
-    continue
+foreach wire [bank_port_wires] {
+  lassign $wire bterm net buffer x target_y
+  if {[string match BUF* [[$buffer getMaster] getName]]} {
+    $buffer swapMaster $wire_driver
   }
-  set pin [$bterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  if {[$pin yMax] >= [$die yMax]} {
-    set side north
-  } elseif {[$pin yMin] <= [$die yMin]} {
-    set side south
-  } else {
-    continue
-  }
-
-  # Find the bank under the port
-  set under ""
-  foreach bank $banks {
-    set box [$bank getBBox]
-    if {$x > [$box xMin] && $x < [$box xMax] && ($side eq "north" ? [$box yMax] >= [$die yMax] - $row_height : [$box yMin] <= [$die yMin] + $row_height)} {
-      set under $box
-    }
-  }
-  if {$under eq ""} {
-    continue
-  }
-
-  # Move the port's buffer across the bank
-  set iterms [$net getITerms]
-  if {![llength $iterms]} {
-    continue
-  }
-  if {[llength $iterms] != 1} {
-    error "port [$bterm getName] has [llength $iterms] cells on its net, not one buffer"
-  }
-  set buffer [[lindex $iterms 0] getInst]
   set width [[$buffer getMaster] getWidth]
-  set target_y [expr {$side eq "north" ? [$under yMin] - $row_height : [$under yMax]}]
   $buffer setLocation [expr {$x - $width / 2}] $target_y
   $buffer setPlacementStatus PLACED
   incr moved
-
-  # Keep repair off the wire across the bank, where any buffer that it adds lands in a channel
-  $net setDoNotTouch 1
 }
 puts "Moved $moved port buffers to the band edge across the banks"
+hold_bank_port_wires
