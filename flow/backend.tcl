@@ -170,3 +170,52 @@ proc constrain_block_outputs {} {
     puts "Block outputs held to their budgets: $count"
   }
 }
+
+# Pad each path into a block's input that reaches it sooner after the block's registers' mean clock arrival than the
+# block's input budgets allow at the hold corner
+# The block's model holds an input to its real internal hold, while its budgets give every input a minimum of 0
+# from that mean. Hold repair sees only the first, so a short path from the top's scan segment can pass hold and
+# still break the budget. A buffer ahead of the pin, placed by the legalizer, adds the delay.
+proc pad_block_inputs {} {
+  global block_clock_balance hold_corner register_clock_latency block_input_hold_margin block_input_pad_cell
+  if {![llength $block_clock_balance]} {
+    return 0
+  }
+  set padded 0
+  set closest ""
+  foreach {master pin liberty} $block_clock_balance {
+    foreach inst [get_cells -filter "ref_name == $master" *] {
+      lassign [clock_arrival_at [get_pins [get_full_name $inst]/$pin] $hold_corner] early late
+      set mean [expr {($early + $late) / 2 + $register_clock_latency($hold_corner)}]
+      foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_name $input] eq $pin} {
+          continue
+        }
+        for {set round 0} {$round < 4} {incr round} {
+          estimate_parasitics -global_routing
+          with_output_to_variable text [list report_arrival -scene $hold_corner -digits 3 $input]
+          if {![regexp {\(clk \^\) r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text -> rise fall]} {
+            break
+          }
+          set short [expr {$mean + $block_input_hold_margin - min($rise, $fall)}]
+          if {$round == 0 && ($closest eq "" || $short > [lindex $closest 0])} {
+            set closest [list $short [get_full_name $input]]
+          }
+          if {$short <= 0} {
+            break
+          }
+          set name [regsub -all {\W} "[get_full_name $inst]_[get_name $input]_pad$round" _]
+          insert_buffer -buffer_cell $block_input_pad_cell -load_pins [get_full_name $input] -buffer_name $name \
+            -net_name ${name}_net
+          puts [format "Padded %s, %.1f ps short of the budget's minimum at %s" [get_full_name $input] $short $hold_corner]
+          incr padded
+        }
+      }
+    }
+  }
+  if {$closest ne ""} {
+    puts [format "Block input nearest its minimum at %s: %s, %.1f ps short with the margin" $hold_corner \
+      [lindex $closest 1] [lindex $closest 0]]
+  }
+  return $padded
+}

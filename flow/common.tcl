@@ -107,3 +107,37 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Put a buffer between each port and any logic that the repairs left on its net, so that every port that switches
+# meets a buffer or an inverter. A held net keeps the cell that the level placed on it.
+proc buffer_bare_ports {} {
+  global port_buffer_cell
+  set block [ord::get_db_block]
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set base [regsub -all {\W} [$bterm getName] _]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${base}_port_buffer \
+      -net_name ${base}_buffered
+    puts "Buffered port [$bterm getName], which met logic"
+    incr buffered
+  }
+  return $buffered
+}

@@ -65,6 +65,8 @@ if {$electrical > 0} {
 }
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+puts "Block inputs padded: [pad_block_inputs]"
+puts "Ports given a buffer: [buffer_bare_ports]"
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -31,6 +31,11 @@ set block_clock_files [list $bank_views/snoop_bank_ss_clock.tcl $bank_views/snoo
 # Hold uncertainty of the block's output budgets, as in its constraints
 set block_hold_uncertainty 8
 
+# Margin over the block's input minimum of 0, and the buffer that pads a path short of it. The estimate on global
+# routes put bank NW's earliest input 15 ps later than the extracted layout did.
+set block_input_hold_margin 25
+set block_input_pad_cell BUFx2_ASAP7_75t_R
+
 # Repair after the tree
 set cts_setup_margin 10
 
@@ -391,6 +396,20 @@ proc correct_clock_trunk {} {
   foreach {feed_cell pins label} [list clk_trunk_gates $gated "Gated registers'" clk_trunk_hub $all "Hub registers'"] {
     estimate_parasitics -global_routing
     lassign [hub_gaps $pins] setup_gap hold_gap
+
+    # Leave a stage that the tree stage found no need for empty. Its registers are clocked after the banks', and a
+    # buffer added now would only move them further.
+    set stage_buffers 0
+    foreach inst [$block getInsts] {
+      if {[string match ${feed_cell}_delay_* [$inst getName]]} {
+        incr stage_buffers
+      }
+    }
+    if {$stage_buffers == 0} {
+      puts [format "%s gap on global routes: %.1f ps at %s, %.1f ps at %s, no delay stage, left empty" \
+        $label $setup_gap $setup_corner $hold_gap $hold_corner]
+      continue
+    }
     set setup_step [hub_delay_step $feed_cell $setup_corner]
     set hold_step [hub_delay_step $feed_cell $hold_corner]
     set change 0
