@@ -76,7 +76,7 @@ if {[llength $macros]} {
 # Hold the top's side of each functional bank path to the bank's port budgets, less the 210 ps of channel wire and
 # 30 ps of clock offset that the layout keeps
 if {$top eq "snoop_slice"} {
-  source constraints/snoop_bank/budgets.sdc
+  source constraints/snoop_bank/flow_budgets.sdc
   set channel 240
   set banks [get_cells u_bank_*]
   set bank_pins [get_pins -of_objects $banks]
