@@ -93,7 +93,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("stems", nargs="+", help="outputs of scripts/path_classes.tcl, without .txt or .paths")
     args = parser.parse_args()
-    print(f"{'level, stage, mode':36} {'class':28} {'ends':>5} {'worst':>7} {'cells':>12} {'wire':>12} "
+    print(f"{'level, stage, mode':36} {'class':28} {'misses':>6} {'worst':>7} {'cells':>12} {'wire':>12} "
           f"{'fixed':>12} {'outside':>8} {'derate':>7}")
     for stem in args.stems:
         summary = {}
@@ -120,7 +120,7 @@ def main():
                     blocks[name].append(line)
         where = f"{origin.group(1).split('/')[-2]} {origin.group(1).split('/')[-1][:-4]} {origin.group(2)}"
         if not summary:
-            print(f"{where:36} no endpoint misses")
+            print(f"{where:36} no endpoint timed")
         for name, (count, slack, start) in sorted(summary.items(), key=lambda item: item[1][1]):
             if name not in blocks:
                 sys.exit(f"path-classes: no worst path of class {name} in {stem}.paths")
@@ -132,7 +132,7 @@ def main():
 
             def share(value):
                 return f"{value:6.1f} {100 * value / total:3.0f}%"
-            print(f"{where:36} {name:28} {count:5d} {slack:+7.1f} {share(figures['cells']):>12} "
+            print(f"{where:36} {name:28} {count:6d} {slack:+7.1f} {share(figures['cells']):>12} "
                   f"{share(figures['wire']):>12} {share(figures['fixed']):>12} {figures['outside']:8.1f} {figures['derate']:7.1f}")
 
 
