@@ -687,7 +687,28 @@ if {$check eq "timing"} {
   }
 }
 
-# Check setup slack into and out of every macro pin
+# Enable pin of the clock gate that drives a macro clock pin through buffers, or nothing
+proc gate_enable_of {pin} {
+  set load $pin
+  for {set step 0} {$step < 12} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return [get_pins [get_full_name $cell]/ENA]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    set load [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return ""
+}
+
+# Check setup slack into and out of every macro pin, and at the enable of each macro's clock gate
 if {$check eq "macros"} {
   set margin $::env(FLAT_MACRO_MARGIN)
   set macros {}
@@ -698,7 +719,7 @@ if {$check eq "macros"} {
   set report [open $report_path a]
   foreach macro [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macros] {
     set name [get_full_name $macro]
-    set worst [dict create input {} output {}]
+    set worst [dict create input {} output {} gate {}]
     set low {}
     set untimed 0
     foreach pin [get_pins -of_objects $macro] {
@@ -720,7 +741,32 @@ if {$check eq "macros"} {
         lappend low "$pin_name [ps $slack] ps"
       }
     }
+    # The clock gate in front of each macro clock pin keeps the same margin at its enable
+    foreach pin [get_pins -of_objects $macro] {
+      if {![get_property $pin is_clock]} {
+        continue
+      }
+      set enable [gate_enable_of $pin]
+      if {$enable eq ""} {
+        continue
+      }
+      set slack [time_of $enable slack_max]
+      if {$slack eq ""} {
+        lappend low "[get_full_name $enable] not timed"
+        continue
+      }
+      puts $report "[get_full_name $enable] gate [format %.1f $slack]"
+      if {[dict get $worst gate] eq "" || $slack < [lindex [dict get $worst gate] 0]} {
+        dict set worst gate [list $slack [get_full_name $enable]]
+      }
+      if {$slack < $margin} {
+        lappend low "[get_full_name $enable] [ps $slack] ps"
+      }
+    }
     set line {}
+    if {[dict get $worst gate] ne ""} {
+      lappend line "gate enable [ps [lindex [dict get $worst gate] 0]] ps"
+    }
     foreach {direction way} {input into output "out of"} {
       if {[dict get $worst $direction] eq ""} {
         lappend low "no timed $direction pin"
