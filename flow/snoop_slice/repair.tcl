@@ -27,12 +27,18 @@ foreach bterm [$block getBTerms] {
 # the M7 wire. Left to the legalizer, the buffer goes to the nearest channel, and its wire must run along the die
 # edge, where the bank leaves no layer in that direction.
 source flow/snoop_slice/port_wires.tcl
+# An inverter there stays an inverter, at a size for the wire into the hub, since repair never sees the slew of
+# test_mode, which these constraints hold constant.
 set wire_driver [[ord::get_db] findMaster $bank_wire_driver]
+set wire_inverter [[ord::get_db] findMaster $bank_wire_inverter]
 set moved 0
 foreach wire [bank_port_wires] {
   lassign $wire bterm net buffer x target_y
-  if {[string match BUF* [[$buffer getMaster] getName]]} {
+  set master [[$buffer getMaster] getName]
+  if {[string match BUF* $master]} {
     $buffer swapMaster $wire_driver
+  } elseif {[string match INV* $master]} {
+    $buffer swapMaster $wire_inverter
   }
   set width [[$buffer getMaster] getWidth]
   $buffer setLocation [expr {$x - $width / 2}] $target_y

@@ -112,6 +112,7 @@ set max_fanout 24
 set keep_port_buffers 1
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set bank_wire_driver BUFx12f_ASAP7_75t_L
+set bank_wire_inverter INVx4_ASAP7_75t_L
 set setup_margin 0.0
 set wns_target -60.0
 set test_ports {test_mode scan_enable scan_bypass* scan_in* scan_out*}
