@@ -1084,17 +1084,11 @@ for each path class.
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
-One constraint set still holds for all four copies. Release 2.0's split gave
-the bank a fixed share of logic, 300 ps at its inputs and 150 ps at its
-outputs, which at 1.0 ns makes an output budget of 965 - 80 - 150 x 1.05 =
-727.5 ps. That split no longer fits the layout. In the release 2.0 run bank
-SE's ``rsp_valid`` takes 770.1 ps on the top's side and passes flat timing with
-+188.8 ps, which leaves 182.1 ps on the bank's side (integration notes, Port
-budgets). At 1.0 ns its flat path still passes with +12.8 ps, but only an
-output budget between 770.1 and 782.9 ps holds on both sides.
-
-Each budget is therefore set from the delays measured on both sides of the
-worst port path over the four copies:
+One constraint set still holds for all four copies. Release 2.0's budgets of
+800 ps on the inputs and 880 ps on the outputs leave the bank 128 ps and 5 ps
+at 1.0 ns (table above), and a fixed split of logic between the levels no
+longer fits the layout, so each budget is set from the delays measured on both
+sides of the worst port path over the four copies:
 
 * T is the top's share of that path, counted from the top's own mean register
   arrival. Flat timing's budget check counts it from each copy's mean, so its
@@ -1104,34 +1098,43 @@ worst port path over the four copies:
   figure, so that the budget holds for any copy inside the window.
 * B is the bank's own share, counted from the bank's mean register arrival.
   For an input it runs from the pin to the register, setup included, and for
-  an output from the clock to the pin.
+  an output from the clock to the pin. It is the period less the setup
+  uncertainty, the budget and the port's worst slack in the routed bank.
 
 A budget must lie in the window from T + d to P - 35 - B, where P is the
 period, and it is set in the middle of that window, so that both levels keep
-the same margin. An empty window means that no budget holds in every copy, and
-the path is then taken up as a path class for the levers. The budget of
-``rst_n`` is set in the same way, with B the bank's measured reset tree from
-its pin to the farthest flop. Kept at 500 ps, it would cut the bank's share
-for that tree from (1,141 - 500 - 31) / 1.05 = 581 ps to (965 - 500 - 31) /
-1.05 = 413 ps. The func and bist modes share one period and keep one budget
-each for inputs, ``rst_n`` and outputs, set in the window that both modes
-leave. The shift mode gets its own at 10 ns. Every minimum stays 0, because
-the nearest copy has no wire.
+the same margin. An empty window means that no budget holds in every copy,
+and the middle then leaves both levels the same miss to win back. The budget
+of ``rst_n`` is set in the same way, with B the bank's measured reset tree.
+Kept at 500 ps, it would cut the bank's share for that tree from (1,141 - 500
+- 31) / 1.05 = 581 ps to (965 - 500 - 31) / 1.05 = 413 ps. The func and bist
+modes share one period and one budget each for inputs, ``rst_n`` and outputs,
+set in the window that both modes leave, and every port counts, the scan
+ports that these modes time included. The shift mode keeps 5,000 ps at 10 ns.
+Every minimum stays 0, because the nearest copy has no wire.
+``scripts/port_windows.py`` computes the windows from flat timing's reports
+and from ``scripts/bank_port_share.tcl`` on the routed bank.
 
-The budgets are set twice. They are first set on release 2.0's flat timing at
-1.0 ns, for the trial and the levers, and then set again from the layout after
-the levers, for the release. At the release every port of every copy must fit
-its budget in every mode, and the bank's hand-off constraints carry these
-budgets in every mode.
+The budgets are set twice. The first derivation, on release 2.0's layouts at
+1.0 ns, gave the budgets of the trial. The windows were empty on the inputs
+and outputs, by 55.6 and 46.1 ps, and the middle left each level a miss of 28
+and 23 ps. The trial showed that the top's side of a port path follows the
+room that the bank leaves, because the top's repair works to the flat path
+alone. The layout of both levels therefore keeps the first derivation as its
+target (the flow's constraints and synthesis), and the budgets that the bank
+is signed off and handed off with are set once more, in the middle of the
+window that the release layout leaves. Setting them changes no layout. At the
+release every port of every copy must fit its budget in every mode, and the
+bank's hand-off constraints carry these budgets in every mode.
 
-=====================  ==========  ==================================  ================================  ============================  ==========================
-Ports                  Modes       From release 2.0's flat timing      Worst path after the levers       Window after the levers       Budget at release
-=====================  ==========  ==================================  ================================  ============================  ==========================
-inputs but ``rst_n``   func, bist  {{bank_input_budget_first}}         {{bank_input_worst_path}}         {{bank_input_window}}         {{bank_input_budget}}
-``rst_n``              func, bist  {{bank_reset_budget_first}}         {{bank_reset_worst_path}}         {{bank_reset_window}}         {{bank_reset_budget}}
-outputs                func, bist  {{bank_output_budget_first}}        {{bank_output_worst_path}}        {{bank_output_window}}        {{bank_output_budget}}
-every port             shift       {{bank_shift_budget_first}}         {{bank_shift_worst_path}}         {{bank_shift_window}}         {{bank_shift_budget}}
-=====================  ==========  ==================================  ================================  ============================  ==========================
+======================  ==========  ======  ===================  ===================  ================  ======
+Ports                   Modes       Layout  Top's worst side     Bank's worst side    Window            Budget
+======================  ==========  ======  ===================  ===================  ================  ======
+inputs but ``rst_n``    func, bist  710     NE ``req_data[48]``  ``bist_addr[1]``     608.3 to 707.1    658
+``rst_n``               func, bist  422     SE ``rst_n``         ``rst_n``            344.4 to 451.4    398
+outputs                 func, bist  768     SE ``rsp_valid``     ``scan_out[9]``      709.6 to 770.8    740
+every port              shift       5,000   not derived          not derived          not derived       5,000
+======================  ==========  ======  ===================  ===================  ================  ======
 
 The slice's own test ports on ``clk`` take 40% of the period in the func and
 bist modes, which gives 400 ps (Test port budgets).
@@ -1169,6 +1172,25 @@ Three classes are short before the trial:
 The levers are taken in this order, each chosen from the trial's reading of its
 class: threshold voltage, cell sizing and buffering, placement guidance inside
 the fixed floorplan, the port budget split, and the RTL last.
+
+The trial (run record Release 3.0 trial) left few misses, so the levers were
+small, and no RTL changed:
+
+* Threshold voltage. Synthesis at 1.0 ns already mixes the three flavours, and
+  the routed levels hold about 11% SLVT in the bank and 5% at the top.
+* Sizing. The bank's flow keeps the 60 ps of macro slack as more setup
+  uncertainty at the macros' and their clock gates' clock pins, which the
+  trial's flow had not, so repair sizes the write row's last cells.
+* Placement guidance. Each port wire across a bank gets a BUFx12f driver (an
+  inverter an INVx4) at the band edge straight under its pin, held from the
+  repair stage on, so that setup repair cannot move the ``ms_`` wires into a
+  channel and back along the die edge.
+* Port budgets. The layout keeps the first derivation as its target, and the
+  sign-off budgets are set in the middle of the windows that the finished
+  layout leaves (Bank port budgets).
+* Hold at the boundary. The top pads a path into a bank input that reaches it
+  less than 25 ps after the copy's mean clock arrival on the global route
+  estimates, because hold repair sees only the bank's own hold.
 
 The hub's clock delay stage is no lever. Both levels count their port delays
 from their own mean register arrival, so moving the hub against the banks only
