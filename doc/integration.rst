@@ -72,18 +72,18 @@ along the strap. The static IR figures below assume that each M9 strap is held
 at the supply over its whole length, because no bump map was available. The drop
 in your grid down to the straps adds to them.
 
-=====  ==========  ==========  ========  ===========================================
-Level  Drop, VDD   Drop, VSS   Share     Run
-=====  ==========  ==========  ========  ===========================================
-bank   0.274%      0.295%      1% of 3%  sign-off, release 2.0 run
-top    0.744%      0.750%      2% of 3%  sign-off, release 2.0 run
-=====  ==========  ==========  ========  ===========================================
+=====  ==========  ========  ===========================================
+Level  Worst drop  Share     Run
+=====  ==========  ========  ===========================================
+bank   0.306%      1% of 3%  sign-off, release 3.0 run
+top    0.815%      2% of 3%  sign-off, release 3.0 run
+=====  ==========  ========  ===========================================
 
-The drops of the two levels add, so a bank's cells see at most 1.018% on VDD
-and 1.045% on VSS. The figures are estimates. They rest on the macros' stated
-powers (3.0 mW for each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each
-128x64 macro) and on the cells' power under the testbench's workload activity,
-21.0 mW a bank and 92.5 mW for the slice (sign-off, release 2.0 run).
+The drops of the two levels add, so a bank's cells see at most 1.121%. The
+figures are estimates. They rest on the macros' stated powers (3.0 mW for
+each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each 128x64 macro) and on
+the cells' power under the testbench's workload activity at 1.0 GHz,
+22.8 mW a bank and 100.5 mW for the slice (sign-off, release 3.0 run).
 
 Clocks
 ------
@@ -106,24 +106,22 @@ and of every copy's, is at most 390 ps. The figures of one level differ between
 analyses (sign-off, the views' clock latency file and flat timing), so you
 should compare figures of one analysis only.
 
-The release 2.0 run gives the figures below, in ps, with the sign-off
-parasitics (runs, Release 2.0 run).
+The release 3.0 run gives the figures below, in ps, with the sign-off
+parasitics (runs, Release 3.0 run).
 
 =========================================  ===========  ===========
 Figure                                     SS           FF
 =========================================  ===========  ===========
-bank, own registers after its ``clk`` pin  187.3        112.7
-bank views' mean register latency          165.5        99.8
-slice, bank clock pins                     153.9-159.0  108.1-110.7
-slice, top's registers                     335.8        215.7
-slice, each bank copy's registers          335.3-341.9  219.6-222.7
+bank, own registers after its ``clk`` pin  184.4        not read
+bank views' mean register latency          164.8        102.7
+slice, top's registers                     325.6        207.9
+slice, each bank copy's registers          326.3-333.5  213.9-215.6
 =========================================  ===========  ===========
 
 The slice's ``clk`` pin stands on the west edge at y = 127.452 um, the hub's
 middle, where the trunk starts, and the bank's at x = 91.6 um on its pin edge.
 The slice's port budgets count from the mean arrivals above, so your clock
-tree must allow for the slice's 335.8 ps at SS, about 120 ps less than
-release 1.1's.
+tree must allow for the slice's 325.6 ps at SS.
 
 Port budgets
 ------------
@@ -147,31 +145,31 @@ Ports                                   Clock       func, bist                  
 ======================================  ==========  ==============================  ==============
 
 Inside the slice, one constraint set holds for all four placed copies of the
-bank: 800 ps on its inputs, 500 ps on ``rst_n`` and 880 ps on its outputs in
-the func and BIST modes, and 5,000 ps in scan shift. Flat timing across both
-levels, in the release 2.0 run, shows that this set holds in every placed
-context. Its budget check passes for every copy in every mode at both corners,
-on each of the 662 timed port sides in the func mode, the 658 to 660 in the
-BIST mode and the 666 in scan shift. The ports held by a case value are not
-timed in their mode (``test_mode``, ``scan_enable`` and ``bist_mode`` in func
-and BIST, with the ports whose logic the BIST mode holds still, and
-``test_mode`` in shift). The same run gives the worst boundary slack of each
-copy over the three modes.
+bank: 658 ps on its inputs, 398 ps on ``rst_n`` and 740 ps on its outputs in
+the func and BIST modes, and 5,000 ps in scan shift (Snoop filter slice
+specification, Bank port budgets). Flat timing across both levels, in the
+release 3.0 run, shows that this set holds in every placed context. Its budget
+check passes for every copy in every mode at both corners, on each of the 662
+timed port sides in the func and BIST modes and the 666 in scan shift. The
+ports held by a case value are not timed in their mode (``test_mode``,
+``scan_enable`` and ``bist_mode`` in func and BIST, and ``test_mode`` in
+shift). The same run gives the worst boundary slack of each copy over the
+three modes.
 
-====  ==========  ==========  ==============================================================
+====  ==========  ==========  ==================================================================
 Bank  Setup (SS)  Hold (FF)   Worst setup path
-====  ==========  ==========  ==============================================================
-NW    +268.3 ps   +61.6 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-NE    +225.7 ps   +82.1 ps    out of the bank, from a BIST fail flag to ``bist_pass``
-SW    +314.0 ps   +51.6 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-SE    +188.8 ps   +85.9 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-====  ==========  ==========  ==============================================================
+====  ==========  ==========  ==================================================================
+NW    +221.2 ps   +53.9 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+NE    +114.8 ps   +93.0 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
+SW    +183.8 ps   +48.8 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+SE    +123.5 ps   +89.8 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
+====  ==========  ==========  ==================================================================
 
-The port nearest its budget is bank SE's ``rsp_valid`` in the func and BIST
-modes (770.1 ps of 880 ps at SS) and bank SE's ``scan_in[12]`` in scan shift
-(4,793.9 ps of 5,000 ps at SS). The flat design meets timing in every mode at
-both corners, with a worst setup slack of +49.5 ps (func and BIST, SS) and a
-worst hold slack of +6.6 ps (FF).
+The port nearest its budget is bank NE's ``binv_valid`` in the func and BIST
+modes (729.4 ps of 740 ps at SS) and bank NE's ``scan_out[14]`` in scan shift
+(4,799.0 ps of 5,000 ps at SS). The flat design meets timing in every mode at
+both corners, with a worst setup slack of +24.6 ps (BIST, SS) and a worst hold
+slack of +11.1 ps (FF).
 
 Resets
 ------
@@ -274,9 +272,10 @@ marked inverted gives out the complement of what was shifted in.
 
 ``scan_bypass[p]`` makes chains 0 to 15 skip the segments of bank p (0 NW,
 1 NE, 2 SW, 3 SE), so a chain stays whole with any bank left out. The lengths
-below are those of the release 2.0 layout with its spare flops, as the scan
-shift simulation on the routed netlists of commit ``cdfacff`` traced them
-with no bank bypassed and with each bank bypassed in turn. Every bank copy
+below are those of the release 3.0 layout with its spare flops, as the scan
+shift simulation on the routed netlists of the release 3.0 run traced them
+with no bank bypassed and with each bank bypassed in turn. They are the same
+as release 2.0's. Every bank copy
 gives the same figure, so one column serves all four bypass settings.
 
 ==========================  ==========  ===  =========  ===========  ========  =================  ========
@@ -318,18 +317,21 @@ work, but a change that gives its data input a function changes what scan
 captures in it.
 
 To use a spare gate, you disconnect its inputs from ``spare_N_low``, connect
-them and its output to the nets of the change, and route those nets. Revision
-2.1 uses eight of the top's spare cells (Revision 2.1 below).
+them and its output to the nets of the change, and route those nets. In
+release 3.0 every spare cell is unused. Revision 2.1 used eight of release
+2.0's top spare cells (Revision 2.1 below).
 ``LEVEL_spares.txt`` in the hand-off lists every spare cell with its group,
 kind, cell, place and orientation, taken from the final DEF.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 2.0 from the routed databases of
+``make handoff`` builds the views of release 3.0 from the routed databases of
 both levels into ``build/handoff/snoop_bank`` and ``build/handoff/snoop_slice``.
-Each folder has a manifest whose first line names the level and revision 2.0,
-and which gives each file's SHA-256 and the commit it was built at. The slice's
+Each folder has a manifest whose first line names the level, release 3.0 and
+the 1.0 GHz grade, and which gives each file's SHA-256 and the commit it was
+built at. The bank's constraints carry its release 3.0 port budgets in every
+mode and corner, ``rst_n`` among them. The slice's
 views are what you integrate, and the bank's serve a check of the slice in
 context.
 
@@ -367,6 +369,26 @@ within 0.08 ps without the credit. With it, the files read up to 16.2 ps less
 slack than the project's constraints at the bank's ports and up to 58.0 ps less
 at the slice's, and the slice's worst setup slack at SS read +27.2 ps against
 +60.9 ps.
+
+Releases and grades
+-------------------
+
+=============  ==============  ===========================================================
+Release        Grade           Use
+=============  ==============  ===========================================================
+3.0            1.0 GHz         this checkout; its layout also meets every timing target of
+                               the 850 MHz grade, since setup met at 1.0 ns holds at
+                               1.176 ns and hold does not depend on the period. Its power
+                               at 850 MHz has not been measured
+revision 2.1   850 MHz         commit ``76dd9cb`` (release 2.0's bank views)
+2.0            850 MHz         commit ``76dd9cb``
+1.0, 1.1       850 MHz         commit ``b5c035c``
+=============  ==============  ===========================================================
+
+Release 3.0 holds revision 2.1's function (ID 0x5346_0201), with both levels
+built anew at 1.0 ns in the same outline, pins, origins and field, so you take
+its bank and slice views together and do not mix them with an earlier
+release's.
 
 Revision 2.1
 ------------

@@ -1127,14 +1127,22 @@ window that the release layout leaves. Setting them changes no layout. At the
 release every port of every copy must fit its budget in every mode, and the
 bank's hand-off constraints carry these budgets in every mode.
 
-======================  ==========  ======  ===================  ===================  ================  ======
-Ports                   Modes       Layout  Top's worst side     Bank's worst side    Window            Budget
-======================  ==========  ======  ===================  ===================  ================  ======
-inputs but ``rst_n``    func, bist  710     NE ``req_data[48]``  ``bist_addr[1]``     608.3 to 707.1    658
-``rst_n``               func, bist  422     SE ``rst_n``         ``rst_n``            344.4 to 451.4    398
-outputs                 func, bist  768     SE ``rsp_valid``     ``scan_out[9]``      709.6 to 770.8    740
-every port              shift       5,000   not derived          not derived          not derived       5,000
-======================  ==========  ======  ===================  ===================  ================  ======
+The budgets were set in the middle of the windows of the layout before the
+last change to the slice's flow (the inverter on ``test_mode``'s wire, run
+record Release 3.0 run), which moved the top's side. On the release layout
+each budget still lies inside its window, though no longer in its middle.
+
+======================  ==========  ======  ================  =========================  ================  ======
+Ports                   Modes       Layout  Set from          Worst top side at release  Release window    Budget
+======================  ==========  ======  ================  =========================  ================  ======
+inputs but ``rst_n``    func, bist  710     608.3 to 707.1    NE ``req_data[27]``        624.7 to 707.1    658
+``rst_n``               func, bist  422     344.4 to 451.4    SE ``rst_n``               308.7 to 451.4    398
+outputs                 func, bist  768     709.6 to 770.8    NE ``binv_valid``          737.8 to 770.8    740
+every port              shift       5,000   not derived       not derived                not derived       5,000
+======================  ==========  ======  ================  =========================  ================  ======
+
+The bank's worst sides are ``bist_addr[1]`` on the inputs, its reset tree on
+``rst_n`` and ``scan_out[9]`` on the outputs.
 
 The slice's own test ports on ``clk`` take 40% of the period in the func and
 bist modes, which gives 400 ps (Test port budgets).
