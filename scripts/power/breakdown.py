@@ -27,9 +27,10 @@ KINDS = {"clock", "register", "macro", "other"}
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 # The timer here and the sign-off one compute slews apart, which moves single cells by up to 0.5%, and small gates
-# on slow inputs by up to 2% (four NOR2x1 of 0.17 nW each, 2.8 pW apart, in the release 3.0 trial's bank), so an
-# instance agrees with the sign-off power table within 1% or 10 picowatts
-INSTANCE_SHARE = 0.01
+# on slow inputs by up to 2% (four NOR2x1 of 0.17 nW each, 2.8 pW apart, in the release 3.0 trial's bank, and an
+# INVx1 of 35 nW, 1.5% apart, in the release 3.0 bank), so an instance agrees with the sign-off power table within
+# 2% or 10 picowatts. The sum is held to the much tighter tolerance below.
+INSTANCE_SHARE = 0.02
 INSTANCE_WATTS = 1e-11
 
 # The clock pins of a register may draw a few parts in a million more than all its pins did
