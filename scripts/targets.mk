@@ -254,3 +254,22 @@ check-targets-selftest:
 	done; \
 	echo "check-targets-selftest: $$(( $(words $(TARGET_CHECKS)) + 1 - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Bank port windows of the routed layout: the top's share of each kind of bank port from flat timing at SS in the
+# functional modes, the bank's from the routed bank alone, and the budget in the middle of each window
+PORT_WINDOWS_DIR := $(TARGETS_DIR)/port_windows
+PORT_WINDOWS_MODES := func bist
+
+.PHONY: port-windows
+
+port-windows:
+	@mkdir -p $(PORT_WINDOWS_DIR)
+	@for mode in $(PORT_WINDOWS_MODES); do \
+	  test -f $(FLAT_DIR)/$${mode}_SS.log || { echo "port-windows: no flat timing log for $$mode at SS; run make flat-timing"; exit 1; }; \
+	  echo "port-windows: bank shares in $$mode, log in $(PORT_WINDOWS_DIR)/bank_$$mode.log"; \
+	  DESIGN=snoop_bank SHARE_MODE=$$mode SHARE_REPORT=$(PORT_WINDOWS_DIR)/bank_$$mode.txt \
+	    $(PNR_RUN) scripts/bank_port_share.tcl > $(PORT_WINDOWS_DIR)/bank_$$mode.log 2>&1 \
+	    || { tail -5 $(PORT_WINDOWS_DIR)/bank_$$mode.log; exit 1; }; \
+	done
+	python3 -B scripts/port_windows.py --period 1000 --flat $(foreach mode,$(PORT_WINDOWS_MODES),$(FLAT_DIR)/$(mode)_SS.log) \
+	  --bank $(foreach mode,$(PORT_WINDOWS_MODES),$(PORT_WINDOWS_DIR)/bank_$(mode).txt) | tee $(PORT_WINDOWS_DIR)/windows.txt
