@@ -114,14 +114,14 @@ Figure                                     SS           FF
 =========================================  ===========  ===========
 bank, own registers after its ``clk`` pin  184.4        not read
 bank views' mean register latency          164.8        102.7
-slice, top's registers                     325.6        207.9
-slice, each bank copy's registers          326.3-333.5  213.9-215.6
+slice, top's registers                     333.0        214.6
+slice, each bank copy's registers          334.7-341.9  220.9-221.9
 =========================================  ===========  ===========
 
 The slice's ``clk`` pin stands on the west edge at y = 127.452 um, the hub's
 middle, where the trunk starts, and the bank's at x = 91.6 um on its pin edge.
 The slice's port budgets count from the mean arrivals above, so your clock
-tree must allow for the slice's 325.6 ps at SS.
+tree must allow for the slice's 333.0 ps at SS.
 
 Port budgets
 ------------
@@ -159,17 +159,17 @@ three modes.
 ====  ==========  ==========  ==================================================================
 Bank  Setup (SS)  Hold (FF)   Worst setup path
 ====  ==========  ==========  ==================================================================
-NW    +221.2 ps   +53.9 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-NE    +114.8 ps   +93.0 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
-SW    +183.8 ps   +48.8 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-SE    +123.5 ps   +89.8 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
+NW    +228.5 ps   +51.8 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+NE    +116.6 ps   +89.8 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
+SW    +190.6 ps   +45.7 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+SE    +124.5 ps   +92.7 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
 ====  ==========  ==========  ==================================================================
 
 The port nearest its budget is bank NE's ``binv_valid`` in the func and BIST
-modes (729.4 ps of 740 ps at SS) and bank NE's ``scan_out[14]`` in scan shift
-(4,799.0 ps of 5,000 ps at SS). The flat design meets timing in every mode at
-both corners, with a worst setup slack of +24.6 ps (BIST, SS) and a worst hold
-slack of +11.1 ps (FF).
+modes (727.2 ps of 740 ps at SS) and bank NE's ``scan_out[14]`` in scan shift
+(4,773.0 ps of 5,000 ps at SS). The flat design meets timing in every mode at
+both corners, with a worst setup slack of +27.5 ps (func, SS) and a worst hold
+slack of +10.8 ps (FF).
 
 Resets
 ------

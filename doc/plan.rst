@@ -1135,9 +1135,9 @@ each budget still lies inside its window, though no longer in its middle.
 ======================  ==========  ======  ================  =========================  ================  ======
 Ports                   Modes       Layout  Set from          Worst top side at release  Release window    Budget
 ======================  ==========  ======  ================  =========================  ================  ======
-inputs but ``rst_n``    func, bist  710     608.3 to 707.1    NE ``req_data[27]``        624.7 to 707.1    658
-``rst_n``               func, bist  422     344.4 to 451.4    SE ``rst_n``               308.7 to 451.4    398
-outputs                 func, bist  768     709.6 to 770.8    NE ``binv_valid``          737.8 to 770.8    740
+inputs but ``rst_n``    func, bist  710     608.3 to 707.1    NE ``req_data[27]``        627.1 to 707.1    658
+``rst_n``               func, bist  422     344.4 to 451.4    SE ``rst_n``               316.2 to 451.4    398
+outputs                 func, bist  768     709.6 to 770.8    NE ``binv_valid``          735.2 to 770.8    740
 every port              shift       5,000   not derived       not derived                not derived       5,000
 ======================  ==========  ======  ================  =========================  ================  ======
 
@@ -1177,6 +1177,12 @@ Three classes are short before the trial:
 * The read row kept +90.7 ps of macro slack at 1.176 ns (release 2.0 run), so
   it needs 145 ps more at 1.0 ns.
 
+The trial found more slack than expected in two of these classes. At the clock
+tree stage the bank's read rows out of the macros kept +431.8 ps, since the
+row is registered before compare and ranking, and the gate enables +48.9 ps,
+while the ``ms_`` ports closed in the tree stage's repair (run record Release
+3.0 trial).
+
 The levers are taken in this order, each chosen from the trial's reading of its
 class: threshold voltage, cell sizing and buffering, placement guidance inside
 the fixed floorplan, the port budget split, and the RTL last.
@@ -1185,7 +1191,7 @@ The trial (run record Release 3.0 trial) left few misses, so the levers were
 small, and no RTL changed:
 
 * Threshold voltage. Synthesis at 1.0 ns already mixes the three flavours, and
-  the routed levels hold about 11% SLVT in the bank and 5% at the top.
+  the routed levels hold 13.9% SLVT in the bank and 3.5% at the top.
 * Sizing. The bank's flow keeps the 60 ps of macro slack as more setup
   uncertainty at the macros' and their clock gates' clock pins, which the
   trial's flow had not, so repair sizes the write row's last cells.

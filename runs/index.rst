@@ -239,6 +239,46 @@ decided something is linked from its row.
      - none left
      - 0
      - 2,126
+   * - `release 3.0 trial <2026-12-22_release_3.0_trial.rst>`__
+     - ``a7ae17c``
+     - bank
+     - clock tree, then sign-off
+     - -8.8 at the tree, +0.6 at sign-off
+     - -8.8
+     - +0.5 (sign-off)
+     - none left
+     - 0
+     - 2,927
+   * - `release 3.0 trial <2026-12-22_release_3.0_trial.rst>`__
+     - ``a7ae17c``
+     - slice
+     - clock tree, then sign-off
+     - -177.5 placed, +41.6 at the tree
+     - 0 at the tree
+     - sign-off passed
+     - none left
+     - 0
+     - 2,191
+   * - `release 3.0 run <2026-12-22_release_3.0.rst>`__
+     - ``73a9009``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +44.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `release 3.0 run <2026-12-22_release_3.0.rst>`__
+     - ``73a9009``
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +16.3
+     - none left
+     - 0
+     - 2,188
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -277,3 +317,10 @@ The `revision 2.1 ECO run <2026-12-22_revision_2.1_eco.rst>`__ rebuilt release
 2.0 from a clean clone of ``aea88cf`` with the release run's checksums and
 signed it off, then built revision 2.1's metal-only ECO on the released slice
 and signed it off, and built the hand-off views of both.
+The `release 3.0 trial <2026-12-22_release_3.0_trial.rst>`__ took both levels
+through the clock tree stage at 1.0 ns with no change but the period and the
+first derivation of the bank budgets, and read the failing endpoints by path
+class. The `release 3.0 run <2026-12-22_release_3.0.rst>`__ gives the runs
+that decided the levers, then built release 3.0 from a clean clone of
+``73a9009``, signed off both levels, passed every own check and built the
+hand-off views.
