@@ -20,10 +20,10 @@ endef
 
 FORCE:
 
-# Constraints that synthesis and the layout read. The bank's sign-off budgets are set from the finished layout and no
-# layout session reads them, so setting them redoes no stage.
-LAYOUT_SDC_snoop_bank := $(filter-out constraints/snoop_bank/budgets.sdc,$(wildcard constraints/snoop_bank/*.sdc))
-LAYOUT_SDC_snoop_slice := $(wildcard constraints/snoop_slice/*.sdc)
+# Constraints that synthesis and the layout read. The sign-off modes of both grades, and the bank's sign-off budgets,
+# which are set from the finished layout, are read by no layout session, so changing them redoes no stage.
+LAYOUT_SDC_snoop_bank := $(addprefix constraints/snoop_bank/,flow.sdc clocks.sdc flow_budgets.sdc ports.sdc)
+LAYOUT_SDC_snoop_slice := $(addprefix constraints/snoop_slice/,flow.sdc clocks.sdc ports.sdc)
 
 include tools/tools.mk
 include tb/tb.mk
@@ -35,7 +35,7 @@ include scripts/power.mk
 include flow/handoff.mk
 
 .PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
-	ci-early-slice ci-scripts signoff own-checks record-signoff
+	ci-early-slice ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-scripts signoff own-checks record-signoff
 
 # Protocol models, outside CI
 model:
@@ -69,7 +69,7 @@ ci-parts: $(CI_PARTS)
 # Testbench at both levels, its coverage and mutants, one level a process. The sign-off command's mutant runner once
 # met a script of its own still open for writing ("Text file busy") at four cores in one process, so each level
 # gets fewer cores and the two run side by side.
-ci-function: ci-function-slice ci-function-bank
+ci-function: ci-function-slice ci-function-bank ci-function-850
 	$(ci_mark)
 
 ci-function-slice:
@@ -80,14 +80,19 @@ ci-function-bank:
 	signoff run signoff/snoop_bank.toml -j $(CI_BANK_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/bank_function
 
+# The 850 MHz grade shares the bench and its runs, so only its descriptions are read
+ci-function-850:
+	signoff run signoff/snoop_bank_850.toml -j 1 --only lock,design --out $(CI_OUT)/bank_850_function
+	signoff run signoff/snoop_slice_850.toml -j 1 --only lock,design --out $(CI_OUT)/slice_850_function
+
 # Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL, then the
 # slice's placement against the bank's abstract and the floorplan check of both levels with its broken copies
 ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank check-floorplan-slice check-floorplan-fails
 	$(MAKE) --no-print-directory equivalence-bank EQUIV_NETLIST=$(BUILD)/snoop_bank/place.v EQUIV_SCAN=1
 	$(ci_mark)
 
-# Constraints of both levels before routing
-ci-early: ci-early-bank ci-early-slice
+# Constraints of both levels in both grades before routing
+ci-early: ci-early-bank ci-early-slice ci-early-bank-850 ci-early-slice-850
 	$(ci_mark)
 
 ci-early-bank: place-bank
@@ -97,26 +102,48 @@ ci-early-slice: synth-slice
 	signoff run signoff/snoop_slice.toml -j $(CI_EARLY_CORES) --early $(BUILD)/snoop_slice/synth.v \
 	  --out $(CI_OUT)/slice_early
 
+ci-early-bank-850: place-bank
+	signoff run signoff/snoop_bank_850.toml -j $(CI_EARLY_CORES) --early $(BUILD)/snoop_bank/place.def \
+	  --out $(CI_OUT)/bank_850_early
+
+ci-early-slice-850: synth-slice
+	signoff run signoff/snoop_slice_850.toml -j $(CI_EARLY_CORES) --early $(BUILD)/snoop_slice/synth.v \
+	  --out $(CI_OUT)/slice_850_early
+
 # Own simulations and proofs: scan shift through every chain, no unknown control output after reset, the mutants
-# that no test can reach
-ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs
+# that no test can reach, and the 850 MHz design descriptions against the 1.0 GHz ones
+ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs grade-designs-check grade-designs-selftest
 	$(ci_mark)
 
-# Both levels from the RTL to GDS, their whole sign-off and the project's own checks
-SIGNOFF_CORES ?= 8
+# Both levels from the RTL to GDS, their whole sign-off in both grades and the project's own checks. The grades judge
+# the same layout and run side by side, each bank before its slice, whose power counts the bank's run of that grade.
+SIGNOFF_CORES ?= 7
 
 signoff: gds-bank views-bank gds-slice
-	signoff run signoff/snoop_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_bank
-	signoff run signoff/snoop_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_slice
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-grade-,$(GRADES))
 	$(MAKE) own-checks
 
+signoff-grade-%:
+	signoff run signoff/snoop_bank$(grade_suffix_$*).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_bank$(grade_suffix_$*)
+	signoff run signoff/snoop_slice$(grade_suffix_$*).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_slice$(grade_suffix_$*)
+
 # Write the sign-off figures that the record check compares into runs/signoff.csv, after a whole run of both levels
+# in both grades
 record-signoff:
 	python3 -B scripts/record_signoff.py --out runs/signoff.csv \
-	  $(BUILD)/signoff/snoop_bank/report.json $(BUILD)/signoff/snoop_slice/report.json
+	  $(foreach grade,$(GRADES),$(foreach level,snoop_bank snoop_slice,$(BUILD)/signoff/$(level)$(grade_suffix_$(grade))/report.json))
 
-# Own checks on the final layouts: the scan shift simulation runs on both levels' routed netlists
+# Own checks on the final layouts. The simulations and the checks that read only the layout run once, and flat timing
+# and macro slack in each grade. The scan shift simulation runs on both levels' routed netlists.
 own-checks:
-	$(MAKE) --keep-going four-state flat-timing check-targets scan-shift \
+	@failed=0; \
+	$(MAKE) --keep-going four-state scan-shift $(TARGET_CHECKS_LAYOUT) \
 	  SCAN_SHIFT_TOP_DEF=$(BUILD)/snoop_slice/final.def SCAN_SHIFT_TOP_NETLIST=$(BUILD)/snoop_slice/final.v \
-	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v
+	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v \
+	  || failed=$$((failed + 1)); \
+	for grade in $(GRADES); do \
+	  echo "own-checks: grade $$grade"; \
+	  $(MAKE) --keep-going flat-timing $(TARGET_CHECKS_GRADE) GRADE=$$grade || failed=$$((failed + 1)); \
+	done; \
+	echo "own-checks: $$(( $(words $(GRADES)) + 1 - failed )) groups passed, $$failed failed"; \
+	test $$failed -eq 0

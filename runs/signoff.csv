@@ -11,10 +11,26 @@ snoop_bank,exceptions,9
 snoop_bank,hold_slack_ns,0.012465
 snoop_bank,period_ns,1
 snoop_bank,power_mw,22.8178
-snoop_bank,setup_slack_ns,0.044283
+snoop_bank,setup_slack_ns,0.035283
 snoop_bank,synth_cells,14188
 snoop_bank,timed_endpoints,23715
 snoop_bank,wire_length_um,203809
+snoop_bank_850,bench_bist_cycles,20758
+snoop_bank_850,bench_lookup_cycles,5
+snoop_bank_850,bench_requests_per_cycle,1
+snoop_bank_850,bench_workload_requests_per_cycle,0.722
+snoop_bank_850,cell_area_um2,3027.04
+snoop_bank_850,core_area_um2,16297.9
+snoop_bank_850,die_area_um2,16574.1
+snoop_bank_850,excepted_endpoints,0
+snoop_bank_850,exceptions,9
+snoop_bank_850,hold_slack_ns,0.012465
+snoop_bank_850,period_ns,1.176
+snoop_bank_850,power_mw,21.131
+snoop_bank_850,setup_slack_ns,0.123283
+snoop_bank_850,synth_cells,14188
+snoop_bank_850,timed_endpoints,23715
+snoop_bank_850,wire_length_um,203809
 snoop_slice,bench_bist_cycles,20758
 snoop_slice,bench_lookup_cycles,5
 snoop_slice,bench_requests_per_cycle,1

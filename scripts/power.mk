@@ -3,18 +3,18 @@
 .PHONY: power-breakdown power-breakdown-selftest clock-report
 
 # Layouts and sign-off runs to read, by default this build's. Another build, such as a copy of an earlier release,
-# is given as POWER_BUILD, and a slice run under another name as POWER_SLICE_NAME.
+# is given as POWER_BUILD, and a slice run under another name as POWER_SLICE_NAME. GRADE picks the grade's runs.
 POWER_BUILD ?= $(or $(BUILD),build)
 POWER_SIGNOFF ?= $(POWER_BUILD)/signoff
 POWER_SLICE_NAME ?= snoop_slice
-POWER_DIR ?= $(or $(BUILD),build)/power
+POWER_DIR ?= $(or $(BUILD),build)/power$(GRADE_SUFFIX)
 POWER_TOLERANCE_PCT ?= 0.5
 POWER_LEVELS := snoop_bank snoop_slice
 
 power_layout_snoop_bank = $(POWER_BUILD)/snoop_bank
 power_layout_snoop_slice = $(POWER_BUILD)/$(POWER_SLICE_NAME)
-power_run_snoop_bank = $(POWER_SIGNOFF)/snoop_bank
-power_run_snoop_slice = $(POWER_SIGNOFF)/$(POWER_SLICE_NAME)
+power_run_snoop_bank = $(POWER_SIGNOFF)/snoop_bank$(GRADE_SUFFIX)
+power_run_snoop_slice = $(POWER_SIGNOFF)/$(POWER_SLICE_NAME)$(GRADE_SUFFIX)
 power_blocks_snoop_bank =
 power_blocks_snoop_slice = --block snoop_bank=$(power_run_snoop_bank)/report.json
 
@@ -24,7 +24,7 @@ power_split = mkdir -p $(2) && echo "power-breakdown $(1): split session, log in
   $(PNR_RUN) scripts/power/split.tcl > $(2)/split.log 2>&1 \
   || { grep -E '^(FAIL|Error)' $(2)/split.log || tail -5 $(2)/split.log; false; }
 power_sums = python3 -B scripts/power/breakdown.py --level $(1) --split $(2)/split.tsv --run $(3) \
-  --limits signoff/$(1).limits.toml $(power_blocks_$(1)) --tolerance-pct $(POWER_TOLERANCE_PCT) --out $(2)/breakdown.rpt
+  --limits signoff/$(1)$(GRADE_SUFFIX).limits.toml $(power_blocks_$(1)) --tolerance-pct $(POWER_TOLERANCE_PCT) --out $(2)/breakdown.rpt
 
 power-breakdown:
 	@failed=0; \

@@ -92,3 +92,24 @@ four-state-selftest: $(FOUR_STATE_INPUTS) tests/cases/four_state/remove_reset.py
 	@grep -q '^four-state: unknown $(FOUR_STATE_BROKEN_OUTPUT) ' $(FOUR_STATE_SELFTEST_DIR)/simulation.log \
 	  || { echo "four-state-selftest: FAIL, $(FOUR_STATE_BROKEN_OUTPUT) was not reported unknown"; exit 1; }
 	@echo "four-state-selftest: PASS, the check failed on $(FOUR_STATE_BROKEN_OUTPUT) left unknown"
+
+# Design descriptions of the 850 MHz grade, written from the 1.0 GHz ones
+.PHONY: grade-designs grade-designs-check grade-designs-selftest
+GRADE_DESIGNS_SELFTEST_DIR := $(VERIF_DIR)/grade_designs_selftest
+
+grade-designs:
+	python3 -B scripts/grade_designs.py
+
+grade-designs-check:
+	@python3 -B scripts/grade_designs.py --check
+
+# Descriptions with a bench run that the committed 850 MHz files lack must fail
+grade-designs-selftest: tests/cases/grade_designs/add_run.sed
+	@mkdir -p $(GRADE_DESIGNS_SELFTEST_DIR)/designs
+	sed -f $< design.json > $(GRADE_DESIGNS_SELFTEST_DIR)/design.json
+	sed -f $< designs/snoop_bank.json > $(GRADE_DESIGNS_SELFTEST_DIR)/designs/snoop_bank.json
+	@if python3 -B scripts/grade_designs.py --check --root $(GRADE_DESIGNS_SELFTEST_DIR) > $(GRADE_DESIGNS_SELFTEST_DIR)/check.log; then \
+	  echo "grade-designs-selftest: FAIL, the check passed descriptions with an added run"; exit 1; fi
+	@test $$(grep -c '^FAIL grade_designs/' $(GRADE_DESIGNS_SELFTEST_DIR)/check.log) -eq 2 \
+	  || { echo "grade-designs-selftest: FAIL, not both descriptions were reported"; cat $(GRADE_DESIGNS_SELFTEST_DIR)/check.log; exit 1; }
+	@echo "grade-designs-selftest: PASS, both descriptions with an added run failed"

@@ -1,6 +1,16 @@
 # Flat timing and the target checks
 
-TARGETS_DIR := $(or $(BUILD),build)/targets
+# Speed grades: each has its own sign-off runs, mode constraints and results, named with the grade's suffix
+GRADES := 1000 850
+GRADE ?= 1000
+grade_suffix_1000 :=
+grade_suffix_850 := _850
+grade_period_ps_1000 := 1000
+grade_period_ps_850 := 1176
+GRADE_SUFFIX = $(grade_suffix_$(GRADE))
+GRADE_PERIOD_PS = $(grade_period_ps_$(GRADE))
+
+TARGETS_DIR := $(or $(BUILD),build)/targets$(GRADE_SUFFIX)
 TARGETS_SELFTEST_DIR := $(TARGETS_DIR)/selftest
 SIGNOFF_OUT := $(or $(BUILD),build)/signoff
 
@@ -25,14 +35,13 @@ FLAT_CLOCK_INSERTION_PS ?= 390
 # Bank ports of the scan chains, which pass from bank to bank through the top's bypass muxes
 FLAT_SCAN_PORTS := scan_in* scan_out*
 
-# Parasitics of a level at a corner, from sign-off's own extraction where a run has left it on the current layout and
-# else from the flow.
+# Parasitics of a level at a corner, from the grade's sign-off run, so that flat timing reads what sign-off judged.
+# The flow's own extraction reads the top's clock about 7 ps earlier, so a run without sign-off's files stops.
 # FLAT_TOP_SPEF and FLAT_BANK_SPEF replace them at every corner.
-level_spef = $(firstword $(shell test $(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef -nt $(2)/final.def 2>/dev/null \
-  && echo $(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef) $(2)/final.spef)
+level_spef = $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX)/parasitics/$(2).spef
 SLICE_SIGNOFF_NAME ?= snoop_slice
-flat_top_spef = $(or $(FLAT_TOP_SPEF),$(call level_spef,$(SLICE_SIGNOFF_NAME),$(SLICE_DIR),$(1)))
-flat_bank_spef = $(or $(FLAT_BANK_SPEF),$(call level_spef,snoop_bank,$(BANK_DIR),$(1)))
+flat_top_spef = $(or $(FLAT_TOP_SPEF),$(call level_spef,$(SLICE_SIGNOFF_NAME),$(1)))
+flat_bank_spef = $(or $(FLAT_BANK_SPEF),$(call level_spef,snoop_bank,$(1)))
 
 # Cell Liberty of a corner in the three thresholds, then the macros. The RVT fast corner has a later SIMPLE library
 # that lacks some arcs of the first, so only the first of each group is read.
@@ -44,12 +53,15 @@ FLAT_MACRO_CELLS := $(basename $(notdir $(MACRO_LIBS)))
 FLAT_MACRO_COUNT := 22
 MACRO_MARGIN_PS ?= 60
 
+# Constraint file of a mode in this grade. Scan shift runs at 10 ns in both grades.
+mode_sdc = $(if $(filter shift,$(1)),$(1).sdc,$(1)$(GRADE_SUFFIX).sdc)
+
 # One flat session: $(1) mode, $(2) corner, $(3) timing or macros, $(4) output stem, $(5) more settings
 flat_session = set -o pipefail; \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_BANKS="$(FLAT_BANKS)" FLAT_LIBERTY="$(call flat_liberty,$(2))" \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
   FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_BANK_SPEF=$(call flat_bank_spef,$(2)) \
-  FLAT_TOP_SDC=$(FLAT_TOP_SDC_DIR)/$(1).sdc FLAT_BANK_SDC=$(FLAT_BANK_SDC_DIR)/$(1).sdc \
+  FLAT_TOP_SDC=$(FLAT_TOP_SDC_DIR)/$(call mode_sdc,$(1)) FLAT_BANK_SDC=$(FLAT_BANK_SDC_DIR)/$(call mode_sdc,$(1)) \
   FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_CLOCK_BALANCE_PS=$(FLAT_CLOCK_BALANCE_PS) \
   FLAT_CLOCK_INSERTION_PS=$(FLAT_CLOCK_INSERTION_PS) FLAT_MACRO_MARGIN=$(MACRO_MARGIN_PS) FLAT_MACRO_CELLS="$(FLAT_MACRO_CELLS)" \
   FLAT_MACRO_COUNT=$(FLAT_MACRO_COUNT) FLAT_SCAN_PORTS="$(FLAT_SCAN_PORTS)" FLAT_REPORT=$(4).rpt $(5) \
@@ -77,11 +89,13 @@ include $(FLAT_SELFTEST_CASES)/case.mk
 
 flat-timing-selftest: $(FLAT_INPUTS) $(wildcard $(FLAT_SELFTEST_CASES)/*)
 	@mkdir -p $(FLAT_SELFTEST_DIR)/snoop_slice $(FLAT_SELFTEST_DIR)/snoop_bank
-	sed -f $(FLAT_SELFTEST_CASES)/snoop_slice_func.sed $(FLAT_TOP_SDC_DIR)/func.sdc > $(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc
-	sed -f $(FLAT_SELFTEST_CASES)/snoop_bank_func.sed $(FLAT_BANK_SDC_DIR)/func.sdc > $(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc
-	@! cmp -s $(FLAT_TOP_SDC_DIR)/func.sdc $(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc \
+	python3 -B scripts/inline_sdc.py $(FLAT_TOP_SDC_DIR)/$(call mode_sdc,func) > $(FLAT_SELFTEST_DIR)/snoop_slice/func_inlined.sdc
+	python3 -B scripts/inline_sdc.py $(FLAT_BANK_SDC_DIR)/$(call mode_sdc,func) > $(FLAT_SELFTEST_DIR)/snoop_bank/func_inlined.sdc
+	sed -f $(FLAT_SELFTEST_CASES)/snoop_slice_func.sed $(FLAT_SELFTEST_DIR)/snoop_slice/func_inlined.sdc > $(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc
+	sed -f $(FLAT_SELFTEST_CASES)/snoop_bank_func.sed $(FLAT_SELFTEST_DIR)/snoop_bank/func_inlined.sdc > $(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc
+	@! cmp -s $(FLAT_SELFTEST_DIR)/snoop_slice/func_inlined.sdc $(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc \
 	  || { echo "flat-timing-selftest: FAIL, the slice's constraints have no case analysis to break"; exit 1; }
-	@! cmp -s $(FLAT_BANK_SDC_DIR)/func.sdc $(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc \
+	@! cmp -s $(FLAT_SELFTEST_DIR)/snoop_bank/func_inlined.sdc $(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc \
 	  || { echo "flat-timing-selftest: FAIL, the bank's constraints have no budgets to cut"; exit 1; }
 	@echo "flat-timing-selftest: func at SS with the doctored constraints, log in $(FLAT_SELFTEST_DIR)/func_SS.log"
 	@if ( $(call flat_session,func,SS,timing,$(FLAT_SELFTEST_DIR)/func_SS,FLAT_TOP_SDC=$(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc \
@@ -235,8 +249,11 @@ chain-length-selftest:
 	@echo "chain-length-selftest: PASS, the check failed at a limit of $(CHAIN_LIMIT)"
 chain-length-selftest: CHAIN_LIMIT = $(CHAIN_SELFTEST_LIMIT)
 
-# Every target check, and every check on its broken input
-TARGET_CHECKS := slvt-share macro-slack floorplan-targets chain-length
+# Every target check, and every check on its broken input. Macro slack is timed in each grade, and the others read
+# only the layout, which both grades share.
+TARGET_CHECKS_GRADE := macro-slack
+TARGET_CHECKS_LAYOUT := slvt-share floorplan-targets chain-length
+TARGET_CHECKS := $(TARGET_CHECKS_LAYOUT) $(TARGET_CHECKS_GRADE)
 
 check-targets:
 	@failed=0; \
@@ -267,9 +284,10 @@ port-windows:
 	@for mode in $(PORT_WINDOWS_MODES); do \
 	  test -f $(FLAT_DIR)/$${mode}_SS.log || { echo "port-windows: no flat timing log for $$mode at SS; run make flat-timing"; exit 1; }; \
 	  echo "port-windows: bank shares in $$mode, log in $(PORT_WINDOWS_DIR)/bank_$$mode.log"; \
-	  DESIGN=snoop_bank SHARE_MODE=$$mode SHARE_REPORT=$(PORT_WINDOWS_DIR)/bank_$$mode.txt \
+	  DESIGN=snoop_bank SHARE_MODE=$$mode SHARE_SDC=$(FLAT_BANK_SDC_DIR)/$${mode}$(GRADE_SUFFIX).sdc \
+	    SHARE_SPEF=$(call flat_bank_spef,SS) SHARE_REPORT=$(PORT_WINDOWS_DIR)/bank_$$mode.txt \
 	    $(PNR_RUN) scripts/bank_port_share.tcl > $(PORT_WINDOWS_DIR)/bank_$$mode.log 2>&1 \
 	    || { tail -5 $(PORT_WINDOWS_DIR)/bank_$$mode.log; exit 1; }; \
 	done
-	python3 -B scripts/port_windows.py --period 1000 --flat $(foreach mode,$(PORT_WINDOWS_MODES),$(FLAT_DIR)/$(mode)_SS.log) \
+	python3 -B scripts/port_windows.py --period $(GRADE_PERIOD_PS) --flat $(foreach mode,$(PORT_WINDOWS_MODES),$(FLAT_DIR)/$(mode)_SS.log) \
 	  --bank $(foreach mode,$(PORT_WINDOWS_MODES),$(PORT_WINDOWS_DIR)/bank_$(mode).txt) | tee $(PORT_WINDOWS_DIR)/windows.txt

@@ -1,4 +1,4 @@
-# Bank partition sign-off configuration
+# Bank partition sign-off configuration, 1.0 GHz grade
 include = "signoff/snoop_bank.limits.toml"
 design = "designs/snoop_bank.json"
 patience = 2
@@ -34,17 +34,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Port budgets at 1.0 ns, as the constraints set them (specification, Release 3.0, Bank port budgets)
+# Port budgets at 1.0 ns, as the constraints set them (specification, Release 3.1, Bank port budgets per grade)
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.398]
+input_ns = [0.0, 0.384]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.658]
-output_ns = [0.0, 0.740]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.753]
 
 [[timing.port]]
 name = ["*"]

@@ -1,4 +1,4 @@
-# Slice top-level sign-off configuration
+# Slice top-level sign-off configuration, 1.0 GHz grade
 include = "signoff/snoop_slice.limits.toml"
 design = "design.json"
 patience = 3
@@ -37,6 +37,8 @@ name = "snoop_bank"
 lef = "build/snoop_bank/snoop_bank.lef"
 gds = "build/snoop_bank/final.gds"
 lib = { slow = "build/snoop_bank/snoop_bank_ss.lib", typical = "build/snoop_bank/snoop_bank_tt.lib", fast = "build/snoop_bank/snoop_bank_ff.lib" }
+# The bank's sign-off run of this grade, whose power each copy counts with
+report = "build/signoff/snoop_bank/report.json"
 
 # Drivers and loads of the home node, mesh stop, APB and tester
 [[timing.port]]
