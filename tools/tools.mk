@@ -55,7 +55,7 @@ build/snoop_bank/synth.v: build/snoop_bank/stamps/synth
 	@grep -h '^synth:\|FLOW-040' $(@D)/synth.log
 
 $(eval $(call content_stamp,build/snoop_slice/stamps/synth,tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) \
-  $(wildcard constraints/snoop_slice/*.sdc) constraints/snoop_bank/flow_budgets.sdc))
+  $(LAYOUT_SDC_snoop_slice) constraints/snoop_bank/flow_budgets.sdc))
 build/snoop_slice/synth.v: build/snoop_slice/stamps/synth
 	@mkdir -p $(@D)
 	@echo "synth-slice: log in $(@D)/synth.log"
