@@ -11,7 +11,7 @@ snoop_bank,exceptions,9
 snoop_bank,hold_slack_ns,0.012465
 snoop_bank,period_ns,1
 snoop_bank,power_mw,22.8178
-snoop_bank,setup_slack_ns,0.035283
+snoop_bank,setup_slack_ns,0.034283
 snoop_bank,synth_cells,14188
 snoop_bank,timed_endpoints,23715
 snoop_bank,wire_length_um,203809
@@ -27,7 +27,7 @@ snoop_bank_850,exceptions,9
 snoop_bank_850,hold_slack_ns,0.012465
 snoop_bank_850,period_ns,1.176
 snoop_bank_850,power_mw,21.131
-snoop_bank_850,setup_slack_ns,0.123283
+snoop_bank_850,setup_slack_ns,0.122283
 snoop_bank_850,synth_cells,14188
 snoop_bank_850,timed_endpoints,23715
 snoop_bank_850,wire_length_um,203809
@@ -48,3 +48,20 @@ snoop_slice,setup_slack_ns,0.024912
 snoop_slice,synth_cells,7437
 snoop_slice,timed_endpoints,20838
 snoop_slice,wire_length_um,270122
+snoop_slice_850,bench_bist_cycles,20758
+snoop_slice_850,bench_lookup_cycles,5
+snoop_slice_850,bench_requests_per_cycle,1
+snoop_slice_850,bench_workload_requests_per_cycle,0.722
+snoop_slice_850,cell_area_um2,2187.93
+snoop_slice_850,core_area_um2,97445.7
+snoop_slice_850,die_area_um2,97445.7
+snoop_slice_850,excepted_endpoints,638
+snoop_slice_850,exceptions,17
+snoop_slice_850,hold_slack_ns,0.016333
+snoop_slice_850,max_delays_ns,11.176
+snoop_slice_850,period_ns,1.176
+snoop_slice_850,power_mw,93.0885
+snoop_slice_850,setup_slack_ns,0.200913
+snoop_slice_850,synth_cells,7437
+snoop_slice_850,timed_endpoints,20838
+snoop_slice_850,wire_length_um,270122

@@ -38,13 +38,13 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.384]
+input_ns = [0.0, 0.385]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.667]
-output_ns = [0.0, 0.753]
+input_ns = [0.0, 0.668]
+output_ns = [0.0, 0.754]
 
 [[timing.port]]
 name = ["*"]

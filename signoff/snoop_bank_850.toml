@@ -38,13 +38,13 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.472]
+input_ns = [0.0, 0.473]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.755]
-output_ns = [0.0, 0.841]
+input_ns = [0.0, 0.756]
+output_ns = [0.0, 0.842]
 
 [[timing.port]]
 name = ["*"]
