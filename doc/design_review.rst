@@ -765,3 +765,92 @@ chain lengths, the BIST cycles and the lookup latency, the port-register skew
 (25.4 ps against 50 ps at 1.0 ns), the bench's delays that follow
 ``period_ns``, the period set by one variable in each level's constraints, and
 releases 2.0 and 2.1 building from their own commit.
+
+Review of release 3.1
+---------------------
+
+Release 3.1 signs off release 3.0's layouts in both grades and hands them off
+with constraints that time as sign-off does (section Release 3.1 of the
+specification). Two reviewers, each on the same brief, read the requirements,
+the specification's parts on releases 3.0 and 3.1, the four locked limits
+files, the bank port budgets, the hand-off part of the integration notes, the
+release 3.0 run record, the sign-off configurations and the sign-off command's
+help on timing, levels and projects. One also read the constraints, the design
+descriptions and the testbench's clock lines. Between them they found five
+faults, and G2 and G3 were found by both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - The plan put the new budgets in the bank's sign-off configuration, but
+       the sign-off command times the committed constraints, and its port
+       entries only set the least budget they may state. Entries at 667 and
+       753 ps over constraints at 658 and 740 ps fail the constraints check,
+       and timing the layout's set instead (710 ps) puts ``bist_addr[1]`` at
+       about -3 ps.
+     - The bank's sign-off constraints of func and bist carry the budgets, one
+       set per grade, apart from the layout's set, which is never signed off.
+     - ``budgets.sdc`` and ``budgets_850.sdc`` read by the func and bist
+       constraints of their grade, the sign-off configurations' port entries,
+       and the sign-off of both grades in the release 3.1 run
+   * - G2
+     - medium
+     - Both grades' slice configurations judge the same files, so the 850 MHz
+       slice would find the 1.0 GHz bank run and count each copy at
+       22.818 mW, about 99.9 mW against about 94.5 mW, and no check flags it
+       because both pass 120.3 mW.
+     - Within each grade the bank is signed off first, and the slice's
+       configuration names that grade's bank run.
+     - the bank run named in each slice configuration, ``make signoff``'s
+       order, and the slice's power in both grades in the release 3.1 run
+   * - G3
+     - medium
+     - If the cause of the two readings of the top's mean arrival (325.6 and
+       333.0 ps) showed 325.6 ps to be right, the copies could stand more
+       than 10 ps from the top, which only the hub's delay stage can mend.
+     - The cause is found first. If the window fails, the hub's delay stage
+       is set from the repeatable reading and the slice is rebuilt with new
+       checksums named, the bank unchanged.
+     - run record Release 3.1, Figures that repeat (flat timing chose its
+       parasitics by file date; the copies stand +1.7 to +8.8 ps from the top
+       with sign-off's extraction, so the slice is unchanged)
+   * - G4
+     - high
+     - Sign-off credits a slice output path with the clock path that its
+       register shares with the reference register, all of it inside the
+       slice. In the chip the far register hangs on the chip's own branch and
+       shares none of the slice's tree, so no chip analysis gives that
+       credit. Hand-off files that reproduce sign-off would hide that part.
+     - The reference-pin files carry the signed-off contract and must agree
+       with sign-off. The plain-number files stay beside them as the reading
+       without the credit, each port group's slack is given with and without
+       it per grade, and a group that is negative without it is listed.
+     - ``make handoff``'s check and its port group table, and the integration
+       notes, Hand-off views
+   * - G5
+     - high
+     - The testbench's period and the constraints check's target come from
+       the design description, at 1.0 ns at both levels. With them the
+       850 MHz runs would simulate the workload 15% off the constraints'
+       1.176 ns and fail power, and fail the constraints check because no mode
+       meets the 1.0 ns target.
+     - Each grade has its own design description per level, with the same
+       RTL, testbench and runs and the grade's period and target.
+     - ``designs/snoop_bank_850.json`` and ``designs/snoop_slice_850.json``,
+       written by ``scripts/grade_designs.py`` and checked in CI, and the
+       850 MHz sign-off in the release 3.1 run
+
+The reviewers found sound the windows at 1.176 ns, the re-centred 1.0 GHz
+budgets, the shift mode's 5,000 ps in both grades, d at 10 ps against the
+measured offsets, the 850 MHz power estimates (about 21.5 mW a bank and
+94.5 mW for the slice), and the input side of the hand-off, since an input
+delay counted from a reference pin gets no reconvergence credit in sign-off or
+in the timer.

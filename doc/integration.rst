@@ -88,10 +88,12 @@ the cells' power under the testbench's workload activity at 1.0 GHz,
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz in the functional and BIST modes, from release 3.0 on
-(850 MHz up to revision 2.1), and at 100 MHz in scan shift. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both enter
-on their own pins and need no phase relation to your clocks beyond the port
-budgets below.
+``clk`` runs at 1.0 GHz in the functional and BIST modes of the 1.0 GHz grade
+and at 850 MHz (1.176 ns) in those of the 850 MHz grade, and at 100 MHz in
+scan shift in both. Release 3.1 serves both grades with one layout, signed off
+in each. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both
+enter on their own pins and need no phase relation to your clocks beyond the
+port budgets below.
 
 Clock insertion
 ---------------
@@ -107,7 +109,10 @@ analyses (sign-off, the views' clock latency file and flat timing), so you
 should compare figures of one analysis only.
 
 The release 3.0 run gives the figures below, in ps, with the sign-off
-parasitics (runs, Release 3.0 run).
+parasitics (runs, Release 3.0 run). Release 3.1 has the same layout and
+parasitics, and flat timing reads the same figures at 4 and 8 threads (runs,
+Release 3.1: figures that repeat). The clock tree does not depend on the
+grade.
 
 =========================================  ===========  ===========
 Figure                                     SS           FF

@@ -1301,3 +1301,135 @@ trial by path class, each run that decides something, and the release 3.0 run
 against release 2.0. Release 3.0 comes from one ``make signoff`` on a clean
 checkout, and ``make handoff`` builds its views. Releases 2.0 and 2.1 build at
 commit ``76dd9cb`` (Building revision 2.1).
+
+Release 3.1: both grades from one layout
+----------------------------------------
+
+The chip is binned into the 1.0 GHz and 850 MHz grades, and one slice layout
+serves both. Release 3.1 is release 3.0's routed layouts of both levels,
+unchanged, signed off once for each grade and handed off with constraints that
+you can time as sign-off does. No RTL, netlist or layout changes, so a build
+that gives a DEF or GDS other than release 3.0's at either level is a fault of
+the build. The MD5 sums are ``358ed0a1`` (DEF) and ``75239dea`` (GDS) for the
+bank, and ``248ddfeb`` and ``e7645c94`` for the slice.
+
+Grades
+~~~~~~
+
+=======  ========================  ===============  ================  =======================================
+Grade    ``clk`` in func and bist  Bank power goal  Slice power goal  Sign-off names
+=======  ========================  ===============  ================  =======================================
+1.0 GHz  1.000 ns                  28.2 mW          131.3 mW          ``snoop_bank``, ``snoop_slice``
+850 MHz  1.176 ns                  26.0 mW          120.3 mW          ``snoop_bank_850``, ``snoop_slice_850``
+=======  ========================  ===============  ================  =======================================
+
+The 850 MHz limits are the 1.0 GHz ones with the 1.176 ns period in the func
+and bist modes, and nothing else differs. Scan shift stays at 10 ns and APB at
+100 MHz in both grades. The 850 MHz power goals are release 2.0's, which
+already hold the macros' stated power as a fixed figure (Power goals above).
+
+Each grade has a design description per level, because the testbench's period
+and the constraints check's target are read from it. Timed at 1.176 ns, the
+1.0 ns description would run the power workload 15% off the constraints'
+period and ask a target that no mode meets. The 850 MHz descriptions
+(``designs/snoop_bank_850.json``, ``designs/snoop_slice_850.json``) are
+written from the 1.0 GHz ones by ``scripts/grade_designs.py``, which changes
+only the period and target of ``clk``, and CI checks that they are as the
+script writes them.
+
+Each grade has its own sign-off configuration at each level, which includes
+that grade's limits and judges the same routed files. Within a grade the bank
+is signed off first, and the slice's configuration names that grade's bank
+run, so that each copy counts with its power at that grade. Counted at
+1.0 GHz, the banks would add about 5.4 mW to the 850 MHz slice with no check
+to flag it.
+
+Setup met at 1.0 ns implies setup at 1.176 ns for every path in one clock, but
+the 850 MHz sign-off still runs, because it is that grade's record, gives its
+power and IR drop, and checks its bank budgets. ``make signoff`` builds both
+levels once, signs off both grades side by side (each bank before its slice),
+and then runs the own checks. The four-state and scan shift simulations and
+the target checks that read only the layout (SLVT share, floorplan, chains)
+run once. Flat timing in every mode at both corners, with its bank budget
+check, and the macro slack check run in each grade.
+
+Figures that repeat
+~~~~~~~~~~~~~~~~~~~
+
+Flat timing, the clock figures and the port windows must repeat exactly from
+the same DEF and parasitics, because the clock balance and the bank budgets
+rest on them. Up to release 3.0, flat timing read sign-off's extraction only
+where that file was newer than the DEF, and the flow's own extraction
+otherwise. In the working checkout sign-off's files were older, so flat timing
+read the top's mean register arrival at 325.6 ps from the flow's extraction,
+against 333.0 ps from sign-off's in the release run. The thread count played
+no part. The bank's side of the port windows read the flow's extraction in
+every case.
+
+Flat timing and the port windows now read the grade's sign-off extraction and
+stop without it. On release 3.0's layouts, flat timing, the port windows and
+the clock report give the same files at 4 and 8 threads (run record Release
+3.1, Figures that repeat). With sign-off's extraction each copy's mean
+register arrival is +1.7 to +8.8 ps from the top's at SS, inside the 10 ps
+window, so the hub's delay stage stays empty and the slice is not rebuilt.
+
+Bank port budgets per grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are set as in release 3.0 (Bank port budgets above), from the
+windows that ``make port-windows`` gives on the repeatable figures. The top's
+side T and the bank's side B are properties of the layout, so at 1.176 ns
+each window's upper end grows by 176 ps and its lower end stays. Each budget
+is the middle of its window, rounded to the nearest ps. Inputs get no clock
+reconvergence credit in sign-off, so their windows do not depend on how the
+hand-off counts them.
+
+======================  ===================  ================  =======  ================  =======
+Ports                   Worst top side       Worst bank side   1.0 GHz  Window at 1.0 ns  850 MHz
+======================  ===================  ================  =======  ================  =======
+inputs but ``rst_n``    NE ``req_data[27]``  ``bist_addr[1]``  668      627.1 to 708.0    756
+``rst_n``               SE ``rst_n``         reset tree        385      316.2 to 452.9    473
+outputs                 NE ``binv_valid``    ``scan_out[9]``   754      735.2 to 773.3    842
+======================  ===================  ================  =======  ================  =======
+
+The windows at 1.176 ns are 627.1 to 884.0, 316.2 to 628.9 and 735.2 to
+949.3 ps. The bank side now comes from sign-off's extraction, which moves the
+upper ends by 0.9 to 2.5 ps from release 3.0's figures. The shift mode keeps
+5,000 ps in both grades.
+
+The bank's sign-off constraints of the func and bist modes carry these
+budgets, one set per grade (``budgets.sdc`` and ``budgets_850.sdc``), and so do
+that grade's sign-off configuration, flat timing's budget check and the
+hand-off constraints. The sign-off command times the committed constraints,
+and its port entries only set the least budget they may state, so the
+constraints must carry the new figures. The layout's own constraints keep the
+first derivation (710, 422 and 768 ps) and are never signed off. Timed at
+710 ps, bank input ``bist_addr[1]`` would read about -3 ps.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts each port delay from the clock arrival of a reference register
+near the level's mean arrival (the ``-reference_pin`` that its procedure adds
+once the tree is built), so an output path gets the clock reconvergence credit
+of the clock path that its register shares with that register. Release 3.0's
+hand-off files give plain numbers, which carry no clock path, and timed with
+the credit on they read less slack than sign-off at some ports.
+
+Release 3.1's hand-off files count each port delay from the reference
+register's clock pin with the ``-reference_pin`` form of the port delay
+commands. Each file names that register and states its level, mode, corner
+and grade. These files carry the signed-off contract. ``make handoff`` times
+each file alone on the routed netlist and sign-off's parasitics with the
+credit on and off, in every mode, corner and grade, and they must agree with
+the project's constraints within 0.2 ps at every port and in the worst slack.
+
+The credit belongs to the contract, not to the chip. In the chip the register
+at the far end of an ``hn_`` or ``ms_`` path hangs on the chip's own branch,
+which shares none of the slice's tree, so the derate on that branch belongs to
+the budget outside. The plain-number files, which count from the reference
+register's derated arrival with no shared path, stay beside the new ones as
+the reading without the credit. The integration notes give each port group's
+slack with and without the credit at both grades, and list a group that is
+negative without it as the part of its budget that the chip must keep for its
+own clock branch.
