@@ -531,6 +531,7 @@ request for the victim line inside that window   the same: it waits, so it can n
 query answer racing a request to the same set    the request waits. The answer is taken at once and decides the candidate
 acknowledgement racing a request                 the same: the request waits until the last acknowledgement frees the set
 requests to different sets of one bank           order free: a request to a free set can pass one that waits on a held set. At most one lookup every 2 cycles
+back-invalidates of two banks in one cycle       order free: the queue may take either bank's first, and ``ms_binv`` sends them in the order taken
 wait buffer full                                 a request that must wait stalls the bank's input, then its ingress queue, then ``hn_req_ready``
 every pending entry in use                       the bank issues no lookup until one is freed, so its input stalls
 back-invalidate queue full                       cannot occur: at most 4 x ``PENDING_QUERIES`` (48) are outstanding and the queue holds 128

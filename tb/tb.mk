@@ -69,10 +69,13 @@ sim-four-state: $(TB_BUILD)/files.f
 	tail -1 $$log | grep -qx 'BENCH PASS'
 
 # Proofs that the bank's two clear conditions never act in the slice, that an entry's fields load
-# only while nothing reads them, and that slice mutant 18 cannot change the response port, by k-induction
-PROOFS := slice_clear bank_clear entry_gate bank_first_response slice_first_grant stall_counter
+# only while nothing reads them, that slice mutant 18 cannot change the response port, and that
+# mutant 8 of the second draw cannot change a port in the functional modes
+PROOFS := slice_clear bank_clear entry_gate bank_first_response slice_first_grant stall_counter apb_start
 PROOF_MUTANT := $(TB_BUILD)/proofs/slice_arbiter_mutant.v
 PROOF_MUTANT_PATCH := tests/cases/proofs/slice_arbiter_mutant.patch
+PROOF_APB_MUTANT := $(TB_BUILD)/proofs/slice_apb_mutant.v
+PROOF_APB_MUTANT_PATCH := tests/cases/proofs/slice_apb_mutant.patch
 
 .PHONY: proofs
 
@@ -85,7 +88,14 @@ $(PROOF_MUTANT): rtl/top/slice_arbiter.v $(PROOF_MUTANT_PATCH)
 	  || { echo "proofs: $(PROOF_MUTANT_PATCH) no longer applies to $<, mutant 18 not made"; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
-proofs: $(PROOF_MUTANT)
+# Mutant 8 of the second draw loads the APB block's start flag with 1 while an answer is held
+$(PROOF_APB_MUTANT): rtl/top/slice_apb.v $(PROOF_APB_MUTANT_PATCH)
+	@mkdir -p $(@D)
+	@patch --quiet --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- --output=- $< $(PROOF_APB_MUTANT_PATCH) > $@.tmp \
+	  || { echo "proofs: $(PROOF_APB_MUTANT_PATCH) no longer applies to $<, mutant 8 not made"; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+proofs: $(PROOF_MUTANT) $(PROOF_APB_MUTANT)
 	@mkdir -p $(TB_BUILD)/proofs
 	@for proof in $(PROOFS); do \
 	  echo "proofs: $$proof, log in $(TB_BUILD)/proofs/$$proof.log"; \
