@@ -4,11 +4,23 @@ HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_LEVELS := snoop_bank snoop_slice
 HANDOFF_FOLDERS := $(HANDOFF_LEVELS)
-HANDOFF_MODES := func bist shift
+HANDOFF_GRADE_MODES := func bist
+HANDOFF_SHARED_MODES := shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE ?= 0.2
-HANDOFF_RELEASE := 3.0
-HANDOFF_GRADE := 1.0 GHz grade, main clock period 1.0 ns at SS
+HANDOFF_RELEASE := 3.1
+handoff_grade_1000 := 1.0 GHz grade (main clock 1.000 ns)
+handoff_grade_850 := 850 MHz grade (main clock 1.176 ns)
+HANDOFF_SHARED_GRADE := both grades (scan shift at 10 ns in each)
+HANDOFF_GRADES_TEXT := 1.0 GHz at a main clock of 1.000 ns and 850 MHz at 1.176 ns
+
+# The hand-off is timed by the open timer that sign-off runs. The layout tool's timer picks another register as the
+# nearest to the mean arrival, and takes a reference pin's early arrival with a reconvergence credit where sign-off
+# takes its arrival on the data's own side, so it reads neither the register nor the slack that sign-off signed.
+HANDOFF_STA = openroad -no_splash -threads $(PNR_THREADS) -exit
+
+# Parasitics of the 1.0 GHz sign-off run, which both grades' runs extract from the same layout
+handoff_signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
 # Take the routed databases as they stand. The routed database and the finishing stage's content stamp are marked
 # old, so a hand-off never runs the layout again, and makes again only the views, GDS and hand-off files whose
@@ -16,6 +28,12 @@ HANDOFF_GRADE := 1.0 GHz grade, main clock period 1.0 ns at SS
 HANDOFF_KEEP := $(foreach level,$(HANDOFF_LEVELS),-o build/$(level)/10_detail_route.odb -o build/$(level)/stamps/11_finish)
 HANDOFF_MAKEFILES := $(firstword $(MAKEFILE_LIST)) \
   $(shell grep -Eqs '^\s*-?include\s.*flow/handoff\.mk' $(firstword $(MAKEFILE_LIST)) || echo flow/handoff.mk)
+
+# Stem of a constraint file: $(1) level, $(2) grade or empty for a mode that serves both, $(3) mode, $(4) corner
+handoff_stem = $(1)$(if $(2),$(grade_suffix_$(2)))_$(3)_$(4)
+handoff_stems = $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_GRADE_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call handoff_stem,$(1),$(grade),$(mode),$(corner))))) \
+  $(foreach mode,$(HANDOFF_SHARED_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_stem,$(1),,$(mode),$(corner))))
 
 .PHONY: handoff handoff-files handoff-selftest handoff-always
 
@@ -28,16 +46,70 @@ handoff:
 	  done; \
 	  mkdir -p $$folder/logs; \
 	done
+	@for file in $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,$(call handoff_signoff_spef,$(level),$(corner)))); do \
+	  test -f $$file || { echo "handoff: $$file is missing, so the 1.0 GHz sign-off run has not extracted the layout"; exit 1; }; \
+	done
 	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) handoff-files
 
-handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
-	@echo "handoff: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF_DIR)/$(folder))"
+handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST) $(HANDOFF_DIR)/port_groups.txt
+	@echo "handoff: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF_DIR)/$(folder)) and $(HANDOFF_DIR)/port_groups.txt"
+
+# Both constraint files of one mode and corner, from one session
+# $(1) level, $(2) grade or empty, $(3) mode, $(4) corner, $(5) views of blocks inside the level
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc $(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc &: \
+	build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).spef flow/handoff_sdc.tcl flow/handoff_read.tcl $(BACKEND_SCRIPTS) \
+	flow/$(1)/backend.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) $(5)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@echo "handoff: $(1) constraints, mode $(3), corner $(4), $(if $(2),$(handoff_grade_$(2)),$(HANDOFF_SHARED_GRADE))"
+	@DESIGN=$(1) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_GRADE="$(if $(2),$(handoff_grade_$(2)),$(HANDOFF_SHARED_GRADE))" \
+	  HANDOFF_SDC=constraints/$(1)/$(3)$(if $(2),$(grade_suffix_$(2))).sdc HANDOFF_NETLIST=build/$(1)/final.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_OUT=$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc \
+	  HANDOFF_PLAIN_OUT=$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc \
+	  $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4))_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4))_sdc.log; \
+	    rm -f $(foreach file,.sdc _plain.sdc,$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))$(file) \
+	      $(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))$(file).tmp); exit 1; }
+	@grep -h 'mean arrival' $(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4))_sdc.log
+endef
+
+# Time both files alone and the project's constraints with the helper, each in a session of its own, and compare.
+# A comparison that fails is kept as a FAIL line, and the level's check below stops on it. A session that stops
+# leaves no result.
+# $(1) level, $(2) grade or empty, $(3) mode, $(4) corner, $(5) views of blocks inside the level
+define handoff_check_rule
+$(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4)).check: $(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc \
+	$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc flow/handoff_check.tcl flow/handoff_slacks.py
+	@mkdir -p $(HANDOFF_LOGS)
+	@stem=$(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4)); \
+	echo "handoff-check: $(1) $(3) at $(4), $(if $(2),$(handoff_grade_$(2)),$(HANDOFF_SHARED_GRADE)), logs in $$$${stem}_*.log"; \
+	for kind in sourced reference plain; do \
+	  case $$$$kind in \
+	    sourced) sdc= ;; \
+	    reference) sdc=$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc ;; \
+	    plain) sdc=$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc ;; \
+	  esac; \
+	  DESIGN=$(1) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_SDC=constraints/$(1)/$(3)$(if $(2),$(grade_suffix_$(2))).sdc \
+	    HANDOFF_NETLIST=build/$(1)/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_CHECK_SDC=$$$$sdc \
+	    HANDOFF_SLACKS=$$$${stem}_$$$$kind.slacks $(HANDOFF_STA) flow/handoff_check.tcl > $$$${stem}_$$$$kind.log 2>&1 \
+	    || { grep -h '^FAIL' $$$${stem}_$$$$kind.log || echo "FAIL $(1)/$(3)/$(4): the $$$$kind session stopped"; \
+	      tail -5 $$$${stem}_$$$$kind.log; rm -f $$$${stem}_$$$$kind.slacks; exit 1; }; \
+	done; \
+	python3 -B flow/handoff_slacks.py compare --label "$(1)/$(3)/$(4) $(if $(2),$(handoff_grade_$(2)),$(HANDOFF_SHARED_GRADE))" \
+	  --level $(1) --mode $(3) --sourced $$$${stem}_sourced.slacks --reference $$$${stem}_reference.slacks \
+	  --plain $$$${stem}_plain.slacks --tolerance $(HANDOFF_TOLERANCE) > $$$${stem}_compare.log; \
+	status=$$$$?; \
+	cat $$$${stem}_compare.log; \
+	if [ $$$$status -gt 1 ]; then rm -f $$@; exit 1; fi; \
+	grep -h '^\(PASS\|FAIL\)' $$$${stem}_compare.log > $$@.tmp && mv $$@.tmp $$@
+endef
 
 # Files, constraints, their check and the manifest of one level
 # $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) folder of its hand-off, $(5) release,
 # $(6) table of the spare cells that the revision uses
 define handoff_rules
-handoff_$(4)_sdc := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(4)/$(1)_$(mode)_$(corner).sdc))
+handoff_$(4)_sdc := $(foreach stem,$(call handoff_stems,$(1)),$(HANDOFF_DIR)/$(4)/$(stem).sdc $(HANDOFF_DIR)/$(4)/$(stem)_plain.sdc)
+handoff_$(4)_checks := $(foreach stem,$(call handoff_stems,$(1)),$(HANDOFF_LOGS)/$(stem).check)
 handoff_$(4)_files := $(addprefix $(HANDOFF_DIR)/$(4)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
   $(1).v $(1).spef $(1)_spares.txt) $$(handoff_$(4)_sdc)
 
@@ -57,9 +129,12 @@ $(HANDOFF_DIR)/$(4)/$(1).v: $(3)/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# ASAP7 has one set of RC rules, so one extraction serves every corner.
-$(HANDOFF_DIR)/$(4)/$(1).spef: $(3)/final.spef
+# Hand off sign-off's own extraction, so that the clock arrival helper picks the register that sign-off picked.
+# ASAP7 has one set of RC rules, so the three corners' files must be one.
+$(HANDOFF_DIR)/$(4)/$(1).spef: $(foreach corner,SS TT FF,$(call handoff_signoff_spef,$(1),$(corner)))
 	@mkdir -p $$(@D)
+	@cmp -s $$(word 1,$$^) $$(word 2,$$^) && cmp -s $$(word 1,$$^) $$(word 3,$$^) \
+	  || { echo "handoff: the sign-off parasitics of $(1) differ between corners, so one SPEF can't serve them all"; exit 1; }
 	cp $$< $$@
 
 # Every spare cell with its group, kind and place, for a later change in metal alone
@@ -67,53 +142,26 @@ $(HANDOFF_DIR)/$(4)/$(1)_spares.txt: $(3)/final.def scripts/spare_cells.py $(6)
 	@mkdir -p $$(@D)
 	python3 -B scripts/spare_cells.py $(1) $$< $(if $(6),--uses $(6)) --out $$@.tmp && mv $$@.tmp $$@
 
-# One file a mode and corner, because the port delays count from the corner's own mean clock arrival
-$(HANDOFF_DIR)/$(4)/$(1)_%.sdc: $(3)/final.odb $(3)/final.spef flow/handoff_sdc.tcl $(BACKEND_SCRIPTS) \
-	flow/$(1)/backend.tcl $(wildcard constraints/$(1)/*.sdc) $(2)
-	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	@stem=$$*; echo "handoff: $(1) constraints, mode $$$${stem%_*}, corner $$$${stem##*_}"; \
-	DESIGN=$(1) RESULTS=$(3) HANDOFF_MODE=$$$${stem%_*} HANDOFF_CORNER=$$$${stem##*_} HANDOFF_OUT=$$@ \
-	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(4)_$$*_sdc.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/$(4)_$$*_sdc.log; rm -f $$@; exit 1; }
-	@grep -h 'mean arrival' $(HANDOFF_LOGS)/$(4)_$$*_sdc.log
-
-# Time each hand-off file alone on the final netlist against the sourced constraints of its mode and corner
-$(HANDOFF_LOGS)/$(4)_check.log: $$(handoff_$(4)_sdc) $(3)/final.v $(3)/final.spef flow/handoff_check.tcl $(2)
-	@mkdir -p $(HANDOFF_LOGS)
-	@rm -f $$@.tmp; failed=0; \
-	for mode in $(HANDOFF_MODES); do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    stem=$(HANDOFF_LOGS)/$(4)_$$$${mode}_$$$${corner}; \
-	    echo "handoff-check: $(1) $$$$mode at $$$$corner, logs in $$$${stem}_*.log"; \
-	    for kind in sourced handoff; do \
-	      sdc=$$$$([ $$$$kind = handoff ] && echo $(HANDOFF_DIR)/$(4)/$(1)_$$$${mode}_$$$${corner}.sdc); \
-	      log=$$$${stem}_$$$$kind.log; \
-	      DESIGN=$(1) RESULTS=$(3) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$$$$corner HANDOFF_NETLIST=$(3)/final.v \
-	        HANDOFF_SPEF=$(3)/final.spef HANDOFF_CHECK_SDC=$$$$sdc HANDOFF_SLACKS=$$$${stem}.slacks \
-	        HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) $(PNR_RUN) flow/handoff_check.tcl > $$$$log 2>&1; \
-	      status=$$$$?; \
-	      grep -h '^\(PASS\|FAIL\)' $$$$log | tee -a $$@.tmp; \
-	      if [ $$$$status -ne 0 ]; then \
-	        grep -q '^FAIL' $$$$log || { echo "FAIL $(1)/$$$$mode/$$$$corner: the timer stopped" | tee -a $$@.tmp; tail -5 $$$$log; }; \
-	        failed=$$$$((failed + 1)); \
-	        break; \
-	      fi; \
-	    done; \
-	  done; \
-	done; \
-	echo "handoff-check: $(1), $$$$(grep -c '^PASS' $$@.tmp) passed, $$$$failed failed"; \
-	test $$$$failed -eq 0 && mv $$@.tmp $$@
+# Gather the level's checks, and stop on any that failed
+$(HANDOFF_LOGS)/$(4)_check.log: $$(handoff_$(4)_checks)
+	@cat $$^ > $$@.tmp; \
+	passed=$$$$(grep -c '^PASS' $$@.tmp); failed=$$$$(grep -c '^FAIL' $$@.tmp); \
+	echo "handoff-check: $(1), $$$$passed passed, $$$$failed failed"; \
+	if [ $$$$failed -ne 0 ]; then grep -h '^FAIL' $$@.tmp | cut -c1-600; rm -f $$@.tmp; exit 1; fi; \
+	mv $$@.tmp $$@
 
 $(HANDOFF_DIR)/$(4)/MANIFEST: $$(handoff_$(4)_files) $(HANDOFF_LOGS)/$(4)_check.log handoff-always
 	@{ \
-	  echo "# Hand-off views of $(1), release $(5), for the $(HANDOFF_GRADE), written by make handoff"; \
+	  echo "# Hand-off views of $(1), release $(5), for both speed grades ($(HANDOFF_GRADES_TEXT)), written by make handoff"; \
 	  echo "# Commit $$$$(git rev-parse HEAD) ($$$$(git log -1 --format=%s))"; \
 	  changed=$$$$(git status --porcelain -- Makefile flow constraints scripts tools | wc -l); \
 	  if [ $$$$changed -ne 0 ]; then echo "# The checkout had $$$$changed changed or new files under the flow, constraints, scripts and tools"; fi; \
-	  echo "# Built from $(3)/final.odb of $$$$(date -u -r $(3)/final.odb '+%Y-%m-%d %H:%M UTC')"; \
-	  echo "# One SPEF serves every corner, because ASAP7 has one set of RC rules. The constraints are given for each"; \
-	  echo "# mode and corner, because their port delays count from that corner's mean clock arrival."; \
-	  echo "# Each constraint file was timed alone against the sourced constraints, $$$$(grep -c '^PASS' $(HANDOFF_LOGS)/$(4)_check.log) of $$$$(grep -c . $(HANDOFF_LOGS)/$(4)_check.log) passed."; \
+	  echo "# Built from $(3)/final.v of $$$$(date -u -r $(3)/final.v '+%Y-%m-%d %H:%M UTC') and the 1.0 GHz sign-off run's parasitics"; \
+	  echo "# One SPEF serves every corner, because ASAP7 has one set of RC rules. Each mode and corner has two constraint"; \
+	  echo "# files: LEVEL[_850]_MODE_CORNER.sdc counts each port delay from the clock pin of sign-off's reference register"; \
+	  echo "# and carries the signed-off contract, and the _plain.sdc beside it gives plain numbers, the reading without the"; \
+	  echo "# reconvergence credit. Files without _850 serve the 1.0 GHz grade, and the shift files serve both grades."; \
+	  echo "# Each constraint file was timed alone against the sourced constraints, $$$$(grep -c '^PASS' $(HANDOFF_LOGS)/$(4)_check.log) of $$$$(grep -c . $(HANDOFF_LOGS)/$(4)_check.log) modes and corners passed."; \
 	  ( cd $$(@D) && sha256sum $$(notdir $$(handoff_$(4)_files)) ); \
 	} > $$@.tmp && mv $$@.tmp $$@
 	@echo "handoff: wrote $$@"
@@ -141,40 +189,70 @@ $(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,$(HANDOFF_RE
 $(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,$(HANDOFF_RELEASE)))
 $(eval $(call handoff_chains,build/snoop_slice,snoop_slice))
 
-# A helper call on a clock that reaches no register must stop the constraint run, and constraints of the slow corner
-# timed at the fast one must fail the check
+# Constraint files and their checks, for each level, grade, mode and corner
+handoff_blocks_snoop_slice := $(BANK_VIEWS)
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_GRADE_MODES),\
+    $(eval $(call handoff_sdc_rule,$(level),$(grade),$(mode),$(corner),$(handoff_blocks_$(level))))\
+    $(eval $(call handoff_check_rule,$(level),$(grade),$(mode),$(corner),$(handoff_blocks_$(level))))))\
+  $(foreach mode,$(HANDOFF_SHARED_MODES),\
+    $(eval $(call handoff_sdc_rule,$(level),,$(mode),$(corner),$(handoff_blocks_$(level))))\
+    $(eval $(call handoff_check_rule,$(level),,$(mode),$(corner),$(handoff_blocks_$(level)))))))
+
+# Slack of each port group with the credit and without it, for every level, grade, mode and corner
+$(HANDOFF_DIR)/port_groups.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/$(level)_check.log) flow/handoff_slacks.py
+	python3 -B flow/handoff_slacks.py table --logs $(HANDOFF_LOGS) --levels $(HANDOFF_LEVELS) \
+	  $(foreach grade,$(GRADES),--grade "$(grade_suffix_$(grade))=$(firstword $(handoff_grade_$(grade))) $(word 2,$(handoff_grade_$(grade)))") \
+	  --out $@
+
+# A helper call on a clock that reaches no register must stop the constraint run, and the check must fail on a
+# reference-pin file whose port delays are moved by 5 ps and on constraints of the slow corner timed at the fast one
 HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
 HANDOFF_SELFTEST_CLOCK := tests/cases/handoff/unresolved_clock.sdc
+HANDOFF_SELFTEST_MOVE := tests/cases/handoff/move_delays.py
+handoff_selftest_session = DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_SDC=constraints/snoop_bank/func.sdc \
+  HANDOFF_NETLIST=build/snoop_bank/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/snoop_bank/snoop_bank.spef HANDOFF_CHECK_SDC=$(2) \
+  HANDOFF_SLACKS=$(HANDOFF_SELFTEST)/$(3).slacks $(HANDOFF_STA) flow/handoff_check.tcl > $(HANDOFF_SELFTEST)/$(3).log 2>&1 \
+  || { echo "handoff-selftest: FAIL, the $(3) session stopped"; tail -5 $(HANDOFF_SELFTEST)/$(3).log; exit 1; }
 
 handoff-selftest:
-	@mkdir -p $(HANDOFF_SELFTEST)
-	@for file in build/snoop_bank/final.odb build/snoop_bank/final.spef build/snoop_bank/final.v \
-	  $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc; do \
+	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	@for file in build/snoop_bank/final.v $(HANDOFF_DIR)/snoop_bank/snoop_bank.spef \
+	  $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss_plain.sdc; do \
 	  test -f $$file || { echo "handoff-selftest: FAIL, $$file is missing"; exit 1; }; \
 	done
 	@cat constraints/snoop_bank/func.sdc $(HANDOFF_SELFTEST_CLOCK) > $(HANDOFF_SELFTEST)/func_unresolved.sdc
 	@echo "handoff-selftest: constraints with a helper call on a clock without registers"
-	@if DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_SDC=$(HANDOFF_SELFTEST)/func_unresolved.sdc \
-	  HANDOFF_OUT=$(HANDOFF_SELFTEST)/snoop_bank_func_ss.sdc $(PNR_RUN) flow/handoff_sdc.tcl \
+	@if DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_GRADE="$(handoff_grade_1000)" \
+	  HANDOFF_SDC=$(HANDOFF_SELFTEST)/func_unresolved.sdc HANDOFF_NETLIST=build/snoop_bank/final.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/snoop_bank/snoop_bank.spef HANDOFF_OUT=$(HANDOFF_SELFTEST)/snoop_bank_func_ss.sdc \
+	  HANDOFF_PLAIN_OUT=$(HANDOFF_SELFTEST)/snoop_bank_func_ss_plain.sdc $(HANDOFF_STA) flow/handoff_sdc.tcl \
 	  > $(HANDOFF_SELFTEST)/unresolved.log 2>&1; then \
 	  echo "handoff-selftest: FAIL, the unresolved helper call passed"; exit 1; fi
 	@grep -q "can't be resolved" $(HANDOFF_SELFTEST)/unresolved.log \
 	  || { echo "handoff-selftest: FAIL, the run stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/unresolved.log; exit 1; }
-	@test ! -e $(HANDOFF_SELFTEST)/snoop_bank_func_ss.sdc \
+	@test ! -e $(HANDOFF_SELFTEST)/snoop_bank_func_ss.sdc && test ! -e $(HANDOFF_SELFTEST)/snoop_bank_func_ss_plain.sdc \
 	  || { echo "handoff-selftest: FAIL, constraints were written"; exit 1; }
 	@echo "handoff-selftest: the constraint run stopped: $$(grep -o "at_mean_arrival unused.*resolved" $(HANDOFF_SELFTEST)/unresolved.log | head -1)"
-	@echo "handoff-selftest: SS constraints timed at FF"
-	@for sdc in "" $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc; do \
-	  DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=ff HANDOFF_NETLIST=build/snoop_bank/final.v \
-	    HANDOFF_SPEF=build/snoop_bank/final.spef HANDOFF_CHECK_SDC=$$sdc HANDOFF_SLACKS=$(HANDOFF_SELFTEST)/func_ff.slacks \
-	    HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) $(PNR_RUN) flow/handoff_check.tcl > $(HANDOFF_SELFTEST)/wrong_corner$${sdc:+_handoff}.log 2>&1; \
-	  status=$$?; \
-	  if [ -z "$$sdc" ] && [ $$status -ne 0 ]; then \
-	    echo "handoff-selftest: FAIL, the sourced session stopped"; tail -5 $(HANDOFF_SELFTEST)/wrong_corner.log; exit 1; fi; \
-	  if [ -n "$$sdc" ] && [ $$status -eq 0 ]; then \
-	    echo "handoff-selftest: FAIL, the check passed SS constraints at FF"; exit 1; fi; \
-	done
-	@grep -q '^FAIL snoop_bank/func/ff: .*figures out of it' $(HANDOFF_SELFTEST)/wrong_corner_handoff.log \
-	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/wrong_corner_handoff.log; exit 1; }
-	@grep -h '^FAIL' $(HANDOFF_SELFTEST)/wrong_corner_handoff.log | cut -c1-400
-	@echo "handoff-selftest: PASS, both bad inputs failed"
+	@echo "handoff-selftest: reference-pin file with every port delay moved by 5 ps"
+	@python3 -B $(HANDOFF_SELFTEST_MOVE) $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc $(HANDOFF_SELFTEST)/moved_func_ss.sdc 5
+	@$(call handoff_selftest_session,ss,,sourced_ss)
+	@$(call handoff_selftest_session,ss,$(HANDOFF_SELFTEST)/moved_func_ss.sdc,moved_ss)
+	@if python3 -B flow/handoff_slacks.py compare --label snoop_bank/func/ss --level snoop_bank --mode func \
+	  --sourced $(HANDOFF_SELFTEST)/sourced_ss.slacks --reference $(HANDOFF_SELFTEST)/moved_ss.slacks \
+	  --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_SELFTEST)/moved.log; then \
+	  echo "handoff-selftest: FAIL, the check passed the moved delays"; exit 1; fi
+	@grep -q '^FAIL snoop_bank/func/ss: .*figures out of it' $(HANDOFF_SELFTEST)/moved.log \
+	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/moved.log; exit 1; }
+	@grep -h '^FAIL' $(HANDOFF_SELFTEST)/moved.log | cut -c1-600
+	@echo "handoff-selftest: SS plain-number constraints timed at FF"
+	@$(call handoff_selftest_session,ff,,sourced_ff)
+	@$(call handoff_selftest_session,ff,$(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss_plain.sdc,plain_ss_at_ff)
+	@if python3 -B flow/handoff_slacks.py compare --label snoop_bank/func/ff --level snoop_bank --mode func \
+	  --sourced $(HANDOFF_SELFTEST)/sourced_ff.slacks --plain $(HANDOFF_SELFTEST)/plain_ss_at_ff.slacks \
+	  --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_SELFTEST)/wrong_corner.log; then \
+	  echo "handoff-selftest: FAIL, the check passed SS constraints at FF"; exit 1; fi
+	@grep -q '^FAIL snoop_bank/func/ff: .*figures out of it' $(HANDOFF_SELFTEST)/wrong_corner.log \
+	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/wrong_corner.log; exit 1; }
+	@grep -h '^FAIL' $(HANDOFF_SELFTEST)/wrong_corner.log | cut -c1-600
+	@echo "handoff-selftest: PASS, every bad input failed"

@@ -1,7 +1,6 @@
-# Hand-off constraints against the sourced ones
+# Port slacks of one constraint file
 
-source flow/backend.tcl
-
+set design $::env(DESIGN)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set netlist $::env(HANDOFF_NETLIST)
@@ -16,57 +15,63 @@ proc progress {text} {
   flush stdout
 }
 
-# Read the final netlist and its routed parasitics at one corner
-progress "reading $netlist and $spef"
-read_corner_libraries [list $corner]
-read_verilog $netlist
-link_design $design
-read_spef $spef
+proc fail {text} {
+  global label
+  puts "FAIL $label: $text"
+  exit 1
+}
 
-# Read either the project's constraints, which source the helper, or the hand-off file alone
+# Read the routed netlist and the hand-off parasitics
+progress "reading $netlist and $spef"
+source [file join [file dirname [info script]] handoff_read.tcl]
+
+# Read either the project's constraints with the clock arrival helper, as sign-off does, or a hand-off file alone
 if {$handoff_sdc eq ""} {
-  set sdc constraints/$design/$mode.sdc
+  set sdc $::env(HANDOFF_SDC)
   progress "reading $sdc with the clock arrival helper"
+  source /opt/signoff/sdc.tcl
   set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
+  uplevel #0 [list source $sdc]
 } else {
   set handle [open $handoff_sdc]
   set text [read $handle]
   close $handle
   foreach pattern {{(^|\n)\s*source\s} {/opt/signoff} {at_mean_arrival} {mean_clock_arrival}} {
     if {[regexp $pattern $text]} {
-      puts "FAIL $label: $handoff_sdc does not stand alone, it matches '$pattern'"
-      exit 1
-    }
-  }
-  foreach command {at_mean_arrival mean_clock_arrival} {
-    if {[info commands $command] ne ""} {
-      puts "FAIL $label: $command is defined before the hand-off constraints are read"
-      exit 1
+      fail "$handoff_sdc does not stand alone, it matches '$pattern'"
     }
   }
   progress "reading $handoff_sdc alone"
   read_sdc $handoff_sdc
 }
 
-# Collect the worst slacks and the worst slack at every port, with and without the reconvergence credit
-# The helper's reference register shares the clock tree with the registers at the ports, so sign-off credits output
-# paths with the pessimism of that shared path. A plain number has no such register, so the hand-off can only match
-# sign-off exactly without the credit, and must never be more optimistic than sign-off with it.
+# Time as sign-off does
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Read the parasitics again, because the timer keeps each net's reduced model from before the loads were set
+read_spef $spef
+
 proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
-# Inputs whose paths start unclocked, such as the asynchronous resets, are timed only under set_max_delay
-# -ignore_clock_latency. That option drops the reference register's latency from the sourced port delays at the far
-# end of such a path but cannot drop it from a plain number, so these inputs are listed and not compared.
+# Find the inputs whose paths start unclocked, such as the asynchronous resets
+# They are timed only under set_max_delay -ignore_clock_latency, which drops the reference register's latency from a
+# port delay at the far end of such a path but can't drop it from a plain number. These inputs, and the paths from
+# them to outputs, are left out of the port figures. The worst slacks keep them.
 proc unclocked_inputs {} {
   set found {}
   foreach port [all_inputs] {
     set clocked 0
     foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1] {
-      if {[get_property $path startpoint_clock] ne ""} {
+      if {[get_property $path startpoint_clock] ni {"" NULL}} {
         set clocked 1
       }
     }
@@ -77,108 +82,92 @@ proc unclocked_inputs {} {
   return $found
 }
 
-proc collect {} {
-  global label unclocked
-  set slacks [dict create]
+# Worst slack at endpoints other than the outputs
+proc internal_slack {side} {
+  set outputs [lmap port [all_outputs] { get_full_name $port }]
+  foreach count {200 5000 1000000} {
+    foreach path [find_timing_paths -path_delay $side -sort_by_slack -group_path_count $count] {
+      if {[get_full_name [get_property $path endpoint]] ni $outputs} {
+        return [get_property $path slack]
+      }
+    }
+  }
+  fail "no $side path ends inside"
+}
+
+# Write the worst slacks and each port's slack, for setup and hold
+proc collect {handle credit} {
+  global unclocked
   foreach side {max min} {
     set worst [sta::worst_slack -$side]
     if {![finite $worst]} {
-      puts "FAIL $label: no $side path is timed"
-      exit 1
+      fail "no $side path is timed"
     }
-    dict set slacks design,$side $worst
-  }
-  foreach port [get_ports *] {
-    if {[get_full_name $port] in $unclocked} {
-      continue
-    }
-    foreach side {max min} {
-      set value [get_property $port slack_$side]
-      if {[get_property $port direction] eq "output"} {
-        set value [clocked_slack $port $side]
-      }
-      if {[finite $value]} {
-        dict set slacks [get_full_name $port],$side $value
-      }
-    }
-  }
-  return $slacks
-}
+    puts $handle [join [list $credit design design $side $worst -] \t]
+    puts $handle [join [list $credit internal internal $side [internal_slack $side] -] \t]
 
-# Worst slack at an output over paths from clocked startpoints, for the reason above
-proc clocked_slack {port side} {
-  foreach path [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 50] {
-    if {[get_property $path startpoint_clock] ne ""} {
-      return [get_property $path slack]
+    # Take each input's worst slack, and its worst path straight to an output for each clock there. The second
+    # tells how much of the first rests on an output's port delay.
+    set outputs [all_outputs]
+    foreach port [all_inputs] {
+      set name [get_full_name $port]
+      set value [get_property $port slack_$side]
+      if {$name in $unclocked || ![finite $value]} {
+        continue
+      }
+      puts $handle [join [list $credit $name input $side $value -] \t]
+      foreach path [find_timing_paths -from $port -to $outputs -path_delay $side -group_path_count 1] {
+        set clock [get_property $path endpoint_clock]
+        if {$clock in {"" NULL}} {
+          continue
+        }
+        set clock [get_name $clock]
+        puts $handle [join [list $credit $name>$clock through $side [get_property $path slack] $clock] \t]
+      }
+    }
+
+    # Take each output's worst path from a clocked start, for the reason above
+    set outputs {}
+    foreach path [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 1000000 -endpoint_path_count 50] {
+      if {[get_property $path startpoint_clock] in {"" NULL}} {
+        continue
+      }
+      set name [get_full_name [get_property $path endpoint]]
+      set value [get_property $path slack]
+      if {![dict exists $outputs $name] || $value < [lindex [dict get $outputs $name] 0]} {
+        dict set outputs $name [list $value [get_name [get_property $path endpoint_clock]]]
+      }
+    }
+    dict for {name figures} $outputs {
+      puts $handle [join [list $credit $name output $side {*}$figures] \t]
     }
   }
-  return ""
 }
 
 set unclocked [unclocked_inputs]
-progress "unclocked inputs, not compared: [expr {$unclocked eq "" ? "none" : $unclocked}]"
-set slacks [dict create credit [collect]]
+progress "unclocked inputs, left out: [expr {$unclocked eq "" ? "none" : $unclocked}]"
+set handle [open $slacks_path.tmp w]
+collect $handle on
+progress [format "with the credit: setup WNS %.2f ps, hold WNS %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 sta::set_crpr_enabled 0
-dict set slacks plain [collect]
+collect $handle off
+progress [format "without the credit: setup WNS %.2f ps, hold WNS %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 sta::set_crpr_enabled 1
-foreach kind {credit plain} {
-  set figures [dict get $slacks $kind]
-  progress [format "%s: setup WNS %.2f ps, hold WNS %.2f ps, %d port slacks" [expr {$kind eq "credit" ? "with credit" : "without credit"}] \
-    [dict get $figures design,max] [dict get $figures design,min] [expr {[dict size $figures] - 2}]]
+foreach name $unclocked {
+  puts $handle [join [list unclocked $name input - - -] \t]
 }
 
-# Keep the sourced figures for the hand-off session
+# Record the early and late arrival of each reference register that the helper picked
 if {$handoff_sdc eq ""} {
-  set handle [open $slacks_path w]
-  puts $handle $slacks
-  close $handle
-  progress "wrote $slacks_path"
-  exit 0
+  foreach key [array names ::clock_arrival::chosen] {
+    regexp {^([^,]+),(.*)$} $key -> clock pin
+    with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      fail "the reference register of $clock, $pin, reads '$text'"
+    }
+    puts $handle [join [list reference $pin $clock - $early $late] \t]
+  }
 }
-
-# Compare with the sourced session's figures: equal without the credit, never above them with it
-set tolerance $::env(HANDOFF_TOLERANCE)
-set handle [open $slacks_path]
-set reference [read $handle]
 close $handle
-set misses {}
-set summary {}
-foreach kind {plain credit} {
-  set ours [dict get $slacks $kind]
-  set theirs [dict get $reference $kind]
-  set above 0.0
-  set below 0.0
-  set where ""
-  dict for {key value} $theirs {
-    if {![dict exists $ours $key]} {
-      lappend misses "$key untimed"
-      continue
-    }
-    set gap [expr {[dict get $ours $key] - $value}]
-    if {$gap > $above} {
-      set above $gap
-    }
-    if {-$gap > $below} {
-      set below [expr {-$gap}]
-      set where $key
-    }
-    if {$gap > $tolerance || ($kind eq "plain" && -$gap > $tolerance)} {
-      lappend misses [format "%s %s %.2f against %.2f ps" $kind $key [dict get $ours $key] $value]
-    }
-  }
-  dict for {key value} $ours {
-    if {![dict exists $theirs $key]} {
-      lappend misses "$key timed only by the hand-off"
-    }
-  }
-  lappend summary [format "%s: setup WNS %.2f ps (sourced %.2f), hold WNS %.2f ps (sourced %.2f), %d figures at most %.2f ps above and %.2f ps below%s" \
-    [expr {$kind eq "credit" ? "with credit" : "without credit"}] \
-    [dict get $ours design,max] [dict get $theirs design,max] [dict get $ours design,min] [dict get $theirs design,min] \
-    [dict size $theirs] $above $below [expr {$where eq "" ? "" : " (at $where)"}]]
-}
-set summary "[join $summary {; }]; tolerance $tolerance ps; unclocked inputs not compared: [expr {$unclocked eq "" ? "none" : [join $unclocked {, }]}]"
-if {[llength $misses]} {
-  puts "FAIL $label: $summary; [llength $misses] figures out of it, such as [lrange $misses 0 4]"
-  exit 1
-}
-puts "PASS $label: $summary"
+file rename -force $slacks_path.tmp $slacks_path
+progress "wrote $slacks_path"

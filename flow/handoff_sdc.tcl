@@ -1,14 +1,14 @@
 # Stand-alone constraints of one mode
 
-source flow/backend.tcl
-
+set design $::env(DESIGN)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
+set grade $::env(HANDOFF_GRADE)
+set netlist $::env(HANDOFF_NETLIST)
+set spef $::env(HANDOFF_SPEF)
+set mode_sdc $::env(HANDOFF_SDC)
 set out_path $::env(HANDOFF_OUT)
-set mode_sdc constraints/$design/$mode.sdc
-if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
-  set mode_sdc $::env(HANDOFF_SDC)
-}
+set plain_path $::env(HANDOFF_PLAIN_OUT)
 
 proc progress {text} {
   global design mode corner
@@ -16,18 +16,15 @@ proc progress {text} {
   flush stdout
 }
 
-# Open the final database with its routed parasitics
-# Sign-off times each corner in a session of its own, so the helper picks its register here as it does there.
-progress "reading $results/final.odb and $results/final.spef"
-read_corner_libraries [list $corner]
-read_db $results/final.odb
-read_spef $results/final.spef
+# Read the routed netlist with sign-off's parasitics
+# The clock arrival helper picks its register from these parasitics, so it picks the one that sign-off picked.
+progress "reading $netlist and $spef"
+source [file join [file dirname [info script]] handoff_read.tcl]
 
 # Load the clock arrival helper, and wrap the calls that the hand-off resolves
 # The constraints source the helper themselves, which would replace the wrappers, so later sources of it are skipped.
 namespace eval handoff {
-  variable helper_files {}
-  variable arrivals {}
+  variable references {}
   variable delays {}
 }
 set helper_sdc /opt/signoff/sdc.tcl
@@ -44,7 +41,7 @@ proc at_mean_arrival {clock} {
   if {$at < 0} {
     error "at_mean_arrival $clock gave '$words': no register of $clock has a propagated clock arrival, so the port delays can't be resolved"
   }
-  dict set ::handoff::arrivals $clock [get_full_name [lindex $words $at+1]]
+  dict set ::handoff::references $clock [get_full_name [lindex $words $at+1]]
   return $words
 }
 
@@ -79,7 +76,7 @@ proc ::handoff::record {command words} {
         }
       }
       -reference_pin {
-        set reference [lindex $words [incr i]]
+        set reference [get_full_name [lindex $words [incr i]]]
       }
       -max - -min - -rise - -fall - -add_delay - -clock_fall - -network_latency_included - -source_latency_included {
         lappend flags $word
@@ -96,7 +93,7 @@ proc ::handoff::record {command words} {
     error "$command $words: expected one delay value"
   }
   set key [::handoff::origin]
-  set entry [list $command $clock $flags [lindex $values 0]]
+  set entry [list $command $clock $reference $flags [lindex $values 0]]
   variable delays
   if {[dict exists $delays $key] && [dict get $delays $key] ne $entry} {
     error "$command at [join $key :] ran twice with different values, so one line can't carry both"
@@ -116,7 +113,6 @@ rename ::source ::handoff::source
 proc ::source {args} {
   set file [lindex $args end]
   if {[string match /opt/signoff/* $file]} {
-    lappend ::handoff::helper_files $file
     return
   }
   uplevel 1 [list ::handoff::source {*}$args]
@@ -126,7 +122,11 @@ proc ::source {args} {
 progress "reading $mode_sdc"
 set ::clock_tree_built 1
 source $mode_sdc
-set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 
 rename ::source {}
 rename ::handoff::source ::source
@@ -139,43 +139,29 @@ if {![dict size $::handoff::delays]} {
   error "$mode_sdc sets no port delay against the mean clock arrival"
 }
 
-# Measure each clock's mean arrival, and the early and late arrival of the helper's register
-# The count follows the helper's rule: rising-edge registers, without macros, blocks and clock gates.
+# Read the parasitics again, because the timer keeps each net's reduced model from before the loads were set
+read_spef $spef
+
+# Measure each clock's mean arrival, and the early and late arrival of its reference register
 set arrivals [dict create]
-dict for {clock reference} $::handoff::arrivals {
-  set count 0
-  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
-      continue
-    }
-    set gate 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $output]} {
-        set gate 1
-      }
-    }
-    if {!$gate} {
-      incr count
-    }
-  }
+dict for {clock reference} $::handoff::references {
   set mean [::handoff::mean_clock_arrival $clock]
   with_output_to_variable text [list report_arrival -digits 6 [get_pins $reference]]
-  if {$count == 0 || $mean <= 0.0 || ![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+  if {$mean <= 0.0 || ![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
       || ![string is double -strict $early] || ![string is double -strict $late]} {
-    error "mean arrival of $clock is $mean ps over $count registers, and $reference reads '$text', so the clock tree or its parasitics are missing"
+    error "mean arrival of $clock is $mean ps, and $reference reads '$text', so the clock tree or its parasitics are missing"
   }
-  dict set arrivals $clock [dict create mean $mean early $early late $late count $count reference $reference]
-  progress [format "%s: mean arrival %.2f ps over %d registers, %s early %.2f ps, late %.2f ps" \
-    $clock $mean $count $reference $early $late]
+  dict set arrivals $clock [dict create mean $mean early $early late $late reference $reference]
+  progress [format "%s: mean arrival %.2f ps, reference %s early %.2f ps, late %.2f ps" \
+    $clock $mean $reference $early $late]
 }
 
-# Resolve one port delay
-# The helper makes each delay relative to the register nearest the mean, and the timer then takes that register's
-# late arrival for late data and its early arrival for early data, under the derates. The plain numbers do the same,
-# so that the hand-off times each port as sign-off did, apart from the reconvergence credit of the shared clock path.
-proc resolve {command flags value arrival} {
-  set late [expr {("-max" in $flags) == ($command eq "set_input_delay")}]
+# Plain number of one port delay
+# The register's arrival is taken on the pessimistic side of each check, as a capture or launch clock that shares no
+# path with the port's register would be. Sign-off's timer takes a reference pin's arrival on the data's own side
+# instead, so at the outputs these numbers read less by the register's early-to-late spread.
+proc plain_value {command side value arrival} {
+  set late [expr {($side eq "-max") == ($command eq "set_input_delay")}]
   set clock_time [dict get $arrival [expr {$late ? "late" : "early"}]]
   if {$command eq "set_input_delay"} {
     return [expr {$value + $clock_time}]
@@ -204,8 +190,9 @@ proc last_word {line} {
   error "unbalanced brackets in '$line'"
 }
 
-# Copy a constraint file with its project sources inlined and the helper's words replaced by numbers
-proc inline {file} {
+# Copy a constraint file with its project sources inlined and the helper's words replaced, in one of two forms: the
+# reference register's clock pin or plain numbers
+proc inline {file form} {
   global arrivals corner
   set path [file normalize $file]
   set handle [open $path]
@@ -226,9 +213,9 @@ proc inline {file} {
       if {[lindex $text end] ne ""} {
         lappend text ""
       }
-      lappend text {*}[inline $sourced]
+      lappend text {*}[inline $sourced $form]
     } elseif {[dict exists $::handoff::delays $key]} {
-      lassign [dict get $::handoff::delays $key] command clock flags value
+      lassign [dict get $::handoff::delays $key] command clock reference flags value
       if {![regexp "^\\s*$command\\s" $line] || ![info complete $line]} {
         error "[join $key :] is not a single $command line"
       }
@@ -239,15 +226,27 @@ proc inline {file} {
       }
       set others [lsearch -all -inline -not -regexp $flags {^-(max|min)$}]
       foreach side $sides {
-        set resolved [resolve $command [list $side] $value [dict get $arrivals $clock]]
-        lappend text "$indent$command -clock $clock [join [concat $others $side]] [format %.1f $resolved] [last_word $line]"
+        set words [concat $others $side]
+        if {$form eq "reference"} {
+          lappend text "$indent$command -clock $clock -reference_pin \[get_pins {$reference}\] [join $words] [format %g $value] [last_word $line]"
+        } else {
+          set number_value [plain_value $command $side $value [dict get $arrivals $clock]]
+          lappend text "$indent$command -clock $clock [join $words] [format %.3f $number_value] [last_word $line]"
+        }
       }
     } elseif {[regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> clock]} {
       set arrival [dict get $arrivals $clock]
-      lappend text [format "# Delays on %s count from its mean arrival, %.1f ps at %s over the %d rising-edge registers of %s (macros, blocks and clock gates left out), in the routed database with its parasitics." \
-        $clock [dict get $arrival mean] [string toupper $corner] [dict get $arrival count] $::design]
-      lappend text [format "# As in sign-off, late data take the late arrival (%.1f ps) and early data the early arrival (%.1f ps) of the register nearest that mean, %s." \
-        [dict get $arrival late] [dict get $arrival early] [dict get $arrival reference]]
+      set register [file dirname [dict get $arrival reference]]
+      lappend text [format "# Delays on %s count from %s, the register nearest its mean arrival (%.1f ps at %s)." \
+        $clock $register [dict get $arrival mean] [string toupper $corner]]
+      if {$form eq "reference"} {
+        lappend text "# Sign-off's timer takes the register's arrival on the data's own side, late for setup and early for hold."
+      } else {
+        lappend text [format "# These plain numbers add its arrival on each check's pessimistic side, late (%.1f ps) for input setup and" \
+          [dict get $arrival late]]
+        lappend text [format "# output hold and early (%.1f ps) for input hold and output setup, and share no clock path with any register." \
+          [dict get $arrival early]]
+      }
     } elseif {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $line]} {
       error "[join $key :] calls the helper in a form that the hand-off can't resolve: $line"
     } else {
@@ -257,18 +256,29 @@ proc inline {file} {
   return $text
 }
 
-# Write the file, and refuse it while it still leans on the helper
-set text [list "# $design $mode constraints, [string toupper $corner] corner" ""]
-lappend text {*}[inline $mode_sdc]
-lappend text "" "# Time the clocks through the routed tree" "set_propagated_clock \[all_clocks\]"
-set body [join $text "\n"]
-foreach pattern {{\{\*\}\$\w*arrival} {at_mean_arrival} {mean_clock_arrival} {/opt/signoff} {(^|\n)\s*source\s}} {
-  if {[regexp $pattern $body found]} {
-    error "the constraints still hold '[string trim $found]', which the hand-off did not resolve"
+# Write both files, and refuse either while it still leans on the helper
+foreach {form path} [list reference $out_path plain $plain_path] {
+  set title [expr {$form eq "reference" ? "$design $mode constraints" : "$design $mode constraints in plain numbers"}]
+  set text [list "# $title, [string toupper $corner] corner, $grade"]
+  dict for {clock arrival} $arrivals {
+    lappend text "# Reference register of $clock: [file dirname [dict get $arrival reference]]"
   }
+  if {$form eq "plain"} {
+    lappend text "# Plain numbers with no clock path, which read each port's slack without the credit of a shared clock path."
+  }
+  lappend text ""
+  lappend text {*}[inline $mode_sdc $form]
+  lappend text "" "# Time the clocks through the routed tree" "set_propagated_clock \[all_clocks\]"
+  set body [join $text "\n"]
+  foreach pattern {{\{\*\}\$\w*arrival} {at_mean_arrival} {mean_clock_arrival} {/opt/signoff} {(^|\n)\s*source\s}} {
+    if {[regexp $pattern $body found]} {
+      error "the constraints still hold '[string trim $found]', which the hand-off did not resolve"
+    }
+  }
+  set handle [open $path.tmp w]
+  puts $handle $body
+  close $handle
+  progress "wrote $path"
 }
-set handle [open $out_path.tmp w]
-puts $handle $body
-close $handle
 file rename -force $out_path.tmp $out_path
-progress "wrote $out_path"
+file rename -force $plain_path.tmp $plain_path
