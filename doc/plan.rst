@@ -1413,8 +1413,19 @@ Sign-off counts each port delay from the clock arrival of a reference register
 near the level's mean arrival (the ``-reference_pin`` that its procedure adds
 once the tree is built), so an output path gets the clock reconvergence credit
 of the clock path that its register shares with that register. Release 3.0's
-hand-off files give plain numbers, which carry no clock path, and timed with
-the credit on they read less slack than sign-off at some ports.
+hand-off files give plain numbers, which carry no clock path. Timed alone with
+the credit on at 1.0 ns, they read up to 46.2 ps less slack than the project's
+constraints at the bank's outputs and up to 69.0 ps less at the slice's
+``hn_`` and ``ms_`` outputs (run record Release 3.1 run).
+
+The timer that sign-off runs counts a reference pin's arrival on the data's own
+side, the late arrival for setup and the early for hold, so an output is
+credited with the reference register's whole early-to-late spread, and turning
+the reconvergence credit off leaves that unchanged. The check of the
+plain-number files therefore expects each output to read less than the
+contract by exactly that spread and each input the same. The layout tool's
+timer reads a reference pin otherwise and picks another reference register,
+so the hand-off is timed by the timer that sign-off runs.
 
 Release 3.1's hand-off files count each port delay from the reference
 register's clock pin with the ``-reference_pin`` form of the port delay
@@ -1433,3 +1444,25 @@ the reading without the credit. The integration notes give each port group's
 slack with and without the credit at both grades, and list a group that is
 negative without it as the part of its budget that the chip must keep for its
 own clock branch.
+
+Bench
+~~~~~
+
+Every survivor of the sign-off draw and of the second draw (``--seed 2``) gets
+a test that kills it, a proof that no port observes it, or its reason for
+neither. Mutant 8 of the second draw is proved in the functional modes
+(``apb_start``). Mutant 18 with ``test_mode`` at 1, mutant 8 in scan shift,
+mutants 12 and 108, which change only the free order of two banks'
+back-invalidates, and mutant 30, which equals the specified march with its
+backgrounds in another order, stay listed (testbench guide, Surviving mutants
+of release 3.1). No test is weakened or dropped, and CI's coverage and mutant
+bars stay as they are.
+
+Closure and release of 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout must give ``SIGNOFF PASS`` at both
+levels in both grades, with every own check passing, and rebuild release
+3.0's DEF and GDS at both levels. ``make handoff`` builds both grades'
+constraints beside the views, with a manifest that names release 3.1, both
+grades and the commit, and its check must pass with the credit on.
