@@ -1384,17 +1384,16 @@ is the middle of its window, rounded to the nearest ps. Inputs get no clock
 reconvergence credit in sign-off, so their windows do not depend on how the
 hand-off counts them.
 
-======================  ===================  ================  =======  ================  =======
-Ports                   Worst top side       Worst bank side   1.0 GHz  Window at 1.0 ns  850 MHz
-======================  ===================  ================  =======  ================  =======
-inputs but ``rst_n``    NE ``req_data[27]``  ``bist_addr[1]``  668      627.1 to 708.0    756
-``rst_n``               SE ``rst_n``         reset tree        385      316.2 to 452.9    473
-outputs                 NE ``binv_valid``    ``scan_out[9]``   754      735.2 to 773.3    842
-======================  ===================  ================  =======  ================  =======
+======================  ===================  ================  =======  ================  =======  ================
+Ports                   Worst top side       Worst bank side   1.0 GHz  Window at 1.0 ns  850 MHz  Window at 1.176 ns
+======================  ===================  ================  =======  ================  =======  ================
+inputs but ``rst_n``    NE ``req_data[27]``  ``bist_addr[1]``  668      627.1 to 708.0    756      627.1 to 884.0
+``rst_n``               SE ``rst_n``         reset tree        385      316.2 to 452.9    473      316.2 to 628.9
+outputs                 NE ``binv_valid``    ``scan_out[9]``   754      735.2 to 773.3    842      735.2 to 949.3
+======================  ===================  ================  =======  ================  =======  ================
 
-The windows at 1.176 ns are 627.1 to 884.0, 316.2 to 628.9 and 735.2 to
-949.3 ps. The bank side now comes from sign-off's extraction, which moves the
-upper ends by 0.9 to 2.5 ps from release 3.0's figures. The shift mode keeps
+The bank side now comes from sign-off's extraction, which moves the upper
+ends by 0.9 to 2.5 ps from release 3.0's figures. The shift mode keeps
 5,000 ps in both grades.
 
 The bank's sign-off constraints of the func and bist modes carry these
