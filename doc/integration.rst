@@ -72,18 +72,19 @@ along the strap. The static IR figures below assume that each M9 strap is held
 at the supply over its whole length, because no bump map was available. The drop
 in your grid down to the straps adds to them.
 
-=====  ==========  ========  ===========================================
-Level  Worst drop  Share     Run
-=====  ==========  ========  ===========================================
-bank   0.306%      1% of 3%  sign-off, release 3.0 run
-top    0.815%      2% of 3%  sign-off, release 3.0 run
-=====  ==========  ========  ===========================================
+=====  =================  =================  ========  ===========================================
+Level  Drop at 1.0 GHz    Drop at 850 MHz    Share     Run
+=====  =================  =================  ========  ===========================================
+bank   0.306%             0.259%             1% of 3%  sign-off, release 3.1 run
+top    0.815%             0.755%             2% of 3%  sign-off, release 3.1 run
+=====  =================  =================  ========  ===========================================
 
-The drops of the two levels add, so a bank's cells see at most 1.121%. The
-figures are estimates. They rest on the macros' stated powers (3.0 mW for
-each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each 128x64 macro) and on
-the cells' power under the testbench's workload activity at 1.0 GHz,
-22.8 mW a bank and 100.5 mW for the slice (sign-off, release 3.0 run).
+The drops of the two levels add, so a bank's cells see at most 1.121% at
+1.0 GHz. The figures are estimates. They rest on the macros' stated powers
+(3.0 mW for each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each 128x64
+macro) and on the cells' power under the testbench's workload activity, at
+1.0 GHz 22.8 mW a bank and 100.5 mW for the slice, and at 850 MHz 21.1 mW and
+93.1 mW (sign-off, release 3.1 run).
 
 Clocks
 ------
@@ -149,32 +150,48 @@ Ports                                   Clock       func, bist                  
 ``rst_n``, ``apb_presetn``              async       their clock's period, no hold   the same
 ======================================  ==========  ==============================  ==============
 
-Inside the slice, one constraint set holds for all four placed copies of the
-bank: 658 ps on its inputs, 398 ps on ``rst_n`` and 740 ps on its outputs in
-the func and BIST modes, and 5,000 ps in scan shift (Snoop filter slice
-specification, Bank port budgets). Flat timing across both levels, in the
-release 3.0 run, shows that this set holds in every placed context. Its budget
-check passes for every copy in every mode at both corners, on each of the 662
-timed port sides in the func and BIST modes and the 666 in scan shift. The
-ports held by a case value are not timed in their mode (``test_mode``,
-``scan_enable`` and ``bist_mode`` in func and BIST, and ``test_mode`` in
-shift). The same run gives the worst boundary slack of each copy over the
-three modes.
+Inside the slice, one constraint set per grade holds for all four placed
+copies of the bank in the func and BIST modes, and 5,000 ps in scan shift in
+both grades (Snoop filter slice specification, Bank port budgets per grade).
+Each budget sits in the middle of the window that the release layout leaves,
+in ps:
+
+======================  =======  ================  =======  ================
+Bank ports              1.0 GHz  Window at 1.0 ns  850 MHz  Window at 1.176 ns
+======================  =======  ================  =======  ================
+inputs but ``rst_n``    668      627.1 to 708.0    756      627.1 to 884.0
+``rst_n``               385      316.2 to 452.9    473      316.2 to 628.9
+outputs                 754      735.2 to 773.3    842      735.2 to 949.3
+======================  =======  ================  =======  ================
+
+The lower end of each window is the top's worst side (bank NE's
+``req_data[27]``, bank SE's ``rst_n`` and bank NE's ``binv_valid``), with each
+copy's clock offset taken at the 10 ps that flat timing allows, and the upper
+end is the period less 35 ps and the bank's worst side (``bist_addr[1]``, the
+reset tree and ``scan_out[9]``). Flat timing across both levels, in the
+release 3.1 run, shows that each grade's set holds in every placed context.
+Its budget check passes for every copy in every mode at both corners, on each
+of the 662 timed port sides in the func and BIST modes and the 666 in scan
+shift. The ports held by a case value are not timed in their mode
+(``test_mode``, ``scan_enable`` and ``bist_mode`` in func and BIST, and
+``test_mode`` in shift). The same run gives the worst boundary slack of each
+copy over the three modes at 1.0 GHz.
 
 ====  ==========  ==========  ==================================================================
 Bank  Setup (SS)  Hold (FF)   Worst setup path
 ====  ==========  ==========  ==================================================================
 NW    +228.5 ps   +51.8 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-NE    +116.6 ps   +89.8 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
+NE    +116.6 ps   +108.0 ps   out of the bank, from ``binv_valid`` to the back-invalidate queue
 SW    +190.6 ps   +45.7 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-SE    +124.5 ps   +92.7 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
+SE    +124.5 ps   +101.5 ps   out of the bank, from ``binv_valid`` to the back-invalidate queue
 ====  ==========  ==========  ==================================================================
 
 The port nearest its budget is bank NE's ``binv_valid`` in the func and BIST
-modes (727.2 ps of 740 ps at SS) and bank NE's ``scan_out[14]`` in scan shift
-(4,773.0 ps of 5,000 ps at SS). The flat design meets timing in every mode at
-both corners, with a worst setup slack of +27.5 ps (func, SS) and a worst hold
-slack of +10.8 ps (FF).
+modes (727.2 ps of 754 ps at SS at 1.0 GHz) and bank NE's ``scan_out[14]`` in
+scan shift (4,773.0 ps of 5,000 ps at SS). The flat design meets timing in
+every mode at both corners, with a worst setup slack of +27.5 ps at 1.0 GHz
+and +203.5 ps at 850 MHz (func, SS) and a worst hold slack of +10.8 ps (FF) in
+both.
 
 Resets
 ------
@@ -277,8 +294,9 @@ marked inverted gives out the complement of what was shifted in.
 
 ``scan_bypass[p]`` makes chains 0 to 15 skip the segments of bank p (0 NW,
 1 NE, 2 SW, 3 SE), so a chain stays whole with any bank left out. The lengths
-below are those of the release 3.0 layout with its spare flops, as the scan
-shift simulation on the routed netlists of the release 3.0 run traced them
+below are those of the release 3.0 layout with its spare flops, which release
+3.1 keeps, as the scan shift simulation on the routed netlists of the release
+3.1 run traced them
 with no bank bypassed and with each bank bypassed in turn. They are the same
 as release 2.0's. Every bank copy
 gives the same figure, so one column serves all four bypass settings.
@@ -323,7 +341,7 @@ captures in it.
 
 To use a spare gate, you disconnect its inputs from ``spare_N_low``, connect
 them and its output to the nets of the change, and route those nets. In
-release 3.0 every spare cell is unused. Revision 2.1 used eight of release
+releases 3.0 and 3.1 every spare cell is unused. Revision 2.1 used eight of release
 2.0's top spare cells (Revision 2.1 below).
 ``LEVEL_spares.txt`` in the hand-off lists every spare cell with its group,
 kind, cell, place and orientation, taken from the final DEF.
@@ -331,69 +349,123 @@ kind, cell, place and orientation, taken from the final DEF.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 3.0 from the routed databases of
-both levels into ``build/handoff/snoop_bank`` and ``build/handoff/snoop_slice``.
-Each folder has a manifest whose first line names the level, release 3.0 and
-the 1.0 GHz grade, and which gives each file's SHA-256 and the commit it was
-built at. The bank's constraints carry its release 3.0 port budgets in every
-mode and corner, ``rst_n`` among them. The slice's
-views are what you integrate, and the bank's serve a check of the slice in
-context.
+``make handoff`` builds the views of release 3.1 from the routed databases of
+both levels into ``build/handoff/snoop_bank`` and ``build/handoff/snoop_slice``,
+with the constraints of both grades side by side. Each folder has a manifest
+whose first line names the level, release 3.1 and both grades, and which gives
+each file's SHA-256 and the commit it was built at. The slice's views are what
+you integrate, and the bank's serve a check of the slice in context.
 
-====================================  ============================================================================
-File                                  Contents
-====================================  ============================================================================
-``LEVEL.gds``                         layout, with the kit's cells and, at the slice, the banks merged in
-``LEVEL.lef``                         abstract: outline, pins, supply straps, blockages on every layer it uses
-``LEVEL_ss.lib``, ``_tt``, ``_ff``    timing model at each corner of the ASAP7 libraries
-``LEVEL.v``                           routed netlist
-``LEVEL.spef``                        routed parasitics, valid at every corner because ASAP7 has one RC set
-``LEVEL_MODE_CORNER.sdc``             constraints of each mode (func, bist, shift) at each corner
-``snoop_slice_chains.txt``            at the slice, every scan chain's length and polarity in every bypass setting
-``LEVEL_spares.txt``                  every spare cell with its group, kind, cell, place and orientation
-``MANIFEST``                          SHA-256 of every file, the commit and the date of the routed database
-====================================  ============================================================================
+=======================================  ==========================================================================
+File                                     Contents
+=======================================  ==========================================================================
+``LEVEL.gds``                            layout, with the kit's cells and, at the slice, the banks merged in
+``LEVEL.lef``                            abstract: outline, pins, supply straps, blockages on every layer it uses
+``LEVEL_ss.lib``, ``_tt``, ``_ff``       timing model at each corner of the ASAP7 libraries, for both grades
+``LEVEL.v``                              routed netlist
+``LEVEL.spef``                           sign-off's extraction, valid at every corner because ASAP7 has one RC set
+``LEVEL_MODE_CORNER.sdc``                1.0 GHz constraints of func and bist, and shift for both grades
+``LEVEL_850_MODE_CORNER.sdc``            850 MHz constraints of func and bist
+``..._plain.sdc``                        beside each of these, the same constraints as plain numbers
+``snoop_slice_chains.txt``               at the slice, every scan chain's length and polarity in every bypass setting
+``LEVEL_spares.txt``                     every spare cell with its group, kind, cell, place and orientation
+``MANIFEST``                             SHA-256 of every file and the commit
+=======================================  ==========================================================================
 
-The constraints of each mode stand alone and need no procedure of the project's
-sign-off. The project's own constraints count every port delay from the mean
-clock arrival at the registers. In the hand-off files each delay is resolved to
-a plain number for one corner, so you read the file that matches the corner of
-your analysis. Its comment lines give the mean arrival it counts from, with
-the corner and the number of registers. As in sign-off, late data count from
-the late and early data from the early arrival, under the 5% derate, of the
-register nearest that mean.
+How to time the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` times each constraint file alone on the routed netlist and
-compares it with the project's constraints, within 0.2 ps. Without clock
-reconvergence credit the two agree at every port and in the worst slack. With
-the credit, the hand-off file is never more optimistic, but it can be more
-pessimistic, because sign-off credits an output path with the clock path that
-its register shares with the reference register, which a plain number cannot
-carry. In the hand-off of the full run of commit ``89e3c5a`` the two agreed to
-within 0.08 ps without the credit. With it, the files read up to 16.2 ps less
-slack than the project's constraints at the bank's ports and up to 58.0 ps less
-at the slice's, and the slice's worst setup slack at SS read +27.2 ps against
-+60.9 ps.
+The project's constraints count every port delay from the mean clock arrival
+at the level's registers. Sign-off makes this concrete with a reference
+register, the register whose arrival is nearest that mean, and counts each
+delay from its clock pin. Each hand-off file does the same in plain commands
+(``set_output_delay -clock clk -reference_pin [get_pins REG/CLK]``), so you
+read the file of your mode, corner and grade and need no procedure of the
+project's sign-off. Its first lines give the level, mode, corner and grade,
+and name the reference register of each clock.
+
+These files carry the signed-off contract. ``make handoff`` times each one
+alone on the routed netlist and the hand-off SPEF with the clock reconvergence
+credit on and off, and compares it with the project's constraints of the same
+mode, corner and grade. In the release 3.1 run they agreed to 0.000 ps at
+every port and in the worst setup and hold slack, with the credit on and off.
+The timer counts a reference pin's arrival on the data's own side (the late
+arrival for setup, the early for hold), so an output path is credited with
+the whole spread between the reference register's early and late arrival:
+46.6 ps in the bank and 63.4 ps for the slice's ``clk`` at SS, and 17.8 ps for
+``apb_pclk``. Inputs get no credit either way. The credit is part of the
+contract and not of the chip. In the chip the register at the far end of an
+``hn_`` or ``ms_`` path hangs on your own clock branch, which shares none of
+the slice's tree, so the derate on that branch belongs to your side of the
+budget.
+
+The ``_plain.sdc`` file beside each one gives every delay as a number counted
+from the reference register's derated arrival (late for late data, early for
+early data), with no clock path. It is the reading without the credit, and
+``make handoff`` checks that its outputs read less than the contract by exactly
+the reference register's spread and its inputs the same. The table below gives
+the worst slack of each port group over every mode and corner of a grade, in
+ps, with the credit (the reference-pin files) and without it (the plain
+files), from ``build/handoff/port_groups.txt`` of the release 3.1 run
+(``scripts/port_group_summary.py``). The shift files count in both grades. No
+group is negative without the credit, so the chip keeps positive slack at every
+port even where your branch gives no credit.
+
+=====  =======  ============  =============  ============  ============  ===========
+Level  Grade    Port group    Setup, credit  Setup, plain  Hold, credit  Hold, plain
+=====  =======  ============  =============  ============  ============  ===========
+bank   1.0 GHz  inputs        +34.3          +34.3         +13.9         +13.9
+bank   1.0 GHz  outputs       +55.9          +13.9         +42.5         +14.5
+bank   1.0 GHz  rst_n         +63.9          +63.9         +41.1         +41.1
+bank   850 MHz  inputs        +122.3         +122.3        +13.9         +13.9
+bank   850 MHz  outputs       +143.9         +101.9        +42.5         +14.5
+bank   850 MHz  rst_n         +151.9         +151.9        +41.1         +41.1
+slice  1.0 GHz  apb_inputs    +5102.3        +5102.3       +21.6         +21.6
+slice  1.0 GHz  apb_outputs   +1803.9        +1786.0       +69.4         +59.4
+slice  1.0 GHz  hn_inputs     +30.0          +30.0         +17.9         +17.9
+slice  1.0 GHz  hn_outputs    +221.4         +158.0        +77.8         +41.1
+slice  1.0 GHz  ms_inputs     +24.9          +24.9         +25.1         +25.1
+slice  1.0 GHz  ms_outputs    +134.3         +70.9         +68.1         +31.4
+slice  1.0 GHz  test inputs   +272.0         +272.0        +16.7         +16.7
+slice  1.0 GHz  test outputs  +196.5         +133.1        +94.7         +75.8
+slice  850 MHz  apb_inputs    +5102.3        +5102.3       +21.6         +21.6
+slice  850 MHz  apb_outputs   +1803.9        +1786.0       +69.4         +59.4
+slice  850 MHz  hn_inputs     +206.0         +206.0        +17.9         +17.9
+slice  850 MHz  hn_outputs    +397.4         +334.0        +77.8         +41.1
+slice  850 MHz  ms_inputs     +200.9         +200.9        +25.1         +25.1
+slice  850 MHz  ms_outputs    +310.3         +246.9        +68.1         +31.4
+slice  850 MHz  test inputs   +377.6         +377.6        +16.7         +16.7
+slice  850 MHz  test outputs  +302.1         +238.7        +94.7         +75.8
+=====  =======  ============  =============  ============  ============  ===========
+
+Release 3.0's hand-off files gave plain numbers only. Timed alone with the
+credit on at 1.0 ns, they read up to 46.2 ps less slack than the project's
+constraints at the bank's outputs and up to 69.0 ps less at the slice's
+``hn_`` and ``ms_`` outputs. At the slice they also counted from another
+register than sign-off's, so the ``hn_`` and ``ms_`` inputs read up to 8.6 ps
+more setup slack and 6.1 ps less hold slack than sign-off (run record Release
+3.1 run).
 
 Releases and grades
 -------------------
 
-=============  ==============  ===========================================================
-Release        Grade           Use
-=============  ==============  ===========================================================
-3.0            1.0 GHz         this checkout; its layout also meets every timing target of
-                               the 850 MHz grade, since setup met at 1.0 ns holds at
-                               1.176 ns and hold does not depend on the period. Its power
-                               at 850 MHz has not been measured
-revision 2.1   850 MHz         commit ``76dd9cb`` (release 2.0's bank views)
-2.0            850 MHz         commit ``76dd9cb``
-1.0, 1.1       850 MHz         commit ``b5c035c``
-=============  ==============  ===========================================================
+=============  ==================  ===========================================================
+Release        Grade               Use
+=============  ==================  ===========================================================
+3.1            1.0 GHz, 850 MHz    this checkout: release 3.0's layouts, signed off in each
+                                   grade, with reference-pin hand-off constraints of both
+3.0            1.0 GHz             commit ``bf28976``, with plain-number hand-off constraints
+                                   and bank budgets of 658, 398 and 740 ps
+revision 2.1   850 MHz             commit ``76dd9cb`` (release 2.0's bank views)
+2.0            850 MHz             commit ``76dd9cb``
+1.0, 1.1       850 MHz             commit ``b5c035c``
+=============  ==================  ===========================================================
 
-Release 3.0 holds revision 2.1's function (ID 0x5346_0201), with both levels
-built anew at 1.0 ns in the same outline, pins, origins and field, so you take
-its bank and slice views together and do not mix them with an earlier
-release's.
+Releases 3.0 and 3.1 hold revision 2.1's function (ID 0x5346_0201) in the same
+outline, pins, origins and field as release 2.0, with both levels built anew
+at 1.0 ns, so you take their bank and slice views together and do not mix them
+with an earlier release's. Release 3.1's views are release 3.0's, and only its
+constraints and bank budgets differ.
 
 Revision 2.1
 ------------

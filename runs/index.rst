@@ -279,6 +279,46 @@ decided something is linked from its row.
      - none left
      - 0
      - 2,188
+   * - `release 3.1 run <2026-12-23_release_3.1.rst>`__, 1.0 GHz
+     - ``1b6f9bd``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +34.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `release 3.1 run <2026-12-23_release_3.1.rst>`__, 1.0 GHz
+     - ``1b6f9bd``
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +16.3
+     - none left
+     - 0
+     - 2,188
+   * - `release 3.1 run <2026-12-23_release_3.1.rst>`__, 850 MHz
+     - ``1b6f9bd``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +122.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `release 3.1 run <2026-12-23_release_3.1.rst>`__, 850 MHz
+     - ``1b6f9bd``
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +200.9
+     - 0
+     - +16.3
+     - none left
+     - 0
+     - 2,188
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -324,3 +364,10 @@ class. The `release 3.0 run <2026-12-22_release_3.0.rst>`__ gives the runs
 that decided the levers, then built release 3.0 from a clean clone of
 ``73a9009``, signed off both levels, passed every own check and built the
 hand-off views.
+The `release 3.1 figures record <2026-12-22_release_3.1_figures.rst>`__ found
+why flat timing had read the top's clock at 325.6 and 333.0 ps (the flow's
+extraction against sign-off's, chosen by file date) and showed flat timing,
+the port windows and the clock report repeating at 4 and 8 threads. The
+`release 3.1 run <2026-12-23_release_3.1.rst>`__ rebuilt release 3.0's layouts
+from a clean clone of ``1b6f9bd``, signed off both levels in both grades,
+passed every own check of both grades and built the hand-off of both grades.
