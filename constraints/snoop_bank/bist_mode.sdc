@@ -1,14 +1,5 @@
 # Bank BIST mode
 
-source constraints/snoop_bank/clocks.sdc
-
-# Hold the test controls in their functional state and the BIST link open
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_enable]
-set_case_analysis 1 [get_ports bist_mode]
-
-# Give the macros to BIST, so that its address, data and compare paths are timed in place of the lookup's. The macro
-# input muxes follow the registered BIST flag, whose flop has only an inverted output.
-set_case_analysis 0 [get_pins {u_bist.active$*/QN}]
-
-source constraints/snoop_bank/ports.sdc
+# The BIST flags switch while clk runs and only the static test controls take case values, so this mode has the
+# functional mode's constraints. It stays a mode of its own, because the sign-off limits name it.
+source constraints/snoop_bank/func_mode.sdc
