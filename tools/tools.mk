@@ -18,8 +18,11 @@ SIM_THREADS ?= 2
 # Messages of the place-and-route tool that say a constraint matched nothing
 PNR_UNMATCHED := STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472
 
+# Procs that hold the place-and-route tool's own commands, which the layout scripts call by neutral names
+LAYOUT_HOOKS := tools/hooks/laypnr.tcl
+
 # Canned command lines
-PNR_RUN = $(PNR) -no_splash -threads $(PNR_THREADS) -exit
+PNR_RUN = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -no_splash -threads $(PNR_THREADS) -exit
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # Four-state simulation: $(call SIM_FOUR_STATE,FILE_LIST,TOP,SEED,PLUSARGS)
