@@ -111,8 +111,10 @@ ci-early-slice-850: synth-slice
 	  --out $(CI_OUT)/slice_850_early
 
 # Own simulations and proofs: scan shift through every chain, no unknown control output after reset, the mutants
-# that no test can reach, and the 850 MHz design descriptions against the 1.0 GHz ones
-ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs grade-designs-check grade-designs-selftest
+# that no test can reach, the 850 MHz design descriptions against the 1.0 GHz ones, and the scripts' commands
+# against OpenROAD's
+ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs grade-designs-check grade-designs-selftest \
+	tool-commands tool-commands-selftest
 	$(ci_mark)
 
 # Both levels from the RTL to GDS, their whole sign-off in both grades and the project's own checks. The grades judge

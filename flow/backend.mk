@@ -29,9 +29,9 @@ define backend_step
 endef
 
 # Files that every back-end session of a level reads besides its script and the database before it. From the clock
-# tree on, the top reads the bank's own views.
+# tree on, the top reads the bank's own views, and the sessions call the layout hooks.
 backend_inputs = $(call level_inputs,$(1)) $(BACKEND_SCRIPTS) flow/$(1)/backend.tcl $(backend_blocks_$(1)) \
-  $(wildcard flow/$(1)/clock_trunk.tcl)
+  $(wildcard flow/$(1)/clock_trunk.tcl) $(LAYOUT_HOOKS)
 backend_blocks_snoop_slice = $(BANK_VIEWS)
 BACKEND_STAGES := 8_clock_tree 9_route 11_finish views
 

@@ -78,13 +78,14 @@ proc open_placement {corners} {
 # Report setup at the slow corner and hold at every corner
 proc report_corner_slack {label} {
   global setup_corner analysis_corners
-  set corner [sta::find_corner $setup_corner]
+  require_layout_hooks
+  set corner [analysis_corner $setup_corner]
   set setup [sta::worst_slack -max -corner $corner]
   set tns [sta::total_negative_slack -max -corner $corner]
   set line [format "%s: setup WNS %.1f ps TNS %.1f ps at %s" $label $setup $tns $setup_corner]
   set hold {}
   foreach name $analysis_corners {
-    set slack [sta::worst_slack -min -corner [sta::find_corner $name]]
+    set slack [sta::worst_slack -min -corner [analysis_corner $name]]
     lappend hold $slack
     append line [format ", hold WNS %.1f ps at %s" $slack $name]
   }

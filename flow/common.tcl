@@ -7,6 +7,7 @@ if {[info exists ::env(RESULTS)] && $::env(RESULTS) ne ""} {
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$design/settings.tcl
+source flow/layout_hooks.tcl
 
 # Read the technology, the cells and the macros
 proc read_views {} {

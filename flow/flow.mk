@@ -2,7 +2,7 @@
 
 OPENROAD ?= openroad
 PICTURE_WIDTH ?= 1200
-FLOW_SCRIPTS := flow/common.tcl flow/scan.tcl
+FLOW_SCRIPTS := flow/common.tcl flow/layout_hooks.tcl flow/scan.tcl
 BANK_DIR := build/snoop_bank
 SLICE_DIR := build/snoop_slice
 BROKEN_DIR := build/pnr/broken

@@ -113,3 +113,45 @@ grade-designs-selftest: tests/cases/grade_designs/add_run.sed
 	@test $$(grep -c '^FAIL grade_designs/' $(GRADE_DESIGNS_SELFTEST_DIR)/check.log) -eq 2 \
 	  || { echo "grade-designs-selftest: FAIL, not both descriptions were reported"; cat $(GRADE_DESIGNS_SELFTEST_DIR)/check.log; exit 1; }
 	@echo "grade-designs-selftest: PASS, both descriptions with an added run failed"
+
+# Commands of the layout, hand-off and own-check scripts and of the constraints against OpenROAD's
+.PHONY: tool-commands tool-commands-selftest
+TOOL_COMMANDS_DIR := $(VERIF_DIR)/tool_commands
+TOOL_COMMANDS_SELFTEST_DIR := $(VERIF_DIR)/tool_commands_selftest
+TOOL_COMMANDS_CASES := tests/cases/tool_commands
+TOOL_COMMANDS_SCRIPTS := $(filter-out $(TOOL_COMMANDS_CASES)/%,$(sort $(wildcard flow/*.tcl flow/*/*.tcl scripts/*.tcl \
+  scripts/*/*.tcl constraints/*/*.sdc) $(shell find tests/cases -name '*.tcl' -o -name '*.sdc')))
+# The constraints source the sign-off command's clock arrival helper, and the layout scripts call its procs too
+TOOL_COMMANDS_HELPERS := /opt/signoff/sdc.tcl
+# $(1) output folder, $(2) options and scripts
+tool_commands = python3 -B scripts/tool_commands.py --openroad $(OPENROAD) $(addprefix --helper ,$(TOOL_COMMANDS_HELPERS)) \
+  --report $(1)/commands.tsv $(2)
+
+tool-commands:
+	@mkdir -p $(TOOL_COMMANDS_DIR)
+	@$(call tool_commands,$(TOOL_COMMANDS_DIR),--hooks $(LAYOUT_HOOKS) $(TOOL_COMMANDS_SCRIPTS))
+
+# Run one case of the self-test and compare its exit status: $(1) case, $(2) options and scripts, $(3) status
+tool_commands_case = dir=$(TOOL_COMMANDS_SELFTEST_DIR)/$(1); mkdir -p $$dir; echo "tool-commands-selftest: case $(1)"; \
+  $(call tool_commands,$$dir,$(2)) > $$dir/check.log; status=$$?; \
+  test $$status -eq $(3) || { cat $$dir/check.log; echo "tool-commands-selftest: FAIL, $(1) ended with $$status, not $(3)"; exit 1; }
+tool_commands_reported = sed -n 's/^FAIL tool_commands\/\(.*\): .*/\1/p' $(TOOL_COMMANDS_SELFTEST_DIR)/$(1)/check.log | sort
+
+# The check must fail on calls planted in every kind of script position, on the hook file read as a plain script,
+# on the project's scripts without the hooks, and on a script that does not parse
+tool-commands-selftest: scripts/tool_commands.py $(wildcard $(TOOL_COMMANDS_CASES)/*)
+	@$(call tool_commands_case,planted,$(TOOL_COMMANDS_CASES)/planted_calls.tcl,1); \
+	$(call tool_commands_reported,planted) | diff - <(sort $(TOOL_COMMANDS_CASES)/planted_calls.expect) \
+	  || { echo "tool-commands-selftest: FAIL, the planted calls reported differ from planted_calls.expect"; exit 1; }
+	@$(call tool_commands_case,hooks_as_script,$(LAYOUT_HOOKS),1); \
+	test -n "$$($(call tool_commands_reported,hooks_as_script))" \
+	  && ! grep '^FAIL tool_commands/' $(TOOL_COMMANDS_SELFTEST_DIR)/hooks_as_script/check.log | grep -v ': $(LAYOUT_HOOKS):' \
+	  || { echo "tool-commands-selftest: FAIL, the hook file's own commands were not reported"; exit 1; }
+	@$(call tool_commands_case,without_hooks,$(TOOL_COMMANDS_SCRIPTS),1); \
+	$(call tool_commands_reported,without_hooks) | diff - <(sed -n 's/^proc \([A-Za-z0-9_:]*\) .*/\1/p' $(LAYOUT_HOOKS) | sort) \
+	  || { echo "tool-commands-selftest: FAIL, without the hooks the check did not report exactly their procs"; exit 1; }
+	@$(call tool_commands_case,unclosed,$(TOOL_COMMANDS_CASES)/unclosed_brace.tcl,2); \
+	grep -q '^tool-commands: FAIL, the check could not run: $(TOOL_COMMANDS_CASES)/unclosed_brace.tcl:3: ' \
+	  $(TOOL_COMMANDS_SELFTEST_DIR)/unclosed/check.log \
+	  || { echo "tool-commands-selftest: FAIL, the open brace was not reported at line 3"; exit 1; }
+	@echo "tool-commands-selftest: PASS, the check failed on all 4 cases as planted"

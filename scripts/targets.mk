@@ -174,7 +174,8 @@ slice_targets = python3 -B scripts/targets/floorplan_targets.py --log $(1).log -
 keepout_routing = KEEPOUT_DB=$(1) KEEPOUT_TOP_LAYER=$(KEEPOUT_TOP_LAYER) $(PNR_RUN) scripts/targets/keepout_routing.tcl 2>&1 \
   | tee $(2).log | grep -E '^(PASS|FAIL|keepout-routing)'
 FLOORPLAN_INPUTS := $(BANK_DIR)/final.odb $(SLICE_DIR)/final.odb scripts/check_floorplan.tcl \
-  scripts/targets/strip_fill.tcl scripts/targets/floorplan_targets.py scripts/targets/keepout_routing.tcl
+  scripts/targets/strip_fill.tcl scripts/targets/floorplan_targets.py scripts/targets/keepout_routing.tcl \
+  flow/layout_hooks.tcl $(LAYOUT_HOOKS)
 
 floorplan-targets: $(FLOORPLAN_INPUTS)
 	@mkdir -p $(FLOORPLAN_DIR)

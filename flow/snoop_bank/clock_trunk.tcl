@@ -125,10 +125,11 @@ foreach gate $gates {
 detailed_placement
 
 # Route the trunk on the upper layers with its own spacing
+require_layout_hooks
 create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 foreach net [list clk [$trunk_net getName]] {
   assign_ndr -ndr clock_trunk -net $net
-  set_net_routing -layers $trunk_layers [get_nets $net]
+  restrict_net_layers $trunk_layers [get_nets $net]
 }
 lappend tree_options {*}$trunk_tree_options
 puts "Trunk nets routed on $trunk_layers with rule clock_trunk; [llength $tree_nets] nets below it for the tree builder"

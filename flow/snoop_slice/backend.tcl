@@ -90,6 +90,7 @@ proc centre_of {box} {
 # length requests live in the session, so every back-end stage applies them again.
 proc apply_clock_trunk_rules {} {
   global trunk_layers
+  require_layout_hooks
   set block [ord::get_db_block]
   if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
     create_ndr -name clock_trunk -spacing {M6:M7 *2}
@@ -112,9 +113,9 @@ proc apply_clock_trunk_rules {} {
   if {![llength $nets]} {
     return
   }
-  set_net_routing -layers $trunk_layers [get_nets $nets]
-  set_net_routing -match_length 1.0 [get_nets $branches]
-  set_net_routing -match_length 1.0 [get_nets $legs]
+  restrict_net_layers $trunk_layers [get_nets $nets]
+  match_net_lengths 1.0 [get_nets $branches]
+  match_net_lengths 1.0 [get_nets $legs]
   puts "Clock trunk rules on [llength $nets] nets, [llength $branches] branches matched in length"
 }
 

@@ -1,5 +1,9 @@
 # Signal routing in the TSV keep-out
 
+# Load the layout hooks, which walk the routed wires
+source flow/layout_hooks.tcl
+require_layout_hooks
+
 set database $::env(KEEPOUT_DB)
 read_db $database
 set block [ord::get_db_block]
@@ -27,7 +31,6 @@ proc overlaps {region x0 y0 x1 y1} {
 # Look at every routed shape of every signal net up to the top routing layer
 puts "keepout-routing: reading the routed wires of $database"
 set shape [odb::dbShape]
-set walker [odb::dbWireShapeItr]
 set inside [dict create]
 set shapes 0
 foreach net [$block getNets] {
@@ -38,8 +41,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  $walker begin $wire
-  while {[$walker next $shape]} {
+  walk_wire_shapes $wire $shape {
     incr shapes
     if {[$shape isVia]} {
       set via [$shape getTechVia]

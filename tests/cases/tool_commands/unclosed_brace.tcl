@@ -1,0 +1,4 @@
+# Proc left open
+
+proc unfinished {} {
+  puts "never closed"
