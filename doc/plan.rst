@@ -33,7 +33,8 @@ Macro (instance)                                  Cell                    Row co
 tag 0, tag 1 (``u_tag0``, ``u_tag1``)             ``fakeram_256x128``     ways 0 to 3 and 4 to 7, each {valid, tag[30:0]}
 presence 0, 1 (``u_presence0``, ``u_presence1``)  ``fakeram_256x128``     ways 0 to 3 and 4 to 7, a 32-bit cluster vector each
 age (``u_age``)                                   ``fakeram7_256x32``     eight 4-bit ages
-queue A, B (top)                                  ``fakeregfile_128x64``  back-invalidate messages, 128 entries of 128 bits
+queue A, B (top)                                  ``fakeregfile_128x64``  back-invalidate messages, 128 entries of 80 bits:
+                                                                          bits 63:0 in A, 79:64 in B (B's upper 48 unused)
 ================================================  ======================  ====================================================
 
 The ages of a set are a permutation of the ranks 0 (youngest) to 7 (oldest).
