@@ -6,6 +6,7 @@ HANDOFF_LEVELS := snoop_bank snoop_slice
 HANDOFF_FOLDERS := $(HANDOFF_LEVELS)
 HANDOFF_GRADE_MODES := func bist
 HANDOFF_SHARED_MODES := shift
+HANDOFF_MODEL_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE ?= 0.2
 HANDOFF_RELEASE := 3.1
@@ -35,10 +36,23 @@ handoff_stems = $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_GRADE_MODES),
   $(call handoff_stem,$(1),$(grade),$(mode),$(corner))))) \
   $(foreach mode,$(HANDOFF_SHARED_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_stem,$(1),,$(mode),$(corner))))
 
+# Ports on which every shift model must have setup and hold arcs
+handoff_shift_pins_snoop_bank := scan_in* scan_enable
+handoff_shift_pins_snoop_slice := scan_in* scan_enable rst_n apb_presetn
+
+# Check of one shift model: $(1) Liberty, $(2) level, $(3) corner
+handoff_require_arcs = python3 -B flow/liberty_arcs.py require --model $(1) --cell $(2) \
+  $(foreach pin,$(handoff_shift_pins_$(2)),--pin '$(pin)') --label $(2)/shift/$(3)
+
+# Check that a layout view holds every arc of the level's models: $(1) view, $(2) level, $(3) corner, $(4) models
+handoff_cover_arcs = python3 -B flow/liberty_arcs.py cover --view $(1) --cell $(2) $(addprefix --model ,$(4)) \
+  --label $(2)/$(3)
+
 .PHONY: handoff handoff-files handoff-selftest handoff-always
 
 handoff-always:
 
+# Check the inputs, take out the copies of the layout views that release 3.1 handed off in place of models, and build
 handoff:
 	@for folder in $(addprefix build/,$(HANDOFF_LEVELS)); do \
 	  for file in final.odb final.def final.v; do \
@@ -49,10 +63,12 @@ handoff:
 	@for file in $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,$(call handoff_signoff_spef,$(level),$(corner)))); do \
 	  test -f $$file || { echo "handoff: $$file is missing, so the 1.0 GHz sign-off run has not extracted the layout"; exit 1; }; \
 	done
+	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))
 	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) handoff-files
 
-handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST) $(HANDOFF_DIR)/port_groups.txt
-	@echo "handoff: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF_DIR)/$(folder)) and $(HANDOFF_DIR)/port_groups.txt"
+handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST) $(HANDOFF_DIR)/port_groups.txt \
+	$(HANDOFF_DIR)/model_arcs.txt
+	@echo "handoff: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF_DIR)/$(folder)), $(HANDOFF_DIR)/port_groups.txt and $(HANDOFF_DIR)/model_arcs.txt"
 
 # Both constraint files of one mode and corner, from one session
 # $(1) level, $(2) grade or empty, $(3) mode, $(4) corner, $(5) views of blocks inside the level
@@ -71,6 +87,20 @@ $(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc $(HANDOFF_DIR)/
 	    rm -f $(foreach file,.sdc _plain.sdc,$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))$(file) \
 	      $(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))$(file).tmp); exit 1; }
 	@grep -h 'mean arrival' $(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4))_sdc.log
+endef
+
+# Timing model of one mode and corner, alone in its session
+# $(1) level, $(2) mode, $(3) corner, $(4) views of blocks inside the level
+define handoff_model_rule
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib: build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).spef flow/handoff_model.tcl \
+	flow/handoff_read.tcl $(BACKEND_SCRIPTS) flow/$(1)/backend.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) $(4)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@echo "handoff: $(1) timing model, mode $(2), corner $(3), from constraints/$(1)/$(2).sdc"
+	@DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=constraints/$(1)/$(2).sdc \
+	  HANDOFF_NETLIST=build/$(1)/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_LIB_OUT=$$@ \
+	  $(HANDOFF_STA) flow/handoff_model.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_model.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_model.log; rm -f $$@ $$@.tmp; exit 1; }
+	@grep -h 'WNS' $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_model.log
 endef
 
 # Time both files alone and the project's constraints with the helper, each in a session of its own, and compare.
@@ -110,18 +140,16 @@ endef
 define handoff_rules
 handoff_$(4)_sdc := $(foreach stem,$(call handoff_stems,$(1)),$(HANDOFF_DIR)/$(4)/$(stem).sdc $(HANDOFF_DIR)/$(4)/$(stem)_plain.sdc)
 handoff_$(4)_checks := $(foreach stem,$(call handoff_stems,$(1)),$(HANDOFF_LOGS)/$(stem).check)
-handoff_$(4)_files := $(addprefix $(HANDOFF_DIR)/$(4)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-  $(1).v $(1).spef $(1)_spares.txt) $$(handoff_$(4)_sdc)
+handoff_$(4)_models := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_DIR)/$(4)/$(1)_$(mode)_$(corner).lib))
+handoff_$(4)_files := $(addprefix $(HANDOFF_DIR)/$(4)/,$(1).gds $(1).lef $(1).v $(1).spef $(1)_spares.txt) \
+  $$(handoff_$(4)_models) $$(handoff_$(4)_sdc)
 
 $(HANDOFF_DIR)/$(4)/$(1).gds: $(3)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(HANDOFF_DIR)/$(4)/$(1).lef: $(3)/$(1).lef
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF_DIR)/$(4)/$(1)_%.lib: $(3)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -150,7 +178,18 @@ $(HANDOFF_LOGS)/$(4)_check.log: $$(handoff_$(4)_checks)
 	if [ $$$$failed -ne 0 ]; then grep -h '^FAIL' $$@.tmp | cut -c1-600; rm -f $$@.tmp; exit 1; fi; \
 	mv $$@.tmp $$@
 
-$(HANDOFF_DIR)/$(4)/MANIFEST: $$(handoff_$(4)_files) $(HANDOFF_LOGS)/$(4)_check.log handoff-always
+# Check that each shift model has setup and hold arcs on the scan and reset ports
+$(HANDOFF_LOGS)/$(4)_shift_arcs.log: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(4)/$(1)_shift_$(corner).lib) \
+	flow/liberty_arcs.py
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $$(call handoff_require_arcs,$(HANDOFF_DIR)/$(4)/$(1)_shift_$$$$corner.lib,$(1),$$$$corner) || failed=1; \
+	done > $$@.tmp; \
+	cat $$@.tmp; \
+	if [ $$$$failed -ne 0 ]; then rm -f $$@.tmp; exit 1; fi; \
+	mv $$@.tmp $$@
+
+$(HANDOFF_DIR)/$(4)/MANIFEST: $$(handoff_$(4)_files) $(HANDOFF_LOGS)/$(4)_check.log $(HANDOFF_LOGS)/$(4)_shift_arcs.log handoff-always
 	@{ \
 	  echo "# Hand-off views of $(1), release $(5), for both speed grades ($(HANDOFF_GRADES_TEXT)), written by make handoff"; \
 	  echo "# Commit $$$$(git rev-parse HEAD) ($$$$(git log -1 --format=%s))"; \
@@ -162,6 +201,14 @@ $(HANDOFF_DIR)/$(4)/MANIFEST: $$(handoff_$(4)_files) $(HANDOFF_LOGS)/$(4)_check.
 	  echo "# and carries the signed-off contract, and the _plain.sdc beside it gives plain numbers, the reading without the"; \
 	  echo "# reconvergence credit. Files without _850 serve the 1.0 GHz grade, and the shift files serve both grades."; \
 	  echo "# Each constraint file was timed alone against the sourced constraints, $$$$(grep -c '^PASS' $(HANDOFF_LOGS)/$(4)_check.log) of $$$$(grep -c . $(HANDOFF_LOGS)/$(4)_check.log) modes and corners passed."; \
+	  echo "# Timing models, each written with one corner loaded, from the sign-off constraints of its mode without port"; \
+	  echo "# drivers, with propagated clocks on the routed netlist and the SPEF below$(if $(2),,:)"; \
+	  $(if $(2),echo "# and the bank's layout view of the same corner ($(BANK_DIR)/snoop_bank_CORNER.lib) in each copy:";) \
+	  $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    printf '#   %-26s mode %s, corner %s, constraints/%s%s\n' $(1)_$(mode)_$(corner).lib $(mode) $(corner) \
+	      $(1)/$(mode).sdc "$(if $(filter func,$(mode)), (the arcs serve both grades))"; )) \
+	  echo "# Every shift model has setup and hold arcs on $(handoff_shift_pins_$(1))."; \
+	  $(handoff_manifest_cover_$(1)) \
 	  ( cd $$(@D) && sha256sum $$(notdir $$(handoff_$(4)_files)) ); \
 	} > $$@.tmp && mv $$@.tmp $$@
 	@echo "handoff: wrote $$@"
@@ -185,6 +232,8 @@ $(HANDOFF_DIR)/$(2)/snoop_slice_chains.txt: $(1)/final.def $(1)/final.v $(BANK_D
 	python3 -B scripts/scan_chains.py $(HANDOFF_LOGS)/$(2)_scan_shift/check.log snoop_slice > $$@.tmp && mv $$@.tmp $$@
 endef
 
+handoff_manifest_cover_snoop_bank := echo "\# Every arc of the func and shift models is in the bank's layout view of the same corner"; \
+  echo "\# ($(BANK_DIR)/snoop_bank_CORNER.lib), which the slice's sign-off reads in every mode.";
 $(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,$(HANDOFF_RELEASE)))
 $(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,$(HANDOFF_RELEASE)))
 $(eval $(call handoff_chains,build/snoop_slice,snoop_slice))
@@ -199,6 +248,34 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_sdc_rule,$(level),,$(mode),$(corner),$(handoff_blocks_$(level))))\
     $(eval $(call handoff_check_rule,$(level),,$(mode),$(corner),$(handoff_blocks_$(level)))))))
 
+# Timing models of each level, mode and corner
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_model_rule,$(level),$(mode),$(corner),$(handoff_blocks_$(level)))))))
+
+# Check that the bank's layout views hold every arc of the bank's models. The slice's sign-off reads these views in
+# all three modes, and they are left as they are, since the slice's layout was made with them.
+$(HANDOFF_LOGS)/snoop_bank_cover.log: $(foreach corner,$(HANDOFF_CORNERS),$(BANK_DIR)/snoop_bank_$(corner).lib) \
+	$(handoff_snoop_bank_models) flow/liberty_arcs.py
+	@mkdir -p $(@D)
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_cover_arcs,$(BANK_DIR)/snoop_bank_$$corner.lib,snoop_bank,$$corner,\
+	    $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/snoop_bank/snoop_bank_$(mode)_$$corner.lib)) || failed=1; \
+	done > $@.tmp; \
+	cat $@.tmp; \
+	if [ $$failed -ne 0 ]; then rm -f $@.tmp; exit 1; fi; \
+	mv $@.tmp $@
+
+$(HANDOFF_DIR)/snoop_bank/MANIFEST: $(HANDOFF_LOGS)/snoop_bank_cover.log
+
+# Arcs that the shift model has and the func model lacks, and the reverse, at SS
+$(HANDOFF_DIR)/model_arcs.txt: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODEL_MODES),\
+	$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_ss.lib)) flow/liberty_arcs.py
+	python3 -B flow/liberty_arcs.py table \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_ss.lib)) \
+	  --title "Arcs of the shift and func timing models at SS that the other mode's model lacks, written by make handoff with flow/liberty_arcs.py" \
+	  --out $@
+
 # Slack of each port group with the credit and without it, for every level, grade, mode and corner
 $(HANDOFF_DIR)/port_groups.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/$(level)_check.log) flow/handoff_slacks.py
 	python3 -B flow/handoff_slacks.py table --logs $(HANDOFF_LOGS) --levels $(HANDOFF_LEVELS) \
@@ -206,10 +283,12 @@ $(HANDOFF_DIR)/port_groups.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LOGS
 	  --out $@
 
 # A helper call on a clock that reaches no register must stop the constraint run, and the check must fail on a
-# reference-pin file whose port delays are moved by 5 ps and on constraints of the slow corner timed at the fast one
+# reference-pin file whose port delays are moved by 5 ps and on constraints of the slow corner timed at the fast one.
+# The shift model check must fail on the slice's func model, and the bank view check on a view without one arc.
 HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
 HANDOFF_SELFTEST_CLOCK := tests/cases/handoff/unresolved_clock.sdc
 HANDOFF_SELFTEST_MOVE := tests/cases/handoff/move_delays.py
+HANDOFF_SELFTEST_DROP := tests/cases/handoff/drop_arc.py
 handoff_selftest_session = DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_SDC=constraints/snoop_bank/func.sdc \
   HANDOFF_NETLIST=build/snoop_bank/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/snoop_bank/snoop_bank.spef HANDOFF_CHECK_SDC=$(2) \
   HANDOFF_SLACKS=$(HANDOFF_SELFTEST)/$(3).slacks $(HANDOFF_STA) flow/handoff_check.tcl > $(HANDOFF_SELFTEST)/$(3).log 2>&1 \
@@ -218,7 +297,9 @@ handoff_selftest_session = DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=$(
 handoff-selftest:
 	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
 	@for file in build/snoop_bank/final.v $(HANDOFF_DIR)/snoop_bank/snoop_bank.spef \
-	  $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss_plain.sdc; do \
+	  $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss_plain.sdc \
+	  $(HANDOFF_DIR)/snoop_slice/snoop_slice_func_ss.lib $(BANK_DIR)/snoop_bank_ss.lib \
+	  $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/snoop_bank/snoop_bank_$(mode)_ss.lib); do \
 	  test -f $$file || { echo "handoff-selftest: FAIL, $$file is missing"; exit 1; }; \
 	done
 	@cat constraints/snoop_bank/func.sdc $(HANDOFF_SELFTEST_CLOCK) > $(HANDOFF_SELFTEST)/func_unresolved.sdc
@@ -255,4 +336,21 @@ handoff-selftest:
 	@grep -q '^FAIL snoop_bank/func/ff: .*figures out of it' $(HANDOFF_SELFTEST)/wrong_corner.log \
 	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/wrong_corner.log; exit 1; }
 	@grep -h '^FAIL' $(HANDOFF_SELFTEST)/wrong_corner.log | cut -c1-600
+	@echo "handoff-selftest: the slice's func model at SS where its shift model is expected"
+	@if $(call handoff_require_arcs,$(HANDOFF_DIR)/snoop_slice/snoop_slice_func_ss.lib,snoop_slice,ss) \
+	  > $(HANDOFF_SELFTEST)/func_as_shift.log; then \
+	  echo "handoff-selftest: FAIL, the shift model check passed the func model"; exit 1; fi
+	@grep -q '^FAIL snoop_slice/shift/ss: .*rst_n has no hold arc' $(HANDOFF_SELFTEST)/func_as_shift.log \
+	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/func_as_shift.log; exit 1; }
+	@cat $(HANDOFF_SELFTEST)/func_as_shift.log
+	@echo "handoff-selftest: the bank's layout view at SS without the hold arc of scan_enable"
+	@python3 -B $(HANDOFF_SELFTEST_DROP) $(BANK_DIR)/snoop_bank_ss.lib $(HANDOFF_SELFTEST)/snoop_bank_ss_dropped.lib \
+	  scan_enable clk hold_rising
+	@if $(call handoff_cover_arcs,$(HANDOFF_SELFTEST)/snoop_bank_ss_dropped.lib,snoop_bank,ss,\
+	  $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/snoop_bank/snoop_bank_$(mode)_ss.lib)) > $(HANDOFF_SELFTEST)/dropped.log; then \
+	  echo "handoff-selftest: FAIL, the bank view check passed the view without the arc"; exit 1; fi
+	@grep -q '^FAIL snoop_bank/ss: 1 of .*snoop_bank_shift_ss.lib are missing' $(HANDOFF_SELFTEST)/dropped.log \
+	  && grep -q '^  missing: scan_enable related clk hold_rising' $(HANDOFF_SELFTEST)/dropped.log \
+	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/dropped.log; exit 1; }
+	@grep -h '^FAIL\|missing:' $(HANDOFF_SELFTEST)/dropped.log
 	@echo "handoff-selftest: PASS, every bad input failed"
