@@ -34,17 +34,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Port budgets at 1.0 ns, as the constraints set them (specification, Release 3.1, Bank port budgets per grade)
+# Port budgets at 1.0 ns, as the constraints set them (specification, Release 3.2)
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.385]
+input_ns = [0.0, 0.382]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.668]
-output_ns = [0.0, 0.754]
+input_ns = [0.0, 0.665]
+output_ns = [0.0, 0.751]
 
 [[timing.port]]
 name = ["*"]

@@ -34,17 +34,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Port budgets at 1.176 ns, as the constraints set them (specification, Release 3.1, Bank port budgets per grade)
+# Port budgets at 1.176 ns, as the constraints set them (specification, Release 3.2)
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.473]
+input_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.756]
-output_ns = [0.0, 0.842]
+input_ns = [0.0, 0.753]
+output_ns = [0.0, 0.839]
 
 [[timing.port]]
 name = ["*"]
