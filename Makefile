@@ -35,7 +35,8 @@ include scripts/power.mk
 include flow/handoff.mk
 
 .PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
-	ci-early-slice ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-scripts signoff own-checks record-signoff
+	ci-early-slice ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-scripts signoff own-checks record-signoff \
+	own-checks-layout
 
 # Protocol models, outside CI
 model:
@@ -136,16 +137,28 @@ record-signoff:
 	  $(foreach grade,$(GRADES),$(foreach level,snoop_bank snoop_slice,$(BUILD)/signoff/$(level)$(grade_suffix_$(grade))/report.json))
 
 # Own checks on the final layouts. The simulations and the checks that read only the layout run once, and flat timing
-# and macro slack in each grade. The scan shift simulation runs on both levels' routed netlists.
+# and macro slack in each grade, all three groups side by side. The scan shift simulation runs on both levels' routed
+# netlists. Each group that passes leaves a mark, and the closing line counts them.
+OWN_CHECKS_OUT := $(BUILD)/own_checks
+OWN_CHECK_GROUPS := own-checks-layout $(addprefix own-checks-grade-,$(GRADES))
+
 own-checks:
-	@failed=0; \
-	$(MAKE) --keep-going four-state scan-shift $(TARGET_CHECKS_LAYOUT) \
-	  SCAN_SHIFT_TOP_DEF=$(BUILD)/snoop_slice/final.def SCAN_SHIFT_TOP_NETLIST=$(BUILD)/snoop_slice/final.v \
-	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v \
-	  || failed=$$((failed + 1)); \
-	for grade in $(GRADES); do \
-	  echo "own-checks: grade $$grade"; \
-	  $(MAKE) --keep-going flat-timing $(TARGET_CHECKS_GRADE) GRADE=$$grade || failed=$$((failed + 1)); \
+	@rm -rf $(OWN_CHECKS_OUT) && mkdir -p $(OWN_CHECKS_OUT)
+	@$(MAKE) --no-print-directory --keep-going -j $(words $(OWN_CHECK_GROUPS)) --output-sync=target $(OWN_CHECK_GROUPS); \
+	passed=0; failed=0; \
+	for group in $(OWN_CHECK_GROUPS); do \
+	  if [ -e $(OWN_CHECKS_OUT)/$$group ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own-checks: $$group failed"; fi; \
 	done; \
-	echo "own-checks: $$(( $(words $(GRADES)) + 1 - failed )) groups passed, $$failed failed"; \
+	echo "own-checks: $$passed groups passed, $$failed failed"; \
 	test $$failed -eq 0
+
+own-checks-layout:
+	$(MAKE) --no-print-directory --keep-going four-state scan-shift $(TARGET_CHECKS_LAYOUT) \
+	  SCAN_SHIFT_TOP_DEF=$(BUILD)/snoop_slice/final.def SCAN_SHIFT_TOP_NETLIST=$(BUILD)/snoop_slice/final.v \
+	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v
+	@touch $(OWN_CHECKS_OUT)/$@
+
+own-checks-grade-%:
+	@echo "own-checks: grade $*"
+	$(MAKE) --no-print-directory --keep-going flat-timing $(TARGET_CHECKS_GRADE) GRADE=$*
+	@touch $(OWN_CHECKS_OUT)/$@

@@ -1,5 +1,6 @@
 # Flat timing of the slice and its banks
 
+set started [clock seconds]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set check $::env(FLAT_CHECK)
@@ -39,6 +40,31 @@ proc time_of {pin property} {
   return $value
 }
 
+# Arrival or required time of a pin on one side, the worse of rise and fall, empty where the pin is not timed
+# The required time is the arrival plus the slack, because the timer has no property for it.
+proc pin_time {pin kind side} {
+  set times {}
+  foreach edge {rise fall} {
+    set arrival [time_of $pin arrival_${side}_$edge]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$kind eq "arrival"} {
+      lappend times $arrival
+      continue
+    }
+    set slack [time_of $pin slack_${side}_$edge]
+    if {$slack ne ""} {
+      lappend times [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+    }
+  }
+  if {$times eq ""} {
+    return ""
+  }
+  set later [expr {($kind eq "arrival") == ($side eq "max")}]
+  return [expr {$later ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
+}
+
 # Leaf pins of a net, without the bank's port pins
 proc leaf_pins {net direction} {
   set found {}
@@ -48,6 +74,48 @@ proc leaf_pins {net direction} {
     }
   }
   return $found
+}
+
+proc by_name {objects} {
+  return [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $objects]
+}
+
+source [file join [file dirname [info script]] port_paths.tcl]
+
+# Read the slice's ports as sign-off reads them: each clock's reference register and each port's worst paths,
+# from the slice alone with the bank's timing views
+set slice_path $::env(FLAT_SLICE_PORTS)
+set references [dict create]
+set slice_rows [dict create]
+set handle [open $slice_path]
+foreach line [split [read $handle] \n] {
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    reference {
+      lassign $fields kind clock pin
+      if {[dict exists $references $clock]} {
+        error "$slice_path names two reference registers of $clock"
+      }
+      dict set references $clock $pin
+    }
+    port {
+      if {[llength $fields] != 9} {
+        error "$slice_path: can't read '$line'"
+      }
+      lassign $fields kind name direction side slack way clock start end
+      dict set slice_rows $name,$side [list $direction $slack $way $clock $start $end]
+    }
+    design - "" {}
+    default {
+      if {![string match #* $line]} {
+        error "$slice_path: can't read '$line'"
+      }
+    }
+  }
+}
+close $handle
+if {![dict size $references] || ![dict size $slice_rows]} {
+  error "$slice_path holds no reference register or no port"
 }
 
 # Read the corner's cells and macros
@@ -69,7 +137,6 @@ proc read_parasitics {} {
     read_spef -path $bank $::env(FLAT_BANK_SPEF)
   }
 }
-read_parasitics
 
 # Record each query of the constraints that finds nothing
 # Queries from the sign-off command's SDC procedures are left out, because they look up every register and may
@@ -87,8 +154,7 @@ proc query_origin {} {
   return "$::env(FLAT_TOP_SDC) or a file that it sources"
 }
 
-# Read the bank's own constraints of this mode first, and hold every copy's inner pins, so that the slice's
-# constraints pick their reference registers among those that the mode clocks
+# Read the bank's own constraints of this mode first, and hold every copy's inner pins
 # They run in a separate interpreter that keeps their case analysis, derates on library cells, clock uncertainty and
 # port budgets. Any other command stops the read, so that nothing the bank was timed with is dropped unnoticed.
 # Clocks, drivers and loads come from the flat design.
@@ -297,11 +363,45 @@ foreach case $pin_cases {
   }
 }
 
+# Count the slice's port delays from sign-off's reference registers
+# In the flat design the clock arrival helper would take its mean over the banks' registers too, which sign-off,
+# timing each bank by its Liberty view, never sees. The helper is still loaded for its guard on input delays, and
+# the constraints' own loads of it are skipped.
+source /opt/signoff/sdc.tcl
+rename ::at_mean_arrival {}
+rename ::mean_clock_arrival {}
+
+proc at_mean_arrival {clock} {
+  global references
+  if {![dict exists $references $clock]} {
+    error "at_mean_arrival $clock: the slice alone named no reference register of $clock"
+  }
+  set pin [get_pins -quiet [dict get $references $clock]]
+  if {[llength $pin] != 1} {
+    error "at_mean_arrival $clock: the reference register [dict get $references $clock] is not in the flat design"
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+
+proc mean_clock_arrival {args} {
+  error "mean_clock_arrival $args: the flat run takes the slice's reference registers only"
+}
+
+rename ::source ::flat_source
+proc ::source {args} {
+  if {[string match /opt/signoff/* [lindex $args end]]} {
+    return
+  }
+  uplevel 1 [list ::flat_source {*}$args]
+}
+
 # Watch the slice's queries
+# Each query is passed on as a built list, because the timer's warning for a name that matches nothing reads the
+# calling command as a list, which the text {*}$args is not.
 foreach command $watched {
   rename ::$command ::unwatched_$command
   proc ::$command {args} [string map [list COMMAND $command] {
-    set found [::unwatched_COMMAND {*}$args]
+    set found [uplevel 1 [linsert $args 0 ::unwatched_COMMAND]]
     if {[llength $found] == 0} {
       set origin [query_origin]
       if {![string match /opt/signoff/* $origin]} {
@@ -313,17 +413,24 @@ foreach command $watched {
 }
 
 # Read the slice's constraints after the clock tree, as sign-off does
-progress "reading $::env(FLAT_TOP_SDC)"
+progress "reading $::env(FLAT_TOP_SDC), reference registers [join [dict values $references] {, }]"
 set ::clock_tree_built 1
-if {[catch {read_sdc $::env(FLAT_TOP_SDC)} error]} {
+if {[catch {uplevel #0 [list source $::env(FLAT_TOP_SDC)]} error]} {
   verdict constraints/read 0 "$::env(FLAT_TOP_SDC) stopped: $error"
 }
-set_propagated_clock [all_clocks]
 
 foreach command $watched {
   rename ::$command {}
   rename ::unwatched_$command ::$command
 }
+rename ::source {}
+rename ::flat_source ::source
+
+# Time as sign-off does
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # Derate the bank's macros
 foreach derate $derates {
@@ -344,7 +451,7 @@ if {$unmatched eq ""} {
   verdict constraints/match 1 "every query of the slice's and the bank's constraints matches the flat design"
 }
 
-# Read the parasitics again, because loads set after them are timed wrongly until then
+# Read the parasitics after the constraints, because the timer keeps each net's reduced model from before a later load
 read_parasitics
 
 # Check parasitics on every loaded net
@@ -360,10 +467,11 @@ if {$start < 0} {
       break
     }
     set driver [get_pins -quiet $name]
-    if {![llength $driver]} {
-      set driver [get_ports -quiet $name]
+    if {[llength $driver]} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      set net [get_nets -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $driver]
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       lappend missing $name
     }
@@ -394,11 +502,61 @@ proc describe {row} {
   return "[ps $slack] ps, $from to $to"
 }
 
+# Worst path of a search, as {slack from to}, or nothing
+proc worst_path {args} {
+  set row [lindex [worst_ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] 1] 0]
+  return [expr {$row ne "" && [finite [lindex $row 0]] ? $row : ""}]
+}
+
+# Find the macros of both levels, their inputs other than clocks, the BIST flags and the startpoints of each class
+# A BIST leg starts at a register of a BIST controller, the top's or a copy's, which also drives every copy's bist_*
+# pins. The flags are the controllers' mode registers. Every other register, macro and input starts a functional path.
+set macros {}
+foreach cell $::env(FLAT_MACRO_CELLS) {
+  lappend macros {*}[get_cells -quiet -hierarchical -filter "ref_name == $cell"]
+}
+set macros [by_name $macros]
+set macro_inputs {}
+foreach macro $macros {
+  lappend macro_inputs {*}[get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+}
+set bist_cells [get_cells -quiet $::env(FLAT_BIST_CELLS)]
+set flag_cells [get_cells -quiet $::env(FLAT_TOP_FLAG)]
+set bank_flags [dict create]
+foreach bank $banks {
+  lappend bist_cells {*}[get_cells -quiet $bank/$::env(FLAT_BIST_CELLS)]
+  dict set bank_flags $bank [get_cells -quiet $bank/$::env(FLAT_BANK_FLAG)]
+  lappend flag_cells {*}[dict get $bank_flags $bank]
+}
+set flag_names [lmap cell $flag_cells { get_full_name $cell }]
+set leg_cells {}
+set seen [dict create]
+foreach cell $bist_cells {
+  dict set seen [get_full_name $cell] 1
+  if {[get_full_name $cell] ni $flag_names} {
+    lappend leg_cells $cell
+  }
+}
+set functional_starts {}
+foreach cell [concat [all_registers -cells] $macros] {
+  set name [get_full_name $cell]
+  if {![dict exists $seen $name]} {
+    dict set seen $name 1
+    lappend functional_starts $cell
+  }
+}
+foreach port [timed_ports] {
+  if {[get_property $port direction] eq "input"} {
+    lappend functional_starts $port
+  }
+}
+
 # Start the report
 set slack_limit $::env(FLAT_SLACK_LIMIT)
 set report [open $report_path w]
 puts $report "Flat timing, mode $mode, corner $corner"
 puts $report "Parasitics: $::env(FLAT_TOP_SPEF), and $::env(FLAT_BANK_SPEF) under $banks"
+puts $report "Slice reference registers from $slice_path: [join [dict values $references] {, }]"
 close $report
 
 # Time setup and hold over the whole design
@@ -429,6 +587,89 @@ if {$check eq "timing"} {
     close $report
     report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -format end >> $report_path
     report_checks -path_delay $delay -fields {slew cap fanout} -digits 1 >> $report_path
+  }
+
+  # Compare the slack at each of the slice's own ports with the slice alone
+  # Where the worst path stays inside the top in both analyses the two must agree. A path into or out of a bank is
+  # timed by the bank's netlist here and by its Liberty view there, so those ports are listed apart.
+  progress "comparing the slice's own ports with the slice alone"
+  set agreement_limit $::env(FLAT_AGREEMENT_PS)
+  set compared [dict create]
+  set apart {}
+  set untimed 0
+  set rows {}
+  set flat_ports {}
+  foreach port [timed_ports] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    lappend flat_ports $name
+    foreach side {max min} {
+      set label "$name [expr {$side eq "max" ? "setup" : "hold"}]"
+      if {![dict exists $slice_rows $name,$side]} {
+        dict lappend compared - [list "$label is missing from the slice alone"]
+        continue
+      }
+      lassign [dict get $slice_rows $name,$side] slice_direction slice_slack slice_way clock
+      set flat [port_path $port $direction $side $banks]
+      lassign [expr {$flat eq "" ? {untimed - -} : $flat}] flat_slack flat_way
+      lappend rows [format "%-24s %-5s %10s %-10s %10s %-10s" $name $side \
+        [expr {[finite $slice_slack] ? [format %.2f $slice_slack] : $slice_slack}] $slice_way \
+        [expr {[finite $flat_slack] ? [format %.2f $flat_slack] : $flat_slack}] $flat_way]
+      if {$slice_slack eq "untimed" && $flat eq ""} {
+        incr untimed
+      } elseif {$slice_way ne "top" || $flat_way ne "top"} {
+        lappend apart "$label: slice alone $slice_slack ps ($slice_way), flat $flat_slack ps ($flat_way)"
+      } elseif {$slice_slack eq "untimed" || $flat eq ""} {
+        dict lappend compared $clock [list "$label is timed in one analysis only (slice alone $slice_slack, flat $flat_slack)"]
+      } else {
+        dict lappend compared $clock [list [expr {$flat_slack - $slice_slack}] $label $slice_slack $flat_slack]
+      }
+    }
+  }
+  foreach key [dict keys $slice_rows] {
+    set name [regsub {,(max|min)$} $key ""]
+    if {$name ni $flat_ports} {
+      dict lappend compared - [list "$name is missing from the flat design"]
+    }
+  }
+  set report [open $report_path a]
+  puts $report "\nSlice port slack in ps, the slice alone as sign-off reads it against flat timing"
+  puts $report [format "%-24s %-5s %10s %-10s %10s %-10s" port side alone way flat way]
+  foreach row $rows {
+    puts $report $row
+  }
+  close $report
+  dict for {clock results} $compared {
+    set misses {}
+    set largest ""
+    set count 0
+    foreach result $results {
+      if {[llength $result] == 1} {
+        lappend misses [lindex $result 0]
+        continue
+      }
+      lassign $result gap label slice_slack flat_slack
+      incr count
+      if {$largest eq "" || abs($gap) > abs([lindex $largest 0])} {
+        set largest [list $gap $label]
+      }
+      if {abs($gap) > $agreement_limit} {
+        lappend misses [format "%s flat %+.2f ps, slice alone %+.2f ps" $label $flat_slack $slice_slack]
+      }
+    }
+    set detail "$count port sides inside the top"
+    if {$largest ne ""} {
+      append detail [format ", largest gap %+.3f ps at %s" {*}$largest]
+    }
+    verdict slice_ports/$clock/$mode/$corner [expr {$misses eq ""}] \
+      "$detail, limit $agreement_limit ps[expr {$misses eq "" ? "" : "; [llength $misses] misses"}]"
+    foreach miss [lrange $misses 0 9] {
+      puts "  miss $miss"
+    }
+  }
+  puts "flat-timing $mode $corner: [llength $apart] port sides run into or out of a bank, $untimed untimed in both"
+  foreach item $apart {
+    puts "  bank path $item"
   }
 
   # Time paths into and out of each copy
@@ -497,6 +738,78 @@ if {$check eq "timing"} {
     }
   }
 
+  # Time the BIST flag paths: the top's mode flag through each copy's bist_mode pin, each copy's own flag, the
+  # end-of-run pulse into the array clear, and the macro input mux selects
+  progress "timing the BIST flag paths"
+  set flag_worst [dict create]
+  set flag_misses {}
+  proc flag_line {label args} {
+    global slack_limit flag_worst flag_misses
+    set parts {}
+    foreach {delay name} {max setup min hold} {
+      set row [worst_path {*}$args -path_delay $delay]
+      if {$row eq ""} {
+        lappend parts "$name no path"
+        lappend flag_misses "$label has no $name path"
+        continue
+      }
+      lappend parts "$name [describe $row]"
+      if {![dict exists $flag_worst $name] || [lindex $row 0] < [dict get $flag_worst $name]} {
+        dict set flag_worst $name [lindex $row 0]
+      }
+      if {[lindex $row 0] < $slack_limit} {
+        lappend flag_misses "$label $name [ps [lindex $row 0]] ps"
+      }
+    }
+    puts "  flag $label: [join $parts {; }]"
+  }
+  if {[llength $flag_cells] != [llength $banks] + 1} {
+    lappend flag_misses "found [llength $flag_cells] flag registers, not one $::env(FLAT_TOP_FLAG) and one $::env(FLAT_BANK_FLAG) in each copy"
+  } else {
+    set top_flag [lindex $flag_cells 0]
+    flag_line "[get_full_name $top_flag], every path" -from $top_flag
+    foreach bank $banks {
+      set bank_flag [dict get $bank_flags $bank]
+      flag_line "[get_full_name $top_flag] through $bank/$::env(FLAT_BANK_FLAG_PORT)" -from $top_flag \
+        -through [get_pins $bank/$::env(FLAT_BANK_FLAG_PORT)]
+      flag_line "[get_full_name $bank_flag], every path" -from $bank_flag
+      set clear {}
+      foreach pattern $::env(FLAT_CLEAR_CELLS) {
+        lappend clear {*}[get_cells -quiet $bank/$pattern]
+      }
+      if {![llength $clear]} {
+        lappend flag_misses "no array clear register ($::env(FLAT_CLEAR_CELLS)) in $bank"
+      } else {
+        flag_line "both flags to the array clear of $bank" -from [list $top_flag $bank_flag] -to $clear
+      }
+    }
+    flag_line "every flag to the macro input mux selects" -from $flag_cells -to $macro_inputs
+  }
+  set line [lmap {name value} $flag_worst { string cat "$name " [ps $value] " ps" }]
+  verdict flags/$mode/$corner [expr {$flag_misses eq ""}] \
+    "worst [join $line {, }] over [llength $flag_cells] flag registers, limit [ps $slack_limit] ps[expr {$flag_misses eq "" ? "" : "; below or missing: [lrange $flag_misses 0 4]"}]"
+
+  # Time both data legs of the macro input muxes, worst over the macros
+  progress "timing the macro input mux legs"
+  foreach {leg starts} [list functional $functional_starts bist $leg_cells] {
+    set line {}
+    set misses {}
+    foreach {delay name} {max setup min hold} {
+      set row [worst_path -from $starts -to $macro_inputs -path_delay $delay]
+      if {$row eq ""} {
+        lappend line "$name no path"
+        lappend misses "no $name path"
+        continue
+      }
+      lappend line "$name [describe $row]"
+      if {[lindex $row 0] < $slack_limit} {
+        lappend misses "$name [ps [lindex $row 0]] ps"
+      }
+    }
+    verdict mux_legs/$leg/$mode/$corner [expr {$misses eq ""}] \
+      "[join $line {; }] over [llength $macros] macros, limit [ps $slack_limit] ps[expr {$misses eq "" ? "" : "; [join $misses {, }]"}]"
+  }
+
   # Compare the clock arrivals of the top's registers, each copy's registers and the macros
   # The port budgets of both levels assume that the levels' mean arrivals agree, so a copy whose registers are
   # clocked far from the top's fails here.
@@ -524,11 +837,9 @@ if {$check eq "timing"} {
       add_arrival "[owner_of [get_full_name $pin]] registers" $pin
     }
   }
-  foreach cell $::env(FLAT_MACRO_CELLS) {
-    foreach macro [get_cells -quiet -hierarchical -filter "ref_name == $cell"] {
-      foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
-        add_arrival "[owner_of [get_full_name $macro]] macros" $pin
-      }
+  foreach macro $macros {
+    foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
+      add_arrival "[owner_of [get_full_name $macro]] macros" $pin
     }
   }
   foreach bank $banks {
@@ -589,6 +900,7 @@ if {$check eq "timing"} {
   set period [get_property [get_clocks clk] period]
   set setup_uncertainty [dict get $uncertainty setup]
   set hold_uncertainty [dict get $uncertainty hold]
+  set flag_port $::env(FLAT_BANK_FLAG_PORT)
   foreach bank $banks {
     set sum 0.0
     set count 0
@@ -607,6 +919,7 @@ if {$check eq "timing"} {
     }
     if {$count == 0} {
       verdict budget/$bank 0 "no clocked register found"
+      verdict $flag_port/$bank 0 "no clocked register found"
       continue
     }
     set mean [expr {$sum / $count}]
@@ -614,6 +927,8 @@ if {$check eq "timing"} {
     set over {}
     set untimed {}
     set port_rows {}
+    set flag_parts {}
+    set flag_faults {}
     dict for {name direction} $bank_ports {
       if {$name in $clock_ports} {
         continue
@@ -626,15 +941,16 @@ if {$check eq "timing"} {
         set budget [dict get $budgets $direction,$side,$name]
         set net [get_nets $bank/$name]
         if {$direction eq "input"} {
-          set pins [leaf_pins $net input]
-          set times [lmap pin $pins { time_of $pin arrival_$side }]
+          set times [lmap pin [leaf_pins $net input] { pin_time $pin arrival $side }]
         } else {
-          set pins [leaf_pins $net output]
-          set times [lmap pin $pins { time_of $pin required_$side }]
+          set times [lmap pin [leaf_pins $net output] { pin_time $pin required $side }]
         }
         set times [lsearch -all -inline -not $times ""]
         if {$times eq ""} {
           lappend untimed "$name ($side)"
+          if {$name eq $flag_port} {
+            lappend flag_faults "$side not timed"
+          }
           continue
         }
         if {$direction eq "input" && $side eq "max"} {
@@ -651,6 +967,12 @@ if {$check eq "timing"} {
           set margin [expr {$share - $budget}]
         }
         lappend port_rows [format "%-10s %-24s %-6s %-3s %9.1f %7s %+9.1f" $bank $name $direction $side $share $budget $margin]
+        if {$name eq $flag_port} {
+          lappend flag_parts [format "%s share %.1f ps, budget %s ps, margin %+.1f ps" $side $share $budget $margin]
+          if {$margin < 0} {
+            lappend flag_faults "$side over its budget"
+          }
+        }
         set key $direction,$side
         if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
           dict set worst $key [list $margin $share $budget $name]
@@ -684,6 +1006,13 @@ if {$check eq "timing"} {
     if {$untimed ne ""} {
       puts "  not timed in this mode: [llength $untimed] port sides, such as [lrange $untimed 0 3]"
     }
+
+    # Hold the copy's BIST mode pin to its input budget on both sides, because the flag switches while clk runs
+    if {[llength $flag_parts] + [llength [lsearch -all $flag_faults "* not timed"]] != 2} {
+      lappend flag_faults "$flag_port has no budget on both sides"
+    }
+    verdict $flag_port/$bank [expr {$flag_faults eq ""}] \
+      "[join $flag_parts {; }][expr {$flag_faults eq "" ? "" : "; [join $flag_faults {, }]"}]"
   }
 }
 
@@ -708,59 +1037,103 @@ proc gate_enable_of {pin} {
   return ""
 }
 
+# Worst setup slack at each endpoint of a search from one class of startpoints, as a dict of {slack start} by pin
+proc class_slack {starts ends} {
+  set found [dict create]
+  foreach path [find_timing_paths -from $starts -to $ends -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {[finite $slack] && (![dict exists $found $name] || $slack < [lindex [dict get $found $name] 0])} {
+      dict set found $name [list $slack [get_full_name [get_property $path startpoint]]]
+    }
+  }
+  return $found
+}
+
 # Check setup slack into and out of every macro pin, and at the enable of each macro's clock gate
+# Paths into a pin are split by startpoint, and each class is found by a search from its own startpoints, so that a
+# worse BIST path can't hide a functional one. Functional paths keep the margin, and the BIST legs and flag paths
+# keep no negative slack. Both classes together must give the pin's own worst slack, so that no startpoint is
+# missed. Every path out of a macro starts at the macro and is functional.
 if {$check eq "macros"} {
   set margin $::env(FLAT_MACRO_MARGIN)
-  set macros {}
-  foreach cell $::env(FLAT_MACRO_CELLS) {
-    lappend macros {*}[get_cells -quiet -hierarchical -filter "ref_name == $cell"]
-  }
+  set bist_margin $::env(FLAT_MACRO_BIST_MARGIN)
   verdict macros/count [expr {[llength $macros] == $::env(FLAT_MACRO_COUNT)}] "[llength $macros] macros, the specification's $::env(FLAT_MACRO_COUNT)"
-  set report [open $report_path a]
-  foreach macro [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macros] {
-    set name [get_full_name $macro]
-    set worst [dict create input {} output {} gate {}]
-    set low {}
-    set untimed 0
-    foreach pin [get_pins -of_objects $macro] {
-      if {[get_property $pin is_clock]} {
-        continue
-      }
-      set direction [get_property $pin direction]
-      set slack [time_of $pin slack_max]
-      if {$slack eq ""} {
-        incr untimed
-        continue
-      }
-      set pin_name [get_property $pin name]
-      puts $report "$name/$pin_name $direction [format %.1f $slack]"
-      if {[dict get $worst $direction] eq "" || $slack < [lindex [dict get $worst $direction] 0]} {
-        dict set worst $direction [list $slack $pin_name]
-      }
-      if {$slack < $margin} {
-        lappend low "$pin_name [ps $slack] ps"
+  set gates [dict create]
+  foreach macro $macros {
+    foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
+      set enable [gate_enable_of $pin]
+      if {$enable ne ""} {
+        dict lappend gates [get_full_name $macro] $enable
       }
     }
-    # The clock gate in front of each macro clock pin keeps the same margin at its enable
-    foreach pin [get_pins -of_objects $macro] {
-      if {![get_property $pin is_clock]} {
-        continue
-      }
-      set enable [gate_enable_of $pin]
-      if {$enable eq ""} {
-        continue
-      }
-      set slack [time_of $enable slack_max]
+  }
+  set targets [concat $macro_inputs {*}[dict values $gates]]
+  progress "timing [llength $targets] macro inputs and gate enables from [llength $functional_starts] functional and [llength $bist_cells] BIST startpoints"
+  set classes [dict create functional [class_slack $functional_starts $targets] bist [class_slack $bist_cells $targets]]
+  set report [open $report_path a]
+  puts $report "\nMacro pin setup slack in ps: pin, kind, worst of every path, functional worst, BIST and flag worst"
+  foreach macro $macros {
+    set name [get_full_name $macro]
+    set worst [dict create input {} output {} gate {} bist {}]
+    set low {}
+    set bist_low {}
+    set untimed 0
+    set pins {}
+    foreach pin [get_pins -of_objects $macro -filter "is_clock == 0"] {
+      lappend pins [list $pin [get_property $pin direction]]
+    }
+    foreach enable [expr {[dict exists $gates $name] ? [dict get $gates $name] : {}}] {
+      lappend pins [list $enable gate]
+    }
+    foreach item $pins {
+      lassign $item pin kind
+      set pin_name [get_full_name $pin]
+      set short [expr {$kind eq "gate" ? $pin_name : [get_property $pin name]}]
+      set slack [time_of $pin slack_max]
       if {$slack eq ""} {
-        lappend low "[get_full_name $enable] not timed"
+        if {$kind eq "gate"} {
+          lappend low "$pin_name not timed"
+        } else {
+          incr untimed
+        }
         continue
       }
-      puts $report "[get_full_name $enable] gate [format %.1f $slack]"
-      if {[dict get $worst gate] eq "" || $slack < [lindex [dict get $worst gate] 0]} {
-        dict set worst gate [list $slack [get_full_name $enable]]
+      if {$kind eq "output"} {
+        set functional [list $slack $name]
+        set bist ""
+      } else {
+        set functional [expr {[dict exists $classes functional $pin_name] ? [dict get $classes functional $pin_name] : ""}]
+        set bist [expr {[dict exists $classes bist $pin_name] ? [dict get $classes bist $pin_name] : ""}]
+        set covered 1e30
+        foreach class [list $functional $bist] {
+          if {$class ne ""} {
+            set covered [expr {min($covered, [lindex $class 0])}]
+          }
+        }
+        if {abs($covered - $slack) > 0.01} {
+          lappend low "$short split gives [ps $covered] ps of [ps $slack] ps"
+        }
       }
-      if {$slack < $margin} {
-        lappend low "[get_full_name $enable] [ps $slack] ps"
+      puts $report [format "%s %s %.1f %s %s" $pin_name $kind $slack \
+        [expr {$functional eq "" ? "-" : [format %.1f [lindex $functional 0]]}] [expr {$bist eq "" ? "-" : [format %.1f [lindex $bist 0]]}]]
+      if {$functional ne ""} {
+        set value [lindex $functional 0]
+        if {[dict get $worst $kind] eq "" || $value < [lindex [dict get $worst $kind] 0]} {
+          dict set worst $kind [list $value $short]
+        }
+        if {$value < $margin} {
+          lappend low "$short [ps $value] ps"
+        }
+      }
+      if {$bist ne ""} {
+        lassign $bist value start
+        if {[dict get $worst bist] eq "" || $value < [lindex [dict get $worst bist] 0]} {
+          dict set worst bist [list $value $short $start]
+        }
+        if {$value < $bist_margin} {
+          lappend bist_low "$short [ps $value] ps from $start"
+        }
       }
     }
     set line {}
@@ -769,19 +1142,25 @@ if {$check eq "macros"} {
     }
     foreach {direction way} {input into output "out of"} {
       if {[dict get $worst $direction] eq ""} {
-        lappend low "no timed $direction pin"
+        lappend low "no functional path $way a pin"
         lappend line "$way: no timed pin"
       } else {
         lassign [dict get $worst $direction] slack pin_name
         lappend line "$way [ps $slack] ps at $pin_name"
       }
     }
-    verdict macro_slack/$name [expr {$low eq ""}] "[join $line {, }], limit +$margin ps, $untimed pins not timed[expr {$low eq "" ? "" : "; below: [lrange $low 0 4]"}]"
+    verdict macro_slack/$name/functional [expr {$low eq ""}] "[join $line {, }], limit +$margin ps, $untimed pins not timed[expr {$low eq "" ? "" : "; below: [lrange $low 0 4]"}]"
+    if {[dict get $worst bist] eq ""} {
+      verdict macro_slack/$name/bist 0 "no BIST leg or flag path reaches the macro"
+    } else {
+      lassign [dict get $worst bist] slack pin_name start
+      verdict macro_slack/$name/bist [expr {$bist_low eq ""}] "[ps $slack] ps at $pin_name from $start, limit [ps $bist_margin] ps[expr {$bist_low eq "" ? "" : "; below: [lrange $bist_low 0 4]"}]"
+    }
   }
   close $report
 }
 
-puts "flat-timing $mode $corner: $passed passed, $failed failed, report in $report_path"
+puts "flat-timing $mode $corner: $passed passed, $failed failed, [expr {[clock seconds] - $started}] s, report in $report_path"
 if {$failed > 0} {
   exit 1
 }

@@ -18,6 +18,20 @@ SIGNOFF_OUT := $(or $(BUILD),build)/signoff
 	slvt-share slvt-share-selftest macro-slack macro-slack-selftest \
 	floorplan-targets floorplan-targets-selftest chain-length chain-length-selftest
 
+# Flat timing, macro slack and the bank's side of the port windows run in the timer that sign-off runs, as the
+# hand-off does, because the layout tool's timer picks another reference register and reads a reference pin otherwise.
+# A session of one level runs in OpenROAD, whose database tells the clock arrival helper the macros from the registers.
+# A flat session runs in OpenROAD's timer alone (sta) and takes its reference registers from the slice alone. OpenROAD
+# reads a bank's parasitics under its instance only in its hierarchical flow, which drops the wire of every net that
+# crosses a bank's pins: the 19.7 ps from the trunk to bank NW's clock pin read as none.
+# Timing sessions read the same figures at any thread count, so both grades' own checks can run side by side.
+TIMING_THREADS ?= 4
+TIMING_STA = openroad -no_splash -threads $(TIMING_THREADS) -exit
+FLAT_STA = sta -no_splash -threads $(TIMING_THREADS) -exit
+
+# Messages of either that say a name matches nothing
+TIMING_UNMATCHED := STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|Warning (349|351|354|361|363|366|471|472):
+
 # Flat timing of both levels' final netlists
 FLAT_DIR := $(TARGETS_DIR)/flat
 FLAT_MODES := func bist shift
@@ -34,6 +48,16 @@ FLAT_CLOCK_BALANCE_PS ?= 10
 FLAT_CLOCK_INSERTION_PS ?= 390
 # Bank ports of the scan chains, which pass from bank to bank through the top's bypass muxes
 FLAT_SCAN_PORTS := scan_in* scan_out*
+# Largest gap between flat timing and the slice alone at a slice port whose worst path stays inside the top, in ps
+FLAT_AGREEMENT_PS ?= 1
+
+# BIST controller registers at both levels, the two flags that switch the macros to BIST, the bank's port of the
+# top's flag and the bank's array clear registers, which the end-of-run pulse starts
+FLAT_BIST_CELLS := u_bist.*
+FLAT_TOP_FLAG := u_bist.bist_mode$$*
+FLAT_BANK_FLAG := u_bist.active$$*
+FLAT_BANK_FLAG_PORT := bist_mode
+FLAT_CLEAR_CELLS := clearing$$* clear_set* array_ready_q$$*
 
 # Parasitics of a level at a corner, from the grade's sign-off run, so that flat timing reads what sign-off judged.
 # The flow's own extraction reads the top's clock about 7 ps earlier, so a run without sign-off's files stops.
@@ -52,37 +76,59 @@ flat_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA
 FLAT_MACRO_CELLS := $(basename $(notdir $(MACRO_LIBS)))
 FLAT_MACRO_COUNT := 22
 MACRO_MARGIN_PS ?= 60
+# Least setup slack of the BIST legs and flag paths into the macros, in ps
+MACRO_BIST_MARGIN_PS ?= 0
 
 # Constraint file of a mode in this grade. Scan shift runs at 10 ns in both grades.
 mode_sdc = $(if $(filter shift,$(1)),$(1).sdc,$(1)$(GRADE_SUFFIX).sdc)
 
-# One flat session: $(1) mode, $(2) corner, $(3) timing or macros, $(4) output stem, $(5) more settings
+# Sign-off's reading of the slice alone, with the bank's views: $(1) mode, $(2) corner, $(3) output stem, $(4) more
+# settings. It names each clock's reference register and each port's worst paths in $(3).ports.
+slice_session = set -o pipefail; \
+  DESIGN=snoop_slice SLICE_MODE=$(1) SLICE_CORNER=$(2) SLICE_NETLIST=$(FLAT_TOP_NETLIST) \
+  SLICE_SPEF=$(call flat_top_spef,$(2)) SLICE_SDC=$(FLAT_TOP_SDC_DIR)/$(call mode_sdc,$(1)) SLICE_OUT=$(3).ports $(4) \
+  $(TIMING_STA) scripts/slice_ports.tcl 2>&1 | tee $(3).log | grep --line-buffered -E '^(slice-ports|Error|\[ERROR)' \
+  && test -s $(3).ports \
+  && { ! grep -E '$(TIMING_UNMATCHED)' $(3).log || { echo "FAIL constraints/messages: the slice alone found names that match nothing"; false; }; }
+
+# One flat session: $(1) mode, $(2) corner, $(3) timing or macros, $(4) output stem, $(5) the slice alone's ports,
+# $(6) more settings
 flat_session = set -o pipefail; \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_BANKS="$(FLAT_BANKS)" FLAT_LIBERTY="$(call flat_liberty,$(2))" \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
   FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_BANK_SPEF=$(call flat_bank_spef,$(2)) \
   FLAT_TOP_SDC=$(FLAT_TOP_SDC_DIR)/$(call mode_sdc,$(1)) FLAT_BANK_SDC=$(FLAT_BANK_SDC_DIR)/$(call mode_sdc,$(1)) \
+  FLAT_SLICE_PORTS=$(5) FLAT_AGREEMENT_PS=$(FLAT_AGREEMENT_PS) \
   FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) FLAT_CLOCK_BALANCE_PS=$(FLAT_CLOCK_BALANCE_PS) \
-  FLAT_CLOCK_INSERTION_PS=$(FLAT_CLOCK_INSERTION_PS) FLAT_MACRO_MARGIN=$(MACRO_MARGIN_PS) FLAT_MACRO_CELLS="$(FLAT_MACRO_CELLS)" \
-  FLAT_MACRO_COUNT=$(FLAT_MACRO_COUNT) FLAT_SCAN_PORTS="$(FLAT_SCAN_PORTS)" FLAT_REPORT=$(4).rpt $(5) \
-  $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(4).log | grep --line-buffered -E '^(PASS|FAIL|flat-timing|  |Error|\[ERROR)' \
-  && { ! grep -E '$(PNR_UNMATCHED)' $(4).log || { echo "FAIL constraints/messages: the timer found names that match nothing"; false; }; }
+  FLAT_CLOCK_INSERTION_PS=$(FLAT_CLOCK_INSERTION_PS) FLAT_MACRO_MARGIN=$(MACRO_MARGIN_PS) \
+  FLAT_MACRO_BIST_MARGIN=$(MACRO_BIST_MARGIN_PS) FLAT_MACRO_CELLS="$(FLAT_MACRO_CELLS)" \
+  FLAT_MACRO_COUNT=$(FLAT_MACRO_COUNT) FLAT_SCAN_PORTS="$(FLAT_SCAN_PORTS)" FLAT_BIST_CELLS='$(FLAT_BIST_CELLS)' \
+  FLAT_TOP_FLAG='$(FLAT_TOP_FLAG)' FLAT_BANK_FLAG='$(FLAT_BANK_FLAG)' FLAT_BANK_FLAG_PORT=$(FLAT_BANK_FLAG_PORT) \
+  FLAT_CLEAR_CELLS='$(FLAT_CLEAR_CELLS)' FLAT_REPORT=$(4).rpt $(6) \
+  $(FLAT_STA) scripts/flat_timing.tcl 2>&1 | tee $(4).log | grep --line-buffered -E '^(PASS|FAIL|flat-timing|  |Error|\[ERROR)' \
+  && { ! grep -E '$(TIMING_UNMATCHED)' $(4).log || { echo "FAIL constraints/messages: the timer found names that match nothing"; false; }; }
 
-FLAT_INPUTS := scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) \
+FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/slice_ports.tcl scripts/port_paths.tcl flow/handoff_read.tcl
+FLAT_INPUTS := $(FLAT_SCRIPTS) $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) \
   $(foreach corner,$(FLAT_CORNERS),$(call flat_top_spef,$(corner)) $(call flat_bank_spef,$(corner))) \
   $(wildcard $(FLAT_TOP_SDC_DIR)/*.sdc $(FLAT_BANK_SDC_DIR)/*.sdc)
 
+# Take the slice alone first in each mode and corner, so that the flat session counts the slice's port delays from
+# sign-off's reference registers and compares its port slack with sign-off's
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  echo "flat-timing: $(mode) at $(corner), log in $(FLAT_DIR)/$(mode)_$(corner).log"; \
-	  ( $(call flat_session,$(mode),$(corner),timing,$(FLAT_DIR)/$(mode)_$(corner)) ) || failed=$$((failed + 1));)) \
+	  echo "flat-timing: $(mode) at $(corner), logs in $(FLAT_DIR)/slice_$(mode)_$(corner).log and $(FLAT_DIR)/$(mode)_$(corner).log"; \
+	  ( $(call slice_session,$(mode),$(corner),$(FLAT_DIR)/slice_$(mode)_$(corner)) ) \
+	  && ( $(call flat_session,$(mode),$(corner),timing,$(FLAT_DIR)/$(mode)_$(corner),$(FLAT_DIR)/slice_$(mode)_$(corner).ports) ) \
+	  || failed=$$((failed + 1));)) \
 	echo "flat-timing: $$(( $(words $(FLAT_MODES)) * $(words $(FLAT_CORNERS)) - failed )) sessions passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Doctored copies of both levels' constraints, each with a case analysis on a missing pin and the bank's with its
-# input and output budgets cut, and a raised slack limit must fail on each of these
+# input and output budgets cut, a raised slack limit, and the slice alone's reading with the reference register of
+# clk moved and the slack of every apb_pclk port shifted must fail on each of these
 FLAT_SELFTEST_DIR := $(TARGETS_SELFTEST_DIR)/flat
 FLAT_SELFTEST_CASES := tests/cases/flat_timing
 include $(FLAT_SELFTEST_CASES)/case.mk
@@ -93,14 +139,24 @@ flat-timing-selftest: $(FLAT_INPUTS) $(wildcard $(FLAT_SELFTEST_CASES)/*)
 	python3 -B scripts/inline_sdc.py $(FLAT_BANK_SDC_DIR)/$(call mode_sdc,func) > $(FLAT_SELFTEST_DIR)/snoop_bank/func_inlined.sdc
 	sed -f $(FLAT_SELFTEST_CASES)/snoop_slice_func.sed $(FLAT_SELFTEST_DIR)/snoop_slice/func_inlined.sdc > $(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc
 	sed -f $(FLAT_SELFTEST_CASES)/snoop_bank_func.sed $(FLAT_SELFTEST_DIR)/snoop_bank/func_inlined.sdc > $(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc
-	@! cmp -s $(FLAT_SELFTEST_DIR)/snoop_slice/func_inlined.sdc $(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc \
-	  || { echo "flat-timing-selftest: FAIL, the slice's constraints have no case analysis to break"; exit 1; }
-	@! cmp -s $(FLAT_SELFTEST_DIR)/snoop_bank/func_inlined.sdc $(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc \
+	@for level in snoop_slice snoop_bank; do \
+	  for pin in $(FLAT_SELFTEST_MISSING_PINS); do \
+	    if grep -q "$$pin" $(FLAT_SELFTEST_DIR)/$$level/func.sdc; then continue 2; fi; \
+	  done; \
+	  echo "flat-timing-selftest: FAIL, no case analysis on a missing pin was planted in the $$level constraints"; exit 1; \
+	done
+	@grep -q '^set input_budget $(FLAT_SELFTEST_INPUT_BUDGET)$$' $(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc \
 	  || { echo "flat-timing-selftest: FAIL, the bank's constraints have no budgets to cut"; exit 1; }
-	@echo "flat-timing-selftest: func at SS with the doctored constraints, log in $(FLAT_SELFTEST_DIR)/func_SS.log"
-	@if ( $(call flat_session,func,SS,timing,$(FLAT_SELFTEST_DIR)/func_SS,FLAT_TOP_SDC=$(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc \
-	  FLAT_BANK_SDC=$(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc FLAT_SLACK_LIMIT=$(FLAT_SELFTEST_SLACK_LIMIT) \
-	  FLAT_CLOCK_INSERTION_PS=$(FLAT_SELFTEST_INSERTION_PS)) ) \
+	@echo "flat-timing-selftest: the slice alone in func at SS, log in $(FLAT_SELFTEST_DIR)/slice_func_SS.log"
+	@( $(call slice_session,func,SS,$(FLAT_SELFTEST_DIR)/slice_func_SS) ) > /dev/null \
+	  || { echo "flat-timing-selftest: FAIL, the slice alone did not run"; exit 1; }
+	python3 -B $(FLAT_SELFTEST_CASES)/plant_slice_ports.py $(FLAT_SELFTEST_DIR)/slice_func_SS.ports \
+	  $(FLAT_SELFTEST_DIR)/slice_func_SS_planted.ports --move clk '$(FLAT_SELFTEST_REFERENCE)' \
+	  --shift apb_pclk $(FLAT_SELFTEST_SHIFT_PS)
+	@echo "flat-timing-selftest: func at SS with the doctored constraints and reading, log in $(FLAT_SELFTEST_DIR)/func_SS.log"
+	@if ( $(call flat_session,func,SS,timing,$(FLAT_SELFTEST_DIR)/func_SS,$(FLAT_SELFTEST_DIR)/slice_func_SS_planted.ports,\
+	  FLAT_TOP_SDC=$(FLAT_SELFTEST_DIR)/snoop_slice/func.sdc FLAT_BANK_SDC=$(FLAT_SELFTEST_DIR)/snoop_bank/func.sdc \
+	  FLAT_SLACK_LIMIT=$(FLAT_SELFTEST_SLACK_LIMIT) FLAT_CLOCK_INSERTION_PS=$(FLAT_SELFTEST_INSERTION_PS)) ) \
 	  > $(FLAT_SELFTEST_DIR)/func_SS.out; then \
 	  echo "flat-timing-selftest: FAIL, flat timing passed the doctored constraints"; exit 1; fi
 	@for fault in $(FLAT_SELFTEST_FAULTS); do \
@@ -114,27 +170,35 @@ flat-timing-selftest: $(FLAT_INPUTS) $(wildcard $(FLAT_SELFTEST_CASES)/*)
 	done
 	@echo "flat-timing-selftest: PASS, flat timing failed on $(words $(FLAT_SELFTEST_FAULTS)) planted faults"
 
-# Setup slack of at least 60 ps into and out of every macro pin, functional mode at SS, flat for the banks' macros
+# Setup slack into and out of every macro pin, functional mode at SS, flat for the banks' macros: at least 60 ps on
+# the functional paths and no negative slack on the BIST legs and flag paths
 MACRO_DIR := $(TARGETS_DIR)/macros
 
 macro-slack: $(FLAT_INPUTS)
 	@mkdir -p $(MACRO_DIR)
-	@echo "macro-slack: func at SS, log in $(MACRO_DIR)/func_SS.log"
-	@$(call flat_session,func,SS,macros,$(MACRO_DIR)/func_SS)
+	@echo "macro-slack: func at SS, logs in $(MACRO_DIR)/slice_func_SS.log and $(MACRO_DIR)/func_SS.log"
+	@( $(call slice_session,func,SS,$(MACRO_DIR)/slice_func_SS) ) \
+	  && ( $(call flat_session,func,SS,macros,$(MACRO_DIR)/func_SS,$(MACRO_DIR)/slice_func_SS.ports) )
 
-# A limit raised above the clock period must fail at every macro
+# Limits raised above the clock period must fail at every macro, in both classes
 include tests/cases/macro_slack/case.mk
 
 macro-slack-selftest: $(FLAT_INPUTS) tests/cases/macro_slack/case.mk
 	@mkdir -p $(TARGETS_SELFTEST_DIR)/macros
-	@echo "macro-slack-selftest: func at SS with a limit of $(MACRO_SELFTEST_MARGIN_PS) ps, log in $(TARGETS_SELFTEST_DIR)/macros/func_SS.log"
-	@if ( $(call flat_session,func,SS,macros,$(TARGETS_SELFTEST_DIR)/macros/func_SS,FLAT_MACRO_MARGIN=$(MACRO_SELFTEST_MARGIN_PS)) ) \
+	@echo "macro-slack-selftest: func at SS with limits of $(MACRO_SELFTEST_MARGIN_PS) ps and $(MACRO_SELFTEST_BIST_MARGIN_PS) ps, log in $(TARGETS_SELFTEST_DIR)/macros/func_SS.log"
+	@( $(call slice_session,func,SS,$(TARGETS_SELFTEST_DIR)/macros/slice_func_SS) ) > /dev/null \
+	  || { echo "macro-slack-selftest: FAIL, the slice alone did not run"; exit 1; }
+	@if ( $(call flat_session,func,SS,macros,$(TARGETS_SELFTEST_DIR)/macros/func_SS,$(TARGETS_SELFTEST_DIR)/macros/slice_func_SS.ports,\
+	  FLAT_MACRO_MARGIN=$(MACRO_SELFTEST_MARGIN_PS) FLAT_MACRO_BIST_MARGIN=$(MACRO_SELFTEST_BIST_MARGIN_PS)) ) \
 	  > /dev/null; then \
-	  echo "macro-slack-selftest: FAIL, the check passed a limit of $(MACRO_SELFTEST_MARGIN_PS) ps"; exit 1; fi
-	@count=$$(grep -c '^FAIL macro_slack/' $(TARGETS_SELFTEST_DIR)/macros/func_SS.log); \
-	test "$$count" -eq $(FLAT_MACRO_COUNT) \
-	  || { echo "macro-slack-selftest: FAIL, $$count of $(FLAT_MACRO_COUNT) macros reported"; exit 1; }; \
-	echo "macro-slack-selftest: PASS, all $$count macros reported below a limit of $(MACRO_SELFTEST_MARGIN_PS) ps"
+	  echo "macro-slack-selftest: FAIL, the check passed limits of $(MACRO_SELFTEST_MARGIN_PS) and $(MACRO_SELFTEST_BIST_MARGIN_PS) ps"; exit 1; fi
+	@for class in functional bist; do \
+	  count=$$(grep -c "^FAIL macro_slack/.*/$$class:" $(TARGETS_SELFTEST_DIR)/macros/func_SS.log); \
+	  test "$$count" -eq $(FLAT_MACRO_COUNT) \
+	    || { echo "macro-slack-selftest: FAIL, $$count of $(FLAT_MACRO_COUNT) macros reported in the $$class class"; exit 1; }; \
+	  echo "macro-slack-selftest: all $$count macros reported below the limit in the $$class class"; \
+	done
+	@echo "macro-slack-selftest: PASS, every macro failed in both classes"
 
 # SLVT share of each level's final netlist
 SLVT_LEVELS := snoop_bank snoop_slice
@@ -275,20 +339,75 @@ check-targets-selftest:
 
 # Bank port windows of the routed layout: the top's share of each kind of bank port from flat timing at SS in the
 # functional modes, the bank's from the routed bank alone, and the budget in the middle of each window
+# The bank's side is timed on the plain-number constraints that the hand-off writes from the mode's sign-off
+# constraints. They read sign-off's slack at the inputs and rst_n, where sign-off gives no credit, and the slack
+# without the credit at the outputs. Sign-off's own reading of the bank and the plain file timed alone, each in a
+# session of the hand-off's check, must give the same ends within 1 ps.
 PORT_WINDOWS_DIR := $(TARGETS_DIR)/port_windows
 PORT_WINDOWS_MODES := func bist
+PORT_WINDOWS_AGREEMENT_PS ?= 1
+PORT_WINDOWS_SELFTEST_DIR := $(TARGETS_SELFTEST_DIR)/port_windows
+BANK_BUDGETS := $(FLAT_BANK_SDC_DIR)/budgets$(GRADE_SUFFIX).sdc
 
-.PHONY: port-windows
+# Bank sessions of one mode: $(1) mode, $(2) output stem
+bank_handoff_settings = DESIGN=snoop_bank HANDOFF_MODE=$(1) HANDOFF_CORNER=ss \
+  HANDOFF_SDC=$(FLAT_BANK_SDC_DIR)/$(1)$(GRADE_SUFFIX).sdc HANDOFF_NETLIST=$(FLAT_BANK_NETLIST) \
+  HANDOFF_SPEF=$(call flat_bank_spef,SS)
+bank_share_sessions = \
+  $(bank_handoff_settings) HANDOFF_GRADE="$(handoff_grade_$(GRADE))" HANDOFF_OUT=$(2).sdc HANDOFF_PLAIN_OUT=$(2)_plain.sdc \
+    $(TIMING_STA) flow/handoff_sdc.tcl > $(2)_sdc.log 2>&1 \
+  && DESIGN=snoop_bank SHARE_MODE=$(1) SHARE_SDC=$(2)_plain.sdc SHARE_NETLIST=$(FLAT_BANK_NETLIST) \
+    SHARE_SPEF=$(call flat_bank_spef,SS) SHARE_REPORT=$(2)_share.txt $(TIMING_STA) scripts/bank_port_share.tcl > $(2)_share.log 2>&1 \
+  && $(bank_handoff_settings) HANDOFF_CHECK_SDC= HANDOFF_SLACKS=$(2)_signoff.slacks \
+    $(TIMING_STA) flow/handoff_check.tcl > $(2)_signoff.log 2>&1 \
+  && $(bank_handoff_settings) HANDOFF_CHECK_SDC=$(2)_plain.sdc HANDOFF_SLACKS=$(2)_plain.slacks \
+    $(TIMING_STA) flow/handoff_check.tcl > $(2)_plain.log 2>&1
 
-port-windows:
+# Window table: $(1) folder of the share and slack files
+port_windows = python3 -B scripts/port_windows.py --period $(GRADE_PERIOD_PS) --budgets $(BANK_BUDGETS) \
+  --agreement $(PORT_WINDOWS_AGREEMENT_PS) --flat $(foreach mode,$(PORT_WINDOWS_MODES),$(FLAT_DIR)/$(mode)_SS.log) \
+  --bank $(foreach mode,$(PORT_WINDOWS_MODES),$(1)/bank_$(mode)_share.txt) \
+  --signoff $(foreach mode,$(PORT_WINDOWS_MODES),$(1)/bank_$(mode)_signoff.slacks) \
+  --plain $(foreach mode,$(PORT_WINDOWS_MODES),$(1)/bank_$(mode)_plain.slacks)
+
+PORT_WINDOWS_SCRIPTS := scripts/bank_port_share.tcl scripts/port_windows.py flow/handoff_sdc.tcl flow/handoff_check.tcl \
+  flow/handoff_read.tcl
+
+.PHONY: port-windows port-windows-selftest
+
+port-windows: $(PORT_WINDOWS_SCRIPTS) $(FLAT_BANK_NETLIST) $(call flat_bank_spef,SS) $(BANK_BUDGETS)
 	@mkdir -p $(PORT_WINDOWS_DIR)
 	@for mode in $(PORT_WINDOWS_MODES); do \
 	  test -f $(FLAT_DIR)/$${mode}_SS.log || { echo "port-windows: no flat timing log for $$mode at SS; run make flat-timing"; exit 1; }; \
-	  echo "port-windows: bank shares in $$mode, log in $(PORT_WINDOWS_DIR)/bank_$$mode.log"; \
-	  DESIGN=snoop_bank SHARE_MODE=$$mode SHARE_SDC=$(FLAT_BANK_SDC_DIR)/$${mode}$(GRADE_SUFFIX).sdc \
-	    SHARE_SPEF=$(call flat_bank_spef,SS) SHARE_REPORT=$(PORT_WINDOWS_DIR)/bank_$$mode.txt \
-	    $(PNR_RUN) scripts/bank_port_share.tcl > $(PORT_WINDOWS_DIR)/bank_$$mode.log 2>&1 \
-	    || { tail -5 $(PORT_WINDOWS_DIR)/bank_$$mode.log; exit 1; }; \
 	done
-	python3 -B scripts/port_windows.py --period $(GRADE_PERIOD_PS) --flat $(foreach mode,$(PORT_WINDOWS_MODES),$(FLAT_DIR)/$(mode)_SS.log) \
-	  --bank $(foreach mode,$(PORT_WINDOWS_MODES),$(PORT_WINDOWS_DIR)/bank_$(mode).txt) | tee $(PORT_WINDOWS_DIR)/windows.txt
+	@$(foreach mode,$(PORT_WINDOWS_MODES),\
+	  echo "port-windows: bank side in $(mode), logs in $(PORT_WINDOWS_DIR)/bank_$(mode)_*.log"; \
+	  $(call bank_share_sessions,$(mode),$(PORT_WINDOWS_DIR)/bank_$(mode)) \
+	  || { for log in $(PORT_WINDOWS_DIR)/bank_$(mode)_*.log; do tail -3 $$log; done; exit 1; }; \
+	  grep -h '^bank-port-share' $(PORT_WINDOWS_DIR)/bank_$(mode)_share.log;)
+	@set -o pipefail; $(call port_windows,$(PORT_WINDOWS_DIR)) | tee $(PORT_WINDOWS_DIR)/windows.txt
+
+# A share file whose every share is moved by a few ps must fail the agreement with sign-off's reading
+include tests/cases/port_windows/case.mk
+
+port-windows-selftest: scripts/port_windows.py tests/cases/port_windows/case.mk
+	@mkdir -p $(PORT_WINDOWS_SELFTEST_DIR)
+	@for mode in $(PORT_WINDOWS_MODES); do \
+	  for file in bank_$${mode}_share.txt bank_$${mode}_signoff.slacks bank_$${mode}_plain.slacks; do \
+	    test -f $(PORT_WINDOWS_DIR)/$$file || { echo "port-windows-selftest: FAIL, $(PORT_WINDOWS_DIR)/$$file is missing; run make port-windows"; exit 1; }; \
+	    cp $(PORT_WINDOWS_DIR)/$$file $(PORT_WINDOWS_SELFTEST_DIR)/$$file; \
+	  done; \
+	done
+	awk -v shift=$(PORT_WINDOWS_SELFTEST_SHIFT_PS) -f tests/cases/port_windows/shift_shares.awk \
+	  $(PORT_WINDOWS_DIR)/bank_func_share.txt > $(PORT_WINDOWS_SELFTEST_DIR)/bank_func_share.txt
+	@! cmp -s $(PORT_WINDOWS_DIR)/bank_func_share.txt $(PORT_WINDOWS_SELFTEST_DIR)/bank_func_share.txt \
+	  || { echo "port-windows-selftest: FAIL, the share file was not doctored"; exit 1; }
+	@echo "port-windows-selftest: windows with the func shares moved by $(PORT_WINDOWS_SELFTEST_SHIFT_PS) ps"
+	@if $(call port_windows,$(PORT_WINDOWS_SELFTEST_DIR)) > $(PORT_WINDOWS_SELFTEST_DIR)/windows.txt 2>&1; then \
+	  echo "port-windows-selftest: FAIL, the windows passed the doctored share file"; exit 1; fi
+	@for kind in $(PORT_WINDOWS_SELFTEST_KINDS); do \
+	  grep -q "^FAIL agreement/$$kind:" $(PORT_WINDOWS_SELFTEST_DIR)/windows.txt \
+	    || { echo "port-windows-selftest: FAIL, $$kind was not reported"; tail -5 $(PORT_WINDOWS_SELFTEST_DIR)/windows.txt; exit 1; }; \
+	  echo "port-windows-selftest: $$kind reported: $$(grep "^FAIL agreement/$$kind:" $(PORT_WINDOWS_SELFTEST_DIR)/windows.txt | cut -c1-160)"; \
+	done
+	@echo "port-windows-selftest: PASS, the doctored share file failed the agreement"

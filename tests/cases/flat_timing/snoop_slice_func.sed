@@ -1,2 +1,3 @@
 # Slice constraints with a case analysis on a missing pin
-s/u_bist\.bist_mode\$/u_bist.bist_mode_missing$/
+$a\
+set_case_analysis 1 [get_pins {u_bist.bist_mode_missing$*/QN}]

@@ -1,4 +1,5 @@
 # Macro slack self-test
 
-# Limit above the clock period
+# Limits above the clock period, for the functional paths and for the BIST legs and flag paths
 MACRO_SELFTEST_MARGIN_PS := 2000
+MACRO_SELFTEST_BIST_MARGIN_PS := 2000
