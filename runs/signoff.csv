@@ -7,13 +7,13 @@ snoop_bank,cell_area_um2,3027.04
 snoop_bank,core_area_um2,16297.9
 snoop_bank,die_area_um2,16574.1
 snoop_bank,excepted_endpoints,0
-snoop_bank,exceptions,9
+snoop_bank,exceptions,3
 snoop_bank,hold_slack_ns,0.012465
 snoop_bank,period_ns,1
 snoop_bank,power_mw,22.8178
-snoop_bank,setup_slack_ns,0.034283
+snoop_bank,setup_slack_ns,0.037283
 snoop_bank,synth_cells,14188
-snoop_bank,timed_endpoints,23715
+snoop_bank,timed_endpoints,23974
 snoop_bank,wire_length_um,203809
 snoop_bank_850,bench_bist_cycles,20758
 snoop_bank_850,bench_lookup_cycles,5
@@ -23,13 +23,13 @@ snoop_bank_850,cell_area_um2,3027.04
 snoop_bank_850,core_area_um2,16297.9
 snoop_bank_850,die_area_um2,16574.1
 snoop_bank_850,excepted_endpoints,0
-snoop_bank_850,exceptions,9
+snoop_bank_850,exceptions,3
 snoop_bank_850,hold_slack_ns,0.012465
 snoop_bank_850,period_ns,1.176
 snoop_bank_850,power_mw,21.131
-snoop_bank_850,setup_slack_ns,0.122283
+snoop_bank_850,setup_slack_ns,0.125283
 snoop_bank_850,synth_cells,14188
-snoop_bank_850,timed_endpoints,23715
+snoop_bank_850,timed_endpoints,23974
 snoop_bank_850,wire_length_um,203809
 snoop_slice,bench_bist_cycles,20758
 snoop_slice,bench_lookup_cycles,5
@@ -39,14 +39,14 @@ snoop_slice,cell_area_um2,2187.93
 snoop_slice,core_area_um2,97445.7
 snoop_slice,die_area_um2,97445.7
 snoop_slice,excepted_endpoints,638
-snoop_slice,exceptions,17
+snoop_slice,exceptions,12
 snoop_slice,hold_slack_ns,0.016333
 snoop_slice,max_delays_ns,11
 snoop_slice,period_ns,1
 snoop_slice,power_mw,100.45
 snoop_slice,setup_slack_ns,0.024912
 snoop_slice,synth_cells,7437
-snoop_slice,timed_endpoints,20838
+snoop_slice,timed_endpoints,20945
 snoop_slice,wire_length_um,270122
 snoop_slice_850,bench_bist_cycles,20758
 snoop_slice_850,bench_lookup_cycles,5
@@ -56,12 +56,12 @@ snoop_slice_850,cell_area_um2,2187.93
 snoop_slice_850,core_area_um2,97445.7
 snoop_slice_850,die_area_um2,97445.7
 snoop_slice_850,excepted_endpoints,638
-snoop_slice_850,exceptions,17
+snoop_slice_850,exceptions,12
 snoop_slice_850,hold_slack_ns,0.016333
 snoop_slice_850,max_delays_ns,11.176
 snoop_slice_850,period_ns,1.176
 snoop_slice_850,power_mw,93.0885
 snoop_slice_850,setup_slack_ns,0.200913
 snoop_slice_850,synth_cells,7437
-snoop_slice_850,timed_endpoints,20838
+snoop_slice_850,timed_endpoints,20945
 snoop_slice_850,wire_length_um,270122
