@@ -854,3 +854,102 @@ measured offsets, the 850 MHz power estimates (about 21.5 mW a bank and
 94.5 mW for the slice), and the input side of the hand-off, since an input
 delay counted from a reference pin gets no reconvergence credit in sign-off or
 in the timer.
+
+Review of release 3.1 as a hand-off
+-----------------------------------
+
+Release 3.1 as it landed was read as a hand-off, as an integrator deciding
+whether to accept the block would read it: the requirements, the README, the
+integration notes, the specification's floorplan, clocking, budget and release
+sections, the constraints of both levels, the sign-off configurations, the
+layout and hand-off scripts, the release and figures records, this table, the
+tools guide, the routed pictures and the sign-off command's help. The reading
+covered little of the RTL beyond the BIST and clear logic, none of the
+testbench, and ran nothing. It found three serious faults and two minor ones,
+each checked against the files before it was taken in (specification,
+Release 3.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - high
+     - At the end of a BIST run the top's ``u_bist.bist_mode`` falls and
+       reaches banks NE and SE about 250 um away, where
+       ``finished = active & ~bist_mode`` is a one-cycle pulse that starts the
+       array clear. A bank that misses it never raises ``array_ready``, and
+       the slice waits in its clear state for ever. func held the flag at 0
+       and bist at 1 by case values, on the top's flag and on the bank's
+       ``bist_mode`` pin and ``u_bist.active``, so this path and the switch of
+       all 22 macros' input muxes were timed only in shift at 10 ns.
+     - No sign-off mode or flat timing session holds a register that switches
+       while ``clk`` runs. Both mux legs and the flag paths are timed at the
+       main clock in both grades, and every copy's ``bist_mode`` pin is held to
+       its budget. No path is kept out, so none needs a proof.
+     - sign-off of both levels in both grades and flat timing's ``flags``,
+       ``mux_legs`` and ``bist_mode`` items in the release 3.2 run; macro
+       slack split into functional paths and BIST legs
+   * - H2
+     - high
+     - The hand-off Liberty of both levels was written from the layout's
+       constraints. The slice's hold ``test_mode`` and ``scan_bypass`` at 0,
+       so its models had no test arcs, and ``rst_n``, a test input of ``clk``
+       with a hold check in shift, had only its asynchronous arcs.
+     - Timing models per mode (func, shift) from the sign-off constraints of
+       that mode without drivers, each named with its mode. The bank's layout
+       views, which the slice's sign-off reads, must hold every arc of both
+       bank models.
+     - ``make handoff``'s shift arc and bank view checks, with their
+       self-test, and ``model_arcs.txt`` in the release 3.2 run
+   * - H3
+     - high
+     - ``set_net_routing -layers`` and ``-match_length`` (clock trunk layers,
+       1 um length match of the four bank branches) are the layout tool's own
+       command, absent from OpenROAD, and stood in the bank's clock trunk
+       script and the slice's back-end script.
+     - The calls move to the layout hooks in ``tools/`` in a commit of their
+       own, with the same order and arguments. Every command of the layout,
+       hand-off and own-check scripts is compared with OpenROAD's, and three
+       more found only in the layout tool moved the same way.
+     - ``make tool-commands`` and its self-test in CI, the tools guide
+       (Layout hooks), and release 3.0's DEF and GDS rebuilt at both levels
+       in the release 3.2 run
+   * - H4
+     - medium
+     - The port windows' bank side and flat timing's slice-port slack came
+       from the layout tool's timer, with another reference register than
+       sign-off. The input window's top end of 708.0 ps implied +40.0 ps at
+       668 ps where sign-off read +34.3 ps, and the output end of 773.3 ps
+       implied +19.3 ps at 754 ps where sign-off read +13.9 ps without the
+       credit.
+     - Flat timing, macro slack and the windows run in the timer that
+       sign-off runs, flat timing with the slice's reference registers from
+       the slice alone. The windows are derived again and every budget moved
+       by 2.6 to 3.3 ps is set again.
+     - flat timing's ``slice_ports`` items and the windows' ``agreement``
+       items, each with a planted fault in its self-test, in the release 3.2
+       run
+   * - H5
+     - low
+     - The integration notes said that the hand-off gives each budget as a
+       number per corner, gave the scan ports 400 ps in both grades, listed
+       the reset pins in shift as in func and cited release 2.0 for figures
+       that release 3.1 measured. The release record gave the reason of one of
+       six checks that sign-off reports as not applicable. The plan's queue
+       row gave 128-bit entries for 80-bit messages. The statement that the
+       plain files read less than the contract by exactly the reference
+       register's spread seemed to disagree with the port group table (bank
+       outputs 55.9 and 13.9 ps differ by 42.0 ps, not 46.6 ps).
+     - The notes, plan, record and README are corrected. The spread statement
+       holds: 55.9 ps is the bist mode's reading with the credit and 13.9 ps
+       the func mode's without it. In release 3.1 each mode had its own
+       reference register, with spreads of 46.6 ps (func, 60.5 against
+       13.9 ps) and 37.7 ps (bist, 55.9 against 18.2 ps). From release 3.2 both
+       modes have the same constraints and register.
+     - the integration notes, the release 3.2 run record and the README

@@ -1466,3 +1466,135 @@ levels in both grades, with every own check passing, and rebuild release
 3.0's DEF and GDS at both levels. ``make handoff`` builds both grades'
 constraints beside the views, with a manifest that names release 3.1, both
 grades and the commit, and its check must pass with the credit on.
+
+Release 3.2: hand-off corrections
+---------------------------------
+
+Release 3.2 is release 3.0's routed layouts of both levels, signed off in both
+grades with corrected constraints and handed off with corrected views. No RTL
+changes. A layout changes only where sign-off, once it times the BIST mode
+change, finds a violation, and then by a scripted ECO stage on the routed
+database of that level, with the new checksums named. Otherwise both levels
+must rebuild release 3.0's DEF and GDS (Release 3.1 above).
+
+Mode changes are timed
+~~~~~~~~~~~~~~~~~~~~~~
+
+A case value may stand only on a pin that the tester or the chip holds static
+while ``clk`` runs: ``test_mode``, ``scan_enable`` and ``scan_bypass``. The
+BIST flags are registers. The top's ``u_bist.bist_mode`` selects the queue
+macros' inputs and drives every bank's ``bist_mode`` pin, and each bank's
+``u_bist.active`` selects the bank macros' inputs. At the end of a BIST run
+``bist_mode`` falls, and in each bank ``finished = active & ~bist_mode`` is a
+one-cycle pulse that starts the array clear. A bank that misses the pulse
+never raises ``array_ready``, and the slice then waits in its clear state for
+ever. At the start of a run the same flags move all 22 macros' inputs from the
+lookup to BIST.
+
+Up to release 3.1 the func mode held these flags at their functional values
+and the bist mode at their BIST values, at both levels and in flat timing, so
+the start and end of BIST were timed only in shift at 10 ns. The layout's own
+constraints left them free, so repair met them at the layout's budgets, but
+sign-off never did. From release 3.2 no sign-off mode and no flat timing
+session holds a BIST flag or the bank's ``bist_mode`` pin. The func and bist
+modes then have the same constraints, and both time both legs of every macro
+input mux and the flag paths at the main clock, in both grades and at both
+corners. Flat timing holds each copy's ``bist_mode`` pin to the bank's input
+budget, and the port windows take it in with the other inputs. No path is kept
+out of an analysis, so no multicycle or false path and no proof is needed for
+the mode change.
+
+The specification's 60 ps macro margin holds on the functional paths into and
+out of the macros and at the enables of their clock gates. The BIST legs,
+which start at a BIST controller's register or at a bank's ``bist_*`` pins,
+and the flag paths are held to no negative slack. The macro slack check splits
+each macro's paths by their start point, so that a slower BIST path cannot
+hide a functional one.
+
+Timing models per mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off Liberty of each level comes from the sign-off constraints of the
+mode that it models, without port drivers: one model for func, which serves
+both grades because the arcs do not depend on the period, and one for shift,
+at each corner, each named with its mode. Up to release 3.1 the hand-off
+copied the layout's views, and the slice's hold ``test_mode`` and
+``scan_bypass`` at 0, so they had no test arcs, and ``rst_n``, a test input of
+``clk`` with a hold check in shift, had only its asynchronous arcs.
+
+The slice's sign-off reads the bank's layout views in all three modes, and the
+slice was laid out with them, so they stay as they are. Their constraints
+leave ``test_mode``, ``scan_enable`` and ``bist_mode`` free, so they must hold
+every arc of the bank's func and shift models at the same corner, which the
+hand-off checks.
+
+Own timing checks in sign-off's terms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 3.1 flat timing and the bank side of the port windows ran in the
+layout tool's timer, which picks another reference register than sign-off and
+reads a reference pin otherwise. The input window's upper end of 708.0 ps
+implied +40.0 ps at the 668 ps input budget where sign-off read +34.3 ps, and
+the output end of 773.3 ps implied +19.3 ps at 754 ps where sign-off's timer
+read +13.9 ps without the credit, so the middle of a window did not leave both
+levels the same margin.
+
+From release 3.2 flat timing, the macro slack check and the port windows run
+in the timer that sign-off runs. In the flat design the clock arrival helper
+would average over the banks' registers too, which sign-off of the slice,
+with the banks as Liberty models, never sees. Flat timing therefore resolves
+the slice's reference registers in a session of the slice alone, as sign-off
+reads it, and counts the slice's own port budgets from them. Its slack at
+each slice port whose worst path stays inside the top must agree with that
+session within 1 ps.
+
+The bank side of each window is timed on the bank alone with the grade's
+sign-off constraints and extraction. Inputs and ``rst_n`` take sign-off's
+reading. Outputs take the reading without the reconvergence credit, because
+the register at the far end in the top shares none of the bank's clock tree,
+so the chip cannot give that credit. Each bank-side end must equal the budget
+plus that slack within 1 ps. The budgets are the middles of the new windows,
+rounded to the nearest ps:
+
+======================  ===================  ==================  =======  ================  =======  ================
+Ports                   Worst top side       Worst bank side     1.0 GHz  Window at 1.0 ns  850 MHz  Window at 1.176 ns
+======================  ===================  ==================  =======  ================  =======  ================
+inputs but ``rst_n``    NE ``req_data[27]``  ``bist_addr[1]``    665      627.2 to 702.3    753      627.2 to 878.3
+``rst_n``               SE ``rst_n``         reset tree          382      316.0 to 448.9    470      316.0 to 624.9
+outputs                 NE ``binv_valid``    ``scan_out[15]``    751      733.6 to 767.9    839      733.6 to 943.9
+======================  ===================  ==================  =======  ================  =======  ================
+
+Each middle moved by 2.6 to 3.3 ps from release 3.1's budgets, so each budget
+is set again. The lower ends, the top's side from flat timing, moved by at
+most 1.6 ps from release 3.1's. The upper ends moved down by 4.0 to 5.7 ps,
+the extra slack that the layout tool's reading of the reference pin gave. ``bist_mode``, timed for the
+first time, needs 475.3 ps outside the bank at NE and leaves 258.6 ps inside
+it, well within the input window.
+
+The bank's sign-off constraints of each grade (``budgets.sdc``,
+``budgets_850.sdc``), its sign-off configurations, flat timing's budget check
+and the hand-off carry the new budgets. The layout's own set (710, 422 and
+768 ps) is unchanged.
+
+Tools stay in tools/
+~~~~~~~~~~~~~~~~~~~~
+
+The clock trunks' layer and length requests, the corner lookup of the layout
+stages' slack reports and the wire walk of the keep-out check use commands
+that the layout tool has and OpenROAD lacks. They move into the layout hooks
+of ``tools/``, called by neutral names in the same order and with the same
+arguments, so both layouts rebuild byte for byte. ``make tool-commands``
+compares every command of the layout, hand-off and own-check scripts and of
+the constraints with OpenROAD's, and fails on any other. The tools guide
+records the comparison.
+
+Closure and release of 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout must give ``SIGNOFF PASS`` at both
+levels in both grades, with every own check passing and no case value on a
+register that switches while ``clk`` runs. ``make handoff`` builds both
+grades' views with the per-mode models and a manifest that names release 3.2,
+both grades and the commit, and its check must pass. The integration notes
+give each budget once per grade and cite the release 3.2 run for every figure
+that it measured.
