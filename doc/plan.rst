@@ -228,16 +228,21 @@ writes the cleared row into its 256 sets before ``hn_req_ready`` rises.
 ``apb_presetn`` alone resets the APB slave and its handshake, and the ``clk``
 side of the handshake returns to idle.
 
-=====  =============  ===============  =============================================
+=====  =============  ===============  ==================================================
 Mode   ``test_mode``  ``scan_enable``  What is timed
-=====  =============  ===============  =============================================
-func   0              0                functional paths at 1.0 GHz, BIST idle
-bist   0              0                BIST paths through the macro muxes at 1.0 GHz
+=====  =============  ===============  ==================================================
+func   0              0                functional and BIST paths and the BIST flags at
+                                       the main clock
+bist   0              0                the same as func
 shift  1              free             scan shift and scan capture at 100 MHz
-=====  =============  ===============  =============================================
+=====  =============  ===============  ==================================================
 
 In the shift mode ``scan_enable`` has no case value, so both the shift paths
 and the capture paths through the macro bypass mux get setup and hold checks.
+The BIST flags switch while ``clk`` runs and take no case value in any mode,
+so func and bist have the same constraints and time both legs of every macro
+input mux (Release 3.2 below). Up to release 3.1 func held the flags at their
+functional values and bist at their BIST values.
 
 Clock gates are the kit's ICG behind a wrapper (``clock_gate``), with the test
 enable on ``scan_enable``. Synchronizers and memories also stand behind
@@ -681,7 +686,7 @@ Port                                   Clock    func, bist              shift
 =====================================  =======  ======================  ================
 
 The ports on ``clk`` take 40% of the period, so chains 0 to 15 have 400 ps in
-the func and bist modes at 1.0 ns (470 ps at 1.176 ns) and 4,000 ps in shift.
+the func and bist modes at 1.0 ns (470.4 ps at 1.176 ns) and 4,000 ps in shift.
 ``scan_bypass`` is free in the shift mode, so both legs of every bypass mux
 are timed.
 
