@@ -75,8 +75,8 @@ in your grid down to the straps adds to them.
 =====  =================  =================  ========  ===========================================
 Level  Drop at 1.0 GHz    Drop at 850 MHz    Share     Run
 =====  =================  =================  ========  ===========================================
-bank   0.306%             0.259%             1% of 3%  sign-off, release 3.1 run
-top    0.815%             0.755%             2% of 3%  sign-off, release 3.1 run
+bank   0.306%             0.259%             1% of 3%  sign-off, release 3.2 run
+top    0.815%             0.755%             2% of 3%  sign-off, release 3.2 run
 =====  =================  =================  ========  ===========================================
 
 The drops of the two levels add, so a bank's cells see at most 1.121% at
@@ -84,15 +84,15 @@ The drops of the two levels add, so a bank's cells see at most 1.121% at
 (3.0 mW for each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each 128x64
 macro) and on the cells' power under the testbench's workload activity, at
 1.0 GHz 22.8 mW a bank and 100.5 mW for the slice, and at 850 MHz 21.1 mW and
-93.1 mW (sign-off, release 3.1 run).
+93.1 mW (sign-off, release 3.2 run).
 
 Clocks
 ------
 
 ``clk`` runs at 1.0 GHz in the functional and BIST modes of the 1.0 GHz grade
 and at 850 MHz (1.176 ns) in those of the 850 MHz grade, and at 100 MHz in
-scan shift in both. Release 3.1 serves both grades with one layout, signed off
-in each. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both
+scan shift in both. Releases 3.1 and 3.2 serve both grades with one layout,
+signed off in each. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both
 enter on their own pins and need no phase relation to your clocks beyond the
 port budgets below.
 
@@ -109,11 +109,10 @@ and of every copy's, is at most 390 ps. The figures of one level differ between
 analyses (sign-off, the views' clock latency file and flat timing), so you
 should compare figures of one analysis only.
 
-The release 3.0 run gives the figures below, in ps, with the sign-off
-parasitics (runs, Release 3.0 run). Release 3.1 has the same layout and
-parasitics, and flat timing reads the same figures at 4 and 8 threads (runs,
-Release 3.1: figures that repeat). The clock tree does not depend on the
-grade.
+The release 3.2 run gives the figures below, in ps, with the sign-off
+parasitics, from flat timing, the bank's hand-off session and the layout's
+clock latency file (runs, Release 3.2 run). They equal release 3.0's and
+3.1's, on the same layout. The clock tree does not depend on the grade.
 
 =========================================  ===========  ===========
 Figure                                     SS           FF
@@ -134,64 +133,81 @@ Port budgets
 
 Every budget, in ps, counts from the mean clock arrival at the level's
 registers at the SS corner, and every minimum is 0. Your logic outside the
-slice gets the rest of the cycle. The hand-off constraints give each budget as
-a number for each corner (Views).
+slice gets the rest of the cycle. The hand-off constraints count each delay from the clock pin of
+sign-off's reference register, and a plain-number file stands beside each of
+them (How to time the constraints). The test ports take 40% of their clock's
+period, so their budget follows the grade in the func and BIST modes.
 
-======================================  ==========  ==============================  ==============
-Ports                                   Clock       func, bist                      shift
-======================================  ==========  ==============================  ==============
-``hn_*``                                ``clk``     470 in and out                  470 in and out
-``ms_*``                                ``clk``     650 in and out                  650 in and out
-``apb_*``                               apb_pclk    4,000                           4,000
-``scan_in[15:0]``, ``scan_out[15:0]``   ``clk``     400                             4,000
-``scan_in[16]``, ``scan_out[16]``       apb_pclk    4,000                           4,000
-``scan_enable``, ``scan_bypass[3:0]``   ``clk``     case value 0                    4,000
-``test_mode``                           static      case value 0                    case value 1
-``rst_n``, ``apb_presetn``              async       their clock's period, no hold   the same
-======================================  ==========  ==============================  ==============
+======================================  ==========  ================  ================  ============================
+Ports                                   Clock       func, bist at     func, bist at     shift, both grades
+                                                    1.0 GHz           850 MHz
+======================================  ==========  ================  ================  ============================
+``hn_*``                                ``clk``     470 in and out    470 in and out    470 in and out
+``ms_*``                                ``clk``     650 in and out    650 in and out    650 in and out
+``apb_*``                               apb_pclk    4,000             4,000             4,000
+``scan_in[15:0]``, ``scan_out[15:0]``   ``clk``     400               470.4             4,000
+``scan_in[16]``, ``scan_out[16]``       apb_pclk    4,000             4,000             4,000
+``scan_enable``, ``scan_bypass[3:0]``   ``clk``     case value 0      case value 0      4,000
+``test_mode``                           static      case value 0      case value 0      case value 1
+``rst_n``                               ``clk``     1,000, no hold    1,176, no hold    4,000, test input with hold
+``apb_presetn``                         apb_pclk    10,000, no hold   10,000, no hold   4,000, test input with hold
+======================================  ==========  ================  ================  ============================
+
+In the func and BIST modes the reset pins are asynchronous. Each is bounded
+to one period of its clock (``set_max_delay``) and has no hold check. In scan
+shift the reset bypass makes each of them drive its domain directly, so each
+is a test input of its clock with 40% of the 10 ns period and a hold check,
+like the scan inputs.
 
 Inside the slice, one constraint set per grade holds for all four placed
 copies of the bank in the func and BIST modes, and 5,000 ps in scan shift in
-both grades (Snoop filter slice specification, Bank port budgets per grade).
-Each budget sits in the middle of the window that the release layout leaves,
-in ps:
+both grades (Snoop filter slice specification, Release 3.2). Each budget sits
+in the middle of the window that the release layout leaves, both sides read in
+the timer that sign-off runs, in ps:
 
-======================  =======  ================  =======  ================
+======================  =======  ================  =======  ==================
 Bank ports              1.0 GHz  Window at 1.0 ns  850 MHz  Window at 1.176 ns
-======================  =======  ================  =======  ================
-inputs but ``rst_n``    668      627.1 to 708.0    756      627.1 to 884.0
-``rst_n``               385      316.2 to 452.9    473      316.2 to 628.9
-outputs                 754      735.2 to 773.3    842      735.2 to 949.3
-======================  =======  ================  =======  ================
+======================  =======  ================  =======  ==================
+inputs but ``rst_n``    665      627.2 to 702.3    753      627.2 to 878.3
+``rst_n``               382      316.0 to 448.9    470      316.0 to 624.9
+outputs                 751      733.6 to 767.9    839      733.6 to 943.9
+======================  =======  ================  =======  ==================
 
 The lower end of each window is the top's worst side (bank NE's
 ``req_data[27]``, bank SE's ``rst_n`` and bank NE's ``binv_valid``), with each
-copy's clock offset taken at the 10 ps that flat timing allows, and the upper
-end is the period less 35 ps and the bank's worst side (``bist_addr[1]``, the
-reset tree and ``scan_out[9]``). Flat timing across both levels, in the
-release 3.1 run, shows that each grade's set holds in every placed context.
-Its budget check passes for every copy in every mode at both corners, on each
-of the 662 timed port sides in the func and BIST modes and the 666 in scan
-shift. The ports held by a case value are not timed in their mode
-(``test_mode``, ``scan_enable`` and ``bist_mode`` in func and BIST, and
-``test_mode`` in shift). The same run gives the worst boundary slack of each
-copy over the three modes at 1.0 GHz.
+copy's clock offset taken at the 10 ps that flat timing allows. The upper end
+is the budget plus the bank's own slack at its worst port (``bist_addr[1]``,
+the reset tree and ``scan_out[15]``), sign-off's reading for the inputs and
+the reading without the reconvergence credit for the outputs, because your
+register at the far end shares none of the bank's tree. ``bist_mode``, which
+the BIST controller drives while ``clk`` runs, is one of the inputs. Flat
+timing across both levels, in the release 3.2 run, shows that each grade's set
+holds in every placed context. Its budget check passes for every copy in every
+mode at both corners, on each of the 664 timed port sides in the func and BIST
+modes and the 666 in scan shift. ``test_mode`` and ``scan_enable`` are held by
+case values and not timed in func and BIST, and ``test_mode`` in shift. The
+same run gives the worst boundary slack of each copy over the three modes at
+1.0 GHz.
 
 ====  ==========  ==========  ==================================================================
 Bank  Setup (SS)  Hold (FF)   Worst setup path
 ====  ==========  ==========  ==================================================================
-NW    +228.5 ps   +51.8 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-NE    +116.6 ps   +108.0 ps   out of the bank, from ``binv_valid`` to the back-invalidate queue
-SW    +190.6 ps   +45.7 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-SE    +124.5 ps   +101.5 ps   out of the bank, from ``binv_valid`` to the back-invalidate queue
+NW    +235.0 ps   +51.8 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+NE    +118.1 ps   +89.8 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
+SW    +197.2 ps   +45.7 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+SE    +125.9 ps   +87.7 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
 ====  ==========  ==========  ==================================================================
 
 The port nearest its budget is bank NE's ``binv_valid`` in the func and BIST
-modes (727.2 ps of 754 ps at SS at 1.0 GHz) and bank NE's ``scan_out[14]`` in
-scan shift (4,773.0 ps of 5,000 ps at SS). The flat design meets timing in
-every mode at both corners, with a worst setup slack of +27.5 ps at 1.0 GHz
-and +203.5 ps at 850 MHz (func, SS) and a worst hold slack of +10.8 ps (FF) in
-both.
+modes (725.7 ps of 751 ps at SS at 1.0 GHz) and bank NE's ``scan_out[14]`` in
+scan shift (4,706.6 ps of 5,000 ps at SS). The flat design meets timing in
+every mode at both corners, with a worst setup slack of +24.9 ps at 1.0 GHz
+and +200.9 ps at 850 MHz (func and BIST, SS) and a worst hold slack of
++10.8 ps (FF) in both. The start and end of a BIST run are timed at the main
+clock: the flag paths from the top's ``u_bist.bist_mode`` and each copy's
+``u_bist.active`` keep +52.9 ps of setup at 1.0 GHz and +27.4 ps of hold, and
+each copy's ``bist_mode`` pin needs at most 463.2 ps (NE) of its 665 ps
+budget.
 
 Resets
 ------
@@ -278,7 +294,7 @@ Step  Access                          Expected
 
 A run of all 22 macros takes 20,758 ``clk`` cycles (20.8 us at 1.0 GHz),
 within the specification's limit of 40,000 (sign-off's testbench run ``bist``,
-release 2.0 run). While it runs, ``hn_req_ready`` is 0. Between
+release 3.2 run). While it runs, ``hn_req_ready`` is 0. Between
 the march and ``bist_done`` the banks clear their arrays, and ``clk_ready``
 reads 0 for about 260 cycles, so a poll in step 3 that reads ``clk`` registers
 instead of STATUS ends with PSLVERR then.
@@ -294,12 +310,11 @@ marked inverted gives out the complement of what was shifted in.
 
 ``scan_bypass[p]`` makes chains 0 to 15 skip the segments of bank p (0 NW,
 1 NE, 2 SW, 3 SE), so a chain stays whole with any bank left out. The lengths
-below are those of the release 3.0 layout with its spare flops, which release
-3.1 keeps, as the scan shift simulation on the routed netlists of the release
-3.1 run traced them
-with no bank bypassed and with each bank bypassed in turn. They are the same
-as release 2.0's. Every bank copy
-gives the same figure, so one column serves all four bypass settings.
+below are those of the release 3.0 layout with its spare flops, which
+releases 3.1 and 3.2 keep, as the scan shift simulation on the routed netlists
+of the release 3.2 run traced them with no bank bypassed and with each bank
+bypassed in turn. They are the same as release 2.0's. Every bank copy gives
+the same figure, so one column serves all four bypass settings.
 
 ==========================  ==========  ===  =========  ===========  ========  =================  ========
 Chains                      Clock       Top  Each bank  No bypass    Inverted  One bank bypassed  Inverted
@@ -361,7 +376,8 @@ File                                     Contents
 =======================================  ==========================================================================
 ``LEVEL.gds``                            layout, with the kit's cells and, at the slice, the banks merged in
 ``LEVEL.lef``                            abstract: outline, pins, supply straps, blockages on every layer it uses
-``LEVEL_ss.lib``, ``_tt``, ``_ff``       timing model at each corner of the ASAP7 libraries, for both grades
+``LEVEL_func_CORNER.lib``                timing model of func and BIST at ss, tt and ff, for both grades
+``LEVEL_shift_CORNER.lib``               timing model of scan shift at ss, tt and ff
 ``LEVEL.v``                              routed netlist
 ``LEVEL.spef``                           sign-off's extraction, valid at every corner because ASAP7 has one RC set
 ``LEVEL_MODE_CORNER.sdc``                1.0 GHz constraints of func and bist, and shift for both grades
@@ -446,14 +462,87 @@ register than sign-off's, so the ``hn_`` and ``ms_`` inputs read up to 8.6 ps
 more setup slack and 6.1 ps less hold slack than sign-off (run record Release
 3.1 run).
 
+Timing models
+~~~~~~~~~~~~~
+
+Each level comes with two timing models at each corner, one for the
+functional modes and one for scan shift. ``make handoff`` writes each model in
+a timer session of its own with one corner loaded, on the routed netlist with
+the hand-off SPEF and propagated clocks. It reads the sign-off constraints of
+the model's mode without port drivers, so no driving cell's delay is counted
+into an arc. At the slice, every bank copy is read through the bank's layout
+view of the same corner.
+
+==========================  =====  ===============================  ==========================
+Model                       Mode   Constraints                      Use
+==========================  =====  ===============================  ==========================
+``LEVEL_func_CORNER.lib``   func   ``constraints/LEVEL/func.sdc``   func and BIST, both grades
+``LEVEL_shift_CORNER.lib``  shift  ``constraints/LEVEL/shift.sdc``  scan shift and capture
+==========================  =====  ===============================  ==========================
+
+One func model serves both grades, because its arcs and delays do not depend
+on the clock period. The BIST mode has the func mode's constraints, so you time
+BIST with the func model too.
+
+The func model holds ``test_mode`` and ``scan_enable`` at 0, and at the slice
+``scan_bypass`` as well, so it has no arc on these pins and none from
+``scan_bypass`` to ``scan_out``. At the slice, ``rst_n`` and ``apb_presetn``
+have a setup arc to their clock, from the bounded delay of the functional
+modes, and their combinational arcs to the outputs that they force low, but no
+hold arc. The ``scan_in`` ports keep their setup and hold arcs in func and
+``scan_out`` its clock-to-output arcs, because the scan flop's cell model
+checks its scan input whatever ``scan_enable`` holds.
+
+The shift model holds ``test_mode`` at 1, so neither model has an arc on
+``test_mode``. It adds the setup and hold arcs of ``scan_enable``, and at the
+slice those of ``scan_bypass[2:0]`` and the combinational arcs from every
+``scan_bypass`` pin to ``scan_out[15:0]``. At the slice it also has the hold
+arcs of ``rst_n`` (to ``clk``) and ``apb_presetn`` (to ``apb_pclk``), which the
+reset bypass makes test inputs of their clocks. ``make handoff`` checks that
+every shift model has setup and hold arcs on each ``scan_in`` port and on
+``scan_enable``, and at the slice on both reset pins.
+``build/handoff/model_arcs.txt`` lists the arcs that one model has and the
+other lacks at SS. In the release 3.2 run these were the following, and no
+func model had an arc that its shift model lacks.
+
+=====  =====================================  ====================  =============
+Level  Pins                                   Related pin           Timing type
+=====  =====================================  ====================  =============
+bank   ``scan_enable``                        ``clk``               setup, hold
+slice  ``scan_enable``, ``scan_bypass[2:0]``  ``clk``               setup, hold
+slice  ``rst_n``                              ``clk``               hold
+slice  ``scan_enable``                        ``apb_pclk``          setup, hold
+slice  ``apb_presetn``                        ``apb_pclk``          hold
+slice  ``scan_out[15:0]``                     ``scan_bypass[3:0]``  combinational
+=====  =====================================  ====================  =============
+
+``scan_bypass[3]`` has no setup or hold arc, because it only selects the
+chain outputs behind the last bank in the chain order.
+
+The slice's sign-off reads neither bank model. It reads the bank's layout
+views ``build/snoop_bank/snoop_bank_{ss,tt,ff}.lib`` in all three modes, which
+the layout writes one corner a session from its own constraints
+(``constraints/snoop_bank/flow.sdc``), without port drivers and with the
+layout's extraction. Those constraints leave ``test_mode``, ``scan_enable``
+and ``bist_mode`` free, so the views hold the arcs of every mode, and
+``make handoff`` checks that each view contains every arc of the bank's func
+and shift models at the same corner. In the release 3.2 run each view held
+all 444 arcs of the func model and all 446 of the shift model. Beyond them it
+has the setup and hold arcs of ``test_mode`` and the pulse width and period
+checks of ``clk``.
+
 Releases and grades
 -------------------
 
 =============  ==================  ===========================================================
 Release        Grade               Use
 =============  ==================  ===========================================================
-3.1            1.0 GHz, 850 MHz    this checkout: release 3.0's layouts, signed off in each
-                                   grade, with reference-pin hand-off constraints of both
+3.2            1.0 GHz, 850 MHz    this checkout: release 3.0's layouts, signed off in each
+                                   grade with the BIST mode change timed, timing models per
+                                   mode, bank budgets of 665, 382 and 751 ps (753, 470, 839)
+3.1            1.0 GHz, 850 MHz    commit ``30e922d``, with the BIST flags held by case
+                                   values, the layout's views as models and bank budgets of
+                                   668, 385 and 754 ps (756, 473, 842)
 3.0            1.0 GHz             commit ``bf28976``, with plain-number hand-off constraints
                                    and bank budgets of 658, 398 and 740 ps
 revision 2.1   850 MHz             commit ``76dd9cb`` (release 2.0's bank views)
@@ -461,11 +550,12 @@ revision 2.1   850 MHz             commit ``76dd9cb`` (release 2.0's bank views)
 1.0, 1.1       850 MHz             commit ``b5c035c``
 =============  ==================  ===========================================================
 
-Releases 3.0 and 3.1 hold revision 2.1's function (ID 0x5346_0201) in the same
+Releases 3.0 to 3.2 hold revision 2.1's function (ID 0x5346_0201) in the same
 outline, pins, origins and field as release 2.0, with both levels built anew
 at 1.0 ns, so you take their bank and slice views together and do not mix them
-with an earlier release's. Release 3.1's views are release 3.0's, and only its
-constraints and bank budgets differ.
+with an earlier release's. The layouts, GDS and netlists of releases 3.1 and
+3.2 are release 3.0's. Release 3.2 differs from release 3.1 in its constraints,
+bank budgets and timing models, so take its hand-off files as one set.
 
 Revision 2.1
 ------------
@@ -531,8 +621,8 @@ macro is an estimate:
 
 * setup and hold of every path into or out of a macro, including the BIST and
   scan capture paths through the macro bypass, and the 60 ps margin of the
-  functional macro paths (at least +90.7 ps kept at SS in the flat design, in
-  the release 2.0 run)
+  functional macro paths (at least +105.1 ps kept at SS in the flat design at
+  1.0 GHz, in the release 3.2 run)
 * the banks' timing models at SS and FF, whose macro arcs come from the
   typical view
 * the static IR drop and the power above, which rest on the macros' stated
