@@ -356,7 +356,7 @@ captures in it.
 
 To use a spare gate, you disconnect its inputs from ``spare_N_low``, connect
 them and its output to the nets of the change, and route those nets. In
-releases 3.0 and 3.1 every spare cell is unused. Revision 2.1 used eight of release
+releases 3.0 to 3.2 every spare cell is unused. Revision 2.1 used eight of release
 2.0's top spare cells (Revision 2.1 below).
 ``LEVEL_spares.txt`` in the hand-off lists every spare cell with its group,
 kind, cell, place and orientation, taken from the final DEF.
@@ -364,11 +364,12 @@ kind, cell, place and orientation, taken from the final DEF.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 3.1 from the routed databases of
+``make handoff`` builds the views of release 3.2 from the routed databases of
 both levels into ``build/handoff/snoop_bank`` and ``build/handoff/snoop_slice``,
 with the constraints of both grades side by side. Each folder has a manifest
-whose first line names the level, release 3.1 and both grades, and which gives
-each file's SHA-256 and the commit it was built at. The slice's views are what
+whose first line names the level, release 3.2 and both grades, and which gives
+each file's SHA-256, the constraints of each timing model and the commit it
+was built at. The slice's views are what
 you integrate, and the bank's serve a check of the slice in context.
 
 =======================================  ==========================================================================
@@ -403,13 +404,14 @@ and name the reference register of each clock.
 These files carry the signed-off contract. ``make handoff`` times each one
 alone on the routed netlist and the hand-off SPEF with the clock reconvergence
 credit on and off, and compares it with the project's constraints of the same
-mode, corner and grade. In the release 3.1 run they agreed to 0.000 ps at
+mode, corner and grade. In the release 3.2 run they agreed to 0.000 ps at
 every port and in the worst setup and hold slack, with the credit on and off.
 The timer counts a reference pin's arrival on the data's own side (the late
 arrival for setup, the early for hold), so an output path is credited with
 the whole spread between the reference register's early and late arrival:
 46.6 ps in the bank and 63.4 ps for the slice's ``clk`` at SS, and 17.8 ps for
-``apb_pclk``. Inputs get no credit either way. The credit is part of the
+``apb_pclk``. The func and BIST modes have the same constraints and so the
+same reference register. Inputs get no credit either way. The credit is part of the
 contract and not of the chip. In the chip the register at the far end of an
 ``hn_`` or ``ms_`` path hangs on your own clock branch, which shares none of
 the slice's tree, so the derate on that branch belongs to your side of the
@@ -422,7 +424,7 @@ early data), with no clock path. It is the reading without the credit, and
 the reference register's spread and its inputs the same. The table below gives
 the worst slack of each port group over every mode and corner of a grade, in
 ps, with the credit (the reference-pin files) and without it (the plain
-files), from ``build/handoff/port_groups.txt`` of the release 3.1 run
+files), from ``build/handoff/port_groups.txt`` of the release 3.2 run
 (``scripts/port_group_summary.py``). The shift files count in both grades. No
 group is negative without the credit, so the chip keeps positive slack at every
 port even where your branch gives no credit.
@@ -430,12 +432,12 @@ port even where your branch gives no credit.
 =====  =======  ============  =============  ============  ============  ===========
 Level  Grade    Port group    Setup, credit  Setup, plain  Hold, credit  Hold, plain
 =====  =======  ============  =============  ============  ============  ===========
-bank   1.0 GHz  inputs        +34.3          +34.3         +13.9         +13.9
-bank   1.0 GHz  outputs       +55.9          +13.9         +42.5         +14.5
-bank   1.0 GHz  rst_n         +63.9          +63.9         +41.1         +41.1
-bank   850 MHz  inputs        +122.3         +122.3        +13.9         +13.9
-bank   850 MHz  outputs       +143.9         +101.9        +42.5         +14.5
-bank   850 MHz  rst_n         +151.9         +151.9        +41.1         +41.1
+bank   1.0 GHz  inputs        +37.3          +37.3         +13.9         +13.9
+bank   1.0 GHz  outputs       +63.5          +16.9         +43.3         +14.5
+bank   1.0 GHz  rst_n         +66.9          +66.9         +41.1         +41.1
+bank   850 MHz  inputs        +125.3         +125.3        +13.9         +13.9
+bank   850 MHz  outputs       +151.5         +104.9        +43.3         +14.5
+bank   850 MHz  rst_n         +154.9         +154.9        +41.1         +41.1
 slice  1.0 GHz  apb_inputs    +5102.3        +5102.3       +21.6         +21.6
 slice  1.0 GHz  apb_outputs   +1803.9        +1786.0       +69.4         +59.4
 slice  1.0 GHz  hn_inputs     +30.0          +30.0         +17.9         +17.9

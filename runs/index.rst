@@ -319,6 +319,46 @@ decided something is linked from its row.
      - none left
      - 0
      - 2,188
+   * - `release 3.2 run <2026-12-23_release_3.2.rst>`__, 1.0 GHz
+     - ``7dff57e``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +37.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `release 3.2 run <2026-12-23_release_3.2.rst>`__, 1.0 GHz
+     - ``7dff57e``
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +16.3
+     - none left
+     - 0
+     - 2,188
+   * - `release 3.2 run <2026-12-23_release_3.2.rst>`__, 850 MHz
+     - ``7dff57e``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +125.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `release 3.2 run <2026-12-23_release_3.2.rst>`__, 850 MHz
+     - ``7dff57e``
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +200.9
+     - 0
+     - +16.3
+     - none left
+     - 0
+     - 2,188
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -371,3 +411,9 @@ the port windows and the clock report repeating at 4 and 8 threads. The
 `release 3.1 run <2026-12-23_release_3.1.rst>`__ rebuilt release 3.0's layouts
 from a clean clone of ``1b6f9bd``, signed off both levels in both grades,
 passed every own check of both grades and built the hand-off of both grades.
+The `release 3.2 run <2026-12-23_release_3.2.rst>`__ gives the runs that
+decided release 3.2 (the BIST mode change timed with no ECO, the own checks
+in the timer that sign-off runs, the budgets set again, the layout tool's
+commands in hooks), then rebuilt release 3.0's layouts from a clean clone of
+``7dff57e``, signed off both levels in both grades, passed every own check of
+both grades and built the hand-off with timing models per mode.
