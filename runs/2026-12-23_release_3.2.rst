@@ -10,7 +10,7 @@ pictures, from a clean clone of commit ``7dff57e``. It rebuilt release 3.0's
 DEF and GDS at both levels, gave ``SIGNOFF PASS`` at both levels in both
 grades and passed every own check of both grades. No ECO was needed, because
 sign-off and flat timing found no violation once the BIST mode change was
-timed. ``make signoff`` took 62 minutes, 23 of them for the own checks.
+timed. ``make signoff`` took 62 minutes, about 27 of them for the own checks.
 
 Result
 ------
@@ -49,8 +49,9 @@ Sign-off reports these checks as not applicable:
 ==========  ====================================================================================
 Check       Reason
 ==========  ====================================================================================
-lock        the clone holds no locked limits beside it. In the working checkout the check
-            passed at both levels in both grades (run 6 below)
+lock        the clone holds no locked limits beside it. In the working checkout
+            ``signoff lock`` passes with all four locked files, and the bank's runs of
+            both grades there passed the check (run 6 below)
 frozen      the configurations freeze nothing, because release 3.2 is no ECO. Both levels are
             rebuilt from the RTL and held to release 3.0's DEF and GDS by the checksums above
 antenna     the ASAP7 kit has no antenna rules
