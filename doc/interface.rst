@@ -6,8 +6,9 @@ the 32 clusters may hold each of 8,192 lines. This page gives every port and
 register of the slice and of its bank partition (``snoop_bank``), the message
 formats, and the outcome wherever two requests can meet on one address or
 resource. You can verify the design from this page and the plan alone. The
-page describes release 3.0 of the slice, whose ports and registers are those of
-revision 2.1, and marks each point where an earlier revision differs.
+page describes revision 3.3 of the slice, which changes release 3.0's slice by
+ECO in the query-response credits and the ID, and marks each point where an
+earlier revision differs.
 
 All times are at the ports. A transfer on a valid/ready channel happens at a
 rising edge of ``clk`` where both are 1. A credit is returned by a one-cycle
@@ -68,7 +69,7 @@ Port                Dir  Width  Clock         Description
 ``ms_binv_credit``  in   1      ``clk``       back-invalidate credit return
 ``ms_qrsp_valid``   in   1      ``clk``       query response or acknowledgement valid
 ``ms_qrsp_data``    in   16     ``clk``       query response or acknowledgement
-``ms_qrsp_credit``  out  1      ``clk``       query-response credit return, forced 0 in reset
+``ms_qrsp_credit``  out  1      ``clk``       query-response credit grant and return, forced 0 in reset
 ``apb_pclk``        in   1                    APB clock, 100 MHz, asynchronous to ``clk``
 ``apb_presetn``     in   1      async         APB reset, active low
 ``apb_psel``        in   1      ``apb_pclk``
@@ -193,20 +194,58 @@ outstanding targets.
 Credits
 -------
 
-===========  =========  ================  ========================
-Channel      Sender     Initial credits   Credit returned by
-===========  =========  ================  ========================
-query        slice      ``QRY_CREDITS``   ``ms_qry_credit`` pulse
-back-inv.    slice      ``BINV_CREDITS``  ``ms_binv_credit`` pulse
-query resp.  mesh stop  ``QRSP_CREDITS``  ``ms_qrsp_credit`` pulse
-===========  =========  ================  ========================
+===========  =========  ===================  ============================================
+Channel      Sender     Credits after reset  Credits come from
+===========  =========  ===================  ============================================
+query        slice      ``QRY_CREDITS``      ``ms_qry_credit`` pulses
+back-inv.    slice      ``BINV_CREDITS``     ``ms_binv_credit`` pulses
+query resp.  mesh stop  0                    ``ms_qrsp_credit``: ``QRSP_CREDITS`` grants
+                                             after each ``rst_n``, then one return per
+                                             answer taken
+===========  =========  ===================  ============================================
 
-A sender sends only while it holds a credit and uses one per message. The slice
-pulses ``ms_qrsp_credit`` within 5 edges of the edge at which it took the
-answer. Credits are restored to their initial counts by ``rst_n``, at both
-ends. After ``rst_n`` is released the mesh stop must wait 4 cycles before it
-sends, because the slice's input registers leave reset through the reset
-synchronizer.
+A sender sends only while it holds a credit and uses one per message. Every
+rising edge of ``clk`` at which a credit signal is sampled 1 carries exactly one
+credit, so credits may arrive on consecutive edges. ``rst_n`` sets both ends of
+each channel to the counts in the table.
+
+The slice grants the query-response credits itself, once its logic has left
+reset, so that no answer can reach it while its input register is still in
+reset. Edges count from C, the edge at which ``clk_ready`` rises at the end of
+the array clear after ``rst_n`` (STALL_COUNT gives R and C).
+
+* The mesh stop holds no query-response credit from the first edge at which it
+  samples ``rst_n`` at 0, and sends nothing until it samples a credit.
+* The slice returns the credit of every answer that it takes, stale and dropped
+  ones included. An answer taken at edge T returns its credit at edge T + 2,
+  the edge at which the mesh stop samples ``ms_qrsp_credit`` at 1.
+* The slice grants ``QRSP_CREDITS`` credits after each ``rst_n``, on the first
+  ``QRSP_CREDITS`` edges from C + 2 on that carry no return, one credit an edge.
+  A grant and a return therefore never fall on the same edge, where they would
+  merge into one credit. The grant count is loaded while the synchronized reset
+  holds the slice, and the slice grants only while ``clk_ready`` is 1.
+* The first grant is sampled at edge C + 2 at the earliest. With ``rst_n``
+  released in time for the first ``clk`` edge (edge 1 samples it at 1), C is edge
+  260 and the first grant is sampled at edge 262. A release that misses that edge
+  moves both one edge later. The mesh stop must therefore be out of its own
+  reset and count credits from edge 262 on. A mesh stop whose own reset
+  synchronizer is one or two stages longer than the slice's, or skewed by an
+  edge, still sees every grant.
+* A BIST run ends with an array clear in which ``clk_ready`` falls and rises
+  again. The grants are not repeated, because only ``rst_n`` loads the count.
+* ``rst_n`` asserted during the grants, or with answers in flight, loads the
+  count again, drops the answers in flight with their credits at both ends, and
+  the grants start again after the next clear.
+
+The query and back-invalidate channels keep their rule, in which the slice
+starts with its credits, because the slice sends neither until its array clear
+has ended, the same bound as the first grant. A query follows from an
+allocation into a full set, and the sets are empty after the clear.
+
+Release 3.2 and earlier releases start the mesh stop with ``QRSP_CREDITS`` and
+return only the answers' credits. There the mesh stop must wait 4 cycles after
+``rst_n`` is released before it sends, since an answer that reaches the slice
+while its input registers are still in reset is lost with its credit.
 
 APB registers
 -------------
@@ -245,7 +284,7 @@ An access ends with PSLVERR in the following cases, and a read then returns 0:
 ======  ===========  ======  ======  ==============================  ============================================================================================================
 Offset  Name         Access  Domain  Reset value                     Contents
 ======  ===========  ======  ======  ==============================  ============================================================================================================
-0x000   ID           RO      APB     0x5346_0201, constant           identification, revision 2.1, also in release 3.0. Revision 1.1 and release 2.0 read 0x5346_0101, revision 1.0 0x5346_0100
+0x000   ID           RO      APB     0x5346_0303, constant           identification, revision 3.3. Revision 2.1 and releases 3.0 to 3.2 read 0x5346_0201, revision 1.1 and release 2.0 0x5346_0101, revision 1.0 0x5346_0100
 0x004   SCRATCH      RW      APB     0, by ``apb_presetn`` only      32 bits with no function. A write takes effect in its setup phase
 0x008   STATUS       RO      APB     see STATUS                      [0] ``clk_ready``, [1] ``bist_busy``, [2] ``bist_done``, [3] ``bist_pass``
 0x00C   BIST_CTRL    WO      clk     none                            [0] start, see BIST control. A read returns 0 and ends without PSLVERR
