@@ -91,3 +91,22 @@ equivalence-bank: $(EQUIV_NETLIST)
 	cd $$work && $(EQCHECK) --config job.yaml
 	@echo "equivalence-bank: equivalent"
 
+# Equivalence of the cones that scripts/eco_cones.py wrote into a folder, one check a cone, against the slow-corner
+# Liberty of the cells. The checker refuses a path through a link, so it runs in the real folder.
+# $(call EQUIV_CONES,FOLDER)
+EQUIV_CONE_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+EQUIV_CONES = work=$$(realpath $(1)) && proved=0 && total=0 && \
+	while read -r index netlist_name reference_name; do \
+	  total=$$((total + 1)); \
+	  ( cd $$work && $(EQCHECK) inputs/golden$$index.v inputs/candidate$$index.v --top cone \
+	    $(addprefix --lib ,$(EQUIV_CONE_LIBS)) --threads $(EQUIV_THREADS) --wall 600 --report cone$$index.json \
+	    --log cone$$index.log > cone$$index.out 2>&1 ); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^EQUIVALENT' $$work/cone$$index.out; then \
+	    proved=$$((proved + 1)); echo "eco-cones: next state of $$netlist_name equals $$reference_name's"; \
+	  else \
+	    echo "eco-cones: next state of $$netlist_name is not proved equal to $$reference_name's (exit $$status):"; \
+	    grep -v '^generated-by' $$work/cone$$index.out | head -8; \
+	  fi; \
+	done < $$work/cones.txt && \
+	echo "eco-cones: $$proved of $$total cones proved" && test $$total -gt 0 && test $$proved -eq $$total
+
