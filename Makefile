@@ -33,6 +33,7 @@ include scripts/scripts.mk
 include scripts/targets.mk
 include scripts/power.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 .PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
 	ci-early-slice ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-scripts signoff own-checks record-signoff \
