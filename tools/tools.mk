@@ -30,6 +30,11 @@ SIM_FOUR_STATE = $(SIM) -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) 
 # Start one module from random two-state values: $(call SIM_RANDOM_START,SEED,MODULE)
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 
+# Two-state bench binary: $(call SIM_BUILD,FOLDER,TOP,THREADS,FILES) writes $(call SIM_BINARY,FOLDER,TOP)
+SIM_BUILD = $(SIM_VERILATE) --binary --timing -Wno-fatal -j $(3) --timescale 1ns/1ps --top-module $(2) --Mdir $(1) $(4)
+SIM_BINARY = $(1)/V$(2)
+SIM_BUILD_ERROR := %Error
+
 # Slow-corner Liberty of the cells in three thresholds, then the macros
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SS_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
