@@ -16,17 +16,19 @@ KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 TB_EXTRA_MODELS ?= $(KIT_SEQ_MODEL)
 TB_MODELS := $(wildcard sim/models/*.v) $(TB_EXTRA_MODELS)
 TB_FILES = $(TB_DESIGN_FILES) $(TB_MODELS) $(TB_SOURCES)
-TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
+TB_BINARY := $(call SIM_BINARY,$(TB_BUILD)/bench,$(TB_TOP))
 
 .PHONY: sim sim-all sim-four-state tb-build
 
 tb-build: $(TB_BINARY)
 
+# Build the bench in two states
 $(TB_BINARY): design.json $(TB_FILES)
+	$(if $(SIM_BUILD),,$(error SIM_BUILD is not defined by the tool include))
 	@mkdir -p $(TB_BUILD)
-	@echo "tb-build: log in $(TB_BUILD)/verilator.log"
-	verilator --binary --timing -Wno-fatal -j $(TB_THREADS) --timescale 1ns/1ps --top-module $(TB_TOP) \
-	  --Mdir $(TB_BUILD)/verilator $(TB_FILES) > $(TB_BUILD)/verilator.log 2>&1 || { grep '%Error' $(TB_BUILD)/verilator.log | head -20; exit 1; }
+	@echo "tb-build: log in $(TB_BUILD)/bench.log"
+	$(call SIM_BUILD,$(TB_BUILD)/bench,$(TB_TOP),$(TB_THREADS),$(TB_FILES)) > $(TB_BUILD)/bench.log 2>&1 \
+	  || { grep '$(SIM_BUILD_ERROR)' $(TB_BUILD)/bench.log | head -20; exit 1; }
 
 # One run: make sim TEST=stream SEED=1
 sim: $(TB_BINARY)
