@@ -49,8 +49,8 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth $(ECO_TREE)/files.f
 # synthesis cone by cone before the layout is edited: the next state of every register that the change writes
 ECO_PLAN := flow/snoop_slice/$(ECO)_plan.tsv
 ECO_TERMS := $(ECO)_terms
-ECO_CONES := --register spare_7_flop=u_query_engine.grants_owed[0] --register spare_2_flop=u_query_engine.grants_owed[1] \
-  --register spare_3_flop=u_query_engine.grants_owed[2] --register u_query_engine.ms_qrsp_credit_reg \
+ECO_CONES := --register spare_8_flop=u_query_engine.grants_owed[0] --register spare_2_flop=u_query_engine.grants_owed[1] \
+  --register spare_7_flop=u_query_engine.grants_owed[2] --register u_query_engine.ms_qrsp_credit_reg \
   --register 'u_apb.apb_prdata[1]' --register 'u_apb.apb_prdata[8]'
 ECO_CONE_COUNT := 6
 
@@ -80,3 +80,71 @@ eco-cones-selftest: $(ECO_DIR)/synth.v
 	@test $$(grep -c 'is not proved equal' $(ECO_DIR)/cones/selftest.log) -eq $(ECO_CONE_COUNT) \
 	  || { echo "eco-cones-selftest: FAIL, not every cone of the release's netlist failed"; exit 1; }
 	@echo "eco-cones-selftest: PASS, all $(ECO_CONE_COUNT) cones of the release's netlist failed"
+
+# The connections on the released slice's routed database, with the release bank's views
+ECO_STAGE_INPUTS := flow/snoop_slice/backend.tcl flow/snoop_slice/settings.tcl flow/common.tcl flow/backend.tcl \
+  flow/layout_hooks.tcl $(LAYOUT_HOOKS) $(wildcard constraints/snoop_slice/*.sdc) $(BANK_VIEWS)
+ECO_ENV := DESIGN=snoop_slice RESULTS=$(ECO_DIR) ECO=$(ECO)
+
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/connect,$(ECO_RELEASE)/final.odb flow/eco_connect.tcl \
+  flow/snoop_slice/$(ECO)_terms.tcl $(ECO_PLAN) $(ECO_STAGE_INPUTS)))
+$(ECO_DIR)/$(ECO)_connect.odb $(ECO_DIR)/$(ECO)_connect.def $(ECO_DIR)/$(ECO)_connect.v $(ECO_DIR)/$(ECO)_nets.txt &: \
+  $(ECO_DIR)/stamps/connect $(ECO_DIR)/cones_hand.passed
+	$(call backend_step,$(ECO_LEVEL),flow/eco_connect.tcl,$(ECO)_connect,$(ECO_ENV) ECO_START=$(ECO_RELEASE)/final.odb \
+	  ECO_PLAN=$(ECO_PLAN) ECO_TERMS=flow/snoop_slice/$(ECO)_terms.tcl)
+	@grep -h '^ECO: [0-9]* c\|^ECO before route' $(ECO_DIR)/logs/$(ECO)_connect.log
+
+# The connected netlist proved again before the route
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/cones_connect,$(ECO_DIR)/$(ECO)_connect.v $(ECO_DIR)/synth.v \
+  scripts/eco_cones.py tools/tools.mk))
+$(ECO_DIR)/cones_connect.passed: $(ECO_DIR)/stamps/cones_connect
+	rm -rf $(ECO_DIR)/cones/connect
+	python3 -B scripts/eco_cones.py --reference $(ECO_DIR)/synth.v --netlist $(ECO_DIR)/$(ECO)_connect.v $(ECO_CONES) \
+	  --work $(ECO_DIR)/cones/connect
+	@set -o pipefail; { $(call EQUIV_CONES,$(ECO_DIR)/cones/connect); } | tee $(ECO_DIR)/cones/connect.log
+	cp $(ECO_DIR)/cones/connect.log $@
+
+# Route of the changed nets alone, in a session from the DEF with every other net held, spliced into the connected DEF
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/route,$(ECO_DIR)/$(ECO)_connect.def $(ECO_DIR)/$(ECO)_nets.txt \
+  flow/eco_route.tcl $(ECO_STAGE_INPUTS)))
+$(ECO_DIR)/$(ECO)_scratch.def: $(ECO_DIR)/stamps/route $(ECO_DIR)/cones_connect.passed
+	$(call backend_step,$(ECO_LEVEL),flow/eco_route.tcl,$(ECO)_route,$(ECO_ENV))
+	@grep -h '^ECO: ' $(ECO_DIR)/logs/$(ECO)_route.log
+
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/finish,$(ECO_DIR)/$(ECO)_connect.def $(ECO_DIR)/$(ECO)_scratch.def \
+  $(ECO_DIR)/$(ECO)_nets.txt scripts/def_splice.py flow/eco_finish.tcl $(ECO_STAGE_INPUTS)))
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/$(ECO)_layers.txt &: $(ECO_DIR)/stamps/finish
+	python3 -B scripts/def_splice.py --into $(ECO_DIR)/$(ECO)_connect.def --from $(ECO_DIR)/$(ECO)_scratch.def \
+	  --nets $(ECO_DIR)/$(ECO)_nets.txt --out $(ECO_DIR)/$(ECO)_spliced.def
+	$(call backend_step,$(ECO_LEVEL),flow/eco_finish.tcl,$(ECO)_finish,$(ECO_ENV))
+	@grep -h '^ECO: \|^ECO after route\|^Final:' $(ECO_DIR)/logs/$(ECO)_finish.log
+
+.PHONY: eco eco-gds eco-views
+eco: $(ECO_DIR)/final.def
+eco-gds: $(ECO_DIR)/final.gds
+ECO_VIEWS := $(ECO_DIR)/snoop_slice.lef $(foreach corner,ss tt ff,$(ECO_DIR)/snoop_slice_$(corner).lib \
+  $(ECO_DIR)/snoop_slice_$(corner)_clock.tcl) $(ECO_DIR)/final.spef
+eco-views: $(ECO_VIEWS)
+
+# Views of the ECO's slice, one corner a session, as for the release
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/views,$(ECO_DIR)/final.odb flow/views.tcl $(ECO_STAGE_INPUTS)))
+$(ECO_DIR)/snoop_slice_tt.lib $(ECO_DIR)/snoop_slice_tt_clock.tcl &: $(ECO_DIR)/stamps/views
+	$(call backend_step,$(ECO_LEVEL),flow/views.tcl,12_views_tt,$(ECO_ENV) VIEW_CORNER=tt)
+
+$(ECO_DIR)/snoop_slice_ff.lib $(ECO_DIR)/snoop_slice_ff_clock.tcl &: $(ECO_DIR)/stamps/views
+	$(call backend_step,$(ECO_LEVEL),flow/views.tcl,12_views_ff,$(ECO_ENV) VIEW_CORNER=ff)
+
+$(ECO_DIR)/snoop_slice_ss.lib $(ECO_DIR)/snoop_slice_ss_clock.tcl $(ECO_DIR)/snoop_slice.lef $(ECO_DIR)/final.spef &: \
+  $(ECO_DIR)/stamps/views
+	$(call backend_step,$(ECO_LEVEL),flow/views.tcl,12_views_ss,$(ECO_ENV) VIEW_CORNER=ss)
+
+# GDS of the ECO's slice, with the release bank's GDS
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/13_gds,$(ECO_DIR)/final.def scripts/gds_merge.py \
+  $(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef $(BANK_DIR)/final.gds))
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/13_gds
+	@echo "$(ECO_LEVEL): GDS"
+	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd layer_tech=$(ASAP7_LAYER_TECH) -rd def_file=$(ECO_DIR)/final.def \
+	  -rd lef_files="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_CELL_LEFS) $(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef" \
+	  -rd gds_files="$(ASAP7_CELL_GDS) $(BANK_DIR)/final.gds" -rd empty_cells='^fake' -rd out_file=$@ \
+	  > $(ECO_DIR)/logs/13_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/13_gds.log; rm -f $@; exit 1; }
+	@grep -h "^gds_merge: wrote" $(ECO_DIR)/logs/13_gds.log

@@ -31,6 +31,7 @@ def find_terms(netlist, fail):
         name, _ = netlist.driver.get(net, (None, None))
         if name and cells[name][0].startswith("INV") and through_buffers(cells[name][1]["A"]) == valid_qn:
             response_valid = net
+            response_valid_inverse = cells[name][1]["A"]
         else:
             reset_released = net
     if response_valid is None or reset_released is None:
@@ -53,8 +54,15 @@ def find_terms(netlist, fail):
     if through_buffers(cells[write_inverter][1]["A"]) != "apb_pwrite":
         fail("the ID load's D input is not the inverse of apb_pwrite")
 
+    # clk_ready, true: the inverter on the register's output
+    clk_ready_inverse = cells[register("u_bist.clk_ready")][1]["QN"]
+    inverters = [name for name, (cell, pins) in cells.items() if cell.startswith("INV") and pins["A"] == clk_ready_inverse]
+    if len(inverters) != 1:
+        fail(f"clk_ready's output drives {len(inverters)} inverters, expected one")
+
     return {
-        "clk_ready_inverse": cells[register("u_bist.clk_ready")][1]["QN"],
+        "clk_ready": cells[inverters[0]][1]["Y"],
+        "response_valid_inverse": response_valid_inverse,
         "response_valid": response_valid,
         "reset_inverse": reset_inverse,
         "id_load": id_load,
