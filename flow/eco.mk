@@ -22,8 +22,8 @@ eco-tree: $(ECO_TREE)/design.json
 eco-synth: $(ECO_DIR)/synth.v
 
 # Copy the release sources, apply the patches and point the copy's design description at the copy
-$(eval $(call content_stamp,$(ECO_TREE)/stamps/tree,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_tree.py))
-$(ECO_TREE)/design.json $(ECO_TREE)/files.f &: $(ECO_TREE)/stamps/tree
+$(eval $(call content_stamp,$(ECO_TREE)/stamps/tree,$(ECO_PATCHES) $(ECO_COPIED) scripts/eco_tree.py scripts/grade_designs.py))
+$(ECO_TREE)/design.json $(ECO_TREE)/designs/snoop_slice_850.json $(ECO_TREE)/files.f &: $(ECO_TREE)/stamps/tree
 	@echo "eco-tree: patching a copy in $(ECO_TREE)"
 	rm -rf $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_TREE)/design.json $(ECO_TREE)/files.f
 	mkdir -p $(ECO_TREE)

@@ -4,6 +4,9 @@ import json
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).parent))
+from grade_designs import graded  # noqa: E402
+
 tree = Path(sys.argv[1])
 
 # Prefix every source path of the copy
@@ -21,6 +24,12 @@ description["model"] = moved(description["model"])
 description_path.write_text(json.dumps(description, indent=2) + "\n")
 print(f"eco_tree: {description_path} names {len(description['files'])} design and "
       f"{len(description['bench']['files'])} bench files in the copy")
+
+# Write the 850 MHz grade's description of the copy
+grade_path = tree / "designs" / "snoop_slice_850.json"
+grade_path.parent.mkdir(exist_ok=True)
+grade_path.write_text(graded(description_path))
+print(f"eco_tree: wrote {grade_path}")
 
 # Rewrite the file list that synthesis reads
 lines = (tree / "rtl" / "files.f").read_text().splitlines()
