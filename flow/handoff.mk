@@ -3,7 +3,7 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_LEVELS := snoop_bank snoop_slice
-HANDOFF_FOLDERS := $(HANDOFF_LEVELS)
+HANDOFF_FOLDERS :=
 HANDOFF_GRADE_MODES := func bist
 HANDOFF_SHARED_MODES := shift
 HANDOFF_MODEL_MODES := func shift
@@ -20,13 +20,14 @@ HANDOFF_GRADES_TEXT := 1.0 GHz at a main clock of 1.000 ns and 850 MHz at 1.176 
 # takes its arrival on the data's own side, so it reads neither the register nor the slack that sign-off signed.
 HANDOFF_STA = openroad -no_splash -threads $(PNR_THREADS) -exit
 
-# Parasitics of the 1.0 GHz sign-off run, which both grades' runs extract from the same layout
+# Parasitics of a 1.0 GHz sign-off run, which both grades' runs extract from the same layout: $(1) run, $(2) corner
 handoff_signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
 # Take the routed databases as they stand. The routed database and the finishing stage's content stamp are marked
 # old, so a hand-off never runs the layout again, and makes again only the views, GDS and hand-off files whose
 # inputs changed.
-HANDOFF_KEEP := $(foreach level,$(HANDOFF_LEVELS),-o build/$(level)/10_detail_route.odb -o build/$(level)/stamps/11_finish)
+handoff_layouts = $(sort $(foreach folder,$(HANDOFF_FOLDERS),$(handoff_layout_$(folder))))
+HANDOFF_KEEP = $(foreach layout,$(handoff_layouts),-o $(layout)/10_detail_route.odb -o $(layout)/stamps/11_finish)
 HANDOFF_MAKEFILES := $(firstword $(MAKEFILE_LIST)) \
   $(shell grep -Eqs '^\s*-?include\s.*flow/handoff\.mk' $(firstword $(MAKEFILE_LIST)) || echo flow/handoff.mk)
 
@@ -54,78 +55,80 @@ handoff-always:
 
 # Check the inputs, take out the copies of the layout views that release 3.1 handed off in place of models, and build
 handoff:
-	@for folder in $(addprefix build/,$(HANDOFF_LEVELS)); do \
+	@for folder in $(handoff_layouts); do \
 	  for file in final.odb final.def final.v; do \
 	    test -f $$folder/$$file || { echo "handoff: $$folder/$$file is missing, so there is nothing to hand off"; exit 1; }; \
 	  done; \
 	  mkdir -p $$folder/logs; \
 	done
-	@for file in $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,SS TT FF,$(call handoff_signoff_spef,$(level),$(corner)))); do \
+	@for file in $(foreach folder,$(HANDOFF_FOLDERS),$(foreach corner,SS TT FF,$(call handoff_signoff_spef,$(handoff_run_$(folder)),$(corner)))); do \
 	  test -f $$file || { echo "handoff: $$file is missing, so the 1.0 GHz sign-off run has not extracted the layout"; exit 1; }; \
 	done
 	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))
 	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) handoff-files
 
-handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST) $(HANDOFF_DIR)/port_groups.txt \
-	$(HANDOFF_DIR)/model_arcs.txt
+handoff-files: $(HANDOFF_DIR)/port_groups.txt $(HANDOFF_DIR)/model_arcs.txt
 	@echo "handoff: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF_DIR)/$(folder)), $(HANDOFF_DIR)/port_groups.txt and $(HANDOFF_DIR)/model_arcs.txt"
 
 # Both constraint files of one mode and corner, from one session
-# $(1) level, $(2) grade or empty, $(3) mode, $(4) corner, $(5) views of blocks inside the level
+# $(1) level, $(2) grade or empty, $(3) mode, $(4) corner, $(5) views of blocks inside the level, $(6) folder of its
+# layout, $(7) hand-off folder
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc $(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc &: \
-	build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).spef flow/handoff_sdc.tcl flow/handoff_read.tcl $(BACKEND_SCRIPTS) \
+$(HANDOFF_DIR)/$(7)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc $(HANDOFF_DIR)/$(7)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc &: \
+	$(6)/final.v $(HANDOFF_DIR)/$(7)/$(1).spef flow/handoff_sdc.tcl flow/handoff_read.tcl $(BACKEND_SCRIPTS) \
 	flow/$(1)/backend.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) $(5)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "handoff: $(1) constraints, mode $(3), corner $(4), $(if $(2),$(handoff_grade_$(2)),$(HANDOFF_SHARED_GRADE))"
 	@DESIGN=$(1) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_GRADE="$(if $(2),$(handoff_grade_$(2)),$(HANDOFF_SHARED_GRADE))" \
-	  HANDOFF_SDC=constraints/$(1)/$(3)$(if $(2),$(grade_suffix_$(2))).sdc HANDOFF_NETLIST=build/$(1)/final.v \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_OUT=$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc \
-	  HANDOFF_PLAIN_OUT=$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc \
-	  $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4))_sdc.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4))_sdc.log; \
-	    rm -f $(foreach file,.sdc _plain.sdc,$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))$(file) \
-	      $(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))$(file).tmp); exit 1; }
-	@grep -h 'mean arrival' $(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4))_sdc.log
+	  HANDOFF_SDC=constraints/$(1)/$(3)$(if $(2),$(grade_suffix_$(2))).sdc HANDOFF_NETLIST=$(6)/final.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(7)/$(1).spef HANDOFF_OUT=$(HANDOFF_DIR)/$(7)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc \
+	  HANDOFF_PLAIN_OUT=$(HANDOFF_DIR)/$(7)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc \
+	  $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(call handoff_stem,$(7),$(2),$(3),$(4))_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(call handoff_stem,$(7),$(2),$(3),$(4))_sdc.log; \
+	    rm -f $(foreach file,.sdc _plain.sdc,$(HANDOFF_DIR)/$(7)/$(call handoff_stem,$(1),$(2),$(3),$(4))$(file) \
+	      $(HANDOFF_DIR)/$(7)/$(call handoff_stem,$(1),$(2),$(3),$(4))$(file).tmp); exit 1; }
+	@grep -h 'mean arrival' $(HANDOFF_LOGS)/$(call handoff_stem,$(7),$(2),$(3),$(4))_sdc.log
 endef
 
 # Timing model of one mode and corner, alone in its session
-# $(1) level, $(2) mode, $(3) corner, $(4) views of blocks inside the level
+# $(1) level, $(2) mode, $(3) corner, $(4) views of blocks inside the level, $(5) folder of its layout, $(6) hand-off
+# folder
 define handoff_model_rule
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib: build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).spef flow/handoff_model.tcl \
+$(HANDOFF_DIR)/$(6)/$(1)_$(2)_$(3).lib: $(5)/final.v $(HANDOFF_DIR)/$(6)/$(1).spef flow/handoff_model.tcl \
 	flow/handoff_read.tcl $(BACKEND_SCRIPTS) flow/$(1)/backend.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) $(4)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "handoff: $(1) timing model, mode $(2), corner $(3), from constraints/$(1)/$(2).sdc"
 	@DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=constraints/$(1)/$(2).sdc \
-	  HANDOFF_NETLIST=build/$(1)/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_LIB_OUT=$$@ \
-	  $(HANDOFF_STA) flow/handoff_model.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_model.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_model.log; rm -f $$@ $$@.tmp; exit 1; }
-	@grep -h 'WNS' $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_model.log
+	  HANDOFF_NETLIST=$(5)/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/$(6)/$(1).spef HANDOFF_LIB_OUT=$$@ \
+	  $(HANDOFF_STA) flow/handoff_model.tcl > $(HANDOFF_LOGS)/$(6)_$(2)_$(3)_model.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(6)_$(2)_$(3)_model.log; rm -f $$@ $$@.tmp; exit 1; }
+	@grep -h 'WNS' $(HANDOFF_LOGS)/$(6)_$(2)_$(3)_model.log
 endef
 
 # Time both files alone and the project's constraints with the helper, each in a session of its own, and compare.
 # A comparison that fails is kept as a FAIL line, and the level's check below stops on it. A session that stops
 # leaves no result.
-# $(1) level, $(2) grade or empty, $(3) mode, $(4) corner, $(5) views of blocks inside the level
+# $(1) level, $(2) grade or empty, $(3) mode, $(4) corner, $(5) views of blocks inside the level, $(6) folder of its
+# layout, $(7) hand-off folder
 define handoff_check_rule
-$(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4)).check: $(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc \
-	$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc flow/handoff_check.tcl flow/handoff_slacks.py
+$(HANDOFF_LOGS)/$(call handoff_stem,$(7),$(2),$(3),$(4)).check: $(HANDOFF_DIR)/$(7)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc \
+	$(HANDOFF_DIR)/$(7)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc flow/handoff_check.tcl flow/handoff_slacks.py
 	@mkdir -p $(HANDOFF_LOGS)
-	@stem=$(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4)); \
-	echo "handoff-check: $(1) $(3) at $(4), $(if $(2),$(handoff_grade_$(2)),$(HANDOFF_SHARED_GRADE)), logs in $$$${stem}_*.log"; \
+	@stem=$(HANDOFF_LOGS)/$(call handoff_stem,$(7),$(2),$(3),$(4)); \
+	echo "handoff-check: $(7) $(3) at $(4), $(if $(2),$(handoff_grade_$(2)),$(HANDOFF_SHARED_GRADE)), logs in $$$${stem}_*.log"; \
 	for kind in sourced reference plain; do \
 	  case $$$$kind in \
 	    sourced) sdc= ;; \
-	    reference) sdc=$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc ;; \
-	    plain) sdc=$(HANDOFF_DIR)/$(1)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc ;; \
+	    reference) sdc=$(HANDOFF_DIR)/$(7)/$(call handoff_stem,$(1),$(2),$(3),$(4)).sdc ;; \
+	    plain) sdc=$(HANDOFF_DIR)/$(7)/$(call handoff_stem,$(1),$(2),$(3),$(4))_plain.sdc ;; \
 	  esac; \
 	  DESIGN=$(1) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_SDC=constraints/$(1)/$(3)$(if $(2),$(grade_suffix_$(2))).sdc \
-	    HANDOFF_NETLIST=build/$(1)/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_CHECK_SDC=$$$$sdc \
+	    HANDOFF_NETLIST=$(6)/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/$(7)/$(1).spef HANDOFF_CHECK_SDC=$$$$sdc \
 	    HANDOFF_SLACKS=$$$${stem}_$$$$kind.slacks $(HANDOFF_STA) flow/handoff_check.tcl > $$$${stem}_$$$$kind.log 2>&1 \
-	    || { grep -h '^FAIL' $$$${stem}_$$$$kind.log || echo "FAIL $(1)/$(3)/$(4): the $$$$kind session stopped"; \
+	    || { grep -h '^FAIL' $$$${stem}_$$$$kind.log || echo "FAIL $(7)/$(3)/$(4): the $$$$kind session stopped"; \
 	      tail -5 $$$${stem}_$$$$kind.log; rm -f $$$${stem}_$$$$kind.slacks; exit 1; }; \
 	done; \
-	python3 -B flow/handoff_slacks.py compare --label "$(1)/$(3)/$(4) $(if $(2),$(handoff_grade_$(2)),$(HANDOFF_SHARED_GRADE))" \
+	python3 -B flow/handoff_slacks.py compare --label "$(7)/$(3)/$(4) $(if $(2),$(handoff_grade_$(2)),$(HANDOFF_SHARED_GRADE))" \
 	  --level $(1) --mode $(3) --sourced $$$${stem}_sourced.slacks --reference $$$${stem}_reference.slacks \
 	  --plain $$$${stem}_plain.slacks --tolerance $(HANDOFF_TOLERANCE) > $$$${stem}_compare.log; \
 	status=$$$$?; \
@@ -134,16 +137,34 @@ $(HANDOFF_LOGS)/$(call handoff_stem,$(1),$(2),$(3),$(4)).check: $(HANDOFF_DIR)/$
 	grep -h '^\(PASS\|FAIL\)' $$$${stem}_compare.log > $$@.tmp && mv $$@.tmp $$@
 endef
 
-# Files, constraints, their check and the manifest of one level
-# $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) folder of its hand-off, $(5) release,
-# $(6) table of the spare cells that the revision uses
+# Files, constraints, their check and the manifest of one hand-off folder. A revision's folder names its own layout
+# and sign-off run, and its check logs take the folder's name, so that they stand beside the release's.
+# $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) hand-off folder, $(5) release or
+# revision as the manifest names it, $(6) 1.0 GHz sign-off run of the layout, $(7) table of the spare cells that the
+# revision uses
 define handoff_rules
+HANDOFF_FOLDERS += $(4)
+handoff_layout_$(4) := $(3)
+handoff_run_$(4) := $(6)
 handoff_$(4)_sdc := $(foreach stem,$(call handoff_stems,$(1)),$(HANDOFF_DIR)/$(4)/$(stem).sdc $(HANDOFF_DIR)/$(4)/$(stem)_plain.sdc)
-handoff_$(4)_checks := $(foreach stem,$(call handoff_stems,$(1)),$(HANDOFF_LOGS)/$(stem).check)
+handoff_$(4)_checks := $(foreach stem,$(call handoff_stems,$(4)),$(HANDOFF_LOGS)/$(stem).check)
 handoff_$(4)_models := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_DIR)/$(4)/$(1)_$(mode)_$(corner).lib))
 handoff_$(4)_files := $(addprefix $(HANDOFF_DIR)/$(4)/,$(1).gds $(1).lef $(1).v $(1).spef $(1)_spares.txt) \
   $$(handoff_$(4)_models) $$(handoff_$(4)_sdc)
+
+handoff-files: $(HANDOFF_DIR)/$(4)/MANIFEST
+
+# Constraint files and their checks for each grade, mode and corner, and timing models for each mode and corner
+$$(foreach corner,$(HANDOFF_CORNERS),\
+  $$(foreach grade,$(GRADES),$$(foreach mode,$(HANDOFF_GRADE_MODES),\
+    $$(eval $$(call handoff_sdc_rule,$(1),$$(grade),$$(mode),$$(corner),$(2),$(3),$(4)))\
+    $$(eval $$(call handoff_check_rule,$(1),$$(grade),$$(mode),$$(corner),$(2),$(3),$(4)))))\
+  $$(foreach mode,$(HANDOFF_SHARED_MODES),\
+    $$(eval $$(call handoff_sdc_rule,$(1),,$$(mode),$$(corner),$(2),$(3),$(4)))\
+    $$(eval $$(call handoff_check_rule,$(1),,$$(mode),$$(corner),$(2),$(3),$(4)))))
+$$(foreach mode,$(HANDOFF_MODEL_MODES),$$(foreach corner,$(HANDOFF_CORNERS),\
+  $$(eval $$(call handoff_model_rule,$(1),$$(mode),$$(corner),$(2),$(3),$(4)))))
 
 $(HANDOFF_DIR)/$(4)/$(1).gds: $(3)/final.gds
 	@mkdir -p $$(@D)
@@ -159,22 +180,22 @@ $(HANDOFF_DIR)/$(4)/$(1).v: $(3)/final.v
 
 # Hand off sign-off's own extraction, so that the clock arrival helper picks the register that sign-off picked.
 # ASAP7 has one set of RC rules, so the three corners' files must be one.
-$(HANDOFF_DIR)/$(4)/$(1).spef: $(foreach corner,SS TT FF,$(call handoff_signoff_spef,$(1),$(corner)))
+$(HANDOFF_DIR)/$(4)/$(1).spef: $(foreach corner,SS TT FF,$(call handoff_signoff_spef,$(6),$(corner)))
 	@mkdir -p $$(@D)
 	@cmp -s $$(word 1,$$^) $$(word 2,$$^) && cmp -s $$(word 1,$$^) $$(word 3,$$^) \
-	  || { echo "handoff: the sign-off parasitics of $(1) differ between corners, so one SPEF can't serve them all"; exit 1; }
+	  || { echo "handoff: the sign-off parasitics of $(6) differ between corners, so one SPEF can't serve them all"; exit 1; }
 	cp $$< $$@
 
 # Every spare cell with its group, kind and place, for a later change in metal alone
-$(HANDOFF_DIR)/$(4)/$(1)_spares.txt: $(3)/final.def scripts/spare_cells.py $(6)
+$(HANDOFF_DIR)/$(4)/$(1)_spares.txt: $(3)/final.def scripts/spare_cells.py $(7)
 	@mkdir -p $$(@D)
-	python3 -B scripts/spare_cells.py $(1) $$< $(if $(6),--uses $(6)) --out $$@.tmp && mv $$@.tmp $$@
+	python3 -B scripts/spare_cells.py $(1) $$< $(if $(7),--uses $(7)) --out $$@.tmp && mv $$@.tmp $$@
 
 # Gather the level's checks, and stop on any that failed
 $(HANDOFF_LOGS)/$(4)_check.log: $$(handoff_$(4)_checks)
 	@cat $$^ > $$@.tmp; \
 	passed=$$$$(grep -c '^PASS' $$@.tmp); failed=$$$$(grep -c '^FAIL' $$@.tmp); \
-	echo "handoff-check: $(1), $$$$passed passed, $$$$failed failed"; \
+	echo "handoff-check: $(4), $$$$passed passed, $$$$failed failed"; \
 	if [ $$$$failed -ne 0 ]; then grep -h '^FAIL' $$@.tmp | cut -c1-600; rm -f $$@.tmp; exit 1; fi; \
 	mv $$@.tmp $$@
 
@@ -191,11 +212,11 @@ $(HANDOFF_LOGS)/$(4)_shift_arcs.log: $(foreach corner,$(HANDOFF_CORNERS),$(HANDO
 
 $(HANDOFF_DIR)/$(4)/MANIFEST: $$(handoff_$(4)_files) $(HANDOFF_LOGS)/$(4)_check.log $(HANDOFF_LOGS)/$(4)_shift_arcs.log handoff-always
 	@{ \
-	  echo "# Hand-off views of $(1), release $(5), for both speed grades ($(HANDOFF_GRADES_TEXT)), written by make handoff"; \
+	  echo "# Hand-off views of $(1), $(5), for both speed grades ($(HANDOFF_GRADES_TEXT)), written by make handoff"; \
 	  echo "# Commit $$$$(git rev-parse HEAD) ($$$$(git log -1 --format=%s))"; \
 	  changed=$$$$(git status --porcelain -- Makefile flow constraints scripts tools | wc -l); \
 	  if [ $$$$changed -ne 0 ]; then echo "# The checkout had $$$$changed changed or new files under the flow, constraints, scripts and tools"; fi; \
-	  echo "# Built from $(3)/final.v of $$$$(date -u -r $(3)/final.v '+%Y-%m-%d %H:%M UTC') and the 1.0 GHz sign-off run's parasitics"; \
+	  echo "# Built from $(3)/final.v of $$$$(date -u -r $(3)/final.v '+%Y-%m-%d %H:%M UTC') and the 1.0 GHz sign-off run's parasitics$(if $(filter-out $(1),$(6)), ($(SIGNOFF_OUT)/$(6)))"; \
 	  echo "# One SPEF serves every corner, because ASAP7 has one set of RC rules. Each mode and corner has two constraint"; \
 	  echo "# files: LEVEL[_850]_MODE_CORNER.sdc counts each port delay from the clock pin of sign-off's reference register"; \
 	  echo "# and carries the signed-off contract, and the _plain.sdc beside it gives plain numbers, the reading without the"; \
@@ -234,23 +255,11 @@ endef
 
 handoff_manifest_cover_snoop_bank := echo "\# Every arc of the func and shift models is in the bank's layout view of the same corner"; \
   echo "\# ($(BANK_DIR)/snoop_bank_CORNER.lib), which the slice's sign-off reads in every mode.";
-$(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,$(HANDOFF_RELEASE)))
-$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,$(HANDOFF_RELEASE)))
+
+# Folders of release 3.2
+$(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,release $(HANDOFF_RELEASE),snoop_bank))
+$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,release $(HANDOFF_RELEASE),snoop_slice))
 $(eval $(call handoff_chains,build/snoop_slice,snoop_slice))
-
-# Constraint files and their checks, for each level, grade, mode and corner
-handoff_blocks_snoop_slice := $(BANK_VIEWS)
-$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_GRADE_MODES),\
-    $(eval $(call handoff_sdc_rule,$(level),$(grade),$(mode),$(corner),$(handoff_blocks_$(level))))\
-    $(eval $(call handoff_check_rule,$(level),$(grade),$(mode),$(corner),$(handoff_blocks_$(level))))))\
-  $(foreach mode,$(HANDOFF_SHARED_MODES),\
-    $(eval $(call handoff_sdc_rule,$(level),,$(mode),$(corner),$(handoff_blocks_$(level))))\
-    $(eval $(call handoff_check_rule,$(level),,$(mode),$(corner),$(handoff_blocks_$(level)))))))
-
-# Timing models of each level, mode and corner
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_model_rule,$(level),$(mode),$(corner),$(handoff_blocks_$(level)))))))
 
 # Check that the bank's layout views hold every arc of the bank's models. The slice's sign-off reads these views in
 # all three modes, and they are left as they are, since the slice's layout was made with them.
