@@ -15,6 +15,10 @@ handoff_grade_850 := 850 MHz grade (main clock 1.176 ns)
 HANDOFF_SHARED_GRADE := both grades (scan shift at 10 ns in each)
 HANDOFF_GRADES_TEXT := 1.0 GHz at a main clock of 1.000 ns and 850 MHz at 1.176 ns
 
+# Memory macros, which the kit has as abstracts only and which the hand-off GDS therefore leaves empty
+HANDOFF_MEMORY_MASTERS := fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+HANDOFF_MEMORY_LEFS := $(foreach master,$(HANDOFF_MEMORY_MASTERS),$(ASAP7_PLATFORM)/lef/$(master).lef)
+
 # The hand-off is timed by the open timer that sign-off runs. The layout tool's timer picks another register as the
 # nearest to the mean arrival, and takes a reference pin's early arrival with a reconvergence credit where sign-off
 # takes its arrival on the data's own side, so it reads neither the register nor the slack that sign-off signed.
@@ -137,6 +141,10 @@ $(HANDOFF_LOGS)/$(call handoff_stem,$(7),$(2),$(3),$(4)).check: $(HANDOFF_DIR)/$
 	grep -h '^\(PASS\|FAIL\)' $$$${stem}_compare.log > $$@.tmp && mv $$@.tmp $$@
 endef
 
+# Empty cells of one GDS: $(1) GDS, $(2) level, $(3) list to write
+handoff_empty_cells = $(KLAYOUT) -zz -r scripts/gds_empty_cells.py -rd gds_file=$(1) -rd level=$(2) \
+  -rd masters="$(HANDOFF_MEMORY_MASTERS)" -rd lef_files="$(HANDOFF_MEMORY_LEFS)" -rd out_file=$(3)
+
 # Files, constraints, their check and the manifest of one hand-off folder. A revision's folder names its own layout
 # and sign-off run, and its check logs take the folder's name, so that they stand beside the release's.
 # $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) hand-off folder, $(5) release or
@@ -151,7 +159,7 @@ handoff_$(4)_checks := $(foreach stem,$(call handoff_stems,$(4)),$(HANDOFF_LOGS)
 handoff_$(4)_models := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_DIR)/$(4)/$(1)_$(mode)_$(corner).lib))
 handoff_$(4)_files := $(addprefix $(HANDOFF_DIR)/$(4)/,$(1).gds $(1).lef $(1).v $(1).spef $(1)_spares.txt) \
-  $$(handoff_$(4)_models) $$(handoff_$(4)_sdc)
+  $$(handoff_$(4)_models) $$(handoff_$(4)_sdc) $(HANDOFF_DIR)/$(4)/$(1)_empty_cells.txt
 
 handoff-files: $(HANDOFF_DIR)/$(4)/MANIFEST
 
@@ -185,6 +193,14 @@ $(HANDOFF_DIR)/$(4)/$(1).spef: $(foreach corner,SS TT FF,$(call handoff_signoff_
 	@cmp -s $$(word 1,$$^) $$(word 2,$$^) && cmp -s $$(word 1,$$^) $$(word 3,$$^) \
 	  || { echo "handoff: the sign-off parasitics of $(6) differ between corners, so one SPEF can't serve them all"; exit 1; }
 	cp $$< $$@
+
+# List the cells that the GDS leaves empty, and stop on any that is not a memory macro
+$(HANDOFF_DIR)/$(4)/$(1)_empty_cells.txt: $(HANDOFF_DIR)/$(4)/$(1).gds scripts/gds_empty_cells.py $(HANDOFF_MEMORY_LEFS)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@echo "handoff: empty cells of $$<"
+	@$(call handoff_empty_cells,$$<,$(1),$$@) > $(HANDOFF_LOGS)/$(4)_empty_cells.log 2>&1 \
+	  || { cat $(HANDOFF_LOGS)/$(4)_empty_cells.log; rm -f $$@; exit 1; }
+	@grep -h '^gds-empty-cells: [0-9]' $(HANDOFF_LOGS)/$(4)_empty_cells.log
 
 # Every spare cell with its group, kind and place, for a later change in metal alone
 $(HANDOFF_DIR)/$(4)/$(1)_spares.txt: $(3)/final.def scripts/spare_cells.py $(7)
@@ -230,6 +246,9 @@ $(HANDOFF_DIR)/$(4)/MANIFEST: $$(handoff_$(4)_files) $(HANDOFF_LOGS)/$(4)_check.
 	      $(1)/$(mode).sdc "$(if $(filter func,$(mode)), (the arcs serve both grades))"; )) \
 	  echo "# Every shift model has setup and hold arcs on $(handoff_shift_pins_$(1))."; \
 	  $(handoff_manifest_cover_$(1)) \
+	  echo "# $(1).gds leaves the cells of the memory macros empty, because the kit has abstracts of them only. The"; \
+	  echo "# memories' own layouts must be merged into these cells at the chip. $(1)_empty_cells.txt lists them:"; \
+	  grep -v '^#' $(HANDOFF_DIR)/$(4)/$(1)_empty_cells.txt | sed 's/^/#   /'; \
 	  ( cd $$(@D) && sha256sum $$(notdir $$(handoff_$(4)_files)) ); \
 	} > $$@.tmp && mv $$@.tmp $$@
 	@echo "handoff: wrote $$@"
@@ -293,11 +312,14 @@ $(HANDOFF_DIR)/port_groups.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LOGS
 
 # A helper call on a clock that reaches no register must stop the constraint run, and the check must fail on a
 # reference-pin file whose port delays are moved by 5 ps and on constraints of the slow corner timed at the fast one.
-# The shift model check must fail on the slice's func model, and the bank view check on a view without one arc.
+# The shift model check must fail on the slice's func model, and the bank view check on a view without one arc. The
+# empty cell check must fail on a GDS with one more empty cell, whose name the layout merge would have let through.
 HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
 HANDOFF_SELFTEST_CLOCK := tests/cases/handoff/unresolved_clock.sdc
 HANDOFF_SELFTEST_MOVE := tests/cases/handoff/move_delays.py
 HANDOFF_SELFTEST_DROP := tests/cases/handoff/drop_arc.py
+HANDOFF_SELFTEST_PLANT := tests/cases/handoff/plant_empty_cell.py
+HANDOFF_SELFTEST_MASTER := fakeram_512x64
 handoff_selftest_session = DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_SDC=constraints/snoop_bank/func.sdc \
   HANDOFF_NETLIST=build/snoop_bank/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/snoop_bank/snoop_bank.spef HANDOFF_CHECK_SDC=$(2) \
   HANDOFF_SLACKS=$(HANDOFF_SELFTEST)/$(3).slacks $(HANDOFF_STA) flow/handoff_check.tcl > $(HANDOFF_SELFTEST)/$(3).log 2>&1 \
@@ -308,7 +330,8 @@ handoff-selftest:
 	@for file in build/snoop_bank/final.v $(HANDOFF_DIR)/snoop_bank/snoop_bank.spef \
 	  $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss_plain.sdc \
 	  $(HANDOFF_DIR)/snoop_slice/snoop_slice_func_ss.lib $(BANK_DIR)/snoop_bank_ss.lib \
-	  $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/snoop_bank/snoop_bank_$(mode)_ss.lib); do \
+	  $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/snoop_bank/snoop_bank_$(mode)_ss.lib) \
+	  $(HANDOFF_DIR)/snoop_bank/snoop_bank.gds; do \
 	  test -f $$file || { echo "handoff-selftest: FAIL, $$file is missing"; exit 1; }; \
 	done
 	@cat constraints/snoop_bank/func.sdc $(HANDOFF_SELFTEST_CLOCK) > $(HANDOFF_SELFTEST)/func_unresolved.sdc
@@ -362,4 +385,15 @@ handoff-selftest:
 	  && grep -q '^  missing: scan_enable related clk hold_rising' $(HANDOFF_SELFTEST)/dropped.log \
 	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/dropped.log; exit 1; }
 	@grep -h '^FAIL\|missing:' $(HANDOFF_SELFTEST)/dropped.log
+	@echo "handoff-selftest: the bank's GDS with one more empty cell, of $(HANDOFF_SELFTEST_MASTER)"
+	@$(KLAYOUT) -zz -r $(HANDOFF_SELFTEST_PLANT) -rd gds_file=$(HANDOFF_DIR)/snoop_bank/snoop_bank.gds \
+	  -rd master=$(HANDOFF_SELFTEST_MASTER) -rd out_file=$(HANDOFF_SELFTEST)/snoop_bank_planted.gds
+	@if $(call handoff_empty_cells,$(HANDOFF_SELFTEST)/snoop_bank_planted.gds,snoop_bank,$(HANDOFF_SELFTEST)/planted_empty_cells.txt) \
+	  > $(HANDOFF_SELFTEST)/planted.log 2>&1; then \
+	  echo "handoff-selftest: FAIL, the empty cell check passed the planted cell"; exit 1; fi
+	@grep -q '^gds-empty-cells: error: .*empty cells of other masters than the memories: $(HANDOFF_SELFTEST_MASTER) placed once$$' \
+	  $(HANDOFF_SELFTEST)/planted.log \
+	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/planted.log; exit 1; }
+	@test ! -e $(HANDOFF_SELFTEST)/planted_empty_cells.txt || { echo "handoff-selftest: FAIL, a list was written"; exit 1; }
+	@grep -h '^gds-empty-cells: error' $(HANDOFF_SELFTEST)/planted.log
 	@echo "handoff-selftest: PASS, every bad input failed"
