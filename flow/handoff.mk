@@ -160,6 +160,7 @@ handoff_$(4)_models := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(
   $(HANDOFF_DIR)/$(4)/$(1)_$(mode)_$(corner).lib))
 handoff_$(4)_files := $(addprefix $(HANDOFF_DIR)/$(4)/,$(1).gds $(1).lef $(1).v $(1).spef $(1)_spares.txt) \
   $$(handoff_$(4)_models) $$(handoff_$(4)_sdc) $(HANDOFF_DIR)/$(4)/$(1)_empty_cells.txt
+handoff_$(4)_described :=
 
 handoff-files: $(HANDOFF_DIR)/$(4)/MANIFEST
 
@@ -249,6 +250,9 @@ $(HANDOFF_DIR)/$(4)/MANIFEST: $$(handoff_$(4)_files) $(HANDOFF_LOGS)/$(4)_check.
 	  echo "# $(1).gds leaves the cells of the memory macros empty, because the kit has abstracts of them only. The"; \
 	  echo "# memories' own layouts must be merged into these cells at the chip. $(1)_empty_cells.txt lists them:"; \
 	  grep -v '^#' $(HANDOFF_DIR)/$(4)/$(1)_empty_cells.txt | sed 's/^/#   /'; \
+	  $$(if $$(handoff_$(4)_described),echo "# Further files:";) \
+	  $$(foreach file,$$(handoff_$(4)_described),printf '#   %-26s %s\n' $$(file) "$$(handoff_about_$(4)_$$(file))"; ) \
+	  $(handoff_manifest_blocks_$(1)) \
 	  ( cd $$(@D) && sha256sum $$(notdir $$(handoff_$(4)_files)) ); \
 	} > $$@.tmp && mv $$@.tmp $$@
 	@echo "handoff: wrote $$@"
@@ -272,13 +276,58 @@ $(HANDOFF_DIR)/$(2)/snoop_slice_chains.txt: $(1)/final.def $(1)/final.v $(BANK_D
 	python3 -B scripts/scan_chains.py $(HANDOFF_LOGS)/$(2)_scan_shift/check.log snoop_slice > $$@.tmp && mv $$@.tmp $$@
 endef
 
+# Port budgets of a partition in every grade and mode, from its sign-off constraints
+# $(1) level, $(2) hand-off folder
+define handoff_budgets
+handoff_$(2)_files += $(HANDOFF_DIR)/$(2)/$(1)_budgets.txt
+handoff_$(2)_described += $(1)_budgets.txt
+handoff_about_$(2)_$(1)_budgets.txt := port budgets of both grades in every mode, from constraints/$(1)
+$(HANDOFF_DIR)/$(2)/MANIFEST: $(HANDOFF_DIR)/$(2)/$(1)_budgets.txt
+
+$(HANDOFF_DIR)/$(2)/$(1)_budgets.txt: scripts/handoff_budgets.py rtl/bank/$(1).v $(wildcard constraints/$(1)/*.sdc)
+	@mkdir -p $$(@D)
+	$(call handoff_budget_table,$(1),.,$$@.tmp) && mv $$@.tmp $$@
+endef
+
+# Budget table of a partition: $(1) level, $(2) folder that holds constraints/, $(3) table to write
+handoff_budget_table = python3 -B scripts/handoff_budgets.py --level $(1) --rtl rtl/bank/$(1).v --helper $(HANDOFF_HELPER) \
+  --root $(2) $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_GRADE_MODES),\
+    --mode "$(firstword $(handoff_grade_$(grade))) $(word 2,$(handoff_grade_$(grade))) $(mode)=constraints/$(1)/$(mode)$(grade_suffix_$(grade)).sdc")) \
+  $(foreach mode,$(HANDOFF_SHARED_MODES),--mode "$(mode)=constraints/$(1)/$(mode).sdc") --out $(3)
+
+# BIST and status register map of a slice, with each fail flag's macro in the hand-off netlists
+# $(1) hand-off folder, $(2) testbench file whose register constants the map takes
+define handoff_registers
+handoff_$(1)_files += $(HANDOFF_DIR)/$(1)/snoop_slice_registers.txt
+handoff_$(1)_described += snoop_slice_registers.txt
+handoff_about_$(1)_snoop_slice_registers.txt := register map with each BIST fail flag's macro instance
+$(HANDOFF_DIR)/$(1)/MANIFEST: $(HANDOFF_DIR)/$(1)/snoop_slice_registers.txt
+
+$(HANDOFF_DIR)/$(1)/snoop_slice_registers.txt: scripts/handoff_registers.py doc/interface.rst $(2) \
+	$(HANDOFF_DIR)/$(1)/snoop_slice.v $(HANDOFF_DIR)/snoop_bank/snoop_bank.v
+	@mkdir -p $$(@D)
+	$(call handoff_register_map,doc/interface.rst,$(2),$(1),$$@.tmp) && mv $$@.tmp $$@
+endef
+
+# Register map of a slice: $(1) interface specification, $(2) testbench file, $(3) hand-off folder, $(4) map to write
+handoff_register_map = python3 -B scripts/handoff_registers.py --level snoop_slice --block snoop_bank --interface $(1) \
+  --bench $(2) --netlist $(HANDOFF_DIR)/$(3)/snoop_slice.v --block-netlist $(HANDOFF_DIR)/snoop_bank/snoop_bank.v \
+  --macros $(HANDOFF_MEMORY_MASTERS) --out $(4)
+
+# Clock arrival helper that the constraints source, which the budget table does not read
+HANDOFF_HELPER := /opt/signoff/sdc.tcl
+
 handoff_manifest_cover_snoop_bank := echo "\# Every arc of the func and shift models is in the bank's layout view of the same corner"; \
   echo "\# ($(BANK_DIR)/snoop_bank_CORNER.lib), which the slice's sign-off reads in every mode.";
+handoff_manifest_blocks_snoop_slice := echo "\# The bank's views, with the bank's port budgets of both grades in snoop_bank_budgets.txt, are in the"; \
+  echo "\# snoop_bank folder beside this one.";
 
 # Folders of release 3.2
 $(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,release $(HANDOFF_RELEASE),snoop_bank))
+$(eval $(call handoff_budgets,snoop_bank,snoop_bank))
 $(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,release $(HANDOFF_RELEASE),snoop_slice))
 $(eval $(call handoff_chains,build/snoop_slice,snoop_slice))
+$(eval $(call handoff_registers,snoop_slice,tb/tb_snoop_slice.sv))
 
 # Check that the bank's layout views hold every arc of the bank's models. The slice's sign-off reads these views in
 # all three modes, and they are left as they are, since the slice's layout was made with them.
@@ -313,13 +362,16 @@ $(HANDOFF_DIR)/port_groups.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LOGS
 # A helper call on a clock that reaches no register must stop the constraint run, and the check must fail on a
 # reference-pin file whose port delays are moved by 5 ps and on constraints of the slow corner timed at the fast one.
 # The shift model check must fail on the slice's func model, and the bank view check on a view without one arc. The
-# empty cell check must fail on a GDS with one more empty cell, whose name the layout merge would have let through.
+# empty cell check must fail on a GDS with one more empty cell, whose name the layout merge would have let through,
+# and the budget table and register map on a line that they can't read.
 HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
 HANDOFF_SELFTEST_CLOCK := tests/cases/handoff/unresolved_clock.sdc
 HANDOFF_SELFTEST_MOVE := tests/cases/handoff/move_delays.py
 HANDOFF_SELFTEST_DROP := tests/cases/handoff/drop_arc.py
 HANDOFF_SELFTEST_PLANT := tests/cases/handoff/plant_empty_cell.py
 HANDOFF_SELFTEST_MASTER := fakeram_512x64
+HANDOFF_SELFTEST_BUDGET := tests/cases/handoff/budget_expression.sed
+HANDOFF_SELFTEST_ROW := tests/cases/handoff/shift_register_row.sed
 handoff_selftest_session = DESIGN=snoop_bank HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_SDC=constraints/snoop_bank/func.sdc \
   HANDOFF_NETLIST=build/snoop_bank/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/snoop_bank/snoop_bank.spef HANDOFF_CHECK_SDC=$(2) \
   HANDOFF_SLACKS=$(HANDOFF_SELFTEST)/$(3).slacks $(HANDOFF_STA) flow/handoff_check.tcl > $(HANDOFF_SELFTEST)/$(3).log 2>&1 \
@@ -331,7 +383,7 @@ handoff-selftest:
 	  $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss_plain.sdc \
 	  $(HANDOFF_DIR)/snoop_slice/snoop_slice_func_ss.lib $(BANK_DIR)/snoop_bank_ss.lib \
 	  $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/snoop_bank/snoop_bank_$(mode)_ss.lib) \
-	  $(HANDOFF_DIR)/snoop_bank/snoop_bank.gds; do \
+	  $(HANDOFF_DIR)/snoop_bank/snoop_bank.gds $(HANDOFF_DIR)/snoop_bank/snoop_bank.v $(HANDOFF_DIR)/snoop_slice/snoop_slice.v; do \
 	  test -f $$file || { echo "handoff-selftest: FAIL, $$file is missing"; exit 1; }; \
 	done
 	@cat constraints/snoop_bank/func.sdc $(HANDOFF_SELFTEST_CLOCK) > $(HANDOFF_SELFTEST)/func_unresolved.sdc
@@ -396,4 +448,28 @@ handoff-selftest:
 	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/planted.log; exit 1; }
 	@test ! -e $(HANDOFF_SELFTEST)/planted_empty_cells.txt || { echo "handoff-selftest: FAIL, a list was written"; exit 1; }
 	@grep -h '^gds-empty-cells: error' $(HANDOFF_SELFTEST)/planted.log
+	@echo "handoff-selftest: the bank's 850 MHz reset budget given as an expression"
+	@mkdir -p $(HANDOFF_SELFTEST)/root/constraints && cp -r constraints/snoop_bank $(HANDOFF_SELFTEST)/root/constraints/
+	@sed -f $(HANDOFF_SELFTEST_BUDGET) constraints/snoop_bank/budgets_850.sdc \
+	  > $(HANDOFF_SELFTEST)/root/constraints/snoop_bank/budgets_850.sdc
+	@if $(call handoff_budget_table,snoop_bank,$(HANDOFF_SELFTEST)/root,$(HANDOFF_SELFTEST)/snoop_bank_budgets.txt) \
+	  > $(HANDOFF_SELFTEST)/budgets.log 2>&1; then \
+	  echo "handoff-selftest: FAIL, the budget table read the expression"; exit 1; fi
+	@grep -q "^handoff-budgets: error: can't read line [0-9]* of constraints/snoop_bank/budgets_850.sdc: set reset_budget \[expr" \
+	  $(HANDOFF_SELFTEST)/budgets.log \
+	  || { echo "handoff-selftest: FAIL, the table stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/budgets.log; exit 1; }
+	@test ! -e $(HANDOFF_SELFTEST)/snoop_bank_budgets.txt || { echo "handoff-selftest: FAIL, a table was written"; exit 1; }
+	@grep -h '^handoff-budgets: error' $(HANDOFF_SELFTEST)/budgets.log
+	@echo "handoff-selftest: the register table with BIST_FAIL's access moved into the gap before its column"
+	@sed -f $(HANDOFF_SELFTEST_ROW) doc/interface.rst > $(HANDOFF_SELFTEST)/interface.rst
+	@! cmp -s doc/interface.rst $(HANDOFF_SELFTEST)/interface.rst \
+	  || { echo "handoff-selftest: FAIL, $(HANDOFF_SELFTEST_ROW) changed nothing"; exit 1; }
+	@if $(call handoff_register_map,$(HANDOFF_SELFTEST)/interface.rst,tb/tb_snoop_slice.sv,snoop_slice,$(HANDOFF_SELFTEST)/snoop_slice_registers.txt) \
+	  > $(HANDOFF_SELFTEST)/registers.log 2>&1; then \
+	  echo "handoff-selftest: FAIL, the register map read the moved row"; exit 1; fi
+	@grep -q "^handoff-registers: error: can't parse line [0-9]* of $(HANDOFF_SELFTEST)/interface.rst in the APB registers table" \
+	  $(HANDOFF_SELFTEST)/registers.log \
+	  || { echo "handoff-selftest: FAIL, the map stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/registers.log; exit 1; }
+	@test ! -e $(HANDOFF_SELFTEST)/snoop_slice_registers.txt || { echo "handoff-selftest: FAIL, a map was written"; exit 1; }
+	@grep -h '^handoff-registers: error' $(HANDOFF_SELFTEST)/registers.log | cut -c1-200
 	@echo "handoff-selftest: PASS, every bad input failed"
