@@ -368,14 +368,14 @@ Hand-off views
 both levels into ``build/handoff/snoop_bank`` and ``build/handoff/snoop_slice``,
 with the constraints of both grades side by side. Each folder has a manifest
 whose first line names the level, release 3.2 and both grades, and which gives
-each file's SHA-256, the constraints of each timing model and the commit it
-was built at. The slice's views are what
-you integrate, and the bank's serve a check of the slice in context.
+each file's SHA-256, the constraints of each timing model, the level's empty
+memory cells and the commit it was built at. The slice's views are what you
+integrate, and the bank's serve a check of the slice in context.
 
 =======================================  ==========================================================================
 File                                     Contents
 =======================================  ==========================================================================
-``LEVEL.gds``                            layout, with the kit's cells and, at the slice, the banks merged in
+``LEVEL.gds``                            layout with the kit's cells and, at the slice, the banks merged in, but empty memory cells
 ``LEVEL.lef``                            abstract: outline, pins, supply straps, blockages on every layer it uses
 ``LEVEL_func_CORNER.lib``                timing model of func and BIST at ss, tt and ff, for both grades
 ``LEVEL_shift_CORNER.lib``               timing model of scan shift at ss, tt and ff
@@ -386,8 +386,57 @@ File                                     Contents
 ``..._plain.sdc``                        beside each of these, the same constraints as plain numbers
 ``snoop_slice_chains.txt``               at the slice, every scan chain's length and polarity in every bypass setting
 ``LEVEL_spares.txt``                     every spare cell with its group, kind, cell, place and orientation
+``LEVEL_empty_cells.txt``                every empty cell of ``LEVEL.gds`` with its master, count and LEF
+``snoop_bank_budgets.txt``               at the bank, its port budgets in both grades and every mode
+``snoop_slice_registers.txt``            at the slice, the register map with the macro of each BIST fail flag
 ``MANIFEST``                             SHA-256 of every file and the commit
 =======================================  ==========================================================================
+
+Memory cells in the GDS
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit has abstracts of the memory macros only, so ``LEVEL.gds`` contains
+each memory master as an empty cell, with neither shapes nor instances. You
+must merge the memories' own layouts into these cells at the chip, before its
+stream-out. The 32 slices of the chip place 704 of them. The counts below are
+placements through the whole hierarchy, so the slice's include the five cells
+of each of its four banks. The LEF files are the kit's, in
+``platforms/asap7/lef``.
+
+=======================  ===========  ============  ==========================
+Master                   Bank count   Slice count   LEF
+=======================  ===========  ============  ==========================
+``fakeram_256x128``      4            16            ``fakeram_256x128.lef``
+``fakeram7_256x32``      1            4             ``fakeram7_256x32.lef``
+``fakeregfile_128x64``   0            2             ``fakeregfile_128x64.lef``
+=======================  ===========  ============  ==========================
+
+``make handoff`` reads each hand-off GDS, writes this list into
+``LEVEL_empty_cells.txt`` and the manifest, and stops on an empty cell of any
+other master, so a cell whose layout was lost in the merge never reaches the
+hand-off. The figures above are those of the release 3.2 layouts.
+
+Budgets and register map
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``snoop_bank_budgets.txt`` in the bank's folder gives the budget of every bank
+port group in ps, in each grade and mode, with ``rst_n``, the scan ports, the
+case values of the test controls, the clock periods and the port drivers and
+loads. It is written from the bank's sign-off constraints
+(``constraints/snoop_bank``), and its figures are those under Port budgets
+above. The slice's manifest names it too, since the slice's folders take the
+bank's views from that folder.
+
+``snoop_slice_registers.txt`` in the slice's folder gives every register with
+its offset, access, domain, reset value and fields, the four STATUS bits, and
+each BIST_FAIL bit with the instance and master of its macro in the hand-off
+netlists (for example ``u_bank_ne/u_tag1.u_macro`` for bit 6 and
+``u_binv_queue.u_ram_a.u_macro`` for bit 20). The offsets, the ID value and
+the assignment of the fail flags are the testbench's own constants, which its
+register and BIST fault tests check against the design. Access, domain, reset
+and fields come from the register tables of Snoop filter slice interfaces (APB
+registers, STATUS). The script stops when the two disagree, or on a table line
+that it can't read. In release 3.2 ID reads 0x5346_0201.
 
 How to time the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
