@@ -36,8 +36,8 @@ include flow/handoff.mk
 include flow/eco.mk
 
 .PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
-	ci-early-slice ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-scripts signoff own-checks record-signoff \
-	own-checks-layout
+	ci-early-slice ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-function-eco ci-scripts signoff own-checks \
+	record-signoff own-checks-layout signoff-release-slice
 
 # Protocol models, outside CI
 model:
@@ -71,7 +71,7 @@ ci-parts: $(CI_PARTS)
 # Testbench at both levels, its coverage and mutants, one level a process. The sign-off command's mutant runner once
 # met a script of its own still open for writing ("Text file busy") at four cores in one process, so each level
 # gets fewer cores and the two run side by side.
-ci-function: ci-function-slice ci-function-bank ci-function-850
+ci-function: ci-function-slice ci-function-bank ci-function-850 ci-function-eco
 	$(ci_mark)
 
 ci-function-slice:
@@ -81,6 +81,12 @@ ci-function-slice:
 ci-function-bank:
 	signoff run signoff/snoop_bank.toml -j $(CI_BANK_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/bank_function
+
+# Revision 3.3's bench, coverage and mutants on the patched copy, and its 850 MHz description
+ci-function-eco: eco-tree
+	signoff run signoff/snoop_slice_eco3.toml -j $(CI_SLICE_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/eco_function
+	signoff run signoff/snoop_slice_eco3_850.toml -j 1 --only lock,design --out $(CI_OUT)/eco_850_function
 
 # The 850 MHz grade shares the bench and its runs, so only its descriptions are read
 ci-function-850:
@@ -119,23 +125,30 @@ ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs
 	tool-commands tool-commands-selftest
 	$(ci_mark)
 
-# Both levels from the RTL to GDS, their whole sign-off in both grades and the project's own checks. The grades judge
-# the same layout and run side by side, each bank before its slice, whose power counts the bank's run of that grade.
+# Both levels of release 3.0 from the RTL to GDS, then revision 3.3's ECO on its slice, the bank's and the ECO's whole
+# sign-off in both grades and the project's own checks on the ECO. The grades judge the same layouts and run side by
+# side, each bank before its slice, whose power counts the bank's run of that grade.
 SIGNOFF_CORES ?= 7
 
-signoff: gds-bank views-bank gds-slice
+signoff: gds-bank views-bank gds-slice eco-gds eco-views
 	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-grade-,$(GRADES))
-	$(MAKE) own-checks
+	$(MAKE) own-checks-eco
 
 signoff-grade-%:
 	signoff run signoff/snoop_bank$(grade_suffix_$*).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_bank$(grade_suffix_$*)
-	signoff run signoff/snoop_slice$(grade_suffix_$*).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_slice$(grade_suffix_$*)
+	signoff run signoff/snoop_slice_$(ECO)$(grade_suffix_$*).toml -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/snoop_slice_$(ECO)$(grade_suffix_$*)
 
-# Write the sign-off figures that the record check compares into runs/signoff.csv, after a whole run of both levels
-# in both grades
+# Release 3.0's slice itself in both grades, as release 3.2 signed it off, outside make signoff
+signoff-release-slice:
+	$(foreach grade,$(GRADES),signoff run signoff/snoop_slice$(grade_suffix_$(grade)).toml -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/snoop_slice$(grade_suffix_$(grade)) &&) true
+
+# Write the sign-off figures that the record check compares into runs/signoff.csv, after a whole run of the bank and
+# the ECO in both grades
 record-signoff:
 	python3 -B scripts/record_signoff.py --out runs/signoff.csv \
-	  $(foreach grade,$(GRADES),$(foreach level,snoop_bank snoop_slice,$(BUILD)/signoff/$(level)$(grade_suffix_$(grade))/report.json))
+	  $(foreach grade,$(GRADES),$(foreach level,snoop_bank snoop_slice_$(ECO),$(BUILD)/signoff/$(level)$(grade_suffix_$(grade))/report.json))
 
 # Own checks on the final layouts. The simulations and the checks that read only the layout run once, and flat timing
 # and macro slack in each grade, all three groups side by side. The scan shift simulation runs on both levels' routed

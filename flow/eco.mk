@@ -148,3 +148,82 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/13_gds
 	  -rd gds_files="$(ASAP7_CELL_GDS) $(BANK_DIR)/final.gds" -rd empty_cells='^fake' -rd out_file=$@ \
 	  > $(ECO_DIR)/logs/13_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/13_gds.log; rm -f $@; exit 1; }
 	@grep -h "^gds_merge: wrote" $(ECO_DIR)/logs/13_gds.log
+
+# Four-state simulation of the patched RTL, which also checks that the owed-grant count is known as the synchronized
+# reset releases, and its self-test: a copy of the patched query engine without the count's reset must fail it
+ECO_RTL = $(shell sed -e 's/\#.*//' -e 's://.*::' $(ECO_TREE)/files.f 2>/dev/null)
+ECO_FOUR_STATE_DIR := build/verif_$(ECO)/four_state_grants_selftest
+ECO_QUERY_ENGINE := $(ECO_TREE)/rtl/top/slice_query_engine.v
+
+.PHONY: eco-four-state eco-four-state-selftest
+
+eco-four-state: eco-tree
+	$(MAKE) --no-print-directory four-state VERIF_DIR=build/verif_$(ECO) FOUR_STATE_DEFINES=FOUR_STATE_GRANTS \
+	  FOUR_STATE_RTL="$(ECO_RTL)"
+
+eco-four-state-selftest: eco-tree
+	@mkdir -p $(ECO_FOUR_STATE_DIR)
+	python3 -B tests/cases/four_state/remove_reset.py $(ECO_QUERY_ENGINE) grants_owed $(ECO_FOUR_STATE_DIR)/slice_query_engine.v
+	@$(MAKE) --no-print-directory four-state VERIF_DIR=$(ECO_FOUR_STATE_DIR) FOUR_STATE_DEFINES=FOUR_STATE_GRANTS \
+	  FOUR_STATE_RTL="$(patsubst $(ECO_QUERY_ENGINE),$(ECO_FOUR_STATE_DIR)/slice_query_engine.v,$(ECO_RTL))" \
+	  > $(ECO_FOUR_STATE_DIR)/make.log 2>&1 \
+	  && { echo "eco-four-state-selftest: FAIL, the check passed with the count's reset removed"; exit 1; } || true
+	@grep -q '^four-state: unknown grants_owed at the reset' $(ECO_FOUR_STATE_DIR)/four_state/simulation.log \
+	  || { echo "eco-four-state-selftest: FAIL, grants_owed was not reported unknown"; exit 1; }
+	@echo "eco-four-state-selftest: PASS, the check failed on grants_owed left unknown by the reset"
+
+# Own checks on the ECO's slice with the release bank, in folders of their own: the simulations and layout checks
+# once, flat timing and macro slack in each grade, side by side as for the release
+ECO_OWN_SETTINGS := SLICE_DIR=$(ECO_DIR) SLICE_SIGNOFF_NAME=$(ECO_LEVEL) VERIF_DIR=build/verif_$(ECO) \
+  SCAN_SHIFT_TOP_DEF=$(ECO_DIR)/final.def SCAN_SHIFT_TOP_NETLIST=$(ECO_DIR)/final.v \
+  SCAN_SHIFT_BANK_DEF=$(BANK_DIR)/final.def SCAN_SHIFT_BANK_NETLIST=$(BANK_DIR)/final.v
+ECO_OWN_GROUPS := own-checks-eco-layout $(addprefix own-checks-eco-grade-,$(GRADES))
+
+.PHONY: own-checks-eco own-checks-eco-layout
+
+own-checks-eco:
+	@rm -rf $(OWN_CHECKS_OUT) && mkdir -p $(OWN_CHECKS_OUT)
+	@$(MAKE) --no-print-directory --keep-going -j $(words $(ECO_OWN_GROUPS)) --output-sync=target $(ECO_OWN_GROUPS); \
+	passed=0; failed=0; \
+	for group in $(ECO_OWN_GROUPS); do \
+	  if [ -e $(OWN_CHECKS_OUT)/$$group ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own-checks-eco: $$group failed"; fi; \
+	done; \
+	echo "own-checks-eco: $$passed groups passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own-checks-eco-layout: eco-tree
+	$(MAKE) --no-print-directory --keep-going eco-four-state eco-four-state-selftest eco-cones eco-cones-selftest \
+	  scan-shift $(TARGET_CHECKS_LAYOUT) $(ECO_OWN_SETTINGS) TARGETS_DIR=build/targets_$(ECO)
+	@touch $(OWN_CHECKS_OUT)/$@
+
+own-checks-eco-grade-%:
+	@echo "own-checks-eco: grade $*"
+	$(MAKE) --no-print-directory --keep-going flat-timing $(TARGET_CHECKS_GRADE) GRADE=$* $(ECO_OWN_SETTINGS) \
+	  TARGETS_DIR=build/targets_$(ECO)$(grade_suffix_$*)
+	@touch $(OWN_CHECKS_OUT)/$@
+
+# Pictures of the ECO's slice: the whole die, and the hub with the used spare cells and changed nets marked
+ECO_PICTURE_LEFS := $(ASAP7_LEF)/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef
+ECO_PICTURE_CELLS = $(sort $(filter spare_%,$(shell cut -f1 $(ECO_PLAN) | grep -v '^\#'))) \
+  u_query_engine.ms_qrsp_credit_reg* u_apb.apb_prdata??1??* u_apb.apb_prdata??8??*
+ECO_HUB_PICTURE_WIDTH ?= 640
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/$(ECO)_final.png $(ECO_DIR)/$(ECO)_hub.png
+
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/picture_final,$(ECO_DIR)/final.def $(BANK_DIR)/snoop_bank.lef scripts/picture.tcl))
+$(ECO_DIR)/$(ECO)_final.png: $(ECO_DIR)/stamps/picture_final
+	@echo "picture: $(ECO_LEVEL) final"
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(ECO_PICTURE_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \
+	  > $(ECO_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture_final.log; exit 1; }
+
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/picture_hub,$(ECO_DIR)/final.def $(ECO_DIR)/$(ECO)_nets.txt \
+  $(BANK_DIR)/snoop_bank.lef $(ECO_PLAN) scripts/eco_picture.tcl))
+$(ECO_DIR)/$(ECO)_hub.png: $(ECO_DIR)/stamps/picture_hub
+	@echo "picture: $(ECO_LEVEL) spare cells and changed nets"
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(ECO_HUB_PICTURE_WIDTH) PICTURE_LEFS="$(ECO_PICTURE_LEFS)" \
+	  PICTURE_CELLS="$(ECO_PICTURE_CELLS)" PICTURE_NETS=$(ECO_DIR)/$(ECO)_nets.txt PICTURE_MARGIN=4 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -gui scripts/eco_picture.tcl \
+	  > $(ECO_DIR)/logs/picture_hub.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture_hub.log; exit 1; }
+	@grep -h '^eco-picture:' $(ECO_DIR)/logs/picture_hub.log

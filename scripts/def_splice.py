@@ -48,7 +48,7 @@ def main():
             sys.exit(f"def_splice: net {name} joins other pins in the routed DEF")
         if "+ ROUTED" in old:
             sys.exit(f"def_splice: net {name} still has wiring in {args.into}")
-        if "+ ROUTED" not in new:
+        if "+ ROUTED" not in new and len(connections(new)) > 1:
             sys.exit(f"def_splice: net {name} has no wiring in {args.source}")
         spans.append((start, end, new))
     for start, end, new in sorted(spans, reverse=True):

@@ -36,6 +36,15 @@ def main():
         if not any(row[0] == name and row[1] == "setup_slack_ns" for row in rows):
             sys.exit(f"record-signoff: {path} has no setup slack, so it is no whole sign-off run")
 
+    # Keep the rows of levels that these runs don't judge
+    names = {row[0] for row in rows}
+    try:
+        with open(args.out, newline="") as handle:
+            kept = [tuple(row) for row in csv.reader(handle)][1:]
+    except FileNotFoundError:
+        kept = []
+    rows += [row for row in kept if row[0] not in names]
+
     # Write the record
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")

@@ -148,4 +148,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 35

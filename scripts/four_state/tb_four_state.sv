@@ -107,6 +107,19 @@ module tb_four_state;
         end
     end
 
+`ifdef FOUR_STATE_GRANTS
+    // Check that the owed-grant count is loaded while the synchronized reset still holds the slice
+    reg grants_checked = 1'b0;
+
+    always @(posedge clk) begin
+        if (released && !grants_checked && dut.rst_sync_n === 1'b1) begin
+            grants_checked = 1'b1;
+            report("grants_owed at the reset's release", $isunknown(dut.u_query_engine.grants_owed));
+            $display("four-state: grants_owed is %b as the synchronized reset releases", dut.u_query_engine.grants_owed);
+        end
+    end
+
+`endif
     // Check the APB domain at its falling edge
     always @(negedge apb_pclk) begin
         report("apb_pready", $isunknown(apb_pready));
@@ -146,6 +159,12 @@ module tb_four_state;
         end
 
         repeat (AFTER_CLEAR) @(negedge clk);
+`ifdef FOUR_STATE_GRANTS
+        if (!grants_checked) begin
+            unknown_count = unknown_count + 1;
+            $display("four-state: the synchronized reset was never seen to release");
+        end
+`endif
         $display("four-state: %0d samples checked over %0d clk cycles", sample_count, clk_cycle);
 
         // Confirm the unknown start by the generation flop, which has no reset and toggles at every release
