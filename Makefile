@@ -32,8 +32,8 @@ include flow/backend.mk
 include scripts/scripts.mk
 include scripts/targets.mk
 include scripts/power.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 .PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
 	ci-early-slice ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-function-eco ci-scripts signoff own-checks \

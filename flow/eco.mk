@@ -227,3 +227,10 @@ $(ECO_DIR)/$(ECO)_hub.png: $(ECO_DIR)/stamps/picture_hub
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -gui scripts/eco_picture.tcl \
 	  > $(ECO_DIR)/logs/picture_hub.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture_hub.log; exit 1; }
 	@grep -h '^eco-picture:' $(ECO_DIR)/logs/picture_hub.log
+
+# Spare cells that the change uses, each with the function that the plan gives at its first row, for the hand-off's
+# spare cell list
+$(ECO_DIR)/$(ECO)_spares.tsv: $(ECO_PLAN)
+	@mkdir -p $(@D)
+	awk -F '\t' '!/^#/ && $$1 ~ /^spare_/ && !seen[$$1]++ { if ($$4 == "") { print "no function for " $$1 > "/dev/stderr"; exit 1 }; \
+	  print $$1 "\t" $$4 }' $< > $@.tmp && mv $@.tmp $@

@@ -3,6 +3,10 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_LEVELS := snoop_bank snoop_slice
+# Folder of each level's hand-off: the bank's release and the slice's revision
+HANDOFF_SLICE := snoop_slice_$(ECO_RELEASE_TEXT)
+handoff_folder_snoop_bank := snoop_bank
+handoff_folder_snoop_slice := $(HANDOFF_SLICE)
 HANDOFF_FOLDERS :=
 HANDOFF_GRADE_MODES := func bist
 HANDOFF_SHARED_MODES := shift
@@ -68,8 +72,8 @@ handoff:
 	@for file in $(foreach folder,$(HANDOFF_FOLDERS),$(foreach corner,SS TT FF,$(call handoff_signoff_spef,$(handoff_run_$(folder)),$(corner)))); do \
 	  test -f $$file || { echo "handoff: $$file is missing, so the 1.0 GHz sign-off run has not extracted the layout"; exit 1; }; \
 	done
-	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))
-	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) handoff-files
+	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(handoff_folder_$(level))/$(level)_$(corner).lib))
+	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) $(HANDOFF_ECO_KEEP) handoff-files
 
 handoff-files: $(HANDOFF_DIR)/port_groups.txt $(HANDOFF_DIR)/model_arcs.txt
 	@echo "handoff: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF_DIR)/$(folder)), $(HANDOFF_DIR)/port_groups.txt and $(HANDOFF_DIR)/model_arcs.txt"
@@ -322,12 +326,16 @@ handoff_manifest_cover_snoop_bank := echo "\# Every arc of the func and shift mo
 handoff_manifest_blocks_snoop_slice := echo "\# The bank's views, with the bank's port budgets of both grades in snoop_bank_budgets.txt, are in the"; \
   echo "\# snoop_bank folder beside this one.";
 
-# Folders of release 3.2
+# Bank folder of release 3.2
 $(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,release $(HANDOFF_RELEASE),snoop_bank))
 $(eval $(call handoff_budgets,snoop_bank,snoop_bank))
-$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),build/snoop_slice,snoop_slice,release $(HANDOFF_RELEASE),snoop_slice))
-$(eval $(call handoff_chains,build/snoop_slice,snoop_slice))
-$(eval $(call handoff_registers,snoop_slice,tb/tb_snoop_slice.sv))
+
+# Folder of revision 3.3's slice, from the ECO on release 3.0's slice. The routed ECO is taken as it stands, as the
+# released layouts are.
+$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),$(ECO_DIR),$(HANDOFF_SLICE),revision $(ECO_RELEASE_TEXT),$(ECO_LEVEL),$(ECO_DIR)/$(ECO)_spares.tsv))
+$(eval $(call handoff_chains,$(ECO_DIR),$(HANDOFF_SLICE)))
+$(eval $(call handoff_registers,$(HANDOFF_SLICE),$(ECO_TREE)/tb/tb_snoop_slice.sv))
+HANDOFF_ECO_KEEP := -o $(ECO_DIR)/$(ECO)_scratch.def -o $(ECO_DIR)/stamps/finish -o $(ECO_DIR)/stamps/connect
 
 # Check that the bank's layout views hold every arc of the bank's models. The slice's sign-off reads these views in
 # all three modes, and they are left as they are, since the slice's layout was made with them.
@@ -347,15 +355,15 @@ $(HANDOFF_DIR)/snoop_bank/MANIFEST: $(HANDOFF_LOGS)/snoop_bank_cover.log
 
 # Arcs that the shift model has and the func model lacks, and the reverse, at SS
 $(HANDOFF_DIR)/model_arcs.txt: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODEL_MODES),\
-	$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_ss.lib)) flow/liberty_arcs.py
+	$(HANDOFF_DIR)/$(handoff_folder_$(level))/$(level)_$(mode)_ss.lib)) flow/liberty_arcs.py
 	python3 -B flow/liberty_arcs.py table \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_ss.lib)) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/$(handoff_folder_$(level))/$(level)_$(mode)_ss.lib)) \
 	  --title "Arcs of the shift and func timing models at SS that the other mode's model lacks, written by make handoff with flow/liberty_arcs.py" \
 	  --out $@
 
 # Slack of each port group with the credit and without it, for every level, grade, mode and corner
-$(HANDOFF_DIR)/port_groups.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_LOGS)/$(level)_check.log) flow/handoff_slacks.py
-	python3 -B flow/handoff_slacks.py table --logs $(HANDOFF_LOGS) --levels $(HANDOFF_LEVELS) \
+$(HANDOFF_DIR)/port_groups.txt: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF_LOGS)/$(folder)_check.log) flow/handoff_slacks.py
+	python3 -B flow/handoff_slacks.py table --logs $(HANDOFF_LOGS) --levels $(HANDOFF_FOLDERS) \
 	  $(foreach grade,$(GRADES),--grade "$(grade_suffix_$(grade))=$(firstword $(handoff_grade_$(grade))) $(word 2,$(handoff_grade_$(grade)))") \
 	  --out $@
 
@@ -381,9 +389,9 @@ handoff-selftest:
 	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
 	@for file in build/snoop_bank/final.v $(HANDOFF_DIR)/snoop_bank/snoop_bank.spef \
 	  $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss.sdc $(HANDOFF_DIR)/snoop_bank/snoop_bank_func_ss_plain.sdc \
-	  $(HANDOFF_DIR)/snoop_slice/snoop_slice_func_ss.lib $(BANK_DIR)/snoop_bank_ss.lib \
+	  $(HANDOFF_DIR)/$(HANDOFF_SLICE)/snoop_slice_func_ss.lib $(BANK_DIR)/snoop_bank_ss.lib \
 	  $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/snoop_bank/snoop_bank_$(mode)_ss.lib) \
-	  $(HANDOFF_DIR)/snoop_bank/snoop_bank.gds $(HANDOFF_DIR)/snoop_bank/snoop_bank.v $(HANDOFF_DIR)/snoop_slice/snoop_slice.v; do \
+	  $(HANDOFF_DIR)/snoop_bank/snoop_bank.gds $(HANDOFF_DIR)/snoop_bank/snoop_bank.v $(HANDOFF_DIR)/$(HANDOFF_SLICE)/snoop_slice.v; do \
 	  test -f $$file || { echo "handoff-selftest: FAIL, $$file is missing"; exit 1; }; \
 	done
 	@cat constraints/snoop_bank/func.sdc $(HANDOFF_SELFTEST_CLOCK) > $(HANDOFF_SELFTEST)/func_unresolved.sdc
@@ -421,7 +429,7 @@ handoff-selftest:
 	  || { echo "handoff-selftest: FAIL, the check stopped for another reason"; tail -5 $(HANDOFF_SELFTEST)/wrong_corner.log; exit 1; }
 	@grep -h '^FAIL' $(HANDOFF_SELFTEST)/wrong_corner.log | cut -c1-600
 	@echo "handoff-selftest: the slice's func model at SS where its shift model is expected"
-	@if $(call handoff_require_arcs,$(HANDOFF_DIR)/snoop_slice/snoop_slice_func_ss.lib,snoop_slice,ss) \
+	@if $(call handoff_require_arcs,$(HANDOFF_DIR)/$(HANDOFF_SLICE)/snoop_slice_func_ss.lib,snoop_slice,ss) \
 	  > $(HANDOFF_SELFTEST)/func_as_shift.log; then \
 	  echo "handoff-selftest: FAIL, the shift model check passed the func model"; exit 1; fi
 	@grep -q '^FAIL snoop_slice/shift/ss: .*rst_n has no hold arc' $(HANDOFF_SELFTEST)/func_as_shift.log \
@@ -464,7 +472,7 @@ handoff-selftest:
 	@sed -f $(HANDOFF_SELFTEST_ROW) doc/interface.rst > $(HANDOFF_SELFTEST)/interface.rst
 	@! cmp -s doc/interface.rst $(HANDOFF_SELFTEST)/interface.rst \
 	  || { echo "handoff-selftest: FAIL, $(HANDOFF_SELFTEST_ROW) changed nothing"; exit 1; }
-	@if $(call handoff_register_map,$(HANDOFF_SELFTEST)/interface.rst,tb/tb_snoop_slice.sv,snoop_slice,$(HANDOFF_SELFTEST)/snoop_slice_registers.txt) \
+	@if $(call handoff_register_map,$(HANDOFF_SELFTEST)/interface.rst,$(ECO_TREE)/tb/tb_snoop_slice.sv,$(HANDOFF_SLICE),$(HANDOFF_SELFTEST)/snoop_slice_registers.txt) \
 	  > $(HANDOFF_SELFTEST)/registers.log 2>&1; then \
 	  echo "handoff-selftest: FAIL, the register map read the moved row"; exit 1; fi
 	@grep -q "^handoff-registers: error: can't parse line [0-9]* of $(HANDOFF_SELFTEST)/interface.rst in the APB registers table" \
