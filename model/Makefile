@@ -9,11 +9,12 @@ CFLAGS := -O2 -mcx16
 TIME_LIMIT := 300
 
 # Configurations of the message-level model
-protocol_passing := protocol_collide protocol_ways protocol_sets
+protocol_passing := protocol_collide protocol_ways protocol_sets protocol_two_credits
 
 protocol_collide_settings :=
 protocol_ways_settings := CLUSTER_COUNT=2 LINES_PER_SET=3 WAY_COUNT=2 RESET_LIMIT=0
 protocol_sets_settings := CLUSTER_COUNT=2 SET_COUNT=2 PENDING_QUERIES=2 RESET_LIMIT=0
+protocol_two_credits_settings := CLUSTER_COUNT=2 QRSP_CREDITS=2
 
 # Configurations of the bank pipeline model
 pipeline_passing := pipeline_specified pipeline_rtl_order pipeline_two_clusters
@@ -81,7 +82,7 @@ $(OUT)/pipeline_%.m: bank_pipeline.m Makefile $(FAILING_CASES) | $(OUT)
 failing := $(protocol_failing) $(pipeline_failing)
 
 $(OUT)/%.c: $(OUT)/%.m
-	$(RUMUR) --quiet --threads $(if $(filter $*,$(failing)),1,$(THREADS)) --colour off --deadlock-detection stuttering --output $@ $<
+	$(RUMUR) --quiet --threads $(if $(filter $*,$(failing)),1,$(THREADS)) --colour off --deadlock-detection stuttering --pack-state off --output $@ $<
 
 $(OUT)/%.checker: $(OUT)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread

@@ -10,15 +10,30 @@ const
   WAIT_DEPTH: 1;
   QRY_CREDITS: 1;
   BINV_CREDITS: 1;
-  RESET_LIMIT: 1;
+  QRSP_CREDITS: 1;
+  RESET_LIMIT: 2;
+
+  -- last edge after rst_n rises at which each end is still in reset
+  SLICE_RELEASE_FIRST: 2;
+  SLICE_RELEASE_LAST: 3;
+  MESH_RELEASE_FIRST: 1;
+  MESH_RELEASE_LAST: 4;
 
   -- rules under test
   FILL_ORDER: true;
   WRITEBACK_BUFFER: true;
   GENERATION_CHECK: true;
+  SLICE_GRANTS_QRSP: true;
+  GRANT_AFTER_CLEAR: true;
+  GRANT_SKIPS_RETURN: true;
 
   -- derived sizes
   HOME_DEPTH: CLUSTER_COUNT * (1 + PENDING_QUERIES);
+
+  -- The slice ends its array clear at edge 260. The model ends it at the
+  -- mesh stop's last release edge and from then on lets every channel event
+  -- fall on any later edge, which covers a clear of any length.
+  CLEAR_EDGE: MESH_RELEASE_LAST;
 
 type
   cluster_t: scalarset(CLUSTER_COUNT);
@@ -79,6 +94,13 @@ type
     held: boolean;
   end;
 
+  qrsp_message_t: record
+    cluster: cluster_t;
+    entry: entry_t;
+    generation: boolean;
+    answer: answer_t;
+  end;
+
   writeback_t: record
     active: boolean;
     line: line_t;
@@ -117,6 +139,19 @@ var
   qry_count: 0..QRY_CREDITS;
   binv_channel: array [0..BINV_CREDITS - 1] of message_t;
   binv_count: 0..BINV_CREDITS;
+
+  -- query-response channel
+  qrsp_channel: array [0..QRSP_CREDITS - 1] of qrsp_message_t;
+  qrsp_count: 0..QRSP_CREDITS;
+  qrsp_credits: 0..QRSP_CREDITS;
+  qrsp_returns: 0..QRSP_CREDITS;
+  qrsp_pulses: 0..QRSP_CREDITS;
+  qrsp_owed: 0..QRSP_CREDITS;
+
+  -- edges since rst_n rose, until the clear ends
+  channel_edge: 0..CLEAR_EDGE;
+  slice_in_reset: boolean;
+  mesh_in_reset: boolean;
 
   resets_left: 0..RESET_LIMIT;
 
@@ -475,6 +510,131 @@ begin
   end;
 end;
 
+-- Query-response channel
+
+function clear_ended(): boolean;
+begin
+  return channel_edge = CLEAR_EDGE;
+end;
+
+function grant_open(): boolean;
+begin
+  return qrsp_owed > 0 & (clear_ended() | !GRANT_AFTER_CLEAR);
+end;
+
+-- An end may leave reset at any edge of its range and must by the last one.
+function release_allowed(in_reset: boolean; release: boolean; edge: 0..CLEAR_EDGE;
+                         first: 0..CLEAR_EDGE; last: 0..CLEAR_EDGE): boolean;
+begin
+  if release then
+    return in_reset & edge >= first & edge <= last;
+  else
+    return !in_reset | edge < last;
+  end;
+end;
+
+procedure send_answer(c: cluster_t; e: entry_t; g: boolean);
+begin
+  qrsp_channel[qrsp_count].cluster := c;
+  qrsp_channel[qrsp_count].entry := e;
+  qrsp_channel[qrsp_count].generation := g;
+  qrsp_channel[qrsp_count].answer := cluster[c].answer[e][g];
+  qrsp_count := qrsp_count + 1;
+  qrsp_credits := qrsp_credits - 1;
+  clear_answer(cluster[c].answer[e][g]);
+end;
+
+-- Take the oldest answer on the channel, or lose it with its credit while
+-- the slice's input register is in reset.
+procedure receive_answer(taken: boolean);
+var
+  message: qrsp_message_t;
+begin
+  message := qrsp_channel[0];
+  for i := 0 to QRSP_CREDITS - 1 do
+    if i + 1 < qrsp_count then
+      qrsp_channel[i] := qrsp_channel[i + 1];
+    end;
+  end;
+  qrsp_count := qrsp_count - 1;
+  undefine qrsp_channel[qrsp_count];
+
+  if taken then
+    qrsp_returns := qrsp_returns + 1;
+    take_answer(message.cluster, message.entry, message.generation, message.answer);
+  end;
+end;
+
+procedure reset_channel();
+begin
+  undefine qrsp_channel;
+  qrsp_count := 0;
+  qrsp_returns := 0;
+  qrsp_pulses := 0;
+  if SLICE_GRANTS_QRSP then
+    qrsp_credits := 0;
+    qrsp_owed := QRSP_CREDITS;
+  else
+    qrsp_credits := QRSP_CREDITS;
+    qrsp_owed := 0;
+  end;
+  channel_edge := 0;
+  slice_in_reset := true;
+  mesh_in_reset := true;
+end;
+
+-- One clk edge while an end may still be in reset. Each end acts on the
+-- state it held before the edge, so a release takes effect at the next edge.
+procedure sample_edge();
+begin
+  -- count the pulse driven at the last edge
+  if qrsp_pulses > 0 then
+    if !mesh_in_reset then
+      qrsp_credits := qrsp_credits + qrsp_pulses;
+    end;
+    qrsp_pulses := 0;
+  end;
+
+  -- drive the credit register
+  if !slice_in_reset then
+    if qrsp_returns > 0 then
+      qrsp_returns := qrsp_returns - 1;
+      qrsp_pulses := 1;
+      if !GRANT_SKIPS_RETURN & grant_open() then
+        qrsp_owed := qrsp_owed - 1;
+      end;
+    elsif grant_open() then
+      qrsp_owed := qrsp_owed - 1;
+      qrsp_pulses := 1;
+    end;
+  end;
+
+  -- sample the answer that the mesh stop loaded at the last edge
+  if qrsp_count > 0 then
+    receive_answer(!slice_in_reset);
+  end;
+end;
+
+procedure finish_edge(slice_release: boolean; mesh_release: boolean);
+begin
+  channel_edge := channel_edge + 1;
+  if slice_release then
+    slice_in_reset := false;
+  end;
+  if mesh_release then
+    mesh_in_reset := false;
+  end;
+  -- count what is still in flight, since both ends are now out of reset
+  if clear_ended() then
+    assert !slice_in_reset & !mesh_in_reset "an end still in reset after the clear";
+    undefine slice_in_reset;
+    undefine mesh_in_reset;
+    qrsp_credits := qrsp_credits + qrsp_returns + qrsp_pulses;
+    qrsp_returns := 0;
+    qrsp_pulses := 0;
+  end;
+end;
+
 -- Start states
 
 procedure initialise(resets: 0..RESET_LIMIT);
@@ -523,6 +683,17 @@ begin
   qry_count := 0;
   undefine binv_channel;
   binv_count := 0;
+
+  -- channel at rest, with every grant counted
+  undefine qrsp_channel;
+  qrsp_count := 0;
+  qrsp_credits := QRSP_CREDITS;
+  qrsp_returns := 0;
+  qrsp_pulses := 0;
+  qrsp_owed := 0;
+  channel_edge := CLEAR_EDGE;
+  undefine slice_in_reset;
+  undefine mesh_in_reset;
   resets_left := resets;
 end;
 
@@ -538,10 +709,13 @@ end;
 
 -- Clusters
 
+-- The slice takes no request before its array clear ends. A request issued
+-- earlier would only wait, so the clusters issue none until then.
 ruleset c: cluster_t; s: set_t; t: tag_t do
 
   rule "cluster issues read"
-    !cluster[c].request_active
+    clear_ended()
+    & !cluster[c].request_active
     & cluster[c].cache[s][t] = INVALID
     & !line_locked(s, t)
   ==>
@@ -561,7 +735,8 @@ ruleset c: cluster_t; s: set_t; t: tag_t do
   end;
 
   rule "cluster issues read-unique"
-    !cluster[c].request_active
+    clear_ended()
+    & !cluster[c].request_active
     & cluster[c].cache[s][t] != MODIFIED
     & !line_locked(s, t)
   ==>
@@ -583,7 +758,8 @@ ruleset c: cluster_t; s: set_t; t: tag_t do
   -- A dirty victim's data is written to memory as the line is dropped. The
   -- evict that follows only updates the filter.
   rule "cluster evicts"
-    !cluster[c].request_active
+    clear_ended()
+    & !cluster[c].request_active
     & cluster[c].cache[s][t] != INVALID
   ==>
   var
@@ -643,21 +819,6 @@ ruleset c: cluster_t do
     undefine cluster[c].request_line;
   end;
 
-  -- The bank takes an answer in the cycle it arrives, so the query-response
-  -- channel never holds one and its credits never run out.
-  ruleset e: entry_t; g: boolean do
-    rule "bank takes answer"
-      cluster[c].answer[e][g].valid
-    ==>
-    var
-      answer: answer_t;
-    begin
-      answer := cluster[c].answer[e][g];
-      clear_answer(cluster[c].answer[e][g]);
-      take_answer(c, e, g, answer);
-    end;
-  end;
-
   ruleset e: entry_t do
     rule "home node accepts write-back"
       WRITEBACK_BUFFER & cluster[c].writeback[e].active
@@ -672,6 +833,19 @@ ruleset c: cluster_t do
 end;
 
 -- Mesh stop
+
+-- Answers wait in the mesh stop, in any order, until it holds a credit.
+ruleset c: cluster_t; e: entry_t; g: boolean do
+  rule "mesh stop sends answer"
+    clear_ended()
+    & cluster[c].answer[e][g].valid
+    & qrsp_credits > 0
+    & qrsp_count < QRSP_CREDITS
+  ==>
+  begin
+    send_answer(c, e, g);
+  end;
+end;
 
 ruleset i: 0..QRY_CREDITS - 1; c: cluster_t do
   rule "mesh stop delivers query"
@@ -815,14 +989,99 @@ ruleset e: entry_t do
   end;
 end;
 
+-- Query-response credits after the clear
+
+-- Both ends are out of reset here, so a credit is counted as it is returned
+-- or granted. A later count is the same as a later send by the mesh stop.
+-- Grants fall before, between or after any returns.
+rule "bank takes answer"
+  clear_ended()
+  & qrsp_count > 0
+==>
+begin
+  receive_answer(true);
+  qrsp_returns := qrsp_returns - 1;
+  qrsp_credits := qrsp_credits + 1;
+end;
+
+rule "bank takes answer on a grant edge"
+  !GRANT_SKIPS_RETURN
+  & clear_ended()
+  & qrsp_count > 0
+  & grant_open()
+==>
+begin
+  receive_answer(true);
+  qrsp_returns := qrsp_returns - 1;
+  qrsp_owed := qrsp_owed - 1;
+  qrsp_credits := qrsp_credits + 1;
+end;
+
+rule "slice grants credit"
+  clear_ended()
+  & grant_open()
+==>
+begin
+  qrsp_owed := qrsp_owed - 1;
+  qrsp_credits := qrsp_credits + 1;
+end;
+
+-- Reset release
+
+-- Edge by edge from rst_n to the end of the clear. Nothing but the channel
+-- moves, since the slice clears and the clusters wait.
+ruleset slice_release: boolean; mesh_release: boolean do
+
+  rule "clk edge"
+    !clear_ended()
+    & release_allowed(slice_in_reset, slice_release, channel_edge + 1, SLICE_RELEASE_FIRST, SLICE_RELEASE_LAST)
+    & release_allowed(mesh_in_reset, mesh_release, channel_edge + 1, MESH_RELEASE_FIRST, MESH_RELEASE_LAST)
+  ==>
+  begin
+    sample_edge();
+    finish_edge(slice_release, mesh_release);
+  end;
+
+  -- The mesh stop loads an answer at an edge once it is out of reset and
+  -- held a credit before that edge.
+  ruleset c: cluster_t; e: entry_t; g: boolean do
+    rule "clk edge, mesh stop sends answer"
+      !clear_ended()
+      & release_allowed(slice_in_reset, slice_release, channel_edge + 1, SLICE_RELEASE_FIRST, SLICE_RELEASE_LAST)
+      & release_allowed(mesh_in_reset, mesh_release, channel_edge + 1, MESH_RELEASE_FIRST, MESH_RELEASE_LAST)
+      & !mesh_in_reset
+      & qrsp_credits > 0
+      & cluster[c].answer[e][g].valid
+    ==>
+    begin
+      sample_edge();
+      send_answer(c, e, g);
+      finish_edge(slice_release, mesh_release);
+    end;
+  end;
+
+end;
+
 -- Reset
+
+function stale_answer_left(): boolean;
+begin
+  return exists c: cluster_t do
+    exists e: entry_t do
+      cluster[c].answer[e][!generation].valid
+    end
+  end;
+end;
 
 -- The slice, the home node and the channel ends reset together. Clusters
 -- invalidate this slice's lines without writing them back and drop fills and
 -- write-backs in flight. Answers already in the mesh survive and carry the old
--- generation.
+-- generation. Answers and pulses on the query-response wires are lost. One
+-- generation bit allows a reset only once no answer from before the last one
+-- is left.
 rule "rst_n"
   resets_left > 0
+  & !stale_answer_left()
 ==>
 begin
   resets_left := resets_left - 1;
@@ -886,9 +1145,13 @@ begin
   qry_count := 0;
   undefine binv_channel;
   binv_count := 0;
+  reset_channel();
 end;
 
 -- Properties
+
+invariant "the query-response credits add up"
+  qrsp_credits + qrsp_count + qrsp_returns + qrsp_pulses + qrsp_owed = QRSP_CREDITS;
 
 invariant "every held line is tracked"
   forall c: cluster_t do
