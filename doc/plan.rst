@@ -10,7 +10,8 @@ interface, the query engine with its back-invalidate queue, the APB registers
 and the memory BIST controller. The design is in ASAP7 at 1.0 GHz (1.0 ns) at
 the SS corner, with 22 SRAM macros, memory BIST and scan. Releases up to 2.1
 ran at 850 MHz (1.176 ns), and release 3.0 (Release 3.0: the 1.0 GHz speed
-grade) gives what the faster grade changes.
+grade) gives what the faster grade changes. Revision 3.3 changes the
+query-response credits by a metal-only ECO on release 3.0's slice.
 
 The ports, message formats, registers and the outcome of every meeting of
 requests are given in the interface specification (Snoop filter slice
@@ -148,7 +149,9 @@ grant needs a credit (a query) or room in the 128-entry queue (a
 back-invalidate). Queue macro A holds message bits [63:0] and macro B bits
 [79:64]. The query engine registers each incoming answer, drops a wrong
 generation, routes the answer by its bank field to that bank in the next cycle,
-and returns its credit one cycle later.
+and returns its credit one cycle later. From revision 3.3 it also grants the
+mesh stop its query-response credits after each ``rst_n`` (Revision 3.3:
+query-response credits granted by the slice).
 
 The APB slave answers its own registers with no wait state. A ``clk`` register
 is reached by a four-phase request and acknowledge handshake through two-flop
@@ -1603,3 +1606,456 @@ grades' views with the per-mode models and a manifest that names release 3.2,
 both grades and the commit, and its check must pass. The integration notes
 give each budget once per grade and cite the release 3.2 run for every figure
 that it measured.
+
+Revision 3.3: query-response credits granted by the slice
+---------------------------------------------------------
+
+Revision 3.3 changes the reset rule of the query-response channel and sets the
+ID to 0x5346_0303. Up to release 3.2 the mesh stop started every ``rst_n``
+with ``QRSP_CREDITS`` credits and could send at once, while the query engine's
+input register and ``ms_qrsp_credit_reg`` were still held by the synchronized
+reset. An answer sent in those edges was lost together with its credit, and
+after four such resets the channel stopped. Release 3.0's slice database,
+which releases 3.1 and 3.2 keep, is signed off, so the change is made in the
+metal layers alone with the top's spare cells. The bank, the base layers,
+every other port and every register but ID stay as they are.
+
+Change
+~~~~~~
+
+The mesh stop starts every ``rst_n`` with no query-response credit. Once the
+array clear after ``rst_n`` has ended, the slice grants ``QRSP_CREDITS``
+credits on ``ms_qrsp_credit``, one an edge and only on edges that carry no
+return, so that a grant and a return never merge into one pulse. From then on
+it returns one credit for every answer that it takes, as before. The first
+grant is sampled at edge 262 after ``rst_n`` rises at the earliest. The
+interface specification gives the rule edge by edge (Snoop filter slice
+interfaces, Credits).
+
+The grant enters the input of ``ms_qrsp_credit_reg``, so the port is still the
+AND of that register and the raw ``rst_n``, and the output path that the
+650 ps budget times is unchanged. ID changes from 0x5346_0201 to 0x5346_0303
+(bits 1 and 8 rise), so that a slice with the new credit rule can be told
+from one with the old. CONFIG keeps 0x0004_444C, in which ``QRSP_CREDITS``
+(bits 19:16, 4) is now the number of credits that the slice grants.
+
+Owed-grant count
+~~~~~~~~~~~~~~~~
+
+The query engine gains a three-bit count of the grants still owed,
+``grants_owed``, and a grant term::
+
+    credit_grant = clk_ready AND NOT response_valid AND NOT grants_done
+    grants_done  = grants_owed[2] AND NOT grants_owed[0]
+
+``response_valid`` is the query engine's input register of ``ms_qrsp_valid``.
+When it is 1 the edge carries a return, so the grant waits.
+``ms_qrsp_credit_reg`` takes ``response_valid OR credit_grant``. The count
+runs in a Johnson code:
+
+=====================  ===========
+``grants_owed[2:0]``   Grants owed
+=====================  ===========
+000                    4
+001                    3
+011                    2
+111                    1
+110                    0
+=====================  ===========
+
+Each grant changes one bit. Bits 1 and 2 only rise between two resets, so each
+takes its own value OR the AND of ``credit_grant`` and the bit below it, which
+an inverter, one NAND2 and one AOI21 form. Bit 0 rises and falls, and takes
+``NOT grants_owed[2]`` on a grant and holds otherwise. The end of the count,
+110, is decoded from two bits, so ``credit_grant`` is one AOI21 after the
+flops, with one inverter for bit 2 (the scan flops have only QN) and the NAND2
+of ``clk_ready`` and the response valid register's inverse. A binary count from
+4 to 0 would need a borrow across the bits and a three-bit decode, and the
+spare cells hold no XOR. While the reset is released, the spare gates form
+these next states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Register
+     - Next state while the reset is released
+     - Spare gates
+   * - ``grants_owed[0]``
+     - ``credit_grant ? NOT grants_owed[2] : grants_owed[0]``
+     - ``spare_3_nor``, ``spare_3_aoi``, ``spare_8_nor``
+   * - ``grants_owed[1]``
+     - ``grants_owed[1] OR (credit_grant AND grants_owed[0])``
+     - ``spare_2_inverter``, ``spare_2_nand``, ``spare_2_aoi``
+   * - ``grants_owed[2]``
+     - ``grants_owed[2] OR (credit_grant AND grants_owed[1])``
+     - ``spare_7_inverter``, ``spare_7_nand``, ``spare_7_aoi``
+   * - ``ms_qrsp_credit_reg``
+     - ``response_valid OR credit_grant``
+     - ``spare_2_nor``, ``spare_7_nor``
+
+The count is held in three spare flops (``spare_8_flop``, ``spare_2_flop`` and
+``spare_7_flop`` for bits 0, 1 and 2), which have no reset pin. The
+synchronized reset therefore enters their inputs through gates: the NOR2 or
+AOI21 that drives each flop's input takes the reset's inverse, so the input is
+0 whenever ``rst_sync_n`` is 0. Every edge at which ``rst_sync_n`` is 0 loads
+000, and ``rst_sync_n`` stays 0 for at least two edges after ``rst_n`` rises,
+so the count holds 000 (4 owed) before the slice leaves reset. ``clk_ready`` is
+0 through the reset and the array clear, so no grant goes out before the clear
+has ended. The patched RTL writes the count with the synchronous reset of every
+other register of the query engine, which synthesis also forms as a term of the
+input, so equivalence pairs each spare flop with its register. The four-state
+simulation of the patched RTL checks that the count is known when
+``rst_sync_n`` releases. A BIST run ends with another array clear, but it
+leaves the count at 110, so nothing is granted twice.
+
+The three spare flops stay on their ungated ``clk`` leaves and in their scan
+chains, and no flop is added or removed, so every chain keeps the length and
+polarity of release 3.0 in every bypass setting (integration notes, Scan).
+Their scan capture now takes the count's next state where it took the tie net.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change was designed by hand from release 3.0's slice netlist, and its
+spare cells were counted against the hub's ten groups before the database was
+edited. It takes 19 spare gates and 3 spare flops from groups 1, 2, 3, 7 and 8.
+Groups 0 to 4 stand at y = 108.27 um and groups 5 to 9 at y = 146.07 um. In
+release 3.0's layout ``ms_qrsp_credit_reg`` is placed at (71.2, 162.3) um, the
+response valid register at (78.1, 161.2) um, ``u_bist.clk_ready`` at (72.0,
+111.8) um, and ``u_apb.apb_prdata[1]`` and ``[8]`` at (67.3, 94.0) and (72.7,
+91.0) um. Places are cell origins in the final DEF, measured from the slice's
+origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 5 11 20 25 18
+
+   * - Spare cell
+     - Kind
+     - Group
+     - Place (um)
+     - Function
+     - Inputs
+     - Loads
+   * - ``spare_8_flop``
+     - SDFHx1
+     - 8
+     - (91.260, 146.070)
+     - ``grants_owed[0]``
+     - D: ``eco3_owed0_next`` from ``spare_8_nor``. CLK, SE and SI as
+       released
+     - QN: A2 of ``spare_8_aoi``, A of ``spare_3_nor`` and of
+       ``spare_2_inverter``, and its scan chain as before
+   * - ``spare_2_flop``
+     - SDFHx1
+     - 2
+     - (65.232, 108.270)
+     - ``grants_owed[1]``
+     - D: ``eco3_owed1_next`` from ``spare_2_aoi``. CLK, SE and SI as
+       released
+     - QN: A1 of ``spare_2_aoi``, A of ``spare_7_inverter``, and its scan
+       chain as before
+   * - ``spare_7_flop``
+     - SDFHx1
+     - 7
+     - (53.892, 146.070)
+     - ``grants_owed[2]``
+     - D: ``eco3_owed2_next`` from ``spare_7_aoi``. CLK, SE and SI as
+       released
+     - QN: A of ``spare_8_inverter``, A2 of ``spare_3_aoi``, A1 of
+       ``spare_7_aoi``, and its scan chain as before
+   * - ``spare_8_inverter``
+     - INVx2
+     - 8
+     - (89.694, 146.070)
+     - ``grants_owed[2]``, true
+     - A: QN of ``spare_7_flop``
+     - A1 of ``spare_8_aoi``
+   * - ``spare_8_nand``
+     - NAND2x1
+     - 8
+     - (89.910, 146.070)
+     - grant blocked: ``clk_ready`` at 0 or a return on this edge
+     - A: ``_07862_``, ``clk_ready``, the output of the inverter ``_12645_``
+       on QN of ``u_bist.clk_ready``. B: ``net581``, the response valid
+       register's inverse, a buffered copy of its QN
+     - B of ``spare_8_aoi``
+   * - ``spare_8_aoi``
+     - AOI21x1
+     - 8
+     - (90.558, 146.070)
+     - ``credit_grant``, NOT (``grants_done`` OR blocked)
+     - A1: from ``spare_8_inverter``. A2: QN of ``spare_8_flop``. B: from
+       ``spare_8_nand``
+     - A of ``spare_8_buffer``, B of ``spare_3_nor``, A1 of ``spare_3_aoi``
+   * - ``spare_8_buffer``
+     - BUFx2
+     - 8
+     - (90.990, 146.070)
+     - ``credit_grant`` to groups 2 and 7
+     - A: from ``spare_8_aoi``
+     - B of ``spare_2_nor``, A of ``spare_2_nand`` and of ``spare_7_nand``
+   * - ``spare_2_nor``
+     - NOR2x1
+     - 2
+     - (64.206, 108.270)
+     - NOT (``response_valid`` OR ``credit_grant``)
+     - A: ``_05179_``, the response valid register, true (the inverter on
+       ``net581`` whose output fed the credit register's AND2). B: from
+       ``spare_8_buffer``
+     - B of ``spare_7_nor``
+   * - ``spare_7_nor``
+     - NOR2x1
+     - 7
+     - (52.866, 146.070)
+     - input of ``ms_qrsp_credit_reg``, reset released AND
+       (``response_valid`` OR ``credit_grant``)
+     - A: ``_03769_``, the inverse of the synchronized reset. B: from
+       ``spare_2_nor``
+     - D of ``u_query_engine.ms_qrsp_credit_reg``, which leaves ``_05202_``
+   * - ``spare_3_nor``
+     - NOR2x1
+     - 3
+     - (90.234, 108.270)
+     - held: ``grants_owed[0]`` AND NOT ``credit_grant``
+     - A: QN of ``spare_8_flop``. B: from ``spare_8_aoi``
+     - B of ``spare_3_aoi``
+   * - ``spare_3_aoi``
+     - AOI21x1
+     - 3
+     - (90.558, 108.270)
+     - NOT ((``credit_grant`` AND NOT ``grants_owed[2]``) OR held)
+     - A1: from ``spare_8_aoi``. A2: QN of ``spare_7_flop``. B: from
+       ``spare_3_nor``
+     - A of ``spare_8_nor``
+   * - ``spare_8_nor``
+     - NOR2x1
+     - 8
+     - (90.234, 146.070)
+     - input of ``grants_owed[0]``
+     - A: from ``spare_3_aoi``. B: ``_03769_``
+     - D of ``spare_8_flop``
+   * - ``spare_2_inverter``
+     - INVx2
+     - 2
+     - (63.666, 108.270)
+     - ``grants_owed[0]``, true
+     - A: QN of ``spare_8_flop``
+     - B of ``spare_2_nand``
+   * - ``spare_2_nand``
+     - NAND2x1
+     - 2
+     - (63.882, 108.270)
+     - NOT (``credit_grant`` AND ``grants_owed[0]``)
+     - A: from ``spare_8_buffer``. B: from ``spare_2_inverter``
+     - A2 of ``spare_2_aoi``
+   * - ``spare_2_aoi``
+     - AOI21x1
+     - 2
+     - (64.530, 108.270)
+     - input of ``grants_owed[1]``
+     - A1: QN of ``spare_2_flop``. A2: from ``spare_2_nand``. B:
+       ``_03769_``
+     - D of ``spare_2_flop``
+   * - ``spare_7_inverter``
+     - INVx2
+     - 7
+     - (52.326, 146.070)
+     - ``grants_owed[1]``, true
+     - A: QN of ``spare_2_flop``
+     - B of ``spare_7_nand``
+   * - ``spare_7_nand``
+     - NAND2x1
+     - 7
+     - (52.542, 146.070)
+     - NOT (``credit_grant`` AND ``grants_owed[1]``)
+     - A: from ``spare_8_buffer``. B: from ``spare_7_inverter``
+     - A2 of ``spare_7_aoi``
+   * - ``spare_7_aoi``
+     - AOI21x1
+     - 7
+     - (53.190, 146.070)
+     - input of ``grants_owed[2]``
+     - A1: QN of ``spare_7_flop``. A2: from ``spare_7_nand``. B:
+       ``_03769_``
+     - D of ``spare_7_flop``
+   * - ``spare_1_aoi``
+     - AOI21x1
+     - 1
+     - (38.502, 108.270)
+     - NOT (bit 1's old input OR the ID load), with A1 and A2 joined as a
+       NOR2
+     - A1, A2: ``_05506_``, the old D net of ``u_apb.apb_prdata[1]``. B:
+       ``_05543_``, the ID load
+     - A and B of ``spare_1_nand``
+   * - ``spare_1_nand``
+     - NAND2x1
+     - 1
+     - (37.854, 108.270)
+     - bit 1's old input OR the ID load, with A and B joined as an inverter
+     - A, B: from ``spare_1_aoi``
+     - D of ``u_apb.apb_prdata[1]``
+   * - ``spare_1_nor``
+     - NOR2x1
+     - 1
+     - (38.178, 108.270)
+     - NOT (bit 8's old input OR the ID load)
+     - A: ``_05540_``, the old D net of ``u_apb.apb_prdata[8]``. B:
+       ``_05543_``
+     - A of ``spare_1_inverter``
+   * - ``spare_1_inverter``
+     - INVx2
+     - 1
+     - (37.638, 108.270)
+     - bit 8's old input OR the ID load
+     - A: from ``spare_1_nor``
+     - D of ``u_apb.apb_prdata[8]``
+
+Every term comes from a net of release 3.0's netlist, so no spare gate is spent
+on one. The credit register's old input, ``_05202_``, is the AND2 of the
+response valid register (``_05179_``) and the released reset, which is the
+inverter ``_09979_`` on ``_03769_``. ``_05202_`` keeps its other loads, and the
+two terms of that AND2 become the change's. ``_03769_`` is the clock domain's
+reset as the reset synchronizer's wrapper gives it, inverted, so it is 1 while
+``rst_sync_n`` is 0, and in scan test it follows ``rst_n``. The ID load
+``_05543_`` is the AND4 that drives the C input of the AO221 ahead of the AO32
+at the D input of each ID bit that reads 1, with the inverse of ``apb_pwrite``
+on its D input. It is the term under which the APB data register is loaded with
+the ID. Bits 1 and 8 read 0 in the old ID, so their new inputs are the old
+inputs OR the ID load, and a SCRATCH or forwarded read passes as before. The
+term finders take the ID load from bits 17 and 30, which read 1 in both IDs,
+and stop when the two bits do not share it.
+
+The change touches 35 nets. Nineteen are new, one on the output of each spare
+gate used. Sixteen exist already: ``_07862_``, ``net581``, ``_05179_``,
+``_03769_``, ``_05202_``, ``_05543_``, ``_05506_``, ``_05540_``, the QN nets
+of the three spare flops (``spare_N_flop_scan_out``) and the tie nets of
+groups 1, 2, 3, 7 and 8. The groups keep these cells:
+
+======  =============================================  ==================================================
+Group   Spare cells left                               Used by revision 3.3
+======  =============================================  ==================================================
+0       inverter, NAND, NOR, AOI, buffer and flop      none
+1       buffer and flop                                inverter, NAND, NOR and AOI
+2       buffer                                         inverter, NAND, NOR, AOI and flop
+3       inverter, NAND, buffer and flop                NOR and AOI
+4 to 6  inverter, NAND, NOR, AOI, buffer and flop      none
+7       buffer                                         inverter, NAND, NOR, AOI and flop
+8       none                                           inverter, NAND, NOR, AOI, buffer and flop
+9       inverter, NAND, NOR, AOI, buffer and flop      none
+======  =============================================  ==================================================
+
+Of the top's 60 spare gates and flops, 38 are left, and the bank's spare
+cells are untouched.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The first plan (commit ``372d808``) formed ``credit_grant`` in turn from
+``grants_done``, the ``clk_ready`` term, an inverter and the response valid
+register, five gates after the flops, so that the count's next states lay
+seven and eight gates from flop to flop. It took 20 spare gates and spread the
+count over groups 2, 3, 7 and 8, with its flops in groups 7, 2 and 3. After the
+route its worst changed path had +70.1 ps of setup at SS. The plan was
+redrawn to shorten these paths, because a metal-only change has no repair
+step to fall back on. ``credit_grant`` became the one AOI21 two levels after
+the flops, and the flops moved to groups 8, 2 and 7. The first sign-off runs
+of the redrawn plan found the slew at ``credit_grant``'s five loads over the
+320 ps limit (354 ps at SS, commit ``d35571c``), since one AOI21x1 drove them
+across groups 2, 3 and 7. ``spare_8_buffer`` now drives the three loads in
+groups 2 and 7, and the AOI21 keeps the two in group 3 and the buffer.
+
+The figures after the route are read in the layout's own constraints at
+1.0 ns on the extracted wires, setup at SS and hold at FF, on every path
+through a new net.
+
+===========================================  ============  =====================  ===================  ========================
+Plan                                         Logic spares  Setup at SS, worst     Hold at FF, least    Run
+===========================================  ============  =====================  ===================  ========================
+first, ``credit_grant`` five gates deep      20            +70.1 ps               not recorded         commit ``f9754f8``
+redrawn, ``credit_grant`` two levels deep    18            +216.0 ps              +69.7 ps             commit ``f9754f8``
+redrawn, with ``spare_8_buffer``             19            +267.2 ps              +69.4 ps             ECO stage, ``d35571c``
+===========================================  ============  =====================  ===================  ========================
+
+In the ECO stage's run of commit ``d35571c`` the worst setup path runs through
+``credit_grant`` into ``ms_qrsp_credit_reg``, and the least hold is at the
+input of ``grants_owed[1]``. Before the route, on placement estimates, the same
+paths read +220.4 ps and +73.5 ps. The 35 changed nets were routed with no
+violation in 1,041.3 um of wire, and the whole layout kept release 3.0's
+slack, +16.7 ps of setup at SS and +16.9 ps of hold at FF.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL, testbench, constraints and layout scripts of release 3.2 stay as they
+are, so make still rebuilds release 3.0's DEF and GDS at both levels. The RTL
+change and the bench change are patches under ``eco/``, which ``make
+eco-tree`` applies to a copy of the release sources. The copy is synthesized
+as the reference for equivalence, and CI runs its bench, coverage and mutants
+beside the base's. The bench patch starts the mesh agent at 0 query-response
+credits after every ``rst_n`` and checks the grants and returns edge by edge.
+
+The ECO is a stage of the flow on release 3.0's routed slice database, written
+as plain tool commands, that finds every object by query from named registers
+and ports and stops when the structure found is not the one expected. It adds,
+removes, resizes and moves no cell, fill included. Its steps are these:
+
+#. The spare cell plan is applied to release 3.0's netlist by script, with the
+   terms found by the revision's own term finder, and the six changed cones
+   (the three bits of the count, ``ms_qrsp_credit_reg``, ``apb_prdata[1]`` and
+   ``apb_prdata[8]``) are proved equal to the copy's synthesis. The same check
+   on the released netlist must fail on all six.
+#. The connection step opens the routed database, finds the terms again by
+   query, checks that every spare of the plan is still free and that each
+   spare flop hangs on an ungated ``clk`` leaf, and makes the plan's 63
+   connections. It reads setup at SS and hold at FF through every new net and
+   removes the wires of the changed nets. The connected netlist is proved
+   again cone by cone.
+#. The changed nets are routed alone on M2 to M4, in a session loaded from the
+   DEF with every other net held as special wiring, and a route that leaves a
+   violation stops the stage. Their wiring is spliced into the connected DEF.
+   The bank copies are clocked up to +8.9 ps from the top at SS against the
+   10 ps window and flat hold is +10.8 ps at FF (release 3.2 run), so the
+   router must move no clock trunk or neighbour.
+#. The finishing session records the layers of the changed nets, times the
+   extracted layout at every corner and reads the changed paths again. Views
+   and the GDS, with the release bank's, follow as for the release.
+
+No repair step runs, because every repair adds or resizes cells. A miss is
+fixed by choosing other spares, by moving loads onto a spare buffer, or by a
+spare buffer or inverter pair as delay.
+
+The ECO has one sign-off configuration per grade, ``snoop_slice_eco3`` and
+``snoop_slice_eco3_850``. Each includes that grade's locked slice limits
+unchanged, names the patched copy as its design and the copy's synthesis as
+the reference netlist, takes the ECO's DEF and GDS, the release 3.0 bank views
+and the bank's sign-off run of its grade, and keeps the constraints of the
+release 3.2 modes. Its frozen table starts from release 3.0's final slice DEF
+and keeps the ports, pins, pin order, outline, placement, base layers and
+clock tree with no exception, since the spare flops are already sinks of the
+tree and the spare gates keep their places. The goals follow from the change:
+
+* Cells added, removed, resized and moved are 0, because the change is made in
+  metal alone.
+* Nets rerouted are at most 35, the count of changed nets, because every other
+  net is held during the route.
+* M5 to M9 and V4 to V8 are frozen, so that the count of changed masks is
+  fixed. The route runs on M2 to M4 and its vias land on M1, so the ECO
+  changes the masks of M1 to M4 and V1 to V3.
+* Power keeps release 3.2's goals of 131.3 mW at 1.0 GHz and 120.3 mW at
+  850 MHz (Release 3.1, Grades), because no cell is added.
+
+``make signoff`` rebuilds both levels of release 3.0, builds the ECO on the
+slice, signs off the bank and the ECO in both grades, and then runs the own
+checks on the ECO's database: the four-state simulation of the patched RTL
+with the count's check and its self-test, the cone checks, the scan shift
+simulation through every chain with each bank bypassed, the layout targets,
+and flat timing and macro slack in each grade. ``make handoff`` writes
+revision 3.3's slice views into a folder of their own beside release 3.2's
+bank views (integration notes, Hand-off views).
+
+The functional ECO that was planned as the fallback, with new cells and a
+sign-off configuration of its own per grade, was not needed, because the
+change fitted 22 of the hub's 60 spare gates and flops and met timing with
+them after the route.
