@@ -119,10 +119,10 @@ ci-early-slice-850: synth-slice
 	  --out $(CI_OUT)/slice_850_early
 
 # Own simulations and proofs: scan shift through every chain, no unknown control output after reset, the mutants
-# that no test can reach, the 850 MHz design descriptions against the 1.0 GHz ones, and the scripts' commands
-# against OpenROAD's
+# that no test can reach, the 850 MHz design descriptions against the 1.0 GHz ones, the scripts' commands against
+# OpenROAD's, and revision 3.3's four-state run on the patched RTL and its bench on the release RTL
 ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs grade-designs-check grade-designs-selftest \
-	tool-commands tool-commands-selftest
+	tool-commands tool-commands-selftest eco-four-state eco-four-state-selftest eco-bench-release-rtl
 	$(ci_mark)
 
 # Both levels of release 3.0 from the RTL to GDS, then revision 3.3's ECO on its slice, the bank's and the ECO's whole

@@ -193,7 +193,7 @@ own-checks-eco:
 
 own-checks-eco-layout: eco-tree
 	$(MAKE) --no-print-directory --keep-going eco-four-state eco-four-state-selftest eco-cones eco-cones-selftest \
-	  scan-shift $(TARGET_CHECKS_LAYOUT) $(ECO_OWN_SETTINGS) TARGETS_DIR=build/targets_$(ECO)
+	  eco-bench-release-rtl scan-shift $(TARGET_CHECKS_LAYOUT) $(ECO_OWN_SETTINGS) TARGETS_DIR=build/targets_$(ECO)
 	@touch $(OWN_CHECKS_OUT)/$@
 
 own-checks-eco-grade-%:
@@ -234,3 +234,39 @@ $(ECO_DIR)/$(ECO)_spares.tsv: $(ECO_PLAN)
 	@mkdir -p $(@D)
 	awk -F '\t' '!/^#/ && $$1 ~ /^spare_/ && !seen[$$1]++ { if ($$4 == "") { print "no function for " $$1 > "/dev/stderr"; exit 1 }; \
 	  print $$1 "\t" $$4 }' $< > $@.tmp && mv $@.tmp $@
+
+# The revision 3.3 bench on release 3.0's RTL, which never grants a query-response credit and reads ID 0x5346_0201.
+# The tests of the credit rule and of the ID must fail there.
+ECO_RELEASE_BENCH := build/$(ECO)_release_rtl
+ECO_RELEASE_FAILING := stale_first reset_repeat grant_returns id
+
+.PHONY: eco-bench-release-rtl
+
+eco-bench-release-rtl:
+	@echo "eco-bench-release-rtl: patching the bench alone into a copy in $(ECO_RELEASE_BENCH)"
+	@rm -rf $(ECO_RELEASE_BENCH) && mkdir -p $(ECO_RELEASE_BENCH)
+	@cp -r rtl tb design.json $(ECO_RELEASE_BENCH)/
+	@patch -p1 --quiet --no-backup-if-mismatch --fuzz=0 -d $(ECO_RELEASE_BENCH) < eco/tb.patch
+	@python3 -B scripts/eco_tree.py $(ECO_RELEASE_BENCH) > /dev/null
+	@echo "eco-bench-release-rtl: building the bench, log in $(ECO_RELEASE_BENCH)/bench.log"
+	@files=$$(python3 -c 'import json; d = json.load(open("$(ECO_RELEASE_BENCH)/design.json")); print(" ".join(d["files"]))'); \
+	bench=$$(python3 -c 'import json; d = json.load(open("$(ECO_RELEASE_BENCH)/design.json")); print(" ".join(d["bench"]["files"]))'); \
+	$(call SIM_BUILD,$(ECO_RELEASE_BENCH)/bench,$(TB_TOP),$(TB_THREADS),$$files $(TB_MODELS) $$bench) \
+	  > $(ECO_RELEASE_BENCH)/bench.log 2>&1 || { grep '$(SIM_BUILD_ERROR)' $(ECO_RELEASE_BENCH)/bench.log | head -20; exit 1; }
+	@wrong=0; \
+	for test in $(ECO_RELEASE_FAILING); do \
+	  log=$(ECO_RELEASE_BENCH)/$$test.log; \
+	  $(call SIM_BINARY,$(ECO_RELEASE_BENCH)/bench,$(TB_TOP)) +test=$$test +seed=8 +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  errors=$$(grep -c 'BENCH ERROR' $$log); \
+	  if [ $$test = id ] && ! grep -q 'BENCH ERROR: ID: read of .* returned 53460201, expected 53460303' $$log; then \
+	    echo "eco-bench-release-rtl: id did not report the released ID, see $$log"; \
+	    wrong=$$((wrong + 1)); \
+	  elif [ $$errors -gt 0 ]; then \
+	    echo "eco-bench-release-rtl: $$test fails on release 3.0's RTL as it must, $$errors errors, first:"; \
+	    grep -m 2 'BENCH ERROR' $$log; \
+	  else \
+	    echo "eco-bench-release-rtl: $$test ended with no error on release 3.0's RTL, see $$log"; \
+	    wrong=$$((wrong + 1)); \
+	  fi; \
+	done; \
+	test $$wrong -eq 0
