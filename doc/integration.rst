@@ -219,7 +219,8 @@ ready, valid and credit output falls as soon as the reset pin of its domain is
 asserted. Keep the following rules:
 
 * After ``rst_n`` rises, ``hn_req_ready`` stays 0 while every bank writes its
-  256 sets (about 260 cycles). The mesh stop must wait 4 cycles before it sends.
+  256 sets (about 260 cycles). The slice grants the mesh stop its
+  query-response credits only after this clear (Mesh stop below).
 * ``rst_n`` clears every set of the slice. Assert it only together with the
   clusters' reset, in which every cluster invalidates this slice's lines and
   drops its fills and write-backs in flight, or after every cluster has written
@@ -257,9 +258,20 @@ Mesh stop
 ---------
 
 * Grant the slice ``QRY_CREDITS`` query and ``BINV_CREDITS`` back-invalidate
-  credits at reset, and return one credit per message taken. Send query
-  responses and acknowledgements only against the slice's ``QRSP_CREDITS``
-  credits.
+  credits at reset, and return one credit per message taken.
+* Start every ``rst_n`` with no query-response credit, and send query
+  responses and acknowledgements only against credits that the slice gives
+  you on ``ms_qrsp_credit``. Every rising edge of ``clk`` at which you sample
+  ``ms_qrsp_credit`` at 1 gives you exactly one credit, also on consecutive
+  edges. After each ``rst_n`` the slice grants ``QRSP_CREDITS`` (4) credits
+  once its array clear has ended, and then returns one for every answer that
+  it takes.
+* Be out of your own reset and count these credits from edge 262 after
+  ``rst_n`` rises at the latest, where edge 1 is the first edge that samples
+  ``rst_n`` at 1. The first grant is sampled there at the earliest, and a
+  grant that your end misses is lost until the next ``rst_n``. The interface
+  specification gives the rule edge by edge (Snoop filter slice interfaces,
+  Credits).
 * Hold a query or back-invalidate for a line until each of its targets has
   taken every fill of that line that the home node granted before it. A fill is
   granted once the slice has answered the read that asked for it. A query that
@@ -355,22 +367,127 @@ work, but a change that gives its data input a function changes what scan
 captures in it.
 
 To use a spare gate, you disconnect its inputs from ``spare_N_low``, connect
-them and its output to the nets of the change, and route those nets. In
-releases 3.0 to 3.2 every spare cell is unused. Revision 2.1 used eight of release
-2.0's top spare cells (Revision 2.1 below).
-``LEVEL_spares.txt`` in the hand-off lists every spare cell with its group,
-kind, cell, place and orientation, taken from the final DEF.
+them and its output to the nets of the change, and route those nets (The ECO
+stage below). In releases 3.0 to 3.2 every spare cell is unused. Revision 3.3
+uses 19 spare gates and 3 spare flops of the top's groups 1, 2, 3, 7 and 8,
+and the bank's spare cells are untouched. The specification lists each cell
+used and the cells left in every group (Snoop filter slice specification,
+Revision 3.3). Revision 2.1 used eight of release 2.0's top spare cells
+(Revision 2.1 below). ``LEVEL_spares.txt`` in the hand-off lists every spare
+cell with its group, kind, cell, place and orientation, taken from the final
+DEF. In revision 3.3's folder it also marks each cell that the revision uses
+with its function, and ``make handoff`` stops when a cell whose inputs have
+left the tie net is not marked or a marked one is still tied.
+
+The ECO stage
+-------------
+
+A change in the metal layers alone is built by the ECO stage of the flow
+(``flow/eco.mk``) on release 3.0's routed slice database. It carries revision
+3.3 now, and the next change takes the same parts. The stage's name (``ECO``
+in ``flow/eco.mk``, ``eco3`` for revision 3.3) names the change's files, its
+build folder ``build/snoop_slice_ECO``, the patched copy ``build/ECO`` and the
+prefix of its new nets. ``ECO_RELEASE_TEXT`` names the revision, and the
+hand-off folder is named from it. The stage starts from release 3.0's
+sources and database, so a change made on top of revision 3.3 must carry
+revision 3.3's patches and plan lines as well.
+
+A change needs the following parts:
+
+* A patch pair under ``eco/``, ``rtl.patch`` for the RTL and ``tb.patch`` for
+  the testbench and the design description, each opening with a line that
+  says what it changes. ``make eco-tree`` copies the release sources and
+  applies both with no fuzz, so a patch that no longer fits stops the build.
+  Write each new register in the patched RTL as its spare flop implements it,
+  with any reset as a term of its input, because a spare flop has no reset
+  pin and the cone check pairs the two.
+* A spare cell plan, ``flow/snoop_slice/ECO_plan.tsv``, with one connection a
+  line in four fields separated by tabs (cell, pin, net, function) and ``#``
+  lines as comments. Count the plan against the cells left in each group
+  before you write it, nearest groups first.
+* The revision's term finders, which find every released net that the plan
+  names as a term: ``scripts/ECO_terms.py``, a function
+  ``find_terms(netlist, fail)`` on the released netlist for the cone check,
+  and ``flow/snoop_slice/ECO_terms.tcl``, which the connection step sources in
+  the layout session to fill the ``terms`` dictionary. Each starts from named
+  registers and ports, checks the cells that it passes through (their kinds,
+  and the source of a term that must be a given signal), and stops with a
+  message when the structure differs. Both must find the same nets, and the
+  connection log lists each term's net.
+* The register pairs of the cone check, ``ECO_CONES`` in ``flow/eco.mk``: one
+  ``--register`` for each register whose next state the change writes, as
+  ``NETLIST_NAME=REFERENCE_NAME`` for a spare flop that holds a new register
+  (``spare_8_flop=u_query_engine.grants_owed[0]``) or the name alone for a
+  released register whose input changes. ``ECO_CONE_COUNT`` is their number.
+* A sign-off configuration per grade, ``signoff/snoop_slice_ECO.toml`` and
+  ``signoff/snoop_slice_ECO_850.toml``. Each includes the grade's locked slice
+  limits, names the patched copy's design description and synthesis, the
+  ECO's DEF and GDS and the bank's sign-off run of the grade, keeps the power
+  goal, and has a ``[frozen]`` table against release 3.0's final slice DEF
+  with no ``except`` and the layers above the route. Its goals hold cells
+  added, removed, resized and moved at 0 and nets rerouted at the count of
+  changed nets, which the connection log gives (``ECO: N changed nets``).
+
+The plan's four fields take these forms:
+
+=========  ===============================  =========================================================
+Field      Form                             Meaning
+=========  ===============================  =========================================================
+cell       ``spare_N_KIND``                 a spare cell of group N (``inverter``, ``nand``, ``nor``,
+                                            ``aoi``, ``buffer``, ``flop``)
+cell       ``register:NAME``                a released register, by its RTL name without the suffix
+                                            that synthesis appends, whose input moves to a new net
+pin        ``A``, ``A1``, ``A2``, ``B``,    the cell's pin
+           ``D``, ``Y``
+net        ``term:NAME``                    a released net that the term finders return
+net        ``pin:CELL/PIN``                 the net on a pin of the released layout, for example the
+                                            QN of a spare flop
+net        ``ECO_NAME``                     a new net
+function   text                             what the cell forms, at the cell's first line, which the
+                                            hand-off's spare cell list copies
+=========  ===============================  =========================================================
+
+The stage stops on a plan line without four fields, on a spare whose inputs
+have left its tie net or whose output already drives a net, on a spare flop
+whose clock passes any cell but a buffer or an inverter on its way to ``clk``,
+and on a net of none of these forms. The route runs on M2 to M4
+(``flow/eco_route.tcl``), and the configurations freeze the layers above, so
+a change that needs another layer changes both. The four-state check of
+``make own-checks-eco`` checks revision 3.3's owed-grant count, so the next
+change replaces it with a check of its own registers.
+
+=======================  ==================================================================================
+Target                   Does
+=======================  ==================================================================================
+``make eco-tree``        the patched copy of the release sources in ``build/ECO``
+``make eco-synth``       synthesis of the copy, the reference of equivalence
+``make eco-cones``       the plan applied to release 3.0's netlist and proved cone by cone against the
+                         copy's synthesis, then the connections and the connected netlist proved again.
+                         ``make eco-cones-selftest`` must see every cone of the released netlist fail
+``make eco``             connections on the routed database, route of the changed nets alone with every
+                         other net held, splice and final timing, into ``build/snoop_slice_ECO/final.def``
+``make eco-gds``         the ECO's GDS, with the release bank's
+``make eco-views``       the ECO's LEF, Liberty at each corner and SPEF
+``make own-checks-eco``  the own checks on the ECO: four-state simulation of the copy's RTL, cone checks,
+                         scan shift, layout targets, and flat timing and macro slack in each grade
+``make signoff``         release 3.0 rebuilt at both levels, the ECO, sign-off of the bank and the ECO in
+                         both grades, and the own checks on the ECO
+=======================  ==================================================================================
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 3.2 from the routed databases of
-both levels into ``build/handoff/snoop_bank`` and ``build/handoff/snoop_slice``,
-with the constraints of both grades side by side. Each folder has a manifest
-whose first line names the level, release 3.2 and both grades, and which gives
-each file's SHA-256, the constraints of each timing model, the level's empty
-memory cells and the commit it was built at. The slice's views are what you
-integrate, and the bank's serve a check of the slice in context.
+``make handoff`` builds the bank's views of release 3.2 into
+``build/handoff/snoop_bank`` and revision 3.3's slice views, from the ECO's
+layout and its 1.0 GHz sign-off extraction, into
+``build/handoff/snoop_slice_3.3``, with the constraints of both grades side by
+side. Each folder has a manifest whose first line names the level, its release
+or revision and both grades, and which gives each file's SHA-256, the
+constraints of each timing model, the level's empty memory cells and the
+commit it was built at. The slice's views are what you integrate, and the
+bank's serve a check of the slice in context. Release 3.2's slice views are
+built at commit ``8e9118d``, where ``make handoff`` writes them into
+``build/handoff/snoop_slice`` beside its bank folder.
 
 =======================================  ==========================================================================
 File                                     Contents
@@ -436,7 +553,8 @@ the assignment of the fail flags are the testbench's own constants, which its
 register and BIST fault tests check against the design. Access, domain, reset
 and fields come from the register tables of Snoop filter slice interfaces (APB
 registers, STATUS). The script stops when the two disagree, or on a table line
-that it can't read. In release 3.2 ID reads 0x5346_0201.
+that it can't read. Revision 3.3's map is read from its patched testbench, so
+ID reads 0x5346_0303 there, and 0x5346_0201 in release 3.2's.
 
 How to time the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,7 +706,11 @@ Releases and grades
 =============  ==================  ===========================================================
 Release        Grade               Use
 =============  ==================  ===========================================================
-3.2            1.0 GHz, 850 MHz    this checkout: release 3.0's layouts, signed off in each
+revision 3.3   1.0 GHz, 850 MHz    this checkout: the slice of release 3.0 changed in metal
+                                   by the ECO stage, with release 3.2's bank views,
+                                   constraints and budgets
+3.2            1.0 GHz, 850 MHz    commit ``8e9118d`` for the slice's views, and this checkout
+                                   for the bank's: release 3.0's layouts, signed off in each
                                    grade with the BIST mode change timed, timing models per
                                    mode, bank budgets of 665, 382 and 751 ps (753, 470, 839)
 3.1            1.0 GHz, 850 MHz    commit ``30e922d``, with the BIST flags held by case
@@ -607,6 +729,16 @@ at 1.0 ns, so you take their bank and slice views together and do not mix them
 with an earlier release's. The layouts, GDS and netlists of releases 3.1 and
 3.2 are release 3.0's. Release 3.2 differs from release 3.1 in its constraints,
 bank budgets and timing models, so take its hand-off files as one set.
+
+Revision 3.3 differs from release 3.2 in the query-response credits after
+``rst_n`` and the ID (0x5346_0303), and in the wires of the 35 nets and the 22
+spare cells that the change uses (Snoop filter slice specification, Revision
+3.3). Its outline, pins, supply straps, cell places, clock tree and port
+budgets are release 3.2's, and you take it with release 3.2's bank views.
+Releases up to 3.2 start the mesh stop with its query-response credits and
+have their own rule at reset (Snoop filter slice interfaces, Credits). A
+figure of these notes that names the release 3.2 run was measured on release
+3.0's layout, not on revision 3.3's.
 
 Revision 2.1
 ------------
