@@ -953,3 +953,167 @@ Release 3.2).
        13.9 ps) and 37.7 ps (bist, 55.9 against 18.2 ps). From release 3.2 both
        modes have the same constraints and register.
      - the integration notes, the release 3.2 run record and the README
+
+Review of release 3.2 as a hand-off
+-----------------------------------
+
+Release 3.2 as it landed was read by one reviewer who had no part in it, with
+the requirements and the repository, as an integrator deciding whether to
+accept the block would read it, where no earlier review had gone: the
+abstracts, the power grid, crossings and resets, test, readiness for an ECO,
+the hand-off set and the tests themselves. The reading ran nothing. It found
+one high, two medium and two low faults, each checked against the files before
+it was taken in (specification, Revision 3.3: query-response credits granted
+by the slice).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - high
+     - The mesh stop starts every ``rst_n`` with 4 query-response credits and
+       may send at once, but the query engine's input register and
+       ``ms_qrsp_credit_reg`` are reset by ``rst_sync_n``, which releases two
+       or three edges after ``rst_n``. An answer sent in the first cycle after
+       ``rst_n`` rises is dropped and its credit never returned, and after
+       four such resets the channel stops and every allocation into a full set
+       holds its set for ever. The specification put a 4-cycle wait on the
+       mesh stop instead, and the mesh agent kept it, so the first-cycle
+       access that the requirements ask for was never tried on this channel.
+     - Revision 3.3: the mesh stop starts at 0, and the slice grants
+       ``QRSP_CREDITS`` once its logic is out of reset, never on an edge that
+       carries a return. The agent sends at its first credit. The change is a
+       metal-only ECO on release 3.0's slice database.
+     - the bench's credit tests in the revision 3.3 bench patch
+       (``stale_first``, ``reset_repeat``, ``grant_returns``) with the mesh
+       agent's credit checks in every run, the message model's
+       query-response credit configurations, and the ECO's cone checks
+   * - J2
+     - medium
+     - The checkout held no ECO flow. Folding revision 2.1 into the base had
+       removed the ECO make include, stages, cone checks and configuration,
+       and the integration notes gave only hand steps for a spare-cell change,
+       so a metal-only fix asked for on release 3.2 could not be built or signed
+       off from the checkout.
+     - Revision 3.3 is built by an ECO stage of the flow with a sign-off
+       configuration per grade, and the stage stays as the project's ECO
+       stage. The integration notes say how the next change uses it.
+     - the ECO stage (``make eco`` with its cone checks and their self-test)
+       and the revision 3.3 sign-off configurations of both grades, which
+       ``make signoff`` runs, and the integration notes (The ECO stage)
+   * - J3
+     - medium
+     - The hand-off GDS left the 22 memory macro cells empty, while the
+       integration notes called ``LEVEL.gds`` the layout with the kit's cells
+       and the banks merged in. A chip stream-out would carry 704 empty cells
+       over 32 slices with no word that the memories' layouts must be merged.
+     - The notes and each manifest list every empty cell with its master,
+       count and LEF, and say that the memories' layouts are merged at the
+       chip. ``make handoff`` fails on an empty cell of any other master.
+     - ``LEVEL_empty_cells.txt`` and the manifest of each hand-off folder, and
+       the hand-off self-test, which plants an empty ``fakeram_512x64`` on
+       which the check must fail
+   * - J4
+     - low
+     - ``make sim`` ran Verilator directly from the testbench's make include,
+       while the tool include defines the team simulator's command line, and
+       nothing recorded that simulator failing at this step.
+     - ``make sim`` builds the bench through the tool include's simulator
+       command line, so the testbench targets name no tool.
+     - ``make sim`` and ``make sim-all`` through the tool include, with the
+       trial of the build against the earlier one in the tools guide (Bench
+       binary)
+   * - J5
+     - low
+     - The requirements' hand-over names the partition budgets and the BIST
+       register map, but the hand-off folder held neither. They stood only in
+       the constraints and the documents.
+     - Both grades' bank budgets and the register map, with the macro of each
+       fail flag, are written into the hand-off from their committed sources
+       and named in the manifest.
+     - ``snoop_bank_budgets.txt`` and ``snoop_slice_registers.txt``, written
+       by ``make handoff``, and the hand-off self-test, which sees each script
+       stop on a planted line that it can't read
+
+The reviewer found sound the APB-to-``clk`` handshake and its synchronizers,
+the scan chain order and bypass multiplexers, the macro output bypass for scan
+capture, the register map against the RTL, the bank supply pins' joints to the
+top's straps and the macro connections, the IR-drop shares and the abstracts'
+blockages. The reading did not cover the protocol models, the bank pipeline
+RTL, the proofs, the clock tree and route scripts or most run records.
+
+Review of the revision 3.3 plan
+-------------------------------
+
+The plan's section Revision 3.3 was read by one reviewer who had no part in
+it, with the requirements, the whole plan and the released repository. The
+reading worked the credit rule edge by edge through resets, scan test, BIST
+and power-up, and counted the spare cells and budgets. It found one high and
+two medium faults, and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - high
+     - Granting as soon as ``rst_sync_n`` releases puts the first grant on
+       ``ms_qrsp_credit`` at edge 3 after ``rst_n`` rises, sampled at edge 4,
+       the very edge at which a mesh stop with a two-flop synchronizer that
+       misses setup first updates. One edge of reset skew or a third stage
+       loses the grant, the mesh stop holds 3, and four resets stop the
+       channel again, as in release 3.2.
+     - The slice grants only while ``clk_ready`` is 1, after the array clear,
+       with the count loaded while ``rst_sync_n`` is 0. The specification
+       gives the earliest edge of the first grant, edge 262.
+     - the grant term of the RTL patch and the ECO, which takes ``clk_ready``,
+       and the bench's mesh agent, which leaves its own reset at a random edge
+       up to edge 261 (C + 1) and fails on a credit pulse seen while it is in
+       reset, in every run
+   * - K2
+     - medium
+     - The fallback, a functional ECO with new cells, fill removed and
+       refilled and new flops on a ``clk`` leaf, could not pass the only
+       configuration planned, whose frozen table has no exception and whose
+       goals hold cells added and removed at 0, so closure could never be
+       reached that way.
+     - The fallback gets its own configuration per grade, as revision 1.1 had,
+       with exceptions and their reasons, goals from a trial plus a margin and
+       the new chain figures.
+     - not needed, and no fallback configuration was written: the metal-only
+       ECO fitted 22 of the top's 60 spare gates and flops and met timing
+       after the route in the ECO stage's run of commit ``d35571c``, so the
+       metal-only configurations of both grades judge it
+   * - K3
+     - medium
+     - The message model gave the query-response channel no credits and
+       allowed one reset a run, so it passed release 3.2's lost credit and
+       would pass a merged grant, a grant sampled in reset or a reset during
+       the grants.
+     - The message model gains one query-response credit under the grant rule,
+       release edges chosen freely at each end and two resets. It must find
+       release 3.2's fault and pass the new rule, and each counterexample
+       becomes a bench test.
+     - the message model's query-response credit configurations, run by
+       ``make model``
+
+The reviewer found sound the rule's behaviour for a reset during the grants,
+back-to-back resets, scan test with the synchronizer bypassed, four-state
+start-up, the scan chain figures, and the ``ms_qrsp_credit`` output path
+(``ms_outputs`` at +134.3 ps with the credit and +70.9 ps without it at
+1.0 GHz, release 3.2 run). The reading did not cover the routed database or
+release 3.0's netlist, so routability of the changed nets with every other
+wire held and hold on the count's own paths at FF were left to the ECO stage.
+Its run of commit ``d35571c`` routed all 35 changed nets with no violation and
+read at least +69.4 ps of hold at FF on every path through a new net.
