@@ -4,9 +4,10 @@ Protocol models
 Two Murphi models check the slice's coherence bookkeeping at the smallest
 sizes at which requests collide. The message-level model follows requests,
 queries, back-invalidates, answers, fills and write-backs between clusters, the
-home node, the mesh stop and one bank. The pipeline model follows one bank
-cycle by cycle, with its input register, set check, wait buffer, read stages,
-write-row registers, pending entries and replays. Both are checked with Rumur,
+home node, the mesh stop and one bank, and the query-response credits across
+resets edge by edge. The pipeline model follows one bank cycle by cycle, with
+its input register, set check, wait buffer, read stages, write-row registers,
+pending entries and replays. Both are checked with Rumur,
 an explicit-state model checker.
 
 Each model is checked in several configurations. A configuration overrides
@@ -22,9 +23,9 @@ Running the models
 You run both models with ``make model`` from the repository root, or with
 ``make -C model``. The target installs the Debian package ``rumur`` when it is
 missing, writes each configuration into ``build/model``, generates its C with
-Rumur, compiles it with ``cc -O2 -mcx16`` and runs it. The checkers of a model
-are built two at a time, and then run one after another. A passing
-configuration runs on two threads. A failing one runs on one thread, so that it
+Rumur with unpacked states, compiles it with ``cc -O2 -mcx16`` and runs it.
+The checkers of a model are built two at a time, and then run one after
+another. A passing configuration runs on two threads. A failing one runs on one thread, so that it
 reports the same counterexample every time. A run prints its state count and
 time, and leaves its output and any counterexample trace in
 ``build/model/NAME.log``.
@@ -37,13 +38,14 @@ minutes.
 =========  ==========================  =================
 Model      Runs (seconds)              Build of checkers
 =========  ==========================  =================
-message    86                          about 2 minutes
-pipeline   96                          about 1 minute
+message    201                         about 2 minutes
+pipeline   75                          under 1 minute
 =========  ==========================  =================
 
-The whole target took 5 minutes 42 seconds on the 15-core build machine. These
-times, and the state counts below, are from ``make model`` on the models of
-commit ``045300c``, which have not changed since.
+The whole target took 7 minutes 32 seconds on the 15-core build machine. These
+times, and the state counts below, are from ``make -C model`` on the models of
+commit ``4bf108c``. About half of each passing run is Rumur's liveness proof
+after the search.
 
 Message-level model
 -------------------
@@ -70,10 +72,14 @@ The model contains clusters, the home node, the mesh stop and one bank.
   with held for any valid copy. It answers a back-invalidate by invalidating
   the line, and for a dirty line, the acknowledgement waits until the home
   node has accepted the write-back into its reserved buffer.
+* Answers wait in the mesh stop, in any order, until it holds a
+  query-response credit. It then sends one on the query-response channel,
+  which the bank takes in arrival order. The credits are described below.
 * ``rst_n`` resets the bank, the home node and both ends of the channels
   together and toggles the generation. Clusters invalidate the slice's lines
   without a write-back, and fills and write-backs in flight are dropped.
-  Answers already in the mesh survive with the old generation.
+  Answers still waiting in the mesh stop survive with the old generation.
+  Clusters issue no request until the array clear has ended.
 
 A message that the receiving state does not expect is an error: a fill
 without a request or for a line already held, a response without a request,
@@ -97,24 +103,90 @@ Requests to one set keep their arrival order through the wait buffer by
 construction in this model. The pipeline model checks that order cycle by
 cycle.
 
-A run starts either with no reset or with one reset allowed. A reset makes an
-empty slice reachable from every state, so deadlock and the liveness property
-are checked on every state of the first start and on every state after the
-reset of the second.
+A run starts either with no reset or with ``RESET_LIMIT`` resets allowed. A
+reset makes an empty slice reachable from every state, so deadlock and the
+liveness property are checked on every state of the first start and on every
+state after the last reset of the second.
 
-================  ========  ============  ====  =======  ====  ======  ==========  =====
-Configuration     Clusters  Sets x lines  Ways  Entries  Wait  Resets  States      Time
-================  ========  ============  ====  =======  ====  ======  ==========  =====
-collide           3         1 x 2         1     1        1     1       347,022     19 s
-ways              2         1 x 3         2     1        1     0       65,966      2 s
-sets              2         2 x 2         1     2        1     0       1,169,625   65 s
-================  ========  ============  ====  =======  ====  ======  ==========  =====
+Query-response credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mesh stop sends an answer only while it holds a query-response credit, and
+uses one per answer. The slice returns the credit of every answer that it
+takes, whether the answer counts or is dropped by its generation. Three
+constants select the rule at reset, and the passing configurations keep all
+three at true, which is revision 3.3's rule:
+
+======================  =====  ================================================================
+Constant                Value  Meaning
+======================  =====  ================================================================
+``SLICE_GRANTS_QRSP``   true   ``rst_n`` sets the mesh stop's count to 0 and the slice's owed
+                               grants to ``QRSP_CREDITS``. At false, release 3.2's rule: the
+                               mesh stop starts with ``QRSP_CREDITS`` and the slice only returns
+``GRANT_AFTER_CLEAR``   true   the slice grants only after its array clear. At false, from the
+                               first edge after its synchronized reset releases
+``GRANT_SKIPS_RETURN``  true   a grant never falls on an edge that carries a return. At false,
+                               it may, and the two merge into one credit
+======================  =====  ================================================================
+
+From ``rst_n`` to the end of the clear the model steps the channel edge by
+edge, edge 1 being the first edge after ``rst_n`` rises. Each end leaves reset
+at an edge that the model picks freely at every reset:
+
+==========  =================  ================  ========================================================
+End         Last edge held in  First edge that   Cause
+            reset              samples
+==========  =================  ================  ========================================================
+slice       2 or 3             3 or 4            ``rst_sync_n`` rises two edges after ``rst_n``, three if
+                                                 the release misses setup. The input register and
+                                                 ``ms_qrsp_credit_reg`` leave reset together
+mesh stop   1 to 4             2 to 5            its own synchronizer of two or three edges, with one
+                                                 edge of skew either way
+==========  =================  ================  ========================================================
+
+An answer that the slice samples while its input register is held in reset is
+lost with its credit. A credit pulse that the mesh stop samples while it is in
+reset is lost. The mesh stop loads an answer at an edge once it is out of reset
+and held a credit before that edge, and the slice samples it at the next edge.
+The slice drives the return of an answer taken at one edge, or a grant, into
+its credit register at the next, and the mesh stop samples it one edge later.
+Every pulse carries one credit.
+
+The model ends the clear at edge 4, the mesh stop's last release edge, in
+place of the slice's edge 260. From then on both ends are out of reset, and
+each send, take, return and grant may fall on any step, so every clear length
+and every placement of a return among the grants is covered. After the clear
+the mesh stop counts a credit as soon as it is returned or granted, because a
+later count is the same as a later send.
+
+``rst_n`` drops the answers on the wire and the returns and pulses in flight at
+both ends. The model checks in every state that the mesh stop's credits, the
+answers in flight (on the wire, or taken with their return still owed), the
+pulses in flight and the grants still owed add up to ``QRSP_CREDITS``. This
+holds from every ``rst_n`` on, not only once the grants have begun, and it also
+keeps the mesh stop at ``QRSP_CREDITS`` at most.
+
+Configurations
+~~~~~~~~~~~~~~
+
+================  ========  ============  ====  =======  ====  =======  ======  ==========  =====
+Configuration     Clusters  Sets x lines  Ways  Entries  Wait  Answer   Resets  States      Time
+                                                               credits
+================  ========  ============  ====  =======  ====  =======  ======  ==========  =====
+collide           3         1 x 2         1     1        1     1        2       1,871,452   86 s
+ways              2         1 x 3         2     1        1     1        0       94,062      2 s
+sets              2         2 x 2         1     2        1     1        0       2,036,670   107 s
+two_credits       2         1 x 2         1     1        1     2        2       162,691     4 s
+================  ========  ============  ====  =======  ====  =======  ======  ==========  =====
 
 Every configuration has one query credit and one back-invalidate credit. In
 ``ways`` the third line misses in a full set of two ways, so an entry queries
 both candidates before it back-invalidates the oldest. In ``sets`` two pending
 entries compete for the single credit of each channel, and a request behind a
-full wait buffer blocks the other set.
+full wait buffer blocks the other set. A grant can meet a return only while
+another grant is still owed, which takes two query-response credits, so
+``two_credits`` checks that part of the rule. With one reset, ``collide`` has
+1,027,473 states (68 s in a run outside ``make model``).
 
 Bank pipeline model
 -------------------
@@ -160,9 +232,9 @@ The model checks these properties:
 =============  ========  ====  =======  ====  ==========  =====
 Configuration  Clusters  Sets  Entries  Wait  States      Time
 =============  ========  ====  =======  ====  ==========  =====
-specified      1         3     2        2     643,238     27 s
-rtl_order      1         3     2        2     556,584     24 s
-two_clusters   2         2     2        1     1,119,196   45 s
+specified      1         3     2        2     643,238     21 s
+rtl_order      1         3     2        2     556,584     18 s
+two_clusters   2         2     2        1     1,119,196   36 s
 =============  ========  ====  =======  ====  ==========  =====
 
 Every configuration has two lines a set, one way, two write-row registers and
@@ -210,10 +282,35 @@ input_overtakes_wait       arrival order        An evict of set X issues. A read
                                                 register in the cycle in which X becomes free. Without the
                                                 input's compare with the wait buffer, and with a free
                                                 choice of source, the second read issues first.
+credits_at_reset           credits add up       Release 3.2's rule. Cluster 1 holds line A, and cluster 0's
+                                                read of B in the same one-way set queries cluster 1, which
+                                                answers held. ``rst_n`` comes while the answer waits in the
+                                                mesh stop. The mesh stop is out of reset after edge 1 and,
+                                                with its credit from reset, loads the stale answer at edge
+                                                2. The slice's input register is held in reset up to edge
+                                                3 and loses it at edge 3 with its credit. The mesh stop
+                                                holds no credit until the next ``rst_n``.
+grant_on_return            credits add up       Two credits, and a grant may merge with a return. A stale
+                                                answer waits in the mesh stop at ``rst_n`` as above. After
+                                                the clear the first grant reaches the mesh stop, which
+                                                sends the stale answer. The slice takes it, drops it by
+                                                its generation and returns its credit on the edge of the
+                                                second grant, and the two make one pulse, so the mesh stop
+                                                ends with one credit.
+grant_before_clear         credits add up       The slice grants as its synchronized reset releases. Its
+                                                reset is held up to edge 2, so the grant enters the credit
+                                                register at edge 3 and is sampled at edge 4. The mesh stop
+                                                is held in reset up to edge 4, misses the grant and holds
+                                                no credit.
 =========================  ===================  ===========================================================
 
-The five runs stop after 424, 5,966, 6,152, 1,758 and 4,426 states, each in
-under a second.
+The eight runs stop after 501, 5,451, 12,482, 839, 4,733, 169, 1,758 and 4,426
+states, each in under a second.
+
+In the slice, with four query-response credits granted on consecutive edges
+from C + 2, the merge of ``grant_on_return`` needs the stale answer to be
+taken at edge C + 3, the earliest edge after the first grant. Its return then
+falls at edge C + 5, the fourth grant's edge.
 
 With ``WRITE_ROWS`` at 1 and the reservation kept, the pipeline model also
 passes (325,491 states in one run outside ``make model``), so the second
@@ -245,7 +342,19 @@ state.
   back and drops fills and write-backs in flight. If clusters kept their lines,
   they would hold them untracked in the cleared sets.
 * One generation bit is enough only if no answer from before a reset is still
-  in flight when the next reset ends. The model allows one reset a run.
+  in flight when the next reset ends. The model allows two resets a run and
+  the second only after every answer from before the first has left the mesh
+  stop.
+* An answer or a credit pulse is sampled at the edge after it is driven, and an
+  end that is held in reset at that edge loses it. The slice's input register
+  and ``ms_qrsp_credit_reg`` leave reset at the same edge, since both are reset
+  by ``rst_sync_n``.
+* ``rst_n`` drops the answers on the query-response wires and the credits in
+  flight at both ends. Answers still waiting in the mesh stop are kept, carry
+  the old generation and use a credit when they are sent after the reset.
+* The grants after the clear may fall on any edge that carries no return. The
+  specification's order, the first ``QRSP_CREDITS`` such edges from C + 2, is
+  one of them.
 * The waiting requests must win the read slot over the input register when the
   input register is not compared with the wait buffer, as in the bank RTL.
 * Only requests to one set keep their arrival order. A request to a free set
@@ -283,13 +392,24 @@ What the models leave out
 -------------------------
 
 The message model has one bank and at most two sets, two or three clusters,
-one or two pending entries, a wait buffer of one entry and one credit on each
-channel. The query-response channel is not a buffer, because the bank takes
-every answer in the cycle it arrives. The back-invalidate queue is folded into
-the hand-over of the message. Data is a flag that says whether a copy is
-current. The home node's own snoops are taken in one step with the response.
-Opcode 3, BIST, the array clear and the APB registers are not modeled, and at
-most one reset happens in a run.
+one or two pending entries, a wait buffer of one entry and one credit on the
+query and back-invalidate channels. The query-response channel has one credit,
+or two in ``two_credits`` and ``grant_on_return``, where the slice has four.
+The back-invalidate queue is folded into the hand-over of the message. Data is
+a flag that says whether a copy is current. The home node's own snoops are
+taken in one step with the response. Opcode 3, BIST and the APB registers are
+not modeled, so the model does not show that a BIST run's clear repeats no
+grant. The array clear is only the wait before the grants, and at most two
+resets happen in a run.
+
+Edges are counted only from ``rst_n`` to the end of the clear, which the model
+places at edge 4. After it the order of the channel's events is free, but the
+distance between them in edges is not modeled. The mesh stop is out of reset
+by edge 4 in every run, so a mesh stop that leaves reset after the
+specification's bound of edge C + 1 is not checked. The time that ``rst_n`` is
+low is one step, and the AND gate of ``ms_qrsp_credit`` with the raw ``rst_n``
+is not modeled, because both ends drop what is in flight in that step.
+Clusters issue no request during the clear, since the slice would take none.
 
 The pipeline model has one way a set, so ages and candidate order are not
 exercised there. It has no reset, no array clear, no BIST and no opcode 3.
