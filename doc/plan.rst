@@ -2049,9 +2049,10 @@ tree and the spare gates keep their places. The goals follow from the change:
 ``make signoff`` rebuilds both levels of release 3.0, builds the ECO on the
 slice, signs off the bank and the ECO in both grades, and then runs the own
 checks on the ECO's database: the four-state simulation of the patched RTL
-with the count's check and its self-test, the cone checks, the scan shift
-simulation through every chain with each bank bypassed, the layout targets,
-and flat timing and macro slack in each grade. ``make handoff`` writes
+with the count's check and its self-test, the cone checks, the revision's
+bench on release 3.0's RTL, on which the credit tests and the ID test must
+fail, the scan shift simulation through every chain with each bank bypassed,
+the layout targets, and flat timing and macro slack in each grade. ``make handoff`` writes
 revision 3.3's slice views into a folder of their own beside release 3.2's
 bank views (integration notes, Hand-off views).
 
