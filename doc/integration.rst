@@ -469,7 +469,9 @@ Target                   Does
 ``make eco-gds``         the ECO's GDS, with the release bank's
 ``make eco-views``       the ECO's LEF, Liberty at each corner and SPEF
 ``make own-checks-eco``  the own checks on the ECO: four-state simulation of the copy's RTL, cone checks,
-                         scan shift, layout targets, and flat timing and macro slack in each grade
+                         the patched bench on release 3.0's RTL (``make eco-bench-release-rtl``), on
+                         which the change's tests must fail, scan shift, layout targets, and flat
+                         timing and macro slack in each grade
 ``make signoff``         release 3.0 rebuilt at both levels, the ECO, sign-off of the bank and the ECO in
                          both grades, and the own checks on the ECO
 =======================  ==================================================================================
