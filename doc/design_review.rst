@@ -992,7 +992,8 @@ by the slice).
        metal-only ECO on release 3.0's slice database.
      - the bench's credit tests in the revision 3.3 bench patch
        (``stale_first``, ``reset_repeat``, ``grant_returns``) with the mesh
-       agent's credit checks in every run, the message model's
+       agent's credit checks in every run, which must fail on release 3.0's
+       RTL (``make eco-bench-release-rtl``), the message model's
        query-response credit configurations, and the ECO's cone checks
    * - J2
      - medium
