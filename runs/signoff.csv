@@ -65,3 +65,37 @@ snoop_slice_850,setup_slack_ns,0.200913
 snoop_slice_850,synth_cells,7437
 snoop_slice_850,timed_endpoints,20945
 snoop_slice_850,wire_length_um,270122
+snoop_slice_eco3,bench_bist_cycles,20758
+snoop_slice_eco3,bench_lookup_cycles,5
+snoop_slice_eco3,bench_requests_per_cycle,1
+snoop_slice_eco3,bench_workload_requests_per_cycle,0.744
+snoop_slice_eco3,cell_area_um2,2187.93
+snoop_slice_eco3,core_area_um2,97445.7
+snoop_slice_eco3,die_area_um2,97445.7
+snoop_slice_eco3,excepted_endpoints,638
+snoop_slice_eco3,exceptions,12
+snoop_slice_eco3,hold_slack_ns,0.016332
+snoop_slice_eco3,max_delays_ns,11
+snoop_slice_eco3,period_ns,1
+snoop_slice_eco3,power_mw,100.499
+snoop_slice_eco3,setup_slack_ns,0.024684
+snoop_slice_eco3,synth_cells,7492
+snoop_slice_eco3,timed_endpoints,20954
+snoop_slice_eco3,wire_length_um,271058
+snoop_slice_eco3_850,bench_bist_cycles,20758
+snoop_slice_eco3_850,bench_lookup_cycles,5
+snoop_slice_eco3_850,bench_requests_per_cycle,1
+snoop_slice_eco3_850,bench_workload_requests_per_cycle,0.744
+snoop_slice_eco3_850,cell_area_um2,2187.93
+snoop_slice_eco3_850,core_area_um2,97445.7
+snoop_slice_eco3_850,die_area_um2,97445.7
+snoop_slice_eco3_850,excepted_endpoints,638
+snoop_slice_eco3_850,exceptions,12
+snoop_slice_eco3_850,hold_slack_ns,0.016332
+snoop_slice_eco3_850,max_delays_ns,11.176
+snoop_slice_eco3_850,period_ns,1.176
+snoop_slice_eco3_850,power_mw,93.2137
+snoop_slice_eco3_850,setup_slack_ns,0.200684
+snoop_slice_eco3_850,synth_cells,7492
+snoop_slice_eco3_850,timed_endpoints,20954
+snoop_slice_eco3_850,wire_length_um,271058

@@ -1,7 +1,5 @@
 """Revision 3.3 terms in the released slice netlist."""
 
-from eco_cones import plain
-
 
 def find_terms(netlist, fail):
     cells = netlist.cells
