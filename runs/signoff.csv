@@ -66,6 +66,7 @@ snoop_slice_850,synth_cells,7437
 snoop_slice_850,timed_endpoints,20945
 snoop_slice_850,wire_length_um,270122
 snoop_slice_eco3,bench_bist_cycles,20758
+snoop_slice_eco3,bench_first_mesh_message_from_c,1133
 snoop_slice_eco3,bench_lookup_cycles,5
 snoop_slice_eco3,bench_requests_per_cycle,1
 snoop_slice_eco3,bench_workload_requests_per_cycle,0.744
@@ -83,6 +84,7 @@ snoop_slice_eco3,synth_cells,7492
 snoop_slice_eco3,timed_endpoints,20954
 snoop_slice_eco3,wire_length_um,271058
 snoop_slice_eco3_850,bench_bist_cycles,20758
+snoop_slice_eco3_850,bench_first_mesh_message_from_c,902
 snoop_slice_eco3_850,bench_lookup_cycles,5
 snoop_slice_eco3_850,bench_requests_per_cycle,1
 snoop_slice_eco3_850,bench_workload_requests_per_cycle,0.744

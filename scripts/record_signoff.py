@@ -7,7 +7,7 @@ import json
 import sys
 
 FIGURES = [
-    "bench_bist_cycles", "bench_lookup_cycles", "bench_requests_per_cycle",
+    "bench_bist_cycles", "bench_first_mesh_message_from_c", "bench_lookup_cycles", "bench_requests_per_cycle",
     "bench_workload_requests_per_cycle", "cell_area_um2", "core_area_um2", "die_area_um2",
     "excepted_endpoints", "exceptions", "hold_slack_ns", "max_delays_ns", "period_ns", "power_mw",
     "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um",
