@@ -240,10 +240,12 @@ the array clear after ``rst_n`` (STALL_COUNT gives R and C).
 The query and back-invalidate channels keep their rule, in which the slice
 starts with its credits, because the slice sends neither until its array clear
 has ended, the same bound as the first grant. A query follows from an
-allocation into a full set, and the sets are empty after the clear. In the
-sign-off runs of revision 3.3's bench the first query or back-invalidate after
-any ``rst_n`` left 1133 edges after C at 1.0 GHz and 902 edges after C at
-850 MHz, where the bench offers the same traffic at the longer period.
+allocation into a full set, and the sets are empty after the clear. In revision
+3.3's bench runs the earliest query or back-invalidate after any ``rst_n`` left
+69 edges after C, in a directed reset test. In the workload run, whose figure
+sign-off records, the first left 1133 edges after C at 1.0 GHz and 902 edges
+after C at 850 MHz, where the bench offers the same traffic at the longer
+period.
 
 Release 3.2 and earlier releases start the mesh stop with ``QRSP_CREDITS`` and
 return only the answers' credits. There the mesh stop must wait 4 cycles after

@@ -238,7 +238,7 @@ $(ECO_DIR)/$(ECO)_spares.tsv: $(ECO_PLAN)
 # The revision 3.3 bench on release 3.0's RTL, which never grants a query-response credit and reads ID 0x5346_0201.
 # The tests of the credit rule and of the ID must fail there.
 ECO_RELEASE_BENCH := build/$(ECO)_release_rtl
-ECO_RELEASE_FAILING := stale_first reset_repeat grant_returns id
+ECO_RELEASE_FAILING := stale_first reset_repeat grant_returns mesh_reset_edges stale_live_entry id
 
 .PHONY: eco-bench-release-rtl
 

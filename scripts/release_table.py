@@ -31,10 +31,11 @@ def worst(report, kind, mode, corner):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", help="folder that holds signoff/NAME/report.json")
+    parser.add_argument("--level", action="append", help="sign-off run name of a level, by default the bank and the slice")
     args = parser.parse_args()
     grades = [("1.0 GHz", ""), ("850 MHz", "_850")]
     rows = []
-    for level in ["snoop_bank", "snoop_slice"]:
+    for level in args.level or ["snoop_bank", "snoop_slice"]:
         reports = []
         for _, suffix in grades:
             with open(f"{args.build}/signoff/{level}{suffix}/report.json") as handle:
@@ -44,7 +45,7 @@ def main():
                 cells = []
                 for report in reports:
                     cells.append(f"{worst(report, 'setup', mode, corner):+.1f} / {worst(report, 'hold', mode, corner):+.1f}")
-                rows.append([level.replace("snoop_", ""), mode, corner] + cells)
+                rows.append([level.replace("snoop_", "").replace("_", " "), mode, corner] + cells)
     header = ["Level", "Mode", "Corner"] + [f"{name}, setup / hold (ps)" for name, _ in grades]
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
