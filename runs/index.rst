@@ -359,6 +359,46 @@ decided something is linked from its row.
      - none left
      - 0
      - 2,188
+   * - `revision 3.3 run <2026-12-23_revision_3.3.rst>`__, 1.0 GHz
+     - ``1355a12``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +37.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `revision 3.3 run <2026-12-23_revision_3.3.rst>`__, 1.0 GHz
+     - ``1355a12``
+     - slice, ECO
+     - sign-off, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +16.3
+     - none left
+     - 0
+     - 2,188
+   * - `revision 3.3 run <2026-12-23_revision_3.3.rst>`__, 850 MHz
+     - ``1355a12``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +125.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `revision 3.3 run <2026-12-23_revision_3.3.rst>`__, 850 MHz
+     - ``1355a12``
+     - slice, ECO
+     - sign-off, SIGNOFF PASS
+     - +200.7
+     - 0
+     - +16.3
+     - none left
+     - 0
+     - 2,188
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -417,3 +457,9 @@ in the timer that sign-off runs, the budgets set again, the layout tool's
 commands in hooks), then rebuilt release 3.0's layouts from a clean clone of
 ``7dff57e``, signed off both levels in both grades, passed every own check of
 both grades and built the hand-off with timing models per mode.
+The `revision 3.3 run <2026-12-23_revision_3.3.rst>`__ gives the runs that
+decided revision 3.3 (the spare plan redrawn for setup, a spare buffer for
+slew, the sign-off record's new figure), then rebuilt release 3.0's layouts
+from a clean clone of ``1355a12``, built the metal-only ECO on its slice,
+signed off the bank and the ECO in both grades, passed every own check on the
+ECO and built revision 3.3's hand-off.
