@@ -94,7 +94,9 @@ and at 850 MHz (1.176 ns) in those of the 850 MHz grade, and at 100 MHz in
 scan shift in both. Releases 3.1 and 3.2 serve both grades with one layout,
 signed off in each. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both
 enter on their own pins and need no phase relation to your clocks beyond the
-port budgets below.
+port budgets below. ``apb_pclk`` may be stopped while ``clk`` runs, and traffic
+does not depend on it. Before the first access, reset the APB domain with
+``apb_pclk`` running.
 
 Clock insertion
 ---------------

@@ -141,14 +141,14 @@ given for every accepted request, except across ``rst_n``.
 Queries (``ms_qry_data``, 88 bits)
 ----------------------------------
 
-=======  ========  ===================================================
+=======  ========  =======================================================================================
 Bits     Field     Values
-=======  ========  ===================================================
+=======  ========  =======================================================================================
 [40:0]   line      slice-local line address PA[51:11] of the candidate
 [72:41]  targets   clusters asked, never 0
-[79:73]  id        {generation, bank[1:0], entry[3:0]}
+[79:73]  id        {generation, bank[1:0], entry[3:0]}, the entry number from 0 to ``PENDING_QUERIES`` - 1
 [87:80]  reserved  0
-=======  ========  ===================================================
+=======  ========  =======================================================================================
 
 Each target answers once on the query-response channel with whether it still
 holds the line. An answer never changes the candidate's presence vector, so
@@ -158,13 +158,13 @@ vector.
 Back-invalidates (``ms_binv_data``, 80 bits)
 --------------------------------------------
 
-=======  =======  ================================================
+=======  =======  =======================================================================================
 Bits     Field    Values
-=======  =======  ================================================
+=======  =======  =======================================================================================
 [40:0]   line     slice-local line address PA[51:11] of the victim
 [72:41]  targets  clusters that must invalidate, never 0
-[79:73]  id       {generation, bank[1:0], entry[3:0]}
-=======  =======  ================================================
+[79:73]  id       {generation, bank[1:0], entry[3:0]}, the entry number from 0 to ``PENDING_QUERIES`` - 1
+=======  =======  =======================================================================================
 
 The channel implies the kind, so the id carries no kind bit and a 4-bit entry
 number fits for up to 16 entries. Each target acknowledges once on the
@@ -249,8 +249,10 @@ period.
 
 Release 3.2 and earlier releases start the mesh stop with ``QRSP_CREDITS`` and
 return only the answers' credits. There the mesh stop must wait 4 cycles after
-``rst_n`` is released before it sends, since an answer that reaches the slice
-while its input registers are still in reset is lost with its credit.
+``rst_n`` is released before it sends, so its first answer is sampled at edge 5
+at the earliest, where edge 1 is the first edge that samples ``rst_n`` at 1,
+since an answer that reaches the slice while its input registers are still in
+reset is lost with its credit.
 
 APB registers
 -------------
@@ -282,8 +284,10 @@ An access ends with PSLVERR in the following cases, and a read then returns 0:
 * A write goes to a register whose access is RO. The write has no effect.
 * The access goes to a ``clk`` register while ``clk_ready`` (STATUS bit 0) is
   0. It ends at once and has no effect.
-* ``rst_n`` is asserted while the access waits for the handshake. A write may or
-  may not have taken effect.
+* ``rst_n`` is asserted while the access waits for the handshake, up to one
+  ``clk`` cycle before ``apb_pready`` rises. An assertion within that last cycle
+  may let the access end normally, and a read then returns the value taken
+  before the reset. A write may or may not have taken effect.
 * A BIST start is refused, as described under BIST control.
 
 ======  ===========  ======  ======  ==============================  ============================================================================================================
@@ -295,9 +299,9 @@ Offset  Name         Access  Domain  Reset value                     Contents
 0x00C   BIST_CTRL    WO      clk     none                            [0] start, see BIST control. A read returns 0 and ends without PSLVERR
 0x010   BIST_FAIL    RO      clk     0, by ``rst_n``                 [21:0] fail flag of each macro, see BIST fail flags
 0x014   BIST_CYCLES  RO      clk     0, by ``rst_n``                 [15:0] cycles of the last BIST run, from the accepted start to ``bist_done``
-0x018   REQ_COUNT    RO      clk     0, by ``rst_n``                 requests accepted on ``hn_req``, wraps after 2^32 - 1
-0x01C   QRY_COUNT    RO      clk     0, by ``rst_n``                 queries sent on ``ms_qry``, wraps after 2^32 - 1
-0x020   BINV_COUNT   RO      clk     0, by ``rst_n``                 back-invalidates sent on ``ms_binv``, wraps after 2^32 - 1
+0x018   REQ_COUNT    RO      clk     0, by ``rst_n``                 requests accepted on ``hn_req``, wraps after 2^32 - 1. A read includes a request taken at edge E exactly when the ``clk`` side takes the read at edge E + 2 or later
+0x01C   QRY_COUNT    RO      clk     0, by ``rst_n``                 queries sent on ``ms_qry``, wraps after 2^32 - 1. A read includes a query whose valid the mesh stop samples at edge E exactly when the read is taken at edge E + 1 or later
+0x020   BINV_COUNT   RO      clk     0, by ``rst_n``                 back-invalidates sent on ``ms_binv``, wraps after 2^32 - 1. A read includes a back-invalidate whose valid the mesh stop samples at edge E exactly when the read is taken at edge E + 1 or later
 0x024   CONFIG       RO      APB     0x0004_444C, constant           [3:0] ``PENDING_QUERIES``, [7:4] ``WAIT_DEPTH``, [11:8] ``QRY_CREDITS``, [15:12] ``BINV_CREDITS``, [19:16] ``QRSP_CREDITS``
 0x028   STALL_COUNT  RO      clk     0, by ``rst_n`` only            edges at which traffic stalls ``hn_req``, see STALL_COUNT, wraps after 2^32 - 1. Unlisted in revision 1.0
 ======  ===========  ======  ======  ==============================  ============================================================================================================
@@ -312,9 +316,9 @@ STATUS
 ~~~~~~
 
 The four flags are held in the ``clk`` domain and pass two-flop synchronizers
-into ``apb_pclk``, so a change shows in STATUS two to three ``apb_pclk`` cycles
-after it happens. The synchronizers have no reset, so ``apb_presetn`` does not
-change what STATUS shows.
+into ``apb_pclk``, so a read returns each flag as it stood two to three
+``apb_pclk`` edges before the edge that completes the read. The synchronizers
+have no reset, so ``apb_presetn`` does not change what STATUS shows.
 
 ===  =============  ========================  ===============================================================  ==========================================================
 Bit  Flag           Value while ``rst_n`` 0   Set to 1                                                         Cleared to 0
@@ -361,6 +365,8 @@ at every edge. Edge numbers count from the following events:
 * C is the edge at which ``clk_ready`` rises at the end of an array clear.
 * F is the edge at which ``bist_done`` rises. After a BIST run it is C + 1,
   because the controller spends one cycle in its last state between the two.
+* The march ends at edge C - 258. There ``clk_ready`` falls, and ``bist_pass``
+  and BIST_FAIL take their values.
 * R is the third rising edge of ``clk`` at which ``rst_n`` is sampled 1.
 
 =====================================================  ======================  ======================  ==================================
@@ -418,8 +424,9 @@ holds ``hn_req_ready`` at 0 for 5 cycles, and then accepts the start only if no
 BIST is running and the slice is idle: no request in the ingress, the response
 queues and the ``hn_rsp`` register empty, the query engine idle, the
 back-invalidate queue empty, and in every bank no lookup in flight and an empty
-wait buffer and pending-entry table. The write then ends without PSLVERR when
-the start is accepted and with PSLVERR when it is refused. A refused start has
+wait buffer and pending-entry table. Query and back-invalidate credits that the
+mesh stop has not yet returned do not count. The write then ends without
+PSLVERR when the start is accepted and with PSLVERR when it is refused. A refused start has
 no effect beyond those 5 cycles without ``hn_req_ready``. A write with bit 0 at
 0 ends without PSLVERR and has no effect.
 
@@ -489,6 +496,9 @@ completed. If it was a write to BIST_CTRL that the ``clk`` side had already take
 the start check still runs and BIST may start. An access whose setup phase falls
 in the two ``apb_pclk`` cycles after ``apb_presetn`` is released is answered
 with up to two wait states, while the APB reset synchronizer releases.
+
+``apb_pclk`` may be stopped while ``clk`` runs, and traffic does not depend on
+it. Before the first access, reset the APB domain with ``apb_pclk`` running.
 
 Bank partition ports
 --------------------
@@ -565,31 +575,32 @@ them.
 When requests meet
 ------------------
 
-===============================================  ===================================================================================================================
-Case                                             Outcome
-===============================================  ===================================================================================================================
-two requests to one set                          served in arrival order. The second waits in the wait buffer until the first's row is written
-request to a set with a query pending            waits in the wait buffer until the entry is freed, then is looked up in order
-request to a set with a back-invalidate pending  waits until every target has acknowledged and the entry is freed
-request for the victim line inside that window   the same: it waits, so it can never be answered as untracked
-query answer racing a request to the same set    the request waits. The answer is taken at once and decides the candidate
-acknowledgement racing a request                 the same: the request waits until the last acknowledgement frees the set
-requests to different sets of one bank           order free: a request to a free set can pass one that waits on a held set. At most one lookup every 2 cycles
-back-invalidates of two banks in one cycle       order free: the queue may take either bank's first, and ``ms_binv`` sends them in the order taken
-wait buffer full                                 a request that must wait stalls the bank's input, then its ingress queue, then ``hn_req_ready``
-every pending entry in use                       the bank issues no lookup until one is freed, so its input stalls
-back-invalidate queue full                       cannot occur: at most 4 x ``PENDING_QUERIES`` (48) are outstanding and the queue holds 128
-query or back-invalidate credits exhausted       the message waits at the top. Entries stay held, other sets go on
-``hn_rsp_ready`` low                             responses wait in the response queues. When a bank's queue is full the bank issues no lookup
-``rst_n`` asserted in mid-traffic                all in flight is discarded, outputs fall at once, credits restore, generation toggles
-first cycle after ``rst_n`` ends                 ``hn_req_ready`` stays 0 until every bank has cleared its 256 sets (about 260 cycles). A request offered then waits
-stale answer from before ``rst_n``               dropped by its generation, its credit is returned
-``apb_presetn`` alone                            APB slave and handshake reset. The ``clk`` side finishes or drops its step and returns to idle. Traffic goes on
-first APB access after ``apb_presetn`` ends      served normally, with up to two wait states while the APB reset synchronizer releases
-APB access during ``rst_n`` or an array clear    a ``clk`` register access ends with PSLVERR and no effect. APB registers answer normally
-BIST start with traffic live                     PSLVERR. ``hn_req_ready`` is 0 for 5 cycles, and nothing else changes
-BIST running                                     ``hn_req_ready`` is 0 through BIST and the clear that follows it
-===============================================  ===================================================================================================================
+==========================================================  ===================================================================================================================
+Case                                                        Outcome
+==========================================================  ===================================================================================================================
+two requests to one set                                     served in arrival order. The second waits in the wait buffer until the first's row is written
+request to a set with a query pending                       waits in the wait buffer until the entry is freed, then is looked up in order
+request to a set with a back-invalidate pending             waits until every target has acknowledged and the entry is freed
+request for the victim line inside that window              the same: it waits, so it can never be answered as untracked
+query answer racing a request to the same set               the request waits. The answer is taken at once and decides the candidate
+acknowledgement racing a request                            the same: the request waits until the last acknowledgement frees the set
+requests to different sets of one bank                      order free: a request to a free set can pass one that waits on a held set. At most one lookup every 2 cycles
+back-invalidates of two banks in one cycle                  order free: the queue may take either bank's first, and ``ms_binv`` sends them in the order taken
+queries or back-invalidates of several entries of one bank  order free
+wait buffer full                                            a request that must wait stalls the bank's input, then its ingress queue, then ``hn_req_ready``
+every pending entry in use                                  the bank issues no lookup until one is freed, so its input stalls
+back-invalidate queue full                                  cannot occur: at most 4 x ``PENDING_QUERIES`` (48) are outstanding and the queue holds 128
+query or back-invalidate credits exhausted                  the message waits at the top. Entries stay held, other sets go on
+``hn_rsp_ready`` low                                        responses wait in the response queues. When a bank's queue is full the bank issues no lookup
+``rst_n`` asserted in mid-traffic                           all in flight is discarded, outputs fall at once, credits restore, generation toggles
+first cycle after ``rst_n`` ends                            ``hn_req_ready`` stays 0 until every bank has cleared its 256 sets (about 260 cycles). A request offered then waits
+stale answer from before ``rst_n``                          dropped by its generation, its credit is returned
+``apb_presetn`` alone                                       APB slave and handshake reset. The ``clk`` side finishes or drops its step and returns to idle. Traffic goes on
+first APB access after ``apb_presetn`` ends                 served normally, with up to two wait states while the APB reset synchronizer releases
+APB access during ``rst_n`` or an array clear               a ``clk`` register access ends with PSLVERR and no effect. APB registers answer normally
+BIST start with traffic live                                PSLVERR. ``hn_req_ready`` is 0 for 5 cycles, and nothing else changes
+BIST running                                                ``hn_req_ready`` is 0 through BIST and the clear that follows it
+==========================================================  ===================================================================================================================
 
 Drivers and loads
 -----------------
