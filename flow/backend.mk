@@ -6,8 +6,8 @@ ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ASAP7_LAYER_TECH := $(ASAP7_PLATFORM)/KLayout/asap7.lyt
 ASAP7_CELL_LEFS := $(foreach flavor,R L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 ASAP7_CELL_GDS := $(foreach flavor,R L SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
-level_views = build/$(1)/$(1).lef $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib build/$(1)/$(1)_$(corner)_clock.tcl) \
-  build/$(1)/final.spef
+level_views = $(or $(2),build/$(1))/$(1).lef $(foreach corner,ss tt ff,$(or $(2),build/$(1))/$(1)_$(corner).lib \
+  $(or $(2),build/$(1))/$(1)_$(corner)_clock.tcl) $(or $(2),build/$(1))/final.spef
 BANK_VIEWS := $(call level_views,snoop_bank)
 SLICE_VIEWS := $(call level_views,snoop_slice)
 
@@ -21,11 +21,12 @@ gds-slice: $(SLICE_DIR)/final.gds
 views-slice: $(SLICE_VIEWS)
 
 # Run one back-end script for a level, with its log beside the results
-# $(1) level, $(2) script, $(3) log name, $(4) more environment
+# $(1) level, $(2) script, $(3) log name, $(4) more environment, $(5) results folder, build/LEVEL if empty
 define backend_step
-	@mkdir -p build/$(1)/logs
-	@echo "$(1): $(3)"
-	DESIGN=$(1) $(4) $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
+	@mkdir -p $(or $(5),build/$(1))/logs
+	@echo "$(notdir $(or $(5),build/$(1))): $(3)"
+	DESIGN=$(1) RESULTS=$(or $(5),build/$(1)) $(4) $(PNR_RUN) $(2) > $(or $(5),build/$(1))/logs/$(3).log 2>&1 \
+	  || { tail -20 $(or $(5),build/$(1))/logs/$(3).log; exit 1; }
 endef
 
 # Files that every back-end session of a level reads besides its script and the database before it. From the clock
@@ -36,56 +37,56 @@ backend_blocks_snoop_slice = $(BANK_VIEWS)
 BACKEND_STAGES := 8_clock_tree 9_route 11_finish views
 
 # Stages of one level after placement
-# $(1) level
+# $(1) level, $(2) results folder
 define backend_rules
-$(call content_stamp,build/$(1)/stamps/8_clock_tree,build/$(1)/7_detail_place.odb build/$(1)/7_detail_place.def \
+$(call content_stamp,$(2)/stamps/8_clock_tree,$(2)/7_detail_place.odb $(2)/7_detail_place.def \
   flow/clock_tree.tcl)
-build/$(1)/8_clock_tree.odb: build/$(1)/stamps/8_clock_tree
-	$$(call backend_step,$(1),flow/clock_tree.tcl,8_clock_tree)
-	@grep -h "^Hold repair:" build/$(1)/logs/8_clock_tree.log
+$(2)/8_clock_tree.odb: $(2)/stamps/8_clock_tree
+	$$(call backend_step,$(1),flow/clock_tree.tcl,8_clock_tree,,$(2))
+	@grep -h "^Hold repair:" $(2)/logs/8_clock_tree.log
 
-$(call content_stamp,build/$(1)/stamps/9_route,build/$(1)/8_clock_tree.odb flow/route.tcl)
-build/$(1)/10_detail_route.odb: build/$(1)/stamps/9_route
-	$$(call backend_step,$(1),flow/route.tcl,9_route)
-	@grep -h "^Global route repaired:\|^Detailed route violations:" build/$(1)/logs/9_route.log
+$(call content_stamp,$(2)/stamps/9_route,$(2)/8_clock_tree.odb flow/route.tcl)
+$(2)/10_detail_route.odb: $(2)/stamps/9_route
+	$$(call backend_step,$(1),flow/route.tcl,9_route,,$(2))
+	@grep -h "^Global route repaired:\|^Detailed route violations:" $(2)/logs/9_route.log
 
-$(call content_stamp,build/$(1)/stamps/11_finish,build/$(1)/10_detail_route.odb flow/finish.tcl)
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/stamps/11_finish
-	$$(call backend_step,$(1),flow/finish.tcl,11_finish)
-	@grep -h "^Final:" build/$(1)/logs/11_finish.log
+$(call content_stamp,$(2)/stamps/11_finish,$(2)/10_detail_route.odb flow/finish.tcl)
+$(2)/final.odb $(2)/final.def $(2)/final.v &: $(2)/stamps/11_finish
+	$$(call backend_step,$(1),flow/finish.tcl,11_finish,,$(2))
+	@grep -h "^Final:" $(2)/logs/11_finish.log
 
 # Views of a level, one corner a session. The slow corner's session also writes the abstract and the parasitics.
-$(call content_stamp,build/$(1)/stamps/views,build/$(1)/final.odb flow/views.tcl)
-build/$(1)/$(1)_tt.lib build/$(1)/$(1)_tt_clock.tcl &: build/$(1)/stamps/views
-	$$(call backend_step,$(1),flow/views.tcl,12_views_tt,VIEW_CORNER=tt)
+$(call content_stamp,$(2)/stamps/views,$(2)/final.odb flow/views.tcl)
+$(2)/$(1)_tt.lib $(2)/$(1)_tt_clock.tcl &: $(2)/stamps/views
+	$$(call backend_step,$(1),flow/views.tcl,12_views_tt,VIEW_CORNER=tt,$(2))
 
-build/$(1)/$(1)_ff.lib build/$(1)/$(1)_ff_clock.tcl &: build/$(1)/stamps/views
-	$$(call backend_step,$(1),flow/views.tcl,12_views_ff,VIEW_CORNER=ff)
+$(2)/$(1)_ff.lib $(2)/$(1)_ff_clock.tcl &: $(2)/stamps/views
+	$$(call backend_step,$(1),flow/views.tcl,12_views_ff,VIEW_CORNER=ff,$(2))
 
-build/$(1)/$(1)_ss.lib build/$(1)/$(1)_ss_clock.tcl build/$(1)/$(1).lef build/$(1)/final.spef &: build/$(1)/stamps/views
-	$$(call backend_step,$(1),flow/views.tcl,12_views_ss,VIEW_CORNER=ss)
+$(2)/$(1)_ss.lib $(2)/$(1)_ss_clock.tcl $(2)/$(1).lef $(2)/final.spef &: $(2)/stamps/views
+	$$(call backend_step,$(1),flow/views.tcl,12_views_ss,VIEW_CORNER=ss,$(2))
 
-$(addprefix build/$(1)/stamps/,$(BACKEND_STAGES)): $(call backend_inputs,$(1))
+$(addprefix $(2)/stamps/,$(BACKEND_STAGES)): $(call backend_inputs,$(1))
 endef
 
-$(eval $(call backend_rules,snoop_bank))
-$(eval $(call backend_rules,snoop_slice))
+$(eval $(call backend_rules,snoop_bank,build/snoop_bank))
+$(eval $(call backend_rules,snoop_slice,build/snoop_slice))
 
 # GDS: the routed DEF with the kit's cell layouts, and at the top the bank's own GDS
-# $(1) level, $(2) LEF of macros and blocks, $(3) GDS of blocks
+# $(1) level, $(2) LEF of macros and blocks, $(3) GDS of blocks, $(4) results folder
 define gds_rule
-$(call content_stamp,build/$(1)/stamps/13_gds,build/$(1)/final.def scripts/gds_merge.py $(2) $(3))
-build/$(1)/final.gds: build/$(1)/stamps/13_gds
-	@echo "$(1): GDS"
-	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd layer_tech=$(ASAP7_LAYER_TECH) -rd def_file=build/$(1)/final.def \
+$(call content_stamp,$(4)/stamps/13_gds,$(4)/final.def scripts/gds_merge.py $(2) $(3))
+$(4)/final.gds: $(4)/stamps/13_gds
+	@echo "$(notdir $(4)): GDS"
+	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd layer_tech=$(ASAP7_LAYER_TECH) -rd def_file=$(4)/final.def \
 	  -rd lef_files="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ASAP7_CELL_LEFS) $(2)" \
 	  -rd gds_files="$(ASAP7_CELL_GDS) $(3)" -rd empty_cells='^fake' -rd out_file=$$@ \
-	  > build/$(1)/logs/13_gds.log 2>&1 || { tail -20 build/$(1)/logs/13_gds.log; rm -f $$@; exit 1; }
-	@grep -h "^gds_merge: wrote" build/$(1)/logs/13_gds.log
+	  > $(4)/logs/13_gds.log 2>&1 || { tail -20 $(4)/logs/13_gds.log; rm -f $$@; exit 1; }
+	@grep -h "^gds_merge: wrote" $(4)/logs/13_gds.log
 endef
 
-$(eval $(call gds_rule,snoop_bank,$(addprefix $(ASAP7_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_256x32.lef),))
-$(eval $(call gds_rule,snoop_slice,$(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef,$(BANK_DIR)/final.gds))
+$(eval $(call gds_rule,snoop_bank,$(addprefix $(ASAP7_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_256x32.lef),,build/snoop_bank))
+$(eval $(call gds_rule,snoop_slice,$(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef,$(BANK_DIR)/final.gds,build/snoop_slice))
 
 # Clock branches from the slice's root to each bank's clock pin, at the clock tree stage with the tree builder's
 # estimates and on the routed layout with the sign-off parasitics

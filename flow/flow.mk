@@ -15,12 +15,13 @@ place-bank: $(BANK_DIR)/place.def $(BANK_DIR)/snoop_bank_place.lef
 place-slice: $(SLICE_DIR)/place.def
 
 # Run one layout script for a level, with its log beside the results
-# $(1) level, $(2) script, $(3) log name
+# $(1) level, $(2) script, $(3) log name, $(4) results folder, build/LEVEL if empty
 define layout_step
-	@mkdir -p build/$(1)/logs
-	@echo "$(1): $(3)"
-	DESIGN=$(1) $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
-	@! grep -E '$(PNR_UNMATCHED)' build/$(1)/logs/$(3).log || { echo "$(1): a constraint matches nothing"; exit 1; }
+	@mkdir -p $(or $(4),build/$(1))/logs
+	@echo "$(notdir $(or $(4),build/$(1))): $(3)"
+	DESIGN=$(1) RESULTS=$(or $(4),build/$(1)) $(PNR_RUN) $(2) > $(or $(4),build/$(1))/logs/$(3).log 2>&1 \
+	  || { tail -20 $(or $(4),build/$(1))/logs/$(3).log; exit 1; }
+	@! grep -E '$(PNR_UNMATCHED)' $(or $(4),build/$(1))/logs/$(3).log || { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
 # Files that every layout session of a level reads besides its script and the database before it. The top also
@@ -31,44 +32,44 @@ level_blocks_snoop_slice = $(BANK_DIR)/snoop_bank_place.lef $(BANK_DIR)/snoop_ba
 LAYOUT_STAGES := 1_floorplan 2_tapcell 3_power_grid 4_scan_swap 5_global_place 6_repair 7_detail_place
 
 # Stages of one level, each from the database of the one before
-# $(1) level
+# $(1) level, $(2) results folder
 define level_rules
-$(call content_stamp,build/$(1)/stamps/1_floorplan,build/$(1)/synth.v flow/floorplan.tcl flow/$(1)/outline.tcl \
+$(call content_stamp,$(2)/stamps/1_floorplan,$(2)/synth.v flow/floorplan.tcl flow/$(1)/outline.tcl \
   flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/clock_pin.tcl))
-build/$(1)/1_floorplan.odb: build/$(1)/stamps/1_floorplan
-	$$(call layout_step,$(1),flow/floorplan.tcl,1_floorplan)
+$(2)/1_floorplan.odb: $(2)/stamps/1_floorplan
+	$$(call layout_step,$(1),flow/floorplan.tcl,1_floorplan,$(2))
 
-$(call content_stamp,build/$(1)/stamps/2_tapcell,build/$(1)/1_floorplan.odb flow/tapcell.tcl)
-build/$(1)/2_tapcell.odb: build/$(1)/stamps/2_tapcell
-	$$(call layout_step,$(1),flow/tapcell.tcl,2_tapcell)
+$(call content_stamp,$(2)/stamps/2_tapcell,$(2)/1_floorplan.odb flow/tapcell.tcl)
+$(2)/2_tapcell.odb: $(2)/stamps/2_tapcell
+	$$(call layout_step,$(1),flow/tapcell.tcl,2_tapcell,$(2))
 
-$(call content_stamp,build/$(1)/stamps/3_power_grid,build/$(1)/2_tapcell.odb flow/power_grid.tcl flow/$(1)/pdn.tcl)
-build/$(1)/3_power_grid.odb: build/$(1)/stamps/3_power_grid
-	$$(call layout_step,$(1),flow/power_grid.tcl,3_power_grid)
+$(call content_stamp,$(2)/stamps/3_power_grid,$(2)/2_tapcell.odb flow/power_grid.tcl flow/$(1)/pdn.tcl)
+$(2)/3_power_grid.odb: $(2)/stamps/3_power_grid
+	$$(call layout_step,$(1),flow/power_grid.tcl,3_power_grid,$(2))
 
-$(call content_stamp,build/$(1)/stamps/4_scan_swap,build/$(1)/3_power_grid.odb flow/scan_swap.tcl)
-build/$(1)/4_scan_swap.odb: build/$(1)/stamps/4_scan_swap
-	$$(call layout_step,$(1),flow/scan_swap.tcl,4_scan_swap)
+$(call content_stamp,$(2)/stamps/4_scan_swap,$(2)/3_power_grid.odb flow/scan_swap.tcl)
+$(2)/4_scan_swap.odb: $(2)/stamps/4_scan_swap
+	$$(call layout_step,$(1),flow/scan_swap.tcl,4_scan_swap,$(2))
 
-$(call content_stamp,build/$(1)/stamps/5_global_place,build/$(1)/4_scan_swap.odb flow/global_place.tcl flow/spares.tcl)
-build/$(1)/5_global_place.odb: build/$(1)/stamps/5_global_place
-	$$(call layout_step,$(1),flow/global_place.tcl,5_global_place)
+$(call content_stamp,$(2)/stamps/5_global_place,$(2)/4_scan_swap.odb flow/global_place.tcl flow/spares.tcl)
+$(2)/5_global_place.odb: $(2)/stamps/5_global_place
+	$$(call layout_step,$(1),flow/global_place.tcl,5_global_place,$(2))
 
-$(call content_stamp,build/$(1)/stamps/6_repair,build/$(1)/5_global_place.odb flow/repair.tcl)
-build/$(1)/6_repair.odb: build/$(1)/stamps/6_repair
-	$$(call layout_step,$(1),flow/repair.tcl,6_repair)
+$(call content_stamp,$(2)/stamps/6_repair,$(2)/5_global_place.odb flow/repair.tcl)
+$(2)/6_repair.odb: $(2)/stamps/6_repair
+	$$(call layout_step,$(1),flow/repair.tcl,6_repair,$(2))
 
-$(call content_stamp,build/$(1)/stamps/7_detail_place,build/$(1)/6_repair.odb flow/detail_place.tcl)
-build/$(1)/7_detail_place.odb build/$(1)/7_detail_place.def build/$(1)/place.def build/$(1)/place.v &: \
-	build/$(1)/stamps/7_detail_place
-	$$(call layout_step,$(1),flow/detail_place.tcl,7_detail_place)
-	@grep -h "^Placed WNS" build/$(1)/logs/7_detail_place.log
+$(call content_stamp,$(2)/stamps/7_detail_place,$(2)/6_repair.odb flow/detail_place.tcl)
+$(2)/7_detail_place.odb $(2)/7_detail_place.def $(2)/place.def $(2)/place.v &: \
+	$(2)/stamps/7_detail_place
+	$$(call layout_step,$(1),flow/detail_place.tcl,7_detail_place,$(2))
+	@grep -h "^Placed WNS" $(2)/logs/7_detail_place.log
 
-$(addprefix build/$(1)/stamps/,$(LAYOUT_STAGES)): $(call level_inputs,$(1))
+$(addprefix $(2)/stamps/,$(LAYOUT_STAGES)): $(call level_inputs,$(1))
 endef
 
-$(eval $(call level_rules,snoop_bank))
-$(eval $(call level_rules,snoop_slice))
+$(eval $(call level_rules,snoop_bank,build/snoop_bank))
+$(eval $(call level_rules,snoop_slice,build/snoop_slice))
 
 # Bank abstract for the top: LEF and a slow-corner timing model of the placed bank
 $(eval $(call content_stamp,$(BANK_DIR)/stamps/8_abstract,$(BANK_DIR)/7_detail_place.odb flow/abstract.tcl \
