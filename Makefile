@@ -32,11 +32,11 @@ include flow/backend.mk
 include scripts/scripts.mk
 include scripts/targets.mk
 include scripts/power.mk
-include flow/eco.mk
+include flow/release.mk
 include flow/handoff.mk
 
 .PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
-	ci-early-slice ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-function-eco ci-scripts signoff own-checks \
+	ci-early-slice ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-function-rel ci-scripts signoff own-checks \
 	record-signoff own-checks-layout signoff-release-slice
 
 # Protocol models, outside CI
@@ -71,7 +71,7 @@ ci-parts: $(CI_PARTS)
 # Testbench at both levels, its coverage and mutants, one level a process. The sign-off command's mutant runner once
 # met a script of its own still open for writing ("Text file busy") at four cores in one process, so each level
 # gets fewer cores and the two run side by side.
-ci-function: ci-function-slice ci-function-bank ci-function-850 ci-function-eco
+ci-function: ci-function-slice ci-function-bank ci-function-850 ci-function-rel
 	$(ci_mark)
 
 ci-function-slice:
@@ -82,21 +82,22 @@ ci-function-bank:
 	signoff run signoff/snoop_bank.toml -j $(CI_BANK_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/bank_function
 
-# Revision 3.3's bench, coverage and mutants on the patched copy, and its 850 MHz description
-ci-function-eco: eco-tree
-	signoff run signoff/snoop_slice_eco3.toml -j $(CI_SLICE_CORES) --only lock,design,bench,coverage,mutants \
-	  --out $(CI_OUT)/eco_function
-	signoff run signoff/snoop_slice_eco3_850.toml -j 1 --only lock,design --out $(CI_OUT)/eco_850_function
+# Release 3.4's bench, coverage and mutants on the patched copy, and its 850 MHz description
+ci-function-rel: rel-tree
+	signoff run signoff/$(REL_LEVEL).toml -j $(CI_SLICE_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/rel_function
+	signoff run signoff/$(REL_LEVEL)_850.toml -j 1 --only lock,design --out $(CI_OUT)/rel_850_function
 
 # The 850 MHz grade shares the bench and its runs, so only its descriptions are read
 ci-function-850:
 	signoff run signoff/snoop_bank_850.toml -j 1 --only lock,design --out $(CI_OUT)/bank_850_function
 	signoff run signoff/snoop_slice_850.toml -j 1 --only lock,design --out $(CI_OUT)/slice_850_function
 
-# Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL, then the
-# slice's placement against the bank's abstract and the floorplan check of both levels with its broken copies
-ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank check-floorplan-slice check-floorplan-fails
+# Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL, then
+# release 3.4's slice placed against the bank's abstract and the floorplan check of both levels with its broken copies
+ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank rel-synth
 	$(MAKE) --no-print-directory equivalence-bank EQUIV_NETLIST=$(BUILD)/snoop_bank/place.v EQUIV_SCAN=1
+	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-fails SLICE_DIR=$(REL_DIR)
 	$(ci_mark)
 
 # Constraints of both levels in both grades before routing
@@ -106,49 +107,50 @@ ci-early: ci-early-bank ci-early-slice ci-early-bank-850 ci-early-slice-850
 ci-early-bank: place-bank
 	signoff run signoff/snoop_bank.toml -j $(CI_EARLY_CORES) --early $(BUILD)/snoop_bank/place.def --out $(CI_OUT)/bank_early
 
-ci-early-slice: synth-slice
-	signoff run signoff/snoop_slice.toml -j $(CI_EARLY_CORES) --early $(BUILD)/snoop_slice/synth.v \
-	  --out $(CI_OUT)/slice_early
+ci-early-slice: rel-synth
+	signoff run signoff/$(REL_LEVEL).toml -j $(CI_EARLY_CORES) --early $(REL_DIR)/synth.v --out $(CI_OUT)/slice_early
 
 ci-early-bank-850: place-bank
 	signoff run signoff/snoop_bank_850.toml -j $(CI_EARLY_CORES) --early $(BUILD)/snoop_bank/place.def \
 	  --out $(CI_OUT)/bank_850_early
 
-ci-early-slice-850: synth-slice
-	signoff run signoff/snoop_slice_850.toml -j $(CI_EARLY_CORES) --early $(BUILD)/snoop_slice/synth.v \
+ci-early-slice-850: rel-synth
+	signoff run signoff/$(REL_LEVEL)_850.toml -j $(CI_EARLY_CORES) --early $(REL_DIR)/synth.v \
 	  --out $(CI_OUT)/slice_850_early
 
 # Own simulations and proofs: scan shift through every chain, no unknown control output after reset, the mutants
 # that no test can reach, the 850 MHz design descriptions against the 1.0 GHz ones, the scripts' commands against
-# OpenROAD's, and revision 3.3's four-state run on the patched RTL and its bench on the release RTL
+# OpenROAD's, and release 3.4's four-state run on the patched RTL and its bench on earlier RTL
 ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs grade-designs-check grade-designs-selftest \
-	tool-commands tool-commands-selftest eco-four-state eco-four-state-selftest eco-bench-release-rtl
+	tool-commands tool-commands-selftest rel-four-state rel-four-state-selftest rel-bench-earlier
 	$(ci_mark)
 
-# Both levels of release 3.0 from the RTL to GDS, then revision 3.3's ECO on its slice, the bank's and the ECO's whole
-# sign-off in both grades and the project's own checks on the ECO. The grades judge the same layouts and run side by
-# side, each bank before its slice, whose power counts the bank's run of that grade.
+# The bank of release 3.0 and the slice of release 3.4 from the RTL to GDS, their whole sign-off in both grades and
+# the project's own checks on the slice. Release 3.0's slice is built too, since release 3.4's pins are held to its
+# DEF. The grades judge the same layouts and run side by side, each bank before its slice, whose power counts the
+# bank's run of that grade.
 SIGNOFF_CORES ?= 7
 
-signoff: gds-bank views-bank gds-slice eco-gds eco-views
+signoff: gds-bank views-bank gds-slice rel-gds rel-views
 	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-grade-,$(GRADES))
-	$(MAKE) own-checks-eco
+	$(MAKE) own-checks-rel
 
 signoff-grade-%:
 	signoff run signoff/snoop_bank$(grade_suffix_$*).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/snoop_bank$(grade_suffix_$*)
-	signoff run signoff/snoop_slice_$(ECO)$(grade_suffix_$*).toml -j $(SIGNOFF_CORES) \
-	  --out $(BUILD)/signoff/snoop_slice_$(ECO)$(grade_suffix_$*)
+	signoff run signoff/$(REL_LEVEL)$(grade_suffix_$*).toml -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/$(REL_LEVEL)$(grade_suffix_$*)
 
-# Release 3.0's slice itself in both grades, as release 3.2 signed it off, outside make signoff
-signoff-release-slice:
+# Release 3.0's slice itself in both grades, as release 3.2 signed it off, outside make signoff. Its register
+# handshake keeps the fault that release 3.4 mends (README, Open items).
+signoff-release-slice: gds-slice
 	$(foreach grade,$(GRADES),signoff run signoff/snoop_slice$(grade_suffix_$(grade)).toml -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/snoop_slice$(grade_suffix_$(grade)) &&) true
 
 # Write the sign-off figures that the record check compares into runs/signoff.csv, after a whole run of the bank and
-# the ECO in both grades
+# the slice in both grades
 record-signoff:
 	python3 -B scripts/record_signoff.py --out runs/signoff.csv \
-	  $(foreach grade,$(GRADES),$(foreach level,snoop_bank snoop_slice_$(ECO),$(BUILD)/signoff/$(level)$(grade_suffix_$(grade))/report.json))
+	  $(foreach grade,$(GRADES),$(foreach level,snoop_bank $(REL_LEVEL),$(BUILD)/signoff/$(level)$(grade_suffix_$(grade))/report.json))
 
 # Own checks on the final layouts. The simulations and the checks that read only the layout run once, and flat timing
 # and macro slack in each grade, all three groups side by side. The scan shift simulation runs on both levels' routed

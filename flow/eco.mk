@@ -1,6 +1,7 @@
 # ECO stage on the released slice: the patched copy, its synthesis, the hand-designed change proved cone by cone,
 # the spare cells reconnected on the routed database, the changed nets routed alone, then views, GDS and pictures.
-# Revision 3.3 is the change that the stage now carries.
+# It carries revision 3.3. Release 3.4 lays the slice out anew (flow/release.mk), so the Makefile no longer includes
+# this file, and the stage, its scripts and its sign-off configurations run at commit eecc1c5.
 
 ECO := eco3
 ECO_RELEASE_TEXT := 3.3

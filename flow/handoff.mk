@@ -3,8 +3,8 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_LEVELS := snoop_bank snoop_slice
-# Folder of each level's hand-off: the bank's release and the slice's revision
-HANDOFF_SLICE := snoop_slice_$(ECO_RELEASE_TEXT)
+# Folder of each level's hand-off: the bank's release and the slice's
+HANDOFF_SLICE := snoop_slice_$(REL_NUMBER)
 handoff_folder_snoop_bank := snoop_bank
 handoff_folder_snoop_slice := $(HANDOFF_SLICE)
 HANDOFF_FOLDERS :=
@@ -73,7 +73,7 @@ handoff:
 	  test -f $$file || { echo "handoff: $$file is missing, so the 1.0 GHz sign-off run has not extracted the layout"; exit 1; }; \
 	done
 	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(handoff_folder_$(level))/$(level)_$(corner).lib))
-	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) $(HANDOFF_ECO_KEEP) handoff-files
+	@$(MAKE) --no-print-directory $(addprefix -f ,$(HANDOFF_MAKEFILES)) $(HANDOFF_KEEP) handoff-files
 
 handoff-files: $(HANDOFF_DIR)/port_groups.txt $(HANDOFF_DIR)/model_arcs.txt
 	@echo "handoff: $(foreach folder,$(HANDOFF_FOLDERS),$(HANDOFF_DIR)/$(folder)), $(HANDOFF_DIR)/port_groups.txt and $(HANDOFF_DIR)/model_arcs.txt"
@@ -149,11 +149,11 @@ endef
 handoff_empty_cells = $(KLAYOUT) -zz -r scripts/gds_empty_cells.py -rd gds_file=$(1) -rd level=$(2) \
   -rd masters="$(HANDOFF_MEMORY_MASTERS)" -rd lef_files="$(HANDOFF_MEMORY_LEFS)" -rd out_file=$(3)
 
-# Files, constraints, their check and the manifest of one hand-off folder. A revision's folder names its own layout
-# and sign-off run, and its check logs take the folder's name, so that they stand beside the release's.
+# Files, constraints, their check and the manifest of one hand-off folder. The slice's folder names its own layout
+# and sign-off run, and its check logs take the folder's name, so that they stand beside the bank's.
 # $(1) level, $(2) views of blocks inside it, $(3) folder of its layout, $(4) hand-off folder, $(5) release or
-# revision as the manifest names it, $(6) 1.0 GHz sign-off run of the layout, $(7) table of the spare cells that the
-# revision uses
+# revision as the manifest names it, $(6) 1.0 GHz sign-off run of the layout, $(7) table of the spare cells that a
+# metal-only change uses, if any
 define handoff_rules
 HANDOFF_FOLDERS += $(4)
 handoff_layout_$(4) := $(3)
@@ -330,12 +330,10 @@ handoff_manifest_blocks_snoop_slice := echo "\# The bank's views, with the bank'
 $(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,release $(HANDOFF_RELEASE),snoop_bank))
 $(eval $(call handoff_budgets,snoop_bank,snoop_bank))
 
-# Folder of revision 3.3's slice, from the ECO on release 3.0's slice. The routed ECO is taken as it stands, as the
-# released layouts are.
-$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),$(ECO_DIR),$(HANDOFF_SLICE),revision $(ECO_RELEASE_TEXT),$(ECO_LEVEL),$(ECO_DIR)/$(ECO)_spares.tsv))
-$(eval $(call handoff_chains,$(ECO_DIR),$(HANDOFF_SLICE)))
-$(eval $(call handoff_registers,$(HANDOFF_SLICE),$(ECO_TREE)/tb/tb_snoop_slice.sv))
-HANDOFF_ECO_KEEP := -o $(ECO_DIR)/$(ECO)_scratch.def -o $(ECO_DIR)/stamps/finish -o $(ECO_DIR)/stamps/connect
+# Folder of release 3.4's slice, which uses none of its spare cells
+$(eval $(call handoff_rules,snoop_slice,$(BANK_VIEWS),$(REL_DIR),$(HANDOFF_SLICE),release $(REL_NUMBER),$(REL_LEVEL),))
+$(eval $(call handoff_chains,$(REL_DIR),$(HANDOFF_SLICE)))
+$(eval $(call handoff_registers,$(HANDOFF_SLICE),$(REL_TREE)/tb/tb_snoop_slice.sv))
 
 # Check that the bank's layout views hold every arc of the bank's models. The slice's sign-off reads these views in
 # all three modes, and they are left as they are, since the slice's layout was made with them.
@@ -472,7 +470,7 @@ handoff-selftest:
 	@sed -f $(HANDOFF_SELFTEST_ROW) doc/interface.rst > $(HANDOFF_SELFTEST)/interface.rst
 	@! cmp -s doc/interface.rst $(HANDOFF_SELFTEST)/interface.rst \
 	  || { echo "handoff-selftest: FAIL, $(HANDOFF_SELFTEST_ROW) changed nothing"; exit 1; }
-	@if $(call handoff_register_map,$(HANDOFF_SELFTEST)/interface.rst,$(ECO_TREE)/tb/tb_snoop_slice.sv,$(HANDOFF_SLICE),$(HANDOFF_SELFTEST)/snoop_slice_registers.txt) \
+	@if $(call handoff_register_map,$(HANDOFF_SELFTEST)/interface.rst,$(REL_TREE)/tb/tb_snoop_slice.sv,$(HANDOFF_SLICE),$(HANDOFF_SELFTEST)/snoop_slice_registers.txt) \
 	  > $(HANDOFF_SELFTEST)/registers.log 2>&1; then \
 	  echo "handoff-selftest: FAIL, the register map read the moved row"; exit 1; fi
 	@grep -q "^handoff-registers: error: can't parse line [0-9]* of $(HANDOFF_SELFTEST)/interface.rst in the APB registers table" \

@@ -1,4 +1,8 @@
 # Slice top-level sign-off configuration, 1.0 GHz grade
+# Release 3.0's slice, which releases 3.1 and 3.2 signed off, from the frozen RTL (make signoff-release-slice). It
+# keeps the register handshake fault that release 3.4 mends: an access that rst_n cuts after the clk side has
+# answered can end without PSLVERR, and a read then returns 0. Its crossing entry of scheme qualified does not hold
+# across rst_n there, since that reset clears the answer while the APB side may take it.
 include = "signoff/snoop_slice.limits.toml"
 design = "design.json"
 patience = 3
@@ -93,7 +97,7 @@ reason = "status flags and the APB request handshake, each through a two-flop sy
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_select", "u_apb.request_write", "u_apb.request_start", "u_registers.response_data", "u_registers.response_error"]
-reason = "held stable while the synchronized request or acknowledge is high"
+reason = "held stable while the synchronized request or acknowledge is high, but for rst_n, which clears the answer at its first edge while the APB side may still take it: the fault that release 3.4 mends"
 
 # Scan flops and chains
 [[inserted]]

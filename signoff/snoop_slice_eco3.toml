@@ -1,4 +1,6 @@
 # Slice revision 3.3 sign-off configuration, 1.0 GHz grade
+# Kept with the ECO stage that builds it, which runs at commit eecc1c5. Revision 3.3 keeps the register handshake
+# fault that release 3.4 mends: an access that rst_n cuts after the clk side has answered can end without PSLVERR.
 include = "signoff/snoop_slice.limits.toml"
 design = "build/eco3/design.json"
 patience = 3
@@ -93,7 +95,7 @@ reason = "status flags and the APB request handshake, each through a two-flop sy
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_select", "u_apb.request_write", "u_apb.request_start", "u_registers.response_data", "u_registers.response_error"]
-reason = "held stable while the synchronized request or acknowledge is high"
+reason = "held stable while the synchronized request or acknowledge is high, but for rst_n, which clears the answer at its first edge while the APB side may still take it: the fault that release 3.4 mends"
 
 # Scan flops and chains
 [[inserted]]

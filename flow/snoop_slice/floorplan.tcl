@@ -104,9 +104,22 @@ foreach {edge patterns} $pin_groups {
 spread_pins [dict get $groups north] north {*}$north_pins
 spread_pins [dict get $groups south] south {*}$south_pins
 
-# Fix the clock pin, then place the other home-node pins along the hub on the west edge
+# Fix the clock pin, then place the other home-node pins along the hub on the west edge: where they are in a table
+# of an earlier layout, if SLICE_WEST_PINS names one, else where the pin placer puts them
 place_pin -pin_name clk -layer [lindex $pin_hor_layers 0] -location $clock_pin -force_to_die_boundary
 set west_names [lsearch -all -inline -not -exact [dict get $groups west] clk]
-set_io_pin_constraint -pin_names $west_names -region left:[join $west_pins -]
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance $pin_min_distance \
-  -exclude right:* -exclude top:* -exclude bottom:*
+if {[info exists ::env(SLICE_WEST_PINS)] && $::env(SLICE_WEST_PINS) ne ""} {
+  source $::env(SLICE_WEST_PINS)
+  set table_names [lmap {name layer x y} $west_pin_table {set name}]
+  if {[lsort $table_names] ne [lsort $west_names]} {
+    error "the pins of $::env(SLICE_WEST_PINS) are not the west edge's [llength $west_names]"
+  }
+  foreach {name layer x y} $west_pin_table {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+  puts "Placed [llength $table_names] west pins from $::env(SLICE_WEST_PINS)"
+} else {
+  set_io_pin_constraint -pin_names $west_names -region left:[join $west_pins -]
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance $pin_min_distance \
+    -exclude right:* -exclude top:* -exclude bottom:*
+}
