@@ -101,3 +101,39 @@ snoop_slice_eco3_850,setup_slack_ns,0.200684
 snoop_slice_eco3_850,synth_cells,7492
 snoop_slice_eco3_850,timed_endpoints,20954
 snoop_slice_eco3_850,wire_length_um,271058
+snoop_slice_r34,bench_bist_cycles,20758
+snoop_slice_r34,bench_first_mesh_message_from_c,1133
+snoop_slice_r34,bench_lookup_cycles,5
+snoop_slice_r34,bench_requests_per_cycle,1
+snoop_slice_r34,bench_workload_requests_per_cycle,0.744
+snoop_slice_r34,cell_area_um2,2197.02
+snoop_slice_r34,core_area_um2,97445.7
+snoop_slice_r34,die_area_um2,97445.7
+snoop_slice_r34,excepted_endpoints,638
+snoop_slice_r34,exceptions,12
+snoop_slice_r34,hold_slack_ns,0.014441
+snoop_slice_r34,max_delays_ns,11
+snoop_slice_r34,period_ns,1
+snoop_slice_r34,power_mw,100.355
+snoop_slice_r34,setup_slack_ns,0.007025
+snoop_slice_r34,synth_cells,7595
+snoop_slice_r34,timed_endpoints,20973
+snoop_slice_r34,wire_length_um,268775
+snoop_slice_r34_850,bench_bist_cycles,20758
+snoop_slice_r34_850,bench_first_mesh_message_from_c,902
+snoop_slice_r34_850,bench_lookup_cycles,5
+snoop_slice_r34_850,bench_requests_per_cycle,1
+snoop_slice_r34_850,bench_workload_requests_per_cycle,0.744
+snoop_slice_r34_850,cell_area_um2,2197.02
+snoop_slice_r34_850,core_area_um2,97445.7
+snoop_slice_r34_850,die_area_um2,97445.7
+snoop_slice_r34_850,excepted_endpoints,638
+snoop_slice_r34_850,exceptions,12
+snoop_slice_r34_850,hold_slack_ns,0.014441
+snoop_slice_r34_850,max_delays_ns,11.176
+snoop_slice_r34_850,period_ns,1.176
+snoop_slice_r34_850,power_mw,93.0907
+snoop_slice_r34_850,setup_slack_ns,0.183025
+snoop_slice_r34_850,synth_cells,7595
+snoop_slice_r34_850,timed_endpoints,20973
+snoop_slice_r34_850,wire_length_um,268775
