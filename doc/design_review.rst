@@ -993,7 +993,7 @@ by the slice).
      - the bench's credit tests in the revision 3.3 bench patch
        (``stale_first``, ``reset_repeat``, ``grant_returns``) with the mesh
        agent's credit checks in every run, which must fail on release 3.0's
-       RTL (``make eco-bench-release-rtl``), the message model's
+       RTL (``make rel-bench-earlier`` since release 3.4), the message model's
        query-response credit configurations, and the ECO's cone checks
    * - J2
      - medium
@@ -1003,11 +1003,14 @@ by the slice).
        so a metal-only fix asked for on release 3.2 could not be built or signed
        off from the checkout.
      - Revision 3.3 is built by an ECO stage of the flow with a sign-off
-       configuration per grade, and the stage stays as the project's ECO
-       stage. The integration notes say how the next change uses it.
+       configuration per grade. Since release 3.4, a new layout, the stage
+       runs at commit ``eecc1c5`` and stays in the tree outside the build, so
+       a metal-only change on release 3.4 must first point it at release
+       3.4's database (README, Open items).
      - the ECO stage (``make eco`` with its cone checks and their self-test)
        and the revision 3.3 sign-off configurations of both grades, which
-       ``make signoff`` runs, and the integration notes (The ECO stage)
+       ``make signoff`` ran at commit ``eecc1c5``, and the integration notes
+       (The slice's patched copy)
    * - J3
      - medium
      - The hand-off GDS left the 22 memory macro cells empty, while the

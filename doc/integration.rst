@@ -369,129 +369,71 @@ work, but a change that gives its data input a function changes what scan
 captures in it.
 
 To use a spare gate, you disconnect its inputs from ``spare_N_low``, connect
-them and its output to the nets of the change, and route those nets (The ECO
-stage below). In releases 3.0 to 3.2 every spare cell is unused. Revision 3.3
-uses 19 spare gates and 3 spare flops of the top's groups 1, 2, 3, 7 and 8,
-and the bank's spare cells are untouched. The specification lists each cell
-used and the cells left in every group (Snoop filter slice specification,
-Revision 3.3). Revision 2.1 used eight of release 2.0's top spare cells
-(Revision 2.1 below). ``LEVEL_spares.txt`` in the hand-off lists every spare
-cell with its group, kind, cell, place and orientation, taken from the final
-DEF. In revision 3.3's folder it also marks each cell that the revision uses
-with its function, and ``make handoff`` stops when a cell whose inputs have
-left the tie net is not marked or a marked one is still tied.
+them and its output to the nets of the change, and route those nets (The
+slice's patched copy below). In release 3.4, as in releases 3.0 to 3.2, every
+spare cell is unused. Revision 3.3 used 19 spare gates and 3 spare flops of
+release 3.0's top groups 1, 2, 3, 7 and 8 (Snoop filter slice specification,
+Revision 3.3), and revision 2.1 eight of release 2.0's (Revision 2.1 below).
+``LEVEL_spares.txt`` in the hand-off lists every spare cell with its group,
+kind, cell, place and orientation, taken from the final DEF. For a layout
+changed in metal it also marks each cell that the change uses with its
+function, and ``make handoff`` stops when a cell whose inputs have left the
+tie net is not marked or a marked one is still tied.
 
-The ECO stage
--------------
+The slice's patched copy
+------------------------
 
-A change in the metal layers alone is built by the ECO stage of the flow
-(``flow/eco.mk``) on release 3.0's routed slice database. It carries revision
-3.3 now, and the next change takes the same parts. The stage's name (``ECO``
-in ``flow/eco.mk``, ``eco3`` for revision 3.3) names the change's files, its
-build folder ``build/snoop_slice_ECO``, the patched copy ``build/ECO`` and the
-prefix of its new nets. ``ECO_RELEASE_TEXT`` names the revision, and the
-hand-off folder is named from it. The stage starts from release 3.0's
-sources and database, so a change made on top of revision 3.3 must carry
-revision 3.3's patches and plan lines as well.
+The RTL and the testbench are frozen, so every later change of the slice is a
+patch under ``eco/``, and ``make rel-tree`` (``flow/release.mk``) applies them
+in order to a copy of the frozen sources in ``build/r34``: ``rtl.patch``
+(revision 3.3) and ``rtl_3.4.patch`` (release 3.4) to the RTL, then
+``tb.patch`` and ``tb_3.4.patch`` to the testbench and the design description.
+Each patch opens with a line that says what it changes, and each applies with
+no fuzz on top of the ones before, so a patch that no longer fits stops the
+build. Release 3.4's slice is synthesized from the copy and laid out by the
+level flow in ``build/snoop_slice_r34``, with release 3.0's bank, floorplan,
+constraints and scripts. ``REL`` and ``REL_NUMBER`` in ``flow/release.mk`` name
+the build folders, the sign-off configurations (``signoff/snoop_slice_REL.toml``
+and ``signoff/snoop_slice_REL_850.toml``) and the hand-off folder.
 
-A change needs the following parts:
+Revision 3.3 was built by an ECO stage in the metal layers alone, on release
+3.0's routed slice with the top's spare cells. That stage (``flow/eco.mk``),
+its plan, scripts and sign-off configurations stay in the tree outside the
+build, and run at commit ``eecc1c5``. A later metal-only change on release
+3.4's layout would take the stage over with release 3.4's database as its
+start.
 
-* A patch pair under ``eco/``, ``rtl.patch`` for the RTL and ``tb.patch`` for
-  the testbench and the design description, each opening with a line that
-  says what it changes. ``make eco-tree`` copies the release sources and
-  applies both with no fuzz, so a patch that no longer fits stops the build.
-  Write each new register in the patched RTL as its spare flop implements it,
-  with any reset as a term of its input, because a spare flop has no reset
-  pin and the cone check pairs the two.
-* A spare cell plan, ``flow/snoop_slice/ECO_plan.tsv``, with one connection a
-  line in four fields separated by tabs (cell, pin, net, function) and ``#``
-  lines as comments. Count the plan against the cells left in each group
-  before you write it, nearest groups first.
-* The revision's term finders, which find every released net that the plan
-  names as a term: ``scripts/ECO_terms.py``, a function
-  ``find_terms(netlist, fail)`` on the released netlist for the cone check,
-  and ``flow/snoop_slice/ECO_terms.tcl``, which the connection step sources in
-  the layout session to fill the ``terms`` dictionary. Each starts from named
-  registers and ports, checks the cells that it passes through (their kinds,
-  and the source of a term that must be a given signal), and stops with a
-  message when the structure differs. Both must find the same nets, and the
-  connection log lists each term's net.
-* The register pairs of the cone check, ``ECO_CONES`` in ``flow/eco.mk``: one
-  ``--register`` for each register whose next state the change writes, as
-  ``NETLIST_NAME=REFERENCE_NAME`` for a spare flop that holds a new register
-  (``spare_8_flop=u_query_engine.grants_owed[0]``) or the name alone for a
-  released register whose input changes. ``ECO_CONE_COUNT`` is their number.
-* A sign-off configuration per grade, ``signoff/snoop_slice_ECO.toml`` and
-  ``signoff/snoop_slice_ECO_850.toml``. Each includes the grade's locked slice
-  limits, names the patched copy's design description and synthesis, the
-  ECO's DEF and GDS and the bank's sign-off run of the grade, keeps the power
-  goal, and has a ``[frozen]`` table against release 3.0's final slice DEF
-  with no ``except`` and the layers above the route. Its goals hold cells
-  added, removed, resized and moved at 0 and nets rerouted at the count of
-  changed nets, which the connection log gives (``ECO: N changed nets``).
-
-The plan's four fields take these forms:
-
-=========  ===============================  =========================================================
-Field      Form                             Meaning
-=========  ===============================  =========================================================
-cell       ``spare_N_KIND``                 a spare cell of group N (``inverter``, ``nand``, ``nor``,
-                                            ``aoi``, ``buffer``, ``flop``)
-cell       ``register:NAME``                a released register, by its RTL name without the suffix
-                                            that synthesis appends, whose input moves to a new net
-pin        ``A``, ``A1``, ``A2``, ``B``,    the cell's pin
-           ``D``, ``Y``
-net        ``term:NAME``                    a released net that the term finders return
-net        ``pin:CELL/PIN``                 the net on a pin of the released layout, for example the
-                                            QN of a spare flop
-net        ``ECO_NAME``                     a new net
-function   text                             what the cell forms, at the cell's first line, which the
-                                            hand-off's spare cell list copies
-=========  ===============================  =========================================================
-
-The stage stops on a plan line without four fields, on a spare whose inputs
-have left its tie net or whose output already drives a net, on a spare flop
-whose clock passes any cell but a buffer or an inverter on its way to ``clk``,
-and on a net of none of these forms. The route runs on M2 to M4
-(``flow/eco_route.tcl``), and the configurations freeze the layers above, so
-a change that needs another layer changes both. The four-state check of
-``make own-checks-eco`` checks revision 3.3's owed-grant count, so the next
-change replaces it with a check of its own registers.
-
-=======================  ==================================================================================
-Target                   Does
-=======================  ==================================================================================
-``make eco-tree``        the patched copy of the release sources in ``build/ECO``
-``make eco-synth``       synthesis of the copy, the reference of equivalence
-``make eco-cones``       the plan applied to release 3.0's netlist and proved cone by cone against the
-                         copy's synthesis, then the connections and the connected netlist proved again.
-                         ``make eco-cones-selftest`` must see every cone of the released netlist fail
-``make eco``             connections on the routed database, route of the changed nets alone with every
-                         other net held, splice and final timing, into ``build/snoop_slice_ECO/final.def``
-``make eco-gds``         the ECO's GDS, with the release bank's
-``make eco-views``       the ECO's LEF, Liberty at each corner and SPEF
-``make own-checks-eco``  the own checks on the ECO: four-state simulation of the copy's RTL, cone checks,
-                         the patched bench on release 3.0's RTL (``make eco-bench-release-rtl``), on
-                         which the change's tests must fail, scan shift, layout targets, and flat
-                         timing and macro slack in each grade
-``make signoff``         release 3.0 rebuilt at both levels, the ECO, sign-off of the bank and the ECO in
-                         both grades, and the own checks on the ECO
-=======================  ==================================================================================
+=============================  ===========================================================================
+Target                         Does
+=============================  ===========================================================================
+``make rel-tree``              the patched copy in ``build/r34``
+``make rel-synth``             synthesis of the copy
+``make rel-gds``               the slice laid out from the copy, to GDS, with release 3.0's bank
+``make rel-views``             the slice's LEF, Liberty at each corner and SPEF
+``make rel-bench-earlier``     the release 3.4 bench on release 3.0's RTL, where revision 3.3's tests and the
+                               ID test must fail, and on revision 3.3's RTL, where the release 3.4 test and
+                               the ID test must fail and every other test must pass or fail on its reads of
+                               ID alone
+``make own-checks-rel``        the own checks on the slice: four-state simulation of the copy's RTL with
+                               its self-test, the bench on earlier RTL, scan shift, layout targets, and flat
+                               timing and macro slack in each grade
+``make signoff``               the bank of release 3.0 and the slice of release 3.4 to GDS, sign-off of both
+                               in both grades, and the own checks on the slice
+=============================  ===========================================================================
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the bank's views of release 3.2 into
-``build/handoff/snoop_bank`` and revision 3.3's slice views, from the ECO's
-layout and its 1.0 GHz sign-off extraction, into
-``build/handoff/snoop_slice_3.3``, with the constraints of both grades side by
-side. Each folder has a manifest whose first line names the level, its release
+``build/handoff/snoop_bank`` and release 3.4's slice views, from its layout and
+its 1.0 GHz sign-off extraction, into ``build/handoff/snoop_slice_3.4``, with
+the constraints of both grades side by side. Each folder has a manifest whose first line names the level, its release
 or revision and both grades, and which gives each file's SHA-256, the
 constraints of each timing model, the level's empty memory cells and the
 commit it was built at. The slice's views are what you integrate, and the
-bank's serve a check of the slice in context. Release 3.2's slice views are
-built at commit ``8e9118d``, where ``make handoff`` writes them into
-``build/handoff/snoop_slice`` beside its bank folder.
+bank's serve a check of the slice in context. Revision 3.3's slice views are
+built at commit ``eecc1c5`` and release 3.2's at commit ``8e9118d``, where
+``make handoff`` writes them beside the bank folder.
 
 =======================================  ==========================================================================
 File                                     Contents
@@ -557,8 +499,9 @@ the assignment of the fail flags are the testbench's own constants, which its
 register and BIST fault tests check against the design. Access, domain, reset
 and fields come from the register tables of Snoop filter slice interfaces (APB
 registers, STATUS). The script stops when the two disagree, or on a table line
-that it can't read. Revision 3.3's map is read from its patched testbench, so
-ID reads 0x5346_0303 there, and 0x5346_0201 in release 3.2's.
+that it can't read. Release 3.4's map is read from its patched testbench, so
+ID reads 0x5346_0304 there, 0x5346_0303 in revision 3.3's and 0x5346_0201 in
+release 3.2's.
 
 How to time the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,9 +653,11 @@ Releases and grades
 =============  ==================  ===========================================================
 Release        Grade               Use
 =============  ==================  ===========================================================
-revision 3.3   1.0 GHz, 850 MHz    this checkout: the slice of release 3.0 changed in metal
-                                   by the ECO stage, with release 3.2's bank views,
-                                   constraints and budgets
+3.4            1.0 GHz, 850 MHz    this checkout: the slice laid out anew from the patched
+                                   copy, with release 3.2's bank views, constraints and
+                                   budgets
+revision 3.3   1.0 GHz, 850 MHz    commit ``eecc1c5``: the slice of release 3.0 changed in
+                                   metal by the ECO stage, with release 3.2's bank views
 3.2            1.0 GHz, 850 MHz    commit ``8e9118d`` for the slice's views, and this checkout
                                    for the bank's: release 3.0's layouts, signed off in each
                                    grade with the BIST mode change timed, timing models per
@@ -740,9 +685,15 @@ spare cells that the change uses (Snoop filter slice specification, Revision
 3.3). Its outline, pins, supply straps, cell places, clock tree and port
 budgets are release 3.2's, and you take it with release 3.2's bank views.
 Releases up to 3.2 start the mesh stop with its query-response credits and
-have their own rule at reset (Snoop filter slice interfaces, Credits). A
-figure of these notes that names the release 3.2 run was measured on release
-3.0's layout, not on revision 3.3's.
+have their own rule at reset (Snoop filter slice interfaces, Credits).
+
+Release 3.4 has revision 3.3's function, ends a register access that ``rst_n``
+cuts with PSLVERR, and reads 0x5346_0304 (Snoop filter slice specification,
+Release 3.4). Its slice is a new layout in release 3.0's outline, with the same
+pins, supply straps and port budgets, so you take it with release 3.2's bank
+views, and its cell places, clock tree and wires are its own. A figure of
+these notes that names the release 3.2 run was measured on release 3.0's
+layout, and one that names the release 3.4 run on release 3.4's.
 
 Revision 2.1
 ------------

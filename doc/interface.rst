@@ -6,9 +6,9 @@ the 32 clusters may hold each of 8,192 lines. This page gives every port and
 register of the slice and of its bank partition (``snoop_bank``), the message
 formats, and the outcome wherever two requests can meet on one address or
 resource. You can verify the design from this page and the plan alone. The
-page describes revision 3.3 of the slice, which changes release 3.0's slice by
-ECO in the query-response credits and the ID, and marks each point where an
-earlier revision differs.
+page describes release 3.4 of the slice, which has revision 3.3's
+query-response credits and ends a register access that ``rst_n`` cuts with
+PSLVERR, and marks each point where an earlier revision differs.
 
 All times are at the ports. A transfer on a valid/ready channel happens at a
 rising edge of ``clk`` where both are 1. A credit is returned by a one-cycle
@@ -287,13 +287,16 @@ An access ends with PSLVERR in the following cases, and a read then returns 0:
 * ``rst_n`` is asserted while the access waits for the handshake, up to one
   ``clk`` cycle before ``apb_pready`` rises. An assertion within that last cycle
   may let the access end normally, and a read then returns the value taken
-  before the reset. A write may or may not have taken effect.
+  before the reset. A write may or may not have taken effect. Revision 3.3 and
+  earlier releases end such an access without PSLVERR, a read with 0, when the
+  ``clk`` side had answered before the reset and the APB side takes the answer
+  up to about two ``apb_pclk`` cycles later.
 * A BIST start is refused, as described under BIST control.
 
 ======  ===========  ======  ======  ==============================  ============================================================================================================
 Offset  Name         Access  Domain  Reset value                     Contents
 ======  ===========  ======  ======  ==============================  ============================================================================================================
-0x000   ID           RO      APB     0x5346_0303, constant           identification, revision 3.3. Revision 2.1 and releases 3.0 to 3.2 read 0x5346_0201, revision 1.1 and release 2.0 0x5346_0101, revision 1.0 0x5346_0100
+0x000   ID           RO      APB     0x5346_0304, constant           identification, release 3.4. Revision 3.3 reads 0x5346_0303, revision 2.1 and releases 3.0 to 3.2 0x5346_0201, revision 1.1 and release 2.0 0x5346_0101, revision 1.0 0x5346_0100
 0x004   SCRATCH      RW      APB     0, by ``apb_presetn`` only      32 bits with no function. A write takes effect in its setup phase
 0x008   STATUS       RO      APB     see STATUS                      [0] ``clk_ready``, [1] ``bist_busy``, [2] ``bist_done``, [3] ``bist_pass``
 0x00C   BIST_CTRL    WO      clk     none                            [0] start, see BIST control. A read returns 0 and ends without PSLVERR

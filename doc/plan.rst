@@ -2060,3 +2060,86 @@ The functional ECO that was planned as the fallback, with new cells and a
 sign-off configuration of its own per grade, was not needed, because the
 change fitted 22 of the hub's 60 spare gates and flops and met timing with
 them after the route.
+
+Revision 3.3 is kept at commit ``eecc1c5``, the last that builds it: there
+``make signoff`` rebuilds release 3.0 and the ECO and signs the ECO off, and
+``make handoff`` writes its views. Since release 3.4 its patches are the first
+of the slice's patched copy, and its ECO stage, plan, scripts and sign-off
+configurations stay in the tree outside the build.
+
+Release 3.4: a register access that ``rst_n`` cuts
+--------------------------------------------------
+
+Up to revision 3.3 the ``clk`` side of the register handshake cleared its
+answer, ``response_error`` and ``response_data``, at the first edge of a
+``rst_n``, while an acknowledge raised before the reset could already be in the
+APB side's synchronizer. The APB side then took the cleared answer and ended
+the access without PSLVERR, a read with 0, up to about two ``apb_pclk`` cycles
+after the reset. It served every ``clk`` register read and a BIST start that
+the ``clk`` side had accepted and the reset then stopped. The interface
+specification requires PSLVERR, and a read of 0, for a reset asserted up to one
+``clk`` cycle before ``apb_pready`` rises, and allows a normal end with the
+value taken before the reset in that last cycle (Snoop filter slice
+interfaces, APB registers).
+
+Change
+~~~~~~
+
+* The answer has no reset. The ``clk`` side writes it only when it takes a
+  request or ends the start check, so it is stable while the synchronized
+  request or acknowledge is high, across ``rst_n`` too, as the crossing entry
+  of scheme qualified states.
+* A void mark tells the APB side that the reset overtook the answer. The flag
+  ``answer_void`` is set by the synchronized reset and held until the
+  ``clk`` side has seen the request low, and the mark is that flag ORed with
+  the synchronized reset itself, which the reset synchronizer asserts at once.
+* The APB side takes the answer as before, at the edge that raises
+  ``apb_pready``, and ``apb_pslverr`` alone also takes the mark there. A reset
+  asserted at least one ``clk`` cycle before that edge reaches the register
+  within the 1.0 ns bound of every path from ``rst_n`` and from ``clk`` into
+  ``apb_pclk``, so the access ends with PSLVERR. One asserted within the last
+  cycle may be taken either way, and the register has a whole ``apb_pclk``
+  cycle to settle before the master samples it.
+* ``apb_prdata`` is 0 while ``apb_pslverr`` is 1, so a read that ends with
+  PSLVERR returns 0 and one that ends without it returns the held answer, and
+  no mixture of the two is possible. The register that held ``apb_prdata``
+  is now ``apb_prdata_reg``, and the port is its AND with the inverse of
+  ``apb_pslverr``.
+* ID reads 0x5346_0304, so that a slice with the mend can be told from one
+  without it. CONFIG is unchanged.
+
+Only one register samples the mark, because two that sampled it at the same
+edge could settle differently. The mark's crossing has its own sign-off entry
+of scheme other, whose reason the bench tests by sweeping ``rst_n`` across an
+access of every ``clk`` register (testbench guide, Release 3.4 test).
+
+Layout
+~~~~~~
+
+The change adds an AND gate to each ``apb_prdata`` bit, a flop and a few gates
+on the ``clk`` side and an input to ``apb_pslverr``, and removes the reset
+from 33 flops, whose logic synthesis merges with the read multiplexer. That is
+more than the hub's spare cells can carry in metal, so release 3.4 is a new
+layout of the slice, made by the level flow from the patched copy with release
+3.0's bank, floorplan, constraints and scripts. Revision 3.3's change is part
+of the copy (its RTL patch comes first), so the new layout carries both, and
+the spare cells are all free again.
+
+Every pin stays where release 3.0 has it, so that the chip's wiring to the
+slice stays. The north and south pins and ``clk`` are placed by script from
+fixed slots, and the home-node pins along the west edge, which the pin placer
+orders by the hub's cells, are placed from a table of release 3.0's routed
+DEF (``flow/snoop_slice/west_pins_3.0.tcl``, written by
+``scripts/pin_table.py``). Sign-off's frozen table holds the ports, pins, pin
+order and outline to release 3.0's DEF. Placed freely, the pin placer had moved
+108 of the 117 west pins within their window.
+
+``make rel-tree`` applies the patches of ``eco/`` in order to a copy of the
+frozen sources in ``build/r34``: the RTL patches of revision 3.3 and release
+3.4, then their bench patches. The copy is synthesized into
+``build/snoop_slice_r34`` and laid out there, while release 3.0's slice is
+still built in ``build/snoop_slice`` from the frozen RTL, for ``make
+signoff-release-slice``. The slice has one sign-off configuration per grade,
+``snoop_slice_r34`` and ``snoop_slice_r34_850``, which include the grade's
+locked limits unchanged, name the copy as the design and take release 3.0's
+bank views and the bank's run of the grade.
