@@ -123,7 +123,8 @@ $(BROKEN_DIR)/floorplan.passed: $(BROKEN_DIR)/stamps/floorplan
 	@mkdir -p $(BROKEN_DIR)
 	@for level in snoop_bank snoop_slice; do \
 	  echo "check-floorplan-fails: $$level"; \
-	  DESIGN=$$level BROKEN_DB=$(BROKEN_DIR)/$$level.odb BROKEN_EXPECT=$(BROKEN_DIR)/$$level.expect \
+	  results=$(BANK_DIR); [ $$level = snoop_slice ] && results=$(SLICE_DIR); \
+	  DESIGN=$$level RESULTS=$$results BROKEN_DB=$(BROKEN_DIR)/$$level.odb BROKEN_EXPECT=$(BROKEN_DIR)/$$level.expect \
 	    $(PNR_RUN) $(BROKEN_FLOORPLAN) > $(BROKEN_DIR)/$$level.break.log 2>&1 \
 	    || { tail -20 $(BROKEN_DIR)/$$level.break.log; exit 1; }; \
 	  if DESIGN=$$level CHECK_DB=$(BROKEN_DIR)/$$level.odb CHECK_REPORT=$(BROKEN_DIR)/$$level.rpt \
