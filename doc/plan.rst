@@ -2143,3 +2143,12 @@ signoff-release-slice``. The slice has one sign-off configuration per grade,
 ``snoop_slice_r34`` and ``snoop_slice_r34_850``, which include the grade's
 locked limits unchanged, name the copy as the design and take release 3.0's
 bank views and the bank's run of the grade.
+
+The layout met every limit of both grades at sign-off with release 3.0's
+constraints and scripts unchanged. Its setup margin at 1.0 GHz is +7.0 ps,
+against revision 3.3's +24.7 ps, on ``hn_rsp_ready`` into an egress clock gate
+and on the BIST flag into a queue macro, whose shared net carries hold buffers
+for the macro's hold (run record Release 3.4 run). ``make signoff`` builds
+release 3.0's slice as well, since the frozen table reads its DEF, and ``make
+signoff-release-slice`` still signs it off; it keeps the fault that release
+3.4 mends.
