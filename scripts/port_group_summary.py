@@ -9,7 +9,7 @@ import argparse
 import re
 import sys
 
-ROW = re.compile(r"^(snoop_\w+)\s+(1\.0 GHz|850 MHz|both)\s+(\w+)\s+(SS|TT|FF)\s+(.+?)\s+"
+ROW = re.compile(r"^(snoop_[\w.]+)\s+(1\.0 GHz|850 MHz|both)\s+(\w+)\s+(SS|TT|FF)\s+(.+?)\s+"
                  r"(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$")
 GRADES = ["1.0 GHz", "850 MHz"]
 
@@ -29,7 +29,8 @@ def main():
             level, grade, _, _, group = match.group(1, 2, 3, 4, 5)
             values = [float(text) for text in match.group(6, 7, 8, 9)]
             for name in GRADES if grade == "both" else [grade]:
-                key = (level.replace("snoop_", ""), name, group)
+                # A release's folder name carries its number, snoop_slice_3.4
+                key = (re.sub(r"_\d+\.\d+$", "", level.replace("snoop_", "")), name, group)
                 worst[key] = [min(a, b) for a, b in zip(worst.get(key, values), values)]
     if not worst:
         sys.exit(f"port_group_summary: {args.table} has no rows")
