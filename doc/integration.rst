@@ -523,8 +523,8 @@ every port and in the worst setup and hold slack, with the credit on and off.
 The timer counts a reference pin's arrival on the data's own side (the late
 arrival for setup, the early for hold), so an output path is credited with
 the whole spread between the reference register's early and late arrival:
-46.6 ps in the bank and 63.4 ps for the slice's ``clk`` at SS, and 17.8 ps for
-``apb_pclk``. The func and BIST modes have the same constraints and so the
+46.6 ps in the bank and 63.3 ps for the slice's ``clk`` at SS, and 16.8 ps for
+``apb_pclk`` (release 3.4 run). The func and BIST modes have the same constraints and so the
 same reference register. Inputs get no credit either way. The credit is part of the
 contract and not of the chip. In the chip the register at the far end of an
 ``hn_`` or ``ms_`` path hangs on your own clock branch, which shares none of
@@ -538,10 +538,11 @@ early data), with no clock path. It is the reading without the credit, and
 the reference register's spread and its inputs the same. The table below gives
 the worst slack of each port group over every mode and corner of a grade, in
 ps, with the credit (the reference-pin files) and without it (the plain
-files), from ``build/handoff/port_groups.txt`` of the release 3.2 run
-(``scripts/port_group_summary.py``). The shift files count in both grades. No
-group is negative without the credit, so the chip keeps positive slack at every
-port even where your branch gives no credit.
+files), from ``build/handoff/port_groups.txt`` of the release 3.4 run
+(``scripts/port_group_summary.py``). The shift files count in both grades.
+Without the credit the slice's ``ms_`` outputs read -1.2 ps at SS in the
+1.0 GHz grade (``ms_qry_data[0]``), and every other group is positive, so give
+those outputs at least that much of your branch's derate or credit.
 
 =====  =======  ============  =============  ============  ============  ===========
 Level  Grade    Port group    Setup, credit  Setup, plain  Hold, credit  Hold, plain
@@ -552,22 +553,22 @@ bank   1.0 GHz  rst_n         +66.9          +66.9         +41.1         +41.1
 bank   850 MHz  inputs        +125.3         +125.3        +13.9         +13.9
 bank   850 MHz  outputs       +151.5         +104.9        +43.3         +14.5
 bank   850 MHz  rst_n         +154.9         +154.9        +41.1         +41.1
-slice  1.0 GHz  apb_inputs    +5102.3        +5102.3       +21.6         +21.6
-slice  1.0 GHz  apb_outputs   +1803.9        +1786.0       +69.4         +59.4
-slice  1.0 GHz  hn_inputs     +30.0          +30.0         +17.9         +17.9
-slice  1.0 GHz  hn_outputs    +221.4         +158.0        +77.8         +41.1
-slice  1.0 GHz  ms_inputs     +24.9          +24.9         +25.1         +25.1
-slice  1.0 GHz  ms_outputs    +134.3         +70.9         +68.1         +31.4
-slice  1.0 GHz  test inputs   +272.0         +272.0        +16.7         +16.7
-slice  1.0 GHz  test outputs  +196.5         +133.1        +94.7         +75.8
-slice  850 MHz  apb_inputs    +5102.3        +5102.3       +21.6         +21.6
-slice  850 MHz  apb_outputs   +1803.9        +1786.0       +69.4         +59.4
-slice  850 MHz  hn_inputs     +206.0         +206.0        +17.9         +17.9
-slice  850 MHz  hn_outputs    +397.4         +334.0        +77.8         +41.1
-slice  850 MHz  ms_inputs     +200.9         +200.9        +25.1         +25.1
-slice  850 MHz  ms_outputs    +310.3         +246.9        +68.1         +31.4
-slice  850 MHz  test inputs   +377.6         +377.6        +16.7         +16.7
-slice  850 MHz  test outputs  +302.1         +238.7        +94.7         +75.8
+slice  1.0 GHz  apb_inputs    +5167.4        +5167.4       +22.3         +22.3
+slice  1.0 GHz  apb_outputs   +1803.1        +1786.2       +69.8         +60.5
+slice  1.0 GHz  hn_inputs     +7.0           +7.0          +19.7         +19.7
+slice  1.0 GHz  hn_outputs    +238.6         +175.3        +82.1         +45.6
+slice  1.0 GHz  ms_inputs     +37.3          +37.3         +21.7         +21.7
+slice  1.0 GHz  ms_outputs    +62.1          -1.2          +76.4         +39.9
+slice  1.0 GHz  test inputs   +272.7         +272.7        +14.4         +14.4
+slice  1.0 GHz  test outputs  +223.8         +160.6        +102.4        +68.5
+slice  850 MHz  apb_inputs    +5167.4        +5167.4       +22.3         +22.3
+slice  850 MHz  apb_outputs   +1803.1        +1786.2       +69.8         +60.5
+slice  850 MHz  hn_inputs     +183.0         +183.0        +19.7         +19.7
+slice  850 MHz  hn_outputs    +414.6         +351.3        +82.1         +45.6
+slice  850 MHz  ms_inputs     +213.3         +213.3        +21.7         +21.7
+slice  850 MHz  ms_outputs    +238.1         +174.8        +76.4         +39.9
+slice  850 MHz  test inputs   +378.3         +378.3        +14.4         +14.4
+slice  850 MHz  test outputs  +329.4         +266.2        +102.4        +68.5
 =====  =======  ============  =============  ============  ============  ===========
 
 Release 3.0's hand-off files gave plain numbers only. Timed alone with the

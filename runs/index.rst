@@ -399,6 +399,46 @@ decided something is linked from its row.
      - none left
      - 0
      - 2,188
+   * - `release 3.4 run <2026-12-23_release_3.4.rst>`__, 1.0 GHz
+     - ``33237f2``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +37.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `release 3.4 run <2026-12-23_release_3.4.rst>`__, 1.0 GHz
+     - ``33237f2``
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +7.0
+     - 0
+     - +14.4
+     - none left
+     - 0
+     - 2,197
+   * - `release 3.4 run <2026-12-23_release_3.4.rst>`__, 850 MHz
+     - ``33237f2``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +125.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `release 3.4 run <2026-12-23_release_3.4.rst>`__, 850 MHz
+     - ``33237f2``
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +183.0
+     - 0
+     - +14.4
+     - none left
+     - 0
+     - 2,197
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -463,3 +503,9 @@ slew, the sign-off record's new figure), then rebuilt release 3.0's layouts
 from a clean clone of ``1355a12``, built the metal-only ECO on its slice,
 signed off the bank and the ECO in both grades, passed every own check on the
 ECO and built revision 3.3's hand-off.
+The `release 3.4 run <2026-12-23_release_3.4.rst>`__ gives the runs that
+decided release 3.4 (the west pins held to release 3.0's, the layout taken at
+sign-off's +7.0 ps), then built the bank and release 3.0's slice to their
+checksums and release 3.4's slice anew from the patched copy, from a clean
+clone of ``33237f2``, signed off the bank and the slice in both grades,
+passed every own check and built release 3.4's hand-off.
