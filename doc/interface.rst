@@ -611,5 +611,6 @@ Drivers and loads
 Inputs from the home-node pipeline and the mesh stop are driven from flops of
 those blocks through a BUFx4 equivalent, and every output is loaded with 10 fF.
 Outputs are driven from flops of the slice, except the ready, valid and credit
-outputs, which pass one AND gate with the reset pin. The APB and test ports are
-driven and loaded alike.
+outputs, which pass one AND gate with the reset pin, and ``apb_prdata``, which
+passes one AND gate with the inverse of ``apb_pslverr``. The APB and test ports
+are driven and loaded alike.
