@@ -35,9 +35,8 @@ include scripts/power.mk
 include flow/release.mk
 include flow/handoff.mk
 
-.PHONY: model ci ci-parts ci-function ci-function-slice ci-function-bank ci-flow ci-early ci-early-bank \
-	ci-early-slice ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-function-rel ci-scripts signoff own-checks \
-	record-signoff own-checks-layout signoff-release-slice
+.PHONY: model ci ci-parts ci-function ci-function-bank ci-flow ci-early ci-early-bank ci-early-slice \
+	ci-early-bank-850 ci-early-slice-850 ci-function-850 ci-function-rel ci-scripts signoff record-signoff
 
 # Protocol models, outside CI
 model:
@@ -71,12 +70,8 @@ ci-parts: $(CI_PARTS)
 # Testbench at both levels, its coverage and mutants, one level a process. The sign-off command's mutant runner once
 # met a script of its own still open for writing ("Text file busy") at four cores in one process, so each level
 # gets fewer cores and the two run side by side.
-ci-function: ci-function-slice ci-function-bank ci-function-850 ci-function-rel
+ci-function: ci-function-bank ci-function-850 ci-function-rel
 	$(ci_mark)
-
-ci-function-slice:
-	signoff run signoff/snoop_slice.toml -j $(CI_SLICE_CORES) --only lock,design,bench,coverage,mutants \
-	  --out $(CI_OUT)/slice_function
 
 ci-function-bank:
 	signoff run signoff/snoop_bank.toml -j $(CI_BANK_CORES) --only lock,design,bench,coverage,mutants \
@@ -91,13 +86,12 @@ ci-function-rel: rel-tree
 # The 850 MHz grade shares the bench and its runs, so only its descriptions are read
 ci-function-850:
 	signoff run signoff/snoop_bank_850.toml -j 1 --only lock,design --out $(CI_OUT)/bank_850_function
-	signoff run signoff/snoop_slice_850.toml -j 1 --only lock,design --out $(CI_OUT)/slice_850_function
 
 # Bank through placement, its checks, each seen to fail on a broken copy, and its equivalence with the RTL, then
 # release 3.4's slice placed against the bank's abstract and the floorplan check of both levels with its broken copies
 ci-flow: place-bank check-place-bank check-place-fails check-floorplan-bank rel-synth
 	$(MAKE) --no-print-directory equivalence-bank EQUIV_NETLIST=$(BUILD)/snoop_bank/place.v EQUIV_SCAN=1
-	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-fails SLICE_DIR=$(REL_DIR)
+	$(MAKE) --no-print-directory check-floorplan-slice check-floorplan-fails
 	$(ci_mark)
 
 # Constraints of both levels in both grades before routing
@@ -126,12 +120,12 @@ ci-scripts: scan-shift scan-shift-selftest four-state four-state-selftest proofs
 	$(ci_mark)
 
 # The bank of release 3.0 and the slice of release 3.4 from the RTL to GDS, their whole sign-off in both grades and
-# the project's own checks on the slice. Release 3.0's slice is built too, since release 3.4's pins are held to its
+# the project's own checks on the slice. Release 3.0's slice is routed too, since release 3.4's pins are held to its
 # DEF. The grades judge the same layouts and run side by side, each bank before its slice, whose power counts the
 # bank's run of that grade.
 SIGNOFF_CORES ?= 7
 
-signoff: gds-bank views-bank gds-slice rel-gds rel-views
+signoff: gds-bank views-bank pin-slice rel-gds rel-views
 	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-grade-,$(GRADES))
 	$(MAKE) own-checks-rel
 
@@ -140,41 +134,12 @@ signoff-grade-%:
 	signoff run signoff/$(REL_LEVEL)$(grade_suffix_$*).toml -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/$(REL_LEVEL)$(grade_suffix_$*)
 
-# Release 3.0's slice itself in both grades, as release 3.2 signed it off, outside make signoff. Its register
-# handshake keeps the fault that release 3.4 mends (README, Open items).
-signoff-release-slice: gds-slice
-	$(foreach grade,$(GRADES),signoff run signoff/snoop_slice$(grade_suffix_$(grade)).toml -j $(SIGNOFF_CORES) \
-	  --out $(BUILD)/signoff/snoop_slice$(grade_suffix_$(grade)) &&) true
-
 # Write the sign-off figures that the record check compares into runs/signoff.csv, after a whole run of the bank and
 # the slice in both grades
 record-signoff:
 	python3 -B scripts/record_signoff.py --out runs/signoff.csv \
 	  $(foreach grade,$(GRADES),$(foreach level,snoop_bank $(REL_LEVEL),$(BUILD)/signoff/$(level)$(grade_suffix_$(grade))/report.json))
 
-# Own checks on the final layouts. The simulations and the checks that read only the layout run once, and flat timing
-# and macro slack in each grade, all three groups side by side. The scan shift simulation runs on both levels' routed
-# netlists. Each group that passes leaves a mark, and the closing line counts them.
+# Own checks on the final layouts, which own-checks-rel (flow/release.mk) runs on release 3.4's slice with the bank.
+# Each group that passes leaves a mark here.
 OWN_CHECKS_OUT := $(BUILD)/own_checks
-OWN_CHECK_GROUPS := own-checks-layout $(addprefix own-checks-grade-,$(GRADES))
-
-own-checks:
-	@rm -rf $(OWN_CHECKS_OUT) && mkdir -p $(OWN_CHECKS_OUT)
-	@$(MAKE) --no-print-directory --keep-going -j $(words $(OWN_CHECK_GROUPS)) --output-sync=target $(OWN_CHECK_GROUPS); \
-	passed=0; failed=0; \
-	for group in $(OWN_CHECK_GROUPS); do \
-	  if [ -e $(OWN_CHECKS_OUT)/$$group ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own-checks: $$group failed"; fi; \
-	done; \
-	echo "own-checks: $$passed groups passed, $$failed failed"; \
-	test $$failed -eq 0
-
-own-checks-layout:
-	$(MAKE) --no-print-directory --keep-going four-state scan-shift $(TARGET_CHECKS_LAYOUT) \
-	  SCAN_SHIFT_TOP_DEF=$(BUILD)/snoop_slice/final.def SCAN_SHIFT_TOP_NETLIST=$(BUILD)/snoop_slice/final.v \
-	  SCAN_SHIFT_BANK_DEF=$(BUILD)/snoop_bank/final.def SCAN_SHIFT_BANK_NETLIST=$(BUILD)/snoop_bank/final.v
-	@touch $(OWN_CHECKS_OUT)/$@
-
-own-checks-grade-%:
-	@echo "own-checks: grade $*"
-	$(MAKE) --no-print-directory --keep-going flat-timing $(TARGET_CHECKS_GRADE) GRADE=$*
-	@touch $(OWN_CHECKS_OUT)/$@

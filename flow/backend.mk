@@ -9,9 +9,9 @@ ASAP7_CELL_GDS := $(foreach flavor,R L SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$
 level_views = $(or $(2),build/$(1))/$(1).lef $(foreach corner,ss tt ff,$(or $(2),build/$(1))/$(1)_$(corner).lib \
   $(or $(2),build/$(1))/$(1)_$(corner)_clock.tcl) $(or $(2),build/$(1))/final.spef
 BANK_VIEWS := $(call level_views,snoop_bank)
-SLICE_VIEWS := $(call level_views,snoop_slice)
+SLICE_VIEWS := $(call level_views,snoop_slice,$(SLICE_DIR))
 
-.PHONY: route-bank gds-bank views-bank route-slice gds-slice views-slice
+.PHONY: route-bank gds-bank views-bank route-slice gds-slice views-slice pin-slice
 
 route-bank: $(BANK_DIR)/final.def
 gds-bank: $(BANK_DIR)/final.gds
@@ -19,6 +19,7 @@ views-bank: $(BANK_VIEWS)
 route-slice: $(SLICE_DIR)/final.def
 gds-slice: $(SLICE_DIR)/final.gds
 views-slice: $(SLICE_VIEWS)
+pin-slice: $(PIN_SLICE_DIR)/final.def
 
 # Run one back-end script for a level, with its log beside the results
 # $(1) level, $(2) script, $(3) log name, $(4) more environment, $(5) results folder, build/LEVEL if empty
@@ -70,7 +71,7 @@ $(addprefix $(2)/stamps/,$(BACKEND_STAGES)): $(call backend_inputs,$(1))
 endef
 
 $(eval $(call backend_rules,snoop_bank,build/snoop_bank))
-$(eval $(call backend_rules,snoop_slice,build/snoop_slice))
+$(eval $(call backend_rules,snoop_slice,$(PIN_SLICE_DIR)))
 
 # GDS: the routed DEF with the kit's cell layouts, and at the top the bank's own GDS
 # $(1) level, $(2) LEF of macros and blocks, $(3) GDS of blocks, $(4) results folder
@@ -86,7 +87,6 @@ $(4)/final.gds: $(4)/stamps/13_gds
 endef
 
 $(eval $(call gds_rule,snoop_bank,$(addprefix $(ASAP7_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_256x32.lef),,build/snoop_bank))
-$(eval $(call gds_rule,snoop_slice,$(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef,$(BANK_DIR)/final.gds,build/snoop_slice))
 
 # Clock branches from the slice's root to each bank's clock pin, at the clock tree stage with the tree builder's
 # estimates and on the routed layout with the sign-off parasitics
@@ -94,10 +94,11 @@ $(eval $(call gds_rule,snoop_slice,$(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef 
 BRANCH_CORNER ?= ss
 clock-branches:
 	@mkdir -p $(SLICE_DIR)/logs
-	DESIGN=snoop_slice BRANCH_STAGE=8_clock_tree BRANCH_CORNER=$(BRANCH_CORNER) $(PNR_RUN) scripts/clock_branches.tcl \
+	DESIGN=snoop_slice RESULTS=$(SLICE_DIR) BRANCH_STAGE=8_clock_tree BRANCH_CORNER=$(BRANCH_CORNER) \
+	  $(PNR_RUN) scripts/clock_branches.tcl \
 	  > $(SLICE_DIR)/logs/clock_branches_estimate.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/clock_branches_estimate.log; exit 1; }
-	DESIGN=snoop_slice BRANCH_STAGE=final BRANCH_CORNER=$(BRANCH_CORNER) \
-	  BRANCH_SPEF=build/signoff/snoop_slice/parasitics/$(shell echo $(BRANCH_CORNER) | tr a-z A-Z).spef $(PNR_RUN) scripts/clock_branches.tcl \
+	DESIGN=snoop_slice RESULTS=$(SLICE_DIR) BRANCH_STAGE=final BRANCH_CORNER=$(BRANCH_CORNER) \
+	  BRANCH_SPEF=$(SIGNOFF_OUT)/$(REL_LEVEL)/parasitics/$(shell echo $(BRANCH_CORNER) | tr a-z A-Z).spef $(PNR_RUN) scripts/clock_branches.tcl \
 	  > $(SLICE_DIR)/logs/clock_branches_routed.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/clock_branches_routed.log; exit 1; }
 	@grep -h "^clock-branches\|^  " $(SLICE_DIR)/logs/clock_branches_estimate.log $(SLICE_DIR)/logs/clock_branches_routed.log
 

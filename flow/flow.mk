@@ -4,7 +4,16 @@ OPENROAD ?= openroad
 PICTURE_WIDTH ?= 1200
 FLOW_SCRIPTS := flow/common.tcl flow/layout_hooks.tcl flow/scan.tcl
 BANK_DIR := build/snoop_bank
-SLICE_DIR := build/snoop_slice
+# The slice of the release, release 3.4, laid out from a patched copy of the frozen RTL (flow/release.mk)
+REL := r34
+REL_NUMBER := 3.4
+REL_TREE := build/$(REL)
+REL_LEVEL := snoop_slice_$(REL)
+REL_DIR := build/$(REL_LEVEL)
+SLICE_DIR := $(REL_DIR)
+# Release 3.0's slice from the frozen RTL, whose routed DEF holds the pins that release 3.4 keeps. It is built only
+# for that DEF, which the frozen table of release 3.4's sign-off reads and from which the west pin table was written.
+PIN_SLICE_DIR := build/snoop_slice
 BROKEN_DIR := build/pnr/broken
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -69,7 +78,7 @@ $(addprefix $(2)/stamps/,$(LAYOUT_STAGES)): $(call level_inputs,$(1))
 endef
 
 $(eval $(call level_rules,snoop_bank,build/snoop_bank))
-$(eval $(call level_rules,snoop_slice,build/snoop_slice))
+$(eval $(call level_rules,snoop_slice,$(PIN_SLICE_DIR)))
 
 # Bank abstract for the top: LEF and a slow-corner timing model of the placed bank
 $(eval $(call content_stamp,$(BANK_DIR)/stamps/8_abstract,$(BANK_DIR)/7_detail_place.odb flow/abstract.tcl \

@@ -13,7 +13,6 @@ HANDOFF_SHARED_MODES := shift
 HANDOFF_MODEL_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOLERANCE ?= 0.2
-HANDOFF_RELEASE := 3.2
 handoff_grade_1000 := 1.0 GHz grade (main clock 1.000 ns)
 handoff_grade_850 := 850 MHz grade (main clock 1.176 ns)
 HANDOFF_SHARED_GRADE := both grades (scan shift at 10 ns in each)
@@ -326,8 +325,8 @@ handoff_manifest_cover_snoop_bank := echo "\# Every arc of the func and shift mo
 handoff_manifest_blocks_snoop_slice := echo "\# The bank's views, with the bank's port budgets of both grades in snoop_bank_budgets.txt, are in the"; \
   echo "\# snoop_bank folder beside this one.";
 
-# Bank folder of release 3.2
-$(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,release $(HANDOFF_RELEASE),snoop_bank))
+# Bank folder, with the views that release 3.4's slice holds
+$(eval $(call handoff_rules,snoop_bank,,build/snoop_bank,snoop_bank,release $(REL_NUMBER),snoop_bank))
 $(eval $(call handoff_budgets,snoop_bank,snoop_bank))
 
 # Folder of release 3.4's slice, which uses none of its spare cells

@@ -1,11 +1,6 @@
 # Release 3.4 of the slice: a copy of the frozen RTL and bench with the revision patches applied, synthesized and laid
-# out by the level flow in a folder of its own, beside release 3.0's slice. The bank is release 3.0's.
+# out by the level flow in a folder of its own (REL_DIR, named in flow/flow.mk). The bank is release 3.0's.
 
-REL := r34
-REL_NUMBER := 3.4
-REL_TREE := build/$(REL)
-REL_DIR := build/snoop_slice_$(REL)
-REL_LEVEL := snoop_slice_$(REL)
 REL_RTL_PATCHES := eco/rtl.patch eco/rtl_3.4.patch
 REL_TB_PATCHES := eco/tb.patch eco/tb_3.4.patch
 REL_PATCHES := $(REL_RTL_PATCHES) $(REL_TB_PATCHES)
@@ -166,13 +161,5 @@ own-checks-rel-grade-%:
 	  TARGETS_DIR=build/targets_$(REL)$(grade_suffix_$*)
 	@touch $(OWN_CHECKS_OUT)/$@
 
-# Picture of the routed slice
-$(eval $(call content_stamp,$(REL_DIR)/stamps/picture_final,$(REL_DIR)/final.def $(BANK_DIR)/snoop_bank.lef scripts/picture.tcl))
-$(REL_DIR)/final.png: $(REL_DIR)/stamps/picture_final
-	@echo "picture: $(REL_LEVEL) final"
-	PICTURE_DEF=$(REL_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  PICTURE_LEFS="$(ASAP7_LEF)/fakeregfile_128x64.lef $(BANK_DIR)/snoop_bank.lef" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit scripts/picture.tcl \
-	  > $(REL_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(REL_DIR)/logs/picture_final.log; exit 1; }
-
+# Picture of the routed slice, made by the rule of flow/backend.mk
 rel-picture: $(REL_DIR)/final.png

@@ -6,7 +6,7 @@
 # is given as POWER_BUILD, and a slice run under another name as POWER_SLICE_NAME. GRADE picks the grade's runs.
 POWER_BUILD ?= $(or $(BUILD),build)
 POWER_SIGNOFF ?= $(POWER_BUILD)/signoff
-POWER_SLICE_NAME ?= snoop_slice
+POWER_SLICE_NAME ?= $(REL_LEVEL)
 POWER_DIR ?= $(or $(BUILD),build)/power$(GRADE_SUFFIX)
 POWER_TOLERANCE_PCT ?= 0.5
 POWER_LEVELS := snoop_bank snoop_slice

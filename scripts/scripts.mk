@@ -7,8 +7,8 @@ VERIF_MACRO_MODELS := $(filter-out sim/models/ICG%,$(wildcard sim/models/*.v))
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest
 
 # Scan shift on the placed netlists of both levels
-SCAN_SHIFT_TOP_DEF ?= build/snoop_slice/place.def
-SCAN_SHIFT_TOP_NETLIST ?= build/snoop_slice/place.v
+SCAN_SHIFT_TOP_DEF ?= $(SLICE_DIR)/place.def
+SCAN_SHIFT_TOP_NETLIST ?= $(SLICE_DIR)/place.v
 SCAN_SHIFT_BANK_DEF ?= build/snoop_bank/place.def
 SCAN_SHIFT_BANK_NETLIST ?= build/snoop_bank/place.v
 SCAN_SHIFT_BANKS := u_bank_nw,u_bank_ne,u_bank_sw,u_bank_se

@@ -63,7 +63,7 @@ FLAT_CLEAR_CELLS := clearing$$* clear_set* array_ready_q$$*
 # The flow's own extraction reads the top's clock about 7 ps earlier, so a run without sign-off's files stops.
 # FLAT_TOP_SPEF and FLAT_BANK_SPEF replace them at every corner.
 level_spef = $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX)/parasitics/$(2).spef
-SLICE_SIGNOFF_NAME ?= snoop_slice
+SLICE_SIGNOFF_NAME ?= $(REL_LEVEL)
 flat_top_spef = $(or $(FLAT_TOP_SPEF),$(call level_spef,$(SLICE_SIGNOFF_NAME),$(1)))
 flat_bank_spef = $(or $(FLAT_BANK_SPEF),$(call level_spef,snoop_bank,$(1)))
 

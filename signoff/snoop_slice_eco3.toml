@@ -1,6 +1,7 @@
 # Slice revision 3.3 sign-off configuration, 1.0 GHz grade
-# Kept with the ECO stage that builds it, which runs at commit eecc1c5. Revision 3.3 keeps the register handshake
-# fault that release 3.4 mends: an access that rst_n cuts after the clk side has answered can end without PSLVERR.
+# Kept with the ECO stage that builds it, which runs at commit eecc1c5. Revision 3.3 is not delivered: it keeps the
+# register handshake fault that release 3.4 mends, in which an access that rst_n cuts after the clk side has answered
+# can end without PSLVERR. Release 3.4 replaces it.
 include = "signoff/snoop_slice.limits.toml"
 design = "build/eco3/design.json"
 patience = 3
