@@ -91,8 +91,8 @@ Clocks
 
 ``clk`` runs at 1.0 GHz in the functional and BIST modes of the 1.0 GHz grade
 and at 850 MHz (1.176 ns) in those of the 850 MHz grade, and at 100 MHz in
-scan shift in both. Releases 3.1 and 3.2 serve both grades with one layout,
-signed off in each. ``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both
+scan shift in both. One layout serves both grades, signed off in each.
+``apb_pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both
 enter on their own pins and need no phase relation to your clocks beyond the
 port budgets below. ``apb_pclk`` may be stopped while ``clk`` runs, and traffic
 does not depend on it. Before the first access, reset the APB domain with
@@ -341,9 +341,7 @@ Chains                      Clock       Top  Each bank  No bypass    Inverted  O
 
 The stitch takes the spare flops (Spare cells below) as it takes every other
 flop and splits each level's flops evenly by location, so the segments of a
-level differ by one flop at most. Releases 1.0 and 1.1 had segments of 190 or
-191 flops in a bank and 155 or 156 at the top, and chains of 915 to 920
-flops, with chain 2 of revision 1.1 at 948.
+level differ by one flop at most.
 
 ======================  ==========================================================================================
 Control                 Use
@@ -370,10 +368,7 @@ captures in it.
 
 To use a spare gate, you disconnect its inputs from ``spare_N_low``, connect
 them and its output to the nets of the change, and route those nets (The
-slice's patched copy below). In release 3.4, as in releases 3.0 to 3.2, every
-spare cell is unused. Revision 3.3 used 19 spare gates and 3 spare flops of
-release 3.0's top groups 1, 2, 3, 7 and 8 (Snoop filter slice specification,
-Revision 3.3), and revision 2.1 eight of release 2.0's (Revision 2.1 below).
+slice's patched copy below). In release 3.4 every spare cell is unused.
 ``LEVEL_spares.txt`` in the hand-off lists every spare cell with its group,
 kind, cell, place and orientation, taken from the final DEF. For a layout
 changed in metal it also marks each cell that the change uses with its
@@ -396,8 +391,8 @@ constraints and scripts. ``REL`` and ``REL_NUMBER`` in ``flow/release.mk`` name
 the build folders, the sign-off configurations (``signoff/snoop_slice_REL.toml``
 and ``signoff/snoop_slice_REL_850.toml``) and the hand-off folder.
 
-Revision 3.3 was built by an ECO stage in the metal layers alone, on release
-3.0's routed slice with the top's spare cells. That stage (``flow/eco.mk``),
+Revision 3.3, which is not delivered, was built by an ECO stage in the metal
+layers alone, on release 3.0's routed slice with the top's spare cells. That stage (``flow/eco.mk``),
 its plan, scripts and sign-off configurations stay in the tree outside the
 build, and run at commit ``eecc1c5``. A later metal-only change on release
 3.4's layout would take the stage over with release 3.4's database as its
@@ -424,16 +419,14 @@ Target                         Does
 Hand-off views
 --------------
 
-``make handoff`` builds the bank's views of release 3.2 into
-``build/handoff/snoop_bank`` and release 3.4's slice views, from its layout and
-its 1.0 GHz sign-off extraction, into ``build/handoff/snoop_slice_3.4``, with
-the constraints of both grades side by side. Each folder has a manifest whose first line names the level, its release
-or revision and both grades, and which gives each file's SHA-256, the
-constraints of each timing model, the level's empty memory cells and the
+``make handoff`` builds release 3.4's views, each from its layout and its
+1.0 GHz sign-off extraction: the bank's into ``build/handoff/snoop_bank`` and
+the slice's into ``build/handoff/snoop_slice_3.4``, with the constraints of
+both grades side by side. Each folder has a manifest whose first line names
+the level, release 3.4 and both grades, and which gives each file's SHA-256,
+the constraints of each timing model, the level's empty memory cells and the
 commit it was built at. The slice's views are what you integrate, and the
-bank's serve a check of the slice in context. Revision 3.3's slice views are
-built at commit ``eecc1c5`` and release 3.2's at commit ``8e9118d``, where
-``make handoff`` writes them beside the bank folder.
+bank's serve a check of the slice in context.
 
 =======================================  ==========================================================================
 File                                     Contents
@@ -499,9 +492,8 @@ the assignment of the fail flags are the testbench's own constants, which its
 register and BIST fault tests check against the design. Access, domain, reset
 and fields come from the register tables of Snoop filter slice interfaces (APB
 registers, STATUS). The script stops when the two disagree, or on a table line
-that it can't read. Release 3.4's map is read from its patched testbench, so
-ID reads 0x5346_0304 there, 0x5346_0303 in revision 3.3's and 0x5346_0201 in
-release 3.2's.
+that it can't read. The map is read from release 3.4's patched testbench, so
+ID reads 0x5346_0304 there.
 
 How to time the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,14 +562,6 @@ slice  850 MHz  ms_outputs    +238.1         +174.8        +76.4         +39.9
 slice  850 MHz  test inputs   +378.3         +378.3        +14.4         +14.4
 slice  850 MHz  test outputs  +329.4         +266.2        +102.4        +68.5
 =====  =======  ============  =============  ============  ============  ===========
-
-Release 3.0's hand-off files gave plain numbers only. Timed alone with the
-credit on at 1.0 ns, they read up to 46.2 ps less slack than the project's
-constraints at the bank's outputs and up to 69.0 ps less at the slice's
-``hn_`` and ``ms_`` outputs. At the slice they also counted from another
-register than sign-off's, so the ``hn_`` and ``ms_`` inputs read up to 8.6 ps
-more setup slack and 6.1 ps less hold slack than sign-off (run record Release
-3.1 run).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -651,105 +635,30 @@ checks of ``clk``.
 Releases and grades
 -------------------
 
-=============  ==================  ===========================================================
-Release        Grade               Use
-=============  ==================  ===========================================================
-3.4            1.0 GHz, 850 MHz    this checkout: the slice laid out anew from the patched
-                                   copy, with release 3.2's bank views, constraints and
-                                   budgets
-revision 3.3   1.0 GHz, 850 MHz    commit ``eecc1c5``: the slice of release 3.0 changed in
-                                   metal by the ECO stage, with release 3.2's bank views
-3.2            1.0 GHz, 850 MHz    commit ``8e9118d`` for the slice's views, and this checkout
-                                   for the bank's: release 3.0's layouts, signed off in each
-                                   grade with the BIST mode change timed, timing models per
-                                   mode, bank budgets of 665, 382 and 751 ps (753, 470, 839)
-3.1            1.0 GHz, 850 MHz    commit ``30e922d``, with the BIST flags held by case
-                                   values, the layout's views as models and bank budgets of
-                                   668, 385 and 754 ps (756, 473, 842)
-3.0            1.0 GHz             commit ``bf28976``, with plain-number hand-off constraints
-                                   and bank budgets of 658, 398 and 740 ps
-revision 2.1   850 MHz             commit ``76dd9cb`` (release 2.0's bank views)
-2.0            850 MHz             commit ``76dd9cb``
-1.0, 1.1       850 MHz             commit ``b5c035c``
-=============  ==================  ===========================================================
+Release 3.4 is the one release of the slice that is delivered. One layout of
+each level serves both grades, 1.0 GHz and 850 MHz, and is signed off in each.
+Take the slice's folder with the bank's folder beside it, and mix neither with
+the views of an earlier release.
 
-Releases 3.0 to 3.2 hold revision 2.1's function (ID 0x5346_0201) in the same
-outline, pins, origins and field as release 2.0, with both levels built anew
-at 1.0 ns, so you take their bank and slice views together and do not mix them
-with an earlier release's. The layouts, GDS and netlists of releases 3.1 and
-3.2 are release 3.0's. Release 3.2 differs from release 3.1 in its constraints,
-bank budgets and timing models, so take its hand-off files as one set.
+No earlier release or revision is delivered, signed off or handed off any
+longer, because each of them ends a ``clk`` register access that ``rst_n``
+cuts after the ``clk`` side has answered without PSLVERR, a read with 0
+(Snoop filter slice interfaces, APB registers). Replace their views with
+release 3.4's. Release 3.4 keeps release 3.0's outline, pins, supply straps,
+port budgets and bank, and its cell places, clock tree and wires are its own. A
+mesh stop built for a release before revision 3.3 must follow release 3.4's
+query-response credit rule at reset (Snoop filter slice interfaces, Credits).
+The ID register tells the releases apart.
 
-Revision 3.3 differs from release 3.2 in the query-response credits after
-``rst_n`` and the ID (0x5346_0303), and in the wires of the 35 nets and the 22
-spare cells that the change uses (Snoop filter slice specification, Revision
-3.3). Its outline, pins, supply straps, cell places, clock tree and port
-budgets are release 3.2's, and you take it with release 3.2's bank views.
-Releases up to 3.2 start the mesh stop with its query-response credits and
-have their own rule at reset (Snoop filter slice interfaces, Credits).
-
-Release 3.4 has revision 3.3's function, ends a register access that ``rst_n``
-cuts with PSLVERR, and reads 0x5346_0304 (Snoop filter slice specification,
-Release 3.4). Its slice is a new layout in release 3.0's outline, with the same
-pins, supply straps and port budgets, so you take it with release 3.2's bank
-views, and its cell places, clock tree and wires are its own. A figure of
-these notes that names the release 3.2 run was measured on release 3.0's
-layout, and one that names the release 3.4 run on release 3.4's.
-
-Revision 2.1
-------------
-
-Revision 2.1 of the slice reads 0x5346_0201 in its ID register, and its
-STALL_COUNT counts only the stalls that traffic causes, no longer the hold-off
-before a BIST start, the BIST run or an array clear (Snoop filter slice
-interfaces, STALL_COUNT). It is a change in the metal layers alone on release
-2.0's routed slice, so the outline, pins, supply straps, port budgets and
-clock tree are those of release 2.0, and you take release 2.0's bank views
-with it.
-
-The change uses spare cells of groups 2 and 3 at the top, and the bank's spare
-cells are untouched. The top's groups keep the following cells.
-
-======  =============================================  ==================================
-Group   Spare cells left                               Used by revision 2.1
-======  =============================================  ==================================
-0, 1    inverter, NAND, NOR, AOI, buffer and flop      none
-2       NAND and buffer                                inverter, NOR, AOI and flop
-3       buffer and flop                                inverter, NAND, NOR and AOI
-4 to 9  inverter, NAND, NOR, AOI, buffer and flop      none
-======  =============================================  ==================================
-
-The flop used, ``spare_2_flop``, was already in its scan chain and stays there,
-so every chain keeps the length and polarity given under Scan in every bypass
-setting. Its data input now takes a function in place of the tie net, so the
-value that scan capture leaves in it is no longer always 0.
-
-The views of revision 2.1 are built at commit ``76dd9cb``, the last commit
-that holds its ECO build, where ``make handoff`` writes release 2.0's folders
-of both levels and revision 2.1's slice views into
-``build/handoff/snoop_slice_2.1``, with the files of the table under Hand-off
-views and a manifest that names revision 2.1 and the commit. Its
-``snoop_slice_spares.txt`` marks each spare cell that revision 2.1 uses with
-its function, and the check of that list fails when a used cell is not listed
-or a listed one is still tied. The bank's views are release 2.0's. Release 3.0
-holds revision 2.1's function with both levels built anew, so you do not mix
-its views with those of an earlier release.
-
-Releases 1.0 and 1.1
---------------------
-
-Revision 1.1 of the slice differed from release 1.0 in the ID register
-(0x5346_0101), the STALL_COUNT register at 0x028 (Snoop filter slice
-interfaces, STALL_COUNT) and chain 2 (Scan above). It was an ECO on release
-1.0's routed slice, with release 1.0's ports, pins, outline, bank views and
-port budgets. Release 2.0 holds the same function, with both levels built anew,
-so you take its bank views together with its slice views and do not mix them
-with those of an earlier release.
-
-The views of releases 1.0 and 1.1 are built at commit ``b5c035c``, where
-``make handoff`` writes release 1.0's folders of both levels and revision
-1.1's slice views into ``build/handoff/snoop_slice_rev1.1``, whose manifest
-names the revision and the commit. The bank's views are release 1.0's in both.
+============  ==========================================
+ID            Release
+============  ==========================================
+0x5346_0304   3.4, delivered
+0x5346_0303   revision 3.3
+0x5346_0201   releases 3.0 to 3.2 and revision 2.1
+0x5346_0101   release 2.0 and revision 1.1
+0x5346_0100   release 1.0
+============  ==========================================
 
 Estimates
 ----------

@@ -6,9 +6,7 @@ the 32 clusters may hold each of 8,192 lines. This page gives every port and
 register of the slice and of its bank partition (``snoop_bank``), the message
 formats, and the outcome wherever two requests can meet on one address or
 resource. You can verify the design from this page and the plan alone. The
-page describes release 3.4 of the slice, which has revision 3.3's
-query-response credits and ends a register access that ``rst_n`` cuts with
-PSLVERR, and marks each point where an earlier revision differs.
+page describes release 3.4 of the slice, the one release that is delivered.
 
 All times are at the ports. A transfer on a valid/ready channel happens at a
 rising edge of ``clk`` where both are 1. A credit is returned by a one-cycle
@@ -53,7 +51,7 @@ Top-level ports
 ==================  ===  =====  ============  ====================================================
 Port                Dir  Width  Clock         Description
 ==================  ===  =====  ============  ====================================================
-``clk``             in   1                    main clock, 1.0 GHz (850 MHz up to revision 2.1)
+``clk``             in   1                    main clock, 1.0 GHz or 850 MHz by grade
 ``rst_n``           in   1      async         main reset, active low
 ``hn_req_valid``    in   1      ``clk``       request valid
 ``hn_req_ready``    out  1      ``clk``       request ready, from a flop, forced 0 in reset
@@ -240,19 +238,12 @@ the array clear after ``rst_n`` (STALL_COUNT gives R and C).
 The query and back-invalidate channels keep their rule, in which the slice
 starts with its credits, because the slice sends neither until its array clear
 has ended, the same bound as the first grant. A query follows from an
-allocation into a full set, and the sets are empty after the clear. In revision
-3.3's bench runs the earliest query or back-invalidate after any ``rst_n`` left
-69 edges after C, in a directed reset test. In the workload run, whose figure
-sign-off records, the first left 1133 edges after C at 1.0 GHz and 902 edges
-after C at 850 MHz, where the bench offers the same traffic at the longer
-period.
-
-Release 3.2 and earlier releases start the mesh stop with ``QRSP_CREDITS`` and
-return only the answers' credits. There the mesh stop must wait 4 cycles after
-``rst_n`` is released before it sends, so its first answer is sampled at edge 5
-at the earliest, where edge 1 is the first edge that samples ``rst_n`` at 1,
-since an answer that reaches the slice while its input registers are still in
-reset is lost with its credit.
+allocation into a full set, and the sets are empty after the clear. In the
+bench runs of sign-off (release 3.4 run) the earliest query or back-invalidate
+after any ``rst_n`` left 69 edges after C, in a directed reset test. In the
+workload run, whose figure sign-off records, the first left 1133 edges after C
+at 1.0 GHz and 902 edges after C at 850 MHz, where the bench offers the same
+traffic at the longer period.
 
 APB registers
 -------------
@@ -279,24 +270,20 @@ case in which ``apb_prdata`` is not 0 on an idle bus.
 
 An access ends with PSLVERR in the following cases, and a read then returns 0:
 
-* The address is not listed (0x02C to 0xFFC, and 0x028 in revision 1.0). The
-  access has no effect.
+* The address is not listed (0x02C to 0xFFC). The access has no effect.
 * A write goes to a register whose access is RO. The write has no effect.
 * The access goes to a ``clk`` register while ``clk_ready`` (STATUS bit 0) is
   0. It ends at once and has no effect.
 * ``rst_n`` is asserted while the access waits for the handshake, up to one
   ``clk`` cycle before ``apb_pready`` rises. An assertion within that last cycle
   may let the access end normally, and a read then returns the value taken
-  before the reset. A write may or may not have taken effect. Revision 3.3 and
-  earlier releases end such an access without PSLVERR, a read with 0, when the
-  ``clk`` side had answered before the reset and the APB side takes the answer
-  up to about two ``apb_pclk`` cycles later.
+  before the reset. A write may or may not have taken effect.
 * A BIST start is refused, as described under BIST control.
 
 ======  ===========  ======  ======  ==============================  ============================================================================================================
 Offset  Name         Access  Domain  Reset value                     Contents
 ======  ===========  ======  ======  ==============================  ============================================================================================================
-0x000   ID           RO      APB     0x5346_0304, constant           identification, release 3.4. Revision 3.3 reads 0x5346_0303, revision 2.1 and releases 3.0 to 3.2 0x5346_0201, revision 1.1 and release 2.0 0x5346_0101, revision 1.0 0x5346_0100
+0x000   ID           RO      APB     0x5346_0304, constant           identification, release 3.4
 0x004   SCRATCH      RW      APB     0, by ``apb_presetn`` only      32 bits with no function. A write takes effect in its setup phase
 0x008   STATUS       RO      APB     see STATUS                      [0] ``clk_ready``, [1] ``bist_busy``, [2] ``bist_done``, [3] ``bist_pass``
 0x00C   BIST_CTRL    WO      clk     none                            [0] start, see BIST control. A read returns 0 and ends without PSLVERR
@@ -306,14 +293,8 @@ Offset  Name         Access  Domain  Reset value                     Contents
 0x01C   QRY_COUNT    RO      clk     0, by ``rst_n``                 queries sent on ``ms_qry``, wraps after 2^32 - 1. A read includes a query whose valid the mesh stop samples at edge E exactly when the read is taken at edge E + 1 or later
 0x020   BINV_COUNT   RO      clk     0, by ``rst_n``                 back-invalidates sent on ``ms_binv``, wraps after 2^32 - 1. A read includes a back-invalidate whose valid the mesh stop samples at edge E exactly when the read is taken at edge E + 1 or later
 0x024   CONFIG       RO      APB     0x0004_444C, constant           [3:0] ``PENDING_QUERIES``, [7:4] ``WAIT_DEPTH``, [11:8] ``QRY_CREDITS``, [15:12] ``BINV_CREDITS``, [19:16] ``QRSP_CREDITS``
-0x028   STALL_COUNT  RO      clk     0, by ``rst_n`` only            edges at which traffic stalls ``hn_req``, see STALL_COUNT, wraps after 2^32 - 1. Unlisted in revision 1.0
+0x028   STALL_COUNT  RO      clk     0, by ``rst_n`` only            edges at which traffic stalls ``hn_req``, see STALL_COUNT, wraps after 2^32 - 1
 ======  ===========  ======  ======  ==============================  ============================================================================================================
-
-Revision 2.1 differs from release 2.0 only in the ID value and in the edges
-that STALL_COUNT counts (STALL_COUNT). Release 2.0 has the register interface
-and the ID of revision 1.1, which differs from revision 1.0 only in the ID
-value and in STALL_COUNT. In revision 1.0 an access to 0x028 ends with
-PSLVERR, has no effect and a read returns 0, as at every unlisted offset.
 
 STATUS
 ~~~~~~
@@ -411,14 +392,6 @@ A write ends with PSLVERR and has no effect, and an access while ``clk_ready``
 is 0 ends with PSLVERR, as for every ``clk`` register. ``apb_presetn`` alone
 does not change STALL_COUNT. From 0xFFFF_FFFF the next counted edge gives 0.
 
-Revisions 1.1 and 2.0 count every edge at which ``hn_req_valid`` is 1 and the
-ready register is 0, whatever the cause of the stall. They therefore also count
-the edges of the windows above, and STALL_COUNT goes on counting through a BIST
-run. A request offered from the first cycle after ``rst_n`` is released and
-held through the array clear is counted at every stalled edge but the first
-two, that is from R to C + 1. Their counting start, read lag, wrap and PSLVERR
-cases are those given above.
-
 BIST control
 ~~~~~~~~~~~~
 
@@ -439,9 +412,7 @@ From the accepted start until ``bist_done`` rises, BIST owns the arrays:
 * BIST_FAIL reads 0 until the march ends, and BIST_CYCLES reads the cycles
   counted so far (BIST_CYCLES below).
 * A further start is refused with PSLVERR. The other registers answer as usual.
-  REQ_COUNT, QRY_COUNT, BINV_COUNT and STALL_COUNT keep their values. In
-  revisions 1.1 and 2.0 STALL_COUNT goes on counting, since a request offered
-  meanwhile is stalled.
+  REQ_COUNT, QRY_COUNT, BINV_COUNT and STALL_COUNT keep their values.
 * When the march ends, ``clk_ready`` falls while the banks clear their arrays,
   and every ``clk`` register access ends with PSLVERR until it rises again.
   STATUS shows the fall two to three ``apb_pclk`` cycles late, so an access
