@@ -11,7 +11,10 @@ and the memory BIST controller. The design is in ASAP7 at 1.0 GHz (1.0 ns) at
 the SS corner, with 22 SRAM macros, memory BIST and scan. Releases up to 2.1
 ran at 850 MHz (1.176 ns), and release 3.0 (Release 3.0: the 1.0 GHz speed
 grade) gives what the faster grade changes. Revision 3.3 changes the
-query-response credits by a metal-only ECO on release 3.0's slice.
+query-response credits by a metal-only ECO on release 3.0's slice. Release 3.4
+(Release 3.4 below) is the one release delivered: every earlier release keeps
+the register handshake fault that it mends, so none is signed off or handed
+off, and the sections on them give the changes that release 3.4 carries.
 
 The ports, message formats, registers and the outcome of every meeting of
 requests are given in the interface specification (Snoop filter slice
@@ -813,17 +816,7 @@ which kept release 1.0's ports, pins, outline, placement and clock tree under
 a frozen table.
 
 That build, with its patches, its ECO stage and its sign-off, is kept at commit
-``b5c035c``, the last commit that holds it. You build releases 1.0 and 1.1
-there from a clean clone::
-
-    git checkout b5c035c
-    make signoff
-    make handoff
-
-``make signoff`` there rebuilds release 1.0 at both levels and signs it off,
-then builds the ECO on release 1.0's routed slice and signs it off. ``make
-handoff`` writes revision 1.1's slice views beside release 1.0's views of both
-levels.
+``b5c035c``, the last commit that holds it.
 
 Since release 2.0 the RTL and the testbench hold the change, and both levels
 are built from them. The stall flop and the counter are
@@ -1018,17 +1011,7 @@ Building revision 2.1
 Release 3.0 takes both patches of revision 2.1 into the RTL and the testbench,
 so they no longer apply, and the ECO build with its patches, stages, cone
 checks and sign-off configuration has left the tree. It is kept at commit
-``76dd9cb``, the last commit that holds it. You build releases 2.0 and 2.1
-there from a clean clone::
-
-    git checkout 76dd9cb
-    make signoff
-    make handoff
-
-``make signoff`` there rebuilds release 2.0 at both levels and signs it off,
-then builds the ECO on release 2.0's routed slice and signs it off. ``make
-handoff`` writes revision 2.1's slice views beside release 2.0's views of both
-levels.
+``76dd9cb``, the last commit that holds it.
 
 Release 3.0: the 1.0 GHz speed grade
 ------------------------------------
@@ -2046,26 +2029,23 @@ tree and the spare gates keep their places. The goals follow from the change:
 * Power keeps release 3.2's goals of 131.3 mW at 1.0 GHz and 120.3 mW at
   850 MHz (Release 3.1, Grades), because no cell is added.
 
-``make signoff`` rebuilds both levels of release 3.0, builds the ECO on the
-slice, signs off the bank and the ECO in both grades, and then runs the own
-checks on the ECO's database: the four-state simulation of the patched RTL
-with the count's check and its self-test, the cone checks, the revision's
-bench on release 3.0's RTL, on which the credit tests and the ID test must
-fail, the scan shift simulation through every chain with each bank bypassed,
-the layout targets, and flat timing and macro slack in each grade. ``make handoff`` writes
-revision 3.3's slice views into a folder of their own beside release 3.2's
-bank views (integration notes, Hand-off views).
+At commit ``eecc1c5`` ``make signoff`` rebuilds both levels of release 3.0,
+builds the ECO on the slice, signs off the bank and the ECO in both grades, and
+then runs the own checks on the ECO's database: the four-state simulation of
+the patched RTL with the count's check and its self-test, the cone checks, the
+revision's bench on release 3.0's RTL, on which the credit tests and the ID
+test must fail, the scan shift simulation through every chain with each bank
+bypassed, the layout targets, and flat timing and macro slack in each grade.
 
 The functional ECO that was planned as the fallback, with new cells and a
 sign-off configuration of its own per grade, was not needed, because the
 change fitted 22 of the hub's 60 spare gates and flops and met timing with
 them after the route.
 
-Revision 3.3 is kept at commit ``eecc1c5``, the last that builds it: there
-``make signoff`` rebuilds release 3.0 and the ECO and signs the ECO off, and
-``make handoff`` writes its views. Since release 3.4 its patches are the first
-of the slice's patched copy, and its ECO stage, plan, scripts and sign-off
-configurations stay in the tree outside the build.
+Revision 3.3 is not delivered, since it keeps the fault that release 3.4
+mends. Its patches are the first of the slice's patched copy, and its ECO
+stage, plan, scripts and sign-off configurations stay in the tree outside the
+build and run at commit ``eecc1c5``, the last that builds it.
 
 Release 3.4: a register access that ``rst_n`` cuts
 --------------------------------------------------
@@ -2138,8 +2118,8 @@ order and outline to release 3.0's DEF. Placed freely, the pin placer had moved
 frozen sources in ``build/r34``: the RTL patches of revision 3.3 and release
 3.4, then their bench patches. The copy is synthesized into
 ``build/snoop_slice_r34`` and laid out there, while release 3.0's slice is
-still built in ``build/snoop_slice`` from the frozen RTL, for ``make
-signoff-release-slice``. The slice has one sign-off configuration per grade,
+still routed in ``build/snoop_slice`` from the frozen RTL, for the DEF that
+holds its pins. The slice has one sign-off configuration per grade,
 ``snoop_slice_r34`` and ``snoop_slice_r34_850``, which include the grade's
 locked limits unchanged, name the copy as the design and take release 3.0's
 bank views and the bank's run of the grade.
@@ -2148,7 +2128,6 @@ The layout met every limit of both grades at sign-off with release 3.0's
 constraints and scripts unchanged. Its setup margin at 1.0 GHz is +7.0 ps,
 against revision 3.3's +24.7 ps, on ``hn_rsp_ready`` into an egress clock gate
 and on the BIST flag into a queue macro, whose shared net carries hold buffers
-for the macro's hold (run record Release 3.4 run). ``make signoff`` builds
-release 3.0's slice as well, since the frozen table reads its DEF, and ``make
-signoff-release-slice`` still signs it off; it keeps the fault that release
-3.4 mends.
+for the macro's hold (run record Release 3.4 run). ``make signoff`` routes
+release 3.0's slice as well, since the frozen table reads its DEF, but signs
+off and hands off release 3.4 alone.
