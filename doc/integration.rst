@@ -75,16 +75,16 @@ in your grid down to the straps adds to them.
 =====  =================  =================  ========  ===========================================
 Level  Drop at 1.0 GHz    Drop at 850 MHz    Share     Run
 =====  =================  =================  ========  ===========================================
-bank   0.306%             0.259%             1% of 3%  sign-off, release 3.2 run
-top    0.815%             0.755%             2% of 3%  sign-off, release 3.2 run
+bank   0.306%             0.259%             1% of 3%  sign-off, release 3.4 run
+top    0.815%             0.755%             2% of 3%  sign-off, release 3.4 run
 =====  =================  =================  ========  ===========================================
 
 The drops of the two levels add, so a bank's cells see at most 1.121% at
 1.0 GHz. The figures are estimates. They rest on the macros' stated powers
 (3.0 mW for each 256x128, 1.2 mW for each 256x32 and 2.5 mW for each 128x64
 macro) and on the cells' power under the testbench's workload activity, at
-1.0 GHz 22.8 mW a bank and 100.5 mW for the slice, and at 850 MHz 21.1 mW and
-93.1 mW (sign-off, release 3.2 run).
+1.0 GHz 22.8 mW a bank and 100.4 mW for the slice, and at 850 MHz 21.1 mW and
+93.1 mW (sign-off, release 3.4 run).
 
 Clocks
 ------
@@ -111,24 +111,24 @@ and of every copy's, is at most 390 ps. The figures of one level differ between
 analyses (sign-off, the views' clock latency file and flat timing), so you
 should compare figures of one analysis only.
 
-The release 3.2 run gives the figures below, in ps, with the sign-off
-parasitics, from flat timing, the bank's hand-off session and the layout's
-clock latency file (runs, Release 3.2 run). They equal release 3.0's and
-3.1's, on the same layout. The clock tree does not depend on the grade.
+The release 3.4 run gives the figures below, in ps, with the sign-off
+parasitics, from flat timing, the bank's hand-off session and the bank
+layout's clock latency file (runs, Release 3.4 run). The clock tree does not
+depend on the grade.
 
 =========================================  ===========  ===========
 Figure                                     SS           FF
 =========================================  ===========  ===========
-bank, own registers after its ``clk`` pin  184.4        not read
+bank, own registers after its ``clk`` pin  184.4        111.8
 bank views' mean register latency          164.8        102.7
-slice, top's registers                     333.0        214.6
-slice, each bank copy's registers          334.7-341.9  220.9-221.9
+slice, top's registers                     331.5        213.2
+slice, each bank copy's registers          329.2-334.3  216.2-218.7
 =========================================  ===========  ===========
 
 The slice's ``clk`` pin stands on the west edge at y = 127.452 um, the hub's
 middle, where the trunk starts, and the bank's at x = 91.6 um on its pin edge.
 The slice's port budgets count from the mean arrivals above, so your clock
-tree must allow for the slice's 333.0 ps at SS.
+tree must allow for the slice's 331.5 ps at SS.
 
 Port budgets
 ------------
@@ -163,52 +163,57 @@ like the scan inputs.
 
 Inside the slice, one constraint set per grade holds for all four placed
 copies of the bank in the func and BIST modes, and 5,000 ps in scan shift in
-both grades (Snoop filter slice specification, Release 3.2). Each budget sits
-in the middle of the window that the release layout leaves, both sides read in
-the timer that sign-off runs, in ps:
+both grades (Snoop filter slice specification, Release 3.2). Each budget lies
+inside the window that release 3.4's layout leaves, but not in its middle.
+``make port-windows`` on the release 3.4 run's layout read both sides in the
+timer that sign-off runs, in ps:
 
 ======================  =======  ================  =======  ==================
 Bank ports              1.0 GHz  Window at 1.0 ns  850 MHz  Window at 1.176 ns
 ======================  =======  ================  =======  ==================
-inputs but ``rst_n``    665      627.2 to 702.3    753      627.2 to 878.3
-``rst_n``               382      316.0 to 448.9    470      316.0 to 624.9
-outputs                 751      733.6 to 767.9    839      733.6 to 943.9
+inputs but ``rst_n``    665      613.4 to 702.3    753      613.4 to 878.3
+``rst_n``               382      334.7 to 448.9    470      334.7 to 624.9
+outputs                 751      687.2 to 767.9    839      687.2 to 943.9
 ======================  =======  ================  =======  ==================
 
-The lower end of each window is the top's worst side (bank NE's
-``req_data[27]``, bank SE's ``rst_n`` and bank NE's ``binv_valid``), with each
-copy's clock offset taken at the 10 ps that flat timing allows. The upper end
-is the budget plus the bank's own slack at its worst port (``bist_addr[1]``,
-the reset tree and ``scan_out[15]``), sign-off's reading for the inputs and
-the reading without the reconvergence credit for the outputs, because your
-register at the far end shares none of the bank's tree. ``bist_mode``, which
-the BIST controller drives while ``clk`` runs, is one of the inputs. Flat
-timing across both levels, in the release 3.2 run, shows that each grade's set
-holds in every placed context. Its budget check passes for every copy in every
-mode at both corners, on each of the 664 timed port sides in the func and BIST
-modes and the 666 in scan shift. ``test_mode`` and ``scan_enable`` are held by
-case values and not timed in func and BIST, and ``test_mode`` in shift. The
-same run gives the worst boundary slack of each copy over the three modes at
-1.0 GHz.
+In both grades the input budget lies 7.2 ps and the output budget 23.4 ps
+above the middle of its window, and the ``rst_n`` budget 9.8 ps below it. The
+bank therefore keeps less margin than the top at its inputs and outputs
+(37.3 against 51.6 ps and 16.9 against 63.8 ps at 1.0 GHz) and more at
+``rst_n`` (66.9 against 47.3 ps). The lower end of each window is the top's
+worst side (bank SE's ``req_data[13]``, bank SE's ``rst_n`` and bank NE's
+``rsp_valid``), with each copy's clock offset taken at the 10 ps that flat
+timing allows. The upper end is the budget plus the bank's own slack at its
+worst port (``bist_addr[1]``, the reset tree and ``scan_out[15]``), sign-off's
+reading for the inputs and the reading without the reconvergence credit for
+the outputs, because your register at the far end shares none of the bank's
+tree. ``bist_mode``, which the BIST controller drives while ``clk`` runs, is
+one of the inputs. Flat timing across both levels, in the release 3.4 run,
+shows that each grade's set holds in every placed context. Its budget check
+passes for every copy in every mode at both corners, on each of the 664 timed
+port sides in the func and BIST modes and the 666 in scan shift.
+``test_mode`` and ``scan_enable`` are held by case values and not timed in func
+and BIST, and ``test_mode`` in shift. The same run gives the worst boundary
+slack of each copy over the three modes at 1.0 GHz.
 
 ====  ==========  ==========  ==================================================================
 Bank  Setup (SS)  Hold (FF)   Worst setup path
 ====  ==========  ==========  ==================================================================
-NW    +235.0 ps   +51.8 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-NE    +118.1 ps   +89.8 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
-SW    +197.2 ps   +45.7 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
-SE    +125.9 ps   +87.7 ps    out of the bank, from ``binv_valid`` to the back-invalidate queue
+NW    +202.3 ps   +53.8 ps    into the bank, from the ingress queue of lane 0 to ``req_data``
+NE    +148.9 ps   +71.7 ps    out of the bank, from ``rsp_valid`` to the ``hn_rsp`` register
+SW    +227.8 ps   +49.6 ps    into the bank, from the end of bank NE's chain segment to ``scan_in``
+SE    +137.6 ps   +98.4 ps    into the bank, from the ingress queue of lane 3 to ``req_data``
 ====  ==========  ==========  ==================================================================
 
-The port nearest its budget is bank NE's ``binv_valid`` in the func and BIST
-modes (725.7 ps of 751 ps at SS at 1.0 GHz) and bank NE's ``scan_out[14]`` in
-scan shift (4,706.6 ps of 5,000 ps at SS). The flat design meets timing in
-every mode at both corners, with a worst setup slack of +24.9 ps at 1.0 GHz
-and +200.9 ps at 850 MHz (func and BIST, SS) and a worst hold slack of
-+10.8 ps (FF) in both. The start and end of a BIST run are timed at the main
-clock: the flag paths from the top's ``u_bist.bist_mode`` and each copy's
-``u_bist.active`` keep +52.9 ps of setup at 1.0 GHz and +27.4 ps of hold, and
-each copy's ``bist_mode`` pin needs at most 463.2 ps (NE) of its 665 ps
+The port nearest its budget is bank SE's ``rst_n`` in the func and BIST modes
+(326.9 ps of 382 ps at SS at 1.0 GHz) and bank SE's ``scan_in[13]`` in scan
+shift (4,691.7 ps of 5,000 ps at SS). The flat design meets timing in every
+mode at both corners, with a worst setup slack of +7.0 ps at 1.0 GHz and
++183.0 ps at 850 MHz (func and BIST, SS) and a worst hold slack of +11.3 ps
+(FF) in both. The start and end of a BIST run are timed at the main clock: the
+flag paths from the top's ``u_bist.bist_mode`` and each copy's
+``u_bist.active`` keep +7.6 ps of setup at 1.0 GHz and +25.1 ps of hold, and
+each copy's ``bist_mode`` pin needs at most 555.1 ps (NE) of its 665 ps
 budget.
 
 Resets
@@ -308,7 +313,7 @@ Step  Access                          Expected
 
 A run of all 22 macros takes 20,758 ``clk`` cycles (20.8 us at 1.0 GHz),
 within the specification's limit of 40,000 (sign-off's testbench run ``bist``,
-release 3.2 run). While it runs, ``hn_req_ready`` is 0. Between
+release 3.4 run). While it runs, ``hn_req_ready`` is 0. Between
 the march and ``bist_done`` the banks clear their arrays, and ``clk_ready``
 reads 0 for about 260 cycles, so a poll in step 3 that reads ``clk`` registers
 instead of STATUS ends with PSLVERR then.
@@ -324,20 +329,19 @@ marked inverted gives out the complement of what was shifted in.
 
 ``scan_bypass[p]`` makes chains 0 to 15 skip the segments of bank p (0 NW,
 1 NE, 2 SW, 3 SE), so a chain stays whole with any bank left out. The lengths
-below are those of the release 3.0 layout with its spare flops, which
-releases 3.1 and 3.2 keep, as the scan shift simulation on the routed netlists
-of the release 3.2 run traced them with no bank bypassed and with each bank
-bypassed in turn. They are the same as release 2.0's. Every bank copy gives
-the same figure, so one column serves all four bypass settings.
+below are those of release 3.4's layout with its spare flops, as the scan
+shift simulation on the routed netlists of the release 3.4 run traced them
+with no bank bypassed and with each bank bypassed in turn. Every bank copy
+gives the same figure, so one column serves all four bypass settings.
 
-==========================  ==========  ===  =========  ===========  ========  =================  ========
-Chains                      Clock       Top  Each bank  No bypass    Inverted  One bank bypassed  Inverted
-==========================  ==========  ===  =========  ===========  ========  =================  ========
-0, 4, 8, 12                 ``clk``     157  191        921          yes       730                no
-1, 3, 6, 9, 11, 14          ``clk``     158  191        922          no        731                yes
-2, 5, 7, 10, 13, 15         ``clk``     158  192        926          no        734                no
-16                          apb_pclk    73   none       73           yes       73                 yes
-==========================  ==========  ===  =========  ===========  ========  =================  ========
+=================================  ==========  ===  =========  ===========  ========  =================  ========
+Chains                             Clock       Top  Each bank  No bypass    Inverted  One bank bypassed  Inverted
+=================================  ==========  ===  =========  ===========  ========  =================  ========
+0, 1, 3, 4, 6, 8, 9, 11, 12, 14    ``clk``     158  191        922          no        731                yes
+2, 5, 7, 10, 13                    ``clk``     158  192        926          no        734                no
+15                                 ``clk``     159  192        927          yes       735                yes
+16                                 apb_pclk    73   none       73           yes       73                 yes
+=================================  ==========  ===  =========  ===========  ========  =================  ========
 
 The stitch takes the spare flops (Spare cells below) as it takes every other
 flop and splits each level's flops evenly by location, so the segments of a
@@ -470,7 +474,7 @@ Master                   Bank count   Slice count   LEF
 ``make handoff`` reads each hand-off GDS, writes this list into
 ``LEVEL_empty_cells.txt`` and the manifest, and stops on an empty cell of any
 other master, so a cell whose layout was lost in the merge never reaches the
-hand-off. The figures above are those of the release 3.2 layouts.
+hand-off. The figures above are those of the release 3.4 run's hand-off.
 
 Budgets and register map
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,7 +514,7 @@ and name the reference register of each clock.
 These files carry the signed-off contract. ``make handoff`` times each one
 alone on the routed netlist and the hand-off SPEF with the clock reconvergence
 credit on and off, and compares it with the project's constraints of the same
-mode, corner and grade. In the release 3.2 run they agreed to 0.000 ps at
+mode, corner and grade. In the release 3.4 run they agreed to 0.000 ps at
 every port and in the worst setup and hold slack, with the credit on and off.
 The timer counts a reference pin's arrival on the data's own side (the late
 arrival for setup, the early for hold), so an output path is credited with
@@ -599,11 +603,14 @@ The shift model holds ``test_mode`` at 1, so neither model has an arc on
 slice those of ``scan_bypass[2:0]`` and the combinational arcs from every
 ``scan_bypass`` pin to ``scan_out[15:0]``. At the slice it also has the hold
 arcs of ``rst_n`` (to ``clk``) and ``apb_presetn`` (to ``apb_pclk``), which the
-reset bypass makes test inputs of their clocks. ``make handoff`` checks that
-every shift model has setup and hold arcs on each ``scan_in`` port and on
-``scan_enable``, and at the slice on both reset pins.
+reset bypass makes test inputs of their clocks, and the setup and hold arcs of
+``rst_n`` to ``apb_pclk``, because through the bypass ``rst_n`` also reaches the
+``apb_pslverr`` register directly, which ends an access that ``rst_n`` cuts
+with PSLVERR. ``make handoff`` checks that every shift model has setup and
+hold arcs on each ``scan_in`` port and on ``scan_enable``, and at the slice on
+both reset pins.
 ``build/handoff/model_arcs.txt`` lists the arcs that one model has and the
-other lacks at SS. In the release 3.2 run these were the following, and no
+other lacks at SS. In the release 3.4 run these were the following, and no
 func model had an arc that its shift model lacks.
 
 =====  =====================================  ====================  =============
@@ -612,7 +619,7 @@ Level  Pins                                   Related pin           Timing type
 bank   ``scan_enable``                        ``clk``               setup, hold
 slice  ``scan_enable``, ``scan_bypass[2:0]``  ``clk``               setup, hold
 slice  ``rst_n``                              ``clk``               hold
-slice  ``scan_enable``                        ``apb_pclk``          setup, hold
+slice  ``scan_enable``, ``rst_n``             ``apb_pclk``          setup, hold
 slice  ``apb_presetn``                        ``apb_pclk``          hold
 slice  ``scan_out[15:0]``                     ``scan_bypass[3:0]``  combinational
 =====  =====================================  ====================  =============
@@ -627,7 +634,7 @@ the layout writes one corner a session from its own constraints
 layout's extraction. Those constraints leave ``test_mode``, ``scan_enable``
 and ``bist_mode`` free, so the views hold the arcs of every mode, and
 ``make handoff`` checks that each view contains every arc of the bank's func
-and shift models at the same corner. In the release 3.2 run each view held
+and shift models at the same corner. In the release 3.4 run each view held
 all 444 arcs of the func model and all 446 of the shift model. Beyond them it
 has the setup and hold arcs of ``test_mode`` and the pulse width and period
 checks of ``clk``.
@@ -670,7 +677,7 @@ macro is an estimate:
 * setup and hold of every path into or out of a macro, including the BIST and
   scan capture paths through the macro bypass, and the 60 ps margin of the
   functional macro paths (at least +105.1 ps kept at SS in the flat design at
-  1.0 GHz, in the release 3.2 run)
+  1.0 GHz, in the release 3.4 run)
 * the banks' timing models at SS and FF, whose macro arcs come from the
   typical view
 * the static IR drop and the power above, which rest on the macros' stated
