@@ -1544,8 +1544,10 @@ sign-off constraints and extraction. Inputs and ``rst_n`` take sign-off's
 reading. Outputs take the reading without the reconvergence credit, because
 the register at the far end in the top shares none of the bank's clock tree,
 so the chip cannot give that credit. Each bank-side end must equal the budget
-plus that slack within 1 ps. The budgets are the middles of the new windows,
-rounded to the nearest ps:
+plus that slack within 1 ps. On release 3.4's layout the budgets lie inside
+the windows but off their middles (integration notes, Port budgets). They are
+the middles of the new windows of release 3.0's layout, rounded to the nearest
+ps:
 
 ======================  ===================  ==================  =======  ================  =======  ================
 Ports                   Worst top side       Worst bank side     1.0 GHz  Window at 1.0 ns  850 MHz  Window at 1.176 ns
