@@ -439,6 +439,46 @@ decided something is linked from its row.
      - none left
      - 0
      - 2,197
+   * - `release 3.4 alone run <2026-12-24_release_3.4_alone.rst>`__, 1.0 GHz
+     - ``cff1117``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +37.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `release 3.4 alone run <2026-12-24_release_3.4_alone.rst>`__, 1.0 GHz
+     - ``cff1117``
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +7.0
+     - 0
+     - +14.4
+     - none left
+     - 0
+     - 2,197
+   * - `release 3.4 alone run <2026-12-24_release_3.4_alone.rst>`__, 850 MHz
+     - ``cff1117``
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +125.3
+     - 0
+     - +12.5
+     - none left
+     - 0
+     - 3,027
+   * - `release 3.4 alone run <2026-12-24_release_3.4_alone.rst>`__, 850 MHz
+     - ``cff1117``
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +183.0
+     - 0
+     - +14.4
+     - none left
+     - 0
+     - 2,197
 
 The `release 1.0 run <2026-12-21_release_1.0.rst>`__ repeated the full run
 from a clean checkout of ``70285c7`` and rebuilt identical layouts with the
@@ -509,3 +549,8 @@ sign-off's +7.0 ps), then built the bank and release 3.0's slice to their
 checksums and release 3.4's slice anew from the patched copy, from a clean
 clone of ``33237f2``, signed off the bank and the slice in both grades,
 passed every own check and built release 3.4's hand-off.
+The `release 3.4 alone run <2026-12-24_release_3.4_alone.rst>`__ repeated it
+from a clean clone of ``cff1117``, which no longer signs off release 3.2's
+slice and routes release 3.0's slice only for its DEF, with the same layouts
+and sign-off figures. Its record also gives the bank port windows of release
+3.4's layout.
